@@ -54,7 +54,7 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set_input_delay {*}$outside -max 4.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
-set other_inputs [get_ports {lane_id* scan_in*}]
+set other_inputs [get_ports {lane_id* scan_en scan_in*}]
 set_input_delay {*}$outside -max 6.0 $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
 set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]

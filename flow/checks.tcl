@@ -99,3 +99,12 @@ proc check_supply_pins {} {
   }
   puts "check: $count supply pins connected"
 }
+
+# Read a mode's SDC for the flow, with scan_en left free. Held at 0, its net
+# is constant, so repair neither buffers its fanout nor fixes hold on the
+# shift paths. Sign-off's modes hold it by case analysis.
+proc read_flow_sdc {sdc} {
+  read_checked_sdc $sdc
+  unset_case_analysis [get_ports scan_en]
+  puts "check: scan_en left free for the flow"
+}

@@ -202,7 +202,8 @@ set flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} continue
+  if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]] ||
+      [string match sg13g2_dllrq* [$master getName]]} continue
   incr flops
   if {![string match sg13g2_sdf* [$master getName]]} {
     lappend plain "[$inst getName] ([$master getName])"
@@ -210,6 +211,133 @@ foreach inst [$block getInsts] {
 }
 result scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
   "[expr {$flops - [llength $plain]}] of $flops flops are scan flops [lrange $plain 0 2]"
+
+# Scan chains, traced through the database from scan_out back to scan_in.
+# Repair may put buffers, delay cells or inverter pairs on any scan net.
+proc scan_source {net} {
+  set inverted 0
+  for {set hops 0} {$net ne "NULL" && $hops < 100} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inverted]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName] -> kind]} {
+      return [list pin $driver $inverted]
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inverted]
+}
+
+set chain_ports {0 1 2 3}
+set scan_flops {}
+set lockup_count 0
+set enable_faults {}
+set data_faults {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match sg13g2_dllrq* $master_name]} {
+    incr lockup_count
+  }
+  if {![string match sg13g2_sdf* $master_name]} continue
+  set name [$inst getName]
+  dict set scan_flops $name 0
+  if {[scan_source [[$inst findITerm SCE] getNet]] ne {port scan_en 0}} {
+    lappend enable_faults $name
+  }
+  if {[lindex [scan_source [[$inst findITerm SCD] getNet]] 0] eq "none"} {
+    lappend data_faults $name
+  }
+}
+result scan_enable [expr {[dict size $scan_flops] > 0 && [llength $enable_faults] == 0}] \
+  "[expr {[dict size $scan_flops] - [llength $enable_faults]}] of [dict size $scan_flops] SCE pins on scan_en [lrange $enable_faults 0 2]"
+result scan_data [expr {[dict size $scan_flops] > 0 && [llength $data_faults] == 0}] \
+  "[expr {[dict size $scan_flops] - [llength $data_faults]}] of [dict size $scan_flops] SCD pins driven [lrange $data_faults 0 2]"
+
+set lengths {}
+set lockups_seen 0
+set sync_faults {}
+foreach k $chain_ports {
+  set scan_out [$block findBTerm scan_out\[$k\]]
+  if {$scan_out eq "NULL" || [$block findBTerm scan_in\[$k\]] eq "NULL"} {
+    result scan_chain_$k 0 "port scan_in\[$k\] or scan_out\[$k\] missing"
+    continue
+  }
+  set flops 0
+  set lockups 0
+  set successor ""
+  set fault ""
+  lassign [scan_source [$scan_out getNet]] kind source inverted
+  for {set steps 0} {$steps <= [dict size $scan_flops] + $lockup_count} {incr steps} {
+    if {$inverted} {
+      set fault "inverted ahead of $successor"
+      break
+    }
+    if {$kind eq "port" && $source eq "scan_in\[$k\]"} break
+    if {$kind ne "pin"} {
+      set fault "reaches [expr {$kind eq "port" ? $source : "no driver"}] ahead of [expr {$successor eq "" ? "scan_out" : $successor}]"
+      break
+    }
+    set inst [$source getInst]
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(.*)\.stage1(\$.*)?$} $name -> prefix suffix] && $successor ne "$prefix.stage2$suffix"} {
+      lappend sync_faults "$name before [expr {$successor eq "" ? "scan_out\[$k\]" : $successor}]"
+    }
+    if {[string match sg13g2_sdf* $master_name] && [[$source getMTerm] getName] eq "Q"} {
+      if {[dict get $scan_flops $name]} {
+        set fault "$name is passed twice"
+        break
+      }
+      dict set scan_flops $name 1
+      incr flops
+      set input SCD
+    } elseif {[string match sg13g2_dllrq* $master_name]} {
+      incr lockups
+      if {[[$inst findITerm GATE_N] getNet] eq "NULL" || [lindex [scan_source [[$inst findITerm RESET_B] getNet]] 0] eq "none"} {
+        set fault "lockup $name has an open gate or reset"
+        break
+      }
+      set input D
+    } else {
+      set fault "reaches $name/[[$source getMTerm] getName] ($master_name)"
+      break
+    }
+    set successor $name
+    lassign [scan_source [[$inst findITerm $input] getNet]] kind source inverted
+  }
+  if {$fault eq "" && ($kind ne "port" || $source ne "scan_in\[$k\]")} {
+    set fault "does not end within [expr {[dict size $scan_flops] + $lockup_count}] steps"
+  }
+  lappend lengths $flops
+  incr lockups_seen $lockups
+  result scan_chain_$k [expr {$fault eq "" && $flops > 0}] \
+    "scan_in\[$k\] to scan_out\[$k\] through $flops flops and $lockups lockups $fault"
+}
+
+set unchained [dict keys [dict filter $scan_flops value 0]]
+result scan_coverage [expr {[llength $unchained] == 0 && $lockups_seen == $lockup_count}] \
+  "[expr {[dict size $scan_flops] - [llength $unchained]}] of [dict size $scan_flops] scan flops and $lockups_seen of $lockup_count lockups on the chains [lrange $unchained 0 2]"
+set sorted [lsort -integer $lengths]
+set shortest [expr {[llength $sorted] ? [lindex $sorted 0] : 0}]
+set longest [expr {[llength $sorted] ? [lindex $sorted end] : 0}]
+result scan_balance [expr {[llength $lengths] == [llength $chain_ports] && $longest - $shortest <= 1 && $shortest > 0}] \
+  "chain lengths [join $lengths {, }], at most one apart"
+result scan_synchronizers [expr {[llength $sync_faults] == 0}] \
+  "every first stage shifts into its own second stage, [llength $sync_faults] faults [lrange $sync_faults 0 2]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -14,7 +14,7 @@ foreach lib [dict get $corner_libs fast] {
   }
 }
 read_db $build_dir/4_place.odb
-read_checked_sdc constraints/pds_lane.func.sdc
+read_flow_sdc constraints/pds_lane.func.sdc
 foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [dict get $corner_libs $scene]
 }
@@ -133,7 +133,7 @@ if {$advance < 0.9e-9} {
 # Read the constraints again, so that the port budgets count from the built
 # tree's mean register arrival
 set ::clock_tree_built 1
-read_checked_sdc constraints/pds_lane.func.sdc
+read_flow_sdc constraints/pds_lane.func.sdc
 estimate_parasitics -placement
 
 # Repair setup, then hold, at both corners

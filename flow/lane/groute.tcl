@@ -15,7 +15,7 @@ foreach lib [dict get $corner_libs fast] {
 }
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
-read_checked_sdc constraints/pds_lane.func.sdc
+read_flow_sdc constraints/pds_lane.func.sdc
 foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [dict get $corner_libs $scene]
 }

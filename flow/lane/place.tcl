@@ -4,7 +4,7 @@ source flow/platform.tcl
 source flow/checks.tcl
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/3_pdn.odb
-read_checked_sdc constraints/pds_lane.func.sdc
+read_flow_sdc constraints/pds_lane.func.sdc
 set_platform_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -16,6 +16,10 @@ global_connect
 # Place the cells once with the ports where the floorplan left them
 set density 0.60
 global_placement -skip_io -density $density
+
+# Stitch the scan chains
+source flow/scan_stitch.tcl
+scan_stitch {0 1 2 3} $build_dir/reports/scan_chains.rpt
 
 # Find the pin window again from the channel's blockage
 set dbu [$block getDbUnitsPerMicron]

@@ -5,7 +5,7 @@ source flow/checks.tcl
 set build_dir $::env(BUILD_DIR)
 read_liberty $::env(LANE_VIEWS)/pds_lane_$corner.lib
 read_db $build_dir/3_pdn.odb
-read_checked_sdc constraints/pds_top.func.sdc
+read_flow_sdc constraints/pds_top.func.sdc
 set_platform_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -20,6 +20,10 @@ global_connect
 # select line, so the long wires are left to repair_design below.
 set density 0.60
 global_placement -density $density
+
+# Stitch the scan chains
+source flow/scan_stitch.tcl
+scan_stitch {16 17 18 19} $build_dir/reports/scan_chains.rpt
 global_connect
 
 # Dissolve the fence once the cells are placed. The detailed placer fails

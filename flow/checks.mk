@@ -1,0 +1,72 @@
+# Layout targets that sign-off does not measure
+
+.PHONY: layout-checks check-utilization check-channels check-tm2 check-clock-slew check-ir
+
+LAYOUT_CHECKS := tests/layout_checks
+UTILIZATION_ODB ?= $(BUILD_ROOT)/pds_lane/4_place.odb
+CHANNELS_ODB ?= $(BUILD_ROOT)/pds_top/final.odb
+TM2_GDS ?= $(BUILD_ROOT)/pds_top/final.gds
+IR_LANE_REPORT ?= $(BUILD_ROOT)/signoff/pds_lane/report.json
+IR_TOP_REPORT ?= $(BUILD_ROOT)/signoff/pds_top/report.json
+
+layout-checks: check-utilization check-channels check-tm2 check-clock-slew check-ir
+
+# Lane utilization, counted on the placed lane as the plan defines it
+check-utilization:
+	LANE_ODB=$(UTILIZATION_ODB) $(OPENROAD) $(LAYOUT_CHECKS)/utilization.tcl
+
+# Plain channels between the lanes of the south arm
+check-channels:
+	TOP_ODB=$(CHANNELS_ODB) $(OPENROAD) $(LAYOUT_CHECKS)/channels.tcl
+
+# TopMetal2 spacing beside wide lines (TM2.bR) on the whole top GDS
+check-tm2:
+	klayout -b -r $(LAYOUT_CHECKS)/tm2_spacing.py -rd gds_file=$(TM2_GDS)
+
+# Clock path slew of both levels in each mode and corner, with the
+# parasitics of the last full sign-off run of each level
+SLEW_LANE_ODB ?= $(BUILD_ROOT)/pds_lane/final.odb
+SLEW_TOP_ODB ?= $(BUILD_ROOT)/pds_top/final.odb
+SLEW_LANE_SDC ?= constraints/pds_lane.func.sdc constraints/pds_lane.scan.sdc
+SLEW_TOP_SDC ?= constraints/pds_top.func.sdc constraints/pds_top.scan.sdc
+SLEW_LANE_SPEF ?= $(BUILD_ROOT)/signoff/pds_lane/parasitics
+SLEW_TOP_SPEF ?= $(BUILD_ROOT)/signoff/pds_top/parasitics
+SLEW_TOP_LIBS ?= $(LANE)/views/pds_lane_CORNER.lib
+SLEW_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+check-clock-slew:
+	@failed=0; limited=0; log=$$(mktemp); \
+	for level in lane top; do \
+	  if [ $$level = lane ]; then odb=$(SLEW_LANE_ODB); sdcs="$(SLEW_LANE_SDC)"; spef=$(SLEW_LANE_SPEF); libs=""; \
+	  else odb=$(SLEW_TOP_ODB); sdcs="$(SLEW_TOP_SDC)"; spef=$(SLEW_TOP_SPEF); libs="$(SLEW_TOP_LIBS)"; fi; \
+	  for sdc in $$sdcs; do \
+	    for corner in $(SLEW_CORNERS); do \
+	      echo "check-clock-slew: $$level, $$sdc, $${corner%%:*} corner"; \
+	      ODB=$$odb SDC=$$sdc CORNER=$${corner%%:*} SPEF=$$spef/$${corner#*:}.spef EXTRA_LIBS="$${libs//CORNER/$${corner%%:*}}" \
+	        $(OPENROAD) $(LAYOUT_CHECKS)/clock_slew.tcl > $$log 2>&1; \
+	      status=$$?; \
+	      grep '^check-clock-slew:' $$log | tail -n 12; \
+	      [ $$status -eq 0 ] || failed=1; \
+	      grep -q 'NOT LIMITED' $$log || limited=1; \
+	    done; \
+	  done; \
+	done; \
+	rm -f $$log; \
+	if [ $$failed -ne 0 ]; then echo "check-clock-slew: FAIL"; exit 1; fi; \
+	if [ $$limited -eq 0 ]; then echo "check-clock-slew: NOT LIMITED, no SDC of either level sets set_max_transition -clock_path"; \
+	else echo "check-clock-slew: PASS"; fi
+
+# Static IR drop of the lane and the top added per rail
+check-ir:
+	python3 $(LAYOUT_CHECKS)/ir_drop.py --lane $(IR_LANE_REPORT) --top $(IR_TOP_REPORT)
+
+# Run the TopMetal2 check on its generated test layouts, which must fail on
+# the bad one and pass on the good one
+TM2_CASES := $(BUILD_ROOT)/tm2_cases
+
+.PHONY: check-tm2-cases
+check-tm2-cases:
+	klayout -b -r tests/cases/tm2_spacing_cases.py -rd out_dir=$(TM2_CASES)
+	! klayout -b -r $(LAYOUT_CHECKS)/tm2_spacing.py -rd gds_file=$(TM2_CASES)/tm2_spacing_bad.gds
+	klayout -b -r $(LAYOUT_CHECKS)/tm2_spacing.py -rd gds_file=$(TM2_CASES)/tm2_spacing_good.gds
+	@echo "check-tm2-cases: the check fails the bad layout and passes the good one"

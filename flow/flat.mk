@@ -1,0 +1,51 @@
+# Flat timing of the top with its four lanes
+
+FLAT_DIR ?= $(BUILD_ROOT)/flat
+FLAT_SLOW := slow_1p08V_125C
+FLAT_FAST := fast_1p32V_m40C
+
+# Netlists and parasitics from each level's full sign-off run
+FLAT_TOP_OUT ?= $(BUILD_ROOT)/signoff/pds_top
+FLAT_LANE_OUT ?= $(BUILD_ROOT)/signoff/pds_lane
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
+FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_OUT)/parasitics/$(FLAT_SLOW).spef
+FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_OUT)/parasitics/$(FLAT_FAST).spef
+FLAT_LANE_SPEF_SLOW ?= $(FLAT_LANE_OUT)/parasitics/$(FLAT_SLOW).spef
+FLAT_LANE_SPEF_FAST ?= $(FLAT_LANE_OUT)/parasitics/$(FLAT_FAST).spef
+FLAT_SRAM_SLOW := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLAT_SRAM_FAST := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+FLAT_SCRIPTS := tests/flat_timing/run_flat.py tests/flat_timing/flat.tcl
+
+.PHONY: flat-timing flat-timing-estimate
+
+# Time both modes at both corners on the extracted layouts
+flat-timing: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS)
+	python3 tests/flat_timing/run_flat.py --out $(FLAT_DIR) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
+	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
+	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \
+	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
+	  --jobs $(THREADS)
+
+# Stand-in before routing, with netlists and wires estimated from the placed
+# databases. Its figures are no sign-off.
+FLAT_TOP_ODB ?= $(BUILD_ROOT)/pds_top/4_place.odb
+FLAT_LANE_ODB ?= $(BUILD_ROOT)/pds_lane/4_place.odb
+FLAT_LANE_LIB ?= $(BUILD_ROOT)/pds_lane/views/pds_lane_slow.lib
+FLAT_ESTIMATE := $(FLAT_DIR)/estimate
+
+$(FLAT_ESTIMATE)/pds_lane.spef: $(FLAT_LANE_ODB) $(FLAT_SRAM_SLOW) tests/flat_timing/estimate.tcl flow/platform.tcl
+	OUT_DIR=$(@D) LEVEL=pds_lane ODB=$< $(OPENROAD) tests/flat_timing/estimate.tcl
+
+$(FLAT_ESTIMATE)/pds_top.spef: $(FLAT_TOP_ODB) $(FLAT_LANE_LIB) $(FLAT_SRAM_SLOW) tests/flat_timing/estimate.tcl flow/platform.tcl
+	OUT_DIR=$(@D) LEVEL=pds_top ODB=$< LANE_LIB=$(FLAT_LANE_LIB) $(OPENROAD) tests/flat_timing/estimate.tcl
+
+flat-timing-estimate: $(FLAT_ESTIMATE)/pds_lane.spef $(FLAT_ESTIMATE)/pds_top.spef $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS)
+	python3 tests/flat_timing/run_flat.py --out $(FLAT_DIR)/estimated --estimate \
+	  --top-netlist $(FLAT_ESTIMATE)/pds_top.v --lane-netlist $(FLAT_ESTIMATE)/pds_lane.v \
+	  --top-spef-slow $(FLAT_ESTIMATE)/pds_top.spef --top-spef-fast $(FLAT_ESTIMATE)/pds_top.spef \
+	  --lane-spef-slow $(FLAT_ESTIMATE)/pds_lane.spef --lane-spef-fast $(FLAT_ESTIMATE)/pds_lane.spef \
+	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
+	  --jobs $(THREADS)

@@ -1,0 +1,64 @@
+# Lane utilization
+
+set odb_file [expr {[info exists ::env(LANE_ODB)] ? $::env(LANE_ODB) : "build/pds_lane/final.odb"}]
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Hold the lane within 50 to 54%. The floorplan sizes the core for 52% on the
+# placed lane to within one row pair (0.4 points). Two points are 36,600 um2,
+# about a tenth of the placed cell area, which is the growth that the clock
+# tree and the hold delay cells may add before the final lane.
+set target 52.0
+set lowest 50.0
+set highest 54.0
+
+puts "check-utilization: reading $odb_file"
+if {![file isfile $odb_file] || [catch {read_db $odb_file} message]} {
+  puts "check-utilization: FAIL, cannot read $odb_file"
+  exit 1
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Add up cells and SRAMs, leaving out fill and decap cells
+set cell_area 0.0
+set sram_area 0.0
+set cells 0
+set srams 0
+set spacers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $sram_master} {
+    set sram_area [expr {$sram_area + $area}]
+    incr srams
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    incr spacers
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  } else {
+    puts "check-utilization: FAIL, [$inst getName] is a [$master getType] ([$master getName]), which the lane must not hold"
+    exit 1
+  }
+}
+puts [format "check-utilization: %d cells of %.0f um2, %d SRAMs of %.0f um2, %d fill and decap cells left out" \
+  $cells $cell_area $srams $sram_area $spacers]
+
+# Divide by the core
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set core_area [expr {$core_width * $core_height}]
+puts [format "check-utilization: core %.2f x %.2f um, %.0f um2" $core_width $core_height $core_area]
+if {$srams != 4 || $cells == 0 || $core_area <= 0} {
+  puts "check-utilization: FAIL, expected 4 SRAMs and placed cells, found $srams SRAMs and $cells cells"
+  exit 1
+}
+set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
+
+if {$utilization >= $lowest && $utilization <= $highest} {
+  puts [format "check-utilization: PASS, %.2f%% (target %.0f%%, held to %.0f to %.0f%%)" $utilization $target $lowest $highest]
+  exit 0
+}
+puts [format "check-utilization: FAIL, %.2f%% (target %.0f%%, held to %.0f to %.0f%%)" $utilization $target $lowest $highest]
+exit 1

@@ -9,6 +9,7 @@ BUILD_ROOT := build
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 SIGNOFF := signoff
+STREAM := $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export KIT_DIR := $(BUILD_ROOT)/kit
 SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
@@ -27,7 +28,7 @@ endef
 define run_logged
 @mkdir -p $(dir $(2))
 @echo "make: $(notdir $(basename $(2))) started, log $(2)"
-@$(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(synth|floorplan|pdn|place|views|check|platform):|^\[ERROR|^Error|worst slack|^tns' || true; }
+@$(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(synth|floorplan|pdn|place|views|check|platform|final|stream):|^\[ERROR|^Error|worst slack|^tns' || true; }
 endef
 
 # Copy the SRAM's Liberty with the read data capacitance limit in picofarads,
@@ -40,7 +41,11 @@ $(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@grep -q 'max_capacitance  : "0.064"' $@
 
 include flow/lane.mk
--include flow/top.mk
+include flow/top.mk
+include flow/scan.mk
+include flow/reset.mk
+include flow/flat.mk
+include flow/checks.mk
 
 # Checks run on every landing
 .PHONY: ci
@@ -58,3 +63,31 @@ runs/pds_lane_place.png: $(BUILD_ROOT)/pds_lane/4_place.odb flow/picture.tcl flo
 runs/pds_top_place.png: $(BUILD_ROOT)/pds_top/4_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< DEF=$(BUILD_ROOT)/pds_top/reports/4_place.def $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_ROOT)/pds_top/reports/4_place.def -rd png_file=$@ -rd extra_lefs=$(abspath $(BUILD_ROOT)/pds_lane/views/pds_lane.lef) -rd width=800 -rd height=400
+
+# Every level to GDS, the sign-off command at each level, and the project's
+# own checks. A failing step stops nothing after it, and make fails at the end.
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+.PHONY: signoff signoff-lane signoff-top own-checks
+
+signoff-lane: $(LANE)/final.gds views
+	$(SIGNOFF) run signoff/pds_lane.toml --out $(SIGNOFF_OUT)/pds_lane -j $(THREADS)
+
+signoff-top: $(TOP)/final.gds
+	$(SIGNOFF) run signoff/pds_top.toml --out $(SIGNOFF_OUT)/pds_top -j $(THREADS)
+
+own-checks: $(LANE)/final.odb $(TOP)/final.odb
+	@failed=""; \
+	for target in scan-flush reset-sim flat-timing check-utilization check-channels check-tm2 check-clock-slew check-ir; do \
+	  echo "make: $$target"; \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: own checks failed:$$failed"; exit 1; fi; \
+	echo "make: own checks passed"
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-lane THREADS=$(THREADS) || failed="$$failed signoff-lane"; \
+	$(MAKE) --no-print-directory signoff-top THREADS=$(THREADS) || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make: signoff failed:$$failed"; exit 1; fi; \
+	echo "make: signoff passed"

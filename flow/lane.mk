@@ -47,10 +47,14 @@ $(LANE)/4_place.odb: $(LANE)/4_place.sha
 early: $(LANE)/4_place.odb
 	$(SIGNOFF) run signoff/pds_lane.toml --early $(LANE)/4_place.odb --out $(LANE)/early -j $(THREADS)
 
-# Views of the placed lane for the top: an abstract, and a timing model per
-# corner, each in a session of its own. The views' SDC leaves out the driving
-# cell, which write_timing_model would otherwise count into every arc.
-$(LANE)/5_views.sha: $(LANE)/4_place.odb flow/platform.tcl $(SRAM_LIBS) flow/lane/views.tcl constraints/pds_lane.func.sdc FORCE
+# Views of the lane for the top: an abstract, the pin order, and a timing
+# model and parasitics per corner, each in a session of its own. The views
+# come from the final database, or from the placed one for the top's early
+# placement in CI (LANE_VIEW_SOURCE=4_place). The views' SDC leaves out the
+# driving cell, which write_timing_model would otherwise count into every arc.
+LANE_VIEW_SOURCE ?= final
+
+$(LANE)/5_views.sha: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/platform.tcl $(SRAM_LIBS) flow/lane/views.tcl constraints/pds_lane.func.sdc FORCE
 	$(hash_inputs)
 
 $(LANE)/views/pds_lane.sdc: $(LANE)/5_views.sha
@@ -58,10 +62,10 @@ $(LANE)/views/pds_lane.sdc: $(LANE)/5_views.sha
 	grep -v '^set_driving_cell' constraints/pds_lane.func.sdc > $@
 
 $(LANE)/views/pds_lane.lef: $(LANE)/5_views.sha
-	$(call run_logged,$(LANE_ENV) VIEW=abstract $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_abstract.log)
+	$(call run_logged,$(LANE_ENV) VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW=abstract $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_abstract.log)
 
 $(LANE)/views/pds_lane_%.lib: $(LANE)/views/pds_lane.sdc
-	$(call run_logged,$(LANE_ENV) VIEW=timing CORNER=$* $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_$*.log)
+	$(call run_logged,$(LANE_ENV) VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW=timing CORNER=$* $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_$*.log)
 
 # Floorplan and scan targets on the placed lane
 check-floorplan: $(LANE)/4_place.odb
@@ -86,3 +90,30 @@ $(LANE)/6_groute.sha: $(LANE)/5_cts.odb flow/platform.tcl flow/checks.tcl $(SRAM
 $(LANE)/6_groute.odb: $(LANE)/6_groute.sha
 	@mkdir -p $(LANE)/logs
 	$(LANE_ENV) $(OPENROAD) flow/lane/groute.tcl 2>&1 | tee $(LANE)/logs/6_groute.log | { grep --line-buffered -E '^(groute|check|platform):|^\[ERROR|^Error' || true; }
+
+# Detailed route, with antenna repair and fill
+.PHONY: route final gds
+
+route: $(LANE)/7_route.odb
+final: $(LANE)/final.odb
+gds: $(LANE)/final.gds
+
+$(LANE)/7_route.sha: $(LANE)/6_groute.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/route.tcl constraints/pds_lane.func.sdc FORCE
+	$(hash_inputs)
+
+$(LANE)/7_route.odb: $(LANE)/7_route.sha
+	@mkdir -p $(LANE)/logs
+	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
+
+# Final database, netlist and GDS
+$(LANE)/final.sha: $(LANE)/7_route.odb flow/platform.tcl flow/lane/final.tcl FORCE
+	$(hash_inputs)
+
+$(LANE)/final.odb: $(LANE)/final.sha
+	$(call run_logged,$(LANE_ENV) $(OPENROAD) flow/lane/final.tcl,$(LANE)/logs/8_final.log)
+
+LANE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+LANE_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/stream.py
+	$(call run_logged,$(STREAM) flow/stream.py pds_lane $(LANE)/final.def $@ "$(LANE_LEFS)" "$(LANE_GDS)",$(LANE)/logs/8_stream.log)

@@ -61,7 +61,7 @@ if {[file exists $reports/7_route_drc.rpt]} {
 puts "route: $markers routing markers left"
 
 # Repair antennas on the routed wires and route the repaired nets again,
-# three rounds at most
+# three rounds at most. The fill comes out first to make room for the diodes.
 set antenna_nets 0
 for {set round 1} {$round <= 3} {incr round} {
   tee -variable antenna_log [list check_antennas -report_file $reports/7_route_antenna.rpt]
@@ -69,7 +69,9 @@ for {set round 1} {$round <= 3} {incr round} {
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
   puts "route: $antenna_nets nets over the antenna ratio before round $round"
   if {$antenna_nets == 0} break
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/7_route_drc.rpt -save_guide_updates -verbose 1
 }

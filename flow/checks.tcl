@@ -102,9 +102,14 @@ proc check_supply_pins {} {
 
 # Read a mode's SDC for the flow, with scan_en left free. Held at 0, its net
 # is constant, so repair neither buffers its fanout nor fixes hold on the
-# shift paths. Sign-off's modes hold it by case analysis.
+# shift paths. Its own paths get four core cycles, as in shift at 40 ns,
+# because a single cycle under the functional input delay failed on the
+# clock gates' test enables and on the stage registers. Sign-off's modes
+# hold it by case analysis.
 proc read_flow_sdc {sdc} {
   read_checked_sdc $sdc
   unset_case_analysis [get_ports scan_en]
-  puts "check: scan_en left free for the flow"
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 3 -from [get_ports scan_en]
+  puts "check: scan_en left free for the flow, with four cycles"
 }

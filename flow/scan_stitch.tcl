@@ -250,9 +250,16 @@ proc scan_stitch {chain_ports report_file} {
       set launch $inst
     }
 
-    # Drive scan_out from the last flop in place of its constant
+    # Drive scan_out through a buffer from the last flop, in place of its
+    # constant, so that the port meets no logic directly
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] scan_out_buffer_$k]
+    $buffer setLocation {*}[$launch getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $scan_net
+    set port_net [odb::dbNet_create $block scan_out_port_$k]
+    [$buffer findITerm X] connect $port_net
     $scan_out disconnect
-    $scan_out connect $scan_net
+    $scan_out connect $port_net
     incr lockups $chain_lockups
     puts "place: scan chain $k has [llength $names] flops, $chain_lockups lockups"
   }

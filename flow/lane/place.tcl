@@ -58,8 +58,12 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 0 $library/$tie
 }
 
-# Repair slew, capacitance, fanout and long wires
+# Repair slew, capacitance, fanout and long wires. The Liberty limit of
+# 2.5 ns left chains of sg13g2_buf_1 on the high-fanout selects, which cost
+# the worst path 2 ns and broke the limit at sign-off's corner, so repair
+# holds every net to 0.6 ns.
 estimate_parasitics -placement
+set_max_transition 0.6 [current_design]
 repair_design
 global_connect
 

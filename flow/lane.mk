@@ -105,8 +105,19 @@ $(LANE)/7_route.odb: $(LANE)/7_route.sha
 	@mkdir -p $(LANE)/logs
 	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
 
+# Hold check on the routed database
+.PHONY: eco
+eco: $(LANE)/7_1_eco.odb
+
+$(LANE)/7_1_eco.sha: $(LANE)/7_route.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/eco.tcl constraints/pds_lane.func.sdc FORCE
+	$(hash_inputs)
+
+$(LANE)/7_1_eco.odb: $(LANE)/7_1_eco.sha
+	@mkdir -p $(LANE)/logs
+	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE)/logs/7_1_eco.log | { grep --line-buffered -E '^(eco|check|platform):|^\[ERROR|^Error' || true; }
+
 # Final database, netlist and GDS
-$(LANE)/final.sha: $(LANE)/7_route.odb flow/platform.tcl flow/lane/final.tcl FORCE
+$(LANE)/final.sha: $(LANE)/7_1_eco.odb flow/platform.tcl flow/lane/final.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/final.odb: $(LANE)/final.sha

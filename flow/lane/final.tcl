@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_1_eco.odb
 
 # Write the database, its DEF and the netlist without supplies
 write_db $build_dir/final.odb

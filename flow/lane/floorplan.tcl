@@ -68,7 +68,7 @@ set margin_x [expr {($lane_width - 2 * $sram_width - $channel_width) / 2}]
 # height is rounded to whole pairs of rows, so that a mirrored copy keeps its
 # rails on the row grid.
 set target_utilization 0.52
-set placement_growth 0.087
+set placement_growth 0.142
 set placed_area [expr {$cell_area * (1 + $placement_growth)}]
 set row_pair [expr {2 * $row_height}]
 set lane_height [expr {$row_pair * round(($placed_area + $sram_area) / $target_utilization / $lane_width / $row_pair)}]

@@ -125,8 +125,9 @@ set lines [report_slacks "global route"]
 
 # Repair setup and hold on the global routes, then route again. Setup keeps
 # 0.15 ns, because sign-off's slow corner takes 12% more wire capacitance than
-# the router's estimate. The port registers' hold budget counts from the mean
-# arrival, and the routed clock wires take some of it. Repair inside an
+# the router's estimate. Hold keeps 0.15 ns too, because the port registers'
+# hold budget counts from the mean arrival, and the routed wires took 0.1 ns
+# more of it than the global routes. Repair inside an
 # incremental route made no progress in 7 minutes, while a second full route
 # takes seconds.
 set before {}
@@ -134,7 +135,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -setup -setup_margin 0.15
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.15
 global_connect
 detailed_placement
 check_placement -verbose

@@ -165,9 +165,9 @@ SRAMs over the lane's core area on the placed lane. The four SRAMs cover
 1,715 x 1,122 um. Width is a multiple of 0.96 um and height of 7.56 um, so
 that mirrored copies stay on the track and row grid. The floorplan script
 computes the height from the scan netlist's cell area and the growth that
-placement added on the last placed lane. With ``STAGE_LINES`` at 3 the placed
-lane has 349,805 um2 of standard cells and measures 1,715.52 x 1,065.96 um,
-at 52% utilization.
+placement added on the last placed lane (0.142, once repair held every net to
+a slew of 0.6 ns). With ``STAGE_LINES`` at 3 the placed lane has 368,731 um2
+of standard cells and measures 1,715.52 x 1,088.64 um, at 51.9% utilization.
 
 Top floorplan
 -------------
@@ -194,8 +194,8 @@ edge margins of 30 um, so ``X = 3 x 1,715 + 2 x 60 + 2 x 30 = 5,325`` um and
 ``Y = 2,662`` um. The west arm then holds two lane heights (2,244 um) and the
 west spine with about 100 um to spare. On the placed lane the grid gives
 ``X = 5,327.04`` um and ``Y = 2,663.52`` um, with channels of 60.48 um. The
-lower lane height leaves the west spine 468.72 um high and the east spine
-235.56 um, both above the heights that their wire counts need.
+lower lane height leaves the west spine 423.36 um high and the east spine
+212.88 um, both above the heights that their wire counts need.
 
 The top's own region is a spine and a hub. The west spine runs between
 ``u_lane1`` and ``u_lane0``, whose pin windows face each other across it. The
@@ -205,7 +205,7 @@ notch's west edge. The interleave register, the selects and the sequencer sit
 at the hub's south-east corner, the inner corner of the L, directly above
 ``u_lane2``'s pin window.
 
-Top signals run in the spines, the hub and the channels on Metal1 to Metal5,
+Top signals run in the spines, the hub and the channels on Metal2 to Metal5,
 with Metal3 and Metal5 carrying the horizontal runs at a pitch of 0.42 um. The
 west spine carries ``u_lane0`` and ``u_lane1`` (about 640 wires with control)
 and the west-edge interfaces (about 170), the east spine ``u_lane3`` (about
@@ -285,7 +285,8 @@ hierarchical Yosys run on the lane alone. The placed counts are standard cells
 after placement, repair and tie insertion, from the project's flow. The counts
 at 2 and 4 were taken before the lane number was registered and the SRAMs
 were enabled in scan capture. On that RTL the lane at 3 placed with 14,830
-cells and 347,423 um2; the table gives the current lane. Each step of the window moves the placed lane by about 2,200
+cells and 347,423 um2; the table gives the lane before the slew limit of
+0.6 ns, which took the placed lane at 3 to 16,373 cells and 368,731 um2. Each step of the window moves the placed lane by about 2,200
 cells and 47,000 um2, more than the 600 cells that the architecture expected,
 because every window line holds 512 bits of staged words with their clock
 gates and select. ``STAGE_LINES`` is therefore 3, which gives a lead of up to
@@ -295,3 +296,21 @@ The top's own logic has 10,081 cells after synthesis and 12,100 after
 placement, against the planned 14,000. The difference is in the input stage,
 the sequencer and the register file, which came out smaller than planned. No
 logic was added to reach the plan's size.
+
+RTL freeze
+----------
+
+The RTL is frozen. A later change needs a reason from a report, a review or a
+failing test, and the reason goes in its commit message. The outlines below
+come from the placed lane at 52% utilization and are fixed with the RTL.
+
+=========  ==================================================  ===============
+Level      Outline                                             Area
+=========  ==================================================  ===============
+pds_lane   rectangle, 1,715.52 x 1,088.64 um                   1,867,584 um2
+pds_top    L, 5,327.04 x 2,663.52 um less the notch            10,641,508 um2
+           2,663.52 x 1,331.76 um from (2,663.52, 1,331.76)
+=========  ==================================================  ===============
+
+The top's die is the bounding rectangle of 14,188,678 um2, and the notch of
+3,547,169 um2 holds nothing of this design.

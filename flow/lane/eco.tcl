@@ -49,5 +49,8 @@ close $report
 if {$worst_hold < 0.0} {
   error [format "hold missed by %.3f ns on the routed lane" [expr {-$worst_hold * 1e9}]]
 }
-write_db $build_dir/7_1_eco.odb
-puts "eco: hold met, wrote $build_dir/7_1_eco.odb unchanged"
+
+# Copy the routed database rather than write it again, because extraction
+# drops the routed wires' patches (Min_Area on Metal2 to Metal4)
+file copy -force $build_dir/7_route.odb $build_dir/7_1_eco.odb
+puts "eco: hold met, copied $build_dir/7_route.odb to 7_1_eco.odb"

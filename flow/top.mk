@@ -51,3 +51,49 @@ top-early: $(TOP)/4_place.odb
 # Floorplan, grid and scan targets on the placed top
 check-top-floorplan: $(TOP)/4_place.odb
 	TOP_ODB=$(TOP)/4_place.odb $(OPENROAD) tests/check_top_floorplan.tcl
+
+# Clock tree, routing and the final database, timed with the lane's views at
+# the slow and fast corners
+.PHONY: top-cts top-groute top-route top-final top-gds
+
+TOP_LANE_TIMING := $(TOP_LANE_VIEWS) $(LANE_VIEWS)/pds_lane_fast.lib
+
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+$(TOP)/5_cts.sha: $(TOP)/4_place.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/cts.tcl constraints/pds_top.func.sdc FORCE
+	$(hash_inputs)
+
+$(TOP)/5_cts.odb: $(TOP)/5_cts.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log | { grep --line-buffered -E '^(cts|check|platform):|^\[ERROR|^Error' || true; }
+
+$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl constraints/pds_top.func.sdc FORCE
+	$(hash_inputs)
+
+$(TOP)/6_groute.odb: $(TOP)/6_groute.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) $(OPENROAD) flow/top/groute.tcl 2>&1 | tee $(TOP)/logs/6_groute.log | { grep --line-buffered -E '^(groute|check|platform):|^\[ERROR|^Error' || true; }
+
+$(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl constraints/pds_top.func.sdc FORCE
+	$(hash_inputs)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) THREADS=$(THREADS) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
+
+$(TOP)/final.sha: $(TOP)/7_route.odb flow/platform.tcl flow/top/final.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	$(call run_logged,$(TOP_ENV) $(OPENROAD) flow/top/final.tcl,$(TOP)/logs/8_final.log)
+
+# Assembled GDS, with each lane's own layout
+TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/pds_lane.lef
+TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.py
+	$(call run_logged,$(STREAM) flow/stream.py pds_top $(TOP)/final.def $@ "$(TOP_LEFS)" "$(TOP_GDS)",$(TOP)/logs/8_stream.log)

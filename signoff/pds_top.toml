@@ -30,3 +30,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched at placement"
+
+# Stage sample hand-off into the core domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stage_capture.toggle"]
+reason = "the stage domain's toggle for each new sample, taken into core_clk by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stage_capture.held_sample", "u_stage_capture.held_tag", "u_stage_capture.held_forward"]
+reason = "the held sample stays unchanged until the next sample, at least 100 ns later, and the core loads it two core edges after the synchronized toggle shows it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, open only while the launching branch's clock is low"

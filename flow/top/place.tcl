@@ -87,8 +87,11 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 0 $library/$tie
 }
 
-# Repair slew, capacitance, fanout and long wires
+# Repair slew, capacitance, fanout and long wires. The Liberty limit of
+# 2.5 ns let the reset tree grow 1.5 ns slews and miss recovery by 0.9 ns
+# after the clock tree, so repair holds every net to 0.6 ns.
 estimate_parasitics -placement
+set_max_transition 0.6 [current_design]
 repair_design
 global_connect
 

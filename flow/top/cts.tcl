@@ -1,0 +1,136 @@
+# Top clock tree
+
+source flow/platform.tcl
+source flow/checks.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+set lane_views $::env(LANE_VIEWS)
+
+# Load the fast corner beside the session's slow one, with the lane's views
+read_liberty $lane_views/pds_lane_slow.lib
+foreach lib [dict get $corner_libs fast] {
+  if {[string match RM_* $lib]} {
+    read_liberty $::env(KIT_DIR)/$lib.lib
+  } else {
+    read_liberty $platform_dir/lib/$lib.lib
+  }
+}
+read_liberty $lane_views/pds_lane_fast.lib
+read_db $build_dir/4_place.odb
+read_flow_sdc constraints/pds_top.func.sdc
+foreach scene {slow fast} {
+  define_scene $scene -mode default -liberty [list {*}[dict get $corner_libs $scene] pds_lane_$scene]
+}
+puts "cts: scenes slow and fast"
+set_platform_rc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Build the tree on Metal4 and Metal5. Liberty's fanout limit of 8 holds on
+# clock nets too, so leaf clusters are 8 sinks at most. The trunk spans the
+# die, so the buffers stand 400 um apart on the upper layers. The lanes'
+# clock pins are plain sinks. Balanced with their views' insertion delay, the
+# tree put 40 delay buffers ahead of the AXI clock gate and clocked the AXI
+# registers 2.6 ns after the core's.
+set_wire_rc -clock -layer Metal5
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 400 -apply_ndr none -no_insertion_delay
+repair_clock_nets
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: tree built"
+
+# Measure the registers' mean arrival and each lane's clock pin, with the
+# lane's own insertion delay to its registers
+proc report_arrivals {stage file} {
+  set lines {}
+  set latencies [dict get [::clock_arrival::latencies pds_lane] core_clk]
+  foreach scene {slow fast} {
+    set times {}
+    dict for {pin corners} $latencies {
+      lappend times [dict get $corners $scene]
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend lines [format "%s %s registers: %d pins, mean %.3f ns, min %.3f, max %.3f" \
+      $stage $scene [llength $times] [expr {$mean * 1e9}] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}]]
+    foreach pin [get_pins u_lane*/core_clk] {
+      set vertex [lindex [$pin vertices] 0]
+      set arrival [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $scene]
+      lappend lines [format "%s %s %s: %.3f ns" $stage $scene [get_full_name $pin] [expr {$arrival * 1e9}]]
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line $lines {
+    puts "cts: $line"
+  }
+}
+report_arrivals tree $reports/5_cts_arrivals_tree.rpt
+write_db $build_dir/5_1_cts_tree.odb
+
+# Read the constraints again, so that the port budgets count from the built
+# tree's mean register arrival
+set ::clock_tree_built 1
+read_flow_sdc constraints/pds_top.func.sdc
+estimate_parasitics -placement
+
+# Repair setup, then hold, at both corners. Buffering is left out of setup
+# repair, because rebuffering stops with RSZ-2008 on the nets that span the
+# die.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -setup -setup_margin 0.1 -skip_buffering
+repair_timing -hold -hold_margin 0.05
+global_connect
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supply_pins
+estimate_parasitics -placement
+report_arrivals final $reports/5_cts_arrivals.rpt
+
+# Count the cells that repair added
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
+  }
+}
+set added_total [tcl::mathop::+ 0 {*}[dict values $added]]
+
+# Report timing at both corners with the built tree
+set lines {}
+foreach scene {slow fast} {
+  foreach side {max min} {
+    set worst [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    lappend lines [format "%s %s: worst slack %.3f ns, tns %.3f ns" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
+      [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+  }
+}
+lappend lines "repair added $added_total cells: $added"
+set channel [open $reports/5_cts_wns.rpt w]
+puts $channel [join $lines \n]
+close $channel
+foreach line $lines {
+  puts "cts: $line"
+}
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 3 > $reports/5_cts_latency_$scene.rpt
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/5_cts_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/5_cts_hold_$scene.rpt
+}
+report_cell_usage -file $reports/5_cts_cells.rpt
+
+write_db $build_dir/5_cts.odb
+puts "cts: wrote $build_dir/5_cts.odb"

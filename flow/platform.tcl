@@ -46,3 +46,17 @@ proc set_platform_rc {} {
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
 }
+
+# Extract the routed wires as sign-off does, with its via resistances, and
+# time them from a SPEF read back. Timed in the session that extracts them,
+# the wires lose their coupling capacitance (0.021 pF for a net that the SPEF
+# gives 0.108 pF).
+proc extract_platform_parasitics {spef} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}

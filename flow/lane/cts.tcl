@@ -52,6 +52,30 @@ repair_clock_nets
 set_propagated_clock [all_clocks]
 puts "cts: register tree built"
 
+# Split each tree buffer that drives more than 8 pins, the Liberty limit.
+# The tree builder left two branch buffers of the SRAM port clock with 16.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  $twin setLocation {*}[$inst getLocation]
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block [$net getName]_split]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach load [lrange [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads] [expr {[llength $loads] / 2}] end] {
+    $load disconnect
+    $load connect $twin_net
+  }
+  incr split
+}
+puts "cts: $split tree buffers split to 8 loads or fewer"
+
 # Hang each SRAM clock pin on a leaf buffer beside it, fed by one branch
 # buffer midway between the four
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]

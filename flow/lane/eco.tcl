@@ -22,8 +22,7 @@ foreach scene {slow fast} {
 set_platform_rc
 
 # Time the routed wires
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_platform_parasitics $reports/7_1_eco.spef
 set lines {}
 foreach scene {slow fast} {
   foreach side {max min} {

@@ -123,18 +123,20 @@ proc report_slacks {stage} {
 estimate_parasitics -global_routing
 set lines [report_slacks "global route"]
 
-# Repair setup and hold on the global routes, then route again. Setup keeps
-# 0.15 ns, because sign-off's slow corner takes 12% more wire capacitance than
-# the router's estimate. Hold keeps 0.15 ns too, because the port registers'
-# hold budget counts from the mean arrival, and the routed wires took 0.1 ns
-# more of it than the global routes. Repair inside an
-# incremental route made no progress in 7 minutes, while a second full route
-# takes seconds.
+# Repair slew, setup and hold on the global routes, then route again. Slew
+# keeps a fifth of each limit, because an SRAM data pin came out at 0.632 ns
+# against its 0.595 after routing. Setup keeps 0.4 ns, because sign-off read
+# 0.36 ns less than this stage's estimate on the worst path. Hold keeps
+# 0.15 ns, because the port registers' hold budget counts from the mean
+# arrival, and the routed wires took 0.1 ns more of it than the global routes.
+# Repair inside an incremental route made no progress in 7 minutes, while a
+# second full route takes seconds.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -setup -setup_margin 0.15
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.15
 global_connect
 detailed_placement

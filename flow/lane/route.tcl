@@ -91,8 +91,7 @@ write_db $build_dir/7_route.odb
 puts "route: wrote $build_dir/7_route.odb"
 
 # Report timing on the extracted routes at both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_platform_parasitics $reports/7_route.spef
 set lines {}
 foreach scene {slow fast} {
   foreach side {max min} {

@@ -29,31 +29,22 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put a diode beside each lane input and beside each gate that a lane drives.
-# The lane's abstract carries no antenna areas, so the router can't see a
-# long top wire's ratio at a gate inside the lane, nor at a top gate whose
-# driver is a lane's.
+# Put a diode beside each gate that a lane drives. The lane's abstract
+# carries no antenna areas, so the router can't see a long top wire's ratio
+# at a top gate whose driver is a lane's. With diodes beside the lanes'
+# inputs too, about 1,000 more cells stood in the rows at the pin windows,
+# and detailed routing still had 627 shorts after 11 iterations, so the
+# lanes' inputs have none.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "pds_lane"} continue
   foreach pin [$lane getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$pin isInputSignal]} {
-      set targets [list $pin]
-    } elseif {[$pin isOutputSignal]} {
-      set targets {}
-      foreach sink [$net getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          lappend targets $sink
-        }
-      }
-    } else {
-      continue
-    }
-    foreach target $targets {
-      lassign [$target getAvgXY] found x y
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$pin isOutputSignal]} continue
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      lassign [$sink getAvgXY] found x y
       set diode [odb::dbInst_create $block $diode_master lane_diode_$diodes]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
@@ -65,7 +56,7 @@ foreach lane [$block getInsts] {
 global_connect
 detailed_placement
 check_placement -verbose
-puts "groute: $diodes diodes at lane inputs and at gates that lanes drive"
+puts "groute: $diodes diodes at gates that lanes drive"
 
 # Route signals on Metal2 to Metal5 in the top's own region. The lanes'
 # abstracts block Metal1 to TopMetal1, so no wire crosses a lane. With the

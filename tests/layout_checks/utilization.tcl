@@ -1,15 +1,13 @@
 # Lane utilization
 
-set odb_file [expr {[info exists ::env(LANE_ODB)] ? $::env(LANE_ODB) : "build/pds_lane/final.odb"}]
+set odb_file [expr {[info exists ::env(LANE_ODB)] ? $::env(LANE_ODB) : "build/pds_lane/4_place.odb"}]
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Hold the lane within 50 to 54%. The floorplan sizes the core for 52% on the
-# placed lane to within one row pair (0.4 points). Two points are 36,600 um2,
-# about a tenth of the placed cell area, which is the growth that the clock
-# tree and the hold delay cells may add before the final lane.
+# Hold the placed lane within 0.5 points of 52%, as the floorplan check does.
+# The floorplan sizes the core to within one row pair (0.4 points).
 set target 52.0
-set lowest 50.0
-set highest 54.0
+set lowest 51.5
+set highest 52.5
 
 puts "check-utilization: reading $odb_file"
 if {![file isfile $odb_file] || [catch {read_db $odb_file} message]} {
@@ -57,8 +55,8 @@ if {$srams != 4 || $cells == 0 || $core_area <= 0} {
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 
 if {$utilization >= $lowest && $utilization <= $highest} {
-  puts [format "check-utilization: PASS, %.2f%% (target %.0f%%, held to %.0f to %.0f%%)" $utilization $target $lowest $highest]
+  puts [format "check-utilization: PASS, %.2f%% (target %.1f%%, held to %.1f to %.1f%%)" $utilization $target $lowest $highest]
   exit 0
 }
-puts [format "check-utilization: FAIL, %.2f%% (target %.0f%%, held to %.0f to %.0f%%)" $utilization $target $lowest $highest]
+puts [format "check-utilization: FAIL, %.2f%% (target %.1f%%, held to %.1f to %.1f%%)" $utilization $target $lowest $highest]
 exit 1

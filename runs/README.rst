@@ -6,7 +6,9 @@ Each row is one flow run that decided something. Timing is at the slow corner
 parasitics, and with ideal clocks up to placement. Hold after the clock tree
 is the worse of the slow and fast corners. Hold is negative at the lane
 before the clock tree because the SRAM input pins wait for their clock advance.
-Overflow and DRC counts come with routing, which no run has reached yet.
+Overflow counts come from global routing, DRC counts from the detailed
+router's own check and, where a sign-off run was made, the kit's deck.
+From run L8 on, timing is sign-off's own where a sign-off run was made.
 Cells count the placed standard cells, and cell area is OpenROAD's design area
 less the SRAMs or lanes.
 
@@ -113,7 +115,6 @@ less the SRAMs or lanes.
      - 12,100
      - 224,419
      - ``lane_stage_lines.rst``
-
    * - L6
      - lane on L5, clock tree, repair at slow and fast
      - clock tree
@@ -137,5 +138,96 @@ less the SRAMs or lanes.
      - not read
      - ``lane_cts_groute.rst``
 
+   * - L8
+     - lane on L7 with stitched chains, detailed route, GDS
+     - sign-off
+     - -0.043
+     - -0.043
+     - met
+     - 0
+     - 0
+     - 16,373 placed
+     - not read
+     - ``lane_route.rst``
+   * - L9
+     - lane, repair at 0.6 ns slew, buffered scan outputs
+     - detailed route
+     - not signed off
+     - not signed off
+     - -0.058 (fast, flow)
+     - 0
+     - 0
+     - 16,343 placed (52.96%)
+     - 368,069 placed
+     - ``lane_route.rst``
+   * - L10
+     - lane sized for 52%, 1,715.52 x 1,088.64 um
+     - sign-off
+     - -0.038
+     - -0.038
+     - +0.110 (fast)
+     - 0
+     - 9,834 Min_Area (patches lost), then 0
+     - 16,373 placed
+     - 368,731 placed
+     - ``lane_route.rst``
+   * - L11
+     - lane with SPEF timing in the flow, split tree buffers, slew repair at
+       global route
+     - sign-off
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit deck)
+     - 19,134 routed
+     - 462,685 routed
+     - ``lane_route.rst``
+   * - T4 to T8
+     - top clock tree trials
+     - clock tree
+     - +0.107 (T8)
+     - 0 (T8)
+     - +0.031 (T8, fast)
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - ``top_clock_tree.rst``
+   * - T9
+     - top on L10's views
+     - global route
+     - -0.597
+     - -7.088
+     - -0.392
+     - 14
+     - not routed
+     - 12,492 placed
+     - 228,008 placed
+     - ``top_route.rst``
+   * - T10
+     - top on L10's views, Metal2 and Metal3 derated less
+     - detailed route, stopped
+     - -0.683 (global route)
+     - -10.438 (global route)
+     - -0.263 (fast, global route)
+     - 0
+     - 508 markers after 13 iterations
+     - not read
+     - not read
+     - ``top_route.rst``
+   * - T11
+     - top on L11's views, no diodes at lane inputs
+     - detailed route, running
+     - -0.450 (global route)
+     - -5.366 (global route)
+     - -0.015 (fast, global route)
+     - 0
+     - 580 markers after 8 iterations
+     - not read
+     - not read
+     - ``top_route.rst``
+
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
-``pds_top_place.png``, drawn by ``make pictures``.
+``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
+is ``pds_lane_route.png``, drawn by ``make route-pictures``.

@@ -66,3 +66,42 @@ L10 also showed port hold misses after detailed routing (-0.058 ns at the
 fast corner, on the input registers of ``ln_``, ``pix_`` and ``il_``), which
 the global route estimate had met. A hold ECO stage on the routed database
 repairs them with the unchanged cells locked.
+
+L10 sign-off and L11
+--------------------
+
+Sign-off on L10 found three misses that the flow had not seen::
+
+    fail setup/func/slow_1p08V_125C: -0.038148 ns, u_reader.line_q[3]$_DFF_PN0_/Q to u_stage.g_running_line[0].g_running_class[1].even_q[54]$_DFF_PN0_/D
+    fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_1_0_0_u_banks.port_clk/X 16 (at most 8)
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_banks.g_bank[0].u_sram.u_high/A_DIN[54] 0.6319 ns (at most 0.5952)
+
+The flow had read +1.2 ns on the same path. Timed in the session that
+extracted them, the routed wires lost their coupling capacitance: a net of
+0.108 pF in the SPEF was timed as 0.021 pF. The flow now writes the SPEF and
+reads it back, as it does for the lane's timing views, which had been
+optimistic the same way. The two branch buffers are split after the tree is
+built, and global routing repairs slew with a fifth of each limit to spare
+and setup with 0.4 ns.
+
+=====================  ===================  ===================
+Sign-off figure        L10                  L11
+=====================  ===================  ===================
+Setup WNS, slow        -0.038 ns            +0.223 ns
+Hold WNS               +0.110 ns            +0.112 ns
+Fanout over 8          2 pins               0
+Slew over the limit    1 pin                0
+Checks passed          24                   26
+=====================  ===================  ===================
+
+L11 passes every check but ``rtl`` and ``mutants`` (open), and ``record``,
+which needs the run's figures in ``runs/signoff.csv``. The flow's own
+reading after routing was +0.440 ns at the slow corner, now within 0.22 ns
+of sign-off's.
+
+A hold repair on the routed lane was tried as an ECO stage, with the new
+cells legalized alone and the touched nets routed again incrementally. The
+router stopped on wires that it could not read back at off-grid SRAM and port
+pins (``DRT-1010 Unsupported non-orthogonal wire``), and once those nets were
+routed again too it started from 257,231 markers. The stage now only checks
+hold and passes the database on, and global routing keeps 0.15 ns of hold.

@@ -46,3 +46,13 @@ reason = "the held sample stays unchanged until the next sample, at least 100 ns
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, open only while the launching branch's clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "every write writes the whole register, so the byte strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every response is OKAY"

@@ -15,39 +15,54 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Placed top level: three lanes in the south arm, one in the north-west quadrant, the hub at the inner corner, and the notch at the north-east](runs/pds_top_place.png)
+![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
-The design is **not signed off**. Both levels are placed at full size on
-their floorplans, and the lane has its clock tree and a global route without
-overflow. Detailed routing, the top's clock tree, the GDS and the full
-sign-off run are not done yet.
+The design is **not signed off**. The lane is routed to GDS and its full
+sign-off run passes every check but two: the RTL comparison and the mutants.
+The top is placed, clock-tree built and globally routed on the routed lane's
+views, and its detailed route and GDS are not clean yet, so the top has no
+full sign-off run. `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
-Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates and the
-specification's uncertainty, after placement with estimated parasitics and
-ideal clocks. Runs are listed in `runs/README.rst`.
+Sign-off timing is at the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+corners with extracted parasitics, 5% derates and the specification's
+uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | placed: lane WNS +1.053 ns, top WNS +0.045 ns, TNS 0 at both | L5 and T3, 75e1172 |
-| Core clock, lane after global route | 8.695 ns, hold also at fast | setup WNS +0.387 ns, hold WNS +0.058 ns (fast), TNS 0 | L7, 5a13a30 |
-| Lane global route overflow | none | 0 | L7, 5a13a30 |
-| Line latency | at most 12 core cycles | 10 in every bench run | bench, 52bd8fe |
-| Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload`, 52bd8fe |
-| Underrun cycles | 0 | 0 | bench `test=workload`, 52bd8fe |
-| Pixels per cycle over a pass | 4.0 (see open items) | 3.796 | bench `test=workload`, 52bd8fe |
-| Line and branch coverage | 90% | 100% and 100% at the top | `signoff --only coverage`, 52bd8fe |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20, lane 24 of 30 and 19 of 20 | `signoff --only mutants`, 52bd8fe |
-| Lane utilization | 52% | 52.0% (1,715.52 x 1,065.96 um) | L5, 75e1172 |
-| Lane size | about 15,000 cells | 15,052 placed, `STAGE_LINES` 3 | L5, 75e1172 |
-| Top's own size | about 14,000 cells | 12,100 placed | T3, 75e1172 |
-| SRAMs | 16 | 16 | L5 |
-| Plain channels | at most 90 um | 60.48 um | T3, 75e1172 |
-| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um | T3, 75e1172 |
-| Static IR drop | 3% per rail (1.5% lane, 1.5% top) | not measured | |
-| Flat timing, both modes and corners, extracted | clean | not run (no routing yet) | |
-| DRC and LVS | clean | not run (no GDS yet) | |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L11 sign-off, c6e0b89 |
+| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L11 sign-off, c6e0b89 |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L11 sign-off, c6e0b89 |
+| Lane gate simulation | every bench run on both netlists | 24 of 24 | L11 sign-off, c6e0b89 |
+| Core clock, top | 8.695 ns | after global route (flow estimate): setup WNS -0.450 ns, hold WNS -0.015 ns (fast) | T11, 90d6f27 |
+| Top global route overflow | none | 0 | T11, 90d6f27 |
+| Top detailed route | no marker | 580 markers after 8 iterations, still running at this landing | T11, 90d6f27 |
+| Line latency | at most 12 core cycles | 10 in every bench run | L11 sign-off |
+| Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
+| Underrun cycles | 0 | 0 | bench `test=workload` |
+| Pixels per cycle over a pass | 4.0 (see open items) | 3.796 | bench `test=workload` |
+| Line and branch coverage | 90% | 100% and 100% at the top | `signoff --only coverage`, in CI |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20, lane 24 of 30 and 19 of 20 | `signoff --only mutants`, 52bd8fe; lane again in L11 |
+| Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | L11, c6e0b89 |
+| Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
+| Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
+| SRAMs | 16 | 16 | L11 |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T11 |
+| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T11 floorplan |
+| Scan chains | every chain flushed | 20 chains, 17,974 flops, on T11's global-routed top with L11's lane | `make scan-flush-top` |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on T11's global-routed top with L11's lane | `make reset-sim` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | not run on a top GDS | |
+| Flat timing, both levels | clean | not run (no extracted top) | |
+
+## RTL freeze
+
+The RTL is frozen at commit 1efdffc and has not changed since. The lane
+outline is 1,715.52 x 1,088.64 um (1,867,584 um2), which gives 51.89%
+utilization on the placed lane, and the top's L outline is 5,327.04 x
+2,663.52 um less the north-east notch of 2,663.52 x 1,331.76 um, 10,641,508
+um2. `doc/plan.rst` ("RTL freeze") gives the same figures. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Open items
 
@@ -62,8 +77,27 @@ These are listed in `signoff/pending` with their figures.
   of 26. Each survivor was read, and none changes what is seen at the ports
   with a protocol-compliant master: `signoff/pending` gives the argument for
   each.
-- Detailed routing, the top's clock tree, GDS, hand-off views, flat timing,
-  IR drop, scan chain stitching and the full sign-off run at both levels.
+- The lane's RTL comparison (`rtl`) fails. It finds `u_reader.candidate_slot_q`
+  different from the RTL, and 2,949 registers unmatched. Equivalence with the
+  synthesized netlist (`equiv`) passes, and so do all 24 gate simulations,
+  so the difference lies between the RTL and synthesis. Its cause is not
+  found yet. Synthesis merged some registers that the RTL keeps apart
+  (`u_reader.position_q` bits 1 and 3 have no flop of their own).
+- The top has no clean detailed route, no GDS and no sign-off run. Most
+  markers lie at the inner corner of the L, around the fenced interleave
+  network, where hold repair also put most of its 1,900 delay cells on the
+  lanes' input paths, because the lanes' registers are clocked about 2 ns
+  after the top's. Setup misses by 0.450 ns after global route on the
+  tracker's arithmetic. `runs/top_route.rst` gives the figures and the next
+  steps. Flat timing, the TopMetal2 check on the assembled layout and the IR
+  drop of both levels added wait for the top's layout.
+- Hold is not repaired on the routed lane. A repair with an incremental
+  route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
+  global routing keeps 0.15 ns of hold and a stage after routing stops the
+  flow on any hold miss. The sign-off run of L11 met hold by 0.112 ns.
+- The top's diodes stand only beside the top gates that the lanes drive. The
+  lanes' inputs have none, and the lanes' abstract carries no antenna areas,
+  so a long top wire into a lane pin is not checked for its antenna ratio.
 
 ## Using the repository
 
@@ -78,23 +112,33 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels (with coverage at the top), the
-lane and the top through placement with their floorplan checks
-(`tests/check_floorplan.tcl`, `tests/check_top_floorplan.tcl`), and
-`signoff run --early` on both placed levels, and ends with a line
+It runs `signoff run --only lock,design,bench,mutants` at both levels (with
+coverage at the top), the lane and the top through placement with their
+floorplan and scan chain checks (`tests/check_floorplan.tcl`,
+`tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
+levels, and the TopMetal2 check on its own test layouts, and ends with a line
 `N passed, N failed`. `.ci/run` checks the tools and calls it.
 
-Other targets: `make place` and `make top-place` build the placed levels, and
-`make cts groute` takes the lane on through its clock tree and global route
-stage by stage, rerunning a stage only when the content of its inputs
-changes; `make views` writes the lane's abstract and timing views;
-`make pictures` draws the placed levels into `runs/`. Set `THREADS` to pin
-the thread count.
+`make signoff` builds both levels to GDS, runs `signoff run` on each, and
+then the project's own checks for what the command does not measure. It
+takes hours and runs outside CI.
+
+| Target | What it does |
+|---|---|
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views` | the lane by stage, each rerun only when the content of its inputs changes |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final`, `top-gds` | the top by stage, on the lane's views |
+| `make scan-flush` | shifts a pattern through every scan chain of both netlists (`tests/scan_flush/`) |
+| `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
+| `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |
+| `make layout-checks` | lane utilization, channel widths, TM2.bR, clock-path slew and the IR drop of both levels added (`tests/layout_checks/`) |
+| `make pictures`, `route-pictures` | layout pictures for `runs/` |
+
+Set `THREADS` to pin the thread count.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks |
+| `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |
 | `signoff/` | sign-off configurations, locked limits and open items |

@@ -57,7 +57,7 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1efdffc and has not changed since. The lane
+The RTL is frozen. It last changed in commit 75e1172, on which runs L5, T3 and every later run were made. The lane
 outline is 1,715.52 x 1,088.64 um (1,867,584 um2), which gives 51.89%
 utilization on the placed lane, and the top's L outline is 5,327.04 x
 2,663.52 um less the north-east notch of 2,663.52 x 1,331.76 um, 10,641,508

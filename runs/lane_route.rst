@@ -94,8 +94,9 @@ Slew over the limit    1 pin                0
 Checks passed          24                   26
 =====================  ===================  ===================
 
-L11 passes every check but ``rtl`` and ``mutants`` (open), and ``record``,
-which needs the run's figures in ``runs/signoff.csv``. The flow's own
+L11 passes every check but ``rtl`` and ``mutants``, both listed in
+``signoff/pending``, so a second full run with ``--record``, which wrote
+``runs/signoff.csv``, ended SIGNOFF OPEN (26 passed). The flow's own
 reading after routing was +0.440 ns at the slow corner, now within 0.22 ns
 of sign-off's.
 

@@ -18,7 +18,8 @@ L-shaped outline.
 ![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
 The design is **not signed off**. The lane is routed to GDS and its full
-sign-off run passes every check but two: the RTL comparison and the mutants.
+sign-off run (L11) ends SIGNOFF OPEN: every check passes but two, the RTL
+comparison and the mutants, which `signoff/pending` lists.
 The top is placed, clock-tree built and globally routed on the routed lane's
 views, and its detailed route and GDS are not clean yet, so the top has no
 full sign-off run. `signoff/pending` lists every miss with its figure.

@@ -59,8 +59,8 @@ check lane-early signoff_early signoff/pds_lane.toml build/pds_lane/4_place.odb 
 # Top flow through placement on the lane's views, its floorplan targets and
 # its constraints
 check lane-views make views LANE_VIEW_SOURCE=4_place THREADS="$threads"
-check top-place make top-place THREADS="$threads"
-check top-floorplan make check-top-floorplan THREADS="$threads"
+check top-place make top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
+check top-floorplan make check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
 check top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb top-early
 
 # The TopMetal2 check against its own bad and good layouts

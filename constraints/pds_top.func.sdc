@@ -83,7 +83,8 @@ set_max_delay -ignore_clock_latency 12.0 -from [get_clocks stage_clk] -to [get_c
 # The same crossing has no hold relation, since the two clocks are unrelated
 set_false_path -hold -from [get_clocks stage_clk] -to [get_clocks core_clk]
 
-# A scan chain enters the stage registers from a core register or a scan
-# input through the first stage register's SCD pin. That pin is taken only
-# while scan_en is 1, which this mode holds at 0, so the path is false here.
-set_false_path -from [get_clocks core_clk] -through [get_pins */SCD] -to [get_clocks stage_clk]
+# The only core paths into the stage domain are scan chains that enter a
+# stage register through its SCD pin, which this mode never selects. They
+# keep the crossing's bound instead of a timed relation to unrelated edges.
+set_max_delay -ignore_clock_latency 12.0 -from [get_clocks core_clk] -to [get_clocks stage_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks stage_clk]

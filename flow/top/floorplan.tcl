@@ -12,6 +12,7 @@ read_lef $lane_views/pds_lane.lef
 read_liberty $lane_views/pds_lane_$corner.lib
 read_verilog $build_dir/1_synth.v
 link_design pds_top
+read_checked_sdc constraints/pds_top.func.sdc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,9 +33,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: $scan_flops of $flops flops are scan flops"
-
-# Read the constraints once the scan flops are in, since they name SCD pins
-read_checked_sdc constraints/pds_top.func.sdc
 
 # Find the four lanes
 set lanes {}

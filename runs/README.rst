@@ -218,12 +218,12 @@ less the SRAMs or lanes.
      - ``top_route.rst``
    * - T11
      - top on L11's views, no diodes at lane inputs
-     - detailed route, running
-     - -0.450 (global route)
-     - -5.366 (global route)
-     - -0.015 (fast, global route)
+     - sign-off
+     - -0.332
+     - -1.184
+     - -0.039 (fast)
      - 0
-     - 580 markers after 8 iterations
+     - 0 (router); kit deck in ``top_route.rst``
      - not read
      - not read
      - ``top_route.rst``

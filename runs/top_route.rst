@@ -45,15 +45,50 @@ Detailed route markers      T10         T11
 Iteration 0                 13,462      14,946
 Iteration 3                 not read    7,022
 Iteration 7                 not read    580
+Iteration 14                stopped     1
+Last iteration              stopped     0
 ==========================  ==========  ==========
 
-Figures at the end of T11 global routing, slow corner: setup WNS -0.450 ns
-(TNS -5.366 ns), hold WNS -0.015 ns at the fast corner. The worst setup paths
-run from ``u_tracker.expected`` and ``u_regfile.line_pitch`` into the
-tracker's threshold and line offset registers.
+T10 was stopped at 508 markers after 13 iterations to free the machine for
+T11, which reached no marker after its last iteration. Two rounds of antenna
+repair followed (5 nets, then none). With the flow's extraction read back
+from its SPEF, the routed T11 reads setup WNS -0.315 ns (TNS -0.669 ns) at the
+slow corner and hold WNS -0.094 ns (TNS -0.971 ns) at the fast corner. The
+make run that built T11 was stopped while the router worked, so its final
+database and GDS were written afterwards by ``flow/top/final.tcl`` and
+``flow/stream.py``, run by hand with the arguments that ``flow/top.mk``
+gives them.
 
-The next steps are a lower density for the inner-corner fence, clocking the
+T11 sign-off
+------------
+
+``signoff run signoff/pds_top.toml`` on T11 passed equivalence, the RTL
+comparison, crossings, placement, routing, antennas, the grid, IR drop,
+power, coverage, the bench and all 24 gate simulations, and missed::
+
+    fail setup/func/slow_1p08V_125C: -0.33243 ns, u_tracker.expected[4]$_DFFE_PN0P_/Q to u_tracker.line_offset[21]$_DFF_PN0_/D; 10 of 4609 endpoints miss, by 1.184 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.039009 ns, u_interleave.return_data[404]$_DFF_PN0_/Q to u_interleave.g_word[3].value[20]$_DFF_PN0_/D; 17 of 4602 endpoints miss
+    fail output_setup/func/slow_1p08V_125C: -0.27115 ns, u_lane3/scan_out[2] to scan_out[14]
+    fail slew/func/slow_1p08V_125C: 10 pins over; worst u_clocks.u_stage_mux.u_cell/S 3.567 ns (at most 2.507)
+    fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_0_u_interleave.g_word[0].u_gate.gated_clk/X 32 (at most 8)
+    fail slew/func/typ_1p20V_25C: 174.44 ps (at most 150), u_clocks.u_core_reset.stage1$_DFF_PN0_/CLK
+    fail input_delay/func: stg_rst_n, stg_sample[0] ... [-0.8187, 39.18] ns against the mean clock arrival
+
+``lvs`` stopped on the lane (``nothing shows that this macro is clean``),
+because no lane run on that GDS stood under ``build/signoff`` when the top's
+run started. The lane's run on the same GDS (L11) passes ``drc`` and ``lvs``.
+The causes, as far as read: the select pins of the stage clock mux and of
+the stage reset's bypass mux, both on ``test_mode``, and the antenna diodes
+beside them see slews of 3.49 to 3.57 ns. The flow holds ``test_mode`` by
+case analysis, and repair leaves constant nets alone, as it did with
+``scan_en`` before; the tree builder gave each interleave clock gate a root buffer with
+32 loads, as it did in the lane before the split; the tracker's arithmetic
+lost 0.3 ns between global route and sign-off.
+
+The next steps are the same treatment for ``test_mode`` as for ``scan_en``,
+the split of overloaded tree buffers at the top, setup repair with buffering
+at global route, a lower density for the inner-corner fence, and clocking the
 lanes ahead of the top's registers by part of their insertion delay so that
-the lane inputs need fewer delay cells, and setup repair with buffering at
-global route. Not run here: the top's GDS, its sign-off run, flat timing and
-the TopMetal2 check on the assembled layout.
+the lane inputs need fewer delay cells. Flat timing (``make flat-timing``)
+misses by up to 1.7 ns, worst on the core reset into the lanes, which the
+top's own run can't see through the lanes' views.

@@ -223,7 +223,7 @@ less the SRAMs or lanes.
      - -1.184
      - -0.039 (fast)
      - 0
-     - 0 (router); kit deck in ``top_route.rst``
+     - 0 (router); kit deck not finished
      - not read
      - not read
      - ``top_route.rst``

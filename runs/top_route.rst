@@ -76,7 +76,11 @@ power, coverage, the bench and all 24 gate simulations, and missed::
 
 ``lvs`` stopped on the lane (``nothing shows that this macro is clean``),
 because no lane run on that GDS stood under ``build/signoff`` when the top's
-run started. The lane's run on the same GDS (L11) passes ``drc`` and ``lvs``.
+run started. After the lane's run on the same GDS (L11, SIGNOFF OPEN), a run
+with ``--only lvs,levels`` passed LVS in 365 s and left ``levels`` open. The
+static drop of the top, fed at its TopMetal2 pins on the west and south
+edges, is 0.19% on VDD and 0.91% on VSS. The kit's DRC deck on the top had
+run for over 40 minutes without a result when these records were written.
 The causes, as far as read: the select pins of the stage clock mux and of
 the stage reset's bypass mux, both on ``test_mode``, and the antenna diodes
 beside them see slews of 3.49 to 3.57 ns. The flow holds ``test_mode`` by

@@ -56,7 +56,8 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T11 with L11 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T11 |
 | Flat timing, both levels | clean | func slow setup -1.557 ns, hold -1.699 ns; see `signoff/pending` | `make flat-timing`, T11 with L11 |
-| Static IR drop, both levels added | 3% per rail | lane 0.038% (VSS), 0.031% (VDD); top in `make check-ir` | L11, T11 sign-off |
+| Static IR drop, both levels added | 3% per rail | VSS 0.91% + 0.038%, VDD 0.19% + 0.031% (top + lane, from each run's `ir` logs) | L11, T11 sign-off |
+| Top LVS | clean | passed (`--only lvs,levels`, after the lane's run on the same GDS) | T11 |
 
 ## RTL freeze
 
@@ -100,9 +101,14 @@ These are listed in `signoff/pending` with their figures.
   scripts, because the make run that built T11 was stopped during detailed
   routing. The SDC changed after T11 (the bound on scan paths into the stage
   registers), so a rebuild from this commit gives a new top run.
-- The top's sign-off run reports the lane as not yet shown clean in `lvs`,
-  because it found no lane run on that GDS when it started. The lane's run on
-  the same GDS (L11) passes `drc` and `lvs`.
+- The top's full sign-off run reported the lane as not yet shown clean in
+  `lvs`, because it found no lane run on that GDS when it started. Run again
+  with `--only lvs,levels` after the lane's run, the top's LVS passes and
+  `levels` is open, as the lane's run is OPEN.
+- `make check-ir` adds the two levels' drops from their `report.json`. The
+  top's full run was still in its DRC deck when this landing was made, so its
+  report had not been written, and the sum in the table was read from the
+  `ir` logs of both runs.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the

@@ -89,3 +89,9 @@ reason = "scan flops are swapped in and stitched at placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, open only while the launching branch's clock is low"
+
+# Registers that synthesis merged with an equal one. The rtl check pairs
+# neither flop with them, so what they feed rests on its random runs.
+[[retimed]]
+registers = ["u_reader.position_q", "u_stage.held_q", "u_banks.track_valid_q"]
+reason = "Yosys keeps one flop for registers with equal inputs and resets. Each slot's high position bit is the same function of the window base as another slot's low bit. In held_q, the odd entry's valid bit and word-number bit are both cleared on start and set by every odd word. track_valid_q's first stage takes read_valid, as the reader's issued_last_q does."

@@ -38,6 +38,99 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 400 -apply_ndr none -no_insertion_delay
 repair_clock_nets
+
+# Split each tree buffer that drives more than 8 pins, the Liberty limit,
+# into buffers of 8 loads each, side by side. The tree builder left the root
+# buffers of the interleave's word clock gates with 32.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set name [$inst getName]_split[expr {$first / 8}]
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_split[expr {$first / 8}]]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      $load disconnect
+      $load connect $twin_net
+    }
+  }
+  incr split
+}
+puts "cts: $split tree buffers split to 8 loads or fewer"
+
+# Give registers far from their tree buffer a leaf buffer beside them. The
+# reset synchronizer's two flops hung on a branch buffer 1 mm away, and their
+# clock pins saw 174 ps of slew at the typical corner. Buffering every long
+# tree wire instead put the registers 1 ns later.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] || [[[$pin getInst] getMaster] isBlock]} continue
+    if {[string match clkbuf_* [[$pin getInst] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} {
+      lappend far $pin
+    }
+  }
+  while {[llength $far]} {
+    lassign [[lindex $far 0] getAvgXY] found x y
+    set group {}
+    set rest {}
+    foreach pin $far {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) <= 100 * $dbu && [llength $group] < 8} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set far $rest
+    set leaf [odb::dbInst_create $block $leaf_master clkleaf_$leaves]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block clkleaf_$leaves]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    incr leaves
+  }
+}
+puts "cts: $leaves leaf buffers for registers over 300 um from their tree buffer"
+set crowded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] > 8} {
+    incr crowded
+    puts "cts: [$net getName] still drives [llength $loads] pins"
+  }
+}
+puts "cts: $crowded clock nets over 8 loads"
 set_propagated_clock [all_clocks]
 global_connect
 detailed_placement

@@ -111,13 +111,22 @@ proc report_slacks {stage} {
 estimate_parasitics -global_routing
 set lines [report_slacks "global route"]
 
-# Repair on the global routes, then route again
+# Repair on the global routes, then route again. Slew keeps a fifth of the
+# 0.6 ns that placement held, because a lane's scan_out pin drove 0.24 pF of
+# top wire with a 0.75 ns slew and missed its output budget by 0.27 ns after
+# routing. Setup keeps 0.2 ns and hold 0.08 ns. With 0.05 ns each, sign-off
+# of run T11 still missed setup by 0.33 ns and hold by 0.04 ns, and scan
+# mode's output hold counts from a later mean arrival than this mode's.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -setup -setup_margin 0.05 -skip_buffering
-repair_timing -hold -hold_margin 0.05
+set_max_transition 0.6 [current_design]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0.2 -skip_buffering
+repair_timing -hold -hold_margin 0.08
 global_connect
 detailed_placement
 check_placement -verbose

@@ -26,6 +26,40 @@ source flow/scan_stitch.tcl
 scan_stitch {16 17 18 19} $build_dir/reports/scan_chains.rpt
 global_connect
 
+# Buffer each lane's scan_out at its pin. The chains cross the die from lane
+# to lane, and the lane's own output buffer, left with 0.24 pF of top wire,
+# took 4 ns and missed the output budget of scan_out[14] by 0.27 ns.
+set scan_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set scan_buffers 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "pds_lane"} continue
+  foreach pin [$lane getITerms] {
+    if {![string match scan_out* [[$pin getMTerm] getName]]} continue
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lassign [$pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $scan_buffer [$lane getName]_[[$pin getMTerm] getName]_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [lmap other [$net getITerms] {expr {$other ne $pin ? $other : [continue]}}]
+    set ports [$net getBTerms]
+    set buffered [odb::dbNet_create $block [$net getName]_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    foreach port $ports {
+      $port disconnect
+      $port connect $buffered
+    }
+    incr scan_buffers
+  }
+}
+puts "place: $scan_buffers lane scan outputs buffered at the pin"
+global_connect
+
 # Dissolve the fence once the cells are placed. The detailed placer fails
 # its own region check on every member even when all lie inside (DPL-0008),
 # and with the members taken out it moves every cell out of the region, so
@@ -89,10 +123,14 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 
 # Repair slew, capacitance, fanout and long wires. The Liberty limit of
 # 2.5 ns let the reset tree grow 1.5 ns slews and miss recovery by 0.9 ns
-# after the clock tree, so repair holds every net to 0.6 ns.
+# after the clock tree, so repair holds every net to 0.6 ns. test_mode is
+# freed meanwhile, because repair skips a net held constant, and unbuffered
+# it reached its far pins with a 3.6 ns slew.
 estimate_parasitics -placement
 set_max_transition 0.6 [current_design]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 global_connect
 
 # Size for setup. Buffering is left out, because rebuffering stops with

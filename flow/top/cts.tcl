@@ -67,10 +67,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $split tree buffers split to 8 loads or fewer"
 
-# Give registers far from their tree buffer a leaf buffer beside them. The
-# reset synchronizer's two flops hung on a branch buffer 1 mm away, and their
-# clock pins saw 174 ps of slew at the typical corner. Buffering every long
-# tree wire instead put the registers 1 ns later.
+# Give each sink over 300 um from its tree buffer a leaf buffer beside it,
+# lanes and tree buffers aside. The reset synchronizer's two flops hung on a
+# branch buffer 1 mm away, and their clock pins saw 174 ps of slew at the
+# typical corner. Buffering every long tree wire instead put the registers
+# 1 ns later.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set leaves 0
@@ -120,7 +121,7 @@ foreach net [$block getNets] {
     incr leaves
   }
 }
-puts "cts: $leaves leaf buffers for registers over 300 um from their tree buffer"
+puts "cts: $leaves leaf buffers for sinks over 300 um from their tree buffer"
 set crowded 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -136,6 +137,58 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 puts "cts: tree built"
+
+# Move the AXI clock gate up the core tree until the AXI registers' mean
+# arrival meets the core registers'. Hung on a leaf, the gate clocked the
+# AXI registers 0.4 ns after the core's at the slow corner, and the register
+# file's paths into the tracker missed setup by that much. The slow corner
+# alone is read, because with both corners loaded the gated clock takes the
+# slow latency up to the gate at the fast corner too.
+proc mean_arrival {clock} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies pds_lane] $clock] {
+    lappend times [dict get $corners slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc net_arrival {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      return [dict get [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise] core_clk slow]
+    }
+  }
+  return ""
+}
+set gate_clock [[$block findInst u_clocks.u_axi_gate.u_cell] findITerm CLK]
+set lag [expr {[mean_arrival axi_clk] - [mean_arrival core_clk]}]
+set net [$gate_clock getNet]
+set target [expr {[net_arrival $net] - $lag}]
+set best $net
+while {1} {
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+  set net [[[$driver getInst] findITerm A] getNet]
+  set arrival [net_arrival $net]
+  if {$arrival eq ""} break
+  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+  if {$loads < 8 && abs($arrival - $target) < abs([net_arrival $best] - $target)} {
+    set best $net
+  }
+  if {$arrival < $target} break
+}
+if {$best ne [$gate_clock getNet]} {
+  $gate_clock disconnect
+  $gate_clock connect $best
+  estimate_parasitics -placement
+}
+puts [format "cts: AXI gate on %s, AXI registers %.3f ns after the core's, %.3f ns before the move" \
+  [$best getName] [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] [expr {$lag * 1e9}]]
 
 # Measure the registers' mean arrival and each lane's clock pin, with the
 # lane's own insertion delay to its registers
@@ -173,15 +226,14 @@ set ::clock_tree_built 1
 read_flow_sdc constraints/pds_top.func.sdc
 estimate_parasitics -placement
 
-# Repair setup, then hold, at both corners. Buffering is left out of setup
-# repair, because rebuffering stops with RSZ-2008 on the nets that span the
-# die.
+# Repair setup at both corners. Buffering is left out, because rebuffering
+# stops with RSZ-2008 on the nets that span the die. Hold is left to global
+# route, where it is repaired at the fast corner alone.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -setup -setup_margin 0.1 -skip_buffering
-repair_timing -hold -hold_margin 0.05
 global_connect
 
 # Legalize

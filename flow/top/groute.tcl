@@ -114,9 +114,9 @@ set lines [report_slacks "global route"]
 # Repair on the global routes, then route again. Slew keeps a fifth of the
 # 0.6 ns that placement held, because a lane's scan_out pin drove 0.24 pF of
 # top wire with a 0.75 ns slew and missed its output budget by 0.27 ns after
-# routing. Setup keeps 0.2 ns and hold 0.08 ns. With 0.05 ns each, sign-off
-# of run T11 still missed setup by 0.33 ns and hold by 0.04 ns, and scan
-# mode's output hold counts from a later mean arrival than this mode's.
+# routing. Setup keeps 0.2 ns, because with 0.05 ns sign-off of run T11
+# still missed it by 0.33 ns. Hold is repaired next, in a session of the fast
+# corner alone.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -126,7 +126,6 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.2 -skip_buffering
-repair_timing -hold -hold_margin 0.08
 global_connect
 detailed_placement
 check_placement -verbose
@@ -139,7 +138,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "groute: repair added $added"
-lappend lines "repair added $added" {*}[report_slacks "after repair"]
+lappend lines "repair added $added" {*}[report_slacks "after setup repair"]
 set report [open $reports/6_groute_wns.rpt w]
 puts $report [join $lines \n]
 close $report
@@ -148,8 +147,8 @@ foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/6_groute_hold_$scene.rpt
 }
 
-write_db $build_dir/6_groute.odb
-puts "groute: wrote $build_dir/6_groute.odb"
+write_db $build_dir/6_1_groute.odb
+puts "groute: wrote $build_dir/6_1_groute.odb"
 
 # Stop on overflow, which detailed routing would not clear
 if {$total_overflow > 0} {

@@ -108,6 +108,14 @@ timed and need no synchronizer. The AXI4-Lite ports are timed against
 which is held in its register and loaded by the core two edges after its
 toggle is synchronized. That path is bounded by a maximum delay.
 
+At the top, the AXI clock gate is hung on the core tree at the branch whose
+arrival brings the AXI registers' mean arrival within about 0.15 ns of the
+core registers' at the slow corner. Hung on a leaf, the gate clocked the AXI
+registers 0.36 ns late, and the register file's paths into the tracker's
+arithmetic lost that much. Hold at the top is repaired with the fast corner
+alone loaded, because with both corners in one session the gated clock takes
+the slow corner's latency up to its gate at the fast corner too.
+
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer of its own domain. In ``test_mode`` each reset comes from its pin
 past the synchronizer, so that no scan flop drives a reset during shift.

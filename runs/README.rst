@@ -227,6 +227,28 @@ less the SRAMs or lanes.
      - not read
      - not read
      - ``top_route.rst``
+   * - L12
+     - lane rebuilt from a clean checkout (0d145ec), same layout as L11
+     - sign-off
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit deck)
+     - 19,134 routed
+     - 462,685 routed
+     - ``lane_rtl_check.rst``
+   * - T12a to T12j
+     - top repair trials on L11's views
+     - global route
+     - -0.160 (i)
+     - not read
+     - +0.040 (i, fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_repair.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11

@@ -18,8 +18,8 @@ Sign-off of T11 left the top with these misses, each traced to the flow:
 - Hold -0.039 ns at the fast corner inside the interleave register, and
   -0.054 ns in scan mode on ``blk_dwell[5]``.
 
-Trials
-------
+Trials (T12a to T12j)
+----------------------
 
 Each trial ran the top from placement (or from the clock tree) to global
 route on the L11 views, with 4 or 6 threads. Figures are the flow's own at

@@ -18,12 +18,15 @@ L-shaped outline.
 ![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have a
-full sign-off run. The lane's (L11) ends SIGNOFF OPEN: every check passes
-but the RTL comparison and the mutants, which `signoff/pending` lists. The
-top's (T11) passes equivalence, the RTL comparison, crossings, routing,
-antennas, the grid, IR drop and every gate simulation, and misses timing,
-electrical and clock-slew limits, which `signoff/pending` lists with their
-figures.
+full sign-off run. The lane's latest (L12, rebuilt from a clean checkout)
+ends SIGNOFF OPEN: every check passes but the mutants, which
+`signoff/pending` lists. The top's latest complete sign-off (T11) passes
+equivalence, the RTL comparison, crossings, routing, antennas, the grid, IR
+drop and every gate simulation, and misses timing, electrical and clock-slew
+limits, which `signoff/pending` lists with their figures. The flow changes
+made for those misses (`runs/top_repair.rst`) were tried to global route and
+are in the top's rebuilds T12 and T13, which had not finished detailed
+routing when this was written.
 
 ## Targets and results
 
@@ -33,10 +36,11 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L11 sign-off, c6e0b89 |
-| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L11 sign-off, c6e0b89 |
-| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L11 sign-off, c6e0b89 |
-| Lane gate simulation | every bench run on both netlists | 24 of 24 | L11 sign-off, c6e0b89 |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L12 sign-off, 0d145ec (L11, c6e0b89, the same) |
+| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L12 sign-off, 0d145ec |
+| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L12 sign-off, 0d145ec |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L12 sign-off, 0d145ec |
+| Lane gate simulation | every bench run on both netlists | 24 of 24 | L12 sign-off, 0d145ec |
 | Core clock, top | 8.695 ns | setup WNS -0.332 ns (slow), hold WNS -0.039 ns (fast), output setup -0.271 ns | T11 sign-off, 90d6f27 |
 | Top global route overflow | none | 0 | T11, 90d6f27 |
 | Top detailed route, antennas | no marker | 0 markers, 0 antenna nets; sign-off `routing` and `antenna` pass | T11, 90d6f27 |
@@ -45,7 +49,7 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Underrun cycles | 0 | 0 | bench `test=workload` |
 | Pixels per cycle over a pass | 4.0 (see open items) | 3.796 | bench `test=workload` |
 | Line and branch coverage | 90% | 100% and 100% at the top | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20, lane 24 of 30 and 19 of 20 | `signoff --only mutants`, 52bd8fe; lane again in L11 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20, lane 24 of 30 and 19 of 20 | `signoff --only bench,mutants` at both levels, 6a6c938; lane again in L12 |
 | Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | L11, c6e0b89 |
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
 | Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
@@ -78,41 +82,47 @@ These are listed in `signoff/pending` with their figures.
   its trigger. The design review table in `doc/design_review.rst` (row R16)
   gives the reason.
 - Mutants: 25 of 30 at the top and 24 of 30 at the lane are caught, short
-  of 26. Each survivor was read, and none changes what is seen at the ports
-  with a protocol-compliant master: `signoff/pending` gives the argument for
-  each.
-- The lane's RTL comparison (`rtl`) fails. It finds `u_reader.candidate_slot_q`
-  different from the RTL, and 2,949 registers unmatched. Equivalence with the
-  synthesized netlist (`equiv`) passes, and so do all 24 gate simulations,
-  so the difference lies between the RTL and synthesis. Its cause is not
-  found yet. Synthesis merged some registers that the RTL keeps apart
-  (`u_reader.position_q` bits 1 and 3 have no flop of their own).
-- The top (run T11) misses setup by 0.332 ns on the tracker's arithmetic,
-  hold by 0.039 ns inside the interleave register, the slew limit on the
-  `test_mode` net (3.567 ns at the stage clock mux), the fanout limit on four
-  clock-gate tree buffers (32 pins), and the clock-pin slew at typical on two
-  reset synchronizer flops (174 ps). The stage inputs' budget reads 39.18 ns
-  against 40 ns, because their reference register sits 0.82 ns off the
-  stage clock's mean arrival. That miss is not in `signoff/pending`: it
-  appears only once the tree is built, and the same row would fail the
-  top's early run in CI, where nothing fails under it. Flat timing misses by
-  up to 1.7 ns on the core reset into the lanes. `runs/top_route.rst` gives the next steps.
-- The top's final database and GDS were written by hand with the flow's own
-  scripts, because the make run that built T11 was stopped during detailed
-  routing. The SDC changed after T11 (the bound on scan paths into the stage
-  registers), so a rebuild from this commit gives a new top run.
-- The top's full sign-off run reported the lane as not yet shown clean in
-  `lvs`, because it found no lane run on that GDS when it started. Run again
-  with `--only lvs,levels` after the lane's run, the top's LVS passes and
-  `levels` is open, as the lane's run is OPEN.
-- `make check-ir` adds the two levels' drops from their `report.json`. The
-  top's full run was still in its DRC deck when this landing was made, so its
-  report had not been written, and the sum in the table was read from the
-  `ir` logs of both runs.
+  of 26. Each survivor was run through all twelve bench runs with every top
+  output logged in every cycle, and none changed a port. `signoff/pending`
+  gives the reason for each. The one that a test could catch needs an AXI
+  master that drops its valid before ready, which AXI forbids and the
+  interface specification does not cover.
+- The top's latest complete sign-off (T11) misses setup by 0.332 ns on the
+  tracker's arithmetic, output setup by 0.271 ns on `scan_out[14]`, hold by
+  0.039 ns inside the interleave register and 0.054 ns on `blk_dwell[5]` in
+  scan mode, the slew limit on the `test_mode` net (3.567 ns), the fanout
+  limit on four clock-gate tree buffers (32 pins), and the clock-pin slew at
+  typical on two reset synchronizer flops (174 ps). The flow now buffers
+  `test_mode` and each lane `scan_out`, splits crowded tree buffers, gives far
+  sinks a leaf buffer, repairs hold at the fast corner alone and moves the
+  AXI clock gate up the core tree. At global route on the L11 views that left
+  setup -0.160 ns on `scan_out[14]` alone and hold +0.040 ns
+  (`runs/top_repair.rst`, trial i). Those changes have no routed, signed-off
+  top yet.
+- The stage inputs' budget read 39.18 ns against 40 ns in T11, because their
+  reference register sat 0.82 ns off the stage clock's mean arrival. That
+  miss is not in `signoff/pending`: it appears only once the tree is built,
+  and the same row would fail the top's early run in CI, where nothing fails
+  under it. At global route in the trials the stage registers' arrivals
+  spread by 9 ps.
+- Flat timing misses by up to 1.7 ns. The port budgets count from the mean
+  clock arrival of the registers, and flat that mean takes in the lanes'
+  16,072 registers, which are clocked about 2 ns after the top's own. The
+  top's sign-off counts its own registers only, as the sign-off command
+  defines it. Balancing the top's tree with the lanes' insertion delay put
+  the AXI registers 6.2 ns late at the fast corner (trial d). Some lane
+  inputs also miss hold flat at the fast corner by up to 0.089 ns, which the
+  top's sign-off with the lane's fast view passes.
+- The top's make run for T11 was stopped during detailed routing, and its
+  final database and GDS were written by hand with the flow's own scripts.
+  A full `make signoff` from a clean checkout has not yet reached the top's
+  sign-off: run T12 (clean checkout of 0d145ec) rebuilt and signed off the
+  lane (L12) and routed the top, where the detailed router stalled on three
+  markers for many iterations.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
-  flow on any hold miss. The sign-off run of L11 met hold by 0.112 ns.
+  flow on any hold miss. The sign-off run of L12 met hold by 0.112 ns.
 - The top's diodes stand only beside the top gates that the lanes drive. The
   lanes' inputs have none, and the lanes' abstract carries no antenna areas,
   so a long top wire into a lane pin is not checked for its antenna ratio.

@@ -80,3 +80,30 @@ whose arrival brings the two means closest (0.16 ns apart). What is left is
 Trial j showed that the leaf buffer on the repeater ahead of ``u_lane3``'s
 clock pin helps that path: without it the pin's clock came 0.225 ns later
 on the global routes, and ``scan_out[14]`` read -0.298 ns.
+
+Rebuilds T12 and T13
+--------------------
+
+T12 rebuilt both levels from a clean checkout of 0d145ec (the flow of trial
+f) with 8 threads: the lane came out the same as L11 (lane sign-off L12) and
+the top reached detailed routing with the figures of trial f. T13 built the
+top from a clean checkout of 0c65e41 (the flow of trial i) on the lane of
+L12, and reached trial i's figures at global route (setup -0.090 ns after
+setup repair, hold +0.040 ns at the fast corner with 1,526 delay cells).
+
+Both detailed routes ran side by side with 8 threads each, beside a sign-off
+DRC run and CI, and converged more slowly than T11's. The table counts the
+router's ``Number of violations`` lines, 0 being the first route. T11 reached
+0 markers at line 21.
+
+==========  ======  ======  ======  ========  ========  ========  ========
+Markers     it. 0   it. 3   it. 7   it. 11    it. 15    it. 27    it. 41
+==========  ======  ======  ======  ========  ========  ========  ========
+T11         14,946  1,815   497     121       37        done      done
+T12         16,474  2,828   951     230       76        3         3
+T13         16,115  3,190   1,307   357       176       stopped   stopped
+==========  ======  ======  ======  ========  ========  ========  ========
+
+T13 was stopped at iteration 15 to free the machine, because it could not
+reach sign-off within this landing. T12 held three markers from iteration 27
+on.

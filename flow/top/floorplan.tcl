@@ -123,12 +123,15 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $shortened rows shortened to the notch's west edge"
 
-# Keep two rows clear along the lanes, and drop the rows left in the channels
-# and the margins beside the lanes. A row narrower than a TopMetal1 pitch and
-# pair of the top's grid may get no strap, and its rails would float.
+# Keep two rows clear along the lanes and 4.8 um beside them, and drop the
+# rows left in the channels and the margins beside the lanes. The lanes' rows
+# reach their edges, so with 0.96 um the top's wells beside u_lane0 broke
+# NW.b1, NBL.c and NBL.d (92 markers each in run T11). A row narrower than a
+# TopMetal1 pitch and pair of the top's grid may get no strap, and its rails
+# would float.
 set strap_pitch 68.4
 set strap_pair 12.0
-cut_rows -halo_width_x $site_pair -halo_width_y $row_pair -row_min_width [expr {$strap_pitch + $strap_pair}]
+cut_rows -halo_width_x [expr {5 * $site_pair}] -halo_width_y $row_pair -row_min_width [expr {$strap_pitch + $strap_pair}]
 puts "floorplan: [llength [$block getRows]] rows after cutting around the lanes"
 
 # Block the notch on every routing layer. Without rows it takes no cells, and

@@ -223,10 +223,10 @@ less the SRAMs or lanes.
      - -1.184
      - -0.039 (fast)
      - 0
-     - 0 (router); kit deck not finished
+     - 0 (router); kit deck 276 (NW.b1, NBL.c, NBL.d)
      - not read
      - not read
-     - ``top_route.rst``
+     - ``top_route.rst``, ``top_repair.rst``
    * - L12
      - lane rebuilt from a clean checkout (0d145ec), same layout as L11
      - sign-off
@@ -238,6 +238,28 @@ less the SRAMs or lanes.
      - 19,134 routed
      - 462,685 routed
      - ``lane_rtl_check.rst``
+   * - T12
+     - top from a clean checkout (0d145ec), flow of trial f
+     - detailed route, stopped
+     - -0.397 (global route)
+     - -7.191 (global route)
+     - -0.003 (fast, global route)
+     - 0
+     - 3 markers, stopped in iteration 43
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T13
+     - top from a clean checkout (0c65e41), flow of trial i, on L12
+     - detailed route, stopped
+     - -0.090 (global route, before hold repair)
+     - -0.090 (global route)
+     - +0.040 (fast, global route)
+     - 0
+     - 176 markers after 15 iterations
+     - not read
+     - not read
+     - ``top_repair.rst``
    * - T12a to T12j
      - top repair trials on L11's views
      - global route

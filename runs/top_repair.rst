@@ -104,6 +104,28 @@ T12         16,474  2,828   951     230       76        3         3
 T13         16,115  3,190   1,307   357       176       stopped   stopped
 ==========  ======  ======  ======  ========  ========  ========  ========
 
-T13 was stopped at iteration 15 to free the machine, because it could not
-reach sign-off within this landing. T12 held three markers from iteration 27
-on.
+T13 was stopped after line 15 to free the machine, because it could not
+reach sign-off within this landing. T12 held three markers from line 27 on,
+while each stubborn-tile iteration grew to 27 minutes, and it was stopped in
+its 43rd iteration. Neither rebuild reached a routed database, so the flow
+changes of trials f and i have no sign-off figures yet.
+
+T11's DRC
+---------
+
+The kit deck, run alone on T11's GDS (``signoff --only drc``), finished in
+1,896 s with three rules open, 92 markers each, every one on the east edge
+of ``u_lane0`` (x = 1,745.5 um, y = 1,740 to 2,430 um)::
+
+    fail rule/NBL.c: 92 of '5.3.NBL.c : Min. PWell width between nBuLay
+      regions (different net) is 3.2 um'
+    fail rule/NBL.d: 92 of '5.3.NBL.d : Min. PWell width between nBuLay and
+      NWell (different net) is 2.2 um'
+    fail rule/NW.b1: 92 of '5.1.NW.b1 : Min. PWell width between NWell
+      regions (different net) is 1.8 um'
+
+That edge faces the hub, the only place where the top's rows run beside a
+lane's side, and ``cut_rows`` kept them 0.96 um from the lane, whose own rows
+reach its edge. The floorplan now keeps 4.8 um there. The top's floorplan
+and placement checks pass with it, but no routed layout with the new
+floorplan has been checked by the deck yet.

@@ -20,13 +20,13 @@ L-shaped outline.
 The design is **not signed off**. Both levels are routed to GDS and have a
 full sign-off run. The lane's latest (L12, rebuilt from a clean checkout)
 ends SIGNOFF OPEN: every check passes but the mutants, which
-`signoff/pending` lists. The top's latest complete sign-off (T11) passes
-equivalence, the RTL comparison, crossings, routing, antennas, the grid, IR
-drop and every gate simulation, and misses timing, electrical and clock-slew
-limits, which `signoff/pending` lists with their figures. The flow changes
-made for those misses (`runs/top_repair.rst`) were tried to global route and
-are in the top's rebuilds T12 and T13, which had not finished detailed
-routing when this was written.
+`signoff/pending` lists. The top's latest (T11) passes equivalence, the RTL
+comparison, crossings, routing, antennas, the grid, IR drop, LVS and every
+gate simulation, and misses timing, electrical and clock-slew limits and
+three well-spacing rules of the kit deck, which `signoff/pending` lists with
+their figures. The flow changes made for those misses (`runs/top_repair.rst`)
+were tried to global route. The top's rebuilds with them (T12, T13) were
+stopped in detailed routing, so they have no sign-off figures yet.
 
 ## Targets and results
 
@@ -44,6 +44,8 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Core clock, top | 8.695 ns | setup WNS -0.332 ns (slow), hold WNS -0.039 ns (fast), output setup -0.271 ns | T11 sign-off, 90d6f27 |
 | Top global route overflow | none | 0 | T11, 90d6f27 |
 | Top detailed route, antennas | no marker | 0 markers, 0 antenna nets; sign-off `routing` and `antenna` pass | T11, 90d6f27 |
+| Top DRC (kit deck) | clean | 276 markers: NW.b1, NBL.c, NBL.d, 92 each, on `u_lane0`'s east edge | T11, `signoff --only drc` |
+| Top at global route, flow of 0c65e41 | no miss | setup -0.160 ns (`scan_out[14]` only), hold +0.040 ns (fast) | trial T12i, 0c65e41 flow on L11's views |
 | Line latency | at most 12 core cycles | 10 in every bench run | L11 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
@@ -87,7 +89,7 @@ These are listed in `signoff/pending` with their figures.
   gives the reason for each. The one that a test could catch needs an AXI
   master that drops its valid before ready, which AXI forbids and the
   interface specification does not cover.
-- The top's latest complete sign-off (T11) misses setup by 0.332 ns on the
+- The top's latest sign-off (T11) misses setup by 0.332 ns on the
   tracker's arithmetic, output setup by 0.271 ns on `scan_out[14]`, hold by
   0.039 ns inside the interleave register and 0.054 ns on `blk_dwell[5]` in
   scan mode, the slew limit on the `test_mode` net (3.567 ns), the fanout
@@ -96,8 +98,8 @@ These are listed in `signoff/pending` with their figures.
   `test_mode` and each lane `scan_out`, splits crowded tree buffers, gives far
   sinks a leaf buffer, repairs hold at the fast corner alone and moves the
   AXI clock gate up the core tree. At global route on the L11 views that left
-  setup -0.160 ns on `scan_out[14]` alone and hold +0.040 ns
-  (`runs/top_repair.rst`, trial i). Those changes have no routed, signed-off
+  setup -0.160 ns on `scan_out[14]` alone and hold +0.040 ns at the fast
+  corner (`runs/top_repair.rst`, trial i). Those changes have no routed, signed-off
   top yet.
 - The stage inputs' budget read 39.18 ns against 40 ns in T11, because their
   reference register sat 0.82 ns off the stage clock's mean arrival. That
@@ -116,9 +118,17 @@ These are listed in `signoff/pending` with their figures.
 - The top's make run for T11 was stopped during detailed routing, and its
   final database and GDS were written by hand with the flow's own scripts.
   A full `make signoff` from a clean checkout has not yet reached the top's
-  sign-off: run T12 (clean checkout of 0d145ec) rebuilt and signed off the
-  lane (L12) and routed the top, where the detailed router stalled on three
-  markers for many iterations.
+  sign-off. Run T12 (clean checkout of 0d145ec) rebuilt and signed off the
+  lane (L12), and its top's detailed route held three markers from iteration
+  27 until it was stopped in iteration 43. T13 (clean checkout of 0c65e41)
+  was stopped at 176 markers after 15 iterations.
+- T11's DRC found NW.b1, NBL.c and NBL.d broken along `u_lane0`'s east edge,
+  where the top's rows stood 0.96 um from the lane's. The floorplan now keeps
+  4.8 um beside the lanes. The placement checks pass with it, but the deck
+  has not yet run on a layout with it.
+- `make check-ir` adds the two levels' drops from their `report.json`.
+  T11's full run was stopped in its DRC deck before it wrote its report, so
+  the sum in the table was read from the `ir` logs of both runs.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the

@@ -274,7 +274,9 @@ less the SRAMs or lanes.
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
-is ``pds_lane_route.png``, drawn by ``make route-pictures``. The top has no
-routed layout yet, so ``pds_top_groute.png`` shows T11 after global routing
-(cells and lanes, without wires), drawn with ``flow/picture.tcl`` and
-``flow/picture.py`` from its ``6_groute.odb``.
+is ``pds_lane_route.png`` and the routed top of run T11 is
+``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
+the lane's abstract, so the lanes show as their blockages).
+``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
+without wires), drawn with ``flow/picture.tcl`` and ``flow/picture.py`` from
+its ``6_groute.odb``.

@@ -7,8 +7,8 @@ Sign-off of T11 left the top with these misses, each traced to the flow:
   The path carried two delay cells (0.6 and 1.0 ns) that hold repair had put
   on the shared net of ``expected`` ahead of its fanout buffers.
 - Output setup -0.271 ns from ``u_lane3/scan_out[2]`` to ``scan_out[14]``.
-  The lane pin drove 0.24 pF of top wire, and its own output buffer took
-  4.0 ns.
+  The lane pin drove 0.24 pF of top wire, and the lane view's
+  clock-to-output arc read 4.0 ns.
 - Slew 3.567 ns on ``test_mode``. Placement held ``test_mode`` at 0 by case
   analysis, and ``repair_design`` leaves a constant net alone, so the net
   crossed the die unbuffered.
@@ -51,8 +51,11 @@ targeted leaf buffers of trial b were kept. Trial c made the lanes' clock
 pins later, not earlier (``u_lane3`` 2.48 ns against 1.85 ns), because a
 chain of repeaters from the root is slower than the tree's trunk. In trial d
 the tree builder balanced the core registers with the lanes' 2.36 ns of
-insertion delay (core mean 3.98 ns), but clocked the AXI registers at
-6.2 ns at the fast corner, so hold missed by 3.1 ns. Trial e was stopped
+insertion delay (core mean 3.98 ns), and the two-corner session read the
+AXI registers at 6.2 ns at the fast corner, with hold missing by 3.1 ns.
+That reading came before trial h found that such a session gives the AXI
+clock the slow corner's latency up to its gate, so trial d is to be
+repeated with the AXI figures read at each corner alone. Trial e was stopped
 after 15 minutes in ``repair_design``. Trial g changed nothing, so setup
 repair keeps ``-skip_buffering``.
 

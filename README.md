@@ -111,8 +111,10 @@ These are listed in `signoff/pending` with their figures.
   clock arrival of the registers, and flat that mean takes in the lanes'
   16,072 registers, which are clocked about 2 ns after the top's own. The
   top's sign-off counts its own registers only, as the sign-off command
-  defines it. Balancing the top's tree with the lanes' insertion delay put
-  the AXI registers 6.2 ns late at the fast corner (trial d). Some lane
+  defines it. Balancing the top's tree with the lanes' insertion delay read
+  the AXI registers 6.2 ns late at the fast corner (trial d), but in a
+  session with both corners loaded, which misreads the AXI clock there, so
+  that trial is to be repeated. Some lane
   inputs also miss hold flat at the fast corner by up to 0.089 ns, which the
   top's sign-off with the lane's fast view passes.
 - The top's make run for T11 was stopped during detailed routing, and its

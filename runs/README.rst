@@ -260,6 +260,17 @@ less the SRAMs or lanes.
      - not read
      - not read
      - ``top_repair.rst``
+   * - T14
+     - top from a clean checkout (cb3d0dd), rows 4.8 um from the lanes, on L12
+     - detailed route, stopped
+     - -0.295 (global route, after hold repair)
+     - -1.135 (global route)
+     - +0.081 (fast, global route)
+     - 0
+     - 878 markers after 6 iterations
+     - not read
+     - not read
+     - ``top_repair.rst``
    * - T12a to T12j
      - top repair trials on L11's views
      - global route

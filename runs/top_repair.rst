@@ -84,7 +84,7 @@ Trial j showed that the leaf buffer on the repeater ahead of ``u_lane3``'s
 clock pin helps that path: without it the pin's clock came 0.225 ns later
 on the global routes, and ``scan_out[14]`` read -0.298 ns.
 
-Rebuilds T12 and T13
+Rebuilds T12 to T14
 --------------------
 
 T12 rebuilt both levels from a clean checkout of 0d145ec (the flow of trial
@@ -112,6 +112,14 @@ reach sign-off within this landing. T12 held three markers from line 27 on,
 while each stubborn-tile iteration grew to 27 minutes, and it was stopped in
 its 43rd iteration. Neither rebuild reached a routed database, so the flow
 changes of trials f and i have no sign-off figures yet.
+
+T14 built the top from a clean checkout of cb3d0dd, with the rows kept
+4.8 um from the lanes, on the lane of L12. After hold repair (1,529 delay
+cells, +0.081 ns at the fast corner) a session of the slow corner alone read
+setup -0.295 ns on the global routes, on the tracker's threshold paths
+(``origin_selected`` and the register file's ``line_pitch`` into
+``threshold``). Its detailed route went from 15,379 markers to 878 after 6
+iterations, ahead of T12 and T13, and was stopped there for this landing.
 
 T11's DRC
 ---------

@@ -25,7 +25,7 @@ comparison, crossings, routing, antennas, the grid, IR drop, LVS and every
 gate simulation, and misses timing, electrical and clock-slew limits and
 three well-spacing rules of the kit deck, which `signoff/pending` lists with
 their figures. The flow changes made for those misses (`runs/top_repair.rst`)
-were tried to global route. The top's rebuilds with them (T12, T13) were
+were tried to global route. The top's rebuilds with them (T12 to T14) were
 stopped in detailed routing, so they have no sign-off figures yet.
 
 ## Targets and results
@@ -123,7 +123,9 @@ These are listed in `signoff/pending` with their figures.
   sign-off. Run T12 (clean checkout of 0d145ec) rebuilt and signed off the
   lane (L12), and its top's detailed route held three markers from iteration
   27 until it was stopped in iteration 43. T13 (clean checkout of 0c65e41)
-  was stopped at 176 markers after 15 iterations.
+  was stopped at 176 markers after 15 iterations, and T14 (cb3d0dd, with the
+  new floorplan) at 878 markers after 6, with setup -0.295 ns on the
+  tracker's threshold paths at global route.
 - T11's DRC found NW.b1, NBL.c and NBL.d broken along `u_lane0`'s east edge,
   where the top's rows stood 0.96 um from the lane's. The floorplan now keeps
   4.8 um beside the lanes. The placement checks pass with it, but the deck

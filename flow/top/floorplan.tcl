@@ -167,11 +167,22 @@ foreach name [dict keys $members] {
   set master [[$block findInst $name] getMaster]
   set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set cluster_density 0.5
+# In run T14 the router's markers gathered in the fence's bottom rows, right
+# above u_lane2's pin window (after its first iterations, 2,600 of 5,600 in
+# the 200 um square there, most of them Metal2 shorts), where the fence's
+# cells stood at 76% of its area once hold repair was done. The fence is now
+# sparser, and it starts above a band kept free of cells over the pin window,
+# where the word wires turn to spread along the spines.
+set cluster_density 0.4
 set cluster_side [expr {sqrt($member_area / $cluster_density)}]
 set cluster_width [expr {$site_pair * ceil($cluster_side / $site_pair)}]
 set cluster_height [expr {$row_pair * ceil($cluster_side / $row_pair)}]
-set cluster_bottom [expr {$south_top + $row_pair}]
+set window_band [expr {$row_pair * ceil(40.0 / $row_pair)}]
+set cluster_bottom [expr {$south_top + $window_band}]
+set band [list [expr {$lane2_x + $window_left - 60.0}] $south_top \
+  [expr {$lane2_x + $window_right + 60.0}] $cluster_bottom]
+odb::dbBlockage_create $block {*}[lmap value $band {expr {round($value * $dbu)}}]
+puts [format "floorplan: no cells from (%.2f, %.2f) to (%.2f, %.2f) over u_lane2's pin window" {*}$band]
 
 # Leave a strip along the notch's west edge for the blanker port's registers
 # next to their pins.

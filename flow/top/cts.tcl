@@ -138,12 +138,45 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: tree built"
 
-# Move the AXI clock gate up the core tree until the AXI registers' mean
-# arrival meets the core registers'. Hung on a leaf, the gate clocked the
-# AXI registers 0.4 ns after the core's at the slow corner, and the register
-# file's paths into the tracker missed setup by that much. The slow corner
-# alone is read, because with both corners loaded the gated clock takes the
-# slow latency up to the gate at the fast corner too.
+# Give a clock pin a buffer of its own beside it, and return the buffer's
+# input, which then moves up the tree in its place. Hung straight on the
+# tree's upper nets, the lanes' pins saw 0.4 to 4.2 ns of slew at the slow
+# corner, and an interleave gate on the clock port's net 0.53 ns.
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+proc buffer_pin {pin name} {
+  global block pin_buffer
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $pin_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm X] connect $net
+  estimate_parasitics -placement
+  return [$buffer findITerm A]
+}
+proc pin_slew {args} {
+  set slew 0.0
+  foreach name $args {
+    set slew [expr {max($slew, [get_property [get_pins $name] slew_max])}]
+  }
+  return $slew
+}
+
+# Move the AXI clock gate up the core tree to where the crossings between
+# the AXI and core registers have the most setup slack at the slow corner.
+# Hung on a leaf, the gate clocked the AXI registers 0.4 ns after the core's,
+# and the register file's paths into the tracker missed setup by that much.
+# Matching the two clocks' mean arrival was not enough: the register file's
+# configuration registers sit behind a second gate each, 1.2 ns after the
+# core's registers, and their paths into the tracker's 32-bit threshold
+# adders missed setup by 0.3 ns at global route (run T14). Hold on the
+# crossings is repaired at global route, at the fast corner alone. The slow
+# corner alone is read here, because with both corners loaded the gated clock
+# takes the slow latency up to the gate at the fast corner too.
 proc mean_arrival {clock} {
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies pds_lane] $clock] {
@@ -151,20 +184,20 @@ proc mean_arrival {clock} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-proc net_arrival {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-      return [dict get [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise] core_clk slow]
-    }
+proc crossing_slack {from to} {
+  set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1 \
+    -from [all_registers -clock $from] -to [all_registers -clock $to -data_pins]]
+  if {[llength $paths] == 0} {
+    error "cts: no timed path from $from to $to registers"
   }
-  return ""
+  # in ns, the user unit
+  return [get_property [lindex $paths 0] slack]
 }
-set gate_clock [[$block findInst u_clocks.u_axi_gate.u_cell] findITerm CLK]
 set lag [expr {[mean_arrival axi_clk] - [mean_arrival core_clk]}]
-set net [$gate_clock getNet]
-set target [expr {[net_arrival $net] - $lag}]
-set best $net
+set gate_clock [buffer_pin [[$block findInst u_clocks.u_axi_gate.u_cell] findITerm CLK] clkgate_axi]
+set start_net [$gate_clock getNet]
+set candidates [list $start_net]
+set net $start_net
 while {1} {
   set driver ""
   foreach pin [$net getITerms] {
@@ -172,23 +205,126 @@ while {1} {
       set driver $pin
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
   set net [[[$driver getInst] findITerm A] getNet]
-  set arrival [net_arrival $net]
-  if {$arrival eq ""} break
   set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-  if {$loads < 8 && abs($arrival - $target) < abs([net_arrival $best] - $target)} {
-    set best $net
+  if {$loads < 8} {
+    lappend candidates $net
   }
-  if {$arrival < $target} break
+}
+set best ""
+set best_slack ""
+foreach net $candidates {
+  if {$net ne [$gate_clock getNet]} {
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+  }
+  set into_core [crossing_slack axi_clk core_clk]
+  set into_axi [crossing_slack core_clk axi_clk]
+  set slack [expr {min($into_core, $into_axi)}]
+  set slew [pin_slew u_clocks.u_axi_gate.u_cell/CLK clkgate_axi/A]
+  puts [format "cts: AXI gate on %s: AXI to core %.3f ns, core to AXI %.3f ns, AXI registers %.3f ns after the core's, slew %.3f ns" \
+    [$net getName] $into_core $into_axi \
+    [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] $slew]
+  if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
+    set best $net
+    set best_slack $slack
+  }
 }
 if {$best ne [$gate_clock getNet]} {
   $gate_clock disconnect
   $gate_clock connect $best
   estimate_parasitics -placement
 }
-puts [format "cts: AXI gate on %s, AXI registers %.3f ns after the core's, %.3f ns before the move" \
-  [$best getName] [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] [expr {$lag * 1e9}]]
+puts [format "cts: AXI gate on %s, crossing setup slack %.3f ns, AXI registers %.3f ns after the core's, %.3f ns before the move" \
+  [$best getName] $best_slack [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] [expr {$lag * 1e9}]]
+
+# Move each interleave word's clock gate up the core tree as well. Each word
+# register loads from the return register, which hangs on the free tree, and
+# behind the gate it was clocked about 0.3 ns later at the fast corner: every
+# one of its 512 bits took two or three delay cells in hold repair (run T14,
+# 1,083 delay cells inside the interleave's fence, where most of the router's
+# markers then stood). The gate goes where the worst of setup into and out of
+# its registers at the slow corner and hold into them at the fast corner is
+# best. These gates are on core_clk itself, which both corners time alike.
+proc gated_registers {gate} {
+  set cells {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [$inst getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$master isSequential]} {
+        # The database escapes brackets in names, the timer reads them plain
+        lappend cells {*}[get_cells [string map {\\ {}} [$inst getName]]]
+      }
+    }
+  }
+  return $cells
+}
+proc worst_slack_of {args} {
+  set paths [find_timing_paths -sort_by_slack -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+foreach gate [$block getInsts] {
+  if {![string match {u_interleave.g_word*.u_gate.u_cell} [$gate getName]]} continue
+  set registers [gated_registers $gate]
+  set word [regsub -all {\D} [$gate getName] {}]
+  set gate_clock [buffer_pin [$gate findITerm CLK] clkgate_word$word]
+  set start_net [$gate_clock getNet]
+  set candidates [list $start_net]
+  set net $start_net
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+    if {$loads < 8} {
+      lappend candidates $net
+    }
+  }
+  set best ""
+  set best_slack ""
+  foreach net $candidates {
+    if {$net ne [$gate_clock getNet]} {
+      $gate_clock disconnect
+      $gate_clock connect $net
+      estimate_parasitics -placement
+    }
+    set setup_in [worst_slack_of -path_delay max -scenes slow -to $registers]
+    set setup_out [worst_slack_of -path_delay max -scenes slow -from $registers]
+    set hold_in [worst_slack_of -path_delay min -scenes fast -to $registers]
+    set slack [expr {min($setup_in, $setup_out, $hold_in)}]
+    set slew [pin_slew [string map {\\ {}} [$gate getName]]/CLK clkgate_word$word/A]
+    puts [format "cts: %s on %s: setup in %.3f ns, setup out %.3f ns, hold in %.3f ns, slew %.3f ns" \
+      [$gate getName] [$net getName] $setup_in $setup_out $hold_in $slew]
+    if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
+      set best $net
+      set best_slack $slack
+    }
+  }
+  if {$best ne [$gate_clock getNet]} {
+    $gate_clock disconnect
+    $gate_clock connect $best
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s on %s for %d registers, worst of setup and hold %.3f ns" \
+    [$gate getName] [$best getName] [llength $registers] $best_slack]
+}
 
 # Measure the registers' mean arrival and each lane's clock pin, with the
 # lane's own insertion delay to its registers
@@ -225,6 +361,67 @@ write_db $build_dir/5_1_cts_tree.odb
 set ::clock_tree_built 1
 read_flow_sdc constraints/pds_top.func.sdc
 estimate_parasitics -placement
+
+# Drive each lane's clock pin from a buffer of its own beside it, and move
+# that buffer's input up the core tree to where the worst setup slack into
+# and out of the lane at the slow corner is best. The tree builder hangs the
+# lanes' pins on leaves like any sink, 0.18 pF each, and its top carries the
+# AXI and interleave gates since they moved up: u_lane3's pin came 2.38 ns
+# after the clock port with 0.59 ns of slew at the slow corner, and
+# scan_out[14], fed from its last chain across the die, missed its budget by
+# 0.28 ns at global route (run T15). Hung on the tree's upper nets without a
+# buffer, the pins saw 0.4 to 4.2 ns of slew. Hold at the lanes' inputs is
+# repaired at global route. A position where the lane's pin or the buffer's
+# input would see more than 0.4 ns of slew at the slow corner is passed over.
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "pds_lane"} continue
+  set name [$lane getName]
+  set input [buffer_pin [$lane findITerm core_clk] clklane_$name]
+  set outputs [get_pins -filter "direction==output" $name/*]
+  set inputs [get_pins -filter "direction==input" $name/*]
+  set start_net [$input getNet]
+  set candidates [list $start_net]
+  set net $start_net
+  while {1} {
+    set tree_driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set tree_driver $other
+      }
+    }
+    if {$tree_driver eq "" || ![string match sg13g2_buf_* [[[$tree_driver getInst] getMaster] getName]]} break
+    set net [[[$tree_driver getInst] findITerm A] getNet]
+    set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+    if {$loads < 8} {
+      lappend candidates $net
+    }
+  }
+  set best ""
+  set best_slack ""
+  foreach net $candidates {
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+    }
+    set setup_out [worst_slack_of -path_delay max -scenes slow -through $outputs]
+    set setup_in [worst_slack_of -path_delay max -scenes slow -to $inputs]
+    set slew [pin_slew $name/core_clk clklane_$name/A]
+    set slack [expr {min($setup_out, $setup_in)}]
+    puts [format "cts: %s on %s: setup out %.3f ns, setup in %.3f ns, slew %.3f ns" \
+      $name [$net getName] $setup_out $setup_in $slew]
+    if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
+      set best $net
+      set best_slack $slack
+    }
+  }
+  if {$best ne [$input getNet]} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s on %s through clklane_%s, worst setup %.3f ns" $name [$best getName] $name $best_slack]
+}
 
 # Repair setup at both corners. Buffering is left out, because rebuffering
 # stops with RSZ-2008 on the nets that span the die. Hold is left to global

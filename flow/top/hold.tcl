@@ -41,7 +41,8 @@ repair_timing -hold -hold_margin 0.08
 
 # Legalize and route again, and put a delay cell in front of each endpoint
 # still short of the margin (RSZ-0064), such as a lane pin fed through a
-# long repeated wire. Up to four rounds.
+# long repeated wire. Up to eight rounds: in run T15 the stage sample input
+# stg_sample[2] still missed by 0.042 ns after four.
 set mended 0
 set round 0
 while {1} {
@@ -54,7 +55,7 @@ while {1} {
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 0.08] {
     lappend short [get_property $path endpoint]
   }
-  if {![llength $short] || $round == 4} break
+  if {![llength $short] || $round == 8} break
   incr round
   foreach pin $short {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_$mended

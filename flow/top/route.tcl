@@ -49,20 +49,50 @@ global_connect
 check_placement -verbose
 check_supply_pins
 
-# Route every signal on Metal2 to Metal5
+# Route every signal on Metal2 to Metal5. The router's own iterations are
+# capped: in run T12 the last 3 markers stood from iteration 27 to 43, with
+# iterations of up to 27 minutes. Markers left after the cap are cleared by
+# routing their nets again from scratch, three rounds at most.
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
-detailed_route -output_drc $reports/7_route_drc.rpt \
-  -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 24 \
+  -drc_report_iter_step 4 -save_guide_updates -verbose 1
 
-# Count the router's markers
-set markers 0
-if {[file exists $reports/7_route_drc.rpt]} {
-  set drc [open $reports/7_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
+# Count the router's markers, and name the signal nets they touch
+proc read_markers {file} {
+  set markers 0
+  set nets {}
+  if {[file exists $file]} {
+    set drc [open $file]
+    set text [read $drc]
+    close $drc
+    set markers [regexp -all -line {^violation type} $text]
+    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  return [list $markers $nets]
 }
+lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
 puts "route: $markers routing markers left"
+
+for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
+  set cleared 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "route: round $round routes $cleared nets again for $markers markers"
+  if {$cleared == 0} break
+  detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 24 \
+    -save_guide_updates -verbose 1
+  lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
+  puts "route: $markers routing markers left after round $round"
+}
 
 # Repair antennas on the routed wires and route the repaired nets again,
 # three rounds at most. The fill comes out first to make room for the diodes.
@@ -77,18 +107,13 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $reports/7_route_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1
 }
 if {$antenna_nets > 0} {
   tee -variable antenna_log [list check_antennas -report_file $reports/7_route_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 }
-set markers 0
-if {[file exists $reports/7_route_drc.rpt]} {
-  set drc [open $reports/7_route_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
+lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
 puts "route: $markers routing markers and $antenna_nets antenna nets left"
 
 write_db $build_dir/7_route.odb

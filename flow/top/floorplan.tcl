@@ -167,10 +167,11 @@ foreach name [dict keys $members] {
   set master [[$block findInst $name] getMaster]
   set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-# In run T14 the router's markers gathered in the fence's bottom rows, right
-# above u_lane2's pin window (after its first iterations, 2,600 of 5,600 in
-# the 200 um square there, most of them Metal2 shorts), where the fence's
-# cells stood at 76% of its area once hold repair was done. The fence is now
+# In run T14 the router's markers gathered over the fence's bottom rows,
+# right above u_lane2's pin window: after two iterations, 2,856 of 5,631 in
+# the 500 x 200 um there, and 1,462 in the fence's bottom 74 um alone (899 of
+# them Metal2 shorts). Once hold repair was done the fence's cells covered
+# 76% of its area. The fence is now
 # sparser, and it starts above a band kept free of cells over the pin window,
 # where the word wires turn to spread along the spines.
 set cluster_density 0.4

@@ -111,7 +111,7 @@ foreach net [$block getNets] {
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $net
-    set leaf_net [odb::dbNet_create $block clkleaf_$leaves]
+    set leaf_net [odb::dbNet_create $block clkleaf_${leaves}_net]
     $leaf_net setSigType CLOCK
     [$leaf findITerm X] connect $leaf_net
     foreach pin $group {
@@ -149,7 +149,7 @@ proc buffer_pin {pin name} {
   set buffer [odb::dbInst_create $block $pin_buffer $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$pin getNet]
   $pin disconnect

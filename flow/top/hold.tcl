@@ -58,7 +58,7 @@ while {1} {
   if {![llength $short] || $round == 8} break
   incr round
   foreach pin $short {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_$mended
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
     incr mended
   }
   puts "hold: round $round put delay cells in front of [llength $short] endpoints"

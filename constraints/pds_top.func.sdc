@@ -68,8 +68,11 @@ set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 set_output_delay {*}$axi_outside -max 7.8 $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
-# Stage samples
-set stage_outside [at_mean_arrival stg_clk]
+# Stage samples, against the stage registers' mean arrival. They take the
+# clock through the stage clock mux as stage_clk, so stg_clk itself reaches
+# no register and gave the inputs no reference pin: sign-off then read their
+# budget as 39.03 ns against 40 in run T15.
+set stage_outside [at_mean_arrival stage_clk]
 set stage_inputs [get_ports {stg_rst_n stg_sample* stg_valid}]
 set_input_delay {*}$stage_outside -max 40.0 $stage_inputs
 set_input_delay {*}$stage_outside -min 0.0 $stage_inputs

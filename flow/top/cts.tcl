@@ -171,9 +171,9 @@ proc pin_slew {args} {
 # Hung on a leaf, the gate clocked the AXI registers 0.4 ns after the core's,
 # and the register file's paths into the tracker missed setup by that much.
 # Matching the two clocks' mean arrival was not enough: the register file's
-# configuration registers sit behind a second gate each, 1.2 ns after the
-# core's registers, and their paths into the tracker's 32-bit threshold
-# adders missed setup by 0.3 ns at global route (run T14). Hold on the
+# configuration registers sit behind a second gate each, and in run T14
+# line_pitch[1] was clocked 1.28 ns after the threshold register it feeds
+# through a 32-bit adder, which missed setup by 0.30 ns at global route. Hold on the
 # crossings is repaired at global route, at the fast corner alone. The slow
 # corner alone is read here, because with both corners loaded the gated clock
 # takes the slow latency up to the gate at the fast corner too.

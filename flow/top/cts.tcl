@@ -326,6 +326,72 @@ foreach gate [$block getInsts] {
     [$gate getName] [$best getName] [llength $registers] $best_slack]
 }
 
+# Move the rasterizer input's clock gate up the core tree to where its data
+# registers' mean arrival comes nearest the core registers' at the slow
+# corner. They take the rasterizer port's data, and on their leaf they were
+# clocked 0.85 ns after the mean (run T15), past sign-off's 0.5 ns for port
+# registers.
+proc registers_mean {registers} {
+  # Bring the arrivals up to date first, as ::clock_arrival::latencies does
+  sta::worst_slack_cmd max
+  set times {}
+  foreach cell $registers {
+    # Flops only: the scan lockup latches among them have no CLK
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin eq ""} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrival core_clk slow]} {
+      lappend times [dict get $arrival core_clk slow]
+    }
+  }
+  if {![llength $times]} {
+    error "cts: no core_clk arrival at the gated registers"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set gate [$block findInst u_ras_in.u_data_gate.u_cell]
+set registers [gated_registers $gate]
+set gate_clock [buffer_pin [$gate findITerm CLK] clkgate_ras]
+set start_net [$gate_clock getNet]
+set candidates [list $start_net]
+set net $start_net
+while {1} {
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+  set net [[[$driver getInst] findITerm A] getNet]
+  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+  if {$loads < 8} {
+    lappend candidates $net
+  }
+}
+set best ""
+set best_off ""
+foreach net $candidates {
+  if {$net ne [$gate_clock getNet]} {
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+  }
+  set off [expr {([registers_mean $registers] - [mean_arrival core_clk]) * 1e9}]
+  set slew [pin_slew u_ras_in.u_data_gate.u_cell/CLK clkgate_ras/A]
+  puts [format "cts: rasterizer gate on %s: registers %.3f ns after the core's, slew %.3f ns" [$net getName] $off $slew]
+  if {$net eq $start_net || ($slew <= 0.4 && abs($off) < abs($best_off) - 0.001)} {
+    set best $net
+    set best_off $off
+  }
+}
+if {$best ne [$gate_clock getNet]} {
+  $gate_clock disconnect
+  $gate_clock connect $best
+  estimate_parasitics -placement
+}
+puts [format "cts: rasterizer gate on %s for %d registers, %.3f ns after the core's" [$best getName] [llength $registers] $best_off]
+
 # Measure the registers' mean arrival and each lane's clock pin, with the
 # lane's own insertion delay to its registers
 proc report_arrivals {stage file} {

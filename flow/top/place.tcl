@@ -38,7 +38,11 @@ foreach lane [$block getInsts] {
     set net [$pin getNet]
     if {$net eq "NULL"} continue
     lassign [$pin getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $scan_buffer [$lane getName]_[[$pin getMTerm] getName]_buffer]
+    # No brackets in the new name: the database escapes those of the netlist's
+    # names, and a bare one here left the buffer's pins out of the SPEF that
+    # sign-off read back (run T15: 32 nets without parasitics)
+    set chain [regsub -all {\D} [[$pin getMTerm] getName] {}]
+    set buffer [odb::dbInst_create $block $scan_buffer [$lane getName]_scan_out_${chain}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set loads [lmap other [$net getITerms] {expr {$other ne $pin ? $other : [continue]}}]

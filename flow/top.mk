@@ -71,7 +71,7 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log | { grep --line-buffered -E '^(cts|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl constraints/pds_top.func.sdc constraints/pds_top.scan.sdc FORCE
+$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl constraints/pds_top.func.sdc FORCE
 	$(hash_inputs)
 
 # Global route with setup repair at both corners, then hold repair in a
@@ -79,8 +79,7 @@ $(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/
 $(TOP)/6_groute.odb: $(TOP)/6_groute.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/top/groute.tcl 2>&1 | tee $(TOP)/logs/6_groute.log | { grep --line-buffered -E '^(groute|check|platform):|^\[ERROR|^Error' || true; }
-	$(TOP_ENV) CORNER=fast HOLD_MODE=func $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log | { grep --line-buffered -E '^(hold|check|platform):|^\[ERROR|^Error' || true; }
-	$(TOP_ENV) CORNER=fast HOLD_MODE=scan $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP)/logs/6_hold_scan.log | { grep --line-buffered -E '^(hold|check|platform):|^\[ERROR|^Error' || true; }
+	$(TOP_ENV) CORNER=fast $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log | { grep --line-buffered -E '^(hold|check|platform):|^\[ERROR|^Error' || true; }
 
 $(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl constraints/pds_top.func.sdc FORCE
 	$(hash_inputs)

@@ -14,32 +14,17 @@ if {$corner ne "fast"} {
 # delay cells on core registers such as the tracker's expected line, which
 # then missed setup. Sign-off times one corner at a time.
 #
-# The functional mode is repaired first, then scan mode on its result. In
-# scan mode the AXI registers, clocked ahead of the core's since the AXI gate
-# moved up the tree, and the forwarded axi_aclk itself missed output hold
-# against the scan clock's mean arrival by up to 0.53 ns at sign-off (run
-# T15), as did scan_in[18] into the stage registers' scan inputs.
-set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
+# Scan mode is not repaired here. A second session of the scan SDC (run T18)
+# cleared scan mode's output hold in its own estimate by putting delay on
+# the forwarded axi_aclk as well, and sign-off then read output hold in the
+# functional mode at -0.703 ns on the AXI outputs. Repairing the AXI-to-core
+# crossing with 0.30 ns of extra hold uncertainty, in the same run, put delay
+# on line_pitch's net and the tracker's threshold paths missed setup by 0.24
+# ns. Both were taken out again.
 read_liberty $::env(LANE_VIEWS)/pds_lane_fast.lib
+read_db $build_dir/6_1_groute.odb
 set ::clock_tree_built 1
-if {$mode eq "func"} {
-  read_db $build_dir/6_1_groute.odb
-  read_flow_sdc constraints/pds_top.func.sdc
-  # Sign-off read hold from the AXI registers into the core's 0.245 ns worse
-  # than this stage did on the global routes (run T15: -0.162 ns against
-  # +0.083 on u_axi_slave.address to u_regfile.cfg_addr), as the two
-  # branches' extracted wires differ from their estimate. The crossing is
-  # repaired with that much more uncertainty here than sign-off's 0.05 ns.
-  set_clock_uncertainty -hold 0.30 -from [get_clocks axi_clk] -to [get_clocks core_clk]
-  set output $build_dir/6_2_hold.odb
-} elseif {$mode eq "scan"} {
-  read_db $build_dir/6_2_hold.odb
-  read_checked_sdc constraints/pds_top.scan.sdc
-  set output $build_dir/6_groute.odb
-} else {
-  error "hold repair has no mode $mode"
-}
-puts "hold: $mode mode"
+read_flow_sdc constraints/pds_top.func.sdc
 set_platform_rc
 set_wire_rc -clock -layer Metal5
 set_dont_use $dont_use_cells
@@ -81,7 +66,7 @@ while {1} {
   if {![llength $short] || $round == 8} break
   incr round
   foreach pin $short {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_mend_${mode}_$mended -net_name hold_mend_${mode}_${mended}_net
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name hold_mend_$mended -net_name hold_mend_${mended}_net
     incr mended
   }
   puts "hold: round $round put delay cells in front of [llength $short] endpoints"
@@ -95,13 +80,13 @@ foreach inst [$block getInsts] {
 lappend lines "repair added $added"
 lappend lines [format "after: hold worst slack %.3f ns, tns %.3f ns" [worst_slack -min] [total_negative_slack -min]]
 lappend lines [format "after: setup worst slack %.3f ns at the fast corner" [worst_slack -max]]
-set report [open $reports/6_hold_fast_$mode.rpt w]
+set report [open $reports/6_hold_fast.rpt w]
 puts $report [join $lines \n]
 close $report
 foreach line $lines {
   puts "hold: $line"
 }
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/6_hold_fast_${mode}_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/6_hold_fast_paths.rpt
 
 # Stop on overflow, which detailed routing would not clear
 set overflow -1
@@ -115,5 +100,5 @@ if {$overflow > 0} {
   error "global route left $overflow overflow after hold repair"
 }
 
-write_db $output
-puts "hold: wrote $output"
+write_db $build_dir/6_groute.odb
+puts "hold: wrote $build_dir/6_groute.odb"

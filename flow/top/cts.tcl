@@ -349,48 +349,56 @@ proc registers_mean {registers} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set gate [$block findInst u_ras_in.u_data_gate.u_cell]
-set registers [gated_registers $gate]
-set gate_clock [buffer_pin [$gate findITerm CLK] clkgate_ras]
-set start_net [$gate_clock getNet]
-set candidates [list $start_net]
-set net $start_net
-while {1} {
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver $pin
+# The tree builder clones the gate for far registers (clone_1_... in run
+# T19, with 14 of the 64 data registers, 0.61 ns after the mean): each copy
+# moves on its own.
+set clone 0
+foreach gate [$block getInsts] {
+  if {![string match *u_ras_in.u_data_gate.u_cell [$gate getName]]} continue
+  set name clkgate_ras$clone
+  incr clone
+  set registers [gated_registers $gate]
+  set gate_clock [buffer_pin [$gate findITerm CLK] $name]
+  set start_net [$gate_clock getNet]
+  set candidates [list $start_net]
+  set net $start_net
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+    if {$loads < 8} {
+      lappend candidates $net
     }
   }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-  set net [[[$driver getInst] findITerm A] getNet]
-  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-  if {$loads < 8} {
-    lappend candidates $net
+  set best ""
+  set best_off ""
+  foreach net $candidates {
+    if {$net ne [$gate_clock getNet]} {
+      $gate_clock disconnect
+      $gate_clock connect $net
+      estimate_parasitics -placement
+    }
+    set off [expr {([registers_mean $registers] - [mean_arrival core_clk]) * 1e9}]
+    set slew [pin_slew [string map {\\ {}} [$gate getName]]/CLK $name/A]
+    puts [format "cts: %s on %s: registers %.3f ns after the core's, slew %.3f ns" [$gate getName] [$net getName] $off $slew]
+    if {$net eq $start_net || ($slew <= 0.4 && abs($off) < abs($best_off) - 0.001)} {
+      set best $net
+      set best_off $off
+    }
   }
-}
-set best ""
-set best_off ""
-foreach net $candidates {
-  if {$net ne [$gate_clock getNet]} {
+  if {$best ne [$gate_clock getNet]} {
     $gate_clock disconnect
-    $gate_clock connect $net
+    $gate_clock connect $best
     estimate_parasitics -placement
   }
-  set off [expr {([registers_mean $registers] - [mean_arrival core_clk]) * 1e9}]
-  set slew [pin_slew u_ras_in.u_data_gate.u_cell/CLK clkgate_ras/A]
-  puts [format "cts: rasterizer gate on %s: registers %.3f ns after the core's, slew %.3f ns" [$net getName] $off $slew]
-  if {$net eq $start_net || ($slew <= 0.4 && abs($off) < abs($best_off) - 0.001)} {
-    set best $net
-    set best_off $off
-  }
+  puts [format "cts: %s on %s for %d registers, %.3f ns after the core's" [$gate getName] [$best getName] [llength $registers] $best_off]
 }
-if {$best ne [$gate_clock getNet]} {
-  $gate_clock disconnect
-  $gate_clock connect $best
-  estimate_parasitics -placement
-}
-puts [format "cts: rasterizer gate on %s for %d registers, %.3f ns after the core's" [$best getName] [llength $registers] $best_off]
 
 # Measure the registers' mean arrival and each lane's clock pin, with the
 # lane's own insertion delay to its registers

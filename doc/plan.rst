@@ -108,13 +108,21 @@ timed and need no synchronizer. The AXI4-Lite ports are timed against
 which is held in its register and loaded by the core two edges after its
 toggle is synchronized. That path is bounded by a maximum delay.
 
-At the top, the AXI clock gate is hung on the core tree at the branch whose
-arrival brings the AXI registers' mean arrival within about 0.15 ns of the
-core registers' at the slow corner. Hung on a leaf, the gate clocked the AXI
-registers 0.36 ns late, and the register file's paths into the tracker's
-arithmetic lost that much. Hold at the top is repaired with the fast corner
-alone loaded, because with both corners in one session the gated clock takes
-the slow corner's latency up to its gate at the fast corner too.
+At the top, the clock tree stage gives the AXI clock gate, the four
+interleave word gates, the rasterizer input's gate (and the tree builder's
+clone of it) and each lane's clock pin a buffer of their own, and hangs each
+buffer on the core tree's net where its paths fare best: the AXI gate where
+setup across the AXI and core registers is best, a word gate where setup in
+and out of its registers and hold into them are, the rasterizer gate where
+its registers' mean arrival meets the core registers', and a lane where setup
+into and out of it is. Hung on leaves, the AXI registers came 0.36 ns after
+the core's, the word registers needed a delay cell on each of their 512 bits
+for hold, and ``u_lane3``'s clock came 2.38 ns after the port. With the lanes'
+pins higher up, their registers come closer to the top's, which also brings
+flat timing closer to the top's own (``runs/top_repair.rst``). Hold at the top
+is repaired with the fast corner alone loaded, because with both corners in
+one session the gated clock takes the slow corner's latency up to its gate at
+the fast corner too.
 
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer of its own domain. In ``test_mode`` each reset comes from its pin

@@ -271,6 +271,83 @@ less the SRAMs or lanes.
      - not read
      - not read
      - ``top_repair.rst``
+   * - e10 to e12
+     - top experiments on T14's placement: AXI gate by crossing slack (e10), tree balanced with the lanes' insertion delay (e12)
+     - global route
+     - met (e10, slow session after hold repair)
+     - not read
+     - +0.075 (e10, fast), 1,514 delay cells; e12 1,091
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T15
+     - top from the floorplan (dd8013b): sparser fence, clock gates and lane clock pins moved up the tree through their own buffers, on L12
+     - sign-off; checks on the netlist stopped
+     - +0.324
+     - 0
+     - -0.532 (scan, output hold, slow); -0.162 (fast, func)
+     - 0
+     - 0 (router); kit deck clean
+     - 23,145 routed, 269 delay cells
+     - 361,659 routed
+     - ``top_repair.rst``
+   * - T16, T17
+     - top with nets named apart from their buffers (T16, 2040f5b), stage inputs timed against stage_clk (T17, 53e6bf7)
+     - stopped (global route, detailed route)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T18
+     - top with scan-mode hold repair, AXI crossing hold margin and the rasterizer gate moved (2747e76)
+     - sign-off timing only
+     - -0.240
+     - not read
+     - -0.703 (func, output hold, slow)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T19
+     - top from placement with the lane scan_out buffers renamed (8ef965a), T18's hold stage
+     - sign-off, stopped in its DRC deck
+     - -0.224
+     - not read
+     - -0.353 (func, output hold, slow)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T20
+     - T19's placement, hold stage back to the functional session (36ccac3)
+     - stopped at hold repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_repair.rst``
+   * - T21
+     - T19's placement, the rasterizer gate's clone moved too (1575daf), on L12
+     - sign-off
+     - +0.282
+     - 0
+     - -0.613 (scan, output hold, slow); -0.204 (fast, func)
+     - 0
+     - 0 (router); kit deck clean
+     - 23,037 routed, 153 delay cells
+     - 359,884 routed
+     - ``top_repair.rst``
    * - T12a to T12j
      - top repair trials on L11's views
      - global route
@@ -285,7 +362,7 @@ less the SRAMs or lanes.
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
-is ``pds_lane_route.png`` and the routed top of run T11 is
+is ``pds_lane_route.png`` and the routed top of run T21 is
 ``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
 the lane's abstract, so the lanes show as their blockages).
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,

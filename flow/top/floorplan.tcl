@@ -168,8 +168,8 @@ foreach name [dict keys $members] {
   set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 # In run T14 the router's markers gathered over the fence's bottom rows,
-# right above u_lane2's pin window: after two iterations, 2,856 of 5,631 in
-# the 500 x 200 um there, and 1,462 in the fence's bottom 74 um alone (899 of
+# right above u_lane2's pin window: after iteration 2, 3,842 of 7,744 in the
+# 500 x 200 um there, and 1,949 in the fence's bottom 74 um alone (899 of
 # them Metal2 shorts). Once hold repair was done the fence's cells covered
 # 76% of its area. The fence is now
 # sparser, and it starts above a band kept free of cells over the pin window,

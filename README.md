@@ -20,13 +20,17 @@ L-shaped outline.
 The design is **not signed off**. Both levels are routed to GDS and have a
 full sign-off run. The lane's latest (L12, rebuilt from a clean checkout)
 ends SIGNOFF OPEN: every check passes but the mutants, which
-`signoff/pending` lists. The top's latest (T11) passes equivalence, the RTL
-comparison, crossings, routing, antennas, the grid, IR drop, LVS and every
-gate simulation, and misses timing, electrical and clock-slew limits and
-three well-spacing rules of the kit deck, which `signoff/pending` lists with
-their figures. The flow changes made for those misses (`runs/top_repair.rst`)
-were tried to global route. The top's rebuilds with them (T12 to T14) were
-stopped in detailed routing, so they have no sign-off figures yet.
+`signoff/pending` lists. The top's latest (T21, commit 1575daf, on L12)
+meets setup in both modes at every corner and passes every electrical and
+clock limit, equivalence, the RTL comparison, crossings, parasitics,
+routing, antennas, the grid, IR drop, LVS, the kit's DRC deck and every gate
+simulation. It misses hold: from the AXI registers into the register file
+at the fast corner by 0.204 ns, and in scan mode on `axi_aclk` and the AXI
+outputs, on the stage registers' scan inputs and on the stage reset's
+removal, by up to 0.613 ns. `signoff/pending` lists them with their figures,
+and `runs/top_repair.rst` traces them.
+
+![Routed top, run T21: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
 
 ## Targets and results
 
@@ -41,11 +45,10 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L12 sign-off, 0d145ec |
 | Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L12 sign-off, 0d145ec |
 | Lane gate simulation | every bench run on both netlists | 24 of 24 | L12 sign-off, 0d145ec |
-| Core clock, top | 8.695 ns | setup WNS -0.332 ns (slow), hold WNS -0.039 ns (fast), output setup -0.271 ns | T11 sign-off, 90d6f27 |
-| Top global route overflow | none | 0 | T11, 90d6f27 |
-| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets; sign-off `routing` and `antenna` pass | T11, 90d6f27 |
-| Top DRC (kit deck) | clean | 276 markers: NW.b1, NBL.c, NBL.d, 92 each, on `u_lane0`'s east edge | T11, `signoff --only drc` |
-| Top at global route, flow of 0c65e41 | no miss | setup -0.160 ns (`scan_out[14]` only), hold +0.040 ns (fast) | trial T12i, 0c65e41 flow on L11's views |
+| Core clock, top | 8.695 ns | setup WNS +0.282 ns, met in both modes at every corner; hold WNS -0.204 ns (func, fast, AXI to register file), -0.613 ns (scan, output hold, slow) | T21 sign-off, 1575daf |
+| Top global route overflow | none | 0 | T21, 1575daf |
+| Top detailed route, antennas | no marker | 0 markers after 12 iterations, 0 antenna nets; sign-off `routing` and `antenna` pass | T21, 1575daf |
+| Top DRC (kit deck) | clean | clean: every rule of the kit deck passes (1,937 s) | T21 sign-off, 1575daf |
 | Line latency | at most 12 core cycles | 10 in every bench run | L11 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
@@ -56,14 +59,14 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
 | Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
 | SRAMs | 16 | 16 | L11 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T11 |
-| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T11 floorplan |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 17,974 flops, on the final netlists | `make scan-flush`, T11 with L11 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T11 with L11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T11 |
-| Flat timing, both levels | clean | func slow setup -1.557 ns, hold -1.699 ns; see `signoff/pending` | `make flat-timing`, T11 with L11 |
-| Static IR drop, both levels added | 3% per rail | VSS 0.91% + 0.038%, VDD 0.19% + 0.031% (top + lane, from each run's `ir` logs) | L11, T11 sign-off |
-| Top LVS | clean | passed (`--only lvs,levels`, after the lane's run on the same GDS) | T11 |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T21 |
+| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T21 floorplan |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 17,974 flops, on the final netlists | `make scan-flush`, T21 with L12 |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T21 with L12 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T21 |
+| Flat timing, both levels | clean | func slow setup -0.232 ns, hold -0.505 ns; func fast hold -0.395 ns; scan hold -1.573 ns (slow); see `signoff/pending` | `make flat-timing`, T21 with L12 |
+| Static IR drop, both levels added | 3% per rail | VSS 1.040% + 0.038% = 1.078%, VDD 0.227% + 0.031% = 0.258% (top + lane) | `make check-ir`, T21 and L12 sign-off |
+| Top LVS | clean | passed, with the lane's signed-off GDS | T21 sign-off, 1575daf |
 
 ## RTL freeze
 
@@ -89,50 +92,39 @@ These are listed in `signoff/pending` with their figures.
   gives the reason for each. The one that a test could catch needs an AXI
   master that drops its valid before ready, which AXI forbids and the
   interface specification does not cover.
-- The top's latest sign-off (T11) misses setup by 0.332 ns on the
-  tracker's arithmetic, output setup by 0.271 ns on `scan_out[14]`, hold by
-  0.039 ns inside the interleave register and 0.054 ns on `blk_dwell[5]` in
-  scan mode, the slew limit on the `test_mode` net (3.567 ns), the fanout
-  limit on four clock-gate tree buffers (32 pins), and the clock-pin slew at
-  typical on two reset synchronizer flops (174 ps). The flow now buffers
-  `test_mode` and each lane `scan_out`, splits crowded tree buffers, gives far
-  sinks a leaf buffer, repairs hold at the fast corner alone and moves the
-  AXI clock gate up the core tree. At global route on the L11 views that left
-  setup -0.160 ns on `scan_out[14]` alone and hold +0.040 ns at the fast
-  corner (`runs/top_repair.rst`, trial i). Those changes have no routed, signed-off
-  top yet.
-- The stage inputs' budget read 39.18 ns against 40 ns in T11, because their
-  reference register sat 0.82 ns off the stage clock's mean arrival. That
-  miss is not in `signoff/pending`: it appears only once the tree is built,
-  and the same row would fail the top's early run in CI, where nothing fails
-  under it. At global route in the trials the stage registers' arrivals
-  spread by 9 ps.
-- Flat timing misses by up to 1.7 ns. The port budgets count from the mean
-  clock arrival of the registers, and flat that mean takes in the lanes'
-  16,072 registers, which are clocked about 2 ns after the top's own. The
-  top's sign-off counts its own registers only, as the sign-off command
-  defines it. Balancing the top's tree with the lanes' insertion delay read
-  the AXI registers 6.2 ns late at the fast corner (trial d), but in a
-  session with both corners loaded, which misreads the AXI clock there, so
-  that trial is to be repeated. Some lane
-  inputs also miss hold flat at the fast corner by up to 0.089 ns, which the
-  top's sign-off with the lane's fast view passes.
-- The top's make run for T11 was stopped during detailed routing, and its
-  final database and GDS were written by hand with the flow's own scripts.
-  A full `make signoff` from a clean checkout has not yet reached the top's
-  sign-off. Run T12 (clean checkout of 0d145ec) rebuilt and signed off the
-  lane (L12), and its top's detailed route held three markers from iteration
-  27 until it was stopped in iteration 43. T13 (clean checkout of 0c65e41)
-  was stopped at 176 markers after 15 iterations, and T14 (cb3d0dd, with the
-  new floorplan) at 878 markers after 6, with setup -0.295 ns on the
-  tracker's threshold paths at global route.
-- T11's DRC found NW.b1, NBL.c and NBL.d broken along `u_lane0`'s east edge,
-  where the top's rows stood 0.96 um from the lane's. The floorplan now keeps
-  4.8 um beside the lanes. The placement checks pass with it, but the deck
-  has not yet run on a layout with it.
-- `make check-ir` adds the two levels' drops from their `report.json`.
-  T11's full run was stopped in its DRC deck before it wrote its report, so
-  the sum in the table was read from the `ir` logs of both runs.
+- The top's latest sign-off (T21) misses hold, which no stage after routing
+  repairs yet. In the functional mode, hold from `u_axi_slave.address` into
+  `u_regfile.cfg_addr` reads -0.204 ns at the fast corner (46 endpoints),
+  where the flow's estimate on the global routes had met it with 0.08 ns to
+  spare. In scan mode, output hold reads -0.613 ns at the slow corner on
+  `axi_aclk` and the AXI outputs: the AXI clock gate now hangs high on the
+  core tree, so the AXI registers and the forwarded clock come ahead of the
+  scan clock's mean arrival. Scan mode also misses hold by 0.290 ns from
+  `scan_in[18]` into the stage registers' scan inputs and removal by 0.239 ns
+  from `stg_rst_n`. A scan-mode hold pass at global route (run T18) broke
+  output hold in the functional mode instead, by delaying `axi_aclk`, and a
+  wider hold margin on the AXI crossing broke the tracker's setup; both were
+  taken out (`runs/top_repair.rst`).
+- Flat timing misses by 0.232 ns of setup and 0.505 ns of hold in the
+  functional mode at the slow corner, and by 1.573 ns of hold in scan mode
+  (T21; T11 missed by 1.557 ns of setup and 1.699 ns of hold in the
+  functional mode). The lanes' clock pins now move up
+  the core tree, so the lanes' registers come closer to the top's, but they
+  are still clocked later than the top's own registers, which the port
+  budgets count from. The top's sign-off counts its own registers only, as
+  the sign-off command defines it. Balancing the whole tree with the lanes'
+  insertion delay (experiment e12) put chains of 30 and more buffers ahead of
+  the core registers and still needed 1,091 hold delay cells, so it was not
+  taken.
+- T21's top was built in a fresh checkout from the clock tree on, with its
+  floorplan, grid and placement from T19's (the same input content) and the
+  lane of L12, rebuilt and signed off from a clean checkout of 0d145ec. No
+  single `make signoff` from a clean checkout has run both levels end to end.
+- Make decides the GDS stages by file dates, not content. In a fresh
+  checkout over a copied build, `flow/stream.py` is newer than the lane's
+  GDS, so make streams the lane again, and the new file no longer matches the
+  one the lane's sign-off passed (T19's LVS could not pass `pds_lane`). T21
+  kept the signed-off lane GDS by its date.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the

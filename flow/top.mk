@@ -54,13 +54,14 @@ check-top-floorplan: $(TOP)/4_place.odb
 
 # Clock tree, routing and the final database, timed with the lane's views at
 # the slow and fast corners
-.PHONY: top-cts top-groute top-route top-final top-gds
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds
 
 TOP_LANE_TIMING := $(TOP_LANE_VIEWS) $(LANE_VIEWS)/pds_lane_fast.lib
 
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_groute.odb
 top-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/7_1_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -88,7 +89,17 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) THREADS=$(THREADS) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/final.sha: $(TOP)/7_route.odb flow/platform.tcl flow/top/final.tcl FORCE
+# Hold ECO on the routed wires. Each round extracts the wires, times them in
+# every mode at every corner in sessions of their own, and puts delay cells
+# in front of the endpoints short of hold, with an incremental route.
+$(TOP)/7_1_eco.sha: $(TOP)/7_route.odb $(LANE_VIEWS)/pds_lane_slow.lib $(LANE_VIEWS)/pds_lane_typ.lib $(LANE_VIEWS)/pds_lane_fast.lib flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/eco.sh flow/top/eco_extract.tcl flow/top/eco_check.tcl flow/top/eco.tcl constraints/pds_top.func.sdc constraints/pds_top.scan.sdc FORCE
+	$(hash_inputs)
+
+$(TOP)/7_1_eco.odb: $(TOP)/7_1_eco.sha
+	@mkdir -p $(TOP)/logs
+	$(TOP_ENV) THREADS=$(THREADS) flow/top/eco.sh 2>&1 | tee $(TOP)/logs/7_1_eco.log | { grep --line-buffered -E '^(eco|eco_check|check|platform):|^\[ERROR|^Error' || true; }
+
+$(TOP)/final.sha: $(TOP)/7_1_eco.odb flow/platform.tcl flow/top/final.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/final.sha

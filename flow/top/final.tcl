@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/7_route.odb
+read_db $build_dir/7_1_eco.odb
 
 # Stop on an instance and a net of the same name, which the netlist cannot
 # hold: sign-off's netlist read stopped on clkgate_axi in run T15, where the

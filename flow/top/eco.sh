@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Top hold ECO rounds
+set -euo pipefail
+
+build=$BUILD_DIR
+eco=$build/eco
+openroad_cmd=(openroad -no_init -no_splash -exit)
+margin=${ECO_MARGIN:-0.06}
+rounds=${ECO_ROUNDS:-3}
+rm -rf "$eco"
+mkdir -p "$eco" "$build/reports"
+
+# Time one round's database in every mode at every corner, each in a
+# session of its own
+check_round() {
+  local round=$1 odb=$2
+  mkdir -p "$eco/round$round"
+  echo "eco: round $round, extracting $odb"
+  CORNER=typ ECO_ODB=$odb ECO_SPEF=$eco/round$round/routed.spef \
+    "${openroad_cmd[@]}" -threads 1 flow/top/eco_extract.tcl > "$eco/round$round/extract.log" 2>&1
+  printf '%s\n' func:fast func:typ func:slow scan:fast scan:typ scan:slow |
+    xargs -P "${THREADS:-4}" -I{} bash -c '
+      mode=${1%%:*} corner=${1##*:}
+      MODE=$mode CORNER=$corner ECO_MARGIN='"$margin"' ECO_ODB='"$odb"' \
+        ECO_SPEF='"$eco/round$round/routed.spef"' ECO_OUT='"$eco/round$round"'/${mode}_${corner}.tsv \
+        openroad -no_init -no_splash -exit -threads 1 flow/top/eco_check.tcl \
+        > '"$eco/round$round"'/${mode}_${corner}.log 2>&1 || { echo "eco: check $1 failed"; exit 255; }
+      grep "^eco_check:" '"$eco/round$round"'/${mode}_${corner}.log' _ {}
+}
+
+# Count the endpoints that miss hold in any mode at any corner
+missing() {
+  awk -F'\t' '$1 == "endpoint" && $5 < 0 { print $4 }' "$eco/round$1"/*.tsv | sort -u | wc -l
+}
+
+odb=$build/7_route.odb
+round=0
+check_round $round "$odb"
+while [ "$(missing $round)" -gt 0 ] && [ $round -lt "$rounds" ]; do
+  next=$((round + 1))
+  echo "eco: round $next repairs $(missing $round) endpoints"
+  ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round \
+    ECO_OUT_ODB=$eco/round$next.odb "${openroad_cmd[@]}" -threads "${THREADS:-4}" flow/top/eco.tcl \
+    > "$eco/round$next.log" 2>&1 || { grep -E '^(eco|Error|\[ERROR)' "$eco/round$next.log"; exit 1; }
+  grep -E '^eco:' "$eco/round$next.log"
+  odb=$eco/round$next.odb
+  round=$next
+  check_round $round "$odb"
+done
+
+# Pass on the last round's database with its figures
+cp "$odb" "$build/7_1_eco.odb"
+{
+  echo "round $round, margin $margin ns"
+  awk -F'\t' '$1 == "summary" { printf "%s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns\n", $2, $3, $4, $5, $6, $7 }' "$eco/round$round"/*.tsv
+  echo "endpoints short of hold: $(missing $round)"
+} > "$build/reports/7_1_eco.rpt"
+cat "$build/reports/7_1_eco.rpt"
+echo "eco: wrote $build/7_1_eco.odb"

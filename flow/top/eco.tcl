@@ -1,0 +1,249 @@
+# Top hold ECO on the routed database
+
+source flow/platform.tcl
+source flow/checks.tcl
+set build_dir $::env(BUILD_DIR)
+set reports $build_dir/reports
+set round $::env(ECO_ROUND)
+set margin $::env(ECO_MARGIN)
+read_liberty $::env(LANE_VIEWS)/pds_lane_slow.lib
+read_db $::env(ECO_ODB)
+set ::clock_tree_built 1
+read_checked_sdc constraints/pds_top.func.sdc
+set_platform_rc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Read the checks of every mode and corner. A row gives the hold slack and
+# the setup slack at one endpoint in one mode at one corner.
+set corners {fast typ slow}
+set holds {}
+set setups {}
+foreach file [glob $::env(ECO_CHECKS)/*.tsv] {
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "endpoint"} continue
+    lassign $fields - mode scene name hold setup kind
+    dict set holds $name $mode $scene $hold
+    if {![dict exists $setups $name] || $setup < [dict get $setups $name]} {
+      dict set setups $name $setup
+    }
+  }
+  close $in
+}
+
+# Delay cells and their least delay at each corner, as read from the kit's
+# tables at light load, less the early derate
+set delays {
+  sg13g2_dlygate4sd1_1 {fast 0.08 typ 0.12 slow 0.20}
+  sg13g2_dlygate4sd2_1 {fast 0.11 typ 0.16 slow 0.27}
+  sg13g2_dlygate4sd3_1 {fast 0.22 typ 0.32 slow 0.52}
+}
+set chains {
+  {sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+proc chain_delay {chain scene} {
+  set total 0.0
+  foreach cell $chain {
+    set total [expr {$total + [dict get $::delays $cell $scene]}]
+  }
+  return $total
+}
+
+# Choose the shortest chain that covers the need at every corner and keeps
+# 0.3 ns of setup slack at the slow corner
+proc choose_chain {need setup} {
+  set chosen {}
+  foreach chain $::chains {
+    if {[chain_delay $chain slow] + 0.3 > $setup} break
+    set chosen $chain
+    set covered 1
+    dict for {scene amount} $need {
+      if {[chain_delay $chain $scene] < $amount} {
+        set covered 0
+      }
+    }
+    if {$covered} break
+  }
+  return $chosen
+}
+
+# Work out each endpoint's need per corner, the hold it lacks against the
+# margin in its worst mode
+proc need_of {name extra} {
+  set need {}
+  dict for {mode scenes} [dict get $::holds $name] {
+    dict for {scene hold} $scenes {
+      set amount [expr {$::margin - $hold + ($mode eq "func" ? [dict get $extra $scene] : 0.0)}]
+      if {![dict exists $need $scene] || $amount > [dict get $need $scene]} {
+        dict set need $scene $amount
+      }
+    }
+  }
+  return $need
+}
+
+# The AXI ports are timed against the forwarded clock at its pin in the
+# functional mode, so a delay put in front of axi_aclk is added to each AXI
+# output's need there as well
+set forwarded axi_aclk
+set forwarded_extra {fast 0.0 typ 0.0 slow 0.0}
+set plan {}
+if {[dict exists $holds $forwarded]} {
+  set chain [choose_chain [need_of $forwarded $forwarded_extra] [dict get $setups $forwarded]]
+  dict set plan $forwarded $chain
+  foreach scene $corners {
+    dict set forwarded_extra $scene [chain_delay $chain $scene]
+  }
+}
+set no_extra {fast 0.0 typ 0.0 slow 0.0}
+foreach name [dict keys $holds] {
+  if {$name eq $forwarded} continue
+  set extra $no_extra
+  if {[string match axi_* $name]} {
+    set extra $forwarded_extra
+  }
+  set need [need_of $name $extra]
+  set short 0
+  dict for {scene amount} $need {
+    if {$amount > 0.0} {
+      set short 1
+    }
+  }
+  if {$short} {
+    dict set plan $name [choose_chain $need [dict get $setups $name]]
+  }
+}
+# Find the pin in front of which the chain goes. For an output port it is
+# the input of the port's buffer.
+proc load_pin_of {name} {
+  set term [$::block findBTerm $name]
+  if {$term eq "NULL"} {
+    return $name
+  }
+  foreach iterm [[$term getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          return "[string map {\\ {}} [$driver getName]]/[[$input getMTerm] getName]"
+        }
+      }
+    }
+  }
+  error "no buffer drives output port $name"
+}
+
+# Keep the rows clear for the new cells, and start an incremental global route
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach {layer adjustment} {Metal2 0.25 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Put each chain in front of its pin, beside the pin's cell
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getPlacementStatus]
+}
+set touched {}
+set added 0
+set cells {}
+dict for {name chain} $plan {
+  if {![llength $chain]} {
+    puts "eco: no chain fits the setup slack in front of $name"
+    continue
+  }
+  set load [load_pin_of $name]
+  set inst [[sta::sta_to_db_pin [sta::find_pin $load]] getInst]
+  set location [$inst getLocation]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {[lindex $location 0] / double($units)}]
+  set y [expr {[lindex $location 1] / double($units)}]
+  foreach cell $chain {
+    set net [[[sta::sta_to_db_pin [sta::find_pin $load]] getNet] getName]
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin $load] -location [list $x $y] \
+      -buffer_name hold_eco_${round}_$added -net_name hold_eco_${round}_${added}_net
+    lappend touched hold_eco_${round}_${added}_net
+    dict incr cells $cell
+    incr added
+  }
+}
+puts "eco: round $round put $added delay cells in front of [dict size $plan] endpoints: $cells"
+
+# Legalize the new cells alone, with every other cell locked where it stands
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus [dict get $placed [$inst getName]]
+  }
+}
+check_placement -verbose
+
+# Route the touched nets again from scratch
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_iterations 50
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+detailed_route -output_drc $reports/7_1_eco_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1
+
+# Count the router's markers
+proc read_markers {file} {
+  set markers 0
+  if {[file exists $file]} {
+    set drc [open $file]
+    set markers [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+  }
+  return $markers
+}
+set markers [read_markers $reports/7_1_eco_drc.rpt]
+puts "eco: $markers routing markers left"
+
+# Repair antennas on the new wires, three rounds at most
+set antenna_nets 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  tee -variable antenna_log [list check_antennas -report_file $reports/7_1_eco_antenna.rpt]
+  set antenna_nets 0
+  regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+  puts "eco: $antenna_nets nets over the antenna ratio before pass $pass"
+  if {$antenna_nets == 0} break
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $reports/7_1_eco_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1
+  set markers [read_markers $reports/7_1_eco_drc.rpt]
+}
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+write_db $::env(ECO_OUT_ODB)
+puts "eco: wrote $::env(ECO_OUT_ODB) with $markers markers and $antenna_nets antenna nets"
+if {$markers > 0} {
+  error "the ECO route left $markers markers"
+}

@@ -460,10 +460,14 @@ In the same cycle ``ln_base`` becomes ``ln_line + 1``; the lane takes the
 line's words from the window as it stood before. If ``ln_start`` is 1 in cycle
 ``c``, ``dw_valid`` is 1 in cycles ``c + 5`` to ``c + 260``, carrying columns
 ``k = 0..255`` in order, except in a cycle with ``st_underrun``. The running
-line keeps the offsets it started with.
+line keeps the offsets it started with. Outside those cycles ``dw_valid`` and
+``st_underrun`` are 0. A line starts no sooner than 261 cycles after the one
+before it, so lines never overlap.
 
 Configuration
 ~~~~~~~~~~~~~
 
 A ``cfg_valid`` cycle writes one TABLE entry or one OFFSET register. The top
 sends one for every AXI4-Lite write to those addresses, in the same order.
+With ``cfg_addr[6]`` at 1, bits ``[5:2]`` are ignored. Lines that start 16 or
+more cycles after a write use the new value.

@@ -18,6 +18,12 @@ sdc = ["constraints/pds_lane.scan.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Lane ports driven directly, one run per lane number
+[[extra_bench]]
+top = "pds_lane_tb"
+files = ["tb/pds_lane_tb.sv"]
+plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2", "+lane=2 +seed=3", "+lane=3 +seed=4"]
+
 # Lane port budgets, the same for all four placements
 [[timing.port]]
 name = "pix_*"

@@ -5,7 +5,10 @@ set -euo pipefail
 build=$BUILD_DIR
 eco=$build/eco
 openroad_cmd=(openroad -no_init -no_splash -exit)
-margin=${ECO_MARGIN:-0.06}
+# Keep 0.1 ns of hold at every corner. Sign-off's fast-corner parasitics gave
+# a long scan wire into u_lane2 0.068 ns less hold than this flow's own
+# extraction in run T22.
+margin=${ECO_MARGIN:-0.10}
 rounds=${ECO_ROUNDS:-3}
 rm -rf "$eco"
 mkdir -p "$eco" "$build/reports"

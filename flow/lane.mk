@@ -126,5 +126,10 @@ $(LANE)/final.odb: $(LANE)/final.sha
 LANE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 LANE_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-$(LANE)/final.gds: $(LANE)/final.odb flow/stream.py
+# Stream again only when the database, the script or a cell layout changes,
+# since the top's and the lane's sign-off compare the file's content
+$(LANE)/final_gds.sha: $(LANE)/final.odb flow/stream.py $(LANE_LEFS) $(LANE_GDS) FORCE
+	$(hash_inputs)
+
+$(LANE)/final.gds: $(LANE)/final_gds.sha
 	$(call run_logged,$(STREAM) flow/stream.py pds_lane $(LANE)/final.def $@ "$(LANE_LEFS)" "$(LANE_GDS)",$(LANE)/logs/8_stream.log)

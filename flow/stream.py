@@ -59,5 +59,9 @@ for cell in output.each_cell():
 if errors:
     sys.exit(f"stream: {errors} faults, no GDS written")
 
-output.write(gds_file)
+# Write no time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+output.write(gds_file, save)
 print(f"stream: wrote {gds_file}, {output.cells()} cells")

@@ -109,5 +109,8 @@ $(TOP)/final.odb: $(TOP)/final.sha
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/pds_lane.lef
 TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE)/final.gds
 
-$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.py
+$(TOP)/final_gds.sha: $(TOP)/final.odb flow/stream.py $(TOP_LEFS) $(TOP_GDS) FORCE
+	$(hash_inputs)
+
+$(TOP)/final.gds: $(TOP)/final_gds.sha
 	$(call run_logged,$(STREAM) flow/stream.py pds_top $(TOP)/final.def $@ "$(TOP_LEFS)" "$(TOP_GDS)",$(TOP)/logs/8_stream.log)

@@ -52,4 +52,8 @@ if {$worst_hold < 0.0} {
 # Copy the routed database rather than write it again, because extraction
 # drops the routed wires' patches (Min_Area on Metal2 to Metal4)
 file copy -force $build_dir/7_route.odb $build_dir/7_1_eco.odb
+
+# Date the copy now, since the copy keeps the routed database's date and make
+# would run this stage again every time
+file mtime $build_dir/7_1_eco.odb [clock seconds]
 puts "eco: hold met, copied $build_dir/7_route.odb to 7_1_eco.odb"

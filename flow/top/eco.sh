@@ -31,17 +31,22 @@ check_round() {
       grep "^eco_check:" '"$eco/round$round"'/${mode}_${corner}.log' _ {}
 }
 
-# Count the endpoints that miss hold in any mode at any corner
-missing() {
-  awk -F'\t' '$1 == "endpoint" && $5 < 0 { print $4 }' "$eco/round$1"/*.tsv | sort -u | wc -l
+# Count the endpoints under a hold slack in any mode at any corner
+short_of() {
+  awk -F'\t' -v limit="$2" '$1 == "endpoint" && $5 < limit { print $4 }' "$eco/round$1"/*.tsv | sort -u | wc -l
 }
+
+# Repair again while any endpoint keeps less than half the margin, since the
+# delay cells' estimates undershoot where a delay on axi_aclk moves the AXI
+# outputs too
+floor=$(awk -v margin="$margin" 'BEGIN { print margin / 2 }')
 
 odb=$build/7_route.odb
 round=0
 check_round $round "$odb"
-while [ "$(missing $round)" -gt 0 ] && [ $round -lt "$rounds" ]; do
+while [ "$(short_of $round "$floor")" -gt 0 ] && [ $round -lt "$rounds" ]; do
   next=$((round + 1))
-  echo "eco: round $next repairs $(missing $round) endpoints"
+  echo "eco: round $next repairs $(short_of $round "$floor") endpoints under $floor ns"
   ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round \
     ECO_OUT_ODB=$eco/round$next.odb "${openroad_cmd[@]}" -threads "${THREADS:-4}" flow/top/eco.tcl \
     > "$eco/round$next.log" 2>&1 || { grep -E '^(eco|Error|\[ERROR)' "$eco/round$next.log"; exit 1; }
@@ -56,7 +61,8 @@ cp "$odb" "$build/7_1_eco.odb"
 {
   echo "round $round, margin $margin ns"
   awk -F'\t' '$1 == "summary" { printf "%s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns\n", $2, $3, $4, $5, $6, $7 }' "$eco/round$round"/*.tsv
-  echo "endpoints short of hold: $(missing $round)"
+  echo "endpoints under $floor ns: $(short_of $round "$floor")"
+  echo "endpoints short of hold: $(short_of $round 0)"
 } > "$build/reports/7_1_eco.rpt"
 cat "$build/reports/7_1_eco.rpt"
 echo "eco: wrote $build/7_1_eco.odb"

@@ -164,11 +164,13 @@ dict for {name chain} $plan {
     continue
   }
   set load [load_pin_of $name]
-  set inst [[sta::sta_to_db_pin [sta::find_pin $load]] getInst]
-  set location [$inst getLocation]
+
+  # Place the chain at the pin itself. A lane's origin lies up to 1.7 mm from
+  # its pins, and cells put there drove 381 fF of wire in run T23.
+  set box [[sta::sta_to_db_pin [sta::find_pin $load]] getBBox]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {[lindex $location 0] / double($units)}]
-  set y [expr {[lindex $location 1] / double($units)}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
   foreach cell $chain {
     set net [[[sta::sta_to_db_pin [sta::find_pin $load]] getNet] getName]
     if {$net ni $touched} {

@@ -1,0 +1,72 @@
+Hold ECO on the routed top
+==========================
+
+T21's sign-off met setup everywhere but missed hold in both modes. In the
+functional mode the AXI registers, clocked from the gate high on the core
+tree, reached ``u_regfile.cfg_addr`` 0.204 ns too early at the fast corner.
+In scan mode ``axi_aclk`` and the AXI outputs left up to 0.613 ns before the
+scan clock's mean arrival, the stage registers' scan inputs were 0.290 ns
+short, and the stage reset's removal 0.239 ns. The flow had estimated hold on
+global routes, in one session, and met all of these there.
+
+The stage
+---------
+
+``flow/top/eco.sh`` (``make top-eco``) works on ``7_route.odb`` in rounds:
+
+1. ``eco_extract.tcl`` extracts the routed wires into a SPEF, in a session
+   that writes no database.
+2. ``eco_check.tcl`` times that SPEF in each mode at each corner, one
+   session each, with the mode's SDC as sign-off reads it, and lists every
+   endpoint under the margin with its setup slack. Every output port is
+   listed as well.
+3. ``eco.tcl`` puts a chain of ``sg13g2_dlygate4sd*`` cells in front of each
+   listed pin (for an output port, in front of its buffer), the shortest
+   chain that covers the need at every corner and keeps 0.3 ns of setup. A
+   chain in front of ``axi_aclk`` adds its delay to each AXI output's need,
+   since those are timed against it in the functional mode. The new cells
+   are legalized with every other cell locked, the touched nets lose their
+   wires, and an incremental global route and a detailed route follow, with
+   antenna repair.
+
+Run on T21's database, ``eco_check.tcl`` with sign-off's own SPEF gave
+sign-off's figures exactly (functional hold -0.204 ns at fast and
+-0.143 ns at typical, 46 endpoints), which fixed the method. The flow's own
+extraction reads the fast corner 0.037 ns worse there.
+
+T22 and T23
+-----------
+
+Both start from T21's routed database (1575daf, lane L12) in a fresh
+checkout.
+
+T22 (5d72e9f) kept 0.06 ns. Round 1 put 262 cells in front of 198
+endpoints, round 2 41 more, and both routed to 0 markers with 2 antenna nets
+repaired. The flow's last check read hold +0.062 ns at worst. Sign-off
+(``--only parasitics,slack,clocks,electrical``) passed all but one endpoint::
+
+   fail hold/scan/fast_1p32V_m40C: -0.00603 ns (at least 0), scan_in[11] to
+   u_lane2/scan_in[3]; 1 of 4609 endpoints miss
+
+Sign-off's fast parasitics gave that long scan wire 0.068 ns less hold than
+the flow's own extraction, so the margin went to 0.1 ns.
+
+T23 (d925ac6) kept 0.1 ns. Its one round put 322 cells (204 of
+``dlygate4sd3``) in front of 237 endpoints and routed to 0 markers. The
+round stopped there because only endpoints below zero counted, though the
+fast functional hold read +0.019 ns. Sign-off then met hold in both modes at
+every corner:
+
+=============================  ==========  ==========  ==========
+Sign-off, worst slack (ns)     T21         T22         T23
+=============================  ==========  ==========  ==========
+Setup                          +0.282      +0.293      +0.284
+Hold, functional               -0.204      +0.045      +0.015
+Hold, scan                     -0.613      -0.006      +0.017
+Delay cells after routing      0           303         322
+=============================  ==========  ==========  ==========
+
+T23's worst hold is output hold on ``axi_rdata[29]`` at the fast corner
+(+0.015 ns) and ``scan_in[8]`` into ``u_lane2/scan_in[0]`` in scan mode
+(+0.017 ns). Since then the stage repeats rounds while any endpoint keeps
+less than half the margin (0.05 ns), at most three.

@@ -86,25 +86,14 @@ These are listed in `signoff/pending` with their figures.
   because lines start on 100 ns stage samples and a line runs 262 cycles from
   its trigger. The design review table in `doc/design_review.rst` (row R16)
   gives the reason.
-- Mutants: 25 of 30 at the top and 24 of 30 at the lane are caught, short
-  of 26. Each survivor was run through all twelve bench runs with every top
-  output logged in every cycle, and none changed a port. `signoff/pending`
-  gives the reason for each. The one that a test could catch needs an AXI
-  master that drops its valid before ready, which AXI forbids and the
-  interface specification does not cover.
-- The top's latest sign-off (T21) misses hold, which no stage after routing
-  repairs yet. In the functional mode, hold from `u_axi_slave.address` into
-  `u_regfile.cfg_addr` reads -0.204 ns at the fast corner (46 endpoints),
-  where the flow's estimate on the global routes had met it with 0.08 ns to
-  spare. In scan mode, output hold reads -0.613 ns at the slow corner on
-  `axi_aclk` and the AXI outputs: the AXI clock gate now hangs high on the
-  core tree, so the AXI registers and the forwarded clock come ahead of the
-  scan clock's mean arrival. Scan mode also misses hold by 0.290 ns from
-  `scan_in[18]` into the stage registers' scan inputs and removal by 0.239 ns
-  from `stg_rst_n`. A scan-mode hold pass at global route (run T18) broke
-  output hold in the functional mode instead, by delaying `axi_aclk`, and a
-  wider hold margin on the AXI crossing broke the tracker's setup; both were
-  taken out (`runs/top_repair.rst`).
+- Mutants: 25 of 30 at the top are caught, short of 26. Each survivor was
+  run through all twelve bench runs with every top output logged in every
+  cycle, and none changed a port. `signoff/pending` gives the reason for each.
+  The one that a test could catch needs an AXI master that drops its valid
+  before ready, which AXI forbids and the interface specification does not
+  cover. The lane catches 27 of 30 with its own testbench
+  (`tb/pds_lane_tb.sv`) as an extra bench, but only 24 of 30 by the top's
+  testbench alone, which is what binds at a release.
 - Flat timing misses by 0.232 ns of setup and 0.505 ns of hold in the
   functional mode at the slow corner, and by 1.573 ns of hold in scan mode
   (T21; T11 missed by 1.557 ns of setup and 1.699 ns of hold in the
@@ -120,11 +109,6 @@ These are listed in `signoff/pending` with their figures.
   floorplan, grid and placement from T19's (the same input content) and the
   lane of L12, rebuilt and signed off from a clean checkout of 0d145ec. No
   single `make signoff` from a clean checkout has run both levels end to end.
-- Make decides the GDS stages by file dates, not content. In a fresh
-  checkout over a copied build, `flow/stream.py` is newer than the lane's
-  GDS, so make streams the lane again, and the new file no longer matches the
-  one the lane's sign-off passed (T19's LVS could not pass `pds_lane`). T21
-  kept the signed-off lane GDS by its date.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
@@ -160,7 +144,7 @@ takes hours and runs outside CI.
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views` | the lane by stage, each rerun only when the content of its inputs changes |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-final`, `top-gds` | the top by stage, on the lane's views |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top by stage, on the lane's views; `top-eco` repairs hold on the routed top (`runs/top_eco.rst`) |
 | `make scan-flush` | shifts a pattern through every scan chain of both netlists (`tests/scan_flush/`) |
 | `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
 | `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |

@@ -74,13 +74,14 @@ runs/pds_top_place.png: $(BUILD_ROOT)/pds_top/4_place.odb flow/picture.tcl flow/
 # Every level to GDS, the sign-off command at each level, and the project's
 # own checks. A failing step stops nothing after it, and make fails at the end.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-lane signoff-top own-checks
 
 signoff-lane: $(LANE)/final.gds views
-	$(SIGNOFF) run signoff/pds_lane.toml --out $(SIGNOFF_OUT)/pds_lane -j $(THREADS)
+	$(SIGNOFF) run signoff/pds_lane.toml --out $(SIGNOFF_OUT)/pds_lane -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/final.gds
-	$(SIGNOFF) run signoff/pds_top.toml --out $(SIGNOFF_OUT)/pds_top -j $(THREADS)
+	$(SIGNOFF) run signoff/pds_top.toml --out $(SIGNOFF_OUT)/pds_top -j $(THREADS) $(SIGNOFF_FLAGS)
 
 own-checks: $(LANE)/final.odb $(TOP)/final.odb
 	@failed=""; \
@@ -93,8 +94,8 @@ own-checks: $(LANE)/final.odb $(TOP)/final.odb
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-lane THREADS=$(THREADS) || failed="$$failed signoff-lane"; \
-	$(MAKE) --no-print-directory signoff-top THREADS=$(THREADS) || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory signoff-lane THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed signoff-lane"; \
+	$(MAKE) --no-print-directory signoff-top THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make: signoff failed:$$failed"; exit 1; fi; \
 	echo "make: signoff passed"

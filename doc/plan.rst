@@ -124,6 +124,14 @@ is repaired with the fast corner alone loaded, because with both corners in
 one session the gated clock takes the slow corner's latency up to its gate at
 the fast corner too.
 
+The estimate on global routes leaves the AXI registers' early clock short at
+sign-off, and in scan mode ``axi_aclk``, the AXI outputs, the stage
+registers' scan inputs and the stage reset leave before the scan clock's mean
+arrival. A last stage on the routed top therefore times the extracted wires in
+each mode at each corner and puts delay cells in front of every endpoint with
+less than 0.1 ns of hold. A delay in front of ``axi_aclk`` is added to the AXI
+outputs as well, since they are timed against it (``runs/top_eco.rst``).
+
 Each domain has its own reset, asserted asynchronously and released through a
 synchronizer of its own domain. In ``test_mode`` each reset comes from its pin
 past the synchronizer, so that no scan flop drives a reset during shift.

@@ -348,6 +348,50 @@ less the SRAMs or lanes.
      - 23,037 routed, 153 delay cells
      - 359,884 routed
      - ``top_repair.rst``
+   * - T22
+     - T21's routed database, hold ECO with 0.06 ns (5d72e9f)
+     - sign-off (timing only)
+     - +0.293
+     - 0
+     - -0.006 (scan, fast, ``scan_in[11]`` to ``u_lane2/scan_in[3]``)
+     - 0
+     - 0 (router)
+     - 303 ECO delay cells
+     - not read
+     - ``top_eco.rst``
+   * - T23
+     - T21's routed database, hold ECO with 0.1 ns, one round (d925ac6)
+     - sign-off
+     - +0.284
+     - 0
+     - +0.015 (func, fast, output hold)
+     - 0
+     - 0 (router)
+     - 322 ECO delay cells
+     - not read
+     - ``top_eco.rst``
+   * - L13
+     - lane rebuilt from a clean checkout (e29f4bb), byte for byte L12's database, signed off with the lane testbench (29882ef)
+     - sign-off, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit deck)
+     - 19,134 routed
+     - 462,685 routed
+     - ``top_eco.rst``
+   * - T24
+     - top from a clean checkout (42a1a23) on L13, hold ECO in two rounds
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +0.280
+     - 0
+     - +0.015 (func, fast, output hold)
+     - 0
+     - 0 (router); kit deck clean
+     - 362 ECO delay cells
+     - 368,833 routed
+     - ``top_eco.rst``
    * - T12a to T12j
      - top repair trials on L11's views
      - global route
@@ -362,7 +406,7 @@ less the SRAMs or lanes.
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
-is ``pds_lane_route.png`` and the routed top of run T21 is
+is ``pds_lane_route.png`` and the routed top of run T24 is
 ``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
 the lane's abstract, so the lanes show as their blockages).
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,

@@ -17,20 +17,17 @@ L-shaped outline.
 
 ![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have a
-full sign-off run. The lane's latest (L12, rebuilt from a clean checkout)
-ends SIGNOFF OPEN: every check passes but the mutants, which
-`signoff/pending` lists. The top's latest (T21, commit 1575daf, on L12)
-meets setup in both modes at every corner and passes every electrical and
-clock limit, equivalence, the RTL comparison, crossings, parasitics,
-routing, antennas, the grid, IR drop, LVS, the kit's DRC deck and every gate
-simulation. It misses hold: from the AXI registers into the register file
-at the fast corner by 0.204 ns, and in scan mode on `axi_aclk` and the AXI
-outputs, on the stage registers' scan inputs and on the stage reset's
-removal, by up to 0.613 ns. `signoff/pending` lists them with their figures,
-and `runs/top_repair.rst` traces them.
+The design is **not signed off**. Both levels are routed to GDS from a clean
+checkout and have a full sign-off run. The lane's (L13, byte for byte the
+database of L12) ends SIGNOFF PASS. The top's (T24, on L13) ends SIGNOFF
+OPEN, with every check passing but the mutants (25 of 30 caught, 26 needed),
+which `signoff/pending` lists: setup and hold are met in both modes at every
+corner after the hold ECO on the routed top (`runs/top_eco.rst`), and every
+electrical and clock limit, equivalence, the RTL comparison, crossings,
+routing, antennas, the grid, IR drop, LVS, the kit's DRC deck, every gate
+simulation and the lane's own run pass.
 
-![Routed top, run T21: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
+![Routed top, run T24: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
 
 ## Targets and results
 
@@ -40,21 +37,21 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L12 sign-off, 0d145ec (L11, c6e0b89, the same) |
-| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L12 sign-off, 0d145ec |
-| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L12 sign-off, 0d145ec |
-| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L12 sign-off, 0d145ec |
-| Lane gate simulation | every bench run on both netlists | 24 of 24 | L12 sign-off, 0d145ec |
-| Core clock, top | 8.695 ns | setup WNS +0.282 ns, met in both modes at every corner; hold WNS -0.204 ns (func, fast, AXI to register file), -0.613 ns (scan, output hold, slow) | T21 sign-off, 1575daf |
-| Top global route overflow | none | 0 | T21, 1575daf |
-| Top detailed route, antennas | no marker | 0 markers after 12 iterations, 0 antenna nets; sign-off `routing` and `antenna` pass | T21, 1575daf |
-| Top DRC (kit deck) | clean | clean: every rule of the kit deck passes (1,937 s) | T21 sign-off, 1575daf |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L13 sign-off, 29882ef (L12, 0d145ec, the same) |
+| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L13 sign-off, 29882ef |
+| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L13 sign-off, 29882ef |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L13 sign-off, 29882ef |
+| Lane gate simulation | every bench run on both netlists | 24 of 24 | L13 sign-off, 29882ef |
+| Core clock, top | 8.695 ns | setup WNS +0.280 ns, hold WNS +0.015 ns, met in both modes at every corner | T24 sign-off, 42a1a23 |
+| Top global route overflow | none | 0 | T24, 42a1a23 |
+| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T24, 42a1a23 |
+| Top DRC (kit deck) | clean | clean: every rule of the kit deck passes (2,004 s) | T24 sign-off, 42a1a23 |
 | Line latency | at most 12 core cycles | 10 in every bench run | L11 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
 | Pixels per cycle over a pass | 4.0 (see open items) | 3.796 | bench `test=workload` |
 | Line and branch coverage | 90% | 100% and 100% at the top | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20, lane 24 of 30 and 19 of 20 | `signoff --only bench,mutants` at both levels, 6a6c938; lane again in L12 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20; lane 27 of 30 and 19 of 20 with the lane testbench, 24 of 30 by the top's testbench alone | T24 and L13 sign-off |
 | Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | L11, c6e0b89 |
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
 | Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
@@ -66,7 +63,7 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T21 |
 | Flat timing, both levels | clean | func slow setup -0.232 ns, hold -0.505 ns; func fast hold -0.395 ns; scan hold -1.573 ns (slow); see `signoff/pending` | `make flat-timing`, T21 with L12 |
 | Static IR drop, both levels added | 3% per rail | VSS 1.040% + 0.038% = 1.078%, VDD 0.227% + 0.031% = 0.258% (top + lane) | `make check-ir`, T21 and L12 sign-off |
-| Top LVS | clean | passed, with the lane's signed-off GDS | T21 sign-off, 1575daf |
+| Top LVS | clean | passed, with the lane's signed-off GDS | T24 sign-off, 42a1a23 |
 
 ## RTL freeze
 

@@ -103,5 +103,19 @@ in T23's GDS with cumulative Metal1 to Metal4 ratios from 202 to 307 (limit
 200), each a repair buffer beside a lane pin whose net a lane drives. Diodes
 are put beside such gates at the global route stage, but repair then splits
 the nets with wire buffers that get none. Trial T25 added a diode beside each
-of those gates before routing (108 diodes), on T21's global routes. Sign-off
-and the kit's own deck pass without them, so the flow keeps none.
+gate that a lane drives with no diode on its net, in the route stage before
+the guides (108 diodes, on T21's global routes). It routed to 0 markers, its
+ECO met hold in two rounds, and the probe then read:
+
+=====  ================  =====================  ==============
+Run    Gates over 200    Worst ratio (M1-M4)    Where
+=====  ================  =====================  ==============
+T23    33                306.8                  top gates beside lane pins
+T25    4                 283.5                  lane inputs inside ``u_lane3``, and one top gate at 200.8
+=====  ================  =====================  ==============
+
+The gates left are the lanes' own input gates at the end of long top wires,
+which only diodes beside the lanes' inputs would cover. Sign-off and the
+kit's own deck pass without any of these diodes, and T25's change was not
+taken into the flow in time for T24, so the flow keeps only the diodes of
+the global route stage.

@@ -110,9 +110,13 @@ These are listed in `signoff/pending` with their figures.
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
   flow on any hold miss. The sign-off run of L12 met hold by 0.112 ns.
-- The top's diodes stand only beside the top gates that the lanes drive. The
-  lanes' inputs have none, and the lanes' abstract carries no antenna areas,
-  so a long top wire into a lane pin is not checked for its antenna ratio.
+- Antennas that sign-off does not see: the kit's antenna deck with only
+  diodes counted, run by hand on T23's GDS, read cumulative ratios of 202 to
+  307 (limit 200) at 33 gates beside lane pins, repair buffers put after the
+  global route stage's diodes. A trial with a diode beside each of them (T25)
+  left 4 gates, lane input gates inside `u_lane3` up to 284, which need
+  diodes beside the lanes' inputs. The flow has neither yet
+  (`runs/top_eco.rst`).
 
 ## Using the repository
 

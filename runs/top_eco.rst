@@ -95,6 +95,13 @@ passed, and ``levels`` passed on the lane's own SIGNOFF PASS (L13, with the
 lane testbench as an extra bench: 27 of 30 mutants). Only the top's mutants
 (25 of 30) stay open.
 
+In the same checkout at 346183e, ``make signoff THREADS=8`` then found every
+stage of both levels up to date by content, streamed the top's GDS again
+under the new content rule (the same bytes), and ran both sign-offs and the
+own checks: SIGNOFF PASS for the lane, SIGNOFF OPEN (mutants) for the top
+with ``record`` passing against T24's figures, and every own check passing
+but flat timing (setup -0.236 ns, hold -0.317 ns).
+
 Antennas not seen by sign-off
 -----------------------------
 

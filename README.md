@@ -56,13 +56,13 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
 | Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
 | SRAMs | 16 | 16 | L11 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T21 |
-| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T21 floorplan |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 17,974 flops, on the final netlists | `make scan-flush`, T21 with L12 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T21 with L12 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T21 |
-| Flat timing, both levels | clean | func slow setup -0.232 ns, hold -0.505 ns; func fast hold -0.395 ns; scan hold -1.573 ns (slow); see `signoff/pending` | `make flat-timing`, T21 with L12 |
-| Static IR drop, both levels added | 3% per rail | VSS 1.040% + 0.038% = 1.078%, VDD 0.227% + 0.031% = 0.258% (top + lane) | `make check-ir`, T21 and L12 sign-off |
+| Plain channels | at most 90 um | 60.48 um | `make signoff` (check-channels), T24 |
+| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T24 floorplan |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 17,974 flops, on the final netlists | `make signoff` (scan-flush), T24 with L13 |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make signoff` (reset-sim), T24 with L13 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make signoff` (check-tm2), T24 |
+| Flat timing, both levels | clean | func slow setup -0.236 ns, hold -0.317 ns; func fast hold -0.272 ns; scan hold -0.317 ns (slow), -0.272 ns (fast); 10 of the lanes' pins; see `signoff/pending` | `make signoff` (flat-timing), T24 with L13 |
+| Static IR drop, both levels added | 3% per rail | VSS 1.040% + 0.038% = 1.078%, VDD 0.227% + 0.031% = 0.258% (top + lane) | `make signoff` (check-ir), T24 and L13 sign-off |
 | Top LVS | clean | passed, with the lane's signed-off GDS | T24 sign-off, 42a1a23 |
 
 ## RTL freeze
@@ -91,25 +91,28 @@ These are listed in `signoff/pending` with their figures.
   cover. The lane catches 27 of 30 with its own testbench
   (`tb/pds_lane_tb.sv`) as an extra bench, but only 24 of 30 by the top's
   testbench alone, which is what binds at a release.
-- Flat timing misses by 0.232 ns of setup and 0.505 ns of hold in the
-  functional mode at the slow corner, and by 1.573 ns of hold in scan mode
-  (T21; T11 missed by 1.557 ns of setup and 1.699 ns of hold in the
-  functional mode). The lanes' clock pins now move up
-  the core tree, so the lanes' registers come closer to the top's, but they
-  are still clocked later than the top's own registers, which the port
-  budgets count from. The top's sign-off counts its own registers only, as
-  the sign-off command defines it. Balancing the whole tree with the lanes'
-  insertion delay (experiment e12) put chains of 30 and more buffers ahead of
-  the core registers and still needed 1,091 hold delay cells, so it was not
-  taken.
-- T21's top was built in a fresh checkout from the clock tree on, with its
-  floorplan, grid and placement from T19's (the same input content) and the
-  lane of L12, rebuilt and signed off from a clean checkout of 0d145ec. No
-  single `make signoff` from a clean checkout has run both levels end to end.
+- Flat timing misses by 0.236 ns of setup and 0.317 ns of hold in the
+  functional mode at the slow corner, and by 0.272 ns of hold at the fast
+  corner and in scan mode (T24 with L13; T21 missed scan hold by 1.573 ns,
+  before the top's hold ECO). The worst paths are the top's own ports
+  (`ras_valid`, `blk_dwell`, `scan_out[16]`), and 10 lane pins miss by up
+  to 0.055 ns. The lanes' registers are still clocked later than the top's
+  own, so in the flat design the mean arrival that the port budgets count
+  from lies later than in the top's sign-off, which counts its own registers
+  only, as the sign-off command defines it. Balancing the whole tree with the
+  lanes' insertion delay (experiment e12) put chains of 30 and more buffers
+  ahead of the core registers and still needed 1,091 hold delay cells, so it
+  was not taken.
+- `make signoff` ran end to end in a clean checkout (346183e): the lane's
+  stages, built there earlier from e29f4bb, and the top's, built there from
+  42a1a23, were all up to date by content, so it streamed the top's GDS again
+  (byte for byte the same) and ran both sign-offs and every own check. It
+  ends with `make: signoff failed: own-checks`, on flat timing alone. The
+  levels themselves were built by earlier make calls in that checkout.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
-  flow on any hold miss. The sign-off run of L12 met hold by 0.112 ns.
+  flow on any hold miss. The sign-off run of L13 met hold by 0.112 ns.
 - Antennas that sign-off does not see: the kit's antenna deck with only
   diodes counted, run by hand on T23's GDS, read cumulative ratios of 202 to
   307 (limit 200) at 33 gates beside lane pins, repair buffers put after the

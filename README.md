@@ -25,7 +25,9 @@ which `signoff/pending` lists: setup and hold are met in both modes at every
 corner after the hold ECO on the routed top (`runs/top_eco.rst`), and every
 electrical and clock limit, equivalence, the RTL comparison, crossings,
 routing, antennas, the grid, IR drop, LVS, the kit's DRC deck, every gate
-simulation and the lane's own run pass.
+simulation and the lane's own run pass. Of the project's own checks, flat
+timing across both levels still fails, by 0.236 ns of setup and 0.317 ns of
+hold.
 
 ![Routed top, run T24: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
 

@@ -119,7 +119,15 @@ Run    Gates over 200    Worst ratio (M1-M4)    Where
 =====  ================  =====================  ==============
 T23    33                306.8                  top gates beside lane pins
 T25    4                 283.5                  lane inputs inside ``u_lane3``, and one top gate at 200.8
+T26    37                289.0                  as T23
 =====  ================  =====================  ==============
+
+Trial T26 gave each input pin of the lane's abstract the gate area behind
+it (``ANTENNAGATEAREA``, summed from the kit's cell LEF over the lane's
+netlist, 193 pins) and rebuilt the top from its floorplan, so that the top's
+own antenna repair could see the lanes' gates. The repair on the global
+routes still found no violation, and the probe read as many gates as T23's,
+so the flow's own check does not see these ratios at all.
 
 The gates left are the lanes' own input gates at the end of long top wires,
 which only diodes beside the lanes' inputs would cover. Sign-off and the

@@ -120,8 +120,9 @@ These are listed in `signoff/pending` with their figures.
   307 (limit 200) at 33 gates beside lane pins, repair buffers put after the
   global route stage's diodes. A trial with a diode beside each of them (T25)
   left 4 gates, lane input gates inside `u_lane3` up to 284, which need
-  diodes beside the lanes' inputs. The flow has neither yet
-  (`runs/top_eco.rst`).
+  diodes beside the lanes' inputs. Gate areas in the lane's abstract (T26)
+  did not let the flow's own antenna check see any of them. The flow has
+  none of these diodes yet (`runs/top_eco.rst`).
 
 ## Using the repository
 

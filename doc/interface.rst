@@ -85,7 +85,8 @@ Port               Dir  Width  Description
 All three are registered outputs. In cycle ``j`` of a line (``j = 0..255``)
 ``blk_dwell`` carries columns ``4j`` to ``4j + 3``. ``blk_delay`` holds the
 line's delay code from the line's first cycle to its last, and is 0 when no
-line is being written.
+line is being written. Between abutting lines it changes from one line's code
+to the next without a gap.
 
 AXI4-Lite port
 ~~~~~~~~~~~~~~
@@ -120,8 +121,9 @@ Address  Name              Access  Fields
 0x004    ``STATUS``        R/W1C   See below.
 0x008    ``LINE_PITCH``    RW      ``[15:0]`` line pitch in position units.
 0x00C    ``TRIG_WINDOW``   RW      ``[15:0]`` trigger window ``W``.
-0x010    ``INV_VEL``       RW      ``[15:0]`` inverse velocity, delay-code LSBs
-                                   per position unit, times 256.
+0x010    ``INV_VEL``       RW      ``[15:0]`` inverse velocity, sixteenths of
+                                   a core cycle per position unit, times
+                                   256.
 0x014    ``LINE_COUNT``    RO      ``[15:0]`` lines written since core reset,
                                    wrapping.
 0x020    ``ORIGIN0..3``    RW      ``[31:0]`` position of line 0's start in
@@ -144,13 +146,17 @@ Bits         Name            Access  Meaning
 ``[0]``      STAGING_ERR     W1C     A triggered line was not staged or lay
                                      outside the window. It was not written.
 ``[1]``      SKIPPED         W1C     The stage passed a line start without a
-                                     trigger for that line.
-``[2]``      OVERRUN         W1C     A trigger came while a line was running.
-                                     The new line was not written.
+                                     window sample for that line.
+``[2]``      OVERRUN         W1C     A triggered line could not start in its
+                                     range because a line was running. It
+                                     was not written.
 ``[3]``      UNDERRUN        W1C     A cycle inside a line had no valid dwell
                                      codes.
 ``[4]``      FRAME_ERR       W1C     ``ras_sos`` came in the middle of a
                                      stripe, or beat 0 came without it.
+``[5]``      LATE            W1C     A line's trigger could not be issued by
+                                     ``floor(B) - 7``, or the stage passed a
+                                     pending line. It was not written.
 ``[9:8]``    PASS            RO      Pass being exposed.
 ``[22:16]``  EXPECTED        RO      Expected line ``E`` (``0..64``).
 ``[24]``     ARMED           RO      The tracker is armed for this pass.
@@ -221,14 +227,25 @@ The stage writes a pass by moving forward, in increasing position, over the
 ``S(n) = ORIGIN[p] + n * LINE_PITCH``. Position compares are made on 32-bit
 differences taken as signed, so the origin may lie anywhere.
 
-The tracker keeps the pass ``P``, the expected line ``E`` (the lowest line of
-the pass that has been neither triggered nor passed) and an armed flag. A
-sample is forward when it is greater than the sample captured before it,
-whether or not that one was evaluated. The first sample after a stage reset
-is not forward.
+The tracker does not wait for a sample at the line start. It predicts from
+the samples ahead of the line when the stage will cross it, triggers the line
+a fixed lead before that time, and the blanker delays the beam by the
+fraction that the core clock cannot resolve. At the maximum stage speed the
+lines of a pass then follow each other without a gap.
 
-Each sample is evaluated as follows, while TRACK_EN is 1 and the exposure bank
-holds a stripe. Samples are ignored otherwise.
+Evaluation
+^^^^^^^^^^
+
+The tracker keeps the pass ``P``, the expected line ``E`` (the lowest line of
+the pass that has been neither triggered nor passed, nor found late), an armed
+flag and at most one pending line. A sample is forward when it is greater
+than the sample captured before it, whether or not that one was evaluated.
+The first sample after a stage reset is not forward.
+
+A sample is evaluated at core edge ``a``, the third rising ``core_clk`` edge
+after the ``stg_clk`` edge that captured it, and sees the tracker's state as
+it stood before that edge. Samples are evaluated while TRACK_EN is 1 and the
+exposure bank holds a stripe, and ignored otherwise.
 
 1. A sample that is not forward is ignored. The stage is then travelling back
    or standing still, and nothing is written.
@@ -236,33 +253,120 @@ holds a stripe. Samples are ignored otherwise.
    and the sample goes on to step 3. A sample that does not arm an unarmed
    tracker is ignored.
 3. ``m`` is the number of lines ``E, E+1, ..., E+STAGE_LINES``, up to line
-   63, whose start is at or behind the sample. Lines ``E`` to ``E+m-1`` have
-   been passed.
+   63, whose start is at or behind the sample. If a line is pending and
+   ``m >= 1``, the pending line (which is line ``E``) is late. The other lines
+   ``E`` to ``E+m-1`` have been passed.
 4. If ``m = STAGE_LINES + 1``, those lines are skipped, ``E`` advances by
-   ``STAGE_LINES + 1`` and nothing is triggered.
-5. Otherwise ``n = E + m`` is the next line ahead. If ``n <= 63`` and
-   ``S(n) - sample <= W``, line ``n`` is triggered. Lines ``E`` to ``n-1`` are
-   skipped, and ``E`` becomes ``n + 1``.
-6. Otherwise lines ``E`` to ``n-1`` are skipped and ``E`` becomes ``n``.
+   ``STAGE_LINES + 1`` and no line is pending.
+5. Otherwise ``n = E + m`` is the line ahead. If ``n <= 63`` and
+   ``d = S(n) - sample <= W``, the sample is a window sample of line ``n``.
+   Lines ``E`` to ``n-1`` are skipped, ``E`` becomes ``n`` and line ``n`` is
+   pending with the sample's prediction ``B`` below, which replaces any
+   earlier prediction of that line.
+6. Otherwise lines ``E`` to ``n-1`` are skipped, ``E`` becomes ``n`` and no
+   line is pending.
 7. When ``E`` reaches 64 the pass ends. The tracker disarms, ``E`` returns to
    0 and the next pass begins. After pass 3 the exposure bank is done.
 
-A skipped line sets SKIPPED. Each line is therefore triggered at most once in
-a pass, on the first forward sample within ``W`` of its start. Program ``W``
-to one sample step at the fastest stage speed plus the speed tolerance, so
-that every line gets a sample inside its window.
+A skipped line sets SKIPPED, and a late line sets LATE. Neither is written.
+Each line is triggered at most once in a pass.
 
-A triggered line ``n`` is written unless one of these holds, in this order:
+Prediction and trigger
+^^^^^^^^^^^^^^^^^^^^^^
 
-- a line is still running: OVERRUN is set;
-- ``n >= E_old + STAGE_LINES``, where ``E_old`` is ``E`` before the sample, or
-  the line's words are not yet staged: STAGING_ERR is set.
+Times below are counted in core cycles, with cycle ``c`` starting at edge
+``c``. The prediction of a window sample evaluated at edge ``a`` is the time
+``B``, in sixteenths of a core cycle:
 
-A line that is not written still advances ``E``. A written line is running
-from its trigger until its last dwell codes have left the blanker port, 262
-cycles after the trigger's evaluation. A trigger evaluated 262 cycles or less
-after the last written line's trigger is an overrun, and one evaluated 263
-cycles or more after it is not.
+.. code-block:: text
+
+   rel = min(4095, (d * INV_VEL) >> 8)
+   B   = 16 * a + rel
+
+``B`` is when the beam must start the line. ``floor(B)`` below means
+``B >> 4``, a cycle. A prediction can be used from edge ``a + 5`` on, and
+at each edge the tracker uses the newest prediction of the pending line that
+can be used. The line's trigger is issued at the first edge ``T`` at which a
+prediction can be used and ``T >= floor(B) - 11``. The normal trigger edge is
+``floor(B) - 11``, or ``floor(B) - 2A - 7`` with the allowance ``A = 2`` and
+the 7-cycle pipeline from the trigger to the ``blk_`` pins. A trigger issued
+at an edge after ``floor(B) - 11`` is a late trigger.
+
+A line whose trigger cannot be issued by edge ``floor(B) - 7`` is late. This
+is decided at the edge from which its prediction can be used, ``a + 5``. A
+line found late by step 3 becomes late at its sample's edge ``a``, unless its
+trigger was issued at that edge or before. When both fall on one edge, the
+trigger is issued and the sample's step 3 does not make the line late.
+
+At the trigger edge ``E`` becomes the line plus one and the line is no longer
+pending. A sample evaluated at that edge or earlier, whose prediction could
+not yet be used, has its prediction of the line dropped.
+
+Line start
+^^^^^^^^^^
+
+The stream of a triggered line starts in the cycle ``s`` of its first dwell
+codes at the ``blk_`` pins, in the range of ``2A + 1 = 5`` cycles that ends
+at ``floor(B)``. ``e`` is the cycle after the last codes of the line
+written before it (the predecessor), and ``Bp`` the predecessor's held start
+below. The predecessor is the last line written since the core reset, in any
+pass. With no predecessor, ``e`` lies before every range.
+
+1. If ``Bp + 4096 - 16 <= B < Bp + 4096`` (sixteenths), ``B`` is held at
+   ``Bp + 4096``: a line less than one cycle too close to its predecessor is
+   moved so that the two do not overlap at the beam. Otherwise ``B`` is kept.
+   The range then ends at ``floor(B)`` of the held value.
+2. If ``e > floor(B)``, the stream cannot start in its range. The line is an
+   overrun and is not written. OVERRUN is set.
+3. If ``floor(B) - 4 <= e <= floor(B)``, the planned start is ``e``, so the
+   line abuts its predecessor.
+4. Otherwise the port is idle before the range, and the planned start is its
+   centre, ``floor(B) - 2``.
+5. ``s`` is the later of the planned start and ``T + 7``.
+
+A line that is not an overrun is written unless
+``n >= E_old + STAGE_LINES``, where ``E_old`` is ``E`` before the window
+sample that first made the line pending, or the line's words are not yet
+staged at the trigger edge. STAGING_ERR is then set. A line that is not
+written still advances ``E``, and does not become a predecessor.
+
+Delay code
+^^^^^^^^^^
+
+The delay code of a written line is the time from its first codes to ``B``,
+with ``B`` as held in step 1 of the line start:
+
+.. code-block:: text
+
+   delay = B - 16 * s
+
+It is 0 to 79 sixteenths of a core cycle. The beam then starts every line at
+``B``, whether its stream was moved within the range or not, and two written
+lines whose beam starts are less than 256 cycles apart occur only when the
+stage runs faster than the maximum speed.
+
+Trigger window
+^^^^^^^^^^^^^^
+
+Program ``INV_VEL`` to ``4096 / v``, where ``v`` is the stage speed in
+position units per core cycle. ``B`` then lies between 2 and 3 cycles after
+the time at which the stage crosses ``S(n)``, because the sample reaches edge
+``a`` 2 to 3 cycles after its ``stg_clk`` edge, less the truncations of
+``rel``. That transfer time varies by less than one cycle between samples.
+
+A line is triggered on time when its first window sample comes at least 16
+cycles of travel before ``S(n)``: 11 for the lead and 5 for the prediction.
+Samples come every 11.5 core cycles (100 ns), so program ``W`` to at least
+``(11.5 + 17) * v * (1 + t)`` position units, where ``t`` is the stage's speed
+tolerance (1% for the maximum speed), and below ``LINE_PITCH`` less one
+sample step. A larger ``W`` moves the first window sample earlier and lets the
+speed error act for longer on ``B``.
+
+The maximum stage speed is one line per 256 core cycles, with
+``LINE_PITCH * INV_VEL = 4096 * 256`` at that speed. At that speed, with every
+sample on time, the first line of a pass starts at the centre of its range and
+every later line abuts its predecessor, so a pass of 64 lines takes 16,384
+cycles from its first dwell codes to its last.
 
 Staging window
 ~~~~~~~~~~~~~~
@@ -281,28 +385,15 @@ lines pass line 63 can be staged only once the next stripe is complete in the
 fill bank, or when the exposed stripe is the last of a pattern. A late next
 stripe therefore gives a staging error and never wrong data.
 
-Delay code
-~~~~~~~~~~
-
-For a triggered line ``n`` and the triggering sample ``s``, with
-``d = S(n) - s`` (``0 < d <= W``):
-
-.. code-block:: text
-
-   delay = min(255, (d * INV_VEL) >> 8)
-
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A written line's first dwell codes leave the blanker port at most 12 core
-cycles after the ``stg_clk`` edge that captured the triggering sample. In the
-design they leave at the 10th rising ``core_clk`` edge after that ``stg_clk``
-edge. The line's 256 cycles then follow without a gap, four pixels in every
-cycle, unless an underrun occurs.
-
-Triggers fall on 100 ns samples, so the stage must leave at least 263 core
-cycles between the triggers of consecutive lines. The specification sets the
-maximum stage speed at one line per 270 core cycles.
+Latency is counted from the trigger edge ``T`` to the edge ``s`` that drives a
+written line's first dwell codes onto the ``blk_`` pins. It is ``s - T``,
+from 7 to 11 cycles, and the limit is 12. The path from the sample to ``B``
+runs ahead of the trigger and is not part of the latency. The line's 256
+cycles follow without a gap, four pixels in every cycle, unless an underrun
+occurs.
 
 Conflicts on one resource
 -------------------------
@@ -321,15 +412,18 @@ AXI write to TABLE of the running pass       Lines that start 16 or more cycles
                                              after the write response use the
                                              new entry. A running line may show
                                              old and new codes.
-AXI write to ORIGIN, LINE_PITCH or           Applies from the next sample
-TRIG_WINDOW during a pass                    evaluated.
+AXI write to ORIGIN, LINE_PITCH,             Applies from the next sample
+TRIG_WINDOW or INV_VEL during a pass         evaluated. A pending prediction
+                                             keeps the values it was made
+                                             with.
 AXI write to OFFSET, TABLE or STATUS that    The write is lost with the rest of
 was accepted but not yet answered when       the core state, and is never
 ``core_rst_n`` falls                         applied after the reset ends.
 Rasterizer beat while the fill bank is full  ``ras_ready`` is 0. The beat waits.
 Trigger outside the staging window           STAGING_ERR. Not written. ``E``
                                              becomes the line plus one.
-Trigger while a line is running              OVERRUN. Not written.
+Triggered line whose range ends before the  OVERRUN. Not written.
+running line's last codes
 Trigger for a line already written or        Never happens: lines behind ``E``
 passed in this pass                          are not evaluated.
 ===========================================  ==================================
@@ -461,8 +555,10 @@ line's words from the window as it stood before. If ``ln_start`` is 1 in cycle
 ``c``, ``dw_valid`` is 1 in cycles ``c + 5`` to ``c + 260``, carrying columns
 ``k = 0..255`` in order, except in a cycle with ``st_underrun``. The running
 line keeps the offsets it started with. Outside those cycles ``dw_valid`` and
-``st_underrun`` are 0. A line starts no sooner than 261 cycles after the one
-before it, so lines never overlap.
+``st_underrun`` are 0. A line starts no sooner than 256 cycles after the one
+before it. A start exactly 256 cycles after the one before takes the new line
+while the last columns of the running line are still in the lane's pipeline,
+and its column 0 follows column 255 of the running line in the next cycle.
 
 Configuration
 ~~~~~~~~~~~~~

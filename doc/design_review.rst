@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row below is a fault that they showed with a
 failing case, the fix now in the specification, and the test or run that
 covers it. Rows R11 to R16 come from a second reading of the plan against the
-requirements.
+requirements. The line timing was then changed so that lines follow each
+other back to back (R16), and the changed plan was read again, which gave
+rows R17 to R21.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +24,12 @@ requirements.
        cuts a line short or queues the next one, and three in a row push the
        latency to 17 cycles.
      - high
-     - Lines are stage-triggered with a minimum line period of 270 cycles. A
-       trigger during a running line is an overrun, reported and not queued.
-       Pixels per cycle and underruns count the cycles inside lines.
-     - Bench runs ``test=workload`` (270-cycle period, all three figures) and
-       ``test=tracker`` (triggers 20 and 22 samples after a line).
+     - First fixed by a minimum line period of 270 cycles, whose pass rate
+       is the miss of R16. Now replaced by R16's fix: the tracker predicts
+       each line start between samples and triggers a fixed lead before it,
+       so a line no longer starts on a sample.
+     - Bench runs ``test=workload`` (one line per 256 cycles, all figures)
+       and ``test=tracker``.
    * - R2
      - The SRAMs block Metal1 to Metal4, so about 340 port wires cross the
        north SRAM row in the channel between its two SRAMs. An 80 um channel
@@ -157,7 +160,63 @@ requirements.
        pixels, 3.79 pixels per cycle, while the figure counts only the
        cycles inside lines.
      - medium
-     - Open. Lines start on 100 ns samples and a trigger during a running
-       line is discarded, so lines cannot follow each other back to back.
-       The pass-level rate is printed and listed as an open item.
-     - ``FIGURE pass_pixels_per_cycle`` in bench run ``test=workload``.
+     - The tracker predicts the line start ``B`` in sixteenths of a cycle
+       from each window sample and ``INV_VEL``, and triggers at
+       ``floor(B) - 11``. The stream starts in the 5 cycles ending at
+       ``floor(B)``, in the cycle after the running line's last codes when
+       that cycle lies in the range, and the delay code carries the rest.
+       The maximum stage speed is one line per 256 cycles.
+     - ``FIGURE pass_pixels_per_cycle`` (4.000 needed) in bench run
+       ``test=workload``.
+   * - R17
+     - At exactly 256 cycles per line, two lines' samples reach the core
+       with arrival errors that differ by up to a cycle. A line whose ``B``
+       comes 255.5 cycles after its predecessor's abuts it and starts its
+       beam half a cycle before the predecessor's last codes end.
+     - high
+     - A line whose ``B`` lies less than one cycle short of its
+       predecessor's plus 256 cycles is held at that value. True starts are
+       at least 256 cycles apart at or below the maximum speed, so this
+       moves a line by less than the accepted arrival error.
+     - Bench run ``test=workload``: in every line the beam start (first
+       codes plus delay code) is at least 256 cycles after the previous
+       line's and within one cycle of the true start.
+   * - R18
+     - The window was described as centred on the last line flashed, so
+       half of it lay behind the expected line, and after a three-line gap
+       in the samples every later trigger fell outside it.
+     - medium
+     - Already handled: the window runs from ``E`` forward, and ``E``
+       advances past every line triggered, skipped or late.
+     - Bench run ``test=gap``: a three-line gap in the samples loses only
+       the lines under the gap.
+   * - R19
+     - With ``B`` = 1000.5 the range is cycles 996 to 1000 and the normal
+       trigger is at 989. A late window sample lets the trigger go out at
+       994, yet its first codes cannot reach the pins before 1001, which
+       gives a delay code of -8 sixteenths.
+     - medium
+     - A line whose trigger cannot be issued by ``floor(B) - 7`` is late,
+       reported and not written. A late trigger starts its stream at the
+       later of its planned cycle and the trigger plus 7.
+     - Bench run ``test=late``: window samples arrive at each cycle from
+       the normal trigger to past ``floor(B) - 7``, checking the start
+       cycle, the delay code range and LATE.
+   * - R20
+     - With ``B`` = 1000 and the running line's last codes at 995, the rule
+       "last codes inside the range" left cycle 996 idle and started at the
+       centre, 998. Two empty cycles make a pass 16,386 cycles.
+     - low
+     - The stream abuts when the cycle after the running line's last codes
+       lies in the range.
+     - Bench run ``test=abut``: the running line's end at each cycle around
+       the range; ``FIGURE pass_pixels_per_cycle`` at 4.000.
+   * - R21
+     - With the trigger an internal event, latency pins to pins would count
+       from the ``stg_`` pins through the synchronizer, the multiply and a
+       wait of up to one sample step, about 25 cycles.
+     - low
+     - Latency counts from the trigger edge that the testbench computes
+       from the samples and the trigger rule to the first codes at the
+       ``blk_`` pins.
+     - ``FIGURE line_latency_cycles`` in every run that triggers lines.

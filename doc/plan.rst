@@ -41,49 +41,55 @@ resampler forms the bilinear sum with quarter-pixel weights, rounds it to 4
 bits, and the dose mapper looks it up in the pass's table.
 
 The stage tracker captures each interferometer sample in the ``stg_clk``
-domain and hands it to the core through a toggle synchronizer. It triggers a
-line on the first forward sample inside the trigger window before the line's
-start, and computes the line-start delay as the remaining distance times the
-programmed inverse velocity. The sequencer broadcasts the line start, the line
-and the pass to the lanes on the ``ln_`` port.
+domain and hands it to the core through a toggle synchronizer. Each forward
+sample inside the trigger window of the line ahead gives the remaining
+distance, and the programmed inverse velocity turns it into the time ``B`` at
+which the beam must start the line, in sixteenths of a core cycle. The line is
+triggered 11 cycles before ``floor(B)``, and the sequencer starts its stream
+within the 5 cycles that end at ``floor(B)``: directly after the running
+line's last codes when that cycle lies in the range, and at the range's
+centre otherwise. The delay code tells the blanker the time from the first
+codes to ``B``. The sequencer broadcasts the line start, the line and the pass
+to the lanes on the ``ln_`` port.
 
 Latency
 -------
 
-Latency is counted at the pins, from the ``stg_clk`` edge that captures the
-triggering sample to the core clock edge that drives the line's first dwell
-codes onto the ``blk_`` pins. The limit is 12 core cycles. The first core edge
-comes 0 to 1 cycle after the capture edge, which leaves one cycle of margin.
+Latency is counted from the core clock edge that registers the line trigger to
+the edge that drives the line's first dwell codes onto the ``blk_`` pins. The
+limit is 12 core cycles. The path from a sample to ``B`` (synchronizer,
+distance, multiply) runs ahead of the trigger and is not part of it.
 
 ==========  ================================================  ========
 Core edge   Stage                                             Level
 ==========  ================================================  ========
-1           Synchronizer, first flop                          top
-2           Synchronizer, second flop                         top
-3           Held sample qualified, line and trigger           top
-4           Line start registered in the sequencer            top
-5           ``ln_`` input register                            lane
-6           Staged words selected for the new line            lane
-7           Resample, horizontal products                     lane
-8           Resample, vertical sum and rounding               lane
-9           Dose table, ``dw_`` output register               lane
-10          ``blk_`` output register at the notch edge        top
+0           Line trigger registered in the tracker            top
+1 to 5      Line start registered in the sequencer            top
+2 to 6      ``ln_`` input register                            lane
+3 to 7      Staged words selected for the new line            lane
+4 to 8      Resample, horizontal products                     lane
+5 to 9      Resample, vertical sum and rounding               lane
+6 to 10     Dose table, ``dw_`` output register               lane
+7 to 11     ``blk_`` output register at the notch edge        top
 ==========  ================================================  ========
 
-The delay code runs in parallel in the top: multiply in edges 4 to 6,
-saturate in 7, and join the dwell codes at edge 10.
+The sequencer holds a line start for up to ``2A = 4`` cycles to place the
+stream in its range, so the first codes leave 7 to 11 cycles after the
+trigger. The delay code is formed in the hub while the line starts and joins
+the dwell codes at the ``blk_`` register.
 
 Throughput
 ----------
 
-Inside a line the output is four pixels in every cycle for 256 cycles. Lines
-are triggered on 100 ns stage samples, so the interval between two line starts
-moves in steps of 11.5 core cycles. A line runs for 262 cycles from its
-trigger until its last codes leave the port, and the maximum stage speed is
-therefore set at one line per 270 core cycles. The workload figure
-``pixels_per_cycle`` counts the cycles inside lines. Over a whole pass at that
-speed the rate is 256/270 of that, 3.79 pixels per cycle, and the testbench
-prints it as ``pass_pixels_per_cycle``.
+Inside a line the output is four pixels in every cycle for 256 cycles. The
+maximum stage speed is one line per 256 core cycles. At that speed, with every
+sample on time, the first line of a pass starts at the centre of its range
+and every later line in the cycle after its predecessor's last codes, so a
+pass of 64 lines gives 65,536 pixels in 16,384 cycles. The testbench prints
+that rate as ``pass_pixels_per_cycle`` over each pass of the workload. A line
+whose prediction lies less than one cycle short of its predecessor's plus 256
+cycles is held at that value, so that abutting lines never overlap at the
+beam.
 
 Clocks and modes
 ----------------

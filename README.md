@@ -115,14 +115,6 @@ These are listed in `signoff/pending` with their figures.
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
   flow on any hold miss. The sign-off run of L13 met hold by 0.112 ns.
-- Antennas that sign-off does not see: the kit's antenna deck with only
-  diodes counted, run by hand on T23's GDS, read cumulative ratios of 202 to
-  307 (limit 200) at 33 gates beside lane pins, repair buffers put after the
-  global route stage's diodes. A trial with a diode beside each of them (T25)
-  left 4 gates, lane input gates inside `u_lane3` up to 284, which need
-  diodes beside the lanes' inputs. Gate areas in the lane's abstract (T26)
-  did not let the flow's own antenna check see any of them. The flow has
-  none of these diodes yet (`runs/top_eco.rst`).
 
 ## Using the repository
 

@@ -46,6 +46,7 @@ include flow/scan.mk
 include flow/reset.mk
 include flow/flat.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Checks run on every landing
 .PHONY: ci
@@ -85,7 +86,7 @@ signoff-top: $(TOP)/final.gds
 
 own-checks: $(LANE)/final.odb $(TOP)/final.odb
 	@failed=""; \
-	for target in scan-flush reset-sim flat-timing check-utilization check-channels check-tm2 check-clock-slew check-ir; do \
+	for target in scan-flush reset-sim flat-timing check-utilization check-channels check-tm2 check-notch check-clock-slew check-ir; do \
 	  echo "make: $$target"; \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
 	done; \

@@ -250,6 +250,12 @@ set open_layers [dict keys [dict filter $routing_layers value 0]]
 result notch_blocked [expr {[llength $open_layers] == 0}] \
   "routing obstruction over the notch missing on [expr {[llength $open_layers] ? [join $open_layers {, }] : "no layer"}]"
 
+# Every shape of the database, fill and routed wires included, as the GDS
+# notch check counts them in the stream
+source tests/notch/notch.tcl
+set notch_objects [notch_contents $block {*}$notch]
+result notch_clear [expr {[llength $notch_objects] == 0}] "[llength $notch_objects] shapes in the notch [lrange $notch_objects 0 4]"
+
 # Lanes obstruct Metal1 to Metal5, so top signals stay in the spines, the
 # hub and the channels
 set unobstructed {}

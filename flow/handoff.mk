@@ -1,0 +1,117 @@
+# Hand-off to chip integration
+
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_TOP_OUT ?= $(BUILD_ROOT)/signoff/pds_top
+HANDOFF_LANE_OUT ?= $(BUILD_ROOT)/signoff/pds_lane
+HANDOFF_FLAT ?= $(FLAT_DIR)
+HANDOFF_PYTHON := $(STREAM)
+HANDOFF_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_FLAT_FILES := figures.tsv setup.rpt hold.rpt lane_ports.tsv sta.log
+
+# Files of the sign-off runs, each as its place in the hand-off and its source
+HANDOFF_ITEMS := \
+  gds/pds_top.gds=$(TOP)/final.gds \
+  lef/pds_lane.lef=$(LANE_VIEWS)/pds_lane.lef \
+  $(foreach corner,slow typ fast,lib/pds_lane_$(corner).lib=$(LANE_VIEWS)/pds_lane_$(corner).lib) \
+  netlist/pds_top.v=$(HANDOFF_TOP_OUT)/layout/final.v \
+  netlist/pds_top.pg.v=$(HANDOFF_TOP_OUT)/layout/final.pg.v \
+  netlist/pds_lane.v=$(HANDOFF_LANE_OUT)/layout/final.v \
+  netlist/pds_lane.pg.v=$(HANDOFF_LANE_OUT)/layout/final.pg.v \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_top_$(corner).spef=$(HANDOFF_TOP_OUT)/parasitics/$(corner).spef) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_lane_$(corner).spef=$(HANDOFF_LANE_OUT)/parasitics/$(corner).spef) \
+  $(foreach level,pds_top pds_lane,$(foreach mode,func scan,sdc/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
+  flat/lane_ports.txt=$(HANDOFF_FLAT)/lane_ports.txt \
+  $(foreach mode,func scan,$(foreach corner,slow fast,$(foreach file,$(HANDOFF_FLAT_FILES),flat/$(mode)/$(corner)/$(file)=$(HANDOFF_FLAT)/$(mode)/$(corner)/$(file)))) \
+  doc/integration.rst=doc/integration.rst
+
+.PHONY: handoff handoff-tables check-notch check-notch-odb check-notch-cases check-notch-copies
+
+# Collect the hand-off from the last sign-off and flat timing runs, measure
+# the top's clock entry, and write the manifest. Nothing is built here. The
+# notch check's outcome is recorded without stopping the hand-off, because
+# the own checks of make signoff are where it fails the build.
+handoff: $(SRAM_LIBS)
+	python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
+	  --signoff-report $(HANDOFF_LANE_OUT)/report.json --signoff-report $(HANDOFF_TOP_OUT)/report.json \
+	  --after flat/=$(HANDOFF_TOP_OUT)/layout/final.v --after flat/=$(HANDOFF_LANE_OUT)/layout/final.v \
+	  $(addprefix --item ,$(HANDOFF_ITEMS))
+	@mkdir -p $(HANDOFF_DIR)/reports
+	@for corner in $(HANDOFF_LATENCY_CORNERS); do \
+	  name=$${corner%%:*}; log=$(HANDOFF_DIR)/reports/clock_latency_$$name.log; \
+	  echo "handoff: clock insertion delay at the $$name corner, log $$log"; \
+	  CORNER=$$name ODB=$(TOP)/final.odb SDC=constraints/pds_top.func.sdc \
+	    SPEF=$(HANDOFF_TOP_OUT)/parasitics/$${corner#*:}.spef LANE_LIB=$(LANE_VIEWS)/pds_lane_$$name.lib \
+	    OUT=$(HANDOFF_DIR)/reports/clock_latency_$$name.tsv $(OPENROAD) flow/handoff/clock_latency.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "handoff: FAIL, clock insertion delay at the $$name corner"; exit 1; }; \
+	  grep -E '^clock_latency: [a-z]+, (core_clk|axi_aclk)' $$log; \
+	done
+	$(MAKE) --no-print-directory handoff-tables TABLES_DIR=$(HANDOFF_DIR)/doc
+	@for table in pin_order lane_budgets; do \
+	  cmp -s $(HANDOFF_DIR)/doc/$$table.rst doc/$$table.rst \
+	    || { echo "handoff: FAIL, doc/$$table.rst differs from the final databases, run make handoff-tables and commit it"; exit 1; }; \
+	done
+	@echo "handoff: doc/pin_order.rst and doc/lane_budgets.rst match the final databases"
+	@if $(HANDOFF_PYTHON) tests/notch/notch_gds.py $(HANDOFF_DIR)/gds/pds_top.gds > $(HANDOFF_DIR)/reports/notch.txt 2>&1; \
+	  then echo "handoff: notch check passed"; \
+	  else echo "handoff: the notch check FAILS on this GDS, see $(HANDOFF_DIR)/reports/notch.txt"; tail -n 1 $(HANDOFF_DIR)/reports/notch.txt; fi
+	python3 flow/handoff/collect.py manifest --out $(HANDOFF_DIR)
+
+# Pin order of both levels and the lane's budgets, written into doc/ from
+# the final databases and the lane's sign-off configuration
+TABLES_DIR ?= doc
+TABLES_WORK := $(BUILD_ROOT)/handoff_tables
+
+handoff-tables: $(SRAM_LIBS)
+	ODB=$(TOP)/final.odb OUT=$(TABLES_WORK)/pds_top_pins.tsv $(OPENROAD) flow/handoff/pins.tcl
+	ODB=$(LANE)/final.odb OUT=$(TABLES_WORK)/pds_lane_pins.tsv $(OPENROAD) flow/handoff/pins.tcl
+	ODB=$(TOP)/final.odb LEVEL=pds_top LANE_LIB=$(LANE_VIEWS)/pds_lane_slow.lib OUT=$(TABLES_WORK)/pds_top_reach.tsv \
+	  $(OPENROAD) flow/handoff/port_reach.tcl | grep -E '^(port_reach|platform):|ERROR'
+	ODB=$(LANE)/final.odb LEVEL=pds_lane OUT=$(TABLES_WORK)/pds_lane_reach.tsv \
+	  $(OPENROAD) flow/handoff/port_reach.tcl | grep -E '^(port_reach|platform):|ERROR'
+	@mkdir -p $(TABLES_DIR)
+	python3 flow/handoff/tables.py \
+	  --top-pins $(TABLES_WORK)/pds_top_pins.tsv --lane-pins $(TABLES_WORK)/pds_lane_pins.tsv \
+	  --top-reach $(TABLES_WORK)/pds_top_reach.tsv --lane-reach $(TABLES_WORK)/pds_lane_reach.tsv \
+	  --lane-config signoff/pds_lane.toml --lane-sdc constraints/pds_lane.func.sdc constraints/pds_lane.scan.sdc \
+	  --pin-order $(TABLES_DIR)/pin_order.rst --budgets $(TABLES_DIR)/lane_budgets.rst
+
+# Nothing of the design in the notch of the assembled GDS, fill included,
+# and a boundary that is the L
+NOTCH_GDS ?= $(TOP)/final.gds
+NOTCH_ODB ?= $(TOP)/final.odb
+NOTCH_CASES := $(BUILD_ROOT)/notch_cases
+
+check-notch:
+	$(HANDOFF_PYTHON) tests/notch/notch_gds.py $(NOTCH_GDS)
+
+# The same test on a database, as the floorplan check runs it in CI
+check-notch-odb:
+	TOP_ODB=$(NOTCH_ODB) $(OPENROAD) tests/notch/notch_odb.tcl
+
+# Run the GDS check on its generated test layouts, which must fail each bad
+# one for its own fault and pass the good one. The fault is matched, so that
+# a check that stops on an error counts as no result.
+check-notch-cases:
+	$(HANDOFF_PYTHON) tests/cases/notch_cases.py $(NOTCH_CASES)
+	! $(HANDOFF_PYTHON) tests/notch/notch_gds.py $(NOTCH_CASES)/notch_bad_shape.gds | tee $(NOTCH_CASES)/notch_bad_shape.log
+	grep -q 'FAIL, 5 shapes of 5 placed cells reach into the notch' $(NOTCH_CASES)/notch_bad_shape.log
+	! $(HANDOFF_PYTHON) tests/notch/notch_gds.py $(NOTCH_CASES)/notch_bad_boundary.gds | tee $(NOTCH_CASES)/notch_bad_boundary.log
+	grep -q 'FAIL, the boundary is not the L$$' $(NOTCH_CASES)/notch_bad_boundary.log
+	$(HANDOFF_PYTHON) tests/notch/notch_gds.py $(NOTCH_CASES)/notch_good.gds
+	@echo "check-notch-cases: the check fails both bad layouts and passes the good one"
+
+# Add one shape to the notch of copies of the real layouts, and show that
+# both checks report it: the GDS check names the added cell, and the
+# floorplan check fails notch_clear on the copy of the placed top and passes
+# it on the placed top itself
+check-notch-copies:
+	$(HANDOFF_PYTHON) tests/notch/add_notch_shape.py $(NOTCH_GDS) $(NOTCH_CASES)/pds_top_notch_shape.gds
+	! $(HANDOFF_PYTHON) tests/notch/notch_gds.py $(NOTCH_CASES)/pds_top_notch_shape.gds | tee $(NOTCH_CASES)/pds_top_notch_shape.log
+	grep -q 'from NOTCH_TEST_SHAPE' $(NOTCH_CASES)/pds_top_notch_shape.log
+	TOP_ODB=$(TOP)/4_place.odb COPY_ODB=$(NOTCH_CASES)/4_place_notch_fill.odb $(OPENROAD) tests/notch/add_notch_fill.tcl
+	! TOP_ODB=$(NOTCH_CASES)/4_place_notch_fill.odb $(OPENROAD) tests/check_top_floorplan.tcl > $(NOTCH_CASES)/4_place_notch_fill.log
+	grep 'FAIL notch_clear' $(NOTCH_CASES)/4_place_notch_fill.log
+	TOP_ODB=$(TOP)/4_place.odb $(OPENROAD) tests/check_top_floorplan.tcl > $(NOTCH_CASES)/4_place.log
+	grep 'PASS notch_clear' $(NOTCH_CASES)/4_place.log
+	@echo "check-notch-copies: both checks report the added shape"

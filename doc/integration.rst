@@ -1,0 +1,370 @@
+Integration guide
+=================
+
+``pds_top`` is a hard block with its four ``pds_lane`` partitions placed
+inside it. You place it once on the chip, feed its TopMetal2 supply pins on
+the west and south edges, bring the core clock, the rasterizer stream, the
+AXI4-Lite port and the scan pins to its west edge and the stage samples to its
+south edge, and connect the blanker driver to the pins on the west edge of its
+notch. The ports and their behaviour are specified in the Interface
+specification.
+
+Figures that depend on the layout come from run T24 of the top, built on run
+L13 of the lane. They change with every rebuild of the clock tree or the
+grid, so take them again from the hand-off of the build that you integrate,
+where ``make handoff`` measures them afresh.
+
+Outline and orientation
+-----------------------
+
+The block is delivered in R0, with its origin at the lower-left corner of the
+die.
+
+=============================  =================================================
+Item                           Value
+=============================  =================================================
+Die, the bounding rectangle    5,327.04 x 2,663.52 um
+Outline                        L, the die less the notch, 10,641,508 um2
+Notch                          north-east quarter, 2,663.52 x 1,331.76 um from
+                               (2,663.52, 1,331.76)
+Signal routing                 Metal2 to Metal5
+Supply                         TopMetal1 and TopMetal2 grid, pins on TopMetal2
+=============================  =================================================
+
+The notch is chip area and is meant for the blanker driver. The block's
+database has no rows in it and a routing obstruction over it on every layer,
+and no cell, wire, via or fill of the block lies inside it. The GDS does not
+show the notch yet. Its boundary (``prBoundary``, layer 189/4) is the
+rectangle of the die, so a tool that reads the boundary takes the notch as
+part of the block. The cells at the ends of the rows along the notch's west
+edge also draw their NWell up to 0.24 um and their pSD up to 0.16 um past
+that edge, into the notch, over its whole height (352 cells in T24). Until
+the rows are shortened, keep your own wells in the notch at the kit's well
+spacing from the block's (see Open items).
+
+Elsewhere the GDS reaches past the die by up to 0.63 um on the south edge
+(TopMetal1) and 0.24 um on the west and east edges (NWell), so keep the same
+spacing from neighbouring layout there.
+
+No LEF abstract of ``pds_top`` is handed off. If you write one from the
+database, note that its outline is the bounding rectangle and covers the
+notch.
+
+Blanker driver
+--------------
+
+The blanker port leaves on the notch's west edge, next to the inner corner of
+the L. Its 33 pins are on Metal3, 0.72 x 0.20 um at a pitch of 0.84 um, with
+their centres at x = 2,663.16 um. Each pin's shape ends on the notch's edge,
+so you reach it from inside the notch.
+
+===================  ====================  =====================
+Pins                 Centres, y (um)       Meaning
+===================  ====================  =====================
+``blk_delay[7:0]``   1,342.32 to 1,348.20  Line-start delay code
+``blk_dwell[23:0]``  1,349.04 to 1,368.36  Four dwell codes
+``blk_valid``        1,369.20              Dwell codes valid
+===================  ====================  =====================
+
+All three are registered outputs on ``core_clk``. The Pin order document
+gives every pin in order along its edge.
+
+Power
+-----
+
+The block is fed on TopMetal2 along its west and south edges.
+
+=======  =====  ================================================================
+Net      Edge   TopMetal2 pins
+=======  =====  ================================================================
+``VSS``  west   67 pins of 10 x 10 um at a pitch of 40 um, centres y = 10 to
+                2,650 um
+``VDD``  west   66 pins of 10 x 10 um at a pitch of 40 um, centres y = 30 to
+                2,630 um
+``VSS``  south  one line 10 um wide along the whole edge, y = 5 to 15 um
+``VDD``  south  one line 10 um wide along the whole edge, y = 25 to 35 um
+=======  =====  ================================================================
+
+Connect every pin. The sign-off IR analysis feeds the grid at all of them, so
+its figures hold only when you do. The static drop limit is 3% per rail for
+the block, split into 1.5% for the lane and 1.5% for the top. The drop in your
+own grid up to the pins comes on top of these figures.
+
+======  ===========  ===========  =======
+Rail    Top, T24     Lane, L13    Sum
+======  ===========  ===========  =======
+VSS     1.040%       0.038%       1.078%
+VDD     0.227%       0.031%       0.258%
+======  ===========  ===========  =======
+
+The top's worst point is on ``VSS`` at ``clkbuf_2_2_0_core_clk``
+(3,204.24, 1,330.17), 12.5 mV below the 1.2 V supply.
+
+Clock entry
+-----------
+
+``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
+block's own clock tree. The table gives the insertion delay from that pin in
+the functional mode, in nanoseconds, measured on T24 with L13 and the
+sign-off parasitics of T24.
+
+====================================================  =================  =================  =================
+Point                                                 Slow               Typical            Fast
+====================================================  =================  =================  =================
+``core_clk`` at the top's 1,620 registers, mean       2.464              1.631              1.149
+Same, earliest to latest register                     2.006 to 2.792     1.321 to 1.849     0.942 to 1.311
+``axi_clk`` at the top's 283 registers, mean          2.022              1.272              0.847
+``u_lane0`` clock pin                                 0.726              0.448              0.291
+``u_lane1`` clock pin                                 0.727              0.449              0.292
+``u_lane2`` clock pin                                 1.386              0.944              0.684
+``u_lane3`` clock pin                                 1.938              1.326              0.963
+Lane's own tree, from its clock pin (lane model)      0.403 to 2.363     0.299 to 1.556     0.236 to 1.106
+``axi_aclk`` at its output pin                        3.752              2.355              1.586
+``stage_clk`` at the 41 stage registers, mean         0.820              0.510              0.330
+====================================================  =================  =================  =================
+
+The ``stage_clk`` row counts from the ``stg_clk`` pin (south edge, Metal2,
+x = 1,751.04 um), through the stage clock mux. The mean over the top's own
+registers is the reference from which every ``core_clk`` port budget counts,
+and the ``stage_clk`` mean the reference of the stage inputs. Each
+register is taken midway between its early and late arrival with the 5%
+derates. The lanes' registers are not in the mean. They are clocked at their
+instance's pin plus the lane's own tree, which the lane's timing model gives
+as its shortest and longest clock path.
+
+``make handoff`` measures this with ``flow/handoff/clock_latency.tcl``, once
+per corner, on the top's final database with the functional SDC, propagated
+clocks and the sign-off SPEF of that corner, and writes
+``reports/clock_latency_CORNER.tsv``. Each file also names the register that
+the budgets refer to at that corner.
+
+``axi_aclk`` is ``core_clk`` divided by 2 by a clock gate that passes every
+other core pulse. It leaves on the west edge (Metal3, y = 1,146.60 um) and
+clocks your AXI4-Lite master. The AXI4-Lite budgets count from its edge at
+that pin, so route the AXI4-Lite wires together with it. It stops while
+``core_rst_n`` is asserted and restarts within 4 core cycles after the
+release.
+
+Resets
+------
+
+Each domain has its own reset, active low, asserted asynchronously and
+released through a synchronizer of its own domain. You can therefore release
+a reset at any time in its clock's cycle. The minimum lengths are those of
+the Interface specification (section Resets).
+
+===============  ============  ========================  ===============================
+Reset            Domain        Minimum length            Pin
+===============  ============  ========================  ===============================
+``core_rst_n``   ``core_clk``  4 ``core_clk`` cycles     west edge, Metal3, y = 1,329.72
+``axi_aresetn``  ``axi_aclk``  4 ``axi_aclk`` cycles     west edge, Metal3, y = 1,168.44
+``stg_rst_n``    ``stg_clk``   2 ``stg_clk`` cycles      south edge, Metal2, x = 1,752.48
+===============  ============  ========================  ===============================
+
+The resets are independent, and any one can be applied alone. At power-up,
+assert all three together and release ``core_rst_n`` first. ``axi_aclk``
+stops while ``core_rst_n`` is low, so an AXI4-Lite reset that ends before
+the core's sees fewer clock edges than its length suggests. The four-state
+reset simulation asserts the three together and releases them after their
+minimum lengths in time (``core_rst_n`` after 34.8 ns, ``axi_aresetn`` after
+69.6 ns, ``stg_rst_n`` after 200.4 ns), and every control output is known
+from then on. With ``test_mode`` at 1 each reset comes straight from its pin.
+
+Scan test
+---------
+
+Scan uses the pins below, all on the west edge, with ``core_clk`` as the scan
+clock at 40 ns.
+
+===================  ===  =======================================================
+Pin                  Dir  Use
+===================  ===  =======================================================
+``test_mode``        in   1 throughout scan test, 0 in functional operation
+``scan_en``          in   1 to shift, 0 to capture
+``scan_in[19:0]``    in   chain inputs, y = 1,447.32 to 1,479.24 um
+``scan_out[19:0]``   out  chain outputs, y = 1,480.92 to 1,512.84 um
+===================  ===  =======================================================
+
+In shift every clock gate passes its clock and the stage registers take
+``core_clk`` through their clock mux. Hold the three resets high while you
+shift. In capture the block runs as in functional operation, except that a
+stage sample is taken at each rising ``core_clk`` edge at which ``stg_valid``
+is 1, and samples must then be at least 12 core cycles apart.
+
+There are 20 chains, none of them inverting. Chain ``4L + i`` (``L`` from 0
+to 3, ``i`` from 0 to 3) runs from ``scan_in[4L+i]`` through chain ``i`` of
+``u_laneL`` to ``scan_out[4L+i]``. Chains 16 to 19 hold the top's own flops.
+Lockup latches join the clock branches and add no shift cycle.
+
+==========  ========================  ========  =======
+Chains      Through                   Flops     Lockups
+==========  ========================  ========  =======
+``4L``      chain 0 of ``u_laneL``    1,005     79
+``4L + 1``  chain 1 of ``u_laneL``    1,005     22
+``4L + 2``  chain 2 of ``u_laneL``    1,004     21
+``4L + 3``  chain 3 of ``u_laneL``    1,004     21
+16, 17      the top                   476 each  11, 13
+18, 19      the top                   475 each  13, 5
+==========  ========================  ========  =======
+
+That is 17,974 scan flops, so a load takes 1,005 shift cycles. The lengths
+were measured by ``make scan-flush`` on the final netlists of T24 and L13,
+which shifted a pattern through every chain and found each length as traced.
+The order of the flops inside each chain is set at placement and is held in
+the netlists. No separate chain description is handed off.
+
+Port budgets
+------------
+
+Each budget is the part of the cycle that belongs to your side of the pin,
+counted from the reference clock edge. An input budget is the latest time
+after that edge at which your data may reach the pin. An output budget is the
+time that the block leaves for your path from the pin to your capturing
+register. Every minimum is 0.0 ns, so the block holds its outputs until the
+reference edge and needs your inputs held likewise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Reference
+     - Budget
+     - Period
+   * - Rasterizer stream
+     - ``ras_data``, ``ras_valid``, ``ras_sos``, ``ras_last`` in, ``ras_ready`` out
+     - ``core_clk`` mean
+     - 4.3 ns in and out
+     - 8.695 ns
+   * - Blanker port
+     - ``blk_*`` out
+     - ``core_clk`` mean
+     - 3.1 ns
+     - 8.695 ns
+   * - Core reset and scan, functional mode
+     - ``core_rst_n`` and ``scan_in`` in, ``scan_out`` out
+     - ``core_clk`` mean
+     - 4.3 ns in, 3.1 ns out
+     - 8.695 ns
+   * - AXI4-Lite
+     - every ``axi_*`` port but ``axi_aclk``
+     - ``axi_aclk`` at its pin
+     - 7.8 ns in and out
+     - 17.39 ns
+   * - Stage samples
+     - ``stg_rst_n``, ``stg_sample``, ``stg_valid`` in
+     - ``stage_clk`` mean
+     - 40.0 ns
+     - 100 ns
+   * - Scan shift
+     - every port
+     - scan clock mean
+     - 10.0 ns
+     - 40 ns
+
+``test_mode`` and ``scan_en`` are held at 0 in the functional mode and carry
+no budget there. The stage samples are asynchronous to ``core_clk``, and the
+block bounds their crossing itself.
+
+To turn a ``core_clk`` budget into a time at the block's clock pin, add the
+mean arrival of Clock entry. At the slow corner of T24, for example, a
+rasterizer input must reach its pin 2.464 + 4.3 = 6.764 ns after ``core_clk``
+rises at the block's pin.
+
+The SDC files give the budgets as sign-off times them. They source the
+sign-off tool's SDC procedures in ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` places each budget on the register whose clock arrival
+lies nearest the mean. OpenSTA's ``write_sdc`` drops that reference pin, so no
+flattened copy is handed off. If your flow lacks those procedures, set each
+delay against the clock alone with the mean arrival added, as above.
+
+Inside the block each lane port has a budget of its own, given in Lane port
+budgets. You do not see those ports, but the flat timing report in the
+hand-off times them through all four placements.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the files below into ``build/handoff`` from the
+last ``make signoff`` and ``make flat-timing`` runs, and builds nothing. It
+stops with a message when a file is missing or empty, when the GDS, a lane
+view or an SDC differs from what sign-off judged, when the flat timing results
+are older than the netlists they time, or when a generated table no longer
+matches the final databases. ``MANIFEST.tsv`` gives the size and SHA-256 of
+every file, and ``SOURCES.tsv`` the source of each and both sign-off
+verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``gds/pds_top.gds``
+     - Assembled GDS of the top with the four lanes' layouts
+     - ``make top-gds``
+   * - ``lef/pds_lane.lef``
+     - Abstract of the lane
+     - ``make views``
+   * - ``lib/pds_lane_slow.lib``, ``_typ``, ``_fast``
+     - Timing models of the lane
+     - ``make views``
+   * - ``netlist/pds_top.v``, ``pds_lane.v``
+     - Final netlists as sign-off exported them, without fill cells
+     - ``make signoff``
+   * - ``netlist/pds_top.pg.v``, ``pds_lane.pg.v``
+     - The same with supply pins
+     - ``make signoff``
+   * - ``spef/LEVEL_CORNER.spef``
+     - Sign-off's extraction of each level at the slow and fast corners
+     - ``make signoff``
+   * - ``sdc/LEVEL.MODE.sdc``
+     - Constraints of each level in ``func`` and ``scan``
+     - committed
+   * - ``flat/``
+     - Flat timing of both levels, with every lane pin's slack in all four
+       placements in ``lane_ports.txt``
+     - ``make flat-timing``
+   * - ``reports/clock_latency_CORNER.tsv``
+     - Clock insertion delay, as in Clock entry
+     - ``make handoff``
+   * - ``reports/notch.txt``
+     - The notch check of the handed-off GDS
+     - ``make handoff``
+   * - ``doc/``
+     - Pin order and Lane port budgets, regenerated and compared with the
+       committed ones, and this guide
+     - ``make handoff-tables``
+
+The lane's timing models hold the functional arcs of every port against
+``core_clk`` and the shift arcs (setup and hold of ``scan_in`` and
+``scan_en``, clock to ``scan_out``), because they are written with
+``test_mode`` held at 0 and ``scan_en`` left free. ``test_mode`` carries no
+arc. ``core_clk`` carries the lane's shortest and longest clock path. The
+models are timed with the flow's own extraction at nominal capacitance,
+while sign-off's SPEF scales capacitance by 1.12 at the slow corner and 0.88
+at the fast corner, and leaves resistance as extracted.
+
+The SPEF files are sign-off's, from one extraction with the kit's OpenRCX
+rules, so they name nets as the sign-off netlists do.
+
+Open items
+----------
+
+The block is not signed off yet. The items below are open in T24 with L13.
+
+- The GDS boundary is the die's rectangle and not the L, and the wells of
+  the cells at the notch's west edge reach 0.24 um into the notch. The own
+  check ``make check-notch`` fails on both.
+- Flat timing across both levels misses by 0.236 ns of setup and 0.317 ns
+  of hold in the functional mode at the slow corner, and by 0.272 ns of hold
+  at the fast corner and in scan mode. The worst paths are the top's own
+  ports (``ras_valid``, ``blk_dwell``, ``scan_out[16]``), and 10 lane pins
+  miss by up to 0.055 ns. The lanes' registers are clocked later than the
+  top's own, as Clock entry shows.
+- Mutation testing catches 25 of 30 mutants at the top, short of 26.
+- A pass at the maximum stage speed gives 3.796 pixels per cycle against
+  4.0, because lines start on 100 ns stage samples. Inside a line the rate
+  is 4.0.
+- Hold is not repaired on the routed lane. The lane met hold at sign-off by
+  0.112 ns.

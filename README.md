@@ -148,6 +148,7 @@ takes hours and runs outside CI.
 | `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
 | `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |
 | `make layout-checks` | lane utilization, channel widths, TM2.bR, clock-path slew and the IR drop of both levels added (`tests/layout_checks/`) |
+| `make handoff` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off into `build/handoff` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 
 Set `THREADS` to pin the thread count.

@@ -59,6 +59,16 @@ for cell in output.each_cell():
 if errors:
     sys.exit(f"stream: {errors} faults, no GDS written")
 
+# Draw the top's boundary as its L. The database keeps the bounding
+# rectangle as its die, because the placers take no polygon outline.
+if design == "pds_top":
+    boundary = output.layer(189, 4)
+    die = pya.Region(output_top.shapes(boundary)).bbox()
+    notch = pya.Box(die.left + die.width() // 2, die.bottom + die.height() // 2, die.right, die.top)
+    output_top.shapes(boundary).clear()
+    output_top.shapes(boundary).insert(pya.Region(die) - pya.Region(notch))
+    print("stream: boundary drawn as the L")
+
 # Write no time stamps, so that the same layout gives the same file
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"

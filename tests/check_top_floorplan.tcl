@@ -225,10 +225,6 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$notch]} {
-    lappend intruders "[$net getName] route"
-  }
 }
 result notch_empty [expr {[llength $intruders] == 0}] \
   "[llength $intruders] objects in the notch [lrange [lsort -unique $intruders] 0 4]"

@@ -65,6 +65,7 @@ check top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb top
 
 # The TopMetal2 check against its own bad and good layouts
 check tm2-cases make check-tm2-cases
+check notch-cases make check-notch-cases
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -103,8 +103,10 @@ set lane2_x [expr {$margin_x + $lane_width + $channel_width}]
 puts [format "floorplan: west spine %.2f um high, east spine %.2f um high" \
   [expr {$north_y - $south_top}] [expr {$notch_y - $south_top}]]
 
-# Shorten the rows that reach into the notch to end at its west edge
+# Shorten the rows that reach into the notch to end 4.8 um short of its west
+# edge. Cell wells reach past the cell outline, and the notch must stay empty.
 set notch [list $notch_x $notch_y $die_width $die_height]
+set notch_keepout [expr {5 * $site_pair}]
 set shortened 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -112,7 +114,7 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] x y
   set site [$row getSite]
   set site_width [expr {double([$site getWidth]) / $dbu}]
-  set row_sites [expr {int(floor(($notch_x - double($x) / $dbu) / $site_width + 1e-6))}]
+  set row_sites [expr {int(floor(($notch_x - $notch_keepout - double($x) / $dbu) / $site_width + 1e-6))}]
   set name [$row getName]
   set orientation [$row getOrient]
   odb::dbRow_destroy $row
@@ -121,7 +123,7 @@ foreach row [$block getRows] {
   }
   incr shortened
 }
-puts "floorplan: $shortened rows shortened to the notch's west edge"
+puts "floorplan: $shortened rows shortened to 4.8 um from the notch's west edge"
 
 # Keep two rows clear along the lanes and 4.8 um beside them, and drop the
 # rows left in the channels and the margins beside the lanes. The lanes' rows

@@ -158,7 +158,7 @@ Bits         Name            Access  Meaning
                                      ``floor(B) - 7``, or the stage passed a
                                      pending line. It was not written.
 ``[9:8]``    PASS            RO      Pass being exposed.
-``[22:16]``  EXPECTED        RO      Expected line ``E`` (``0..64``).
+``[22:16]``  EXPECTED        RO      Expected line ``E`` (``0..63``).
 ``[24]``     ARMED           RO      The tracker is armed for this pass.
 ``[25]``     EXPOSING        RO      The exposure bank holds a stripe whose
                                      passes have not all ended.
@@ -269,7 +269,8 @@ exposure bank holds a stripe, and ignored otherwise.
    0 and the next pass begins. After pass 3 the exposure bank is done.
 
 A skipped line sets SKIPPED, and a late line sets LATE. Neither is written.
-Each line is triggered at most once in a pass.
+Each line is triggered at most once in a pass. A line that is pending when
+TRACK_EN falls is still triggered by its prediction.
 
 Prediction and trigger
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -390,7 +391,8 @@ Latency and throughput
 
 Latency is counted from the trigger edge ``T`` to the edge ``s`` that drives a
 written line's first dwell codes onto the ``blk_`` pins. It is ``s - T``,
-from 7 to 11 cycles, and the limit is 12. The path from the sample to ``B``
+from 7 to 11 cycles, or 12 when step 1 of the line start holds ``B`` into the
+next cycle and the line abuts at the end of its range. The limit is 12. The path from the sample to ``B``
 runs ahead of the trigger and is not part of the latency. The line's 256
 cycles follow without a gap, four pixels in every cycle, unless an underrun
 occurs.
@@ -408,6 +410,9 @@ AXI write to OFFSET ``p`` while pass ``p``   Lines staged for pass ``p`` are
 is being exposed                             dropped and staged again with the
                                              new offsets. A running line keeps
                                              the offsets it started with.
+AXI write to OFFSET ``p`` less than 16       The line may show old and new
+cycles before a line of pass ``p`` starts    offsets, and words staged under
+                                             both.
 AXI write to TABLE of the running pass       Lines that start 16 or more cycles
                                              after the write response use the
                                              new entry. A running line may show
@@ -422,7 +427,7 @@ was accepted but not yet answered when       the core state, and is never
 Rasterizer beat while the fill bank is full  ``ras_ready`` is 0. The beat waits.
 Trigger outside the staging window           STAGING_ERR. Not written. ``E``
                                              becomes the line plus one.
-Triggered line whose range ends before the  OVERRUN. Not written.
+Triggered line whose range ends before the   OVERRUN. Not written.
 running line's last codes
 Trigger for a line already written or        Never happens: lines behind ``E``
 passed in this pass                          are not evaluated.

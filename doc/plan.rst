@@ -114,21 +114,22 @@ timed and need no synchronizer. The AXI4-Lite ports are timed against
 which is held in its register and loaded by the core two edges after its
 toggle is synchronized. That path is bounded by a maximum delay.
 
-At the top, the clock tree stage gives the AXI clock gate, the four
-interleave word gates, the rasterizer input's gate (and the tree builder's
-clone of it) and each lane's clock pin a buffer of their own, and hangs each
-buffer on the core tree's net where its paths fare best: the AXI gate where
-setup across the AXI and core registers is best, a word gate where setup in
-and out of its registers and hold into them are, the rasterizer gate where
-its registers' mean arrival meets the core registers', and a lane where setup
-into and out of it is. Hung on leaves, the AXI registers came 0.36 ns after
-the core's, the word registers needed a delay cell on each of their 512 bits
-for hold, and ``u_lane3``'s clock came 2.38 ns after the port. With the lanes'
-pins higher up, their registers come closer to the top's, which also brings
-flat timing closer to the top's own (``runs/top_repair.rst``). Hold at the top
-is repaired with the fast corner alone loaded, because with both corners in
-one session the gated clock takes the slow corner's latency up to its gate at
-the fast corner too.
+The core clock tree is balanced across both levels. The top's tree takes each
+lane's clock pin as a sink with the insertion delay of the routed lane's view
+(2.417 ns at the slow corner), so that the lanes' registers come with the
+top's own instead of about 1.7 ns after them, which every lane input would
+pay in hold and every lane output in setup. The tree builder files the clock
+gates (the AXI gate, the four interleave word gates, the rasterizer gate) and
+the stage clock mux with the lanes and pads each of them with delay buffers.
+The clock tree stage therefore gives each gate a buffer of its own, hangs it
+on the registers' branch where the mean arrival of the registers behind it
+meets the core registers', and removes the idle padding. Each lane's pin gets
+a buffer beside it, an early lane takes delay buffers to meet the latest, and
+the registers' branch is hung where it meets the lanes
+(``runs/top_balanced_tree.rst``). The AXI gate then sits near the root, on
+the registers' first branch. Hold at the top is repaired with the fast corner
+alone loaded, because with both corners in one session a generated clock
+takes a source latency that mixes them.
 
 The estimate on global routes leaves the AXI registers' early clock short at
 sign-off, and in scan mode ``axi_aclk``, the AXI outputs, the stage

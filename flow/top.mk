@@ -65,14 +65,14 @@ top-eco: $(TOP)/7_1_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
-$(TOP)/5_cts.sha: $(TOP)/4_place.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/cts.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/5_cts.sha: $(TOP)/4_place.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/cts.tcl flow/top/arrivals.tcl constraints/pds_top.func.sdc FORCE
 	$(hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log | { grep --line-buffered -E '^(cts|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl flow/top/arrivals.tcl constraints/pds_top.func.sdc FORCE
 	$(hash_inputs)
 
 # Global route with setup repair at both corners, then hold repair in a

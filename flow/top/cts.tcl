@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/top/arrivals.tcl
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 set lane_views $::env(LANE_VIEWS)
@@ -26,18 +27,57 @@ set_platform_rc
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Build the tree on Metal4 and Metal5. Liberty's fanout limit of 8 holds on
-# clock nets too, so leaf clusters are 8 sinks at most. The trunk spans the
-# die, so the buffers stand 400 um apart on the upper layers. The lanes'
-# clock pins are plain sinks. Balanced with their views' insertion delay, the
-# tree put 40 delay buffers ahead of the AXI clock gate and clocked the AXI
-# registers 2.6 ns after the core's.
+# Tell a register's clock pin from the other loads of a clock net
+proc is_register_clock {pin} {
+  set inst [$pin getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  # The database escapes brackets in names, the timer reads them plain
+  set name [string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]
+  return [get_property [sta::Pin_liberty_port [get_pins $name]] is_register_clock]
+}
+proc loads_of {net} {
+  lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}
+}
+
+# Note the registers on the clock port's net, and the clock gates and the
+# stage clock mux beside them
+set clock_port [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]
+set port_net [[$block findBTerm $clock_port] getNet]
+set gate_pins {}
+set core_sinks {}
+set core_pins {}
+foreach pin [loads_of $port_net] {
+  if {[[[$pin getInst] getMaster] isBlock]} continue
+  if {[is_register_clock $pin]} {
+    lappend core_pins $pin
+    lappend core_sinks [get_pins [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]]
+  } else {
+    lappend gate_pins $pin
+  }
+}
+puts "cts: [llength $core_sinks] registers and [llength $gate_pins] gate and mux clock pins on $clock_port"
+
+# Build the tree on Metal4 and Metal5, with each lane's clock pin a sink that
+# carries its view's insertion delay. The builder puts the lanes on a branch
+# of their own and delays the registers' branch to match. Liberty's fanout
+# limit of 8 holds on clock nets too, so leaf clusters are 8 sinks at most.
+# The trunk spans the die, so the buffers stand 400 um apart.
 set_wire_rc -clock -layer Metal5
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 400 -apply_ndr none -no_insertion_delay
+  -distance_between_buffers 400 -apply_ndr none
 repair_clock_nets
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend gate_pins $pin
+    }
+  }
+}
 
 # Split each tree buffer that drives more than 8 pins, the Liberty limit,
 # into buffers of 8 loads each, side by side. The tree builder left the root
@@ -139,9 +179,9 @@ estimate_parasitics -placement
 puts "cts: tree built"
 
 # Give a clock pin a buffer of its own beside it, and return the buffer's
-# input, which then moves up the tree in its place. Hung straight on the
-# tree's upper nets, the lanes' pins saw 0.4 to 4.2 ns of slew at the slow
-# corner, and an interleave gate on the clock port's net 0.53 ns.
+# input. Hung straight on the tree's upper nets, the lanes' pins saw 0.4 to
+# 4.2 ns of slew at the slow corner, and an interleave gate on the clock
+# port's net 0.53 ns.
 set pin_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 proc buffer_pin {pin name} {
   global block pin_buffer
@@ -155,7 +195,6 @@ proc buffer_pin {pin name} {
   $pin disconnect
   $pin connect $net
   [$buffer findITerm X] connect $net
-  estimate_parasitics -placement
   return [$buffer findITerm A]
 }
 proc pin_slew {args} {
@@ -165,269 +204,292 @@ proc pin_slew {args} {
   }
   return $slew
 }
-
-# Move the AXI clock gate up the core tree to where the crossings between
-# the AXI and core registers have the most setup slack at the slow corner.
-# Hung on a leaf, the gate clocked the AXI registers 0.4 ns after the core's,
-# and the register file's paths into the tracker missed setup by that much.
-# Matching the two clocks' mean arrival was not enough: the register file's
-# configuration registers sit behind a second gate each, and in run T14
-# line_pitch[1] was clocked 1.28 ns after the threshold register it feeds
-# through a 32-bit adder, which missed setup by 0.30 ns at global route. Hold on the
-# crossings is repaired at global route, at the fast corner alone. The slow
-# corner alone is read here, because with both corners loaded the gated clock
-# takes the slow latency up to the gate at the fast corner too.
-proc mean_arrival {clock} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies pds_lane] $clock] {
-    lappend times [dict get $corners slow]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+proc sta_pin {pin} {
+  get_pins [string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]
 }
-proc crossing_slack {from to} {
-  set paths [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1 \
-    -from [all_registers -clock $from] -to [all_registers -clock $to -data_pins]]
-  if {[llength $paths] == 0} {
-    error "cts: no timed path from $from to $to registers"
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $arrival {
+    return [dict get $corners slow]
   }
-  # in ns, the user unit
-  return [get_property [lindex $paths 0] slack]
+  error "cts: no clock arrives at [get_full_name $pin]"
 }
-set lag [expr {[mean_arrival axi_clk] - [mean_arrival core_clk]}]
-set gate_clock [buffer_pin [[$block findInst u_clocks.u_axi_gate.u_cell] findITerm CLK] clkgate_axi]
-set start_net [$gate_clock getNet]
-set candidates [list $start_net]
-set net $start_net
-while {1} {
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver $pin
-    }
-  }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-  set net [[[$driver getInst] findITerm A] getNet]
-  set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-  if {$loads < 8} {
-    lappend candidates $net
-  }
-}
-set best ""
-set best_slack ""
-foreach net $candidates {
-  if {$net ne [$gate_clock getNet]} {
-    $gate_clock disconnect
-    $gate_clock connect $net
-    estimate_parasitics -placement
-  }
-  set into_core [crossing_slack axi_clk core_clk]
-  set into_axi [crossing_slack core_clk axi_clk]
-  set slack [expr {min($into_core, $into_axi)}]
-  set slew [pin_slew u_clocks.u_axi_gate.u_cell/CLK clkgate_axi/A]
-  puts [format "cts: AXI gate on %s: AXI to core %.3f ns, core to AXI %.3f ns, AXI registers %.3f ns after the core's, slew %.3f ns" \
-    [$net getName] $into_core $into_axi \
-    [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] $slew]
-  if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
-    set best $net
-    set best_slack $slack
-  }
-}
-if {$best ne [$gate_clock getNet]} {
-  $gate_clock disconnect
-  $gate_clock connect $best
-  estimate_parasitics -placement
-}
-puts [format "cts: AXI gate on %s, crossing setup slack %.3f ns, AXI registers %.3f ns after the core's, %.3f ns before the move" \
-  [$best getName] $best_slack [expr {([mean_arrival axi_clk] - [mean_arrival core_clk]) * 1e9}] [expr {$lag * 1e9}]]
-
-# Move each interleave word's clock gate up the core tree as well. Each word
-# register loads from the return register, which hangs on the free tree, and
-# behind the gate it was clocked about 0.3 ns later at the fast corner: every
-# one of its 512 bits took two or three delay cells in hold repair (run T14,
-# 1,083 delay cells inside the interleave's fence, where most of the router's
-# markers then stood). The gate goes where the worst of setup into and out of
-# its registers at the slow corner and hold into them at the fast corner is
-# best. These gates are on core_clk itself, which both corners time alike.
-proc gated_registers {gate} {
-  set cells {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[$master isSequential]} {
-        # The database escapes brackets in names, the timer reads them plain
-        lappend cells {*}[get_cells [string map {\\ {}} [$inst getName]]]
-      }
-    }
-  }
-  return $cells
-}
-proc worst_slack_of {args} {
-  set paths [find_timing_paths -sort_by_slack -group_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-foreach gate [$block getInsts] {
-  if {![string match {u_interleave.g_word*.u_gate.u_cell} [$gate getName]]} continue
-  set registers [gated_registers $gate]
-  set word [regsub -all {\D} [$gate getName] {}]
-  set gate_clock [buffer_pin [$gate findITerm CLK] clkgate_word$word]
-  set start_net [$gate_clock getNet]
-  set candidates [list $start_net]
-  set net $start_net
-  while {1} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-    if {$loads < 8} {
-      lappend candidates $net
-    }
-  }
-  set best ""
-  set best_slack ""
-  foreach net $candidates {
-    if {$net ne [$gate_clock getNet]} {
-      $gate_clock disconnect
-      $gate_clock connect $net
-      estimate_parasitics -placement
-    }
-    set setup_in [worst_slack_of -path_delay max -scenes slow -to $registers]
-    set setup_out [worst_slack_of -path_delay max -scenes slow -from $registers]
-    set hold_in [worst_slack_of -path_delay min -scenes fast -to $registers]
-    set slack [expr {min($setup_in, $setup_out, $hold_in)}]
-    set slew [pin_slew [string map {\\ {}} [$gate getName]]/CLK clkgate_word$word/A]
-    puts [format "cts: %s on %s: setup in %.3f ns, setup out %.3f ns, hold in %.3f ns, slew %.3f ns" \
-      [$gate getName] [$net getName] $setup_in $setup_out $hold_in $slew]
-    if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
-      set best $net
-      set best_slack $slack
-    }
-  }
-  if {$best ne [$gate_clock getNet]} {
-    $gate_clock disconnect
-    $gate_clock connect $best
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s on %s for %d registers, worst of setup and hold %.3f ns" \
-    [$gate getName] [$best getName] [llength $registers] $best_slack]
-}
-
-# Move the rasterizer input's clock gate up the core tree to where its data
-# registers' mean arrival comes nearest the core registers' at the slow
-# corner. They take the rasterizer port's data, and on their leaf they were
-# clocked 0.85 ns after the mean (run T15), past sign-off's 0.5 ns for port
-# registers.
-proc registers_mean {registers} {
+proc mean_of {pins} {
   # Bring the arrivals up to date first, as ::clock_arrival::latencies does
   sta::worst_slack_cmd max
   set times {}
-  foreach cell $registers {
-    # Flops only: the scan lockup latches among them have no CLK
-    set pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$pin eq ""} continue
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrival core_clk slow]} {
-      lappend times [dict get $arrival core_clk slow]
+  foreach pin $pins {
+    set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+    if {$edge eq ""} continue
+    set time [core_arrival $pin $edge slow]
+    if {$time ne ""} {
+      lappend times $time
     }
   }
   if {![llength $times]} {
-    error "cts: no core_clk arrival at the gated registers"
+    error "cts: no slow arrival at [llength $pins] clock pins"
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-# The tree builder clones the gate for far registers (clone_1_... in run
-# T19, with 14 of the 64 data registers, 0.61 ns after the mean): each copy
-# moves on its own.
-set clone 0
-foreach gate [$block getInsts] {
-  if {![string match *u_ras_in.u_data_gate.u_cell [$gate getName]]} continue
-  set name clkgate_ras$clone
-  incr clone
-  set registers [gated_registers $gate]
-  set gate_clock [buffer_pin [$gate findITerm CLK] $name]
-  set start_net [$gate_clock getNet]
-  set candidates [list $start_net]
-  set net $start_net
-  while {1} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
+
+# Drive each lane's clock pin from a buffer beside it, on the branch that the
+# builder gave it. The builder hung the 0.18 pF pins straight on its wires,
+# with 0.3 to 1.4 ns of slew at the slow corner.
+set lane_insertion [lane_insertion $lane_views/pds_lane_slow.lib]
+set lane_inputs {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "pds_lane"} continue
+  lappend lane_inputs [buffer_pin [$lane findITerm core_clk] clklane_[$lane getName]]
+}
+estimate_parasitics -placement
+proc lane_registers {pin} {
+  global lane_insertion
+  return [expr {[slow_arrival $pin] + $lane_insertion}]
+}
+
+# Bring the lanes level with the latest of them. The builder's branches to
+# the four lanes differ by up to 0.4 ns once each pin has its buffer, so an
+# early lane takes delay buffers in front of its own.
+set latest 0
+foreach pin [get_pins u_lane*/core_clk] {
+  set latest [expr {max($latest, [lane_registers $pin])}]
+}
+set delay_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc delay_ahead {input name} {
+  global block delay_master
+  lassign [$input getAvgXY] found x y
+  set delay [odb::dbInst_create $block $delay_master $name]
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$delay findITerm X] connect $net
+  estimate_parasitics -placement
+}
+foreach input $lane_inputs {
+  set lane [string range [[$input getInst] getName] [string length clklane_] end]
+  set pin [get_pins $lane/core_clk]
+  set before [lane_registers $pin]
+  set count 0
+  while {$latest - [lane_registers $pin] > 0.05e-9 && $count < 10} {
+    delay_ahead $input clkdelay_${lane}_$count
+    incr count
+  }
+  puts [format "cts: %s with %d delay buffers: registers at %.3f ns, %.3f ns before, the latest lane %.3f ns"     $lane $count [expr {[lane_registers $pin] * 1e9}] [expr {$before * 1e9}] [expr {$latest * 1e9}]]
+}
+
+proc lanes_mean {} {
+  global lane_insertion
+  set times {}
+  foreach pin [get_pins u_lane*/core_clk] {
+    lappend times [expr {[slow_arrival $pin] + $lane_insertion}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Trim the registers' branch to the lanes. The builder matched it to the
+# lanes' pins before their buffers: hang the branch's first buffer on the
+# delay chain's net that brings the core registers' mean nearest the lanes'
+# registers, or lengthen the chain.
+set branch_root ""
+set net [[lindex $core_pins 0] getNet]
+while {$branch_root eq ""} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: the builder made no registers' branch"
+  }
+  if {[string match clkbuf_regs_* [[$driver getInst] getName]]} {
+    set branch_root [[$driver getInst] findITerm A]
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set chain [list [$branch_root getNet]]
+set net [$branch_root getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+  set net [[[$driver getInst] findITerm A] getNet]
+  lappend chain $net
+}
+set offset_before [expr {([mean_of $core_sinks] - [lanes_mean]) * 1e9}]
+set best [$branch_root getNet]
+set best_off $offset_before
+foreach net $chain {
+  if {$net ne [$branch_root getNet]} {
+    $branch_root disconnect
+    $branch_root connect $net
+    estimate_parasitics -placement
+  }
+  set off [expr {([mean_of $core_sinks] - [lanes_mean]) * 1e9}]
+  puts [format "cts: registers' branch on %s: core registers %.3f ns after the lanes'" [$net getName] $off]
+  if {abs($off) < abs($best_off) - 0.001} {
+    set best $net
+    set best_off $off
+  }
+}
+if {$best ne [$branch_root getNet]} {
+  $branch_root disconnect
+  $branch_root connect $best
+  estimate_parasitics -placement
+}
+set lengthened 0
+while {$best_off < -0.05 && $lengthened < 20} {
+  delay_ahead $branch_root clkdelay_$lengthened
+  incr lengthened
+  set best_off [expr {([mean_of $core_sinks] - [lanes_mean]) * 1e9}]
+}
+puts [format "cts: registers' branch on %s with %d more delay buffers: core registers %.3f ns after the lanes', %.3f ns before" \
+  [[$branch_root getNet] getName] $lengthened $best_off $offset_before]
+
+# Hang each gate and the stage mux, through a buffer of its own, on the net
+# of the registers' branch where the mean arrival of the registers behind it
+# comes nearest the core registers'. The mux passes core_clk only in scan
+# mode, and its registers are reckoned as that mode clocks them. A net with
+# 8 loads, the Liberty limit, or one where the pin or the buffer's input
+# would see over 0.4 ns of slew is passed over.
+proc registers_behind {pin} {
+  set found {}
+  set queue [list [$pin getInst]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[$net getSigType] ne "CLOCK" || [lsearch -exact $seen $net] >= 0} continue
+      lappend seen $net
+      foreach load [loads_of $net] {
+        if {[is_register_clock $load]} {
+          lappend found [sta_pin $load]
+        } elseif {![[[$load getInst] getMaster] isBlock]} {
+          lappend queue [$load getInst]
+        }
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
-    if {$loads < 8} {
-      lappend candidates $net
+  }
+  return $found
+}
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach load [loads_of $net] {
+      set inst [$load getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [lsearch -exact $nets $output] < 0} {
+        lappend queue $output
+      }
     }
   }
-  set best ""
-  set best_off ""
+  return $nets
+}
+# Take the registers' branch alone: its delay chain from the trunk and the
+# tree below it. A net of the lanes' branch or of a chain that the builder
+# strung ahead of a gate is passed over.
+set target [mean_of $core_sinks]
+set candidates {}
+foreach net [concat $chain [tree_nets [[[$branch_root getInst] findITerm X] getNet]]] {
+  if {[$net getFirstOutput] ne "NULL" && [lsearch -exact $candidates $net] < 0} {
+    lappend candidates $net
+  }
+}
+set count 0
+foreach pin $gate_pins {
+  set gate [$pin getInst]
+  set gate_name [string map {\\ {}} [$gate getName]]
+  set registers [registers_behind $pin]
+  if {![llength $registers]} {
+    puts "cts: $gate_name clocks no register, left off the tree"
+    continue
+  }
+  set input [buffer_pin $pin clkgate_$count]
+  set buffer_name clkgate_$count
+  incr count
+  estimate_parasitics -placement
+
+  # Reckon the lag from the gate's clock input to its registers' mean
+  set lag [expr {[mean_of $registers] - [slow_arrival [sta_pin $pin]]}]
+  set wanted [expr {$target - $lag}]
+
+  # Try the nets whose driver comes up to 0.6 ns before the wanted arrival,
+  # nearest first, or else the six whose driver comes nearest it
+  puts [format "cts: %s lags its registers by %.3f ns, wanted at %.3f ns" $gate_name [expr {$lag * 1e9}] [expr {$wanted * 1e9}]]
+  lassign [$input getAvgXY] found x y
+  set ranked {}
+  set nearest {}
   foreach net $candidates {
-    if {$net ne [$gate_clock getNet]} {
-      $gate_clock disconnect
-      $gate_clock connect $net
-      estimate_parasitics -placement
-    }
-    set off [expr {([registers_mean $registers] - [mean_arrival core_clk]) * 1e9}]
-    set slew [pin_slew [string map {\\ {}} [$gate getName]]/CLK $name/A]
-    puts [format "cts: %s on %s: registers %.3f ns after the core's, slew %.3f ns" [$gate getName] [$net getName] $off $slew]
-    if {$net eq $start_net || ($slew <= 0.4 && abs($off) < abs($best_off) - 0.001)} {
+    set early [expr {$wanted - [slow_arrival [sta_pin [$net getFirstOutput]]]}]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lappend nearest [list [expr {abs($early)}] $net]
+    if {$early < 0 || $early > 0.6e-9} continue
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  if {[llength $ranked]} {
+    set ranked [lrange [lsort -integer -index 0 $ranked] 0 5]
+  } else {
+    set ranked [lrange [lsort -real -index 0 $nearest] 0 5]
+  }
+  set best [$input getNet]
+  set best_off ""
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    if {[llength [loads_of $net]] >= 8} continue
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set off [expr {([slow_arrival [sta_pin $pin]] + $lag - $target) * 1e9}]
+    set slew [pin_slew [get_full_name [sta_pin $pin]] $buffer_name/A]
+    puts [format "cts: %s on %s: registers %.3f ns after the core's, slew %.3f ns" $gate_name [$net getName] $off $slew]
+    if {$slew <= 0.4 && ($best_off eq "" || abs($off) < abs($best_off) - 0.001)} {
       set best $net
       set best_off $off
     }
   }
-  if {$best ne [$gate_clock getNet]} {
-    $gate_clock disconnect
-    $gate_clock connect $best
-    estimate_parasitics -placement
+  if {$best_off eq ""} {
+    error "cts: no net of the core tree brings $gate_name's registers near the core's"
   }
-  puts [format "cts: %s on %s for %d registers, %.3f ns after the core's" [$gate getName] [$best getName] [llength $registers] $best_off]
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts [format "cts: %s on %s for %d registers, %.3f ns after the core's" $gate_name [$best getName] [llength $registers] \
+    [expr {([mean_of $registers] - $target) * 1e9}]]
 }
 
-# Measure the registers' mean arrival and each lane's clock pin, with the
-# lane's own insertion delay to its registers
-proc report_arrivals {stage file} {
-  set lines {}
-  set latencies [dict get [::clock_arrival::latencies pds_lane] core_clk]
-  foreach scene {slow fast} {
-    set times {}
-    dict for {pin corners} $latencies {
-      lappend times [dict get $corners $scene]
-    }
-    set times [lsort -real $times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend lines [format "%s %s registers: %d pins, mean %.3f ns, min %.3f, max %.3f" \
-      $stage $scene [llength $times] [expr {$mean * 1e9}] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}]]
-    foreach pin [get_pins u_lane*/core_clk] {
-      set vertex [lindex [$pin vertices] 0]
-      set arrival [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $scene]
-      lappend lines [format "%s %s %s: %.3f ns" $stage $scene [get_full_name $pin] [expr {$arrival * 1e9}]]
+# Remove the tree buffers that the moves left without a load, such as the
+# delay buffers that the builder had put ahead of a gate
+set removed 0
+while {1} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    if {![llength [loads_of $output]] && ![llength [$output getBTerms]]} {
+      lappend idle $inst
     }
   }
-  set channel [open $file w]
-  puts $channel [join $lines \n]
-  close $channel
-  foreach line $lines {
-    puts "cts: $line"
+  if {![llength $idle]} break
+  foreach inst $idle {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
   }
 }
-report_arrivals tree $reports/5_cts_arrivals_tree.rpt
+estimate_parasitics -placement
+puts "cts: $removed tree buffers without a load removed"
+
+# Measure the registers and the lanes
+foreach line [report_arrivals tree {slow fast} $reports/5_cts_arrivals_tree.rpt] {
+  puts "cts: $line"
+}
 write_db $build_dir/5_1_cts_tree.odb
 
 # Read the constraints again, so that the port budgets count from the built
@@ -435,66 +497,15 @@ write_db $build_dir/5_1_cts_tree.odb
 set ::clock_tree_built 1
 read_flow_sdc constraints/pds_top.func.sdc
 estimate_parasitics -placement
-
-# Drive each lane's clock pin from a buffer of its own beside it, and move
-# that buffer's input up the core tree to where the worst setup slack into
-# and out of the lane at the slow corner is best. The tree builder hangs the
-# lanes' pins on leaves like any sink, 0.18 pF each, and its top carries the
-# AXI and interleave gates since they moved up: u_lane3's pin came 2.38 ns
-# after the clock port with 0.59 ns of slew at the slow corner, and
-# scan_out[14], fed from its last chain across the die, missed its budget by
-# 0.28 ns at global route (run T15). Hung on the tree's upper nets without a
-# buffer, the pins saw 0.4 to 4.2 ns of slew. Hold at the lanes' inputs is
-# repaired at global route. A position where the lane's pin or the buffer's
-# input would see more than 0.4 ns of slew at the slow corner is passed over.
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "pds_lane"} continue
-  set name [$lane getName]
-  set input [buffer_pin [$lane findITerm core_clk] clklane_$name]
-  set outputs [get_pins -filter "direction==output" $name/*]
-  set inputs [get_pins -filter "direction==input" $name/*]
-  set start_net [$input getNet]
-  set candidates [list $start_net]
-  set net $start_net
-  while {1} {
-    set tree_driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set tree_driver $other
-      }
-    }
-    if {$tree_driver eq "" || ![string match sg13g2_buf_* [[[$tree_driver getInst] getMaster] getName]]} break
-    set net [[[$tree_driver getInst] findITerm A] getNet]
-    set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
-    if {$loads < 8} {
-      lappend candidates $net
-    }
+proc worst_slack_of {args} {
+  set paths [find_timing_paths -sort_by_slack -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return 1e9
   }
-  set best ""
-  set best_slack ""
-  foreach net $candidates {
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-      estimate_parasitics -placement
-    }
-    set setup_out [worst_slack_of -path_delay max -scenes slow -through $outputs]
-    set setup_in [worst_slack_of -path_delay max -scenes slow -to $inputs]
-    set slew [pin_slew $name/core_clk clklane_$name/A]
-    set slack [expr {min($setup_out, $setup_in)}]
-    puts [format "cts: %s on %s: setup out %.3f ns, setup in %.3f ns, slew %.3f ns" \
-      $name [$net getName] $setup_out $setup_in $slew]
-    if {$net eq $start_net || ($slew <= 0.4 && $slack > $best_slack + 0.001)} {
-      set best $net
-      set best_slack $slack
-    }
-  }
-  if {$best ne [$input getNet]} {
-    $input disconnect
-    $input connect $best
-    estimate_parasitics -placement
-  }
-  puts [format "cts: %s on %s through clklane_%s, worst setup %.3f ns" $name [$best getName] $name $best_slack]
+  return [get_property [lindex $paths 0] slack]
+}
+foreach port {ras_ready} {
+  puts [format "cts: %s setup slack %.3f ns at the slow corner" $port [worst_slack_of -path_delay max -scenes slow -to [get_ports $port]]]
 }
 
 # Repair setup at both corners. Buffering is left out, because rebuffering
@@ -513,7 +524,9 @@ optimize_mirroring
 check_placement -verbose
 check_supply_pins
 estimate_parasitics -placement
-report_arrivals final $reports/5_cts_arrivals.rpt
+foreach line [report_arrivals final {slow fast} $reports/5_cts_arrivals.rpt] {
+  puts "cts: $line"
+}
 
 # Count the cells that repair added
 set added {}

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/top/arrivals.tcl
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 set lane_views $::env(LANE_VIEWS)
@@ -145,6 +146,14 @@ close $report
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $reports/6_groute_setup_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/6_groute_hold_$scene.rpt
+}
+
+foreach line [report_arrivals "global route" {slow fast} $reports/6_groute_arrivals.rpt] {
+  puts "groute: $line"
+}
+foreach scene {slow fast} {
+  set paths [find_timing_paths -path_delay max -scenes $scene -to [get_ports ras_ready]]
+  puts [format "groute: ras_ready setup slack %.3f ns at the %s corner" [get_property [lindex $paths 0] slack] $scene]
 }
 
 write_db $build_dir/6_1_groute.odb

@@ -2,6 +2,8 @@
 
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/top/arrivals.tcl
+set lane_views $::env(LANE_VIEWS)
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 if {$corner ne "fast"} {
@@ -87,6 +89,9 @@ foreach line $lines {
   puts "hold: $line"
 }
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/6_hold_fast_paths.rpt
+foreach line [report_arrivals "hold repair" fast $reports/6_hold_arrivals.rpt] {
+  puts "hold: $line"
+}
 
 # Stop on overflow, which detailed routing would not clear
 set overflow -1

@@ -70,3 +70,16 @@ check-tm2-cases:
 	! klayout -b -r $(LAYOUT_CHECKS)/tm2_spacing.py -rd gds_file=$(TM2_CASES)/tm2_spacing_bad.gds
 	klayout -b -r $(LAYOUT_CHECKS)/tm2_spacing.py -rd gds_file=$(TM2_CASES)/tm2_spacing_good.gds
 	@echo "check-tm2-cases: the check fails the bad layout and passes the good one"
+
+# Clock arrival of every register of the flat design, on the same netlists
+# and parasitics as flat timing
+CLOCK_ARRIVAL_DIR ?= $(BUILD_ROOT)/clock_arrival
+
+.PHONY: check-clock-arrival
+check-clock-arrival: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) tests/clock_arrival/run_arrival.py tests/clock_arrival/arrival.tcl
+	python3 tests/clock_arrival/run_arrival.py --out $(CLOCK_ARRIVAL_DIR) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
+	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
+	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \
+	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
+	  --jobs $(THREADS)

@@ -133,12 +133,30 @@ if {[llength $unannotated]} {
 }
 puts "flat: every loaded net is annotated"
 
-# Read the mode's constraints with the clock tree taken as built, so that the
-# port budgets count from the propagated mean arrival
+# Read the mode's constraints with the clock tree taken as built. The port
+# budgets count from the top's own registers, as in the top's sign-off, which
+# reads each lane as a Liberty macro: the lanes' registers are hidden from
+# the arrival measure while the SDC is read.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {![regexp {^u_lane\d+/} [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 set ::clock_tree_built 1
 require_file "SDC" $::env(SDC)
 read_sdc $::env(SDC)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "flat: port budgets of $clock count from $pin"
+}
 puts "flat: read $::env(SDC), clocks [lsort [lmap clock [all_clocks] {get_name $clock}]] propagated"
 
 # Fail on unconstrained endpoints, loops and clock faults. The forwarded

@@ -120,19 +120,21 @@ def main():
             lines.append(f"  {key:18s} {len(values):6d} {min(values):7.3f} "
                          f"{statistics.mean(values):7.3f} {max(values):7.3f} {pin}")
 
-        # Window over the top's own and AXI registers and each lane's mean
-        members = [("top core_clk", value) for value in groups["top core_clk"]]
-        members += [("top axi_clk", value) for value in groups["top axi_clk"]]
-        members += [(lane, statistics.mean(groups[lane])) for lane in lanes]
+        # Window over every register on the core tree, the lanes' included
+        members = [(key, value) for key in ["top core_clk", "top axi_clk"] + lanes
+                   for value in groups[key]]
         low = min(members, key=lambda item: item[1])
         high = max(members, key=lambda item: item[1])
         windows[corner] = high[1] - low[1]
-        lines.append(f"  window {windows[corner]:.3f} ns, from {low[1]:.3f} ({low[0]}) "
-                     f"to {high[1]:.3f} ({high[0]})")
-        every = [value for key in ["top core_clk", "top axi_clk"] + lanes for value in groups[key]]
+        lines.append(f"  window {windows[corner]:.3f} ns over every register, from {low[1]:.3f} "
+                     f"({low[0]}) to {high[1]:.3f} ({high[0]})")
+
+        # Show the share of the lanes' own trees
+        means = [value for key in ["top core_clk", "top axi_clk"] for value in groups[key]]
+        means += [statistics.mean(groups[lane]) for lane in lanes]
         inner = max(max(groups[lane]) - min(groups[lane]) for lane in lanes)
-        lines.append(f"  every register: {max(every) - min(every):.3f} ns, "
-                     f"of which {inner:.3f} ns inside one lane")
+        lines.append(f"  with each lane at its mean: {max(means) - min(means):.3f} ns; "
+                     f"widest spread inside one lane {inner:.3f} ns")
         lines.append("")
 
     for line in lines:

@@ -51,15 +51,15 @@
     "plusargs": [
       "+test=workload",
       "+test=offsets",
-      "+test=boundary",
       "+test=tracker",
+      "+test=late",
+      "+test=abut",
+      "+test=boundary",
       "+test=config",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_stage",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=staging",
+      "+test=reset_min",
       "+test=scan"
     ],
     "instance": "dut.u_lane0"

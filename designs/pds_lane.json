@@ -53,11 +53,11 @@
       "+test=offsets",
       "+test=tracker",
       "+test=late",
+      "+test=gap",
       "+test=abut",
       "+test=boundary",
       "+test=config",
       "+test=reset_core",
-      "+test=reset_axi",
       "+test=reset_stage",
       "+test=reset_min",
       "+test=scan"

@@ -26,43 +26,23 @@
     "sync": false
   },
   "bench": {
-    "top": "pds_tb",
+    "top": "pds_lane_tb",
     "files": [
-      "rtl/pds_clock_mux.sv",
-      "rtl/pds_sync2.sv",
-      "rtl/pds_reset_sync.sv",
-      "rtl/pds_clocks.sv",
-      "rtl/pds_ras_in.sv",
-      "rtl/pds_interleave.sv",
-      "rtl/pds_stage_capture.sv",
-      "rtl/pds_tracker.sv",
-      "rtl/pds_sequencer.sv",
-      "rtl/pds_axi_slave.sv",
-      "rtl/pds_regfile.sv",
-      "rtl/pds_blk_port.sv",
-      "rtl/pds_top.sv",
-      "tb/pds_tb.sv"
+      "tb/pds_lane_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=offsets",
-      "+test=boundary",
-      "+test=tracker",
-      "+test=config",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_stage",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=staging",
-      "+test=scan"
-    ],
-    "instance": "dut.u_lane0"
+      "+lane=0 +seed=1",
+      "+lane=1 +seed=2",
+      "+lane=2 +seed=3",
+      "+lane=3 +seed=4",
+      "+lane=0 +seed=5 +capture=1",
+      "+lane=1 +seed=6 +capture=1",
+      "+lane=2 +seed=7 +capture=1",
+      "+lane=3 +seed=8 +capture=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pds_model.py",

@@ -18,11 +18,39 @@ sdc = ["constraints/pds_lane.scan.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Lane ports driven directly, one run per lane number
+# The lane in place, four copies under the top-level testbench
 [[extra_bench]]
-top = "pds_lane_tb"
-files = ["tb/pds_lane_tb.sv"]
-plusargs = ["+lane=0 +seed=1", "+lane=1 +seed=2", "+lane=2 +seed=3", "+lane=3 +seed=4"]
+top = "pds_tb"
+files = [
+  "rtl/pds_clock_mux.sv",
+  "rtl/pds_sync2.sv",
+  "rtl/pds_reset_sync.sv",
+  "rtl/pds_clocks.sv",
+  "rtl/pds_ras_in.sv",
+  "rtl/pds_interleave.sv",
+  "rtl/pds_stage_capture.sv",
+  "rtl/pds_tracker.sv",
+  "rtl/pds_sequencer.sv",
+  "rtl/pds_axi_slave.sv",
+  "rtl/pds_regfile.sv",
+  "rtl/pds_blk_port.sv",
+  "rtl/pds_top.sv",
+  "tb/pds_tb.sv",
+]
+plusargs = [
+  "+test=workload",
+  "+test=offsets",
+  "+test=boundary",
+  "+test=tracker",
+  "+test=config",
+  "+test=reset_core",
+  "+test=reset_axi",
+  "+test=reset_stage",
+  "+test=reset_min +seed=1",
+  "+test=reset_min +seed=2",
+  "+test=staging",
+  "+test=scan",
+]
 
 # Lane port budgets, the same for all four placements
 [[timing.port]]

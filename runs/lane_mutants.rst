@@ -87,10 +87,37 @@ Line control rule
 Each of the eight runs of the lane testbench makes 52 to 66 starts exactly
 256 cycles after the one before, 7 to 16 of them onto a line of another pass
 or with other offsets, and 42 to 52 configuration writes during lines. The
-lane RTL at this branch point passes every run, with ``dw_valid`` 1 and the
-columns correct across every join. As a check of the check, a copy of the
-RTL in which the resampler takes ``line_fy`` one stage early failed each of
-four runs at the last columns of a line followed by one with another ``fy``.
+lane RTL passes every run, with ``dw_valid`` 1 and the columns correct across
+every join. As a check of the check, a copy of the RTL in which the
+resampler takes ``line_fy`` one stage early failed each of four runs at the
+last columns of a line followed by one with another ``fy``.
+
+After the RTL change
+--------------------
+
+The change to predicted line triggers (merged at 298069f) leaves the lane's
+RTL as it was and changes only the top's. The lane testbench gives the same
+eight results, and the draw is the same mutant for mutant. The top-level
+testbench of this branch, with its case files, fails all twelve runs on the
+new top, for example::
+
+   ERROR at 6060.5 cycles: pass 0 line 0 of stripe 1 (slot 516) did not start within 12 cycles
+
+so sign-off refuses the mutant check while it stands as the extra bench. The
+figures below were therefore measured in copies of the work tree, one with
+the extra bench taken out and two with the top-level testbench, cases and
+run list of the branch that rewrites them for the new triggers (at c1f7587):
+
+===============================  ============  ==========  ============  =============
+Configuration                    All, alone    All, both   Control,      Control, both
+                                                           alone
+===============================  ============  ==========  ============  =============
+B, lane testbench alone          27 of 30      not run     20 of 20      not run
+B, with the rewritten top bench  27 of 30      27 of 30    20 of 20      20 of 20
+A, with the rewritten top bench  24 of 30      27 of 30    19 of 20      20 of 20
+===============================  ============  ==========  ============  =============
+
+The survivors are the same three lost resets. The choice of B stands.
 
 Other checks
 ------------
@@ -101,3 +128,5 @@ from three random starts and from all ones) on a synthesized netlist. The
 final netlist was not built, so gate simulation on it is unchecked. With the
 lane testbench as the design bench, the lane's power activity no longer comes
 from the top-level workload, and the power and IR drop checks were not rerun.
+The lane testbench prints no figures, so the lane's ``bench_`` figures in the
+sign-off record are no longer measured.

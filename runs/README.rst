@@ -392,6 +392,17 @@ less the SRAMs or lanes.
      - 362 ECO delay cells
      - 368,833 routed
      - ``top_eco.rst``
+   * - B0 to B2
+     - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
+     - global route (B1, B2)
+     - -0.073 (B2)
+     - not read
+     - +0.080 (B2, fast, after 102 delay cells)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_balanced_tree.rst``
    * - T12a to T12j
      - top repair trials on L11's views
      - global route

@@ -140,11 +140,16 @@ The flat arrival check
     clock-arrival:   every register: 2.844 ns, of which 0.454 ns inside one lane
     clock-arrival: FAIL slow corner window 2.715 ns is over 0.3 ns
 
+(That run judged the lanes at their means. Judged over every register, as
+the check now does, T24's window is 2.844 ns.)
+
 With the top's netlist missing it stopped before any session
 (``FAIL, build/signoff/pds_top/layout/missing.v is missing or empty``). Note
 that each lane's own tree spreads its registers over 0.43 to 0.45 ns at the
 slow corner in the flat, extracted design, so a window over every register
-cannot reach 0.3 ns. The check therefore counts each lane at its mean.
+cannot reach 0.3 ns with the lane's present tree. The check judges every
+register all the same, and prints the span with each lane at its mean beside
+it.
 
 Flat timing against the sign-off reference
 ------------------------------------------

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Top hold ECO rounds
+# Top hold and setup ECO rounds
 set -euo pipefail
 
 build=$BUILD_DIR
@@ -36,6 +36,11 @@ short_of() {
   awk -F'\t' -v limit="$2" '$1 == "endpoint" && $5 < limit { print $4 }' "$eco/round$1"/*.tsv | sort -u | wc -l
 }
 
+# Count the mode and corner sessions that miss setup
+setup_misses() {
+  awk -F'\t' '$1 == "summary" && $4 < 0 { n++ } END { print n + 0 }' "$eco/round$1"/*.tsv
+}
+
 # Repair again while any endpoint keeps less than half the margin, since the
 # delay cells' estimates undershoot where a delay on axi_aclk moves the AXI
 # outputs too
@@ -44,10 +49,11 @@ floor=$(awk -v margin="$margin" 'BEGIN { print margin / 2 }')
 odb=$build/7_route.odb
 round=0
 check_round $round "$odb"
-while [ "$(short_of $round "$floor")" -gt 0 ] && [ $round -lt "$rounds" ]; do
+while [ "$(short_of $round "$floor")" -gt 0 ] || [ "$(setup_misses $round)" -gt 0 ]; do
+  [ $round -lt "$rounds" ] || break
   next=$((round + 1))
-  echo "eco: round $next repairs $(short_of $round "$floor") endpoints under $floor ns"
-  ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round \
+  echo "eco: round $next repairs $(short_of $round "$floor") endpoints under $floor ns, setup missed in $(setup_misses $round) sessions"
+  ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round ECO_SPEF=$eco/round$round/routed.spef \
     ECO_OUT_ODB=$eco/round$next.odb "${openroad_cmd[@]}" -threads "${THREADS:-4}" flow/top/eco.tcl \
     > "$eco/round$next.log" 2>&1 || { grep -E '^(eco|Error|\[ERROR)' "$eco/round$next.log"; exit 1; }
   grep -E '^eco:' "$eco/round$next.log"

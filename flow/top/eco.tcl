@@ -1,4 +1,4 @@
-# Top hold ECO on the routed database
+# Top hold and setup ECO on the routed database
 
 source flow/platform.tcl
 source flow/checks.tcl
@@ -19,10 +19,14 @@ set block [ord::get_db_block]
 set corners {fast typ slow}
 set holds {}
 set setups {}
+set worst_setup 1e6
 foreach file [glob $::env(ECO_CHECKS)/*.tsv] {
   set in [open $file]
   foreach line [split [read $in] \n] {
     set fields [split $line \t]
+    if {[lindex $fields 0] eq "summary"} {
+      set worst_setup [expr {min($worst_setup, [lindex $fields 3])}]
+    }
     if {[lindex $fields 0] ne "endpoint"} continue
     lassign $fields - mode scene name hold setup kind
     dict set holds $name $mode $scene $hold
@@ -149,13 +153,40 @@ foreach {layer adjustment} {Metal2 0.25 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# Put each chain in front of its pin, beside the pin's cell
 set placed {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set touched {}
+
+# Repair setup on the extracted wires of the slow corner. Global routes
+# underestimate the long interleave wires to the far lanes, which lost
+# 0.3 ns of setup in detailed routing. Resized and new cells are legalized
+# below with the chains, and their nets are routed again.
+if {$worst_setup < 0.0} {
+  read_spef $::env(ECO_SPEF)
+  puts [format "eco: setup %.3f ns before repair" [sta::worst_slack_cmd max]]
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
+  puts [format "eco: setup %.3f ns after repair, with estimates on the changed nets" [sta::worst_slack_cmd max]]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    incr changed
+    dict unset placed $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $touched} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+  puts "eco: setup repair changed or added $changed cells on [llength $touched] nets"
+}
+
+# Put each chain in front of its pin, beside the pin's cell
 set added 0
 set cells {}
 dict for {name chain} $plan {

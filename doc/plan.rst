@@ -335,6 +335,13 @@ The RTL is frozen. A later change needs a reason from a report, a review or a
 failing test, and the reason goes in its commit message. The outlines below
 come from the placed lane at 52% utilization and are fixed with the RTL.
 
+The RTL was frozen in commit 75e1172 and changed once after that, in commit
+236244d, for the predicted line triggers of review row R16: at the maximum
+stage speed a pass gave 3.796 pixels per cycle against 4. That change touched
+the tracker, the sequencer, the blanker port and the register file (STATUS
+bit LATE) at the top. The lane's RTL did not change, so the lane's outline and
+its routed database stand.
+
 =========  ==================================================  ===============
 Level      Outline                                             Area
 =========  ==================================================  ===============

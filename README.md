@@ -69,8 +69,11 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen. It last changed in commit 75e1172, on which runs L5, T3 and every later run were made. The lane
-outline is 1,715.52 x 1,088.64 um (1,867,584 um2), which gives 51.89%
+The RTL was frozen in commit 75e1172 and changed once after that, in commit
+236244d, for the predicted line triggers (design review row R16, a pass rate
+of 3.796 pixels per cycle against 4). The change is in the top's tracker,
+sequencer, blanker port and register file. The lane's RTL did not change. The
+lane outline is 1,715.52 x 1,088.64 um (1,867,584 um2), which gives 51.89%
 utilization on the placed lane, and the top's L outline is 5,327.04 x
 2,663.52 um less the north-east notch of 2,663.52 x 1,331.76 um, 10,641,508
 um2. `doc/plan.rst` ("RTL freeze") gives the same figures. A later RTL change

@@ -19,13 +19,13 @@ check_round() {
   local round=$1 odb=$2
   mkdir -p "$eco/round$round"
   echo "eco: round $round, extracting $odb"
-  CORNER=typ ECO_ODB=$odb ECO_SPEF=$eco/round$round/routed.spef \
+  CORNER=typ ECO_ODB=$odb ECO_SPEF_STEM=$eco/round$round/routed \
     "${openroad_cmd[@]}" -threads 1 flow/top/eco_extract.tcl > "$eco/round$round/extract.log" 2>&1
   printf '%s\n' func:fast func:typ func:slow scan:fast scan:typ scan:slow |
     xargs -P "${THREADS:-4}" -I{} bash -c '
       mode=${1%%:*} corner=${1##*:}
       MODE=$mode CORNER=$corner ECO_MARGIN='"$margin"' ECO_ODB='"$odb"' \
-        ECO_SPEF='"$eco/round$round/routed.spef"' ECO_OUT='"$eco/round$round"'/${mode}_${corner}.tsv \
+        ECO_SPEF='"$eco/round$round/routed"'_${corner}.spef ECO_OUT='"$eco/round$round"'/${mode}_${corner}.tsv \
         openroad -no_init -no_splash -exit -threads 1 flow/top/eco_check.tcl \
         > '"$eco/round$round"'/${mode}_${corner}.log 2>&1 || { echo "eco: check $1 failed"; exit 255; }
       grep "^eco_check:" '"$eco/round$round"'/${mode}_${corner}.log' _ {}
@@ -53,7 +53,7 @@ while [ "$(short_of $round "$floor")" -gt 0 ] || [ "$(setup_misses $round)" -gt 
   [ $round -lt "$rounds" ] || break
   next=$((round + 1))
   echo "eco: round $next repairs $(short_of $round "$floor") endpoints under $floor ns, setup missed in $(setup_misses $round) sessions"
-  ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round ECO_SPEF=$eco/round$round/routed.spef \
+  ECO_ROUND=$next ECO_MARGIN=$margin ECO_ODB=$odb ECO_CHECKS=$eco/round$round ECO_SPEF=$eco/round$round/routed_slow.spef \
     ECO_OUT_ODB=$eco/round$next.odb "${openroad_cmd[@]}" -threads "${THREADS:-4}" flow/top/eco.tcl \
     > "$eco/round$next.log" 2>&1 || { grep -E '^(eco|Error|\[ERROR)' "$eco/round$next.log"; exit 1; }
   grep -E '^eco:' "$eco/round$next.log"

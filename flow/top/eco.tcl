@@ -164,11 +164,12 @@ set touched {}
 # Repair setup on the extracted wires of the slow corner. Global routes
 # underestimate the long interleave wires to the far lanes, which lost
 # 0.3 ns of setup in detailed routing. Resized and new cells are legalized
-# below with the chains, and their nets are routed again.
+# below with the chains, and their nets are routed again. The margin covers
+# the changed nets, which are timed on estimates here.
 if {$worst_setup < 0.0} {
   read_spef $::env(ECO_SPEF)
   puts [format "eco: setup %.3f ns before repair" [sta::worst_slack_cmd max]]
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
   puts [format "eco: setup %.3f ns after repair, with estimates on the changed nets" [sta::worst_slack_cmd max]]
   set changed 0
   foreach inst [$block getInsts] {

@@ -56,3 +56,8 @@ reason = "every write writes the whole register, so the byte strobes are ignored
 what = "constant_output"
 names = ["axi_bresp", "axi_rresp"]
 reason = "every response is OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["blk_delay[7]"]
+reason = "the delay code runs from 0 to 79 sixteenths of a core cycle, so its top bit is always 0 on the 8-bit port"

@@ -188,8 +188,12 @@ rows R17 to R21.
      - medium
      - Already handled: the window runs from ``E`` forward, and ``E``
        advances past every line triggered, skipped or late.
-     - Bench run ``test=gap``: a three-line gap in the samples loses only
-       the lines under the gap.
+     - Bench run ``test=gap``: a three-line gap in the samples loses the
+       lines under the gap and no line after the next one. The next line
+       enters the staging window only about 244 cycles before its trigger,
+       against the 262 cycles that the specification allows for staging, so
+       the bench accepts it written or refused as a staging error (the
+       design wrote it).
    * - R19
      - With ``B`` = 1000.5 the range is cycles 996 to 1000 and the normal
        trigger is at 989. A late window sample lets the trigger go out at

@@ -168,9 +168,20 @@ set touched {}
 # the changed nets, which are timed on estimates here.
 if {$worst_setup < 0.0} {
   read_spef $::env(ECO_SPEF)
-  puts [format "eco: setup %.3f ns before repair" [sta::worst_slack_cmd max]]
-  repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20
-  puts [format "eco: setup %.3f ns after repair, with estimates on the changed nets" [sta::worst_slack_cmd max]]
+
+  # Time the lane inputs against their budget rather than the lane's view.
+  # The budget gives the top 6.0 ns from its registers' mean arrival, and
+  # T27's flat timing read that 0.36 ns tighter than the view at u_lane3.
+  set_clock_uncertainty -setup [expr {0.26 + 0.45}] [get_pins -of_objects [get_cells u_lane*] -filter "name == core_clk"]
+  puts [format "eco: setup %.3f ns before repair, lane inputs on their budget" [worst_slack -max]]
+
+  # Fall back to sizing where a rebuffered net has no usable global route
+  # (RSZ-0074 in run T28)
+  if {[catch {repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 20} message]} {
+    puts "eco: repair with buffering stopped: $message"
+    repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -max_passes 20
+  }
+  puts [format "eco: setup %.3f ns after repair, with estimates on the changed nets" [worst_slack -max]]
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]

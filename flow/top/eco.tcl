@@ -172,7 +172,7 @@ if {$worst_setup < 0.0} {
   # Time the lane inputs against their budget rather than the lane's view.
   # The budget gives the top 6.0 ns from its registers' mean arrival, and
   # T27's flat timing read that 0.36 ns tighter than the view at u_lane3.
-  set_clock_uncertainty -setup [expr {0.26 + 0.45}] [get_pins -of_objects [get_cells u_lane*] -filter "name == core_clk"]
+  set_clock_uncertainty -setup [expr {0.26 + 0.45}] [get_pins u_lane*/core_clk]
   puts [format "eco: setup %.3f ns before repair, lane inputs on their budget" [worst_slack -max]]
 
   # Fall back to sizing where a rebuffered net has no usable global route

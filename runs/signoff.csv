@@ -1,8 +1,4 @@
 name,figure,value
-pds_lane,bench_line_latency_cycles,10
-pds_lane,bench_pass_pixels_per_cycle,3.796
-pds_lane,bench_pixels_per_cycle,4
-pds_lane,bench_underrun_cycles,0
 pds_lane,cell_area_um2,462685
 pds_lane,core_area_um2,1.86758e+06
 pds_lane,die_area_um2,1.86758e+06
@@ -10,7 +6,7 @@ pds_lane,excepted_endpoints,0
 pds_lane,exceptions,4
 pds_lane,hold_slack_ns,0.112229
 pds_lane,period_ns,8.695
-pds_lane,power_mw,11.4809
+pds_lane,power_mw,20.9029
 pds_lane,setup_slack_ns,0.22281
 pds_lane,synth_cells,12224
 pds_lane,timed_endpoints,25184

@@ -392,6 +392,28 @@ less the SRAMs or lanes.
      - 362 ECO delay cells
      - 368,833 routed
      - ``top_eco.rst``
+   * - L14
+     - lane of L13 (database unchanged), signed off with the lane testbench as the design bench and the new top testbench as extra bench (d1a3878, ``--record``)
+     - sign-off, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit deck)
+     - 19,134 routed
+     - 462,685 routed
+     - ``lane_mutants.rst``
+   * - T27
+     - top on the RTL of 236244d with the balanced tree (B2), rows 4.8 um from the notch, L13's views; hold and setup ECO on nominal wires
+     - sign-off stopped after slack failed
+     - -0.318 (sign-off, ``il_data`` into ``u_lane3``)
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 11,664 synthesized
+     - not read
+     - ``top_t27.rst``
    * - B0 to B2
      - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
      - global route (B1, B2)

@@ -1,0 +1,70 @@
+T27: predicted triggers and the balanced tree
+=============================================
+
+Run T27 rebuilt the top from synthesis on the RTL of commit 236244d
+(predicted line triggers), with the balanced clock tree of trial B2
+(``top_balanced_tree.rst``), the rows ended 4.8 um short of the notch and the
+boundary streamed as the L, on the lane views of L13. The lane's RTL and
+database did not change. Each stage ran with 8 threads in a checkout of the
+merged branches, over a copy of the earlier build, so that only stages whose
+inputs changed ran again (synthesis onwards for the top).
+
+Synthesis and the tree
+----------------------
+
+The top's own logic grew from 10,081 to 11,664 cells (1,902 to 2,010 flops),
+mostly in the tracker. The tree builder padded the lanes as in B2, and the
+stage then levelled them::
+
+    cts: u_lane1 with 2 delay buffers: registers at 3.933 ns, 3.745 ns before, the latest lane 3.980 ns
+    cts: u_lane3 with 4 delay buffers: registers at 3.944 ns, 3.566 ns before, the latest lane 3.980 ns
+
+At global route (slow corner) the top's registers came at 4.289 to 4.801 ns,
+the AXI registers at 4.378 to 4.558 ns and the lanes' registers at 4.307 to
+4.409 ns, a window of 0.512 ns that the top's own registers set. The
+``ras_ready`` output kept 3.128 ns of setup slack at the slow corner.
+
+Global route
+------------
+
+=========================  ==============  ==============
+Global route               T24             T27
+=========================  ==============  ==============
+Overflow                   0               0
+Setup WNS slow, repaired   +0.102          -0.235
+Hold WNS fast, before      -0.206          -0.326
+Hold WNS fast, after       +0.081          +0.082
+Hold delay cells           153             35
+=========================  ==============  ==============
+
+The slow setup miss at global route was ``u_regfile.line_pitch`` into the
+tracker's line start adder (``u_tracker.threshold``), launched on the AXI
+clock. It met after detailed routing, as such paths did in earlier runs.
+
+Detailed route and the setup ECO
+--------------------------------
+
+Detailed routing took 16 iterations from 13,363 markers to 0. On the routed
+wires the functional mode then missed setup at the slow corner on 29 of the
+lanes' ``il_data`` pins, all into the far lanes::
+
+    eco_check: func slow, setup -0.283 ns, hold -0.019 ns, 1 endpoints short of hold
+    u_lane3/il_data[83] (pds_lane)         11.349   11.632   -0.283 (VIOLATED)
+
+The path runs from an interleave select register through four levels of
+small fanout buffers (1.7 ns) and 20 wire buffers (4.2 ns) to ``u_lane3``.
+With the lanes clocked with the top's registers, the lane inputs no longer
+receive the 1.7 ns of late clock that plain sinks gave them, and the global
+route's wire estimate had shown this path as met. The ECO stage therefore
+repairs setup as well as hold: when any mode misses setup at any corner on
+the extracted wires, the round reads that extraction, runs
+``repair_timing -setup`` with a margin of 0.05 ns, and legalizes and reroutes
+the changed cells with the delay chains. The first round changed 20 cells on
+38 nets and put 239 delay cells; the second put 43 more::
+
+    eco: setup repair changed or added 20 cells on 38 nets
+    eco: round 1 put 239 delay cells in front of 218 endpoints
+    eco_check: func slow, setup 0.043 ns, hold 0.271 ns, 0 endpoints short of hold
+    eco_check: func fast, setup 2.461 ns, hold 0.091 ns, 0 endpoints short of hold
+
+Hold delay cells, all stages: T24 153 + 362 = 515, T27 35 + 282 = 317.

@@ -68,3 +68,27 @@ the changed cells with the delay chains. The first round changed 20 cells on
     eco_check: func fast, setup 2.461 ns, hold 0.091 ns, 0 endpoints short of hold
 
 Hold delay cells, all stages: T24 153 + 362 = 515, T27 35 + 282 = 317.
+
+Sign-off and flat timing
+------------------------
+
+The ECO's own check timed every corner on one nominal extraction, while
+sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the
+fast one. Sign-off therefore read the far lanes' inputs 0.36 ns worse::
+
+    FAIL  slack  setup/func/slow_1p08V_125C: -0.31755 ns (at least 0),
+          u_interleave.g_select[3].source[0]$_DFFE_PN0P_/Q to u_lane3/il_data[86]; 57 of 4830 endpoints miss
+    FAIL  structure  constant_output: blk_delay[7]
+
+``blk_delay[7]`` is 0 in every cycle, because the delay code runs from 0 to
+79, and it is now listed under ``[[allow]]``. Flat timing on T27's sign-off
+files (lane L14) read setup -0.660 ns in the functional mode at the slow
+corner, 110 lane pins short of their budget (``il_data``, worst -0.639 ns at
+``u_lane3``), and hold -0.036 ns at the fast corner on 17 lane outputs into
+the top (``dw_code``, ``rd_data``). The lane inputs' budget gives the top 6.0
+ns from its registers' mean arrival, which is 0.36 ns less than the lane's
+view asks at ``u_lane3``.
+
+For the next run the ECO extracts once and writes a SPEF for each corner
+with sign-off's scaling, and its setup repair times the lane inputs against
+their budget (0.45 ns more setup uncertainty at the lanes' clock pins).

@@ -405,12 +405,12 @@ less the SRAMs or lanes.
      - ``lane_mutants.rst``
    * - T27
      - top on the RTL of 236244d with the balanced tree (B2), rows 4.8 um from the notch, L13's views; hold and setup ECO on nominal wires
-     - sign-off stopped after slack failed
+     - sign-off, SIGNOFF FAIL (slack, structure, levels read against L13's report)
      - -0.318 (sign-off, ``il_data`` into ``u_lane3``)
      - not read
-     - not read
+     - +0.082
      - 0
-     - 0 (router)
+     - 0 (router); kit deck clean
      - 11,664 synthesized
      - not read
      - ``top_t27.rst``

@@ -80,6 +80,12 @@ fast one. Sign-off therefore read the far lanes' inputs 0.36 ns worse::
           u_interleave.g_select[3].source[0]$_DFFE_PN0P_/Q to u_lane3/il_data[86]; 57 of 4830 endpoints miss
     FAIL  structure  constant_output: blk_delay[7]
 
+Every other check passed but ``levels``, which was run against L13's
+report, made before the RTL change (L14 was signed off afterwards). The kit's
+DRC deck passed (1,961 s) with the rows ended short of the notch and the L
+boundary, hold was met (+0.082 ns), and the goals passed, the pass rate of
+4.000 pixels per cycle among them.
+
 ``blk_delay[7]`` is 0 in every cycle, because the delay code runs from 0 to
 79, and it is now listed under ``[[allow]]``. Flat timing on T27's sign-off
 files (lane L14) read setup -0.660 ns in the functional mode at the slow

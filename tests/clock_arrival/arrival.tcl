@@ -21,7 +21,9 @@ set cell_libs {
 if {![dict exists $cell_libs $corner]} {
   error "unknown corner $corner, expected one of [dict keys $cell_libs]"
 }
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/[dict get $cell_libs $corner].lib
+# Read the platform's copy, as the flow and sign-off do. The kit's copy under
+# libs.ref is another release, which read T28's paths up to 4% slower.
+set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[dict get $cell_libs $corner].lib
 require_file "cell Liberty" $cell_lib
 require_file "SRAM Liberty" $::env(SRAM_LIB)
 read_liberty $cell_lib

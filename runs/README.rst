@@ -413,7 +413,7 @@ less the SRAMs or lanes.
      - 0 (router); kit deck clean
      - 11,664 synthesized
      - not read
-     - ``top_t27.rst``
+     - ``top_t27_t28.rst``
    * - B0 to B2
      - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
      - global route (B1, B2)

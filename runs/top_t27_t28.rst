@@ -1,5 +1,5 @@
-T27: predicted triggers and the balanced tree
-=============================================
+T27 and T28: predicted triggers and the balanced tree
+=====================================================
 
 Run T27 rebuilt the top from synthesis on the RTL of commit 236244d
 (predicted line triggers), with the balanced clock tree of trial B2
@@ -98,3 +98,63 @@ view asks at ``u_lane3``.
 For the next run the ECO extracts once and writes a SPEF for each corner
 with sign-off's scaling, and its setup repair times the lane inputs against
 their budget (0.45 ns more setup uncertainty at the lanes' clock pins).
+
+T28: the ECO on sign-off's scaling and the lanes' budget
+--------------------------------------------------------
+
+T28 reran the ECO stage on T27's routed database (same ``7_route.odb``) with
+those two changes. On the scaled slow extraction the routed top read setup
+-0.686 ns, and -1.136 ns with the lane inputs on their budget. The first try
+with rebuffering stopped on a net whose global route was incomplete, so the
+stage now falls back to sizing alone there::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout11627/X' ...
+    eco: setup -1.136 ns before repair, lane inputs on their budget
+    eco: repair with buffering stopped: RSZ-0074
+    eco: setup -0.142 ns after repair, with estimates on the changed nets
+    eco: setup repair changed or added 561 cells on 798 nets
+    eco: round 1 put 239 delay cells in front of 217 endpoints
+    eco: round 2 put 47 delay cells in front of 47 endpoints
+
+The reroute of round 1 took 24 iterations to 0 markers. The stage's last
+check read, on its own extraction:
+
+=============  ==============  ==============
+Mode, corner   Setup WNS (ns)  Hold WNS (ns)
+=============  ==============  ==============
+func slow      +0.157          +0.266
+func fast      +2.588          +0.097
+scan slow      +8.372          +0.190
+scan fast      +9.301          +0.101
+=============  ==============  ==============
+
+Hold delay cells, all stages: T28 35 + 286 = 321.
+
+The first flat timing run on T28 read setup -0.145 ns inside the tracker, on
+a path that sign-off's slack check met by +0.157 ns. The flat check read the
+kit's cell Liberty from ``libs.ref``, another release than the platform's
+copy that the flow and sign-off read, and every cell on the path came out
+slower there (0.315 ns over 41 cells). With the platform's Liberty, flat
+timing on T28 and L14 passes in both modes at both corners::
+
+    flat: func  slow    0.157      0.000      0.237     0.000     48
+    flat: func  fast    2.485      0.000      0.026     0.000     36
+    flat: scan  slow    8.746      0.000      0.238     0.000     40
+    flat: scan  fast    9.385      0.000      0.026     0.000     41
+    flat: PASS
+
+The clock arrival check fails on T28. At the slow corner the top's own
+registers come at 4.588 to 5.155 ns (mean 4.755), the AXI registers at
+4.314 to 4.486 ns and the lanes' registers at 4.094 to 4.594 ns (means 4.354
+to 4.433), a window of 1.061 ns, or 0.840 ns with each lane at its mean::
+
+    clock-arrival:   window 1.061 ns over every register, from 4.094 (u_lane0) to 5.155 (top core_clk)
+    clock-arrival:   with each lane at its mean: 0.840 ns; widest spread inside one lane 0.425 ns
+    clock-arrival: FAIL slow corner window 1.061 ns is over 0.3 ns
+
+Three things widen it. Each lane's own tree spreads its registers over
+0.425 ns, which no top tree can narrow. The top's own registers spread 0.57
+ns on the routed wires (0.51 ns at global route). The view's insertion delay
+that the top's tree balances against is the lane's latest (2.417 ns), while
+the flat lanes' registers come on average 2.28 ns after their pins, so the
+top's registers end up about 0.38 ns after the lanes' mean.

@@ -12,19 +12,19 @@ pds_lane,synth_cells,12224
 pds_lane,timed_endpoints,25184
 pds_lane,wire_length_um,1.6329e+06
 pds_top,bench_line_latency_cycles,10
-pds_top,bench_pass_pixels_per_cycle,3.796
+pds_top,bench_pass_pixels_per_cycle,4
 pds_top,bench_pixels_per_cycle,4
 pds_top,bench_underrun_cycles,0
-pds_top,cell_area_um2,368833
+pds_top,cell_area_um2,393641
 pds_top,core_area_um2,1.41759e+07
 pds_top,die_area_um2,1.41887e+07
-pds_top,excepted_endpoints,58
+pds_top,excepted_endpoints,66
 pds_top,exceptions,8
-pds_top,hold_slack_ns,0.015076
+pds_top,hold_slack_ns,0.096982
 pds_top,max_delays_ns,12
 pds_top,period_ns,8.695
-pds_top,power_mw,60.5461
-pds_top,setup_slack_ns,0.280229
-pds_top,synth_cells,10081
-pds_top,timed_endpoints,13137
-pds_top,wire_length_um,2.93819e+06
+pds_top,power_mw,100.348
+pds_top,setup_slack_ns,0.156747
+pds_top,synth_cells,11660
+pds_top,timed_endpoints,13793
+pds_top,wire_length_um,3.02219e+06

@@ -414,6 +414,17 @@ less the SRAMs or lanes.
      - 11,664 synthesized
      - not read
      - ``top_t27_t28.rst``
+   * - T28
+     - T27's routed top, ECO again with sign-off's capacitance scaling and the lane inputs on their budget (c2aef9a), on L14
+     - sign-off, SIGNOFF OPEN (mutants); flat timing passes
+     - +0.157
+     - 0
+     - +0.097
+     - 0
+     - 0 (router); kit deck clean
+     - 286 ECO delay cells, 561 cells changed by setup repair
+     - 393,641 routed
+     - ``top_t27_t28.rst``
    * - B0 to B2
      - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
      - global route (B1, B2)
@@ -439,7 +450,7 @@ less the SRAMs or lanes.
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
-is ``pds_lane_route.png`` and the routed top of run T24 is
+is ``pds_lane_route.png`` and the routed top of run T28 is
 ``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
 the lane's abstract, so the lanes show as their blockages).
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,

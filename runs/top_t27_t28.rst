@@ -158,3 +158,14 @@ ns on the routed wires (0.51 ns at global route). The view's insertion delay
 that the top's tree balances against is the lane's latest (2.417 ns), while
 the flat lanes' registers come on average 2.28 ns after their pins, so the
 top's registers end up about 0.38 ns after the lanes' mean.
+
+T28's sign-off (``signoff run signoff/pds_top.toml --record``, 12 threads,
+on L14's PASS) ended SIGNOFF OPEN with 28 checks passed and only the mutants
+open (25 of 30): setup +0.157 ns and hold +0.097 ns in both modes at every
+corner, the kit's DRC deck clean (2,049 s), LVS, equivalence, the RTL
+comparison, 24 of 24 gate simulations, IR drop and ``levels`` passed. Every
+own check passed on T28 and L14 but the clock arrival window: scan flush
+(20 chains, 18,082 flops at the top), the reset simulation, flat timing,
+utilization (51.89%), channels (60.48 um), TM2.bR (0 markers), the notch
+check on the assembled GDS, and IR drop added per rail (VDD 0.432%, VSS
+0.399%). The clock-path slew is not limited by any SDC.

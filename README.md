@@ -6,8 +6,10 @@ pattern datapath of an electron-beam mask writer, built in IHP SG13G2 at
 banks, writes each stripe in four gray-level passes with a per-pass offset,
 resamples every output pixel from its 2x2 source neighbors, maps it through
 the pass's dose table, and drives four 6-bit dwell codes and a line-start
-delay code to the blanker in every core cycle of a line. Lines are triggered
-by the interferometer samples of the stage.
+delay code to the blanker in every core cycle of a line. The stage tracker
+predicts each line start from the interferometer samples and triggers the
+line a fixed lead ahead, so that at the maximum stage speed the lines of a
+pass follow each other without a gap.
 
 The design has two levels: `pds_lane`, a hardened partition with four
 512x64 SRAMs that is placed four times, and `pds_top`, which holds the
@@ -17,19 +19,24 @@ L-shaped outline.
 
 ![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS from a clean
-checkout and have a full sign-off run. The lane's (L13, byte for byte the
-database of L12) ends SIGNOFF PASS. The top's (T24, on L13) ends SIGNOFF
-OPEN, with every check passing but the mutants (25 of 30 caught, 26 needed),
-which `signoff/pending` lists: setup and hold are met in both modes at every
-corner after the hold ECO on the routed top (`runs/top_eco.rst`), and every
-electrical and clock limit, equivalence, the RTL comparison, crossings,
-routing, antennas, the grid, IR drop, LVS, the kit's DRC deck, every gate
-simulation and the lane's own run pass. Of the project's own checks, flat
-timing across both levels still fails, by 0.236 ns of setup and 0.317 ns of
-hold.
+The design is **not signed off**. Both levels are routed to GDS and signed
+off on the current RTL (commit 236244d, predicted line triggers). The lane's
+run (L14, the database of L13 with the lane testbench as its design bench)
+ends SIGNOFF PASS. The top's run (T28, on L14) ends SIGNOFF OPEN, with every
+check passing but the mutants (25 of 30 caught, 26 needed), whose five
+survivors no test that the specification allows can reach (`signoff/pending`
+gives each reason). Setup and hold are met in both modes at every corner, and
+the kit's DRC deck, LVS, equivalence, the RTL comparison, every gate
+simulation, IR drop and the goals pass, the pass rate of 4.000 pixels per
+cycle among them. Every own check passes on T28 and L14, flat timing across
+both levels included, but one: the flat design's registers are clocked
+within 1.061 ns at the slow corner, against a 0.3 ns window. No single
+`make signoff` from a clean checkout has built these runs end to end: the top
+was built stage by stage in checkouts of the merged work over copies of
+earlier builds, each stage rerun when the content of its inputs changed
+(`runs/top_t27_t28.rst`).
 
-![Routed top, run T24: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
+![Routed top, run T28: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
 
 ## Targets and results
 
@@ -39,33 +46,35 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L13 sign-off, 29882ef (L12, 0d145ec, the same) |
-| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L13 sign-off, 29882ef |
-| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L13 sign-off, 29882ef |
-| Lane static IR drop | 1.5% per rail (3% shared with the top) | passed (`ir`, 2 of 2) | L13 sign-off, 29882ef |
-| Lane gate simulation | every bench run on both netlists | 24 of 24 | L13 sign-off, 29882ef |
-| Core clock, top | 8.695 ns | setup WNS +0.280 ns, hold WNS +0.015 ns, met in both modes at every corner | T24 sign-off, 42a1a23 |
-| Top global route overflow | none | 0 | T24, 42a1a23 |
-| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T24, 42a1a23 |
-| Top DRC (kit deck) | clean | clean: every rule of the kit deck passes (2,004 s) | T24 sign-off, 42a1a23 |
-| Line latency | at most 12 core cycles | 10 in every bench run | L11 sign-off |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L14 sign-off, d1a3878 (database of L13, 29882ef) |
+| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L14 sign-off, d1a3878 |
+| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L14 sign-off, d1a3878 |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.051%, VDD 0.042% | L14 sign-off, d1a3878 |
+| Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | L14 sign-off, d1a3878 |
+| Core clock, top | 8.695 ns | setup WNS +0.157 ns, hold WNS +0.097 ns, met in both modes at every corner | T28 sign-off, c2aef9a |
+| Top global route overflow | none | 0 | T27, 236244d |
+| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T28, c2aef9a |
+| Top DRC (kit deck) | clean | clean (2,049 s) | T28 sign-off, c2aef9a |
+| Top LVS | clean | passed, with the lane's signed-off GDS | T28 sign-off, c2aef9a |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, T28 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
+| Pixels per cycle over a pass | at least 4.0 | 4.000, every pass 16,384 cycles | bench `test=workload`, T28 sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Pixels per cycle over a pass | 4.0 (see open items) | 3.796 | bench `test=workload` |
-| Line and branch coverage | 90% | 100% and 100% at the top | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 19 of 20; lane 27 of 30 and 19 of 20 with the lane testbench, 24 of 30 by the top's testbench alone | T24 and L13 sign-off |
-| Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | L11, c6e0b89 |
+| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | T28 and L14 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 by its design bench | T28 and L14 sign-off |
+| Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | `make check-utilization`, L14 |
+| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L14 and T28 sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
-| Top's own size | about 14,000 cells | 12,492 placed | T9, 1108b18 |
+| Top's own size | about 14,000 cells | 11,660 synthesized; 23,901 placed with the repeaters of the spines | T27, 236244d |
 | SRAMs | 16 | 16 | L11 |
-| Plain channels | at most 90 um | 60.48 um | `make signoff` (check-channels), T24 |
-| Outline | L, 2:1, notched north-east quarter | 5,327.04 x 2,663.52 um, 10,641,508 um2 | T24 floorplan |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 17,974 flops, on the final netlists | `make signoff` (scan-flush), T24 with L13 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make signoff` (reset-sim), T24 with L13 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make signoff` (check-tm2), T24 |
-| Flat timing, both levels | clean | func slow setup -0.236 ns, hold -0.317 ns; func fast hold -0.272 ns; scan hold -0.317 ns (slow), -0.272 ns (fast); 10 of the lanes' pins; see `signoff/pending` | `make signoff` (flat-timing), T24 with L13 |
-| Static IR drop, both levels added | 3% per rail | VSS 1.040% + 0.038% = 1.078%, VDD 0.227% + 0.031% = 0.258% (top + lane) | `make signoff` (check-ir), T24 and L13 sign-off |
-| Top LVS | clean | passed, with the lane's signed-off GDS | T24 sign-off, 42a1a23 |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T28 |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,082 flops, on the final netlists | `make scan-flush`, T28 with L14 |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T28 with L14 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T28 |
+| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, T28 |
+| Flat timing, both levels | clean | passed: setup +0.157 ns, hold +0.237 ns (func slow); hold +0.026 ns (fast, both modes); every lane pin within its budget | `make flat-timing`, T28 with L14 |
+| Clock arrival window | 0.3 ns over every register at the slow corner | 1.061 ns (0.840 ns with each lane at its mean); see `signoff/pending` | `make check-clock-arrival`, T28 with L14 |
+| Static IR drop, both levels added | 3% per rail | VDD 0.390% + 0.042% = 0.432%, VSS 0.348% + 0.051% = 0.399% (top + lane) | `make check-ir`, T28 and L14 sign-off |
 
 ## RTL freeze
 
@@ -83,41 +92,28 @@ needs a reason from a report, a review or a failing test.
 
 These are listed in `signoff/pending` with their figures.
 
-- The requirement of 4 pixels per cycle sustained over a pass is met inside
-  lines, but a pass at the maximum stage speed gives 3.796 pixels per cycle,
-  because lines start on 100 ns stage samples and a line runs 262 cycles from
-  its trigger. The design review table in `doc/design_review.rst` (row R16)
-  gives the reason.
-- Mutants: 25 of 30 at the top are caught, short of 26. Each survivor was
-  run through all twelve bench runs with every top output logged in every
-  cycle, and none changed a port. `signoff/pending` gives the reason for each.
-  The one that a test could catch needs an AXI master that drops its valid
-  before ready, which AXI forbids and the interface specification does not
-  cover. The lane catches 27 of 30 with its own testbench
-  (`tb/pds_lane_tb.sv`) as an extra bench, but only 24 of 30 by the top's
-  testbench alone, which is what binds at a release.
-- Flat timing misses by 0.236 ns of setup and 0.317 ns of hold in the
-  functional mode at the slow corner, and by 0.272 ns of hold at the fast
-  corner and in scan mode (T24 with L13; T21 missed scan hold by 1.573 ns,
-  before the top's hold ECO). The worst paths are the top's own ports
-  (`ras_valid`, `blk_dwell`, `scan_out[16]`), and 10 lane pins miss by up
-  to 0.055 ns. The lanes' registers are still clocked later than the top's
-  own, so in the flat design the mean arrival that the port budgets count
-  from lies later than in the top's sign-off, which counts its own registers
-  only, as the sign-off command defines it. Balancing the whole tree with the
-  lanes' insertion delay (experiment e12) put chains of 30 and more buffers
-  ahead of the core registers and still needed 1,091 hold delay cells, so it
-  was not taken.
-- `make signoff` ran end to end in a clean checkout (346183e): the lane's
-  stages, built there earlier from e29f4bb, and the top's, built there from
-  42a1a23, were all up to date by content, so it streamed the top's GDS again
-  (byte for byte the same) and ran both sign-offs and every own check. It
-  ends with `make: signoff failed: own-checks`, on flat timing alone. The
-  levels themselves were built by earlier make calls in that checkout.
+- Mutants: the top catches 25 of 30, short of 26 (20 of 20 in control
+  logic). No test that the specification allows reaches the five survivors:
+  a lost reset on a register that is reloaded before use, an AXI write
+  accept that differs only if a master drops its valid before ready, a
+  staging flag that shows only when one lane underruns alone, a lane's
+  `dw_valid` masked by the AND of four lanes in lockstep, which the bench may
+  not watch inside the design, and a tracker term that needs two samples
+  within 2 core cycles.
+- The clock arrival window: the registers of the flat design are clocked
+  within 1.061 ns at the slow corner, against 0.3 ns. Each lane's own tree
+  spreads its registers over 0.425 ns, the top's own registers spread 0.57
+  ns, and the top's tree balances against the lane view's latest insertion
+  delay, which lies 0.14 ns after the lanes' mean. Three trees were tried
+  (`runs/top_balanced_tree.rst`, `runs/top_t27_t28.rst`). Flat timing passes
+  with this tree.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
-  flow on any hold miss. The sign-off run of L13 met hold by 0.112 ns.
+  flow on any hold miss. The sign-off run of L14 met hold by 0.112 ns.
+- One `make signoff` from a clean checkout has not yet rebuilt both levels
+  to GDS on this RTL. The runs above were made stage by stage, each stage
+  rerun when its inputs' content changed.
 
 ## Using the repository
 
@@ -136,7 +132,7 @@ It runs `signoff run --only lock,design,bench,mutants` at both levels (with
 coverage at the top), the lane and the top through placement with their
 floorplan and scan chain checks (`tests/check_floorplan.tcl`,
 `tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
-levels, and the TopMetal2 check on its own test layouts, and ends with a line
+levels, and the TopMetal2 and notch checks on their own test layouts, and ends with a line
 `N passed, N failed`. `.ci/run` checks the tools and calls it.
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each, and
@@ -146,10 +142,12 @@ takes hours and runs outside CI.
 | Target | What it does |
 |---|---|
 | `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views` | the lane by stage, each rerun only when the content of its inputs changes |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top by stage, on the lane's views; `top-eco` repairs hold on the routed top (`runs/top_eco.rst`) |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top by stage, on the lane's views; `top-eco` repairs setup and hold on the routed top (`runs/top_eco.rst`, `runs/top_t27_t28.rst`) |
 | `make scan-flush` | shifts a pattern through every scan chain of both netlists (`tests/scan_flush/`) |
 | `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
 | `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |
+| `make check-clock-arrival` | the clock arrival of every register of the flat design at both corners, judged on a 0.3 ns window at the slow corner (`tests/clock_arrival/`) |
+| `make check-notch` | no shape of the assembled GDS in the notch, and its boundary the L (`tests/notch/`) |
 | `make layout-checks` | lane utilization, channel widths, TM2.bR, clock-path slew and the IR drop of both levels added (`tests/layout_checks/`) |
 | `make handoff` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off into `build/handoff` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |

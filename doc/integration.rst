@@ -9,8 +9,8 @@ south edge, and connect the blanker driver to the pins on the west edge of its
 notch. The ports and their behaviour are specified in the Interface
 specification.
 
-Figures that depend on the layout come from run T24 of the top, built on run
-L13 of the lane. They change with every rebuild of the clock tree or the
+Figures that depend on the layout come from run T28 of the top, built on run
+L14 of the lane. They change with every rebuild of the clock tree or the
 grid, so take them again from the hand-off of the build that you integrate,
 where ``make handoff`` measures them afresh.
 
@@ -33,14 +33,10 @@ Supply                         TopMetal1 and TopMetal2 grid, pins on TopMetal2
 
 The notch is chip area and is meant for the blanker driver. The block's
 database has no rows in it and a routing obstruction over it on every layer,
-and no cell, wire, via or fill of the block lies inside it. The GDS does not
-show the notch yet. Its boundary (``prBoundary``, layer 189/4) is the
-rectangle of the die, so a tool that reads the boundary takes the notch as
-part of the block. The cells at the ends of the rows along the notch's west
-edge also draw their NWell up to 0.24 um and their pSD up to 0.16 um past
-that edge, into the notch, over its whole height (352 cells in T24). Until
-the rows are shortened, keep your own wells in the notch at the kit's well
-spacing from the block's (see Open items).
+and no cell, wire, via or fill of the block lies inside it. The rows along the
+notch's west edge end 4.8 um short of it, so that the cells' wells stay out
+of it too, and the GDS boundary (``prBoundary``, layer 189/4) is the L. The
+own check ``make check-notch`` reads the assembled GDS for both.
 
 Elsewhere the GDS reaches past the die by up to 0.63 um on the south edge
 (TopMetal1) and 0.24 um on the west and east edges (NWell), so keep the same
@@ -91,37 +87,42 @@ the block, split into 1.5% for the lane and 1.5% for the top. The drop in your
 own grid up to the pins comes on top of these figures.
 
 ======  ===========  ===========  =======
-Rail    Top, T24     Lane, L13    Sum
+Rail    Top, T28     Lane, L14    Sum
 ======  ===========  ===========  =======
-VSS     1.040%       0.038%       1.078%
-VDD     0.227%       0.031%       0.258%
+VSS     0.348%       0.051%       0.399%
+VDD     0.390%       0.042%       0.432%
 ======  ===========  ===========  =======
 
-The top's worst point is on ``VSS`` at ``clkbuf_2_2_0_core_clk``
-(3,204.24, 1,330.17), 12.5 mV below the 1.2 V supply.
+The top's worst point is on ``VDD`` at ``u_lane3`` (4,440.56, 576.80),
+4.68 mV below the 1.2 V supply.
 
 Clock entry
 -----------
 
 ``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
 block's own clock tree. The table gives the insertion delay from that pin in
-the functional mode, in nanoseconds, measured on T24 with L13 and the
-sign-off parasitics of T24.
+the functional mode, in nanoseconds, measured on T28 with L14 and the
+sign-off parasitics of T28.
 
 ====================================================  =================  =================  =================
 Point                                                 Slow               Typical            Fast
 ====================================================  =================  =================  =================
-``core_clk`` at the top's 1,620 registers, mean       2.464              1.631              1.149
-Same, earliest to latest register                     2.006 to 2.792     1.321 to 1.849     0.942 to 1.311
-``axi_clk`` at the top's 283 registers, mean          2.022              1.272              0.847
-``u_lane0`` clock pin                                 0.726              0.448              0.291
-``u_lane1`` clock pin                                 0.727              0.449              0.292
-``u_lane2`` clock pin                                 1.386              0.944              0.684
-``u_lane3`` clock pin                                 1.938              1.326              0.963
+``core_clk`` at the top's 1,727 registers, mean       4.755              3.016              2.075
+Same, earliest to latest register                     4.587 to 5.155     2.888 to 3.300     1.970 to 2.294
+``axi_clk`` at the top's 288 registers, mean          4.365              2.749              1.861
+``u_lane0`` clock pin                                 2.075              1.338              0.923
+``u_lane1`` clock pin                                 2.056              1.336              0.928
+``u_lane2`` clock pin                                 2.075              1.332              0.918
+``u_lane3`` clock pin                                 2.132              1.413              0.996
 Lane's own tree, from its clock pin (lane model)      0.403 to 2.363     0.299 to 1.556     0.236 to 1.106
-``axi_aclk`` at its output pin                        3.752              2.355              1.586
-``stage_clk`` at the 41 stage registers, mean         0.820              0.510              0.330
+``axi_aclk`` at its output pin                        5.503              3.456              2.344
+``stage_clk`` at the 42 stage registers, mean         1.256              0.779              0.509
 ====================================================  =================  =================  =================
+
+The top's tree takes each lane's clock pin as a sink with the lane view's
+insertion delay, so the lanes' registers come with the top's own rather than
+after them. The flat design's registers still spread over 1.061 ns at the
+slow corner (see Open items).
 
 The ``stage_clk`` row counts from the ``stg_clk`` pin (south edge, Metal2,
 x = 1,751.04 um), through the stage clock mux. The mean over the top's own
@@ -203,12 +204,12 @@ Chains      Through                   Flops     Lockups
 ``4L + 1``  chain 1 of ``u_laneL``    1,005     22
 ``4L + 2``  chain 2 of ``u_laneL``    1,004     21
 ``4L + 3``  chain 3 of ``u_laneL``    1,004     21
-16, 17      the top                   476 each  11, 13
-18, 19      the top                   475 each  13, 5
+16, 17      the top                   503 each  11, 13
+18, 19      the top                   502 each  13, 10
 ==========  ========================  ========  =======
 
-That is 17,974 scan flops, so a load takes 1,005 shift cycles. The lengths
-were measured by ``make scan-flush`` on the final netlists of T24 and L13,
+That is 18,082 scan flops, so a load takes 1,005 shift cycles. The lengths
+were measured by ``make scan-flush`` on the final netlists of T28 and L14,
 which shifted a pattern through every chain and found each length as traced.
 The order of the flops inside each chain is set at placement and is held in
 the netlists. No separate chain description is handed off.
@@ -267,8 +268,8 @@ no budget there. The stage samples are asynchronous to ``core_clk``, and the
 block bounds their crossing itself.
 
 To turn a ``core_clk`` budget into a time at the block's clock pin, add the
-mean arrival of Clock entry. At the slow corner of T24, for example, a
-rasterizer input must reach its pin 2.464 + 4.3 = 6.764 ns after ``core_clk``
+mean arrival of Clock entry. At the slow corner of T28, for example, a
+rasterizer input must reach its pin 4.755 + 4.3 = 9.055 ns after ``core_clk``
 rises at the block's pin.
 
 The SDC files give the budgets as sign-off times them. They source the
@@ -351,20 +352,11 @@ rules, so they name nets as the sign-off netlists do.
 Open items
 ----------
 
-The block is not signed off yet. The items below are open in T24 with L13.
+The block is not signed off yet. The items below are open in T28 with L14.
 
-- The GDS boundary is the die's rectangle and not the L, and the wells of
-  the cells at the notch's west edge reach 0.24 um into the notch. The own
-  check ``make check-notch`` fails on both.
-- Flat timing across both levels misses by 0.236 ns of setup and 0.317 ns
-  of hold in the functional mode at the slow corner, and by 0.272 ns of hold
-  at the fast corner and in scan mode. The worst paths are the top's own
-  ports (``ras_valid``, ``blk_dwell``, ``scan_out[16]``), and 10 lane pins
-  miss by up to 0.055 ns. The lanes' registers are clocked later than the
-  top's own, as Clock entry shows.
-- Mutation testing catches 25 of 30 mutants at the top, short of 26.
-- A pass at the maximum stage speed gives 3.796 pixels per cycle against
-  4.0, because lines start on 100 ns stage samples. Inside a line the rate
-  is 4.0.
+- Mutation testing catches 25 of 30 mutants at the top, short of 26. No
+  test that the specification allows reaches the five survivors.
+- The registers of the flat design are clocked within 1.061 ns at the slow
+  corner, against a 0.3 ns window. Flat timing passes with this tree.
 - Hold is not repaired on the routed lane. The lane met hold at sign-off by
   0.112 ns.

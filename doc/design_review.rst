@@ -224,3 +224,10 @@ rows R17 to R21.
        from the samples and the trigger rule to the first codes at the
        ``blk_`` pins.
      - ``FIGURE line_latency_cycles`` in every run that triggers lines.
+
+The reading of the changed plan also estimated about 0.5 ns of setup slack
+on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of
+insertion delay. No failing case was shown, so it was checked rather than
+entered as a row: with the balanced tree the output kept +2.769 ns at the
+slow corner after the clock tree stage (trial B2) and +3.128 ns at global
+route (run T27).

@@ -65,7 +65,7 @@ uncertainty. Runs are listed in `runs/README.rst`.
 | Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | `make check-utilization`, L14 |
 | Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L14 and T28 sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
-| Top's own size | about 14,000 cells | 11,660 synthesized; 23,901 placed with the repeaters of the spines | T27, 236244d |
+| Top's own size | about 14,000 cells | 11,664 synthesized (Yosys statistics); 23,901 placed with the repeaters of the spines | T27, 236244d |
 | SRAMs | 16 | 16 | L11 |
 | Plain channels | at most 90 um | 60.48 um | `make check-channels`, T28 |
 | Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,082 flops, on the final netlists | `make scan-flush`, T28 with L14 |

@@ -425,6 +425,17 @@ less the SRAMs or lanes.
      - 286 ECO delay cells, 561 cells changed by setup repair
      - 393,641 routed
      - ``top_t27_t28.rst``
+   * - B3
+     - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
+     - global route
+     - -0.195
+     - not read
+     - +0.082 (fast, after 29 delay cells)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_balanced_tree.rst``
    * - B0 to B2
      - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
      - global route (B1, B2)

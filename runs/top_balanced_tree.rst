@@ -271,10 +271,24 @@ wire's cost, which is 0.23 ns at global route against 0.11 ns at the tree
 stage for the reset synchronizer. A last try put a repeater halfway along any leaf's input wire over 1 mm,
 but it placed none (``cts: 0 repeaters on leaf wires over 1 mm``) and the
 tree stage read as before. The reset synchronizer's leaf buffer has three
-loads, the two flops and, it appears, a buffer, so neither that step nor
-the leaf step counts it as a leaf. This was found too late to check or fix, and the try was dropped. A move or repeater for that
-leaf judged at global route is the next thing to try. The lockup latches
-were left as they are.
+loads, the two flops and a dummy load that the tree builder added
+(``clkload17``, a ``sg13g2_buf_16`` with no output net), so neither that
+step nor the leaf step counted it as a leaf, and the try was dropped. The
+lockup latches were left as they are.
+
+A rerun of B3's tree stage that passes over such dummy loads found seven
+late leaves instead of five, the synchronizer's among them, and moved the
+same two as before::
+
+    cts: 7 leaves of the registers' branch over 0.03 ns after the core mean
+    cts: 2 late leaves moved
+
+No nearer net lowered the sum for the synchronizer's leaf on placement
+estimates, so the tree came out as B3's and the run was stopped before
+global route. The two flops stand at the west edge (x = 11 and 20 um), beside
+the reset pin, and their tree buffer at x = 1,431 um. A fix has to move the
+flops towards the core's tree or give the leaf a branch of its own, judged
+at global route.
 
 B3 came after T28 was routed and signed off, so the flow that built T28,
 and that this repository holds, keeps B2's tree. Its changes are described

@@ -436,6 +436,17 @@ less the SRAMs or lanes.
      - not read
      - not read
      - ``top_balanced_tree.rst``
+   * - B5
+     - B3's tree with the core reset synchronizer moved among the core registers after global placement; T28's floorplan, L14's views, 4 threads; window with lanes at their means 0.422 ns; not taken into the flow yet
+     - global route
+     - -0.160
+     - not read
+     - +0.081 (fast, after 61 delay cells)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``top_balanced_tree.rst``
    * - B0 to B2
      - top tree trials on T24's placement (L13's views), each lane's clock pin a sink with the view's insertion delay; B2 kept
      - global route (B1, B2)

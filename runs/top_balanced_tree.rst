@@ -290,6 +290,44 @@ the reset pin, and their tree buffer at x = 1,431 um. A fix has to move the
 flops towards the core's tree or give the leaf a branch of its own, judged
 at global route.
 
-B3 came after T28 was routed and signed off, so the flow that built T28,
-and that this repository holds, keeps B2's tree. Its changes are described
-here to be taken into the flow with the next rebuild of the top.
+B5: the reset synchronizer among the core registers
+---------------------------------------------------
+
+B5 keeps B3's tree stage and moves the core reset synchronizer (its two
+flops and the test-mode bypass mux) after global placement to the hub's
+centre line above ``u_lane2``'s west edge, where the detailed placer
+legalizes them. Its reset input is timed from ``core_rst_n`` with an input
+delay of 4.3 ns, so the longer wire on that side has room. A fence around
+the three cells for the global placer made it diverge (GPL-0305), so the
+cells are moved instead. B5 ran placement, the tree stage and global route
+with hold repair on T28's floorplan and L14's views, 4 threads::
+
+    place: 3 cells of the core reset synchronizer moved to (1805.76, 1331.76)
+    groute: global route slow window: 0.422 ns, from 4.275 (top registers min) to 4.697 (top registers max)
+
+========================  ==============  ==============  ==============
+Figure                    T28             B3              B5
+========================  ==============  ==============  ==============
+Top registers, slow       4.289 / 4.491   4.196 / 4.393   4.275 / 4.457
+min / mean / max          / 4.801         / 4.738         / 4.697
+Window, lanes at means    0.628           0.541           0.422
+Window, fast, after hold  0.330           0.376           0.225
+Setup WNS slow, after     -0.235          -0.195          -0.160
+Hold WNS fast, before     -0.326          -0.323          -0.172
+Hold delay cells          35              29              61
+========================  ==============  ==============  ==============
+
+Slow-corner figures are the global-route session's, with the lanes at their
+registers' mean. In a slow-only session on B5's global route the latest
+top registers are the four lockup latches that end the top's chains 16 to
+19 (4.68 to 4.71 ns at their falling edge), then 14 of the rasterizer
+stage's ``beat_data`` registers behind its data gate (4.63 to 4.64 ns),
+then the tracker and the blanker port (4.57 ns). The earliest are the
+interleave words' registers (4.28 ns). Without the lockups and the
+``beat_data`` registers the top's own spread would be 0.30 ns. Even so,
+the lanes' own spread of 0.425 ns keeps the flat window above 0.3 ns.
+
+B3 and B5 came after T28 was routed and signed off, so the flow that built
+T28, and that this repository holds, keeps B2's tree. Their changes are on a
+branch of their own, to be taken into the flow with the next rebuild of the
+top.

@@ -173,3 +173,101 @@ The check still fails on T24: setup -0.020 ns in the functional mode at the
 slow corner, hold -0.029 ns (functional) and -0.074 ns (scan) at the fast
 corner, and 10 lane pins (``il_data`` inputs) short of hold at the fast
 corner.
+
+B3: lanes at their registers' mean, late leaves brought in
+----------------------------------------------------------
+
+B3 rebuilt the top's tree on T28's placement (same ``4_place.odb`` and lane
+views) and ran the tree stage and global route with hold repair, 8 threads.
+It makes three changes in ``flow/top/cts.tcl`` and ``flow/top/arrivals.tcl``.
+
+First, the lanes are balanced at their registers' mean rather than at the
+view's insertion delay, which is the latest register's (2.417 ns slow,
+1.131 ns fast). The figure is T28's flat clock arrival check, each lane's
+mean less its pin: 2.280 to 2.289 ns at the slow corner and 1.018 to 1.023
+ns at the fast. The flow now uses 2.284 and 1.020 ns, and the arrival
+reports count the lanes the same way, so their window is the one with each
+lane at its mean. This moved the registers' branch one tap up the delay
+chain::
+
+    cts: registers' branch on delaynet_137_core_clk with 0 more delay buffers: core registers 0.003 ns after the lanes', 0.088 ns before
+
+Second, the stage's own measure of the core registers misses what comes
+after the trim. In T28 the report read the top's mean 0.13 ns after the
+lanes where the trim had read 0.05 ns before them. The likely cause is the
+gates' input buffers, which hang on the delay chain above the registers'
+branch and slow it after the trim, but this was not traced. After
+the gates and leaves are hung, each lane now takes delay buffers until it
+meets the top registers' mean as the report counts it::
+
+    cts: u_lane0 with 1 more delay buffers: registers at 3.940 ns, 3.847 ns before, the top's mean 3.983 ns
+    cts: u_lane3 with 2 more delay buffers: registers at 3.999 ns, 3.811 ns before, the top's mean 3.983 ns
+
+Third, a leaf of the registers' branch whose registers come over 0.03 ns
+after the core mean is hung on a nearer net of the branch where that
+reduces how far the core registers lie outside that margin. Of the five
+such leaves two moved, the tracker's ``clkbuf_leaf_74`` and ``clkbuf_leaf_14``,
+from 0.033 and 0.031 ns late to -0.007 and +0.006 ns. The core reset
+synchronizer's leaf (``clkbuf_leaf_150``, 1.4 mm from its tree buffer) and
+the ``cfg_data`` leaf did not move. No candidate net lowered the sum at the
+tree stage, where the long wire is cheap on placement estimates. The
+nearest nets are mostly other leaves, one buffer deeper, so the stage now
+offers only nets that drive buffers. That gave the same moves and a tree
+database identical to the first try's, whose global route stands for both.
+
+Slow-corner arrivals in ns, lanes at their registers' mean. T28's figures
+are its reports with the lanes counted at 2.284 ns after their pins.
+
+========================  =================  =================  ==============  ======
+Stage                     Top registers      AXI registers      Lane means      Window
+                          min / mean / max   min / mean / max   min to max
+========================  =================  =================  ==============  ======
+T28 tree                  3.948 / 4.081 /    3.902 / 3.951 /    3.789 to 3.837  0.564
+                          4.353              4.114
+B3 tree                   3.864 / 3.983 /    3.802 / 3.850 /    3.918 to 3.999  0.443
+                          4.244              4.014
+T28 tree, after repair    3.924 / 4.057 /    3.879 / 3.931 /    3.786 to 3.833  0.540
+                          4.326              4.095
+B3 tree, after repair     3.840 / 3.960 /    3.780 / 3.831 /    3.917 to 3.995  0.440
+                          4.219              3.995
+T28 global route          4.289 / 4.491 /    4.378 / 4.421 /    4.173 to 4.276  0.628
+                          4.801              4.558
+B3 global route           4.196 / 4.393 /    4.259 / 4.302 /    4.319 to 4.380  0.541
+                          4.738              4.440
+========================  =================  =================  ==============  ======
+
+At the fast corner after hold repair the window went from 0.330 to 0.376 ns
+(top registers 1.883 to 2.258 ns, lanes 2.067 to 2.132 ns).
+
+========================  ==============  ==============
+Figure                    T28             B3
+========================  ==============  ==============
+Tree setup WNS slow       +0.107          +0.125
+Global route overflow     0               0
+Setup WNS slow, after     -0.235          -0.195
+Setup WNS fast, after     +1.031          +1.116
+Hold WNS fast, before     -0.326          -0.323
+Hold WNS fast, after      +0.082          +0.082
+Hold delay cells          35              29
+========================  ==============  ==============
+
+Setup is the global-route session's after its setup repair, hold the
+fast-corner hold session's.
+
+The lanes now sit inside the top's spread, 0.01 to 0.07 ns before its mean
+at global route, and the window fell by 0.12 ns at the tree stage
+and 0.09 ns at global route. What is left is the top's own spread, 0.54 ns
+at global route, which B3 did not narrow. At global route its latest are
+the core reset synchronizer (4.738 ns, behind ``clkbuf_leaf_150`` on a
+1,406 um wire from ``clkbuf_5_6_0``), the four lockup latches that close
+the scan chains (4.61 to 4.65 ns, counted at the falling edge) and the two
+``cfg_data`` registers (4.55 ns, on the same tree buffer). The rest come by
+4.50 ns. Without those eight the top's spread at global route would be
+about 0.30 ns.
+
+The trial was not routed, so the flat arrival check has no result on it.
+The leaf step judges on placement estimates and does not see the long
+wire's cost, which is 0.23 ns at global route against 0.11 ns at the tree
+stage for the reset synchronizer. A move judged at global route, or a
+repeater halfway along that wire, is the next thing to try. The lockup
+latches were left as they are.

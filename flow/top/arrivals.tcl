@@ -19,6 +19,14 @@ proc lane_insertion {lib} {
   return [expr {($rise + $fall) / 2 * 1e-9}]
 }
 
+# The mean arrival of a lane's registers after its clock pin. T28's flat
+# clock arrival check, on the routed and extracted lane, read 2.280 to 2.289
+# ns at the slow corner and 1.018 to 1.023 ns at the fast, where the view's
+# insertion delay is the latest register's (2.417 and 1.131 ns).
+proc lane_register_mean {scene} {
+  return [dict get {slow 2.284e-9 fast 1.020e-9} $scene]
+}
+
 # Pick a scene's time, or the only one of a single-scene session
 proc scene_time {corners scene} {
   if {[dict exists $corners $scene]} {
@@ -64,8 +72,8 @@ proc core_arrival {pin edge scene} {
 }
 
 # Report the core and AXI registers' arrivals and each lane's pin with its
-# insertion delay at the given scenes, and the window that they span. Each
-# lane counts as one register at its pin's arrival plus the insertion delay.
+# registers' mean at the given scenes, and the window that they span. Each
+# lane counts as one register at its pin's arrival plus that mean.
 # The AXI registers are counted through their gate, and read at the fast
 # corner only where that corner is alone, since the gate's delay is taken
 # at the slower corner loaded.
@@ -95,7 +103,7 @@ proc report_arrivals {stage scenes file} {
         $stage $scene $label [llength $times] [lindex $times 0] $mean [lindex $times end]]
       lappend members [list [lindex $times 0] "$label min"] [list [lindex $times end] "$label max"]
     }
-    set insertion [expr {[lane_insertion $lane_views/pds_lane_$scene.lib] * 1e9}]
+    set insertion [expr {[lane_register_mean $scene] * 1e9}]
     foreach pin [get_pins u_lane*/core_clk] {
       set arrival [scene_time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk] $scene]
       set arrival [expr {$arrival * 1e9}]
@@ -106,7 +114,7 @@ proc report_arrivals {stage scenes file} {
     set members [lsort -real -index 0 $members]
     lassign [lindex $members 0] low low_name
     lassign [lindex $members end] high high_name
-    lappend lines [format "%s %s window: %.3f ns, from %.3f (%s) to %.3f (%s), lane insertion %.3f ns" \
+    lappend lines [format "%s %s window: %.3f ns, from %.3f (%s) to %.3f (%s), lanes' registers %.3f ns after the pin" \
       $stage $scene [expr {$high - $low}] $low $low_name $high $high_name $insertion]
   }
   set channel [open $file w]

@@ -235,8 +235,9 @@ proc mean_of {pins} {
 
 # Drive each lane's clock pin from a buffer beside it, on the branch that the
 # builder gave it. The builder hung the 0.18 pF pins straight on its wires,
-# with 0.3 to 1.4 ns of slew at the slow corner.
-set lane_insertion [lane_insertion $lane_views/pds_lane_slow.lib]
+# with 0.3 to 1.4 ns of slew at the slow corner. The lanes are balanced at
+# their registers' mean, 0.133 ns before the view's insertion delay.
+set lane_insertion [lane_register_mean slow]
 set lane_inputs {}
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "pds_lane"} continue
@@ -460,6 +461,127 @@ foreach pin $gate_pins {
   estimate_parasitics -placement
   puts [format "cts: %s on %s for %d registers, %.3f ns after the core's" $gate_name [$best getName] [llength $registers] \
     [expr {([mean_of $registers] - $target) * 1e9}]]
+}
+
+# Bring in the late leaves of the registers' branch. A leaf whose registers
+# come over 0.03 ns after the core mean is hung, in turn from the latest,
+# on the net of the branch, its driver nearer than the leaf's own and its
+# loads buffers alone, that most reduces how far the core
+# registers lie outside that margin on either side. In T28 the core reset synchronizer's leaf hung
+# 1.4 mm from its tree buffer, 0.12 ns late here and 0.40 ns routed, and the
+# tracker's leaves on the same buffer 0.04 ns here and 0.17 ns routed. The
+# nearest nets are mostly other leaves, one buffer deeper.
+proc lateness {pins target} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+    if {$edge eq ""} continue
+    set time [core_arrival $pin $edge slow]
+    if {$time ne "" && abs($time - $target) > 0.03e-9} {
+      set sum [expr {$sum + abs($time - $target) - 0.03e-9}]
+    }
+  }
+  return $sum
+}
+proc leaf_registers {net} {
+  set found {}
+  foreach load [loads_of $net] {
+    if {![is_register_clock $load]} {
+      return {}
+    }
+    lappend found [sta_pin $load]
+  }
+  return $found
+}
+set target [mean_of $core_sinks]
+set late {}
+foreach net [tree_nets [[[$branch_root getInst] findITerm X] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set registers [leaf_registers $net]
+  if {![llength $registers]} continue
+  set off [expr {[mean_of $registers] - $target}]
+  if {$off > 0.03e-9} {
+    lappend late [list $off [$driver getInst] $registers]
+  }
+}
+set late [lsort -real -decreasing -index 0 $late]
+puts "cts: [llength $late] leaves of the registers' branch over 0.03 ns after the core mean"
+set moved 0
+foreach entry $late {
+  lassign $entry off leaf registers
+  set input [$leaf findITerm A]
+  set home [$input getNet]
+  set off [expr {([mean_of $registers] - $target) * 1e9}]
+  if {$off <= 0.03} continue
+  lassign [$input getAvgXY] found x y
+  lassign [[$home getFirstOutput] getAvgXY] found home_x home_y
+  set home_distance [expr {abs($home_x - $x) + abs($home_y - $y)}]
+  set below [tree_nets [[$leaf findITerm X] getNet]]
+  set ranked {}
+  foreach net $candidates {
+    if {$net eq $home || [lsearch -exact $below $net] >= 0} continue
+    set loads [loads_of $net]
+    if {[llength $loads] >= 8} continue
+    if {[llength [lmap load $loads {expr {[is_register_clock $load] ? $load : [continue]}}]]} continue
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance >= $home_distance} continue
+    lappend ranked [list $distance $net]
+  }
+  set ranked [lrange [lsort -integer -index 0 $ranked] 0 7]
+  set best $home
+  set best_late [lateness $core_sinks $target]
+  set home_late $best_late
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    if {[pin_slew [get_full_name [sta_pin $input]]] > 0.4} continue
+    set sum [lateness $core_sinks $target]
+    if {$sum < $best_late - 0.001e-9} {
+      set best $net
+      set best_late $sum
+    }
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  if {$best ne $home} {
+    incr moved
+    puts [format "cts: %s from %s to %s: its registers %.3f ns after the core mean, %.3f ns before, outside the margin %.3f ns in all, %.3f before" \
+      [$leaf getName] [$home getName] [$best getName] [expr {([mean_of $registers] - $target) * 1e9}] $off \
+      [expr {$best_late * 1e9}] [expr {$home_late * 1e9}]]
+  }
+}
+puts "cts: $moved late leaves moved"
+
+# Bring the lanes up to the top registers' mean as the arrival report counts
+# it. In T28 the top's registers ended 0.13 ns after the lanes here, where
+# the trim above had read them 0.05 ns before, likely because the gates'
+# input buffers load the delay chain above the registers' branch.
+proc top_mean {} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies pds_lane] core_clk] {
+    lappend times [scene_time $corners slow]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set top [top_mean]
+foreach input $lane_inputs {
+  set lane [string range [[$input getInst] getName] [string length clklane_] end]
+  set pin [get_pins $lane/core_clk]
+  set before [lane_registers $pin]
+  set count 0
+  while {$top - [lane_registers $pin] > 0.05e-9 && $count < 6} {
+    delay_ahead $input clkdelay_${lane}_top$count
+    incr count
+    set top [top_mean]
+  }
+  puts [format "cts: %s with %d more delay buffers: registers at %.3f ns, %.3f ns before, the top's mean %.3f ns" \
+    $lane $count [expr {[lane_registers $pin] * 1e9}] [expr {$before * 1e9}] [expr {$top * 1e9}]]
 }
 
 # Remove the tree buffers that the moves left without a load, such as the

@@ -268,6 +268,10 @@ about 0.30 ns.
 The trial was not routed, so the flat arrival check has no result on it.
 The leaf step judges on placement estimates and does not see the long
 wire's cost, which is 0.23 ns at global route against 0.11 ns at the tree
-stage for the reset synchronizer. A move judged at global route, or a
-repeater halfway along that wire, is the next thing to try. The lockup
-latches were left as they are.
+stage for the reset synchronizer. A last try put a repeater halfway along any leaf's input wire over 1 mm,
+but it placed none (``cts: 0 repeaters on leaf wires over 1 mm``) and the
+tree stage read as before. The reset synchronizer's leaf buffer has three
+loads, the two flops and, it appears, a buffer, so neither that step nor
+the leaf step counts it as a leaf. This was found too late to check or fix. The try is not kept. A move or repeater for that
+leaf judged at global route is the next thing to try. The lockup latches
+were left as they are.

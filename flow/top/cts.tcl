@@ -470,7 +470,9 @@ foreach pin $gate_pins {
 # registers lie outside that margin on either side. In T28 the core reset synchronizer's leaf hung
 # 1.4 mm from its tree buffer, 0.12 ns late here and 0.40 ns routed, and the
 # tracker's leaves on the same buffer 0.04 ns here and 0.17 ns routed. The
-# nearest nets are mostly other leaves, one buffer deeper.
+# nearest nets are mostly other leaves, one buffer deeper. The builder's
+# dummy loads (clkload*, no output net) do not keep a leaf from counting, as
+# one did on the reset synchronizer's leaf.
 proc lateness {pins target} {
   sta::worst_slack_cmd max
   set sum 0.0
@@ -484,9 +486,14 @@ proc lateness {pins target} {
   }
   return $sum
 }
+proc is_dummy_load {pin} {
+  set output [[$pin getInst] findITerm X]
+  return [expr {$output ne "NULL" && $output ne "" && [$output getNet] eq "NULL"}]
+}
 proc leaf_registers {net} {
   set found {}
   foreach load [loads_of $net] {
+    if {[is_dummy_load $load]} continue
     if {![is_register_clock $load]} {
       return {}
     }

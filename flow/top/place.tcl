@@ -21,6 +21,27 @@ global_connect
 set density 0.60
 global_placement -density $density
 
+# Move the core reset synchronizer among the core registers, on the hub's
+# centre line above u_lane2's west edge. Beside its pin on the west edge its
+# clock leaf hung 1.4 mm from the core tree and clocked it 0.35 ns after the
+# core registers' mean (run T28). Its reset input is timed from the pin with
+# 4 ns to spare, so the longer wire there costs nothing. The detailed placer
+# legalizes the cells where they land.
+set lane2_x [expr {double([lindex [[$block findInst u_lane2] getLocation] 0]) / $dbu}]
+set sync_x [expr {round($lane2_x * $dbu)}]
+set sync_y [expr {round(double([[$block getDieArea] yMax]) / 2)}]
+set sync_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_clocks.u_core_reset.*} [$inst getName]]} {
+    $inst setLocation [expr {$sync_x + $sync_cells * 4 * round(0.96 * $dbu)}] $sync_y
+    incr sync_cells
+  }
+}
+if {$sync_cells < 2} {
+  error "place: found $sync_cells cells of the core reset synchronizer"
+}
+puts [format "place: %d cells of the core reset synchronizer moved to (%.2f, %.2f)" $sync_cells [expr {$sync_x / double($dbu)}] [expr {$sync_y / double($dbu)}]]
+
 # Stitch the scan chains
 source flow/scan_stitch.tcl
 scan_stitch {16 17 18 19} $build_dir/reports/scan_chains.rpt

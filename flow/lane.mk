@@ -67,6 +67,10 @@ $(LANE)/views/pds_lane.lef: $(LANE)/5_views.sha
 $(LANE)/views/pds_lane_%.lib: $(LANE)/views/pds_lane.sdc
 	$(call run_logged,$(LANE_ENV) VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW=timing CORNER=$* $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_$*.log)
 
+# The registers' mean clock arrival comes with each timing model
+$(LANE)/views/pds_lane_%_clock.tsv: $(LANE)/views/pds_lane_%.lib
+	@test -s $@ || { echo "make: $@ is missing, the timing view's session writes it"; exit 1; }
+
 # Floorplan and scan targets on the placed lane
 check-floorplan: $(LANE)/4_place.odb
 	LANE_ODB=$(LANE)/4_place.odb $(OPENROAD) tests/check_floorplan.tcl

@@ -56,7 +56,7 @@ check-top-floorplan: $(TOP)/4_place.odb
 # the slow and fast corners
 .PHONY: top-cts top-groute top-route top-eco top-final top-gds
 
-TOP_LANE_TIMING := $(TOP_LANE_VIEWS) $(LANE_VIEWS)/pds_lane_fast.lib
+TOP_LANE_TIMING := $(TOP_LANE_VIEWS) $(LANE_VIEWS)/pds_lane_fast.lib $(LANE_VIEWS)/pds_lane_slow_clock.tsv $(LANE_VIEWS)/pds_lane_fast_clock.tsv
 
 top-cts: $(TOP)/5_cts.odb
 top-groute: $(TOP)/6_groute.odb

@@ -58,3 +58,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name pds_lane_$corner -cell_name pds_lane $view_dir/pds_lane_$corner.lib
 puts "views: wrote $view_dir/pds_lane_$corner.lib and .spef"
+
+# Write the registers' clock arrival after the pin. The model's insertion
+# delay is the latest register's, and the top balances its own registers
+# against the lanes' mean.
+set times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies $sram_master] core_clk] {
+  lappend times [lindex [dict values $corners] 0]
+}
+set times [lsort -real $times]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set clock_file [open $view_dir/pds_lane_${corner}_clock.tsv w]
+puts $clock_file "registers\tmean_ns\tmin_ns\tmax_ns"
+puts $clock_file [format "%d\t%.4f\t%.4f\t%.4f" [llength $times] [expr {$mean * 1e9}] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}]]
+close $clock_file
+puts [format "views: %d registers clocked %.3f ns after the pin on average, %.3f to %.3f ns" \
+  [llength $times] [expr {$mean * 1e9}] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}]]

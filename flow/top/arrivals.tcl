@@ -1,30 +1,16 @@
 # Top clock arrivals
 
-# Read the insertion delay of the lane's clock pin from its view, the mean of
-# the latest rise and fall as the tree builder takes it
-proc lane_insertion {lib} {
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} {
-    error "$lib has no core_clk pin"
-  }
-  set text [string range $text $start end]
-  set text [string range $text 0 [string first {pin(} $text 10]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> rise]
-      || ![regexp {max_clock_tree_path;.*?cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> fall]} {
-    error "$lib gives core_clk no max_clock_tree_path"
-  }
-  return [expr {($rise + $fall) / 2 * 1e-9}]
-}
-
-# The mean arrival of a lane's registers after its clock pin. T28's flat
-# clock arrival check, on the routed and extracted lane, read 2.280 to 2.289
-# ns at the slow corner and 1.018 to 1.023 ns at the fast, where the view's
-# insertion delay is the latest register's (2.417 and 1.131 ns).
+# The mean arrival of a lane's registers after its clock pin, as the lane's
+# views step measured it on the routed and extracted lane
 proc lane_register_mean {scene} {
-  return [dict get {slow 2.284e-9 fast 1.020e-9} $scene]
+  set channel [open $::env(LANE_VIEWS)/pds_lane_${scene}_clock.tsv]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set mean [lindex [split [lindex $lines 1] \t] 1]
+  if {[llength $lines] != 2 || ![string is double -strict $mean] || $mean <= 0} {
+    error "no registers' mean in $::env(LANE_VIEWS)/pds_lane_${scene}_clock.tsv"
+  }
+  return [expr {$mean * 1e-9}]
 }
 
 # Pick a scene's time, or the only one of a single-scene session

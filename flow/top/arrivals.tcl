@@ -1,22 +1,16 @@
 # Top clock arrivals
 
-# Read the insertion delay of the lane's clock pin from its view, the mean of
-# the latest rise and fall as the tree builder takes it
-proc lane_insertion {lib} {
-  set stream [open $lib]
-  set text [read $stream]
-  close $stream
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} {
-    error "$lib has no core_clk pin"
+# The mean arrival of a lane's registers after its clock pin, as the lane's
+# views step measured it on the routed and extracted lane
+proc lane_register_mean {scene} {
+  set channel [open $::env(LANE_VIEWS)/pds_lane_${scene}_clock.tsv]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set mean [lindex [split [lindex $lines 1] \t] 1]
+  if {[llength $lines] != 2 || ![string is double -strict $mean] || $mean <= 0} {
+    error "no registers' mean in $::env(LANE_VIEWS)/pds_lane_${scene}_clock.tsv"
   }
-  set text [string range $text $start end]
-  set text [string range $text 0 [string first {pin(} $text 10]]
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> rise]
-      || ![regexp {max_clock_tree_path;.*?cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> fall]} {
-    error "$lib gives core_clk no max_clock_tree_path"
-  }
-  return [expr {($rise + $fall) / 2 * 1e-9}]
+  return [expr {$mean * 1e-9}]
 }
 
 # Pick a scene's time, or the only one of a single-scene session
@@ -64,8 +58,8 @@ proc core_arrival {pin edge scene} {
 }
 
 # Report the core and AXI registers' arrivals and each lane's pin with its
-# insertion delay at the given scenes, and the window that they span. Each
-# lane counts as one register at its pin's arrival plus the insertion delay.
+# registers' mean at the given scenes, and the window that they span. Each
+# lane counts as one register at its pin's arrival plus that mean.
 # The AXI registers are counted through their gate, and read at the fast
 # corner only where that corner is alone, since the gate's delay is taken
 # at the slower corner loaded.
@@ -95,7 +89,7 @@ proc report_arrivals {stage scenes file} {
         $stage $scene $label [llength $times] [lindex $times 0] $mean [lindex $times end]]
       lappend members [list [lindex $times 0] "$label min"] [list [lindex $times end] "$label max"]
     }
-    set insertion [expr {[lane_insertion $lane_views/pds_lane_$scene.lib] * 1e9}]
+    set insertion [expr {[lane_register_mean $scene] * 1e9}]
     foreach pin [get_pins u_lane*/core_clk] {
       set arrival [scene_time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk] $scene]
       set arrival [expr {$arrival * 1e9}]
@@ -106,7 +100,7 @@ proc report_arrivals {stage scenes file} {
     set members [lsort -real -index 0 $members]
     lassign [lindex $members 0] low low_name
     lassign [lindex $members end] high high_name
-    lappend lines [format "%s %s window: %.3f ns, from %.3f (%s) to %.3f (%s), lane insertion %.3f ns" \
+    lappend lines [format "%s %s window: %.3f ns, from %.3f (%s) to %.3f (%s), lanes' registers %.3f ns after the pin" \
       $stage $scene [expr {$high - $low}] $low $low_name $high $high_name $insertion]
   }
   set channel [open $file w]

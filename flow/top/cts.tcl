@@ -236,7 +236,8 @@ proc mean_of {pins} {
 # Drive each lane's clock pin from a buffer beside it, on the branch that the
 # builder gave it. The builder hung the 0.18 pF pins straight on its wires,
 # with 0.3 to 1.4 ns of slew at the slow corner. The lanes are balanced at
-# their registers' mean, 0.133 ns before the view's insertion delay.
+# their registers' mean, which comes before the view's insertion delay, the
+# latest register's.
 set lane_insertion [lane_register_mean slow]
 set lane_inputs {}
 foreach lane [$block getInsts] {

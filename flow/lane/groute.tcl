@@ -159,6 +159,32 @@ foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/6_groute_hold_$scene.rpt
 }
 
+# Report the registers' clock arrivals on the global routes, and the SRAM
+# clock pins' advance on their mean
+set lines {}
+set latencies [dict get [::clock_arrival::latencies $sram_master] core_clk]
+foreach scene {slow fast} {
+  set times [lsort -real [lmap corners [dict values $latencies] {dict get $corners $scene}]]
+  set count [llength $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set low [lindex $times [expr {int(0.01 * $count)}]]
+  set high [lindex $times [expr {int(0.99 * $count)}]]
+  lappend lines [format "global route %s registers: %d pins, mean %.3f ns, min %.3f, max %.3f, spread %.3f, 1%% to 99%% %.3f" \
+    $scene $count [expr {$mean * 1e9}] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] \
+    [expr {([lindex $times end] - [lindex $times 0]) * 1e9}] [expr {($high - $low) * 1e9}]]
+  foreach pin [get_pins */A_CLK] {
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $scene]
+    lappend lines [format "global route %s %s: %.3f ns, %.3f ns ahead of the registers' mean" \
+      $scene [get_full_name $pin] [expr {$arrival * 1e9}] [expr {($mean - $arrival) * 1e9}]]
+  }
+}
+set report [open $reports/6_groute_arrivals.rpt w]
+puts $report [join $lines \n]
+close $report
+foreach line $lines {
+  puts "groute: $line"
+}
+
 write_db $build_dir/6_groute.odb
 puts "groute: wrote $build_dir/6_groute.odb"
 

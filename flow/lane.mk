@@ -77,7 +77,7 @@ check-floorplan: $(LANE)/4_place.odb
 cts: $(LANE)/5_cts.odb
 groute: $(LANE)/6_groute.odb
 
-$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl constraints/pds_lane.func.sdc FORCE
 	$(hash_inputs)
 
 $(LANE)/5_cts.odb: $(LANE)/5_cts.sha

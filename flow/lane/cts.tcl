@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/checks.tcl
+source flow/lane/clock_balance.tcl
 set build_dir $::env(BUILD_DIR)
 set reports $build_dir/reports
 
@@ -111,6 +112,12 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: SRAM branch of one root and $index leaf buffers"
 
+# Balance the registers' arrivals on the placed wires, then legalize the
+# delay buffers that the balance put in
+clock_balance::run cts placement
+detailed_placement
+estimate_parasitics -placement
+
 # Measure the registers' mean arrival and the SRAM clock pins at each corner,
 # and return the SRAMs' least advance at the slow corner
 proc report_arrivals {stage file} {
@@ -154,6 +161,20 @@ if {$advance < 0.9e-9} {
   error [format "SRAM clock pins only %.3f ns ahead of the registers" [expr {$advance * 1e9}]]
 }
 
+# Balance again on global routes, routed as the next stage routes them,
+# because they time the long tree wires apart from the placed estimate
+# (L14's registers spread over 0.400 ns there against 0.311 ns here). Repair
+# below runs on placed wires, because repair on global routes stops on nets
+# that were changed on them in the session (EST-0104).
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+dict for {layer adjustment} {Metal1 0.8 Metal2 0.35 Metal3 0.4 Metal4 0.1 Metal5 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion
+clock_balance::run cts global_routing
+detailed_placement
+estimate_parasitics -placement
+
 # Read the constraints again, so that the port budgets count from the built
 # tree's mean register arrival
 set ::clock_tree_built 1
@@ -175,6 +196,7 @@ optimize_mirroring
 check_placement -verbose
 check_supply_pins
 estimate_parasitics -placement
+
 report_arrivals final $reports/5_cts_arrivals.rpt
 
 # Count the cells that repair added, and those in front of the SRAMs' data and

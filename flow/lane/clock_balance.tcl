@@ -378,13 +378,18 @@ proc clock_balance::run {label mode} {
   lassign [summary "as built"] mean spread
   set target [expr {$mean - 0.015e-9}]
 
+  # Hang single registers within 300 um on placed wires, and within 150 um
+  # on global routes, where a long hang is timed on a route that the next
+  # stage routes again
+  set reach [expr {$parasitics eq "placement" ? 300 : 150}]
+
   # Take back the moves above any register that a step pushed outside the
   # range that the registers spanned before it, and the whole step if that
   # leaves the spread wider
   foreach {kind units threshold distance} [list "branch buffers" $branches 0.03e-9 400 gates $gates 0.02e-9 400 \
-      "leaf buffers" $leaves 0.03e-9 300 registers $singles 0.06e-9 300 "branch buffers" $branches 0.04e-9 400 \
-      gates $gates 0.04e-9 400 "leaf buffers" $leaves 0.05e-9 300 registers $singles 0.06e-9 300 \
-      idle {} 0 0 registers $singles 0.05e-9 300] {
+      "leaf buffers" $leaves 0.03e-9 300 registers $singles 0.06e-9 $reach "branch buffers" $branches 0.04e-9 400 \
+      gates $gates 0.04e-9 400 "leaf buffers" $leaves 0.05e-9 300 registers $singles 0.06e-9 $reach \
+      idle {} 0 0 registers $singles 0.05e-9 $reach] {
     if {$kind eq "idle"} {
       lassign [remove_idle] mean spread
       continue

@@ -113,3 +113,22 @@ proc read_flow_sdc {sdc} {
   set_multicycle_path -hold -end 3 -from [get_ports scan_en]
   puts "check: scan_en left free for the flow, with four cycles"
 }
+
+# Stop on an instance that shares a net's name
+proc check_name_clashes {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+  }
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+      lappend clashes [$inst getName]
+    }
+  }
+  if {[llength $clashes] > 0} {
+    error "final: [llength $clashes] instances share a net's name, such as [lrange $clashes 0 4]"
+  }
+  puts "final: no instance shares a net's name"
+}

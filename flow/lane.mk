@@ -121,7 +121,7 @@ $(LANE)/7_1_eco.odb: $(LANE)/7_1_eco.sha
 	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE)/logs/7_1_eco.log | { grep --line-buffered -E '^(eco|check|platform):|^\[ERROR|^Error' || true; }
 
 # Final database, netlist and GDS
-$(LANE)/final.sha: $(LANE)/7_1_eco.odb flow/platform.tcl flow/lane/final.tcl FORCE
+$(LANE)/final.sha: $(LANE)/7_1_eco.odb flow/platform.tcl flow/checks.tcl flow/lane/final.tcl FORCE
 	$(hash_inputs)
 
 $(LANE)/final.odb: $(LANE)/final.sha

@@ -99,7 +99,7 @@ $(TOP)/7_1_eco.odb: $(TOP)/7_1_eco.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) THREADS=$(THREADS) flow/top/eco.sh 2>&1 | tee $(TOP)/logs/7_1_eco.log | { grep --line-buffered -E '^(eco|eco_check|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/final.sha: $(TOP)/7_1_eco.odb flow/platform.tcl flow/top/final.tcl FORCE
+$(TOP)/final.sha: $(TOP)/7_1_eco.odb flow/platform.tcl flow/checks.tcl flow/top/final.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/final.odb: $(TOP)/final.sha

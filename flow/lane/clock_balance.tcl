@@ -197,7 +197,7 @@ proc clock_balance::move_units {kind units target threshold max_distance} {
       set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create [ord::get_db_block] $name]
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $home
       [$buffer findITerm X] connect $net

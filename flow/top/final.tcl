@@ -1,27 +1,14 @@
 # Top final database
 
 source flow/platform.tcl
+source flow/checks.tcl
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/7_1_eco.odb
 
 # Stop on an instance and a net of the same name, which the netlist cannot
 # hold: sign-off's netlist read stopped on clkgate_axi in run T15, where the
 # clock tree stage had named a buffer and its output net alike.
-set block [ord::get_db_block]
-set nets {}
-foreach net [$block getNets] {
-  dict set nets [$net getName] 1
-}
-set clashes {}
-foreach inst [$block getInsts] {
-  if {[dict exists $nets [$inst getName]]} {
-    lappend clashes [$inst getName]
-  }
-}
-if {[llength $clashes] > 0} {
-  error "final: [llength $clashes] instances share a net's name, such as [lrange $clashes 0 4]"
-}
-puts "final: no instance shares a net's name"
+check_name_clashes
 
 # Write the database, its DEF and the netlist without supplies
 write_db $build_dir/final.odb

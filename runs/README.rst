@@ -425,6 +425,28 @@ less the SRAMs or lanes.
      - 286 ECO delay cells, 561 cells changed by setup repair
      - 393,641 routed
      - ``top_t27_t28.rst``
+   * - L15
+     - lane from a clean checkout of 5e2fb46 by ``make signoff`` (8 threads, ``--record``); database and GDS byte for byte L14's
+     - sign-off, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.112
+     - 0
+     - 0 (kit deck)
+     - 19,134 routed
+     - 462,685 routed
+     - ``clean_rebuild.rst``
+   * - T29
+     - top of the same run on L15; database and GDS byte for byte T28's; own checks pass but the clock arrival window (1.061 ns)
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +0.157
+     - 0
+     - +0.097
+     - 0
+     - 0 (router); kit deck clean
+     - 286 ECO delay cells, 561 cells changed by setup repair
+     - 393,641 routed
+     - ``clean_rebuild.rst``
    * - B3
      - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
      - global route

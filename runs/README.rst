@@ -447,6 +447,50 @@ less the SRAMs or lanes.
      - 286 ECO delay cells, 561 cells changed by setup repair
      - 393,641 routed
      - ``clean_rebuild.rst``
+   * - LT1 to LT9
+     - lane tree trials on L14's placement, 4 threads: the built tree balanced on placed wires and again on global routes; LT9 kept (register spread 0.152 ns at the tree stage, 0.203 ns at global route, L14 0.310 and 0.400)
+     - global route
+     - +0.399 (LT9, after repair)
+     - 0
+     - +0.136 (LT9, fast)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``lane_tree.rst``
+   * - L16
+     - lane from a clean checkout of a8d1732 with LT9's balance and the top's B3 and B5 (8 threads); each delay buffer of the balance shared its output net's name
+     - sign-off, SIGNOFF FAIL (parasitics, netlist read)
+     - +0.438 (route, flow's own)
+     - 0
+     - +0.097 (route, flow's own)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - ``clean_rebuild.rst``
+   * - L17
+     - lane from a clean checkout of 6373179 by ``make signoff`` (8 threads, ``--record``), the balance's nets named apart; also ``signoff run --release``, SIGNOFF PASS (29 passed)
+     - sign-off, SIGNOFF PASS
+     - +0.017
+     - 0
+     - +0.099
+     - 0
+     - 0 (kit deck)
+     - not read
+     - 464,924 routed
+     - ``clean_rebuild.rst``
+   * - T30
+     - top of the same run on L17: B3's tree on the lanes' measured mean, the reset synchronizer moved (B5); also ``signoff run --release``, SIGNOFF FAIL (mutants); own checks pass but the clock arrival window (0.709 ns)
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +0.174
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 233 hold delay cells in all stages
+     - 390,490 routed
+     - ``clean_rebuild.rst``
    * - B3
      - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
      - global route
@@ -493,8 +537,8 @@ less the SRAMs or lanes.
      - ``top_repair.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
-``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L11
-is ``pds_lane_route.png`` and the routed top of run T28 is
+``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L17
+is ``pds_lane_route.png`` and the routed top of run T30 is
 ``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
 the lane's abstract, so the lanes show as their blockages).
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,

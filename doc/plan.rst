@@ -115,9 +115,10 @@ which is held in its register and loaded by the core two edges after its
 toggle is synchronized. That path is bounded by a maximum delay.
 
 The core clock tree is balanced across both levels. The top's tree takes each
-lane's clock pin as a sink with the insertion delay of the routed lane's view
-(2.417 ns at the slow corner), so that the lanes' registers come with the
-top's own instead of about 1.7 ns after them, which every lane input would
+lane's clock pin as a sink with the mean clock arrival of the routed lane's
+registers, which the lane's views measure (2.268 ns at the slow corner in
+run L17), so that the lanes' registers come with the top's own instead of
+about 1.7 ns after them, which every lane input would
 pay in hold and every lane output in setup. The tree builder files the clock
 gates (the AXI gate, the four interleave word gates, the rasterizer gate) and
 the stage clock mux with the lanes and pads each of them with delay buffers.
@@ -125,8 +126,10 @@ The clock tree stage therefore gives each gate a buffer of its own, hangs it
 on the registers' branch where the mean arrival of the registers behind it
 meets the core registers', and removes the idle padding. Each lane's pin gets
 a buffer beside it, an early lane takes delay buffers to meet the latest, and
-the registers' branch is hung where it meets the lanes
-(``runs/top_balanced_tree.rst``). The AXI gate then sits near the root, on
+the registers' branch is hung where it meets the lanes. Leaves whose
+registers come late are hung on nearer nets of the branch, and the core
+reset synchronizer is placed among the core registers rather than beside its
+pin (``runs/top_balanced_tree.rst``). The AXI gate then sits near the root, on
 the registers' first branch. Hold at the top is repaired with the fast corner
 alone loaded, because with both corners in one session a generated clock
 takes a source latency that mixes them.
@@ -170,6 +173,14 @@ were clocked 1.34 ns ahead of the registers' mean at the slow corner and
 0.55 ns at the fast corner, and ``A_DIN`` hold was met at both corners after
 global route without a delay cell on the SRAM pins, with ``A_DIN`` setup
 still 4.8 ns or more to spare.
+
+After the tree is built, the lane's flow balances its registers' arrivals.
+Branch buffers, clock gates, leaf buffers and single registers whose
+registers lie off the mean are hung on other nets of the same gated clock,
+first on the placed wires and then on global routes, because the two time
+the long tree wires differently (``runs/lane_tree.rst``). In run L17 the
+lane's registers spread over 0.341 ns on the routed and extracted flat
+design, against 0.425 ns before.
 
 Lane floorplan
 --------------

@@ -19,24 +19,23 @@ L-shaped outline.
 
 ![Routed lane: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and signed
-off on the current RTL (commit 236244d, predicted line triggers). The lane's
-run (L14, the database of L13 with the lane testbench as its design bench)
-ends SIGNOFF PASS. The top's run (T28, on L14) ends SIGNOFF OPEN, with every
-check passing but the mutants (25 of 30 caught, 26 needed), whose five
-survivors no test that the specification allows can reach (`signoff/pending`
-gives each reason). Setup and hold are met in both modes at every corner, and
-the kit's DRC deck, LVS, equivalence, the RTL comparison, every gate
-simulation, IR drop and the goals pass, the pass rate of 4.000 pixels per
-cycle among them. Every own check passes on T28 and L14, flat timing across
-both levels included, but one: the flat design's registers are clocked
-within 1.061 ns at the slow corner, against a 0.3 ns window. No single
-`make signoff` from a clean checkout has built these runs end to end: the top
-was built stage by stage in checkouts of the merged work over copies of
-earlier builds, each stage rerun when the content of its inputs changed
-(`runs/top_t27_t28.rst`).
+The design is **not signed off**. One `make signoff THREADS=8` in a clean
+checkout of commit 6373179 rebuilt both levels to GDS in 116 minutes and ran
+the sign-off command and the own checks on them (runs L17 and T30,
+`runs/clean_rebuild.rst`). The lane ends SIGNOFF PASS, also under
+`signoff run --release`. The top ends SIGNOFF OPEN, with every check passing
+but the mutants (25 of 30 caught, 26 needed), whose five survivors no test
+that the specification allows can reach (`signoff/pending` gives each
+reason), so its release run fails. Setup and hold are met in both modes at
+every corner at both levels, and the kit's DRC deck, LVS, equivalence, the
+RTL comparison, every gate simulation, IR drop and the goals pass, the pass
+rate of 4.000 pixels per cycle among them. Every own check passes, flat
+timing across both levels included, but one: the flat design's registers
+are clocked within 0.709 ns at the slow corner, against a 0.3 ns window. An
+earlier clean rebuild of commit 5e2fb46 (L15 and T29) repeated L14 and T28
+byte for byte, so the flow repeats exactly at a pinned thread count.
 
-![Routed top, run T28: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
+![Routed top, run T30: the four lanes as their blockages, the notch hatched in the north-east](runs/pds_top_route.png)
 
 ## Targets and results
 
@@ -46,35 +45,37 @@ uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.223 ns, hold WNS +0.112 ns, both modes and corners | L14 sign-off, d1a3878 (database of L13, 29882ef) |
-| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L14 sign-off, d1a3878 |
-| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L14 sign-off, d1a3878 |
-| Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.051%, VDD 0.042% | L14 sign-off, d1a3878 |
-| Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | L14 sign-off, d1a3878 |
-| Core clock, top | 8.695 ns | setup WNS +0.157 ns, hold WNS +0.097 ns, met in both modes at every corner | T28 sign-off, c2aef9a |
-| Top global route overflow | none | 0 | T27, 236244d |
-| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T28, c2aef9a |
-| Top DRC (kit deck) | clean | clean (2,049 s) | T28 sign-off, c2aef9a |
-| Top LVS | clean | passed, with the lane's signed-off GDS | T28 sign-off, c2aef9a |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, T28 sign-off |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.017 ns, hold WNS +0.099 ns, both modes and corners | L17 sign-off, 6373179 |
+| Lane DRC, LVS, antennas | clean | clean (kit deck, Magic LVS) | L17 sign-off, 6373179 |
+| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L17 sign-off, 6373179 |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.047%, VDD 0.040% | L17 sign-off, 6373179 |
+| Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | L17 sign-off, 6373179 |
+| Lane release | nothing open | SIGNOFF PASS, 29 passed | L17, `signoff run --release` |
+| Core clock, top | 8.695 ns | setup WNS +0.174 ns, hold WNS +0.092 ns, met in both modes at every corner | T30 sign-off, 6373179 |
+| Top global route overflow | none | 0 | T30, 6373179 |
+| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T30, 6373179 |
+| Top DRC (kit deck) | clean | clean (1,858 s) | T30 sign-off, 6373179 |
+| Top LVS | clean | passed, with the lane's signed-off GDS | T30 sign-off, 6373179 |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, T30 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
-| Pixels per cycle over a pass | at least 4.0 | 4.000, every pass 16,384 cycles | bench `test=workload`, T28 sign-off goal |
+| Pixels per cycle over a pass | at least 4.0 | 4.000, every pass 16,384 cycles | bench `test=workload`, T30 sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | T28 and L14 sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 by its design bench | T28 and L14 sign-off |
-| Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | `make check-utilization`, L14 |
-| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L14 and T28 sign-off goals, `make check-notch` |
-| Lane size | about 15,000 cells | 16,373 placed, 19,134 routed, `STAGE_LINES` 3 | L11, c6e0b89 |
-| Top's own size | about 14,000 cells | 11,664 synthesized (Yosys statistics); 23,901 placed with the repeaters of the spines | T27, 236244d |
-| SRAMs | 16 | 16 | L11 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T28 |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,082 flops, on the final netlists | `make scan-flush`, T28 with L14 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T28 with L14 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T28 |
-| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, T28 |
-| Flat timing, both levels | clean | passed: setup +0.157 ns, hold +0.237 ns (func slow); hold +0.026 ns (fast, both modes); every lane pin within its budget | `make flat-timing`, T28 with L14 |
-| Clock arrival window | 0.3 ns over every register at the slow corner | 1.061 ns (0.840 ns with each lane at its mean); see `signoff/pending` | `make check-clock-arrival`, T28 with L14 |
-| Static IR drop, both levels added | 3% per rail | VDD 0.390% + 0.042% = 0.432%, VSS 0.348% + 0.051% = 0.399% (top + lane) | `make check-ir`, T28 and L14 sign-off |
+| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | T30 and L17 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 by its design bench | T30 and L17 sign-off |
+| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 29 passed | T30, `signoff run --release` |
+| Lane utilization | 52% on the placed lane | 51.89% (1,715.52 x 1,088.64 um) | `make check-utilization`, L17 |
+| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L17 and T30 sign-off goals, `make check-notch` |
+| Lane size | about 15,000 cells | 16,373 placed, `STAGE_LINES` 3 | `make check-utilization`, L17 |
+| Top's own size | about 14,000 cells | 11,664 synthesized (Yosys statistics) | T30, 6373179 |
+| SRAMs | 16 | 16 | L17 |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T30 |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,082 flops, on the final netlists | `make scan-flush`, T30 with L17 |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T30 with L17 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T30 |
+| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, T30 |
+| Flat timing, both levels | clean | passed: setup +0.050 ns, hold +0.295 ns (func slow); hold +0.092 ns (fast); every lane pin within its budget | `make flat-timing`, T30 with L17 |
+| Clock arrival window | 0.3 ns over every register at the slow corner | 0.709 ns (lanes' own spread 0.341 ns); see `signoff/pending` | `make check-clock-arrival`, T30 with L17 |
+| Static IR drop, both levels added | 3% per rail | VDD 0.392% + 0.040% = 0.432%, VSS 0.349% + 0.047% = 0.396% (top + lane) | `make check-ir`, T30 and L17 sign-off |
 
 ## RTL freeze
 
@@ -101,19 +102,45 @@ These are listed in `signoff/pending` with their figures.
   not watch inside the design, and a tracker term that needs two samples
   within 2 core cycles.
 - The clock arrival window: the registers of the flat design are clocked
-  within 1.061 ns at the slow corner, against 0.3 ns. Each lane's own tree
-  spreads its registers over 0.425 ns, the top's own registers spread 0.57
-  ns, and the top's tree balances against the lane view's latest insertion
-  delay, which lies 0.14 ns after the lanes' mean. Three trees were tried
-  (`runs/top_balanced_tree.rst`, `runs/top_t27_t28.rst`). Flat timing passes
-  with this tree.
+  within 0.709 ns at the slow corner, against 0.3 ns (1.061 ns in T28). Each
+  lane's own tree spreads its registers over 0.341 ns, and the top's own
+  registers spread 0.60 ns, from the register file's registers behind the
+  AXI clock gate to the lockup latches that end the top's chains. Five trees
+  were tried at the top (B0 to B3 and B5) and nine at the lane (LT1 to LT9) (`runs/top_balanced_tree.rst`,
+  `runs/lane_tree.rst`, `runs/clean_rebuild.rst`). Flat timing passes with
+  this tree.
+- The lane's setup margin is +0.017 ns at sign-off (+0.223 ns before the
+  lane's tree balance), on a path from `u_reader.line_q` into the stage
+  registers. The cause was not traced.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the
-  flow on any hold miss. The sign-off run of L14 met hold by 0.112 ns.
-- One `make signoff` from a clean checkout has not yet rebuilt both levels
-  to GDS on this RTL. The runs above were made stage by stage, each stage
-  rerun when its inputs' content changed.
+  flow on any hold miss. The sign-off run of L17 met hold by 0.099 ns.
+- Release 1.0 is not made: the top's release run fails on its mutants, and
+  the clock arrival window is open.
+
+## Hand-off
+
+`make handoff` collects the views of the last `make signoff` run into
+`build/handoff`, with a manifest of each file's size and checksum and a list of its sources. On T30
+and L17 it gathered 49 files (199.8 MB):
+
+| Item | Files |
+|---|---|
+| Assembled GDS of `pds_top` with the four lanes | `gds/pds_top.gds` |
+| Lane abstract | `lef/pds_lane.lef` |
+| Lane timing views, functional and scan arcs | `lib/pds_lane_slow.lib`, `_typ`, `_fast` |
+| Final netlists, with and without supplies | `netlist/pds_top.v`, `pds_top.pg.v`, `pds_lane.v`, `pds_lane.pg.v` |
+| Parasitics at the slow and fast corners | `spef/pds_top_*.spef`, `spef/pds_lane_*.spef` |
+| Constraints of each mode and level | `sdc/pds_top.func.sdc`, `.scan.sdc`, `sdc/pds_lane.*.sdc` |
+| Flat timing, with every lane port's slack in all four placements | `flat/` |
+| Clock insertion delay at each corner, notch check | `reports/` |
+| Integration guide | `doc/integration.rst` |
+
+The pin order of both levels (`doc/pin_order.rst`) and the lane's budget
+table (`doc/lane_budgets.rst`) are generated from the final databases by
+`make handoff-tables`, and `make handoff` fails where the committed tables
+differ from the databases.
 
 ## Using the repository
 
@@ -137,7 +164,7 @@ levels, and the TopMetal2 and notch checks on their own test layouts, and ends w
 
 `make signoff` builds both levels to GDS, runs `signoff run` on each, and
 then the project's own checks for what the command does not measure. It
-takes hours and runs outside CI.
+took 116 minutes with 8 threads (run T30) and runs outside CI.
 
 | Target | What it does |
 |---|---|

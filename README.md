@@ -106,9 +106,9 @@ These are listed in `signoff/pending` with their figures.
   lane's own tree spreads its registers over 0.341 ns, and the top's own
   registers spread 0.60 ns, from the register file's registers behind the
   AXI clock gate to the lockup latches that end the top's chains. Five trees
-  were tried at the top (B0 to B3 and B5) and nine at the lane (LT1 to LT9) (`runs/top_balanced_tree.rst`,
-  `runs/lane_tree.rst`, `runs/clean_rebuild.rst`). Flat timing passes with
-  this tree.
+  were tried at the top (B0 to B3 and B5) and nine at the lane (LT1 to LT9),
+  as `runs/top_balanced_tree.rst`, `runs/lane_tree.rst` and
+  `runs/clean_rebuild.rst` record. Flat timing passes with this tree.
 - The lane's setup margin is +0.017 ns at sign-off (+0.223 ns before the
   lane's tree balance), on a path from `u_reader.line_q` into the stage
   registers. The cause was not traced.
@@ -122,8 +122,8 @@ These are listed in `signoff/pending` with their figures.
 ## Hand-off
 
 `make handoff` collects the views of the last `make signoff` run into
-`build/handoff`, with a manifest of each file's size and checksum and a list of its sources. On T30
-and L17 it gathered 49 files (199.8 MB):
+`build/handoff`, with a manifest of each file's size and checksum and a list
+of its sources. On T30 and L17 it gathered 49 files (199.8 MB):
 
 | Item | Files |
 |---|---|

@@ -88,9 +88,11 @@ The lane's setup margin fell from +0.223 to +0.017 ns, on the path that the
 tree trials had already shown close to repair's margin
 (``u_reader.line_q[3]`` to ``u_stage...even_q[11]``, func, slow). The
 flow's own figure after routing was +0.438 ns, against +0.440 ns in L14.
-The balance hangs single registers and leaves on other nets, so launch and
-capture share less of their clock paths, and sign-off's derates count more
-of each. This was not traced further.
+Sign-off's report of the path in both runs shows that the clocks did not
+cause the loss. The launch clock came 0.033 ns later than in L14 and the
+capture clock 0.063 ns later, which helps setup, while the data path grew
+from 7.440 to 7.676 ns. Why the repair after the tree and the routing left
+that path 0.236 ns slower was not traced.
 
 ================================  ==============  ==============
 Figure                            L14, T28        L17, T30

@@ -111,7 +111,8 @@ These are listed in `signoff/pending` with their figures.
   `runs/clean_rebuild.rst` record. Flat timing passes with this tree.
 - The lane's setup margin is +0.017 ns at sign-off (+0.223 ns before the
   lane's tree balance), on a path from `u_reader.line_q` into the stage
-  registers. The cause was not traced.
+  registers. Its clocks moved by under 0.07 ns, and its data path is 0.236 ns
+  slower than in L14, for a reason not yet traced.
 - Hold is not repaired on the routed lane. A repair with an incremental
   route failed (DRT-1010 on wires at off-grid pins, then 257,231 markers), so
   global routing keeps 0.15 ns of hold and a stage after routing stops the

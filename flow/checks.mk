@@ -29,12 +29,12 @@ SLEW_LANE_ODB ?= $(BUILD_ROOT)/pds_lane/final.odb
 SLEW_TOP_ODB ?= $(BUILD_ROOT)/pds_top/final.odb
 SLEW_LANE_SDC ?= constraints/pds_lane.func.sdc constraints/pds_lane.scan.sdc
 SLEW_TOP_SDC ?= constraints/pds_top.func.sdc constraints/pds_top.scan.sdc
-SLEW_LANE_SPEF ?= $(BUILD_ROOT)/signoff/pds_lane/parasitics
-SLEW_TOP_SPEF ?= $(BUILD_ROOT)/signoff/pds_top/parasitics
+SLEW_LANE_SPEF ?= $(SCALED_SPEF)/pds_lane
+SLEW_TOP_SPEF ?= $(SCALED_SPEF)/pds_top
 SLEW_TOP_LIBS ?= $(LANE)/views/pds_lane_CORNER.lib
 SLEW_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
-check-clock-slew:
+check-clock-slew: $(foreach level,pds_lane pds_top,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(SCALED_SPEF)/$(level)_$(corner).spef))
 	@failed=0; limited=0; log=$$(mktemp); \
 	for level in lane top; do \
 	  if [ $$level = lane ]; then odb=$(SLEW_LANE_ODB); sdcs="$(SLEW_LANE_SDC)"; spef=$(SLEW_LANE_SPEF); libs=""; \
@@ -42,7 +42,7 @@ check-clock-slew:
 	  for sdc in $$sdcs; do \
 	    for corner in $(SLEW_CORNERS); do \
 	      echo "check-clock-slew: $$level, $$sdc, $${corner%%:*} corner"; \
-	      ODB=$$odb SDC=$$sdc CORNER=$${corner%%:*} SPEF=$$spef/$${corner#*:}.spef EXTRA_LIBS="$${libs//CORNER/$${corner%%:*}}" \
+	      ODB=$$odb SDC=$$sdc CORNER=$${corner%%:*} SPEF=$${spef}_$${corner#*:}.spef EXTRA_LIBS="$${libs//CORNER/$${corner%%:*}}" \
 	        $(OPENROAD) $(LAYOUT_CHECKS)/clock_slew.tcl > $$log 2>&1; \
 	      status=$$?; \
 	      grep '^check-clock-slew:' $$log | tail -n 12; \
@@ -76,7 +76,7 @@ check-tm2-cases:
 CLOCK_ARRIVAL_DIR ?= $(BUILD_ROOT)/clock_arrival
 
 .PHONY: check-clock-arrival
-check-clock-arrival: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) tests/clock_arrival/run_arrival.py tests/clock_arrival/arrival.tcl
+check-clock-arrival: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SPEFS) tests/clock_arrival/run_arrival.py tests/clock_arrival/arrival.tcl
 	python3 tests/clock_arrival/run_arrival.py --out $(CLOCK_ARRIVAL_DIR) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
 	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \

@@ -9,10 +9,27 @@ FLAT_TOP_OUT ?= $(BUILD_ROOT)/signoff/pds_top
 FLAT_LANE_OUT ?= $(BUILD_ROOT)/signoff/pds_lane
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_OUT)/layout/final.v
-FLAT_TOP_SPEF_SLOW ?= $(FLAT_TOP_OUT)/parasitics/$(FLAT_SLOW).spef
-FLAT_TOP_SPEF_FAST ?= $(FLAT_TOP_OUT)/parasitics/$(FLAT_FAST).spef
-FLAT_LANE_SPEF_SLOW ?= $(FLAT_LANE_OUT)/parasitics/$(FLAT_SLOW).spef
-FLAT_LANE_SPEF_FAST ?= $(FLAT_LANE_OUT)/parasitics/$(FLAT_FAST).spef
+
+# Parasitics of each corner. Sign-off writes its nominal extraction for every
+# corner and scales the capacitance as it times (1.12 at the slow corner, 0.88
+# at the fast one, as its wire capacitance figures give), so the own checks
+# and the hand-off scale the nominal file in the same way.
+SCALED_SPEF := $(BUILD_ROOT)/parasitics
+SPEF_SCALES := slow_1p08V_125C:1.12 typ_1p20V_25C:1.0 fast_1p32V_m40C:0.88
+
+define scaled_spef
+$(SCALED_SPEF)/$(1)_$(2).spef: $(3)/parasitics/typ_1p20V_25C.spef flow/scale_spef.py
+	@mkdir -p $$(@D)
+	python3 flow/scale_spef.py $$< $$@ $(4)
+endef
+$(foreach scale,$(SPEF_SCALES),$(eval $(call scaled_spef,pds_top,$(word 1,$(subst :, ,$(scale))),$(FLAT_TOP_OUT),$(word 2,$(subst :, ,$(scale))))))
+$(foreach scale,$(SPEF_SCALES),$(eval $(call scaled_spef,pds_lane,$(word 1,$(subst :, ,$(scale))),$(FLAT_LANE_OUT),$(word 2,$(subst :, ,$(scale))))))
+
+FLAT_TOP_SPEF_SLOW ?= $(SCALED_SPEF)/pds_top_$(FLAT_SLOW).spef
+FLAT_TOP_SPEF_FAST ?= $(SCALED_SPEF)/pds_top_$(FLAT_FAST).spef
+FLAT_LANE_SPEF_SLOW ?= $(SCALED_SPEF)/pds_lane_$(FLAT_SLOW).spef
+FLAT_LANE_SPEF_FAST ?= $(SCALED_SPEF)/pds_lane_$(FLAT_FAST).spef
+FLAT_SPEFS := $(FLAT_TOP_SPEF_SLOW) $(FLAT_TOP_SPEF_FAST) $(FLAT_LANE_SPEF_SLOW) $(FLAT_LANE_SPEF_FAST)
 FLAT_SRAM_SLOW := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 FLAT_SRAM_FAST := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
@@ -21,7 +38,7 @@ FLAT_SCRIPTS := tests/flat_timing/run_flat.py tests/flat_timing/flat.tcl
 .PHONY: flat-timing flat-timing-estimate
 
 # Time both modes at both corners on the extracted layouts
-flat-timing: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS)
+flat-timing: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS) $(FLAT_SPEFS)
 	python3 tests/flat_timing/run_flat.py --out $(FLAT_DIR) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
 	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \

@@ -18,8 +18,8 @@ HANDOFF_ITEMS := \
   netlist/pds_top.pg.v=$(HANDOFF_TOP_OUT)/layout/final.pg.v \
   netlist/pds_lane.v=$(HANDOFF_LANE_OUT)/layout/final.v \
   netlist/pds_lane.pg.v=$(HANDOFF_LANE_OUT)/layout/final.pg.v \
-  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_top_$(corner).spef=$(HANDOFF_TOP_OUT)/parasitics/$(corner).spef) \
-  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_lane_$(corner).spef=$(HANDOFF_LANE_OUT)/parasitics/$(corner).spef) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_top_$(corner).spef=$(SCALED_SPEF)/pds_top_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_lane_$(corner).spef=$(SCALED_SPEF)/pds_lane_$(corner).spef) \
   $(foreach level,pds_top pds_lane,$(foreach mode,func scan,sdc/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
   flat/lane_ports.txt=$(HANDOFF_FLAT)/lane_ports.txt \
   $(foreach mode,func scan,$(foreach corner,slow fast,$(foreach file,$(HANDOFF_FLAT_FILES),flat/$(mode)/$(corner)/$(file)=$(HANDOFF_FLAT)/$(mode)/$(corner)/$(file)))) \
@@ -31,7 +31,7 @@ HANDOFF_ITEMS := \
 # the top's clock entry, and write the manifest. Nothing is built here. The
 # notch check's outcome is recorded without stopping the hand-off, because
 # the own checks of make signoff are where it fails the build.
-handoff: $(SRAM_LIBS)
+handoff: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SCALED_SPEF)/$(level)_$(corner).spef))
 	python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
 	  --signoff-report $(HANDOFF_LANE_OUT)/report.json --signoff-report $(HANDOFF_TOP_OUT)/report.json \
 	  --after flat/=$(HANDOFF_TOP_OUT)/layout/final.v --after flat/=$(HANDOFF_LANE_OUT)/layout/final.v \
@@ -41,7 +41,7 @@ handoff: $(SRAM_LIBS)
 	  name=$${corner%%:*}; log=$(HANDOFF_DIR)/reports/clock_latency_$$name.log; \
 	  echo "handoff: clock insertion delay at the $$name corner, log $$log"; \
 	  CORNER=$$name ODB=$(TOP)/final.odb SDC=constraints/pds_top.func.sdc \
-	    SPEF=$(HANDOFF_TOP_OUT)/parasitics/$${corner#*:}.spef LANE_LIB=$(LANE_VIEWS)/pds_lane_$$name.lib \
+	    SPEF=$(SCALED_SPEF)/pds_top_$${corner#*:}.spef LANE_LIB=$(LANE_VIEWS)/pds_lane_$$name.lib \
 	    OUT=$(HANDOFF_DIR)/reports/clock_latency_$$name.tsv $(OPENROAD) flow/handoff/clock_latency.tcl > $$log 2>&1 \
 	    || { tail -n 20 $$log; echo "handoff: FAIL, clock insertion delay at the $$name corner"; exit 1; }; \
 	  grep -E '^clock_latency: [a-z]+, (core_clk|axi_aclk)' $$log; \

@@ -109,16 +109,17 @@ $(LANE)/7_route.odb: $(LANE)/7_route.sha
 	@mkdir -p $(LANE)/logs
 	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/route.tcl 2>&1 | tee $(LANE)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
 
-# Hold check on the routed database
+# Setup and hold repair on the routed database, with the changed nets
+# routed again
 .PHONY: eco
 eco: $(LANE)/7_1_eco.odb
 
-$(LANE)/7_1_eco.sha: $(LANE)/7_route.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/eco.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/7_1_eco.sha: $(LANE)/7_route.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/eco.sh flow/lane/eco.tcl flow/lane/eco_timing.tcl constraints/pds_lane.func.sdc FORCE
 	$(hash_inputs)
 
 $(LANE)/7_1_eco.odb: $(LANE)/7_1_eco.sha
 	@mkdir -p $(LANE)/logs
-	$(LANE_ENV) THREADS=$(THREADS) $(OPENROAD) flow/lane/eco.tcl 2>&1 | tee $(LANE)/logs/7_1_eco.log | { grep --line-buffered -E '^(eco|check|platform):|^\[ERROR|^Error' || true; }
+	$(LANE_ENV) THREADS=$(THREADS) bash flow/lane/eco.sh 2>&1 | tee $(LANE)/logs/7_1_eco.log
 
 # Final database, netlist and GDS
 $(LANE)/final.sha: $(LANE)/7_1_eco.odb flow/platform.tcl flow/checks.tcl flow/lane/final.tcl FORCE

@@ -41,22 +41,70 @@ proc make_platform_tracks {} {
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# Set layer and wire RC, and the routing range
-proc set_platform_rc {} {
-  source $::platform_dir/setRC.tcl
+# Wire capacitance per corner. Sign-off times the nominal extraction with
+# 1.12 times the capacitance at the slow corner and 0.88 times at the fast
+# one (its wire capacitance figures of run L17), and the platform gives one
+# set of layer RC for estimates, so both are scaled here in the same way.
+set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Set layer and wire RC for each loaded scene, or for the session's corner,
+# and the routing range
+proc set_platform_rc {{scenes {}}} {
+  set file [open $::platform_dir/setRC.tcl]
+  set commands {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+      lappend commands [string trim $line]
+    }
+  }
+  close $file
+  set targets {}
+  if {[llength $scenes]} {
+    foreach scene $scenes {
+      lappend targets $scene [list -corner $scene]
+    }
+  } else {
+    lappend targets $::corner {}
+  }
+  foreach {scene option} $targets {
+    set scale [dict get $::cap_scale $scene]
+    foreach command $commands {
+      set at [lsearch -exact $command -capacitance]
+      if {$at >= 0} {
+        lset command [expr {$at + 1}] [expr {[lindex $command [expr {$at + 1}]] * $scale}]
+      }
+      {*}$command {*}$option
+    }
+  }
+  puts "platform: wire capacitance scaled for [join [dict keys $targets] { and }]"
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
 }
 
 # Extract the routed wires as sign-off does, with its via resistances, and
-# time them from a SPEF read back. Timed in the session that extracts them,
-# the wires lose their coupling capacitance (0.021 pF for a net that the SPEF
-# gives 0.108 pF).
-proc extract_platform_parasitics {spef} {
+# time them from a SPEF per scene, or for the session's corner, read back.
+# Timed in the session that extracts them, the wires lose their coupling
+# capacitance (0.021 pF for a net that the SPEF gives 0.108 pF). The
+# database must not be written after this, because extraction drops the
+# routed wires' patches.
+proc extract_platform_parasitics {stem {scenes {}}} {
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+
+  # Scale from the nominal extraction each time
+  if {[llength $scenes]} {
+    foreach scene $scenes {
+      set scale [dict get $::cap_scale $scene]
+      adjust_rc -cc_factor $scale -gndc_factor $scale
+      write_spef ${stem}_$scene.spef
+      read_spef -corner $scene ${stem}_$scene.spef
+    }
+  } else {
+    set scale [dict get $::cap_scale $::corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $stem.spef
+    read_spef $stem.spef
+  }
 }

@@ -20,7 +20,7 @@ foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [dict get $corner_libs $scene]
 }
 puts "cts: scenes slow and fast"
-set_platform_rc
+set_platform_rc {slow fast}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -19,7 +19,7 @@ read_flow_sdc constraints/pds_lane.func.sdc
 foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [dict get $corner_libs $scene]
 }
-set_platform_rc
+set_platform_rc {slow fast}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 file delete $reports/6_groute_congestion.rpt

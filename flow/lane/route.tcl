@@ -19,7 +19,7 @@ read_flow_sdc constraints/pds_lane.func.sdc
 foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [dict get $corner_libs $scene]
 }
-set_platform_rc
+set_platform_rc {slow fast}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -91,7 +91,7 @@ write_db $build_dir/7_route.odb
 puts "route: wrote $build_dir/7_route.odb"
 
 # Report timing on the extracted routes at both corners
-extract_platform_parasitics $reports/7_route.spef
+extract_platform_parasitics $reports/7_route {slow fast}
 set lines {}
 foreach scene {slow fast} {
   foreach side {max min} {

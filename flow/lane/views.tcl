@@ -53,7 +53,7 @@ set_propagated_clock [all_clocks]
 # Free scan_en, so that the model carries the shift arcs beside the
 # functional ones
 unset_case_analysis [get_ports scan_en]
-extract_platform_parasitics $view_dir/pds_lane_$corner.spef
+extract_platform_parasitics $view_dir/pds_lane_$corner
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 write_timing_model -library_name pds_lane_$corner -cell_name pds_lane $view_dir/pds_lane_$corner.lib

@@ -24,7 +24,7 @@ read_flow_sdc constraints/pds_top.func.sdc
 foreach scene {slow fast} {
   define_scene $scene -mode default -liberty [list {*}[dict get $corner_libs $scene] pds_lane_$scene]
 }
-set_platform_rc
+set_platform_rc {slow fast}
 set_wire_rc -clock -layer Metal5
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]

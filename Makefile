@@ -61,8 +61,8 @@ route-pictures: runs/pds_lane_route.png runs/pds_top_route.png
 runs/pds_lane_route.png: $(BUILD_ROOT)/pds_lane/final.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_ROOT)/pds_lane/final.def -rd png_file=$@ -rd extra_lefs= -rd width=800 -rd height=508
 
-runs/pds_top_route.png: $(BUILD_ROOT)/pds_top/final.odb flow/picture.py
-	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_ROOT)/pds_top/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(BUILD_ROOT)/pds_lane/views/pds_lane.lef) -rd width=800 -rd height=400
+runs/pds_top_route.png: $(BUILD_ROOT)/pds_top/final.odb flow/top_picture.py
+	klayout -zz -r flow/top_picture.py -rd def_file=$(BUILD_ROOT)/pds_top/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(BUILD_ROOT)/pds_lane/views/pds_lane.lef) -rd width=800 -rd height=400
 
 runs/pds_lane_place.png: $(BUILD_ROOT)/pds_lane/4_place.odb flow/picture.tcl flow/picture.py
 	ODB=$< DEF=$(BUILD_ROOT)/pds_lane/reports/4_place.def $(OPENROAD) flow/picture.tcl

@@ -1,0 +1,310 @@
+# Top picture with lanes, channels and notch
+
+import os
+import re
+import pya
+
+platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2/lef/"
+extras = [name for name in extra_lefs.split(",") if name]
+lefs = [platform + "sg13g2_tech.lef", platform + "sg13g2_stdcell.lef",
+        platform + "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"] + extras
+width = int(width)
+height = int(height)
+
+
+# Walk DEF statements
+
+def statements(path, sections):
+    section = None
+    text = ""
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None and not text:
+                if words[0] in sections:
+                    section = words[0]
+                    continue
+                if words[0] not in ("UNITS", "DIEAREA"):
+                    continue
+            elif words[0] == "END" and words[1:2] == [section]:
+                section = None
+                continue
+            text += " " + line.strip()
+            if text.endswith(";"):
+                yield section, text.strip()
+                text = ""
+
+
+# Parse DEF points
+
+def points(text):
+    return [pya.Point(int(x), int(y))
+            for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)]
+
+
+# Find a macro's SIZE
+
+def macro_size(master):
+    for path in extras + lefs:
+        with open(path) as handle:
+            text = handle.read()
+        body = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$"
+                         % (re.escape(master), re.escape(master)),
+                         text, re.M | re.S)
+        size = body and re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                                  body.group(1))
+        if size:
+            return float(size.group(1)), float(size.group(2))
+    raise RuntimeError("picture: no SIZE for %s in %s" % (master, lefs))
+
+
+# Match a placed lane
+lane_entry = re.compile(
+    r"^-\s+(u_lane\d+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*"
+    r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+# Read units, die, lanes, blockages
+print("picture: reading", def_file)
+units = None
+die = []
+lanes = []
+blockages = {}
+for section, text in statements(def_file, ("COMPONENTS", "BLOCKAGES")):
+    if section is None and text.startswith("UNITS"):
+        units = int(text.split()[3])
+    elif section is None and text.startswith("DIEAREA"):
+        die = points(text)
+    elif section == "COMPONENTS" and text.startswith("- u_lane"):
+        entry = lane_entry.match(text)
+        if entry:
+            name, master, x, y, orientation = entry.groups()
+            origin = pya.Point(int(x), int(y))
+            lanes.append((name, master, origin, orientation))
+    elif section == "BLOCKAGES" and text.startswith("- LAYER"):
+        layer = text.split()[2]
+        for corners in re.findall(r"RECT\s*(\([^)]*\)\s*\([^)]*\))", text):
+            box = pya.Box(*points(corners))
+            blockages.setdefault(box, set()).add(layer)
+
+if units is None or len(die) < 2:
+    raise RuntimeError("picture: no DIEAREA in " + def_file)
+if len(lanes) < 4:
+    raise RuntimeError("picture: found %d u_lane instances in %s, need four"
+                       % (len(lanes), def_file))
+lanes.sort(key=lambda lane: lane[0])
+print("picture: found %d lanes" % len(lanes))
+micron = 1.0 / units
+
+# Build the die polygon
+if len(die) == 2:
+    die_region = pya.Region(pya.Box(die[0], die[1]))
+else:
+    die_region = pya.Region(pya.Polygon(die))
+die_box = die_region.bbox()
+print("picture: die %.2f x %.2f um, %d corners"
+      % (die_box.width() * micron, die_box.height() * micron, len(die)))
+
+# Place the lane abstracts
+sizes = {}
+lane_boxes = []
+for name, master, origin, orientation in lanes:
+    if master not in sizes:
+        sizes[master] = macro_size(master)
+        print("picture: %s abstract %.2f x %.2f um"
+              % ((master,) + sizes[master]))
+    across, up = [round(size * units) for size in sizes[master]]
+    if orientation in ("E", "W", "FE", "FW"):
+        across, up = up, across
+    box = pya.Box(origin.x, origin.y, origin.x + across, origin.y + up)
+    lane_boxes.append((name, orientation, box))
+    print("picture: %s (%s) at %.2f, %.2f um"
+          % (name, orientation, box.left * micron, box.bottom * micron))
+lane_region = pya.Region([box for _, _, box in lane_boxes])
+
+# Take notch from blockages or die
+notch_region = pya.Region(die_box) - die_region
+if blockages:
+    widest = max(blockages, key=lambda box: (len(blockages[box]), box.area()))
+    notch_region += pya.Region(widest) & pya.Region(die_box)
+notch_region.merge()
+if notch_region.is_empty():
+    print("picture: no notch in", def_file)
+else:
+    print("picture: notch", notch_region.bbox().to_dtype(micron))
+
+# Find channels between lanes
+channels = []
+for _, _, left in lane_boxes:
+    for _, _, right in lane_boxes:
+        bottom = max(left.bottom, right.bottom)
+        top = min(left.top, right.top)
+        if right.left <= left.right or top <= bottom:
+            continue
+        gap = pya.Box(left.right, bottom, right.left, top)
+        if (pya.Region(gap) & lane_region).is_empty():
+            channels.append(gap)
+channels.sort(key=lambda box: box.left)
+for box in channels:
+    print("picture: channel %.2f um wide at x %.2f um"
+          % (box.width() * micron, box.left * micron))
+
+top_region = die_region - notch_region - lane_region
+
+
+# List boxes inside a region
+
+def boxes_inside(region):
+    xs = sorted(set(edge.p1.x for edge in region.edges()))
+    ys = sorted(set(edge.p1.y for edge in region.edges()))
+    boxes = []
+    for i, left in enumerate(xs):
+        for right in xs[i + 1:]:
+            for j, bottom in enumerate(ys):
+                for top in ys[j + 1:]:
+                    box = pya.Box(left, bottom, right, top)
+                    if (pya.Region(box) - region).is_empty():
+                        boxes.append(box)
+    return boxes
+
+
+# Load the routed top
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.produce_placement_blockages = True
+config.produce_obstructions = True
+config.produce_regions = True
+# Take macro geometry from the LEFs. The default trusts FOREIGN, so every
+# macro turns into a ghost cell whose frame smears black bars over the picture.
+config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+layout = view.cellview(0).layout()
+top_cell = view.cellview(0).cell
+print("picture: loaded", top_cell.name)
+
+# Keep signal routing, tinted amber
+routing = ("Metal2", "Metal3", "Metal4", "Metal5")
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    index = node.layer_index()
+    node.visible = index >= 0 and layout.get_info(index).name in routing
+    node.fill_color = 0xe2bf6e
+    node.frame_color = 0xe2bf6e
+    layers.next()
+
+
+# Add an overlay layer
+
+overlay_number = 1000
+
+
+def overlay(name, fill, frame, pattern, line_width=1, position=None):
+    global overlay_number
+    overlay_number += 1
+    index = layout.layer(pya.LayerInfo(overlay_number, 0, name))
+    properties = pya.LayerProperties()
+    properties.source = "%d/0@1" % overlay_number
+    properties.name = name
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = line_width
+    view.insert_layer(position or view.end_layers(), properties)
+    return top_cell.shapes(index)
+
+
+# Copy a region onto a layer
+
+def put(shapes, region):
+    for polygon in region.each():
+        shapes.insert(polygon.to_dtype(micron))
+
+
+# Put fills under the routing
+put(overlay("notch fill", 0x8c8c8c, 0x8c8c8c, 5, 0, view.begin_layers()),
+    notch_region)
+put(overlay("lane fill", 0xcfe0f5, 0xcfe0f5, 0, 0, view.begin_layers()),
+    lane_region)
+put(overlay("top fill", 0xf8e7bc, 0xf8e7bc, 0, 0, view.begin_layers()),
+    top_region)
+
+# Put edges and labels over it
+put(overlay("channel", 0xe8743b, 0xb04a1a, 0, 1), pya.Region(channels))
+put(overlay("notch edge", 0x595959, 0x595959, 1, 2), notch_region)
+put(overlay("die edge", 0x000000, 0x000000, 1, 2), die_region - notch_region)
+put(overlay("lane edge", 0x1f4e9c, 0x1f4e9c, 1, 3), lane_region)
+backs = overlay("label back", 0xffffff, 0x404040, 0, 1)
+texts = overlay("label text", 0x000000, 0x000000, 0, 1)
+
+# Frame the die with a margin
+margin = max(die_box.width(), die_box.height()) // 100
+frame = die_box.enlarged(margin, margin).to_dtype(micron)
+per_pixel = max(frame.width() / width, frame.height() / height)
+print("picture: %.2f um per pixel" % per_pixel)
+
+# Use KLayout's fixed font, the only one with lower case, at the largest size
+# that fits a lane. Its cell in pixels per size 0 to 5 was measured on 0.30.
+cells = [(7.9, 13), (8.9, 14), (10.8, 17), (12.8, 21), (16.7, 27), (22.7, 36)]
+longest = max(len("%s (%s)" % (name, orientation))
+              for name, orientation, _ in lane_boxes)
+narrowest = min(box.width() for _, _, box in lane_boxes) * micron / per_pixel
+font_size = max([0] + [size for size, cell in enumerate(cells)
+                       if cell[0] * (longest + 2) <= narrowest])
+cell_width, cell_height = [value * per_pixel for value in cells[font_size]]
+print("picture: font size", font_size)
+
+
+# Write a label on a white tag
+
+def label(text, centre):
+    centre = centre.to_dtype(micron)
+    half = pya.DVector((len(text) + 1) * cell_width / 2, 0.6 * cell_height)
+    backs.insert(pya.DBox(centre - half, centre + half))
+    # Print twice for a bold face
+    for shift in (0, 1):
+        place = pya.DTrans(centre + pya.DVector(shift * per_pixel, 0))
+        tag = pya.DText(text, place)
+        tag.halign = pya.HAlign.HAlignCenter
+        tag.valign = pya.VAlign.VAlignCenter
+        texts.insert(tag)
+
+
+# Rate how a label fits a box
+
+def fits(text, box):
+    return min(box.width() * micron / ((len(text) + 1) * cell_width),
+               box.height() * micron / (1.4 * cell_height))
+
+
+# Label lanes, channels, top and notch
+for name, orientation, box in lane_boxes:
+    label("%s (%s)" % (name, orientation), box.center())
+for box in channels:
+    label("channel", pya.Point(box.center().x, box.bottom + box.height() // 4))
+room = max(boxes_inside(top_region - pya.Region(channels)),
+           key=lambda box: (min(1.0, fits("top logic", box)), box.area()))
+print("picture: top logic label in", room.to_dtype(micron))
+label("top logic", room.center())
+if not notch_region.is_empty():
+    room = max(boxes_inside(notch_region), key=lambda box: box.area())
+    label("notch", room.center())
+
+# Draw on white and save
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("grid-show-ruler", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
+view.set_config("default-font-size", str(font_size))
+view.zoom_box(frame)
+print("picture: writing", png_file)
+view.save_image_with_options(png_file, width, height, 0, 2, 0.0,
+                             pya.DBox(), False)

@@ -135,7 +135,7 @@ as its shortest and longest clock path.
 
 ``make handoff`` measures this with ``flow/handoff/clock_latency.tcl``, once
 per corner, on the top's final database with the functional SDC, propagated
-clocks and the sign-off SPEF of that corner, and writes
+clocks and the sign-off SPEF scaled to that corner, and writes
 ``reports/clock_latency_CORNER.tsv``. Each file also names the register that
 the budgets refer to at that corner.
 
@@ -317,8 +317,9 @@ verdicts.
      - The same with supply pins
      - ``make signoff``
    * - ``spef/LEVEL_CORNER.spef``
-     - Sign-off's extraction of each level at the slow and fast corners
-     - ``make signoff``
+     - Sign-off's extraction of each level, scaled to the slow and fast
+       corners
+     - ``make signoff``, ``make handoff``
    * - ``sdc/LEVEL.MODE.sdc``
      - Constraints of each level in ``func`` and ``scan``
      - committed
@@ -341,13 +342,17 @@ The lane's timing models hold the functional arcs of every port against
 ``core_clk`` and the shift arcs (setup and hold of ``scan_in`` and
 ``scan_en``, clock to ``scan_out``), because they are written with
 ``test_mode`` held at 0 and ``scan_en`` left free. ``test_mode`` carries no
-arc. ``core_clk`` carries the lane's shortest and longest clock path. The
-models are timed with the flow's own extraction at nominal capacitance,
-while sign-off's SPEF scales capacitance by 1.12 at the slow corner and 0.88
-at the fast corner, and leaves resistance as extracted.
+arc. ``core_clk`` carries the lane's shortest and longest clock path. Each
+model is timed on the lane's routed wires with the capacitance of its corner,
+as sign-off times them: 1.12 times the nominal extraction at the slow
+corner, 1.0 at the typical and 0.88 at the fast, with resistance as
+extracted.
 
-The SPEF files are sign-off's, from one extraction with the kit's OpenRCX
-rules, so they name nets as the sign-off netlists do.
+The SPEF files come from sign-off's extraction with the kit's OpenRCX rules,
+so they name nets as the sign-off netlists do. Sign-off writes the nominal
+extraction for each corner and scales it as it times, so the hand-off's
+files carry that scaling already (``flow/scale_spef.py``). Read them at
+their own corner without a further factor.
 
 Open items
 ----------

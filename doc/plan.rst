@@ -182,6 +182,15 @@ the long tree wires differently (``runs/lane_tree.rst``). In run L17 the
 lane's registers spread over 0.341 ns on the routed and extracted flat
 design, against 0.425 ns before.
 
+Every stage of both levels times its wires with the capacitance that
+sign-off gives them at each corner, 1.12 times the nominal extraction at the
+slow corner and 0.88 times at the fast one, on estimates and on extracted
+wires alike. After routing, the lane's ECO stage times the extracted lane,
+repairs setup with 0.25 ns of margin and hold with 0.1 ns at both corners,
+and routes the changed nets again incrementally. Extraction runs in sessions
+that neither route nor write the database, because it leaves wires at the
+SRAM pins that the router can't read back (``runs/routed_timing.rst``).
+
 Lane floorplan
 --------------
 

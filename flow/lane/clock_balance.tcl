@@ -137,6 +137,13 @@ proc clock_balance::move_units {kind units target threshold max_distance} {
       }
     }
     set free [expr {8 - [llength [loads $net]] + [llength $dummies]}]
+
+    # Add no load to a clock gate's output. The gate is a weak driver, and
+    # seven registers moved onto one in run L18 slowed its clock edge to
+    # 248 ps at the typical corner.
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set free 0
+    }
     dict set drivers $net [list [slow_arrival [sta_pin $driver] rise] $x $y $free $dummies]
   }
 

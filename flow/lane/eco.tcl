@@ -26,6 +26,10 @@ set block [ord::get_db_block]
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(ECO_SPEF_STEM)_$scene.spef
 }
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the routed wires, as sign-off counts them
+read_flow_sdc constraints/pds_lane.func.sdc
 puts [format "eco: setup %.3f ns, hold %.3f ns before repair" [worst_slack -max] [worst_slack -min]]
 
 # Keep the rows clear for new cells, and start an incremental global route

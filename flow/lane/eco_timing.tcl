@@ -23,6 +23,10 @@ set_platform_rc {slow fast}
 # Extract once and time each corner on its own scaled SPEF. The database is
 # left unwritten.
 extract_platform_parasitics $::env(ECO_SPEF_STEM) {slow fast}
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the routed wires, as sign-off counts them
+read_flow_sdc constraints/pds_lane.func.sdc
 set stage $::env(ECO_STAGE)
 set lines {}
 foreach scene {slow fast} {

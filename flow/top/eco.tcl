@@ -168,6 +168,7 @@ set touched {}
 # the changed nets, which are timed on estimates here.
 if {$worst_setup < 0.0} {
   read_spef $::env(ECO_SPEF)
+  read_checked_sdc constraints/pds_top.func.sdc
 
   # Time the lane inputs against their budget rather than the lane's view.
   # The budget gives the top 6.0 ns from its registers' mean arrival, and

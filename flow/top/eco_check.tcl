@@ -17,6 +17,10 @@ set ::clock_tree_built 1
 read_checked_sdc constraints/pds_top.$mode.sdc
 read_spef $::env(ECO_SPEF)
 
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the routed wires, as sign-off counts them
+read_checked_sdc constraints/pds_top.$mode.sdc
+
 set out [open $::env(ECO_OUT) w]
 set worst_setup [worst_slack -max]
 set worst_hold [worst_slack -min]

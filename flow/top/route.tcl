@@ -121,6 +121,10 @@ puts "route: wrote $build_dir/7_route.odb"
 
 # Report timing on the extracted routes at both corners
 extract_platform_parasitics $reports/7_route {slow fast}
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean arrival on the routed wires, as sign-off counts them
+read_flow_sdc constraints/pds_top.func.sdc
 set lines {}
 foreach scene {slow fast} {
   foreach side {max min} {

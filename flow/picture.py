@@ -18,6 +18,10 @@ config.produce_placement_blockages = True
 config.produce_obstructions = True
 config.produce_regions = True
 
+# Take macro geometry from the LEFs. The default trusts FOREIGN, so each
+# macro becomes an empty cell whose frame draws black bars.
+config.macro_resolution_mode = 1
+
 # Draw the whole layout on white
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)

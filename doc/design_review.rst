@@ -7,8 +7,8 @@ failing case, the fix now in the specification, and the test or run that
 covers it. Rows R11 to R16 come from a second reading of the plan against the
 requirements. The line timing was then changed so that lines follow each
 other back to back (R16), and the changed plan was read again, which gave
-rows R17 to R21. The last column gives each row's state in the sign-off
-runs L17 and T30, where the covering bench runs and checks passed.
+rows R17 to R21. The last column gives each row's state in release 1.0,
+runs L19 and T31, where the covering bench runs and checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        so a line no longer starts on a sample.
      - Bench runs ``test=workload`` (one line per 256 cycles, all figures)
        and ``test=tracker``.
-     - Passes (T30)
+     - Passes (T31)
    * - R2
      - The SRAMs block Metal1 to Metal4, so about 340 port wires cross the
        north SRAM row in the channel between its two SRAMs. An 80 um channel
@@ -41,7 +41,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
      - A 130 um channel, 65% of its tracks. The lane is about 1,715 um wide.
      - The lane's global route with no overflow at the pin channel, and
        ``tests/check_floorplan.tcl`` on the channel width.
-     - Met (L17)
+     - Met (L19)
    * - R3
      - Latency was counted from the load of the synchronized sample, which
        the bench cannot see. From the ``stg_clk`` capture edge the two
@@ -51,7 +51,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        synchronizer and ends at edge 10, one cycle inside the limit.
      - ``FIGURE line_latency_cycles`` in every bench run that triggers lines,
        with the sample phase moving over a full core period.
-     - Passes (T30)
+     - Passes (T31)
    * - R4
      - The tracker advanced one line per trigger, so the staging window was
        never used, and a stage one line ahead was flashed one line out of
@@ -62,7 +62,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        window is a staging error.
      - Bench run ``test=tracker`` (leads of 1 line to one beyond the window,
        travel back within a pass).
-     - Passes (T30)
+     - Passes (T31)
    * - R5
      - With ``fy`` above 0, line 63 blends source lines 63 and 64, and line
        64 read as 0, so a uniform level 15 came out as 8. The look-ahead
@@ -75,7 +75,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
      - Bench run ``test=boundary`` (two stripes with ``fy`` and ``dy`` above
        0, a late next stripe), and the first stripe after reset in every
        run.
-     - Passes (T30)
+     - Passes (T31)
    * - R6
      - Registered reset and ``scan_en`` ports and reset synchronizer flops in
        the scan chains reset every lane flop during shift or put the lane
@@ -89,7 +89,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
      - Scan flush through every chain of both levels, and bench run
        ``test=reset_stage`` (``stg_rst_n`` in each core cycle of a sample
        transfer).
-     - Passes (T30, L17)
+     - Passes (T31, L19)
    * - R7
      - ``axi_aclk`` had no limit entry, so a generated clock from
        ``core_clk`` would be held to 8.695 ns.
@@ -105,14 +105,14 @@ runs L17 and T30, where the covering bench runs and checks passed.
        half. The size is held by ``STAGE_LINES``, the 52% utilization on the
        placed lane and the die area at RTL freeze.
      - The placed cell counts and utilization in the plan and the README.
-     - Not adopted; lane 51.89% (L17)
+     - Not adopted; lane 52.04% (L19)
    * - R9
      - The latency goal was taken from the workload alone, so a worse latency
        in another run was never bounded.
      - medium
      - The goal is the worst latency over every run that prints it.
      - ``FIGURE line_latency_cycles`` in every run that triggers lines.
-     - Passes (T30)
+     - Passes (T31)
    * - R10
      - A 0.6 ns SRAM clock advance left ``A_DIN`` about 0.2 ns short of its
        hold time at the slow corner and 0.05 ns at the fast corner.
@@ -121,7 +121,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        ``A_DIN`` and ``A_ADDR`` cover the fast corner.
      - Hold on the SRAM input pins at both corners in the lane's timing
        report, with the count of delay cells in the run record.
-     - Met (L17)
+     - Met (L19)
    * - R11
      - The tracker knew position but not direction. On the stage's way back
        between passes it triggered lines still in the window, and triggered
@@ -132,7 +132,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        evaluated. Each line is triggered at most once per pass.
      - Bench runs ``test=workload`` (the stage travels back between passes)
        and ``test=tracker`` (travel back within a pass).
-     - Passes (T30)
+     - Passes (T31)
    * - R12
      - "The last sample before the line start" can only be predicted from the
        programmed speed. With the stage 1% off, about 1% of lines were lost
@@ -143,7 +143,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        tolerance, and the delay code covers that distance.
      - Bench run ``test=offsets`` (stage 1% fast in two passes and 1% slow
        in two).
-     - Passes (T30)
+     - Passes (T31)
    * - R13
      - A rejected line 63 left the expected line at 63, so the pass never
        ended and the sequencer fell a whole pass behind the stage.
@@ -152,7 +152,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        written or not, and the pass ends when the stage passes line 63.
      - Bench run ``test=boundary`` (lines 61 to 63 rejected in pass 0, the
        next pass starts normally).
-     - Passes (T30)
+     - Passes (T31)
    * - R14
      - The last stripe of a pattern has no next stripe, so with ``fy`` or
        ``dy`` above 0 its last lines could never be written.
@@ -161,7 +161,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        Source lines past 63 of such a stripe read as 0.
      - Bench runs ``test=offsets`` and ``test=boundary`` (last-of-pattern
        stripes).
-     - Passes (T30)
+     - Passes (T31)
    * - R15
      - The column class formula ``(L - dx) mod 4`` had the opposite sign to
        the rule that sources lie at or after the output column. For ``dx`` of
@@ -171,7 +171,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        ``(L + dx) mod 4`` at index ``k + (L + dx) div 4``, the neighbor the
        next column.
      - Bench run ``test=offsets`` (every ``dx``, ``dy``, ``fx`` and ``fy``).
-     - Passes (T30)
+     - Passes (T31)
    * - R16
      - At the maximum stage speed a pass takes 64 x 270 cycles for 65,536
        pixels, 3.79 pixels per cycle, while the figure counts only the
@@ -185,7 +185,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        The maximum stage speed is one line per 256 cycles.
      - ``FIGURE pass_pixels_per_cycle`` (4.000 needed) in bench run
        ``test=workload``.
-     - Met, 4.000 (T30)
+     - Met, 4.000 (T31)
    * - R17
      - At exactly 256 cycles per line, two lines' samples reach the core
        with arrival errors that differ by up to a cycle. A line whose ``B``
@@ -199,7 +199,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
      - Bench run ``test=workload``: in every line the beam start (first
        codes plus delay code) is at least 256 cycles after the previous
        line's and within one cycle of the true start.
-     - Passes (T30)
+     - Passes (T31)
    * - R18
      - The window was described as centred on the last line flashed, so
        half of it lay behind the expected line, and after a three-line gap
@@ -213,7 +213,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        against the 262 cycles that the specification allows for staging, so
        the bench accepts it written or refused as a staging error (the
        design wrote it).
-     - Passes (T30)
+     - Passes (T31)
    * - R19
      - With ``B`` = 1000.5 the range is cycles 996 to 1000 and the normal
        trigger is at 989. A late window sample lets the trigger go out at
@@ -226,7 +226,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
      - Bench run ``test=late``: window samples arrive at each cycle from
        the normal trigger to past ``floor(B) - 7``, checking the start
        cycle, the delay code range and LATE.
-     - Passes (T30)
+     - Passes (T31)
    * - R20
      - With ``B`` = 1000 and the running line's last codes at 995, the rule
        "last codes inside the range" left cycle 996 idle and started at the
@@ -236,7 +236,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        lies in the range.
      - Bench run ``test=abut``: the running line's end at each cycle around
        the range; ``FIGURE pass_pixels_per_cycle`` at 4.000.
-     - Passes (T30)
+     - Passes (T31)
    * - R21
      - With the trigger an internal event, latency pins to pins would count
        from the ``stg_`` pins through the synchronizer, the multiply and a
@@ -246,7 +246,7 @@ runs L17 and T30, where the covering bench runs and checks passed.
        from the samples and the trigger rule to the first codes at the
        ``blk_`` pins.
      - ``FIGURE line_latency_cycles`` in every run that triggers lines.
-     - Passes (T30)
+     - Passes (T31)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

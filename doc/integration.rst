@@ -9,8 +9,8 @@ south edge, and connect the blanker driver to the pins on the west edge of its
 notch. The ports and their behaviour are specified in the Interface
 specification.
 
-Figures that depend on the layout come from run T30 of the top, built on run
-L17 of the lane. They change with every rebuild of the clock tree or the
+Figures that depend on the layout come from release 1.0, run T31 of the top
+built on run L19 of the lane. They change with every rebuild of the clock tree or the
 grid, so take them again from the hand-off of the build that you integrate,
 where ``make handoff`` measures them afresh.
 
@@ -87,42 +87,42 @@ the block, split into 1.5% for the lane and 1.5% for the top. The drop in your
 own grid up to the pins comes on top of these figures.
 
 ======  ===========  ===========  =======
-Rail    Top, T30     Lane, L17    Sum
+Rail    Top, T31     Lane, L19    Sum
 ======  ===========  ===========  =======
-VSS     0.349%       0.047%       0.396%
-VDD     0.392%       0.040%       0.432%
+VSS     0.353%       0.044%       0.397%
+VDD     0.396%       0.043%       0.439%
 ======  ===========  ===========  =======
 
 The top's worst point is on ``VDD`` at ``u_lane3`` (4,440.56, 576.80),
-4.70 mV below the 1.2 V supply.
+4.75 mV below the 1.2 V supply.
 
 Clock entry
 -----------
 
 ``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
 block's own clock tree. The table gives the insertion delay from that pin in
-the functional mode, in nanoseconds, measured on T30 with L17 and the
-sign-off parasitics of T30.
+the functional mode, in nanoseconds, measured on T31 with L19 and the
+sign-off parasitics of T31 scaled to each corner.
 
 ====================================================  =================  =================  =================
 Point                                                 Slow               Typical            Fast
 ====================================================  =================  =================  =================
-``core_clk`` at the top's 1,727 registers, mean       4.633              2.902              1.971
-Same, earliest to latest register                     4.315 to 4.917     2.726 to 3.119     1.852 to 2.113
-``axi_clk`` at the top's 288 registers, mean          4.248              2.682              1.819
-``u_lane0`` clock pin                                 2.237              1.445              1.001
-``u_lane1`` clock pin                                 2.254              1.465              1.019
-``u_lane2`` clock pin                                 2.202              1.420              0.985
-``u_lane3`` clock pin                                 2.278              1.518              1.075
-Lane's own tree, from its clock pin (lane model)      0.417 to 2.379     0.310 to 1.584     0.246 to 1.136
-``axi_aclk`` at its output pin                        5.382              3.389              2.301
-``stage_clk`` at the 42 stage registers, mean         1.281              0.795              0.521
+``core_clk`` at the top's 1,727 registers, mean       4.827              3.017              2.043
+Same, earliest to latest register                     4.515 to 5.121     2.859 to 3.246     1.944 to 2.193
+``axi_clk`` at the top's 288 registers, mean          4.335              2.728              1.846
+``u_lane0`` clock pin                                 2.351              1.501              1.032
+``u_lane1`` clock pin                                 2.322              1.493              1.032
+``u_lane2`` clock pin                                 2.344              1.500              1.034
+``u_lane3`` clock pin                                 2.416              1.568              1.088
+Lane's own tree, from its clock pin (lane model)      0.422 to 2.493     0.296 to 1.607     0.220 to 1.119
+``axi_aclk`` at its output pin                        5.443              3.419              2.318
+``stage_clk`` at the 42 stage registers, mean         1.279              0.794              0.520
 ====================================================  =================  =================  =================
 
 The top's tree takes each lane's clock pin as a sink with the mean arrival
 of the lane's registers, which the lane's views measure, so the lanes'
-registers come with the top's own rather than after them. The flat design's registers still spread over 0.709 ns at the
-slow corner (see Open items).
+registers come with the top's own rather than after them. The flat design's
+registers still spread over 0.850 ns at the slow corner (see Open items).
 
 The ``stage_clk`` row counts from the ``stg_clk`` pin (south edge, Metal2,
 x = 1,751.04 um), through the stage clock mux. The mean over the top's own
@@ -209,7 +209,7 @@ Chains      Through                   Flops     Lockups
 ==========  ========================  ========  =======
 
 That is 18,082 scan flops, so a load takes 1,005 shift cycles. The lengths
-were measured by ``make scan-flush`` on the final netlists of T30 and L17,
+were measured by ``make scan-flush`` on the final netlists of T31 and L19,
 which shifted a pattern through every chain and found each length as traced.
 The order of the flops inside each chain is set at placement and is held in
 the netlists. No separate chain description is handed off.
@@ -268,8 +268,8 @@ no budget there. The stage samples are asynchronous to ``core_clk``, and the
 block bounds their crossing itself.
 
 To turn a ``core_clk`` budget into a time at the block's clock pin, add the
-mean arrival of Clock entry. At the slow corner of T30, for example, a
-rasterizer input must reach its pin 4.633 + 4.3 = 8.933 ns after ``core_clk``
+mean arrival of Clock entry. At the slow corner of T31, for example, a
+rasterizer input must reach its pin 4.827 + 4.3 = 9.127 ns after ``core_clk``
 rises at the block's pin.
 
 The SDC files give the budgets as sign-off times them. They source the
@@ -357,11 +357,11 @@ their own corner without a further factor.
 Open items
 ----------
 
-The block is not signed off yet. The items below are open in T30 with L17.
+Release 1.0 signs off the lane, and the top is not signed off. The items
+below are open in T31 with L19.
 
 - Mutation testing catches 25 of 30 mutants at the top, short of 26. No
   test that the specification allows reaches the five survivors.
-- The registers of the flat design are clocked within 0.709 ns at the slow
-  corner, against a 0.3 ns window. Flat timing passes with this tree.
-- Hold is not repaired on the routed lane. The lane met hold at sign-off by
-  0.099 ns, and setup by 0.017 ns.
+- The registers of the flat design are clocked within 0.850 ns at the slow
+  corner, against a 0.3 ns window. Flat timing and sign-off's own clock
+  checks pass with this tree.

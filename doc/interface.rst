@@ -7,7 +7,8 @@ dwell codes and a line-start delay code to the blanker driver in every core
 cycle of a line. This document gives what you see at the ports of ``pds_top``
 and ``pds_lane`` and in the register map. It is written to verify from: the
 reference model in ``model/pds_model.py`` and the testbench follow it, not the
-RTL.
+RTL. This edition describes release 1.0, whose RTL is that of commit 725aeec
+(unchanged since commit 236244d).
 
 Conventions
 -----------

@@ -116,8 +116,8 @@ toggle is synchronized. That path is bounded by a maximum delay.
 
 The core clock tree is balanced across both levels. The top's tree takes each
 lane's clock pin as a sink with the mean clock arrival of the routed lane's
-registers, which the lane's views measure (2.268 ns at the slow corner in
-run L17), so that the lanes' registers come with the top's own instead of
+registers, which the lane's views measure (2.313 ns at the slow corner in
+run L19), so that the lanes' registers come with the top's own instead of
 about 1.7 ns after them, which every lane input would
 pay in hold and every lane output in setup. The tree builder files the clock
 gates (the AXI gate, the four interleave word gates, the rasterizer gate) and
@@ -178,9 +178,10 @@ After the tree is built, the lane's flow balances its registers' arrivals.
 Branch buffers, clock gates, leaf buffers and single registers whose
 registers lie off the mean are hung on other nets of the same gated clock,
 first on the placed wires and then on global routes, because the two time
-the long tree wires differently (``runs/lane_tree.rst``). In run L17 the
-lane's registers spread over 0.341 ns on the routed and extracted flat
-design, against 0.425 ns before.
+the long tree wires differently (``runs/lane_tree.rst``). A clock gate's
+output takes no moved load, because the gate is a weak driver. In run L19
+the lane's registers spread over 0.336 ns at most on the routed and
+extracted flat design, against 0.425 ns before the balance.
 
 Every stage of both levels times its wires with the capacitance that
 sign-off gives them at each corner, 1.12 times the nominal extraction at the

@@ -491,6 +491,50 @@ less the SRAMs or lanes.
      - 233 hold delay cells in all stages
      - 390,490 routed
      - ``clean_rebuild.rst``
+   * - E1
+     - lane ECO trial on a copy of L17's routed database: timed with sign-off's capacitance scaling, setup and hold repaired, 6 cells changed, their nets routed again incrementally
+     - ECO, flow's own timing
+     - +0.237
+     - 0
+     - +0.117
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - ``routed_timing.rst``
+   * - L18
+     - lane from a clean clone of df5e0f6 by ``make signoff`` (8 threads), every stage timed with the corner's capacitance; ECO changed no cell; stopped during the top's tree stage
+     - sign-off, SIGNOFF FAIL (clocks: 248 ps clock slew at the typical corner)
+     - +0.249
+     - 0
+     - +0.123
+     - 0
+     - 0 (kit deck)
+     - not read
+     - not read
+     - ``routed_timing.rst``
+   * - L19
+     - release 1.0: lane from a clean clone of 725aeec beside the locked limits, by ``make signoff`` (8 threads, ``--record``); no load on clock gate outputs; ECO sized 1 cell; also ``signoff run --release``
+     - sign-off, SIGNOFF PASS (lock included)
+     - +0.339
+     - 0
+     - +0.101
+     - 0
+     - 0 (kit deck)
+     - 16,494 placed
+     - 467,449 routed
+     - ``release.rst``
+   * - T31
+     - release 1.0: top of the same run on L19; also ``signoff run --release``, SIGNOFF FAIL (mutants); own checks pass but the clock arrival window (0.850 ns)
+     - sign-off, SIGNOFF OPEN (mutants)
+     - +0.416
+     - 0
+     - +0.091
+     - 0
+     - 0 (router); kit deck clean
+     - 239 delay cells in the routed top
+     - 409,419 routed
+     - ``release.rst``
    * - B3
      - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
      - global route
@@ -537,10 +581,12 @@ less the SRAMs or lanes.
      - ``top_repair.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
-``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L17
-is ``pds_lane_route.png`` and the routed top of run T30 is
-``pds_top_route.png``, both drawn by ``make route-pictures`` (the top's with
-the lane's abstract, so the lanes show as their blockages).
+``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19
+is ``pds_lane_route.png`` and the routed top of run T31 is
+``pds_top_route.png``, both drawn by ``make route-pictures``. The top's
+picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
+lane's abstract, with each lane's outline, instance name and orientation,
+the top's own region, the channels and the notch.
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
 without wires), drawn with ``flow/picture.tcl`` and ``flow/picture.py`` from
 its ``6_groute.odb``.

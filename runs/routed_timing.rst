@@ -30,7 +30,10 @@ single set of layer RC, so the scaled set stands in at placement, clock tree
 and global route. The lane's route, ECO and views stages and the top's route
 and ECO use the per-corner SPEFs. The own checks (flat timing, clock
 arrival, clock slew) and the hand-off read sign-off's nominal file scaled by
-``flow/scale_spef.py``. Flat timing of T30 and L17 read the same report
+``flow/scale_spef.py``, which stops on a file without nets (``scale_spef:
+no nets or capacitances``) and on a capacitance line that it can't read
+(``scale_spef: unparsed capacitance line: 1 *1:2``), both seen on test
+files. Flat timing of T30 and L17 read the same report
 either way (func slow +0.050 ns), because it reads the parasitics ahead of
 the constraints, which apply the corner's scaling there as in sign-off.
 
@@ -136,3 +139,79 @@ Setup repair stopped short of its margin (``RSZ-0062``, and ``RSZ-0075`` on
 rebuffering ``_07822_``), and sizing alone gained 0.22 ns. E1 was not signed
 off: the next clean rebuild builds the lane with the scaled wires from
 placement on, and its ECO starts from that route.
+
+L18: the first rebuild with the scaled wires
+--------------------------------------------
+
+L18 rebuilt the lane in a clean clone of commit df5e0f6 with ``make signoff``
+and 8 threads. With the capacitance of each corner from placement on, global
+route kept +0.310 ns of setup after its hold repair, routing ended at
++0.300 ns, and the ECO stage found nothing to repair (0 cells). Its
+sign-off failed one check::
+
+    FAIL  clocks       8 of 10 items passed, 205 s
+            fail slew/func/typ_1p20V_25C: 248.33 ps (at most 150), u_config.g_entry[63].code_q[5]$_DFF_PN0_/CLK; 49 of 4161 pins over
+    SIGNOFF FAIL pds_lane (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The tree balance had hung seven registers and a lockup latch straight on
+the output of ``u_config.g_entry[63].u_gate`` (``sg13g2_slgcp_1``), beside
+the gate's own tree buffer, 58 fF on a gate meant to drive one buffer. The
+balance counted only the eight loads that a net may take, not its driver.
+It now adds no load to a net that a clock gate drives. The run was stopped
+during the top's tree stage.
+
+L18's sign-off also showed the flow 51 ps off on setup at the slow corner
+(+0.300 ns against +0.249 ns), on the recovery path from ``core_rst_n``, an
+input port, as at the fast corner of L17. The flow's routed timing sessions
+and the top's ECO checks now read the constraints again after the routed
+parasitics. Timed that way, L18's final lane read exactly sign-off's figures
+(+0.249, +0.392, +1.576 and +0.123 ns), and the top's ECO check of T30 read
+sign-off's scan-mode figures at the slow corner (setup 8.782 ns, hold
+0.295 ns, where it had read 8.416 and 0.107 ns).
+
+Flow against sign-off in the release run
+----------------------------------------
+
+The release run (``release.rst``) rebuilt the lane as L19 and the top as
+T31. The lane's route, its ECO stage and sign-off read, per corner:
+
+========================  ===========  ===========  ===========  ===========
+L19, functional (ns)      Setup, slow  Hold, slow   Setup, fast  Hold, fast
+========================  ===========  ===========  ===========  ===========
+Flow, after routing       +0.221       +0.378       +1.617       +0.101
+Flow, after the ECO       +0.339       +0.378       +1.654       +0.101
+Sign-off                  +0.3392      +0.3783      +1.6540      +0.1015
+========================  ===========  ===========  ===========  ===========
+
+The ECO stage sized one cell (``sg13g2_buf_2``) on the worst setup path and
+routed its two nets again, with 0 markers and 0 antenna nets. Sign-off's
+scan mode reads the same hold figures (+0.3781 and +0.1015 ns) and setup of
++17.86 ns or more, which the flow does not time. The worst paths are the
+same in both reports: setup from the port ``il_data[28]`` into
+``u_reader.il_data_q[28]`` at both corners, and hold from
+``u_reader.il_data_q[108]`` into
+``u_stage.g_slot[2].g_line[1].g_class[0].word_q[108]`` at the fast corner.
+
+The top's ECO stage checks each mode and corner in a session of its own on
+its last round's SPEFs. Its figures of T31 against sign-off's:
+
+=================  ==============  ==============  ==============  ==============
+T31 (ns)           Setup, flow     Setup, sign-off Hold, flow      Hold, sign-off
+=================  ==============  ==============  ==============  ==============
+func, slow         +0.416          +0.4156         +0.277          +0.2766
+func, typical      +1.997          +1.9974         +0.175          +0.1752
+func, fast         +2.729          +2.7292         +0.091          +0.0909
+scan, slow         +8.916          +8.9165         +0.277          +0.2766
+scan, typical      +9.186          +9.1862         +0.191          +0.1914
+scan, fast         +9.386          +9.3863         +0.101          +0.1014
+=================  ==============  ==============  ==============  ==============
+
+A session like the ECO check's, on the same database and SPEFs, named the
+same worst paths as sign-off's reports: setup at the slow corner from
+``u_interleave.g_select[3].source[1]`` to ``u_lane3/il_data[57]``, hold at
+the fast corner from ``u_axi_slave.axi_rvalid`` to the port ``axi_rvalid``,
+hold at the slow corner from ``u_lane2/rd_data[55]`` into
+``u_interleave.return_data[311]``, and in scan mode setup on ``axi_aclk``
+and hold at the fast corner from ``u_regfile.g_origin[3].value[25]`` into
+``u_tracker.origin_selected[25]``. Every figure of both levels is now within
+1 ps of sign-off's.

@@ -1,30 +1,30 @@
 name,figure,value
-pds_lane,cell_area_um2,464924
+pds_lane,cell_area_um2,467449
 pds_lane,core_area_um2,1.86758e+06
 pds_lane,die_area_um2,1.86758e+06
 pds_lane,excepted_endpoints,0
 pds_lane,exceptions,4
-pds_lane,hold_slack_ns,0.098781
+pds_lane,hold_slack_ns,0.10149
 pds_lane,period_ns,8.695
-pds_lane,power_mw,21.004
-pds_lane,setup_slack_ns,0.017418
+pds_lane,power_mw,21.2111
+pds_lane,setup_slack_ns,0.339226
 pds_lane,synth_cells,12224
 pds_lane,timed_endpoints,25184
-pds_lane,wire_length_um,1.66204e+06
+pds_lane,wire_length_um,1.67533e+06
 pds_top,bench_line_latency_cycles,10
 pds_top,bench_pass_pixels_per_cycle,4
 pds_top,bench_pixels_per_cycle,4
 pds_top,bench_underrun_cycles,0
-pds_top,cell_area_um2,390490
+pds_top,cell_area_um2,409419
 pds_top,core_area_um2,1.41759e+07
 pds_top,die_area_um2,1.41887e+07
 pds_top,excepted_endpoints,66
 pds_top,exceptions,8
-pds_top,hold_slack_ns,0.091832
+pds_top,hold_slack_ns,0.090925
 pds_top,max_delays_ns,12
 pds_top,period_ns,8.695
-pds_top,power_mw,100.605
-pds_top,setup_slack_ns,0.173584
+pds_top,power_mw,101.679
+pds_top,setup_slack_ns,0.415581
 pds_top,synth_cells,11660
 pds_top,timed_endpoints,13793
-pds_top,wire_length_um,3.01463e+06
+pds_top,wire_length_um,3.02366e+06

@@ -125,12 +125,29 @@ commit d68a991, over the same build, in 40 seconds::
     handoff: notch check passed
     handoff: wrote build/handoff/MANIFEST.tsv, 49 files, 204.0 MB
 
+A repeat at commit 28c54c1
+--------------------------
+
+Commit 28c54c1 differs from 725aeec only in documents, run records and the
+regenerated lane budget table. A second clean clone of it, beside the
+locked limits and with an empty build folder, ran the same sequence with 8
+threads. Up to the top's sign-off, every stage repeated the release run:
+``final.odb`` and ``final.gds`` of both levels, the lane's views and the
+top's routed and ECO databases are byte for byte L19's and T31's, and the
+lane's sign-off ended ``SIGNOFF PASS pds_lane: 29 passed``. The top's clock
+tree stage alone differed, in one arrival at the fast corner (``u_lane1``'s
+registers at 1.912 ns against 1.913 ns), and the global route stage's
+database was identical again. The repeat was stopped during the top's sign-off
+(24 checks passed by then, its DRC not ended) for lack of time, so its top
+verdict, own checks and hand-off were not read. The cause
+of the tree stage's difference was not traced.
+
 Not done
 --------
 
-``make signoff`` was not run again from an empty build folder at 565c4c8 or
-later, so the hand-off that passed did not come from the same clean
-checkout as the sign-off. The clock slew check of the own checks reads NOT
+No ``make signoff`` at 565c4c8 or later ran to its end, so the hand-off
+that passed did not come from the same clean checkout as a finished
+sign-off. The clock slew check of the own checks reads NOT
 LIMITED, because neither level's SDC sets a clock-path transition limit, and
 sign-off's own clock slew check (150 ps at the typical corner) passed at
 both levels.

@@ -103,13 +103,53 @@ The slave serves one transaction at a time. A write is accepted when both
 ``axi_awvalid`` and ``axi_wvalid`` are 1, and ``axi_awready`` and
 ``axi_wready`` then rise together for one cycle. A read is accepted with
 ``axi_arready``. The response follows in a later cycle and is held until it is
-taken. ``axi_wstrb`` is ignored: every write writes the whole register. Every
-response is OKAY (``2'b00``). A write to an unused address is ignored, and a
-read of one returns 0.
+taken. ``axi_wstrb`` is ignored: every write writes the whole register.
+Responses are given in the next section.
 
 When a write and a read are both waiting in the same cycle, the write is served
 first, so the read returns the value just written. A read always returns the
 value left by every write whose response has been given.
+
+Responses
+---------
+
+Release 1.1 answers an access that selects no register, or that the register
+does not allow, with SLVERR (``2'b10``). Release 1.0 answers every access with
+OKAY (``2'b00``). In both releases such a write is dropped and such a read
+returns 0, and every other access is served as the register map says.
+
+=============================================  ==========  ==========  ==========
+Access                                         Data        1.0         1.1
+=============================================  ==========  ==========  ==========
+Write or read of an unused address: 0x018,     dropped, 0  OKAY        SLVERR
+0x01C, 0x040 to 0x0FC, 0x200 to 0xFFC
+Write or read of any address with bits         dropped, 0  OKAY        SLVERR
+``[1:0]`` not zero
+Write to ``LINE_COUNT``                        dropped     OKAY        SLVERR
+Read of ``OFFSET0..3`` or ``TABLE``            0           OKAY        SLVERR
+Every other access                             served      OKAY        OKAY
+=============================================  ==========  ==========  ==========
+
+Both releases decode all twelve address bits, so 0x001, 0x002 and 0x003 select
+no register, and neither does any other address with bits ``[1:0]`` not zero,
+even next to a register's address. A dropped write changes no register,
+``STATUS`` flags included.
+
+The response depends on the address and the direction alone. It is taken from
+the accepted address in the cycle in which the write updates the registers or
+the read data are captured, so it appears together with ``axi_bvalid`` or
+``axi_rvalid`` and stays unchanged while ``axi_bready`` or ``axi_rready`` holds
+the response. ``axi_bresp[0]`` and ``axi_rresp[0]`` are always 0. Between
+responses, ``axi_bresp`` keeps the last write's response and ``axi_rresp`` the
+last read's.
+
+``axi_aresetn`` sets both responses to OKAY, so the first write and the first
+read after it answer for their own address. ``core_rst_n`` does not act on the
+responses. A write to ``OFFSET`` or ``TABLE`` while the core is in reset answers
+OKAY, and is lost with the rest of the core's state.
+
+A write and a read that wait in the same cycle are answered in that order, each
+with the response of its own address, whether either or both err.
 
 Register map
 ------------

@@ -47,6 +47,7 @@ include flow/reset.mk
 include flow/flat.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco1.mk
 
 # Checks run on every landing
 .PHONY: ci
@@ -73,7 +74,8 @@ runs/pds_top_place.png: $(BUILD_ROOT)/pds_top/4_place.odb flow/picture.tcl flow/
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD_ROOT)/pds_top/reports/4_place.def -rd png_file=$@ -rd extra_lefs=$(abspath $(BUILD_ROOT)/pds_lane/views/pds_lane.lef) -rd width=800 -rd height=400
 
 # Every level to GDS, the sign-off command at each level, and the project's
-# own checks. A failing step stops nothing after it, and make fails at the end.
+# own checks, for release 1.0 and then for the release 1.1 ECO on its top. A
+# failing step stops nothing after it, and make fails at the end.
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-lane signoff-top own-checks
@@ -98,5 +100,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-lane THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed signoff-lane"; \
 	$(MAKE) --no-print-directory signoff-top THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory signoff-eco1 THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed signoff-eco1"; \
+	$(MAKE) --no-print-directory own-checks-eco1 THREADS=$(THREADS) || failed="$$failed own-checks-eco1"; \
 	if [ -n "$$failed" ]; then echo "make: signoff failed:$$failed"; exit 1; fi; \
 	echo "make: signoff passed"

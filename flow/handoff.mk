@@ -1,6 +1,7 @@
 # Hand-off to chip integration
 
 HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_OUT ?= $(BUILD_ROOT)/signoff/pds_top
 HANDOFF_LANE_OUT ?= $(BUILD_ROOT)/signoff/pds_lane
 HANDOFF_FLAT ?= $(FLAT_DIR)
@@ -11,7 +12,7 @@ HANDOFF_FLAT_FILES := figures.tsv setup.rpt hold.rpt lane_ports.tsv sta.log
 
 # Files of the sign-off runs, each as its place in the hand-off and its source
 HANDOFF_ITEMS := \
-  gds/pds_top.gds=$(TOP)/final.gds \
+  gds/pds_top.gds=$(HANDOFF_TOP)/final.gds \
   lef/pds_lane.lef=$(LANE_VIEWS)/pds_lane.lef \
   $(foreach corner,slow typ fast,lib/pds_lane_$(corner).lib=$(LANE_VIEWS)/pds_lane_$(corner).lib) \
   netlist/pds_top.v=$(HANDOFF_TOP_OUT)/layout/final.v \
@@ -25,13 +26,13 @@ HANDOFF_ITEMS := \
   $(foreach mode,func scan,$(foreach corner,slow fast,$(foreach file,$(HANDOFF_FLAT_FILES),flat/$(mode)/$(corner)/$(file)=$(HANDOFF_FLAT)/$(mode)/$(corner)/$(file)))) \
   doc/integration.rst=doc/integration.rst
 
-.PHONY: handoff handoff-tables check-notch check-notch-odb check-notch-cases check-notch-copies
+.PHONY: handoff-release handoff-tables check-notch check-notch-odb check-notch-cases check-notch-copies
 
 # Collect the hand-off from the last sign-off and flat timing runs, measure
 # the top's clock entry, and write the manifest. Nothing is built here. The
 # notch check's outcome is recorded without stopping the hand-off, because
 # the own checks of make signoff are where it fails the build.
-handoff: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SCALED_SPEF)/$(level)_$(corner).spef))
+handoff-release: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SCALED_SPEF)/$(level)_$(corner).spef))
 	python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
 	  --signoff-report $(HANDOFF_LANE_OUT)/report.json --signoff-report $(HANDOFF_TOP_OUT)/report.json \
 	  --after flat/=$(HANDOFF_TOP_OUT)/layout/final.v --after flat/=$(HANDOFF_LANE_OUT)/layout/final.v \
@@ -40,13 +41,13 @@ handoff: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p0
 	@for corner in $(HANDOFF_LATENCY_CORNERS); do \
 	  name=$${corner%%:*}; log=$(HANDOFF_DIR)/reports/clock_latency_$$name.log; \
 	  echo "handoff: clock insertion delay at the $$name corner, log $$log"; \
-	  CORNER=$$name ODB=$(TOP)/final.odb SDC=constraints/pds_top.func.sdc \
+	  CORNER=$$name ODB=$(HANDOFF_TOP)/final.odb SDC=constraints/pds_top.func.sdc \
 	    SPEF=$(SCALED_SPEF)/pds_top_$${corner#*:}.spef LANE_LIB=$(LANE_VIEWS)/pds_lane_$$name.lib \
 	    OUT=$(HANDOFF_DIR)/reports/clock_latency_$$name.tsv $(OPENROAD) flow/handoff/clock_latency.tcl > $$log 2>&1 \
 	    || { tail -n 20 $$log; echo "handoff: FAIL, clock insertion delay at the $$name corner"; exit 1; }; \
 	  grep -E '^clock_latency: [a-z]+, (core_clk|axi_aclk)' $$log; \
 	done
-	$(MAKE) --no-print-directory handoff-tables TABLES_DIR=$(HANDOFF_DIR)/doc
+	$(MAKE) --no-print-directory handoff-tables TABLES_DIR=$(HANDOFF_DIR)/doc TABLES_TOP=$(HANDOFF_TOP)
 	@for table in pin_order lane_budgets; do \
 	  cmp -s $(HANDOFF_DIR)/doc/$$table.rst doc/$$table.rst \
 	    || { echo "handoff: FAIL, doc/$$table.rst differs from the final databases, run make handoff-tables and commit it"; exit 1; }; \
@@ -60,12 +61,13 @@ handoff: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p0
 # Pin order of both levels and the lane's budgets, written into doc/ from
 # the final databases and the lane's sign-off configuration
 TABLES_DIR ?= doc
+TABLES_TOP ?= $(TOP)
 TABLES_WORK := $(BUILD_ROOT)/handoff_tables
 
 handoff-tables: $(SRAM_LIBS)
-	ODB=$(TOP)/final.odb OUT=$(TABLES_WORK)/pds_top_pins.tsv $(OPENROAD) flow/handoff/pins.tcl
+	ODB=$(TABLES_TOP)/final.odb OUT=$(TABLES_WORK)/pds_top_pins.tsv $(OPENROAD) flow/handoff/pins.tcl
 	ODB=$(LANE)/final.odb OUT=$(TABLES_WORK)/pds_lane_pins.tsv $(OPENROAD) flow/handoff/pins.tcl
-	ODB=$(TOP)/final.odb LEVEL=pds_top LANE_LIB=$(LANE_VIEWS)/pds_lane_slow.lib OUT=$(TABLES_WORK)/pds_top_reach.tsv \
+	ODB=$(TABLES_TOP)/final.odb LEVEL=pds_top LANE_LIB=$(LANE_VIEWS)/pds_lane_slow.lib OUT=$(TABLES_WORK)/pds_top_reach.tsv \
 	  $(OPENROAD) flow/handoff/port_reach.tcl | grep -E '^(port_reach|platform):|ERROR'
 	ODB=$(LANE)/final.odb LEVEL=pds_lane OUT=$(TABLES_WORK)/pds_lane_reach.tsv \
 	  $(OPENROAD) flow/handoff/port_reach.tcl | grep -E '^(port_reach|platform):|ERROR'

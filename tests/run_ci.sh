@@ -51,6 +51,12 @@ signoff_early() {
 check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
 check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
 
+# Function of the release 1.1 ECO, on the patched copy of the RTL and bench
+eco1_function() {
+  make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
+}
+check eco1-function eco1_function
+
 # Lane flow through placement, its floorplan targets and its constraints
 check lane-place make place THREADS="$threads"
 check lane-floorplan make check-floorplan THREADS="$threads"

@@ -1,4 +1,4 @@
-# Top picture with lanes, channels and notch
+# Top picture with lanes, channels, notch and marked cells
 
 import os
 import re
@@ -10,6 +10,7 @@ lefs = [platform + "sg13g2_tech.lef", platform + "sg13g2_stdcell.lef",
         platform + "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"] + extras
 width = int(width)
 height = int(height)
+mark_file = globals().get("mark_file", "")
 
 
 # Walk DEF statements
@@ -46,10 +47,15 @@ def points(text):
 
 # Find a macro's SIZE
 
+lef_texts = {}
+
+
 def macro_size(master):
     for path in extras + lefs:
-        with open(path) as handle:
-            text = handle.read()
+        if path not in lef_texts:
+            with open(path) as handle:
+                lef_texts[path] = handle.read()
+        text = lef_texts[path]
         body = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$"
                          % (re.escape(master), re.escape(master)),
                          text, re.M | re.S)
@@ -60,10 +66,45 @@ def macro_size(master):
     raise RuntimeError("picture: no SIZE for %s in %s" % (master, lefs))
 
 
+# Place a macro's box at its DEF origin
+
+sizes = {}
+
+
+def placed_box(master, origin, orientation):
+    if master not in sizes:
+        sizes[master] = macro_size(master)
+    across, up = [round(size * units) for size in sizes[master]]
+    if orientation in ("E", "W", "FE", "FW"):
+        across, up = up, across
+    return pya.Box(origin.x, origin.y, origin.x + across, origin.y + up)
+
+
+# Drop DEF escapes from a name
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 # Match a placed lane
 lane_entry = re.compile(
     r"^-\s+(u_lane\d+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*"
     r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+# Match any placed instance
+component_entry = re.compile(
+    r"^-\s+(\S+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*"
+    r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
+
+# Read the instances to mark
+marks = set()
+if mark_file:
+    print("picture: reading", mark_file)
+    with open(mark_file) as handle:
+        marks = set(plain(line.strip()) for line in handle if line.strip())
+    if not marks:
+        raise RuntimeError("picture: no instance names in " + mark_file)
+    print("picture: %d instances to mark" % len(marks))
 
 # Read units, die, lanes, blockages
 print("picture: reading", def_file)
@@ -71,17 +112,33 @@ units = None
 die = []
 lanes = []
 blockages = {}
+found = set()
+marked = []
+others = []
 for section, text in statements(def_file, ("COMPONENTS", "BLOCKAGES")):
     if section is None and text.startswith("UNITS"):
         units = int(text.split()[3])
     elif section is None and text.startswith("DIEAREA"):
         die = points(text)
-    elif section == "COMPONENTS" and text.startswith("- u_lane"):
-        entry = lane_entry.match(text)
+    elif section == "COMPONENTS":
+        entry = text.startswith("- u_lane") and lane_entry.match(text)
         if entry:
             name, master, x, y, orientation = entry.groups()
             origin = pya.Point(int(x), int(y))
             lanes.append((name, master, origin, orientation))
+        if not marks:
+            continue
+        name = plain(text.split(None, 2)[1])
+        if name in marks:
+            found.add(name)
+        # Skip filler, which the DEF marks SOURCE DIST
+        elif "+ SOURCE DIST" in text:
+            continue
+        entry = component_entry.match(text)
+        if entry:
+            _, master, x, y, orientation = entry.groups()
+            place = (master, pya.Point(int(x), int(y)), orientation)
+            (marked if name in marks else others).append(place)
     elif section == "BLOCKAGES" and text.startswith("- LAYER"):
         layer = text.split()[2]
         for corners in re.findall(r"RECT\s*(\([^)]*\)\s*\([^)]*\))", text):
@@ -95,6 +152,14 @@ if len(lanes) < 4:
                        % (len(lanes), def_file))
 lanes.sort(key=lambda lane: lane[0])
 print("picture: found %d lanes" % len(lanes))
+missing = sorted(marks - found)
+if missing:
+    raise RuntimeError("picture: %d of %d names in %s are not instances in "
+                       "%s: %s" % (len(missing), len(marks), mark_file,
+                                   def_file, " ".join(missing[:10])))
+if len(marked) < len(marks):
+    raise RuntimeError("picture: %d instances named in %s are not placed"
+                       % (len(marks) - len(marked), mark_file))
 micron = 1.0 / units
 
 # Build the die polygon
@@ -107,17 +172,13 @@ print("picture: die %.2f x %.2f um, %d corners"
       % (die_box.width() * micron, die_box.height() * micron, len(die)))
 
 # Place the lane abstracts
-sizes = {}
 lane_boxes = []
 for name, master, origin, orientation in lanes:
     if master not in sizes:
         sizes[master] = macro_size(master)
         print("picture: %s abstract %.2f x %.2f um"
               % ((master,) + sizes[master]))
-    across, up = [round(size * units) for size in sizes[master]]
-    if orientation in ("E", "W", "FE", "FW"):
-        across, up = up, across
-    box = pya.Box(origin.x, origin.y, origin.x + across, origin.y + up)
+    box = placed_box(master, origin, orientation)
     lane_boxes.append((name, orientation, box))
     print("picture: %s (%s) at %.2f, %.2f um"
           % (name, orientation, box.left * micron, box.bottom * micron))
@@ -263,10 +324,14 @@ print("picture: font size", font_size)
 
 # Write a label on a white tag
 
+tags = []
+
+
 def label(text, centre):
     centre = centre.to_dtype(micron)
     half = pya.DVector((len(text) + 1) * cell_width / 2, 0.6 * cell_height)
-    backs.insert(pya.DBox(centre - half, centre + half))
+    tags.append(pya.DBox(centre - half, centre + half))
+    backs.insert(tags[-1])
     # Print twice for a bold face
     for shift in (0, 1):
         place = pya.DTrans(centre + pya.DVector(shift * per_pixel, 0))
@@ -283,17 +348,158 @@ def fits(text, box):
                box.height() * micron / (1.4 * cell_height))
 
 
-# Label lanes, channels, top and notch
+# Grow a box about its centre to a minimum size
+
+def at_least(box, across, up):
+    return box.enlarged(max(0, across - box.width()) // 2,
+                        max(0, up - box.height()) // 2)
+
+
+# Route a leader from the ring to the inset
+
+def leader(ring, inset):
+    centre = ring.center()
+    if inset.bottom <= centre.y <= inset.top:
+        if inset.left > centre.x:
+            return [pya.Point(ring.right, centre.y),
+                    pya.Point(inset.left, centre.y)]
+        return [pya.Point(ring.left, centre.y),
+                pya.Point(inset.right, centre.y)]
+    quarter = inset.width() // 4
+    x = min(max(centre.x, inset.left + quarter), inset.right - quarter)
+    y = inset.bottom if inset.bottom > centre.y else inset.top
+    if ring.left <= x <= ring.right:
+        start = ring.top if y > centre.y else ring.bottom
+        return [pya.Point(x, start), pya.Point(x, y)]
+    start = ring.right if x > centre.x else ring.left
+    return [pya.Point(start, centre.y), pya.Point(x, centre.y),
+            pya.Point(x, y)]
+
+
+# Label lanes and channels
 for name, orientation, box in lane_boxes:
     label("%s (%s)" % (name, orientation), box.center())
 for box in channels:
     label("channel", pya.Point(box.center().x, box.bottom + box.height() // 4))
-room = max(boxes_inside(top_region - pya.Region(channels)),
+
+# Mark the listed cells
+clear = pya.Region()
+if marks:
+    pixel = per_pixel * units
+    title = "ECO cells (%d)" % len(marks)
+    title_across = round((len(title) + 1) * cell_width * units)
+    title_up = round(1.2 * cell_height * units)
+    pad = title_up // 3
+    marked_region = pya.Region([placed_box(*place) for place in marked])
+    cluster = marked_region.bbox()
+    print("picture: marked cells span", cluster.to_dtype(micron))
+
+    # Ring them at a visible size, kept inside the frame
+    inner = die_box.enlarged(margin - round(pixel), margin - round(pixel))
+    ring = at_least(cluster.enlarged(round(4 * pixel), round(4 * pixel)),
+                    round(24 * pixel), round(24 * pixel))
+    ring = ring.moved(max(0, inner.left - ring.left)
+                      - max(0, ring.right - inner.right),
+                      max(0, inner.bottom - ring.bottom)
+                      - max(0, ring.top - inner.top))
+    thick = round(3 * pixel)
+    outline = pya.Region(ring) - pya.Region(ring.enlarged(-thick, -thick))
+    clear += pya.Region(ring.enlarged(pad, pad))
+    print("picture: ring", ring.to_dtype(micron))
+
+    # Fit the inset and its title into the notch's corner nearest the ring
+    inset_across = max(round(0.3 * width * pixel), title_across)
+    inset_up = round(0.3 * height * pixel)
+    block_up = inset_up + pad + title_up
+    room = None
+    if not notch_region.is_empty():
+        room = max(boxes_inside(notch_region), key=lambda box: box.area())
+    if (room and room.width() >= inset_across + 2 * pad
+            and room.height() >= block_up + 2 * pad):
+        centre = ring.center()
+        if abs(centre.x - room.left) <= abs(centre.x - room.right):
+            left = room.left + pad
+        else:
+            left = room.right - pad - inset_across
+        if abs(centre.y - room.bottom) <= abs(centre.y - room.top):
+            bottom = room.bottom + pad
+        else:
+            bottom = room.top - pad - block_up
+        inset = pya.Box(left, bottom, left + inset_across, bottom + inset_up)
+        title_centre = pya.Point(left + title_across // 2,
+                                 inset.top + pad + title_up // 2)
+        clear += pya.Region(pya.Box(left, bottom, left + inset_across,
+                                    bottom + block_up).enlarged(pad, pad))
+    else:
+        inset = None
+        print("picture: no room for an inset, labelling the ring")
+        centre = ring.center()
+        across = (ring.width() + title_across) // 2 + pad
+        up = (ring.height() + title_up) // 2 + pad
+        beside = [centre + pya.Vector(across, 0),
+                  centre - pya.Vector(across, 0),
+                  centre + pya.Vector(0, up),
+                  centre - pya.Vector(0, up)]
+        size = pya.DVector(title_across, title_up) * micron / 2
+
+        # Keep the label off other labels and inside the frame
+        def free(point):
+            tag = pya.DBox(point.to_dtype(micron) - size,
+                           point.to_dtype(micron) + size)
+            return (frame.contains(tag.p1) and frame.contains(tag.p2)
+                    and not any(tag.overlaps(other) for other in tags))
+        title_centre = ([point for point in beside if free(point)]
+                        + beside)[0]
+        clear += pya.Region(pya.Box(title_centre, title_centre).enlarged(
+            title_across // 2 + pad, title_up // 2 + pad))
+    print("picture: marked cells label at", title_centre.to_dtype(micron))
+
+    # Draw the inset, the cells and the ring over everything else
+    mark_lines = outline
+    marked_shapes = [marked_region]
+    if inset:
+        context = max(cluster.width(), cluster.height()) // 6
+        window = cluster.enlarged(context, context)
+        aspect = inset.width() / inset.height()
+        window = at_least(window, round(window.height() * aspect),
+                          round(window.width() / aspect))
+        scale = inset.width() / window.width()
+        zoom = pya.ICplxTrans(scale, 0, False,
+                              inset.left - window.left * scale,
+                              inset.bottom - window.bottom * scale)
+        around = [box for box in (placed_box(*place) for place in others)
+                  if box.overlaps(window)]
+        print("picture: inset of %.1f x %.1f um at %.0fx, %d cells around"
+              % (window.width() * micron, window.height() * micron, scale,
+                 len(around)))
+        put(overlay("inset back", 0xffffff, 0xffffff, 0, 0), pya.Region(inset))
+        put(overlay("inset cells", 0xdadada, 0x8c8c8c, 0, 1),
+            (pya.Region(around) & pya.Region(window)).transformed(zoom))
+        marked_shapes.append(
+            (marked_region & pya.Region(window)).transformed(zoom))
+        die_lines = overlay("inset die edge", 0x000000, 0x000000, 1, 2)
+        for edge in (die_region.edges()
+                     & pya.Region(window)).transformed(zoom).each():
+            die_lines.insert(edge.to_dtype(micron))
+        line = round(2 * pixel)
+        mark_lines += (pya.Region(inset.enlarged(line, line))
+                       - pya.Region(inset))
+        path = pya.Path(leader(ring, inset), line)
+        mark_lines += pya.Region(path.polygon())
+        clear += pya.Region(path.polygon()).sized(pad)
+    marks_layer = overlay("marked cells", 0xe6007e, 0x8c004c, 0, 1)
+    for region in marked_shapes:
+        put(marks_layer, region)
+    put(overlay("mark", 0xe6007e, 0xe6007e, 0, 1), mark_lines)
+    label(title, title_centre)
+
+# Label top and notch
+room = max(boxes_inside(top_region - pya.Region(channels) - clear),
            key=lambda box: (min(1.0, fits("top logic", box)), box.area()))
 print("picture: top logic label in", room.to_dtype(micron))
 label("top logic", room.center())
 if not notch_region.is_empty():
-    room = max(boxes_inside(notch_region), key=lambda box: box.area())
+    room = max(boxes_inside(notch_region - clear), key=lambda box: box.area())
     label("notch", room.center())
 
 # Draw on white and save

@@ -8,7 +8,9 @@ covers it. Rows R11 to R16 come from a second reading of the plan against the
 requirements. The line timing was then changed so that lines follow each
 other back to back (R16), and the changed plan was read again, which gave
 rows R17 to R21. The last column gives each row's state in release 1.0,
-runs L19 and T31, where the covering bench runs and checks passed.
+runs L19 and T31, where the covering bench runs and checks passed. Rows R22
+to R26 come from a reading of the release 1.1 change, the SLVERR responses
+made as an ECO on the routed top, and their state is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,65 @@ runs L19 and T31, where the covering bench runs and checks passed.
        ``blk_`` pins.
      - ``FIGURE line_latency_cycles`` in every run that triggers lines.
      - Passes (T31)
+   * - R22
+     - A write of 1 to 0x001. Read as ignoring address bits ``[1:0]``, the
+       plan made it a write of ``CTRL`` with an OKAY response. The register
+       file compares all twelve bits, so the write is dropped, and with OKAY
+       it is dropped silently.
+     - medium
+     - Both releases decode all twelve bits. In release 1.1 an address with
+       bits ``[1:0]`` not zero selects no register and answers SLVERR. The
+       register file's decode is unchanged, since ignoring the bits would
+       change every register enable.
+     - Patched bench: each of bits ``[1:0]`` set on a register address, for
+       a read and a write, checking SLVERR, read data 0 and the registers
+       unchanged.
+     - Open
+   * - R23
+     - ``axi_bresp[1]`` and ``axi_rresp[1]`` were constants in release 1.0,
+       held by tie cells. A new register driving the port directly fails
+       sign-off's port buffer item, and the release's hold stage stops on
+       an output without a buffer. The AXI outputs needed about 0.6 ns of
+       hold delay in scan mode in release 1.0.
+     - high
+     - The ECO removes the two tie cells, puts a port buffer on each output
+       and repairs its hold in both modes. The removed and added cells are
+       counted in the ECO's goals.
+     - Sign-off's electrical and timing checks on ``pds_top_eco1``, and its
+       ``[frozen]`` figures.
+     - Open
+   * - R24
+     - The tree puts up to eight sinks on a leaf, the fanout limit, so two
+       new registers on a full leaf break it. About 176 of the 288 AXI
+       registers sit behind the register file's clock gates next to the
+       slave, and a register on such a leaf would load only on that gate's
+       writes.
+     - high
+     - The new registers hang on a leaf of the ungated AXI clock with room
+       for both, found from a slave register that shares their clock and
+       reset in the patched netlist.
+     - Sign-off's equivalence against the patched synthesis, gate
+       simulations, fanout and clock checks.
+     - Open
+   * - R25
+     - The bar for the ECO is hold within 10 ps of release 1.0's +0.091 ns,
+       so +0.081 ns. The release's hold stage stops once every endpoint
+       keeps 0.05 ns, so a new output path could end between 0.05 and
+       0.081 ns.
+     - medium
+     - The ECO repairs the endpoints that its cells reach to at least
+       0.09 ns at every corner in both modes.
+     - Sign-off's timing of ``pds_top_eco1`` against T31's figures.
+     - Open
+   * - R26
+     - With the ECO as a separate target, a clean ``make signoff`` judges
+       only the release 1.0 top, and its scan flush and reset simulation
+       read release 1.0's netlists.
+     - medium
+     - ``make signoff`` runs release 1.0's lane and top as they are, then
+       the ECO, its sign-off and the own checks on its database.
+     - The release 1.1 run from a clean checkout.
+     - Open
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -373,3 +373,61 @@ pds_top    L, 5,327.04 x 2,663.52 um less the notch            10,641,508 um2
 
 The top's die is the bounding rectangle of 14,188,678 um2, and the notch of
 3,547,169 um2 holds nothing of this design.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the SLVERR responses of the AXI4-Lite port (see the interface
+specification, section "Responses") as a functional ECO on the routed top of
+release 1.0. The lanes, the floorplan, the clock trees and the top's placement
+stay as released, so the lane's views and hand-off files do not change. The
+RTL, the testbench and the cases of release 1.0 stay in place, and make
+rebuilds release 1.0 from them byte for byte. The change is kept as patches
+under ``eco/``, which ``make eco1-src`` applies to a copy in
+``build/pds_top_eco1/src``. ``designs/pds_top_eco1.json`` names the patched
+files.
+
+The patch adds two registers to the AXI slave, ``write_error`` and
+``read_error``. Each is loaded with the error decision of the captured address
+in the cycle of the write strobe or of the read data capture, and drives bit 1
+of ``axi_bresp`` or ``axi_rresp``. The register file and its decode do not
+change.
+
+``make eco1`` runs the ECO from the release's final database in these steps,
+one script each under ``flow/eco1``:
+
+#. Synthesize the patched RTL with the release's script and settings.
+#. Find the patch cones (``cone.py``): the fan-in of each register that the
+   release lacks and of each output that reaches one, cut at the release's
+   registers and the input ports. Registers keep their names in both
+   syntheses, so the cut is made at register outputs, and every gate inside
+   it is copied. The buffers that ABC adds are dropped, as the release's
+   floorplan drops them.
+#. Copy the cones into the database (``patch.tcl``). Each cut net is joined
+   at the release register's output, or at a buffered copy of it with room
+   under the fanout limit of eight. The new registers become scan flops and
+   hang on the clock leaf of the nearest AXI slave register that shares
+   their clock and reset in the patched netlist and has room for both. That
+   leaf is ungated, so the registers load on every AXI clock edge. They are
+   stitched into that register's scan chain in front of its next element.
+   The tie cells on ``axi_bresp[1]`` and ``axi_rresp[1]`` are removed and
+   each output gets a port buffer, as the release's placement gave every
+   switching output.
+#. Place the new cells in free sites next to the AXI slave, with every
+   release cell locked (``legalize.tcl``). Only fill cells give way.
+#. Route the changed nets incrementally (``route.tcl``), and stop on any
+   routing marker or antenna violation.
+#. Time the result in both modes at every corner, each in a session of its
+   own, with the release's extraction and checks. Hold is repaired with
+   delay cells to 0.09 ns on the endpoints that the new cells reach
+   (``hold.tcl``), because the release's own hold stage stops at 0.05 ns and
+   the release held 0.091 ns. The delay cells are routed in the same way.
+#. Fill the rows, report the cells added, removed and resized and the nets
+   routed again, and write the final database, its DEF, netlist and a SPEF
+   for each corner (``final.tcl``). The GDS is assembled with the lane's
+   release layout.
+
+``signoff/pds_top_eco1.toml`` signs the ECO off. It includes the top's locked
+limits unchanged, takes the patched synthesis as ``files.synth``, and holds
+the result to the release database with a ``[frozen]`` table and to the ECO's
+own goals.

@@ -380,7 +380,10 @@ Release 1.1 ECO
 Release 1.1 adds the SLVERR responses of the AXI4-Lite port (see the interface
 specification, section "Responses") as a functional ECO on the routed top of
 release 1.0. The lanes, the floorplan, the clock trees and the top's placement
-stay as released, so the lane's views and hand-off files do not change. The
+stay as released. No lane view changes, because the AXI slave is wired to no
+lane pin, no lane cell or pin moves, and no path into or out of a lane passes
+through a new or touched cell, so the lane's budgets and the top's reach to
+each lane pin stay as they were. The
 RTL, the testbench and the cases of release 1.0 stay in place, and make
 rebuilds release 1.0 from them byte for byte. The change is kept as patches
 under ``eco/``, which ``make eco1-src`` applies to a copy in
@@ -410,6 +413,10 @@ one script each under ``flow/eco1``:
    their clock and reset in the patched netlist and has room for both. That
    leaf is ungated, so the registers load on every AXI clock edge. They are
    stitched into that register's scan chain in front of its next element.
+   On T31 this is ``clknet_4_2__leaf_net182_regs``, the leaf of
+   ``u_axi_slave.address[0]`` and ``axi_bvalid`` (six sinks before, eight
+   after), and scan chain 16, which grows from 503 to 505 flops, with the
+   new registers in front of ``u_axi_slave.address[2]``.
    The tie cells on ``axi_bresp[1]`` and ``axi_rresp[1]`` are removed and
    each output gets a port buffer, as the release's placement gave every
    switching output.

@@ -68,7 +68,14 @@ ECO1_CHECK_VARS := TOP_NETLIST=$(ECO1)/final.v FLUSH_DIR=$(BUILD_ROOT)/scan_flus
   IR_TOP_REPORT=$(SIGNOFF_OUT)/pds_top_eco1/report.json
 
 own-checks-eco1: $(ECO1)/final.odb
-	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(ECO1_CHECK_VARS)
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(ECO1_CHECK_VARS) || failed="$$failed own-checks"; \
+	for target in check-eco1-timing check-eco1-timing-cases; do \
+	  echo "make: $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: own checks of the ECO failed:$$failed"; exit 1; fi; \
+	echo "make: own checks of the ECO passed"
 
 # Hand-off of release 1.1: the ECO's GDS, netlists, SPEF and flat timing,
 # with the lane's release views. Release 1.0's hand-off stays available.
@@ -84,3 +91,17 @@ handoff-1.0:
 # Routed picture of the ECO's top with its new cells marked
 runs/pds_top_eco1_route.png: $(ECO1)/final.odb flow/top_picture.py
 	klayout -zz -r flow/top_picture.py -rd def_file=$(ECO1)/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(LANE_VIEWS)/pds_lane.lef) -rd mark_file=$(ECO1)/eco/added.txt -rd width=800 -rd height=400
+
+# Setup and hold of the ECO against release 1.0 in each mode and corner,
+# within 10 ps, and the same check seen to fail on a worse copy of the
+# release's report
+ECO1_RELEASE_REPORT ?= $(SIGNOFF_OUT)/pds_top/report.json
+.PHONY: check-eco1-timing check-eco1-timing-cases
+check-eco1-timing:
+	python3 tests/eco1/timing_against_release.py $(ECO1_RELEASE_REPORT) $(SIGNOFF_OUT)/pds_top_eco1/report.json 0.010
+
+check-eco1-timing-cases:
+	@mkdir -p $(BUILD_ROOT)/eco1_cases
+	python3 tests/cases/worse_timing_report.py $(ECO1_RELEASE_REPORT) $(BUILD_ROOT)/eco1_cases/worse_report.json
+	! python3 tests/eco1/timing_against_release.py $(ECO1_RELEASE_REPORT) $(BUILD_ROOT)/eco1_cases/worse_report.json 0.010
+	@echo "check-eco1-timing-cases: the check fails the worse report"

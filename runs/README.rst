@@ -535,6 +535,28 @@ less the SRAMs or lanes.
      - 239 delay cells in the routed top
      - 409,419 routed
      - ``release.rst``
+   * - E2
+     - release 1.1 ECO, first run on T31's database: 33 gates, 2 registers, 2 port buffers and 6 delay cells placed, 2 tie cells removed; the patch's nets were made in one session and routed in another
+     - sign-off stopped: routing, parasitics and LVS failed on 41 unrouted nets
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 43 added, 2 removed
+     - not read
+     - ``eco1.rst``
+   * - E3
+     - release 1.1 ECO with the edits and the incremental route in one session: 41 cells added, 2 removed, 58 nets routed again
+     - sign-off, SIGNOFF FAIL on record alone (no row for pds_top_eco1 in signoff.csv yet), open: mutants; 30 passed
+     - +0.416
+     - 0
+     - +0.091
+     - 0
+     - 0 (router); kit deck clean
+     - 41 added, 2 removed
+     - not read
+     - ``eco1.rst``
    * - B3
      - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
      - global route

@@ -60,7 +60,7 @@ eco1: $(ECO1)/final.gds
 signoff-eco1: $(ECO1)/final.gds $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/pds_top_eco1.toml --out $(SIGNOFF_OUT)/pds_top_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
 
-ECO1_CHECK_VARS := TOP_NETLIST=$(ECO1)/final.v FLUSH_DIR=$(BUILD_ROOT)/scan_flush_eco1 \
+ECO1_CHECK_VARS = TOP_NETLIST=$(ECO1)/final.v FLUSH_DIR=$(BUILD_ROOT)/scan_flush_eco1 \
   RESET_TOP_NETLIST=$(ECO1)/final.v RESET_DIR=$(BUILD_ROOT)/reset-sim_eco1 \
   FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco1 FLAT_DIR=$(BUILD_ROOT)/flat_eco1 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco1 \
   CLOCK_ARRIVAL_DIR=$(BUILD_ROOT)/clock_arrival_eco1 CHANNELS_ODB=$(ECO1)/final.odb TM2_GDS=$(ECO1)/final.gds \

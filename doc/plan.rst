@@ -438,3 +438,10 @@ one script each under ``flow/eco1``:
 limits unchanged, takes the patched synthesis as ``files.synth``, and holds
 the result to the release database with a ``[frozen]`` table and to the ECO's
 own goals.
+
+``make signoff`` builds release 1.0's lane and top as they are, runs their
+sign-off and own checks, then runs the ECO, its sign-off and the own checks
+on its database, so that one run from a clean checkout rebuilds both
+releases. The own checks on the ECO also compare its setup and hold in each
+mode and corner with release 1.0's sign-off (``make check-eco1-timing``),
+which may lose at most 10 ps anywhere.

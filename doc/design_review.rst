@@ -262,7 +262,7 @@ made as an ECO on the routed top, and their state is that of release 1.1.
      - Patched bench: each of bits ``[1:0]`` set on a register address, for
        a read and a write, checking SLVERR, read data 0 and the registers
        unchanged.
-     - Open
+     - Passes (patched bench, which fails on the release 1.0 RTL)
    * - R23
      - ``axi_bresp[1]`` and ``axi_rresp[1]`` were constants in release 1.0,
        held by tie cells. A new register driving the port directly fails
@@ -275,7 +275,7 @@ made as an ECO on the routed top, and their state is that of release 1.1.
        counted in the ECO's goals.
      - Sign-off's electrical and timing checks on ``pds_top_eco1``, and its
        ``[frozen]`` figures.
-     - Open
+     - Passes (E3)
    * - R24
      - The tree puts up to eight sinks on a leaf, the fanout limit, so two
        new registers on a full leaf break it. About 176 of the 288 AXI
@@ -288,7 +288,7 @@ made as an ECO on the routed top, and their state is that of release 1.1.
        reset in the patched netlist.
      - Sign-off's equivalence against the patched synthesis, gate
        simulations, fanout and clock checks.
-     - Open
+     - Passes (E3)
    * - R25
      - The bar for the ECO is hold within 10 ps of release 1.0's +0.091 ns,
        so +0.081 ns. The release's hold stage stops once every endpoint
@@ -298,7 +298,7 @@ made as an ECO on the routed top, and their state is that of release 1.1.
      - The ECO repairs the endpoints that its cells reach to at least
        0.09 ns at every corner in both modes.
      - Sign-off's timing of ``pds_top_eco1`` against T31's figures.
-     - Open
+     - Passes (E3: new outputs +0.137 and +0.146 ns, worst +0.092 ns)
    * - R26
      - With the ECO as a separate target, a clean ``make signoff`` judges
        only the release 1.0 top, and its scan flush and reset simulation
@@ -307,7 +307,7 @@ made as an ECO on the routed top, and their state is that of release 1.1.
      - ``make signoff`` runs release 1.0's lane and top as they are, then
        the ECO, its sign-off and the own checks on its database.
      - The release 1.1 run from a clean checkout.
-     - Open
+     - Passes (release 1.1 run)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -9,10 +9,15 @@ south edge, and connect the blanker driver to the pins on the west edge of its
 notch. The ports and their behaviour are specified in the Interface
 specification.
 
-Figures that depend on the layout come from release 1.0, run T31 of the top
-built on run L19 of the lane. They change with every rebuild of the clock tree or the
-grid, so take them again from the hand-off of the build that you integrate,
-where ``make handoff`` measures them afresh.
+Release 1.1 is release 1.0 with the SLVERR responses of the AXI4-Lite port,
+made as an ECO on the top's routed database (run E4 on run T31 of the
+top, built on run L19 of the lane). The ECO added 41 cells next to the AXI
+slave and changed nothing at the pins, the outline, the grid, the clock tree
+or the lanes, so the figures below hold for both releases unless a row says
+otherwise. They change with every rebuild of the clock tree or the grid, so
+take them again from the hand-off of the build that you integrate, where
+``make handoff`` measures them afresh. ``make handoff`` gives release 1.1,
+and ``make handoff-1.0`` release 1.0.
 
 Outline and orientation
 -----------------------
@@ -86,12 +91,12 @@ its figures hold only when you do. The static drop limit is 3% per rail for
 the block, split into 1.5% for the lane and 1.5% for the top. The drop in your
 own grid up to the pins comes on top of these figures.
 
-======  ===========  ===========  =======
-Rail    Top, T31     Lane, L19    Sum
-======  ===========  ===========  =======
-VSS     0.353%       0.044%       0.397%
-VDD     0.396%       0.043%       0.439%
-======  ===========  ===========  =======
+======  ==================  ===========  =======
+Rail    Top, T31 and E4     Lane, L19    Sum
+======  ==================  ===========  =======
+VSS     0.353%              0.044%       0.397%
+VDD     0.396%              0.043%       0.439%
+======  ==================  ===========  =======
 
 The top's worst point is on ``VDD`` at ``u_lane3`` (4,440.56, 576.80),
 4.75 mV below the 1.2 V supply.
@@ -101,15 +106,16 @@ Clock entry
 
 ``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
 block's own clock tree. The table gives the insertion delay from that pin in
-the functional mode, in nanoseconds, measured on T31 with L19 and the
-sign-off parasitics of T31 scaled to each corner.
+the functional mode, in nanoseconds, measured on E4 with L19 and the
+sign-off parasitics of E4 scaled to each corner. T31 gives the same figures,
+with 288 registers on ``axi_clk``.
 
 ====================================================  =================  =================  =================
 Point                                                 Slow               Typical            Fast
 ====================================================  =================  =================  =================
 ``core_clk`` at the top's 1,727 registers, mean       4.827              3.017              2.043
 Same, earliest to latest register                     4.515 to 5.121     2.859 to 3.246     1.944 to 2.193
-``axi_clk`` at the top's 288 registers, mean          4.335              2.728              1.846
+``axi_clk`` at the top's 290 registers, mean          4.335              2.728              1.846
 ``u_lane0`` clock pin                                 2.351              1.501              1.032
 ``u_lane1`` clock pin                                 2.322              1.493              1.032
 ``u_lane2`` clock pin                                 2.344              1.500              1.034
@@ -204,12 +210,15 @@ Chains      Through                   Flops     Lockups
 ``4L + 1``  chain 1 of ``u_laneL``    1,005     22
 ``4L + 2``  chain 2 of ``u_laneL``    1,004     21
 ``4L + 3``  chain 3 of ``u_laneL``    1,004     21
-16, 17      the top                   503 each  11, 13
+16          the top                   505       11
+17          the top                   503       13
 18, 19      the top                   502 each  13, 10
 ==========  ========================  ========  =======
 
-That is 18,082 scan flops, so a load takes 1,005 shift cycles. The lengths
-were measured by ``make scan-flush`` on the final netlists of T31 and L19,
+That is 18,084 scan flops, so a load takes 1,005 shift cycles. Chain 16
+holds the two response registers of release 1.1, and has 503 flops in
+release 1.0, which has 18,082. The lengths were measured by ``make
+scan-flush`` on the final netlists of E4, T31 and L19,
 which shifted a pattern through every chain and found each length as traced.
 The order of the flops inside each chain is set at placement and is held in
 the netlists. No separate chain description is handed off.
@@ -357,8 +366,8 @@ their own corner without a further factor.
 Open items
 ----------
 
-Release 1.0 signs off the lane, and the top is not signed off. The items
-below are open in T31 with L19.
+Both releases sign off the lane, and the top is not signed off in either.
+The items below are open in T31 and in E4, each with L19.
 
 - Mutation testing catches 25 of 30 mutants at the top, short of 26. No
   test that the specification allows reaches the five survivors.

@@ -28,3 +28,20 @@ pds_top,setup_slack_ns,0.415581
 pds_top,synth_cells,11660
 pds_top,timed_endpoints,13793
 pds_top,wire_length_um,3.02366e+06
+pds_top_eco1,bench_line_latency_cycles,10
+pds_top_eco1,bench_pass_pixels_per_cycle,4
+pds_top_eco1,bench_pixels_per_cycle,4
+pds_top_eco1,bench_underrun_cycles,0
+pds_top_eco1,cell_area_um2,409862
+pds_top_eco1,core_area_um2,1.41759e+07
+pds_top_eco1,die_area_um2,1.41887e+07
+pds_top_eco1,excepted_endpoints,66
+pds_top_eco1,exceptions,8
+pds_top_eco1,hold_slack_ns,0.092053
+pds_top_eco1,max_delays_ns,12
+pds_top_eco1,period_ns,8.695
+pds_top_eco1,power_mw,101.687
+pds_top_eco1,setup_slack_ns,0.415574
+pds_top_eco1,synth_cells,11732
+pds_top_eco1,timed_endpoints,13809
+pds_top_eco1,wire_length_um,3.02561e+06

@@ -557,6 +557,17 @@ less the SRAMs or lanes.
      - 41 added, 2 removed
      - not read
      - ``eco1.rst``
+   * - E4
+     - release 1.1: the ECO of the release 1.1 run on T31, rebuilt byte for byte in the same run; database byte for byte E3's; also ``signoff run --release``, SIGNOFF FAIL on the mutants alone, 31 passed
+     - sign-off, SIGNOFF OPEN (mutants), 30 passed
+     - +0.416
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 41 added, 2 removed
+     - 409,862 routed
+     - ``release_1_1.rst``
    * - B3
      - top tree trial on T28's placement: lanes balanced at their registers' mean, late leaves moved; judged at global route, not taken into the flow yet
      - global route
@@ -605,7 +616,11 @@ less the SRAMs or lanes.
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19
 is ``pds_lane_route.png`` and the routed top of run T31 is
-``pds_top_route.png``, both drawn by ``make route-pictures``. The top's
+``pds_top_route.png``, both drawn by ``make route-pictures``, the lane
+without its fill. ``pds_top_eco1_route.png`` is the routed top of E4 with
+the ECO's 41 cells ringed and enlarged in an inset, drawn by ``make
+runs/pds_top_eco1_route.png`` from E3's database, which E4 equals byte for
+byte. The top's
 picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
 lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.

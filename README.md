@@ -1,10 +1,15 @@
 # Jewelwing-PDS
 
-Release 1.0 is built from commit 725aeec. One `make signoff` in a clean
-checkout of it, with an empty build folder, rebuilt both levels to GDS and
-ran the sign-off command and every own check on them (runs L19 and T31,
-`runs/release.rst`). The lane is signed off. The top is **not signed off**,
-for the two reasons under "What is not signed off".
+Release 1.1 is built from commit 210dc3a. It is release 1.0 with one change,
+SLVERR responses on the register port, made as a functional ECO on the
+routed top of release 1.0. One `make signoff` in a clean clone with an empty
+build folder rebuilt release 1.0 byte for byte (runs L19 and T31), ran the
+ECO on T31's database (run E4) and ran the sign-off command and every own
+check on both releases. The run was started at commit bf6a3d5 and moved to
+210dc3a before any ECO step, and the ECO was built by hand beside the top's
+sign-off with the same command that `make signoff` runs (`runs/release_1_1.rst`
+says how and why). The lane is signed off. The top of either release is
+**not signed off**, for the two reasons under "What is not signed off".
 
 Jewelwing-PDS is the top level of the raster pixel dose sequencer in the
 pattern datapath of an electron-beam mask writer, built in IHP SG13G2 at
@@ -23,37 +28,69 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed lane, run L19: the north and south SRAM rows, the logic band between them, and the pin channel at the top centre](runs/pds_lane_route.png)
+![Routed top of release 1.1: the four lanes with their instance names and orientations, the top's own logic, the two channels of the south arm and the notch, with the ECO's 41 cells ringed next to the AXI slave on the west edge and shown enlarged in the inset](runs/pds_top_eco1_route.png)
 
-![Routed top, run T31: the four lanes with their instance names and orientations, the top's own logic in the spines and the hub, the two channels of the south arm and the notch](runs/pds_top_route.png)
+![Routed lane, run L19, without fill: the north and south SRAM rows, the logic between them, and the pin channel at the top centre](runs/pds_lane_route.png)
+
+## Releases
+
+| Release | Commit | What it is | How to rebuild it |
+|---|---|---|---|
+| 1.0 | 725aeec | lane L19, top T31; every response OKAY | check out 725aeec and run `make signoff`, or run `make signoff` at 210dc3a, which rebuilt L19 and T31 byte for byte |
+| 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a builds release 1.0 and then the ECO on its top |
+
+Release 1.1 answers a register access that selects no register, or that the
+register does not allow, with SLVERR instead of OKAY: unused addresses,
+addresses with bits `[1:0]` not zero, writes to `LINE_COUNT` and reads of
+`OFFSET` and `TABLE` (Interface specification, "Responses"). Nothing else
+changed. The RTL, testbench and cases of release 1.0 stay as they are, so
+make rebuilds release 1.0 from them, and the change to each is a patch under
+`eco/`, applied by `make eco1-src` to a copy in `build/pds_top_eco1/src`.
+`make eco1` runs the ECO from release 1.0's final top (`doc/plan.rst`,
+"Release 1.1 ECO"). It copies the patched synthesis's cones into the routed
+database: 33 gates, the two response registers on an ungated AXI clock leaf
+in scan chain 16, a port buffer on each of `axi_bresp[1]` and `axi_rresp[1]`
+in place of their tie cells, and four delay cells for their hold. No release
+cell moved, the lanes and their views are unchanged, and the clock tree
+gained only the two registers. Its sign-off configuration is
+`signoff/pds_top_eco1.toml`, with the top's locked limits, a `[frozen]`
+table against T31's database and the ECO's own goals.
 
 ## What is signed off
 
 `pds_lane` is signed off. Its sign-off ends SIGNOFF PASS with 29 checks
 passed, the lock of the specification's limits among them, and
 `signoff run --release` on the same database ends SIGNOFF PASS with 30. Setup
-is met by 0.339 ns and hold by 0.101 ns in both modes at every corner. The
-flow's own timing after its ECO stage is within 1 ps of sign-off's at both
-levels (`runs/routed_timing.rst`).
+is met by 0.339 ns and hold by 0.101 ns in both modes at every corner. Both
+releases use this lane.
 
-At the top, every check of the sign-off command passes but the mutants:
-setup and hold in both modes at every corner (+0.416 ns and +0.091 ns), the
-kit's DRC deck, LVS, equivalence, the RTL comparison, every gate
-simulation, IR drop, the lock and the goals, the pass rate of 4.000 pixels
-per cycle among them. Every own check passes but the clock arrival window:
-scan flush through every chain of both netlists, the four-state reset
-simulation, flat timing across both levels, utilization, channels,
-TopMetal2 spacing, the notch and the IR drop of both levels added. The own
-clock slew check reads NOT LIMITED, because no SDC of either level sets a
-clock-path transition limit, and sign-off's clock slew check passes.
+At the top of release 1.1 (`pds_top_eco1`), every check of the sign-off
+command passes but the mutants: setup and hold in both modes at every
+corner (+0.416 ns and +0.092 ns, and no mode or corner worse than release
+1.0 by as much as 0.5 ps), the `[frozen]` table against release 1.0's database (ports, pins,
+pin order, outline, placement and clock tree, with only the two tie cells
+and the two new registers excepted), the ECO's goals (41 cells added, 2
+removed, none moved), the kit's DRC deck, LVS, equivalence with the patched
+synthesis, the RTL comparison, every gate simulation, IR drop, the lock and
+the specification's goals. Every own check passes on the ECO's database but
+the clock arrival window: scan flush through every chain (chain 16 now has
+505 flops), the four-state reset simulation, flat timing across both levels,
+utilization, channels, TopMetal2 spacing, the notch, the IR drop of both
+levels added, and the ECO's timing against release 1.0. The own clock slew
+check reads NOT LIMITED, because no SDC of either level sets a clock-path
+transition limit, and sign-off's clock slew check passes. Release 1.0's top
+(T31) gives the same verdicts as before.
 
 ## What is not signed off
 
-`pds_top` is **not signed off**. Its sign-off ends SIGNOFF OPEN and its
-release run SIGNOFF FAIL, on two items that `signoff/pending` lists:
+The top is **not signed off** in either release. Its sign-off ends SIGNOFF
+OPEN and its release run SIGNOFF FAIL, on two items that `signoff/pending`
+lists for both `pds_top` and `pds_top_eco1`:
 
 - Mutants: the top's testbench catches 25 of 30 mutants, short of 26 (20 of
-  20 in control logic). No test that the specification allows reaches the
+  20 in control logic), in both releases. The patched bench of release 1.1
+  draws the same mutants and leaves the same five survivors, none in the new
+  logic. No test that the specification allows reaches the
   five survivors. Three are masked by the four lanes running in lockstep (a
   lost reset on a register that is reloaded before use, a staging flag that
   shows only when one lane underruns alone, and a lane's `dw_valid` under the
@@ -63,7 +100,8 @@ release run SIGNOFF FAIL, on two items that `signoff/pending` lists:
   samples within 2 core cycles. Neither the design nor the draw is changed
   for them.
 - Clock arrival window: the registers of the flat design are clocked within
-  0.850 ns at the slow corner, against the plan's 0.3 ns. The top's own
+  0.850 ns at the slow corner in release 1.0 and 0.850 ns in release 1.1,
+  against the plan's 0.3 ns. The ECO did not change the tree. The top's own
   registers spread from 4.271 ns (behind the AXI clock gate) to 5.121 ns
   (the lockup latches that end the top's chains, at their falling edge, and
   the interleave network's `return_data` registers up to 5.01 ns), and each
@@ -74,47 +112,54 @@ release run SIGNOFF FAIL, on two items that `signoff/pending` lists:
 
 ## Targets and results
 
-Every figure comes from the release run: one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean checkout of commit 725aeec, where the
-sign-off command finds the locked limits, with an empty build folder, in
-126 minutes (runs L19 and T31,
-`runs/release.rst`). Sign-off timing is at the kit's slow (1.08 V, 125 C)
+Every figure comes from the release 1.1 run: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a clean clone beside the locked limits, with an
+empty build folder, and `signoff run --release` on `pds_lane` and
+`pds_top_eco1` (`runs/release_1_1.rst`, which also says how the run was moved
+from bf6a3d5 to 210dc3a). It rebuilt L19 and T31 byte for byte
+and built the ECO as run E4. Where release 1.0's top differs, its figure
+is given in parentheses. Sign-off timing is at the kit's slow (1.08 V, 125 C)
 and fast (1.32 V, -40 C) corners with extracted parasitics, 5% derates and
 the specification's uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.339 ns, hold WNS +0.101 ns, both modes and corners | L19 sign-off |
-| Lane DRC, LVS, antennas | clean | clean (kit deck, 772 s; Magic LVS) | L19 sign-off |
+| Lane DRC, LVS, antennas | clean | clean (kit deck; Magic LVS) | L19 sign-off |
 | Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L19 sign-off |
 | Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | L19 sign-off |
 | Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | L19 sign-off |
 | Lane release | nothing open | SIGNOFF PASS, 30 passed | L19, `signoff run --release` |
-| Core clock, top | 8.695 ns | setup WNS +0.416 ns, hold WNS +0.091 ns, met in both modes at every corner | T31 sign-off |
-| Top global route overflow | none | 0 | T31 |
-| Top detailed route, antennas | no marker | 0 markers after routing and after each ECO round, 0 antenna nets; sign-off `routing` and `antenna` pass | T31 |
-| Top DRC (kit deck) | clean | clean (2,068 s) | T31 sign-off |
-| Top LVS | clean | passed, with the lane's signed-off GDS | T31 sign-off |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, T31 sign-off |
+| Core clock, top | 8.695 ns | setup WNS +0.416 ns, hold WNS +0.092 ns (+0.091 ns), met in both modes at every corner | E4 sign-off |
+| ECO timing against release 1.0 | no mode or corner worse by more than 10 ps | no mode or corner loses as much as 0.5 ps, and fast-corner functional hold gains 1 ps; hold on the two new outputs +0.137 and +0.146 ns at the fast corner | `make check-eco1-timing`, E4 and T31 sign-off |
+| ECO frozen items | ports, pins, pin order, outline, placement and clock tree of T31 | unchanged, with the two tie cells and the two new registers excepted | E4 sign-off `frozen` |
+| ECO cells | none moved; removed and added only as the patch needs | 0 moved, 2 removed (tie cells), 41 added (33 gates, 2 registers, 2 port buffers, 4 delay cells), 0 resized | E4 sign-off goals |
+| Top detailed route, antennas | no marker | 0 markers after each ECO step, 0 antenna nets; sign-off `routing` and `antenna` pass | E4 |
+| Top DRC (kit deck) | clean | clean | E4 sign-off |
+| Top LVS | clean | passed, with the lane's signed-off GDS | E4 sign-off |
+| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | E4 sign-off |
+| Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | E4 sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, E4 sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
-| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, T31 sign-off goal |
+| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, E4 sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | T31 and L19 sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20; lane 27 of 30 and 20 of 20 by its design bench | T31 and L19 sign-off |
-| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 30 passed | T31, `signoff run --release` |
+| Bench | at most twelve runs and 40 s | 12 runs | E4 sign-off |
+| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | E4 and L19 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (both releases); lane 27 of 30 and 20 of 20 by its design bench | E4, T31 and L19 sign-off |
+| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed (T31: 30) | E4, `signoff run --release` |
 | Lane utilization | 52% on the placed lane | 52.04% (1,715.52 x 1,088.64 um) | `make check-utilization`, L19 |
-| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L19 and T31 sign-off goals, `make check-notch` |
+| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L19 and E4 sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,494 placed, `STAGE_LINES` 3 | `make check-utilization`, L19 |
-| Top's own size | about 14,000 cells | 11,660 synthesized (Yosys statistics) | T31 |
+| Top's own size | about 14,000 cells | 11,732 synthesized (11,660) | E4 sign-off |
 | SRAMs | 16 | 16 | L19 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, T31 |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,082 flops, on the final netlists | `make scan-flush`, T31 with L19 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, T31 with L19 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, T31 |
-| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, T31 |
-| Flat timing, both levels | clean | passed: setup +0.227 ns, hold +0.244 ns (func slow); hold +0.091 ns (func fast) | `make flat-timing`, T31 with L19 |
-| Clock arrival window | 0.3 ns over every register at the slow corner | 0.850 ns (lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, T31 with L19 |
-| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, T31 and L19 sign-off |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, E4 |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,084 flops (18,082), on the final netlists | `make scan-flush`, E4 with L19 |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, E4 with L19 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, E4 |
+| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, E4 |
+| Flat timing, both levels | clean | passed: setup +0.227 ns, hold +0.244 ns (func slow); hold +0.092 ns (func fast) | `make flat-timing`, E4 with L19 |
+| Clock arrival window | 0.3 ns over every register at the slow corner | 0.850 ns in both releases (lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, E4 and T31 with L19 |
+| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, E4 and L19 sign-off |
 
 ## RTL freeze
 
@@ -125,15 +170,19 @@ sequencer, blanker port and register file. The lane's RTL did not change. The
 lane outline is 1,715.52 x 1,088.64 um (1,867,584 um2), and the top's L
 outline is 5,327.04 x 2,663.52 um less the north-east notch of 2,663.52 x
 1,331.76 um, 10,641,508 um2. `doc/plan.rst` ("RTL freeze") gives the same
-figures. A later RTL change needs a reason from a report, a review or a
-failing test.
+figures. Release 1.1 leaves `rtl/` as released and makes its change, two
+response registers and their decode in the AXI slave, as a patch in `eco/`
+(design review rows R22 to R26). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Hand-off
 
-`make handoff` collects the views of the last `make signoff` run into
-`build/handoff`, with a manifest of each file's size and checksum and a list
-of its sources. For release 1.0 (T31 and L19) it gathered 49 files
-(204.0 MB), as `runs/release.rst` records:
+`make handoff` collects release 1.1's views from the last `make signoff` run
+into `build/handoff`: the ECO's GDS, netlists, SPEF and the top's SDC, with
+the lane's unchanged views, a manifest of each file's size and checksum and
+a list of its sources. `make handoff-1.0` collects release 1.0's into
+`build/handoff_1.0`. For release 1.1 it gathered 49 files (204.1 MB), as
+`runs/release_1_1.rst` records:
 
 | Item | Files |
 |---|---|
@@ -165,24 +214,29 @@ The test command is:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels (with
-coverage at the top), the lane and the top through placement with their
+It runs `signoff run --only lock,design,bench,mutants` at both levels of
+release 1.0 (with coverage at the top) and on `pds_top_eco1` after applying
+the patches, the lane and the top through placement with their
 floorplan and scan chain checks (`tests/check_floorplan.tcl`,
 `tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
 levels, and the TopMetal2 and notch checks on their own test layouts, and ends with a line
 `N passed, N failed`. `.ci/run` checks the tools and calls it.
 
-`make signoff` builds both levels to GDS, runs `signoff run` on each, and
-then the project's own checks for what the command does not measure. It
-took 126 minutes with 8 threads in the release run and runs outside CI.
+`make signoff` builds both levels of release 1.0 to GDS, runs `signoff run`
+on each and the project's own checks for what the command does not
+measure, then runs the ECO on the top (`make eco1`), its sign-off and the own
+checks on its database. It took 225 minutes with 8 threads in the release 1.1
+run, beside other work on a 15-core machine, and runs outside CI. The
+ECO's mutants run in CI.
 
-To rebuild release 1.0, check out commit 725aeec where the sign-off command
+To rebuild release 1.1, check out commit 210dc3a where the sign-off command
 finds the specification's locked limits, so that its `lock` check runs,
 point `build` at an empty folder, and run `make signoff THREADS=8` and then
-`make handoff`. The flow repeats exactly at a pinned thread count. The
-hand-off of 725aeec stops on the lane budget table, which was regenerated
-from the release databases in commit 565c4c8, so take the hand-off from
-565c4c8 or later over the same build.
+`make handoff`. The same run rebuilds release 1.0, and `make handoff-1.0`
+collects its views. The flow repeats exactly at a pinned thread count. To
+rebuild release 1.0 on its own, check out 725aeec and take its hand-off from
+565c4c8 or later over the same build, since the lane budget table of 725aeec
+was regenerated from the release databases in commit 565c4c8.
 
 | Target | What it does |
 |---|---|
@@ -194,14 +248,17 @@ from the release databases in commit 565c4c8, so take the hand-off from
 | `make check-clock-arrival` | the clock arrival of every register of the flat design at both corners, judged on a 0.3 ns window at the slow corner (`tests/clock_arrival/`) |
 | `make check-notch` | no shape of the assembled GDS in the notch, and its boundary the L (`tests/notch/`) |
 | `make layout-checks` | lane utilization, channel widths, TM2.bR, clock-path slew and the IR drop of both levels added (`tests/layout_checks/`) |
-| `make handoff` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off into `build/handoff` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
+| `make eco1-src`, `eco1` | the patched copy of the RTL, bench and cases; the release 1.1 ECO on release 1.0's final top, into `build/pds_top_eco1` (`runs/eco1.rst`) |
+| `make signoff-eco1`, `own-checks-eco1` | the ECO's sign-off; the own checks on its database, with its timing against release 1.0 (`make check-eco1-timing`) |
+| `make handoff`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.1 or 1.0 into `build/handoff` or `build/handoff_1.0` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 
 Set `THREADS` to pin the thread count.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
+| `eco/` | the release 1.1 change to the RTL and bench, as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |

@@ -618,9 +618,8 @@ The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 is ``pds_lane_route.png`` and the routed top of run T31 is
 ``pds_top_route.png``, both drawn by ``make route-pictures``, the lane
 without its fill. ``pds_top_eco1_route.png`` is the routed top of E4 with
-the ECO's 41 cells ringed and enlarged in an inset, drawn by ``make
-runs/pds_top_eco1_route.png`` from E3's database, which E4 equals byte for
-byte. The top's
+the ECO's 41 cells ringed and enlarged in an inset, drawn from E4's DEF
+with the command of the rule ``runs/pds_top_eco1_route.png``. The top's
 picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
 lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.

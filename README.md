@@ -143,7 +143,7 @@ the specification's uncertainty. Runs are listed in `runs/README.rst`.
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
 | Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, E4 sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Bench | at most twelve runs and 40 s | 12 runs | E4 sign-off |
+| Bench | at most twelve runs and 40 s | 12 runs; 22.5 s of simulation for all twelve in a `signoff run --only design,bench` of the patched bench | patched bench |
 | Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | E4 and L19 sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (both releases); lane 27 of 30 and 20 of 20 by its design bench | E4, T31 and L19 sign-off |
 | Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed (T31: 30) | E4, `signoff run --release` |

@@ -220,7 +220,9 @@ the patches, the lane and the top through placement with their
 floorplan and scan chain checks (`tests/check_floorplan.tcl`,
 `tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
 levels, and the TopMetal2 and notch checks on their own test layouts, and ends with a line
-`N passed, N failed`. `.ci/run` checks the tools and calls it.
+`N passed, N failed`. `.ci/run` checks the tools and calls it. A clean
+clone of a3e2226 ran it with an empty HOME in 1,145 s, 350 s of them the
+ECO's checks with its mutants.
 
 `make signoff` builds both levels of release 1.0 to GDS, runs `signoff run`
 on each and the project's own checks for what the command does not

@@ -75,7 +75,7 @@ eco2-arc-causes:
 	  --out $(LANE_ECO2)/reports/eco2_liberty_causes.rpt
 
 # The causes fail on an unreadable report line, a missing SPEF and an arc
-# without a path
+# without a path; the comparison fails on a view whose pin lost its capacitance
 .PHONY: eco2-arc-causes-cases
 eco2-arc-causes-cases:
 	@mkdir -p $(BUILD_ROOT)/eco2_cases/lane_without_spef/views
@@ -87,7 +87,12 @@ eco2-arc-causes-cases:
 	  OUT=$(BUILD_ROOT)/eco2_cases/paths_without_spef.tsv $(OPENROAD) flow/eco2/arc_paths.tcl
 	! CORNER=slow LANE_DIR=$(LANE) ARCS=tests/cases/eco2_arc_without_path.tsv \
 	  OUT=$(BUILD_ROOT)/eco2_cases/paths_without_path.tsv $(OPENROAD) flow/eco2/arc_paths.tcl
-	@echo "eco2-arc-causes-cases: the causes fail all three bad inputs"
+	awk '/pin\("rd_data\[30\]"\)/ {drop = 1} drop && /capacitance :/ {drop = 0; next} {print}' \
+	  $(LANE_VIEWS)/pds_lane_slow.lib > $(BUILD_ROOT)/eco2_cases/pds_lane_slow_without_cap.lib
+	! cmp -s $(LANE_VIEWS)/pds_lane_slow.lib $(BUILD_ROOT)/eco2_cases/pds_lane_slow_without_cap.lib
+	! python3 flow/eco2/compare_liberty.py --report $(BUILD_ROOT)/eco2_cases/liberty_without_cap.rpt \
+	  $(LANE_VIEWS)/pds_lane_slow.lib:$(BUILD_ROOT)/eco2_cases/pds_lane_slow_without_cap.lib
+	@echo "eco2-arc-causes-cases: the causes fail all three bad inputs, the comparison a view without a pin's capacitance"
 
 # Spares in the released top, with the spare lane's views
 $(TOP_ECO2)/final.sha: $(ECO1)/final.odb $(ECO1)/final.def $(LANE_ECO2_VIEWS)/pds_lane.lef \

@@ -17,34 +17,49 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def moved_arcs(path):
-    """Corner -> list of (port, kind, delta_ps), in the report's order"""
+def moved_arcs(path, pins=None):
+    """Corner -> list of (port, kind, delta_ps, note), in the report's order.
+    With pins, a dict that is filled with corner -> list of (pin, direction,
+    before_ff, after_ff) for the pins whose capacitance moved."""
     if not os.path.isfile(path):
         fail(f"cannot read {path}")
     corners = {}
     corner = None
     expected = {}
+    expected_pins = {}
+    found_pins = {}
     for number, line in enumerate(open(path).read().splitlines(), 1):
-        header = re.fullmatch(r"\S*pds_lane_(\w+)\.lib: (\d+) arcs, (\d+) moved by more than [\d.]+ ps", line)
-        arc = re.fullmatch(r"  (\S+) from (\S+), (\w+): ([\d.]+) ps", line)
+        header = re.fullmatch(r"\S*pds_lane_(\w+)\.lib: (\d+) arcs, (\d+) moved by more than [\d.]+ ps; "
+                              r"(\d+) pins with capacitance moved by [\d.]+ fF or more", line)
+        arc = re.fullmatch(r"  (\S+) from (\S+), (\w+): ([\d.]+) ps( \(tables [\d.]+ ps, pin [\d.]+ -> [\d.]+ fF\))?", line)
+        pin = re.fullmatch(r"  pin (\S+) (input|output|inout): ([\d.]+) -> ([\d.]+) fF", line)
         if header:
             corner = header.group(1)
             if corner in corners:
                 fail(f"{path} line {number}: corner {corner} given twice")
             corners[corner] = []
+            found_pins[corner] = []
             expected[corner] = int(header.group(3))
+            expected_pins[corner] = int(header.group(4))
         elif arc and corner:
-            port, _, kind, delta = arc.groups()
+            port, _, kind, delta, note = arc.groups()
             if kind not in KINDS:
                 fail(f"{path} line {number}: arc kind {kind} has no path rule")
-            corners[corner].append((port, kind, float(delta)))
+            corners[corner].append((port, kind, float(delta), (note or "").strip()))
+        elif pin and corner:
+            name, direction, before, after = pin.groups()
+            found_pins[corner].append((name, direction, float(before), float(after)))
         else:
             fail(f"{path} line {number}: cannot read '{line}'")
     for corner, count in expected.items():
         if len(corners[corner]) != count:
             fail(f"{path}: {corner} lists {len(corners[corner])} arcs, its header says {count}")
+        if len(found_pins[corner]) != expected_pins[corner]:
+            fail(f"{path}: {corner} lists {len(found_pins[corner])} pins, its header says {expected_pins[corner]}")
     if not corners:
         fail(f"{path}: no corner read")
+    if pins is not None:
+        pins.update(found_pins)
     return corners
 
 
@@ -184,15 +199,20 @@ def command_arcs(args):
         if corner not in corners:
             fail(f"{args.liberty_report} has no section for {corner}")
         with open(os.path.join(args.out_dir, f"arcs_{corner}.tsv"), "w") as out:
-            for port, kind, _ in corners[corner]:
+            for port, kind, _, _ in corners[corner]:
                 out.write(f"{port}\t{kind}\n")
         print(f"arc_causes: {len(corners[corner])} moved arcs at {corner}")
 
 
 def command_report(args):
-    corners = moved_arcs(args.liberty_report)
+    pins = {}
+    corners = moved_arcs(args.liberty_report, pins)
     rerouted = rerouted_nets(args.rerouted)
     lines = [f"Moved arcs of {args.liberty_report} with their causes.",
+             "An arc's figure is the largest move of any of its delay, transition or constraint tables. An output",
+             "arc is also compared at equal external load, each view with its own pin capacitance (the lane's port",
+             "net) added to the load, as the top times it; its line then gives the move of the tables alone and",
+             "the pin capacitance of both views.",
              "Paths are the worst through each port, timed in both lanes with the views' own SPEF.",
              f"A net is listed when the spare stage rerouted it or its total capacitance moved by {CHANGE_FF} fF or more.",
              "Path figures: data arrival at the endpoint and, for the input checks, capture clock arrival, in ns.",
@@ -206,12 +226,13 @@ def command_report(args):
         for paths in (release_paths, spare_paths):
             for entry in paths.values():
                 wanted.update(net for _, net in entry["nets"])
+        wanted.update(plain(name) for name, _, _, _ in pins[corner])
         print(f"arc_causes: reading the SPEF of both lanes at {corner}")
         release = read_spef(os.path.join(args.release_views, f"pds_lane_{corner}.spef"), wanted)
         spare = read_spef(os.path.join(args.spare_views, f"pds_lane_{corner}.spef"), wanted)
         explained = 0
         lines.append(f"{corner}: {len(corners[corner])} moved arcs")
-        for port, kind, delta in corners[corner]:
+        for port, kind, delta, note in corners[corner]:
             before = release_paths.get((port, kind))
             after = spare_paths.get((port, kind))
             if before is None or after is None:
@@ -220,7 +241,7 @@ def command_report(args):
             figures = f"arrival {before['arrival']:.4f} -> {after['arrival']:.4f}"
             if kind != "rising_edge":
                 figures += f", clock {before['clock']:.4f} -> {after['clock']:.4f}"
-            lines.append(f"  {port} {kind}: {delta:.1f} ps in the view, path {figures}, {skew:+.1f} ps")
+            lines.append(f"  {port} {kind}: {delta:.1f} ps in the view{' ' + note if note else ''}, path {figures}, {skew:+.1f} ps")
             if before["end"] != after["end"]:
                 lines.append(f"    the worst path ends at {before['end']} in the release lane and at {after['end']} in the spare lane")
             causes = []
@@ -243,6 +264,10 @@ def command_report(args):
                              "    no net on the worst path changed, yet the path moved, "
                              "so the change reaches it through the slew of a side input")
         lines.append(f"{corner}: {explained} of {len(corners[corner])} moved arcs have a changed net on their worst path")
+        for name, direction, before, after in pins[corner]:
+            text = describe(plain(name), release, spare, rerouted)
+            lines.append(f"  pin {name} ({direction}) {before:.1f} -> {after:.1f} fF in the view: "
+                         + (text if text else f"its net's capacitance moved by less than {CHANGE_FF} fF in the SPEF"))
         lines.append("")
         print(f"arc_causes: {corner}, {explained} of {len(corners[corner])} moved arcs with a changed net on the path")
     with open(args.out, "w") as out:

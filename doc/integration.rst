@@ -400,7 +400,12 @@ arc. ``core_clk`` carries the lane's shortest and longest clock path. Each
 model is timed on the lane's routed wires with the capacitance of its corner,
 as sign-off times them: 1.12 times the nominal extraction at the slow
 corner, 1.0 at the typical and 0.88 at the fast, with resistance as
-extracted.
+extracted. An output's arcs are tables over the whole load on the pin, and
+the pin's capacitance in the model is the lane's own port net (up to
+154 fF on an output and 208 fF on an input at the slow corner). The timing tool
+adds it to the load that the top puts on the pin, as OpenSTA does, so a
+model read without its pin capacitance times a lane output too fast. Each
+model is written in a session of its own, with only its corner loaded.
 
 The SPEF files come from sign-off's extraction with the kit's OpenRCX rules,
 so they name nets as the sign-off netlists do. Sign-off writes the nominal

@@ -560,6 +560,11 @@ top (into ``build/pds_top_eco2``), one script per step under
    its own. The abstract blocks whole layers and must equal L19's. The
    timing views are compared with L19's arc by arc
    (``compare_liberty.py``), since the router can move a neighbouring wire.
+   An output arc's tables are indexed by the whole load on the pin, and the
+   view gives the lane's own port net as the pin's capacitance, which the
+   top adds to its load. An output arc is therefore also compared at equal
+   external load, each view with its own pin capacitance, and every pin
+   whose capacitance moved by 1 fF or more is listed with its net's cause.
    The top of release 1.2 reads these views.
 #. Extract the top, write a SPEF for each corner and time it in both modes
    at every corner. The top's GDS is assembled with the spare lane's GDS.

@@ -102,9 +102,29 @@ g09, and start nets that the router moved. The full list is
 ``build/pds_lane_eco2/reports/eco2_liberty_causes.rpt``. The same timing of
 the whole lane showed ``rd_data[30]`` 59.5 ps slower at the slow corner
 (its port net gained 12.73 fF, mostly next to ``spare_lane_g09_tiehi_net``)
-while its view arc moved only 1.3 ps. The cause of that gap was not traced.
-The top's flat timing, which times every lane flat with its own parasitics,
-is where such a loss would show.
+while its view arc moved only 1.3 ps.
+
+That gap was traced after S1, and the comparison of S1's views was wrong.
+An output arc of the view is a table over the total load on the pin, and
+the view gives the lane's port net as the pin's capacitance: 127.9 fF in
+L19's slow view and 140.6 fF in the spare lane's. OpenSTA adds that
+capacitance to the load at the top (a session on L19's slow view alone,
+with 20 fF on the port, timed the arc at 0.1479 pF and 3.89 ns). S1's
+comparison compared the tables at equal index only, where the pin's own
+capacitance is left out. At the views' 20 fF load the arc moves 56.5 ps
+(rise) between the two views, against the 59.5 ps of the whole lane.
+``compare_liberty.py`` of commit 0a00cdf now also compares each output arc
+at equal external load, each view with its own pin capacitance, and lists
+every pin whose capacitance moved by 1 fF or more. Run on S1's views, it
+lists 29 arcs at the slow corner, 25 at the typical and 15 at the fast, and
+two pins at each corner, ``rd_data[30]`` (127.9 to 140.6 fF at slow) and
+``rd_data[23]`` (85.3 to 89.2 fF). The largest move is now ``rd_data[30]``:
+79.8 ps at slow (its rise transition; 56.5 ps of delay), 46.0 ps at typical
+and 26.0 ps at fast. ``rd_data[23]`` moves 24.4 ps at slow. Both port nets
+gained their capacitance next to ``spare_lane_g09_tiehi_net``, the tie net
+of the spread group g09, and ``make eco2-arc-causes`` names that net for
+every moved arc and pin. The top's flat timing, which times every lane flat
+with its own parasitics, passed on S1 (below).
 
 Sign-off
 --------

@@ -90,7 +90,7 @@ signoff-top: $(TOP)/final.gds
 
 own-checks: $(LANE)/final.odb $(TOP)/final.odb
 	@failed=""; \
-	for target in scan-flush reset-sim flat-timing check-clock-arrival check-utilization check-channels check-tm2 check-notch check-clock-slew check-ir; do \
+	for target in scan-flush reset-sim flat-timing check-clock-arrival check-utilization check-channels check-tm2 check-notch check-clock-slew check-ir check-antenna-strict check-antenna-strict-cases; do \
 	  echo "make: $$target"; \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || failed="$$failed $$target"; \
 	done; \

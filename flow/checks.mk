@@ -83,3 +83,53 @@ check-clock-arrival: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SPEFS) tests/clo
 	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \
 	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
 	  --jobs $(THREADS)
+
+# Antenna ratios of the top's GDS by a stricter copy of the kit's antenna
+# deck, which sign-off does not run. The kit's deck takes a net as protected
+# when any diffusion joins it, even through a higher metal than the one
+# etched; the copy, written here from the kit's deck by the sed below,
+# counts diffusion only once it joins the net at the layer judged. The
+# markers are named by cell and net from the databases. Fails on any net
+# over the rule's ratio of 200, and on a deck that the edit did not change.
+ANTENNA_GDS ?= $(TM2_GDS)
+ANTENNA_TOPCELL ?= pds_top
+ANTENNA_TOP_ODB ?= $(CHANNELS_ODB)
+ANTENNA_LANE_ODB ?= $(SLEW_LANE_ODB)
+ANTENNA_DIR ?= $(dir $(ANTENNA_GDS))antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: check-antenna-strict check-antenna-strict-lane check-antenna-strict-cases
+check-antenna-strict:
+	@test -r $(ANTENNA_DECKS)/antenna.drc || { echo "check-antenna-strict: FAIL, no $(ANTENNA_DECKS)/antenna.drc"; exit 1; }
+	@test -r $(ANTENNA_GDS) || { echo "check-antenna-strict: FAIL, no $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(ANTENNA_DIR)
+	@rm -f $(ANTENNA_DIR)/strict.drc $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/over.tsv $(ANTENNA_DIR)/named.tsv
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc && \
+	  grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc && grep -q "^script_dir = '" $(ANTENNA_DIR)/strict.drc || \
+	  { echo "check-antenna-strict: FAIL, the kit's deck no longer takes the edit"; exit 1; }
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOPCELL) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(THREADS) -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \
+	  > $(ANTENNA_DIR)/klayout.log 2>&1 || { tail -n 5 $(ANTENNA_DIR)/klayout.log; echo "check-antenna-strict: FAIL, the deck stopped"; exit 1; }
+	@status=0; \
+	$(STREAM) $(LAYOUT_CHECKS)/antenna_strict.py --report $(ANTENNA_DIR)/antenna.lyrdb --out $(ANTENNA_DIR)/over.tsv || status=1; \
+	if [ -s $(ANTENNA_DIR)/over.tsv ] && [ $$(wc -l < $(ANTENNA_DIR)/over.tsv) -gt 1 ]; then \
+	  TOP_ODB=$(ANTENNA_TOP_ODB) LANE_ODB=$(ANTENNA_LANE_ODB) MARKERS=$(ANTENNA_DIR)/over.tsv OUT=$(ANTENNA_DIR)/named.tsv \
+	    $(OPENROAD) $(LAYOUT_CHECKS)/antenna_gates.tcl || status=1; \
+	fi; \
+	exit $$status
+
+# The lane's own GDS by the same deck
+check-antenna-strict-lane:
+	$(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(SLEW_LANE_ODB:.odb=.gds) ANTENNA_TOPCELL=pds_lane \
+	  ANTENNA_TOP_ODB=$(SLEW_LANE_ODB) ANTENNA_LANE_ODB=$(SLEW_LANE_ODB)
+
+# The summary fails on a report without the cumulative metal sections and on
+# a missing report
+check-antenna-strict-cases:
+	@mkdir -p $(BUILD_ROOT)/antenna_cases
+	! $(STREAM) $(LAYOUT_CHECKS)/antenna_strict.py --report tests/cases/antenna_without_sections.lyrdb \
+	  --out $(BUILD_ROOT)/antenna_cases/over.tsv
+	! $(STREAM) $(LAYOUT_CHECKS)/antenna_strict.py --report $(BUILD_ROOT)/antenna_cases/missing.lyrdb \
+	  --out $(BUILD_ROOT)/antenna_cases/over.tsv
+	@echo "check-antenna-strict-cases: the summary fails both bad reports"

@@ -82,6 +82,9 @@ check top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb top
 check tm2-cases make check-tm2-cases
 check notch-cases make check-notch-cases
 
+# The stricter antenna summary against its own bad reports
+check antenna-cases make check-antenna-strict-cases
+
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -129,7 +129,9 @@ check-antenna-strict-lane:
 check-antenna-strict-cases:
 	@mkdir -p $(BUILD_ROOT)/antenna_cases
 	! $(STREAM) $(LAYOUT_CHECKS)/antenna_strict.py --report tests/cases/antenna_without_sections.lyrdb \
-	  --out $(BUILD_ROOT)/antenna_cases/over.tsv
+	  --out $(BUILD_ROOT)/antenna_cases/over.tsv > $(BUILD_ROOT)/antenna_cases/without_sections.log 2>&1
+	grep -q "check-antenna-strict: FAIL, .* has no section Ant.b_Metal1" $(BUILD_ROOT)/antenna_cases/without_sections.log
 	! $(STREAM) $(LAYOUT_CHECKS)/antenna_strict.py --report $(BUILD_ROOT)/antenna_cases/missing.lyrdb \
-	  --out $(BUILD_ROOT)/antenna_cases/over.tsv
-	@echo "check-antenna-strict-cases: the summary fails both bad reports"
+	  --out $(BUILD_ROOT)/antenna_cases/over.tsv > $(BUILD_ROOT)/antenna_cases/missing.log 2>&1
+	grep -q "check-antenna-strict: FAIL, cannot read" $(BUILD_ROOT)/antenna_cases/missing.log
+	@echo "check-antenna-strict-cases: the summary fails both bad reports, each for its own reason"

@@ -277,7 +277,8 @@ the patches, the lane and the top through placement with their
 floorplan and scan chain checks (`tests/check_floorplan.tcl`,
 `tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
 levels, `signoff run --only lock,design` under both release 1.2
-configurations, and the TopMetal2 and notch checks on their own test layouts, and ends with a line
+configurations, the TopMetal2 and notch checks on their own test layouts and
+the stricter antenna summary on its own bad reports, and ends with a line
 `N passed, N failed`. `.ci/run` checks the tools and calls it. A clean
 clone of ea8793f ran it with an empty HOME: 14 passed, 0 failed, its checks
 895 s in all, 299 s of them the ECO's checks with its mutants and 3 s the
@@ -320,6 +321,7 @@ before it builds the spares.
 | `make check-clock-arrival` | the clock arrival of every register of the flat design at both corners, judged on a 0.3 ns window at the slow corner (`tests/clock_arrival/`) |
 | `make check-notch` | no shape of the assembled GDS in the notch, and its boundary the L (`tests/notch/`) |
 | `make layout-checks` | lane utilization, channel widths, TM2.bR, clock-path slew and the IR drop of both levels added (`tests/layout_checks/`) |
+| `make check-antenna-strict`, `check-antenna-strict-lane` | antenna ratios of the top's GDS (or the lane's) by a stricter copy of the kit's antenna deck, which counts a diffusion only once the net joins it at the layer judged, with each marker named by cell and net (`tests/layout_checks/`) |
 | `make eco1-src`, `eco1` | the patched copy of the RTL, bench and cases; the release 1.1 ECO on release 1.0's final top, into `build/pds_top_eco1` (`runs/eco1.rst`) |
 | `make signoff-eco1`, `own-checks-eco1` | the ECO's sign-off; the own checks on its database, with its timing against release 1.0 (`make check-eco1-timing`) |
 | `make eco2`, `signoff-lane-eco2`, `signoff-top-eco2`, `own-checks-eco2` | the release 1.2 spares in the lane (with its views, their comparison with L19's and the cause of each moved arc) and in the top; their sign-off; the own checks on their databases, with `check-spares`, the spare cases of the scan flush and flat timing, and their timing against release 1.1 (`check-eco2-timing`) |

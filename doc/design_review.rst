@@ -13,7 +13,10 @@ to R26 come from a reading of the release 1.1 change, the SLVERR responses
 made as an ECO on the routed top, and their state is that of release 1.1.
 Rows R27 to R31 come from a reading of the release 1.2 plan, spare cells
 inserted on the routed databases of release 1.1, and their state is that of
-the spare stage's run S1 on L19 and E4.
+the spare stage's run S1 on L19 and E4. Rows R32 and R33 come from a
+reading of run S1's results: the gap between a view arc and the whole
+lane's timing of the same port, and the kit's antenna rule applied layer by
+layer to the top's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +368,40 @@ the spare stage's run S1 on L19 and E4.
        (``flow/signoff.sh``).
      - The release 1.2 run from a clean checkout.
      - Open until the release 1.2 run
+   * - R32
+     - The comparison of the spare lane's timing views with L19's compared
+       each table at equal index. An output arc's tables are indexed by the
+       whole load on the pin, and the view gives the lane's port net as the
+       pin's capacitance, which the top adds to its load. ``rd_data[30]``
+       gained 12.7 fF next to a spare tie net: its tables moved 1.3 ps, the
+       arc as the top times it 56.5 ps at the slow corner, and the whole
+       lane's path 59.5 ps, so the comparison missed the move.
+     - medium
+     - ``compare_liberty.py`` also compares each output arc at equal
+       external load, each view with its own pin capacitance, and lists
+       every pin whose capacitance moved by 1 fF or more with its net's
+       cause (``make eco2-arc-causes``).
+     - ``make eco2-liberty`` and ``make eco2-arc-causes`` in ``make
+       signoff``; ``make eco2-arc-causes-cases``, where the comparison fails
+       a view without a pin's capacitance.
+     - Open until the release 1.2 run
+   * - R33
+     - Sign-off's antenna check and the kit's antenna deck pass the top.
+       The kit's deck takes a net as protected once any diffusion joins it,
+       even through a higher metal than the one etched. Counted layer by
+       layer, 19 nets of the top's GDS exceed the ratio of 200 at Metal4
+       (11 over 220, the largest 320.8): 12 lane outputs at the top's long
+       wire buffers, which came after the diodes were placed, and 7 lane
+       inputs at the first cell inside the lane, since the lanes' inputs
+       have no diodes (``flow/top/groute.tcl`` says why).
+     - medium
+     - None in releases 1.0 to 1.2: a diode is a new base-layer cell, and
+       release 1.2 may add only spares. The check stays in and fails, and
+       the nets are listed with their cells.
+     - ``make check-antenna-strict`` in the own checks of every release,
+       with ``make check-antenna-strict-cases``; the lane's own GDS passes
+       it alone.
+     - Not met (S1; T31 the same 19 nets)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -11,6 +11,18 @@ pds_lane,setup_slack_ns,0.339226
 pds_lane,synth_cells,12224
 pds_lane,timed_endpoints,25184
 pds_lane,wire_length_um,1.67533e+06
+pds_lane_eco2,cell_area_um2,472559
+pds_lane_eco2,core_area_um2,1.86758e+06
+pds_lane_eco2,die_area_um2,1.86758e+06
+pds_lane_eco2,excepted_endpoints,0
+pds_lane_eco2,exceptions,4
+pds_lane_eco2,hold_slack_ns,0.101076
+pds_lane_eco2,period_ns,8.695
+pds_lane_eco2,power_mw,21.2135
+pds_lane_eco2,setup_slack_ns,0.338971
+pds_lane_eco2,synth_cells,12224
+pds_lane_eco2,timed_endpoints,25184
+pds_lane_eco2,wire_length_um,1.6795e+06
 pds_top,bench_line_latency_cycles,10
 pds_top,bench_pass_pixels_per_cycle,4
 pds_top,bench_pixels_per_cycle,4
@@ -45,3 +57,20 @@ pds_top_eco1,setup_slack_ns,0.415574
 pds_top_eco1,synth_cells,11732
 pds_top_eco1,timed_endpoints,13809
 pds_top_eco1,wire_length_um,3.02561e+06
+pds_top_eco2,bench_line_latency_cycles,10
+pds_top_eco2,bench_pass_pixels_per_cycle,4
+pds_top_eco2,bench_pixels_per_cycle,4
+pds_top_eco2,bench_underrun_cycles,0
+pds_top_eco2,cell_area_um2,417526
+pds_top_eco2,core_area_um2,1.41759e+07
+pds_top_eco2,die_area_um2,1.41887e+07
+pds_top_eco2,excepted_endpoints,66
+pds_top_eco2,exceptions,8
+pds_top_eco2,hold_slack_ns,0.092033
+pds_top_eco2,max_delays_ns,12
+pds_top_eco2,period_ns,8.695
+pds_top_eco2,power_mw,101.698
+pds_top_eco2,setup_slack_ns,0.413067
+pds_top_eco2,synth_cells,11732
+pds_top_eco2,timed_endpoints,13809
+pds_top_eco2,wire_length_um,3.02949e+06

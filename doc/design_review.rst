@@ -13,7 +13,8 @@ to R26 come from a reading of the release 1.1 change, the SLVERR responses
 made as an ECO on the routed top, and their state is that of release 1.1.
 Rows R27 to R31 come from a reading of the release 1.2 plan, spare cells
 inserted on the routed databases of release 1.1, and their state is that of
-the spare stage's run S1 on L19 and E4. Rows R32 and R33 come from a
+the release 1.2 run, which built the spare levels byte for byte as the
+spare stage's trial run S1 on L19 and E4. Rows R32 and R33 come from a
 reading of run S1's results: the gap between a view arc and the whole
 lane's timing of the same port, and the kit's antenna rule applied layer by
 layer to the top's GDS.
@@ -324,7 +325,7 @@ layer to the top's GDS.
        a tie cell drives, print their count, and fail on anything else.
      - Scan flush and flat timing on the release 1.2 netlists, each seen to
        fail on a spare-named flop whose clock is not tied.
-     - Passes (S1)
+     - Passes (release 1.2 run)
    * - R28
      - The plan's group had no delay cell. The release 1.1 change needed
        0.43 ns of hold on each of two outputs, and a whole group's gates in
@@ -334,7 +335,7 @@ layer to the top's GDS.
        0.5 ns in series at the fast corner.
      - ``make check-spares``, which checks every group against the group
        table.
-     - Passes (S1)
+     - Passes (release 1.2 run)
    * - R29
      - Lane utilization is held to 51.5% to 52.5% on the placed lane, which
        has no spares, so the spares could push the lane past its bar
@@ -344,7 +345,7 @@ layer to the top's GDS.
        spare cells over the same core, and the check prints both figures.
        Sixteen groups fit: 52.04% and 52.31%.
      - ``make check-utilization`` with the spare lane.
-     - Passes (S1)
+     - Passes (release 1.2 run)
    * - R30
      - A later metal-only change from these spares is signed off with
        ``base_layers`` kept. The top's table sees each lane as one
@@ -354,8 +355,10 @@ layer to the top's GDS.
      - The lane has a sign-off configuration of its own for the spare
        release, and every group carries two diodes for such inputs.
      - ``signoff/pds_lane_eco2.toml`` and ``signoff/pds_top_eco2.toml``
-       with ``[frozen]`` tables against L19 and E4.
-     - Open until the release 1.2 run
+       with ``[frozen]`` tables against L19 and E4: SIGNOFF PASS and SIGNOFF
+       OPEN on the mutants alone, each ``[frozen]`` table unchanged but for
+       ``spare_*``.
+     - Passes (release 1.2 run)
    * - R31
      - ``make signoff`` of release 1.1 judged only the release 1.0 levels
        and the release 1.1 top, so the spare levels would go unjudged by a
@@ -366,8 +369,9 @@ layer to the top's GDS.
        on every level of every release and the own checks on each release's
        databases. Steps that don't need each other run side by side
        (``flow/signoff.sh``).
-     - The release 1.2 run from a clean checkout.
-     - Open until the release 1.2 run
+     - The release 1.2 run from a clean checkout: 107 minutes for ``make
+       signoff`` with 8 and 4 threads.
+     - Passes (release 1.2 run)
    * - R32
      - The comparison of the spare lane's timing views with L19's compared
        each table at equal index. An output arc's tables are indexed by the
@@ -384,7 +388,8 @@ layer to the top's GDS.
      - ``make eco2-liberty`` and ``make eco2-arc-causes`` in ``make
        signoff``; ``make eco2-arc-causes-cases``, where the comparison fails
        a view without a pin's capacitance.
-     - Open until the release 1.2 run
+     - Passes (release 1.2 run: 29, 25 and 15 arcs and 2 pins at each
+       corner, every one with a changed net)
    * - R33
      - Sign-off's antenna check and the kit's antenna deck pass the top.
        The kit's deck takes a net as protected once any diffusion joins it,
@@ -401,7 +406,7 @@ layer to the top's GDS.
      - ``make check-antenna-strict`` in the own checks of every release,
        with ``make check-antenna-strict-cases``; the lane's own GDS passes
        it alone.
-     - Not met (S1; T31 the same 19 nets)
+     - Not met (release 1.2 run's spare top; T31 and E4 the same 19 nets)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -17,11 +17,12 @@ or the lanes, so the figures below hold for both releases unless a row says
 otherwise. They change with every rebuild of the clock tree or the grid, so
 take them again from the hand-off of the build that you integrate, where
 ``make handoff`` measures them afresh. Release 1.2 adds spare cells to both
-levels (see Spare cells) and changes nothing else. Its release run from a
-clean checkout is still to be made, so the figures below are those of
-release 1.1, and ``make handoff`` now collects release 1.2 from the last
-``make signoff``, ``make handoff-1.1`` release 1.1 and ``make handoff-1.0``
-release 1.0.
+levels (see Spare cells) and changes nothing else: the release 1.2 run
+rebuilt releases 1.0 and 1.1 byte for byte and measured the same pins,
+outline, grid, clock tree and drop, so the figures below hold for all three
+releases unless a row says otherwise. ``make handoff`` collects release 1.2
+from the last ``make signoff``, ``make handoff-1.1`` release 1.1 and ``make
+handoff-1.0`` release 1.0.
 
 Outline and orientation
 -----------------------
@@ -96,14 +97,36 @@ the block, split into 1.5% for the lane and 1.5% for the top. The drop in your
 own grid up to the pins comes on top of these figures.
 
 ======  ==================  ===========  =======
-Rail    Top, T31 and E4     Lane, L19    Sum
+Rail    Top                 Lane         Sum
 ======  ==================  ===========  =======
 VSS     0.353%              0.044%       0.397%
 VDD     0.396%              0.043%       0.439%
 ======  ==================  ===========  =======
 
-The top's worst point is on ``VDD`` at ``u_lane3`` (4,440.56, 576.80),
-4.75 mV below the 1.2 V supply.
+The figures are the same to the shown digit for T31, E4 and the spare top,
+and for L19 and the spare lane. The top's worst point is on ``VDD`` at
+``u_lane3`` (4,440.56, 576.80), 4.75 mV below the 1.2 V supply.
+
+Power at the typical corner (1.20 V, 25 C) with the activity of each level's
+workload run, from sign-off's power analysis in the release 1.2 run. Glitch
+power is left out, since the activity comes from a run without cell delays.
+
+==================  ============  ============
+Part (mW)           Lane          Top
+==================  ============  ============
+Total               21.214        101.698
+Internal            15.481        11.653
+Switching           5.723         5.184
+Leakage             0.009         0.007
+Clock               6.517         8.490
+Macros              0.186         84.854
+==================  ============  ============
+
+The top counts each of its four lanes as a macro with the 21.21 mW of the
+lane's own workload run, so 84.854 mW of the top's total are the lanes and
+16.84 mW the top's own logic and clock. The lane's macros are its
+four SRAMs. Releases 1.0 and 1.1 draw 2.4 uW less in the lane and 11.7 uW
+less in the top (21.211 mW and 101.687 mW for release 1.1 in the same run).
 
 Clock entry
 -----------

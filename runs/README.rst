@@ -568,6 +568,28 @@ less the SRAMs or lanes.
      - 41 added, 2 removed
      - 409,862 routed
      - ``release_1_1.rst``
+   * - 1.2 lane
+     - release 1.2: the spare lane of the release 1.2 run from a clean clone of 0a00cdf, byte for byte S1's; views compared at equal external load too; also ``signoff run --release``, SIGNOFF PASS, 31 passed
+     - sign-off, SIGNOFF PASS, 30 passed
+     - +0.339
+     - 0
+     - +0.101
+     - 0
+     - 0 (router); kit deck clean
+     - 352 added
+     - not read
+     - ``release_1_2.rst``
+   * - 1.2 top
+     - release 1.2: the spare top of the same run, byte for byte S1's; also ``signoff run --release``, SIGNOFF FAIL on the mutants alone, 31 passed
+     - sign-off, SIGNOFF OPEN (mutants), 30 passed
+     - +0.413
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 528 added
+     - not read
+     - ``release_1_2.rst``
    * - S1 lane
      - release 1.2 spares on L19: 16 groups, 352 cells, 80 tie nets routed, 124 start nets moved by the router; abstract equal to L19's
      - sign-off, SIGNOFF FAIL on record alone (no row for pds_lane_eco2 yet), 30 passed
@@ -642,8 +664,9 @@ is ``pds_lane_route.png`` and the routed top of run T31 is
 without its fill. ``pds_top_eco1_route.png`` is the routed top of E4 with
 the ECO's 41 cells ringed and enlarged in an inset, drawn from E4's DEF
 with the command of the rule ``runs/pds_top_eco1_route.png``. ``pds_lane_eco2_route.png`` and ``pds_top_eco2_route.png`` are
-the routed lane and top of S1 with each spare group's cells drawn enlarged
-and ringed, drawn by the rules of the same names in ``flow/eco2.mk``. The top's
+the routed lane and top of S1, which the release 1.2 run rebuilt byte for
+byte, with each spare group's cells drawn enlarged and ringed, drawn by the
+rules of the same names in ``flow/eco2.mk``. The top's
 picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
 lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.

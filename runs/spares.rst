@@ -4,9 +4,12 @@ Spare cells, run S1
 Run S1 is the first full run of the release 1.2 spare stage (``make eco2``)
 on the databases of the release 1.1 run: lane L19 and top E4, both byte for
 byte as released (their digests are in ``runs/release_1_1.sha256``). The
-stage's scripts are those of commit 3095601, unchanged since. S1 is a trial
+stage's scripts that build the databases and views are those of commit
+3095601, unchanged since; the comparison of the views changed in commit
+0a00cdf (below). S1 is a trial
 of the stage, its checks and the sign-off configurations ahead of the
-release 1.2 run, which is still to be made from a clean checkout.
+release 1.2 run. That run, from a clean clone of commit 0a00cdf, built
+the spare lane and the spare top byte for byte as S1 (``runs/release_1_2.rst``).
 
 First attempt
 -------------

@@ -1,23 +1,16 @@
 # Jewelwing-PDS
 
-Release 1.1 is built from commit 210dc3a and is the current release. It is
-release 1.0 with one change, SLVERR responses on the register port, made as
-a functional ECO on the routed top of release 1.0. One `make signoff` in a
-clean clone with an empty build folder rebuilt release 1.0 byte for byte
-(runs L19 and T31), ran the ECO on T31's database (run E4) and ran the
-sign-off command and every own check on both releases. The run was started
-at commit bf6a3d5 and moved to 210dc3a before any ECO step, and the ECO was
-built by hand beside the top's sign-off with the same command that `make
-signoff` runs (`runs/release_1_1.rst` says how and why). The lane is signed
-off. The top of either release is **not signed off**, for the two reasons
-under "What is not signed off".
-
-Release 1.2, spare cells in both levels, is **not released yet**. Its stage,
-checks and sign-off configurations are in this tree and were run on the
-databases of release 1.1 (run S1, `runs/spares.rst`), and a clean run of
-`make signoff` from an empty build folder rebuilt them byte for byte (run
-P1), but the release run, which writes the sign-off records with
-`--record`, is still to be made. Until then both spare levels end SIGNOFF FAIL on the missing record.
+Release 1.2 is built from commit 0a00cdf and is the current release. It is
+release 1.1 with spare cells in both levels, for a later change of a few
+gates made in metal alone, and changes nothing else. One clean clone of
+0a00cdf, beside the locked limits and with an empty build folder, ran `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` from start to end: it rebuilt
+releases 1.0 and 1.1 byte for byte (L19, T31 and E4), put the spares into
+the lane and the top, ran the sign-off command on all five levels and the
+own checks of each release. `signoff run --release` on both spare levels
+and `make handoff` followed in the same clone (`runs/release_1_2.rst`). The
+lane is signed off, with and without its spares. The top of every release
+is **not signed off**, for the reasons under "What is not signed off".
 
 Jewelwing-PDS is the top level of the raster pixel dose sequencer in the
 pattern datapath of an electron-beam mask writer, built in IHP SG13G2 at
@@ -36,21 +29,21 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.1: the four lanes with their instance names and orientations, the top's own logic, the two channels of the south arm and the notch, with the ECO's 41 cells ringed next to the AXI slave on the west edge and shown enlarged in the inset](runs/pds_top_eco1_route.png)
+![Routed top of release 1.2: the four lanes with their instance names and orientations, the top's own logic, the channels and the notch, with the 24 spare groups ringed in the spines and the hub. Drawn from run S1's DEF, which the release 1.2 run rebuilt byte for byte](runs/pds_top_eco2_route.png)
 
-![Routed lane, run L19, without fill: the north and south SRAM rows, the logic between them, and the pin channel at the top centre](runs/pds_lane_route.png)
+![Routed lane of release 1.2 without fill: the north and south SRAM rows, the logic between them and the pin channel, with the 16 spare groups ringed, the lower row in the nearly empty south half of the logic band and the upper row spread where the logic is dense. Drawn from run S1's DEF, which the release 1.2 run rebuilt byte for byte](runs/pds_lane_eco2_route.png)
 
-![Routed top of run S1 (release 1.2 spares on E4): the 24 spare groups ringed in the spines and the hub](runs/pds_top_eco2_route.png)
+![Routed top of release 1.1: the ECO's 41 cells ringed next to the AXI slave on the west edge and shown enlarged in the inset](runs/pds_top_eco1_route.png)
 
-![Routed lane of run S1 (release 1.2 spares on L19) without fill: the 16 spare groups ringed, the lower row in the nearly empty south half of the logic band, the upper row spread where the logic is dense](runs/pds_lane_eco2_route.png)
+![Routed lane of releases 1.0 and 1.1, run L19, without fill](runs/pds_lane_route.png)
 
 ## Releases
 
 | Release | Commit | What it is | How to rebuild it |
 |---|---|---|---|
 | 1.0 | 725aeec | lane L19, top T31; every response OKAY | check out 725aeec and run `make signoff`, or run `make signoff` at 210dc3a, which rebuilt L19 and T31 byte for byte |
-| 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a builds release 1.0 and then the ECO on its top |
-| 1.2 | not yet | release 1.1 with spare cells in both levels; trial run S1 on L19 and E4 | `make signoff` at the release commit builds releases 1.0 and 1.1 and then the spares |
+| 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a or 0a00cdf builds release 1.0 and then the ECO on its top, byte for byte; `make handoff-1.1` collects it |
+| 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf builds releases 1.0 and 1.1 and then the spares; `make handoff` collects release 1.2 |
 
 Release 1.1 answers a register access that selects no register, or that the
 register does not allow, with SLVERR instead of OKAY: unused addresses,
@@ -82,18 +75,19 @@ moved arc with its cause. `signoff/pds_lane_eco2.toml` and
 `signoff/pds_top_eco2.toml` hold both levels to release 1.1's databases with
 `[frozen]` tables and goals (no cell moved, removed or resized).
 
-Run S1, the spare stage on the release 1.1 databases, gave:
+The release 1.2 run gave (`runs/release_1_2.rst`):
 
-| Item | Lane | Top |
+| Item | Lane (`pds_lane_eco2`) | Top (`pds_top_eco2`) |
 |---|---|---|
 | Groups, spare cells, share of the level's cells | 16, 352, 1.82% | 24, 528, 1.96% |
-| Largest distance from a logic cell to a group | 296 um | 1,426 um (port buffers at the foot of a plain channel) |
+| Largest distance from a logic cell to a group | 296 um (limit 300 um) | 1,426 um (port buffers at the foot of a plain channel; limit 1,430 um) |
 | Routing | 0 markers, 0 antenna nets, 80 tie nets, 124 start nets moved | 0 markers, 0 antenna nets, 120 tie nets, 75 start nets moved |
-| Sign-off | SIGNOFF FAIL on record alone, 30 passed | SIGNOFF FAIL on record and levels (the lane's record), open: mutants, 29 passed; DRC and LVS clean |
-| `[frozen]` | unchanged; 320 added (diodes aside), 0 moved, removed or resized | unchanged; 480 added, 0 moved, removed or resized |
+| Sign-off | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | SIGNOFF OPEN on the mutants alone, 30 passed; `--release` SIGNOFF FAIL on the mutants alone, 31 passed |
+| `[frozen]` | unchanged; 320 added (diodes aside), 0 moved, removed or resized; `nets_rerouted` 204 | unchanged; 480 added, 0 moved, removed or resized; `nets_rerouted` 195 |
 | Setup / hold WNS | +0.339 / +0.101 ns (L19 the same) | +0.413 / +0.092 ns (E4 +0.416 / +0.092) |
-| Worst loss against release 1.1 | 4 ps (scan slow setup) | 3 ps (func slow setup) |
-| Power, typical corner, workload | 21.214 mW: internal 15.481, switching 5.723, leakage 0.009, clock 6.517, macros 0.186 | 101.698 mW: internal 11.653, switching 5.184, leakage 0.007, clock 8.491, macros 84.854 |
+| Worst loss against release 1.1 | 4 ps (scan slow setup) | 3 ps (func slow and typ setup) |
+| Timing views against L19's | abstract equal; 29, 25 and 15 arcs moved by more than 1 ps at slow, typ and fast, each with a changed net on its path; largest `rd_data[30]`, 79.8 ps (slow, its transition) through 12.7 fF more on its port net | reads the spare lane's views |
+| Power, typical corner, workload | 21.214 mW: internal 15.481, switching 5.723, leakage 0.009, clock 6.517, macros 0.186 | 101.698 mW: internal 11.653, switching 5.184, leakage 0.007, clock 8.490, macros 84.854 |
 | Own checks | every one passes but clock arrival, 0.848 ns against 0.3 ns | |
 
 The patched bench of release 1.1, which judges both the ECO and the spare
@@ -104,46 +98,59 @@ twelve runs took 19.7 s of simulation in S1's sign-off of `pds_top_eco1`,
 it still fails on release 1.0's RTL, and it catches the same 25 of 30
 mutants.
 
-The top's power counts each lane as a macro with the 21.21 mW of the
-lane's own workload run, so 84.85 mW of its 101.70 mW are the four lanes
-and about 16.8 mW the top's own logic and clock. These figures are S1's and
-will be taken again from the release 1.2 run.
+Power is sign-off's, at its power corner (typical, 1.20 V, 25 C) with the
+activity of each level's workload run, and leaves glitch power out. The top
+counts each lane as a macro with the 21.21 mW of the lane's own workload
+run, so 84.854 mW of its 101.698 mW are the four lanes and 16.84 mW the
+top's own logic and clock. The lane's macros are its four SRAMs. Against
+release 1.1 in the same run (21.211 mW and 101.687 mW), the spares add
+2.4 uW to the lane and 11.7 uW to the top, 9.6 uW of it in the four spare
+lanes.
 
 ## What is signed off
 
-`pds_lane` is signed off. Its sign-off ends SIGNOFF PASS with 29 checks
-passed, the lock of the specification's limits among them, and
-`signoff run --release` on the same database ends SIGNOFF PASS with 30. Setup
-is met by 0.339 ns and hold by 0.101 ns in both modes at every corner. Both
-releases use this lane.
+The lane is signed off in every release. `pds_lane_eco2`, the lane of
+release 1.2, ends SIGNOFF PASS with 30 checks passed, and `signoff run
+--release` on it SIGNOFF PASS with 31: the lock of the specification's
+limits, setup (+0.339 ns) and hold (+0.101 ns) in both modes at every
+corner, the kit's DRC deck, LVS, equivalence, the RTL comparison, every
+gate simulation, IR drop, the `[frozen]` table against L19 (ports, netlist,
+pins, pin order, outline, placement and clock tree, with only `spare_*`
+excepted) and its goals (320 cells added, none moved, removed or resized).
+`pds_lane` (L19), the lane of releases 1.0 and 1.1, ends SIGNOFF PASS with
+29 in the same run.
 
-At the top of release 1.1 (`pds_top_eco1`), every check of the sign-off
-command passes but the mutants: setup and hold in both modes at every
-corner (+0.416 ns and +0.092 ns, and no mode or corner worse than release
-1.0 by as much as 0.5 ps), the `[frozen]` table against release 1.0's database (ports, pins,
-pin order, outline, placement and clock tree, with only the two tie cells
-and the two new registers excepted), the ECO's goals (41 cells added, 2
-removed, none moved), the kit's DRC deck, LVS, equivalence with the patched
-synthesis, the RTL comparison, every gate simulation, IR drop, the lock and
-the specification's goals. Every own check passes on the ECO's database but
-the clock arrival window: scan flush through every chain (chain 16 now has
-505 flops), the four-state reset simulation, flat timing across both levels,
-utilization, channels, TopMetal2 spacing, the notch, the IR drop of both
-levels added, and the ECO's timing against release 1.0. The own clock slew
-check reads NOT LIMITED, because no SDC of either level sets a clock-path
-transition limit, and sign-off's clock slew check passes. Release 1.0's top
-(T31) gives the same verdicts as before.
+At the top of release 1.2 (`pds_top_eco2`), every check of the sign-off
+command passes but the mutants: setup (+0.413 ns) and hold (+0.092 ns) in
+both modes at every corner, no mode or corner worse than release 1.1 by
+more than 3 ps, the `[frozen]` table against E4 with only `spare_*`
+excepted, the goals (480 cells added, none moved, removed or resized), the
+levels check on the spare lane's record, the kit's DRC deck, LVS with the
+spare lane's GDS, equivalence, the RTL comparison, every gate simulation,
+IR drop, the lock and the specification's goals. Every own check passes on
+the spare databases but the clock arrival window and the stricter antenna
+check (below): the spare check, scan flush through every chain with the
+spare flip-flops set aside by name (32 in the lane, 176 in the top), the
+four-state reset simulation, flat timing across both levels, utilization
+with the spares (52.31%), channels, TopMetal2 spacing, the notch, the IR
+drop of both levels added, and the timing of both spare levels against
+release 1.1. The own clock slew check reads NOT LIMITED, because no SDC of
+either level sets a clock-path transition limit, and sign-off's clock slew
+check passes. The tops of releases 1.0 and 1.1 (T31 and E4) give their
+earlier verdicts in the same run.
 
 ## What is not signed off
 
-The top is **not signed off** in either release. Its sign-off ends SIGNOFF
-OPEN and its release run SIGNOFF FAIL, on two items that `signoff/pending`
-lists for both `pds_top` and `pds_top_eco1`:
+The top is **not signed off** in any release. Its sign-off ends SIGNOFF
+OPEN and its release run SIGNOFF FAIL on the mutants, which
+`signoff/pending` lists for `pds_top`, `pds_top_eco1` and `pds_top_eco2`,
+and two own checks fail, each with its row in `signoff/pending`:
 
 - Mutants: the top's testbench catches 25 of 30 mutants, short of 26 (20 of
-  20 in control logic), in both releases. The patched bench of release 1.1
-  draws the same mutants and leaves the same five survivors, none in the new
-  logic. No test that the specification allows reaches the
+  20 in control logic), in every release. The patched bench of release 1.1,
+  which judges releases 1.1 and 1.2, draws the same mutants and leaves the
+  same five survivors, none in the new logic; the spares add no logic that
+  a mutant can reach. No test that the specification allows reaches the
   five survivors. Three are masked by the four lanes running in lockstep (a
   lost reset on a register that is reloaded before use, a staging flag that
   shows only when one lane underruns alone, and a lane's `dw_valid` under the
@@ -153,8 +160,9 @@ lists for both `pds_top` and `pds_top_eco1`:
   samples within 2 core cycles. Neither the design nor the draw is changed
   for them.
 - Clock arrival window: the registers of the flat design are clocked within
-  0.850 ns at the slow corner in release 1.0 and 0.850 ns in release 1.1,
-  against the plan's 0.3 ns. The ECO did not change the tree. The top's own
+  0.850 ns at the slow corner in releases 1.0 and 1.1 and 0.848 ns in
+  release 1.2, against the plan's 0.3 ns. Neither the ECO nor the spares
+  changed the tree. The top's own
   registers spread from 4.271 ns (behind the AXI clock gate) to 5.121 ns
   (the lockup latches that end the top's chains, at their falling edge, and
   the interleave network's `return_data` registers up to 5.01 ns), and each
@@ -162,57 +170,80 @@ lists for both `pds_top` and `pds_top_eco1`:
   and LT1 to LT9 at the lane were tried (`runs/top_balanced_tree.rst`,
   `runs/lane_tree.rst`). This check is the project's own. Sign-off's own
   clock checks and flat timing pass with this tree.
+- Antennas by a stricter deck: sign-off's antenna check and the kit's
+  antenna deck pass the top, but the kit's deck takes a net as protected
+  once any diffusion joins it, even through a higher metal than the one
+  etched. `make check-antenna-strict`, an own check added after the release
+  1.2 run, counts a diffusion only once the net joins it at the layer
+  judged. On the top's GDS of every release it finds 19 nets over the ratio
+  of 200 at Metal4, 11 of them over 220, the largest 320.8: twelve lane
+  outputs at a top wire buffer that repair put in after the diodes, and
+  seven lane inputs at the first cell inside the lane, since the lanes'
+  inputs have no diodes. The lane's GDS alone passes it. A diode is a new
+  base-layer cell, which neither the ECO nor the spare release may add
+  (design review row R33).
+
+Also open, and written down in `runs/release_1_2.rst` and the design
+review: seven of the lane's sixteen spare groups are spread over more rows
+in the dense upper half of the logic band, up to 159 um from their grid
+point, and the spare group g09's tie net added 12.7 fF to the port net of
+`rd_data[30]`, which moves that view arc by 56.5 ps of delay at the slow
+corner (the top's flat timing and sign-off pass with it).
 
 ## Targets and results
 
-Every figure comes from the release 1.1 run: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone beside the locked limits, with an
-empty build folder, and `signoff run --release` on `pds_lane` and
-`pds_top_eco1` (`runs/release_1_1.rst`, which also says how the run was moved
-from bf6a3d5 to 210dc3a). It rebuilt L19 and T31 byte for byte
-and built the ECO as run E4. Where release 1.0's top differs, its figure
-is given in parentheses. Sign-off timing is at the kit's slow (1.08 V, 125 C)
-and fast (1.32 V, -40 C) corners with extracted parasitics, 5% derates and
-the specification's uncertainty. Runs are listed in `runs/README.rst`.
+Every figure comes from the release 1.2 run: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in one clean clone of 0a00cdf beside the locked
+limits, with an empty build folder, and `signoff run --release` on
+`pds_lane_eco2` and `pds_top_eco2` (`runs/release_1_2.rst`). It rebuilt L19,
+T31 and E4 byte for byte and built the spare lane and the spare top, byte
+for byte as run S1. "Spare lane" and "spare top" name the two release 1.2
+levels. Where release 1.1's level differs, its figure is given in
+parentheses. Sign-off timing is at the kit's slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners with extracted parasitics, 5% derates and the
+specification's uncertainty. Runs are listed in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.339 ns, hold WNS +0.101 ns, both modes and corners | L19 sign-off |
-| Lane DRC, LVS, antennas | clean | clean (kit deck; Magic LVS) | L19 sign-off |
-| Lane RTL comparison | every register matches | passed, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | L19 sign-off |
-| Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | L19 sign-off |
-| Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | L19 sign-off |
-| Lane release | nothing open | SIGNOFF PASS, 30 passed | L19, `signoff run --release` |
-| Core clock, top | 8.695 ns | setup WNS +0.416 ns, hold WNS +0.092 ns (+0.091 ns), met in both modes at every corner | E4 sign-off |
-| ECO timing against release 1.0 | no mode or corner worse by more than 10 ps | no mode or corner loses as much as 0.5 ps, and fast-corner functional hold gains 1 ps; hold on the two new outputs +0.137 and +0.146 ns at the fast corner | `make check-eco1-timing`, E4 and T31 sign-off |
-| ECO frozen items | ports, pins, pin order, outline, placement and clock tree of T31 | unchanged, with the two tie cells and the two new registers excepted | E4 sign-off `frozen` |
-| ECO cells | none moved; removed and added only as the patch needs | 0 moved, 2 removed (tie cells), 41 added (33 gates, 2 registers, 2 port buffers, 4 delay cells), 0 resized | E4 sign-off goals |
-| Top detailed route, antennas | no marker | 0 markers after each ECO step, 0 antenna nets; sign-off `routing` and `antenna` pass | E4 |
-| Top DRC (kit deck) | clean | clean | E4 sign-off |
-| Top LVS | clean | passed, with the lane's signed-off GDS | E4 sign-off |
-| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | E4 sign-off |
-| Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | E4 sign-off |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, E4 sign-off |
+| Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.339 ns, hold WNS +0.101 ns, both modes and corners | spare lane sign-off |
+| Lane DRC, LVS, antennas | clean | clean (kit deck; Magic LVS) | spare lane sign-off |
+| Lane RTL comparison | every register matches | passed, 4,025 registers, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | spare lane sign-off |
+| Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | spare lane sign-off |
+| Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | spare lane sign-off |
+| Lane release | nothing open | SIGNOFF PASS, 31 passed (L19: 30) | spare lane, `signoff run --release` |
+| Core clock, top | 8.695 ns | setup WNS +0.413 ns (+0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | spare top sign-off |
+| Spares against release 1.1 | no mode or corner worse by more than 10 ps | at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top (func slow and typ setup) | `make check-eco2-timing`, both spare levels against L19 and E4 of the same run |
+| Spare frozen items | ports, netlist, pins, pin order, outline, placement and clock tree of L19 and E4 | unchanged, with only `spare_*` excepted | spare lane and spare top sign-off `frozen` |
+| Spare cells | the plan's groups only; none moved, removed or resized | lane 16 groups, 352 cells (320 counted by sign-off, diodes aside); top 24 groups, 528 (480); 0 moved, removed or resized | spare sign-off goals, `make check-spares` |
+| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, 296 um (300 um); top 1.96%, 1,426 um (1,430 um) | `make check-spares` |
+| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; sign-off `routing` and `antenna` pass | spare top |
+| Top DRC (kit deck) | clean | clean | spare top sign-off |
+| Top LVS | clean | passed, with the spare lane's signed-off GDS | spare top sign-off |
+| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | spare top sign-off |
+| Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | spare top sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, spare top sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
-| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, E4 sign-off goal |
+| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, spare top sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Bench | at most twelve runs and 40 s | 12 runs; 22.5 s of simulation for all twelve in a `signoff run --only design,bench` of the patched bench | patched bench |
-| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | E4 and L19 sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (both releases); lane 27 of 30 and 20 of 20 by its design bench | E4, T31 and L19 sign-off |
-| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed (T31: 30) | E4, `signoff run --release` |
-| Lane utilization | 52% on the placed lane | 52.04% (1,715.52 x 1,088.64 um) | `make check-utilization`, L19 |
-| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | L19 and E4 sign-off goals, `make check-notch` |
+| Bench | at most twelve runs and 40 s | 12 runs; 19.7 s of simulation for all twelve of the patched bench | run S1's sign-off of `pds_top_eco1` |
+| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | spare top and spare lane sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (every release); lane 27 of 30 and 20 of 20 by its design bench | spare top and spare lane sign-off |
+| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed | spare top, `signoff run --release` |
+| Lane utilization | 52% on the placed lane | 52.04% placed, 52.31% with the spares' area (1,715.52 x 1,088.64 um) | `make check-utilization` with the spare lane |
+| Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | spare sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,494 placed, `STAGE_LINES` 3 | `make check-utilization`, L19 |
-| Top's own size | about 14,000 cells | 11,732 synthesized (11,660) | E4 sign-off |
+| Top's own size | about 14,000 cells | 11,732 synthesized | spare top sign-off |
 | SRAMs | 16 | 16 | L19 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, E4 |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,084 flops (18,082), on the final netlists | `make scan-flush`, E4 with L19 |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, E4 with L19 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, E4 |
-| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, E4 |
-| Flat timing, both levels | clean | passed: setup +0.227 ns, hold +0.244 ns (func slow); hold +0.092 ns (func fast) | `make flat-timing`, E4 with L19 |
-| Clock arrival window | 0.3 ns over every register at the slow corner | 0.850 ns in both releases (lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, E4 and T31 with L19 |
-| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, E4 and L19 sign-off |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, spare top |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,084 flops, on the final netlists, with 32 and 176 tie-clocked spare flops set aside by name | `make scan-flush`, spare top with the spare lane |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, spare top with the spare lane |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, spare top |
+| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, spare top |
+| Flat timing, both levels | clean | passed: setup +0.226 ns (+0.227 ns), hold +0.242 ns (+0.244 ns) (func slow); hold +0.092 ns (func fast) | `make flat-timing`, spare top with the spare lane |
+| Clock arrival window | 0.3 ns over every register at the slow corner | 0.848 ns (0.850 ns in releases 1.0 and 1.1; lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, every release |
+| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, spare top and spare lane sign-off |
+| Antennas by the stricter deck | the kit's ratio of 200 | 19 nets over 200 on the top's GDS of every release (11 over 220, the largest 320.8); the lane alone passes; not met | `make check-antenna-strict` at ea2e94b, after the release run |
+| Power, typical corner, workload | not limited | lane 21.214 mW, top 101.698 mW of which 84.854 mW the four lanes | spare lane and spare top sign-off |
 
 ## RTL freeze
 
@@ -225,8 +256,10 @@ outline is 5,327.04 x 2,663.52 um less the north-east notch of 2,663.52 x
 1,331.76 um, 10,641,508 um2. `doc/plan.rst` ("RTL freeze") gives the same
 figures. Release 1.1 leaves `rtl/` as released and makes its change, two
 response registers and their decode in the AXI slave, as a patch in `eco/`
-(design review rows R22 to R26). A later RTL change needs a reason from a
-report, a review or a failing test.
+(design review rows R22 to R26). Release 1.2 changes neither `rtl/` nor the
+patches: its spares are cells of the layout only, with every input tied and
+every output open (design review rows R27 to R31). A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Hand-off
 
@@ -237,13 +270,15 @@ and a list of its sources. `make handoff-1.0` collects release 1.0's into
 `build/handoff_1.0`, and `make handoff` collects release 1.2's into
 `build/handoff`, with the spare lane's views and a spare map of each level
 (`spares/pds_lane_spares.tsv`, `spares/pds_top_spares.tsv`, written from the
-final databases by `flow/handoff/spare_map.tcl`). The release 1.1 run, where
-`make handoff` was release 1.1's, gathered 49 files (204.1 MB), as
-`runs/release_1_1.rst` records:
+final databases by `flow/handoff/spare_map.tcl`). In the release 1.2 run,
+`make handoff` gathered 51 files (205.5 MB), release 1.1's 49 with the two
+spare maps, and found the committed tables equal to the databases
+(`runs/release_1_2.rst`). Release 1.2's hand-off holds:
 
 | Item | Files |
 |---|---|
-| Assembled GDS of `pds_top` with the four lanes | `gds/pds_top.gds` |
+| Assembled GDS of the spare top with the four spare lanes | `gds/pds_top.gds` |
+| Spare map of each level: group, cell, master, origin and orientation | `spares/pds_lane_spares.tsv`, `spares/pds_top_spares.tsv` |
 | Lane abstract | `lef/pds_lane.lef` |
 | Lane timing views, functional and scan arcs | `lib/pds_lane_slow.lib`, `_typ`, `_fast` |
 | Final netlists, with and without supplies | `netlist/pds_top.v`, `pds_top.pg.v`, `pds_lane.v`, `pds_lane.pg.v` |
@@ -293,23 +328,30 @@ run's digests (`runs/release_1_1.sha256`), and the own checks on each
 release's databases. Steps that don't need each other run side by side, the
 flows at `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and
 each top's sign-off waits for its lane's, since its LVS takes the lane as
-clean only then. Each step's log is in `build/logs/signoff/`. A clean clone
-of f9786ac ran it from an empty build folder with 8 and 4 threads in 121
-minutes (run P1, without `--record`), rebuilding L19, T31 and E4 byte for
-byte and the spare levels byte for byte as S1. The release 1.1 run, whose `make
-signoff` ran one step after another, took 225 minutes. It runs outside CI.
+clean only then. Each step's log is in `build/logs/signoff/`. In the
+release 1.2 run, a clean clone of 0a00cdf ran it from an empty build folder
+with 8 and 4 threads in 107 minutes, and the release runs of both spare
+levels and `make handoff` took 11 minutes more. A rehearsal at f9786ac (run
+P1, without `--record`) took 121 minutes, and the release 1.1 run, whose
+`make signoff` ran one step after another, 225. It ends with exit status 2
+while an own check fails, as the clock arrival window does in every
+release. It runs outside CI.
 
-To rebuild release 1.1, check out commit 210dc3a where the sign-off command
+To rebuild release 1.2, check out commit 0a00cdf where the sign-off command
 finds the specification's locked limits, so that its `lock` check runs,
 point `build` at an empty folder, and run `make signoff THREADS=8` and then
-`make handoff`, which at that commit gives release 1.1. The same run
-rebuilds release 1.0, and `make handoff-1.0` collects its views. The flow
-repeats exactly at a pinned thread count. To rebuild release 1.0 on its
-own, check out 725aeec and take its hand-off from 565c4c8 or later over the
-same build, since the lane budget table of 725aeec was regenerated from the
-release databases in commit 565c4c8. At this commit, `make signoff` rebuilds
-releases 1.0 and 1.1 and checks them against the release 1.1 run's digests
-before it builds the spares.
+`make handoff`. The same run rebuilds releases 1.0 and 1.1 and checks them
+against the release 1.1 run's digests (`runs/release_1_1.sha256`) before it
+builds the spares; `make handoff-1.1` and `make handoff-1.0` collect their
+views. The flow repeats exactly at a pinned thread count: three clean runs
+(P1 at f9786ac, the release 1.2 run, and run S1 on the release 1.1 build)
+gave the same spare databases byte for byte. Commits after 0a00cdf change
+no input of a flow stage: they add the release run's sign-off rows, the
+stricter antenna check to the own checks, and records and documents. To rebuild release 1.1 on its own, run the same at
+commit 210dc3a, where `make handoff` gives release 1.1. To rebuild release
+1.0 on its own, check out 725aeec and take its hand-off from 565c4c8 or
+later over the same build, since the lane budget table of 725aeec was
+regenerated from the release databases in commit 565c4c8.
 
 | Target | What it does |
 |---|---|
@@ -324,7 +366,7 @@ before it builds the spares.
 | `make check-antenna-strict`, `check-antenna-strict-lane` | antenna ratios of the top's GDS (or the lane's) by a stricter copy of the kit's antenna deck, which counts a diffusion only once the net joins it at the layer judged, with each marker named by cell and net (`tests/layout_checks/`) |
 | `make eco1-src`, `eco1` | the patched copy of the RTL, bench and cases; the release 1.1 ECO on release 1.0's final top, into `build/pds_top_eco1` (`runs/eco1.rst`) |
 | `make signoff-eco1`, `own-checks-eco1` | the ECO's sign-off; the own checks on its database, with its timing against release 1.0 (`make check-eco1-timing`) |
-| `make eco2`, `signoff-lane-eco2`, `signoff-top-eco2`, `own-checks-eco2` | the release 1.2 spares in the lane (with its views, their comparison with L19's and the cause of each moved arc) and in the top; their sign-off; the own checks on their databases, with `check-spares`, the spare cases of the scan flush and flat timing, and their timing against release 1.1 (`check-eco2-timing`) |
+| `make eco2`, `signoff-lane-eco2`, `signoff-top-eco2`, `own-checks-eco2` | the release 1.2 spares in the lane (with its views, their comparison with L19's, each output arc also at equal external load, and the cause of each moved arc and of each pin whose capacitance moved) and in the top; their sign-off; the own checks on their databases, with `check-spares`, the spare cases of the scan flush and flat timing, and their timing against release 1.1 (`check-eco2-timing`) |
 | `make check-rebuilt` | releases 1.0 and 1.1 in `build/` byte for byte against `runs/release_1_1.sha256` |
 | `make handoff`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.1` or `build/handoff_1.0` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |

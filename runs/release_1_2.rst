@@ -282,7 +282,31 @@ in all                                     118 min
 After the run
 -------------
 
-At commit ea2e94b, ``make check-antenna-strict`` read this run's spare top
-(``TM2_GDS``, ``CHANNELS_ODB`` and ``SLEW_LANE_ODB`` pointed at its build,
-the output in a folder of its own), and ``make check-antenna-strict-lane``
-this run's spare lane.
+At commit ea2e94b, ``make check-antenna-strict THREADS=4`` read this run's
+spare top (``TM2_GDS``, ``CHANNELS_ODB`` and ``SLEW_LANE_ODB`` pointed at its
+build, the output in a folder of its own), and ``make
+check-antenna-strict-lane`` this run's spare lane, side by side, each in
+about ten minutes::
+
+    check-antenna-strict: FAIL, 19 nets over the cumulative metal ratio of 200 (11 over 220), largest 320.8; listed in .../top/over.tsv
+    check-antenna-strict: PASS, no net over the cumulative metal ratio of 200
+
+The same check on T31 and E4 in run S1's build, which are byte for byte this
+run's, named the same 19 cells. Every one of the 19 nets breaks the ratio
+first at Metal4; no net breaks it at Metal1 to Metal3. The named cells
+(``named.tsv``), largest ratios first, with the driving lane pin of each
+top buffer added in parentheses from the database::
+
+    320.8  wire13858          sg13g2_buf_2          A=rd_data\[27\]   (u_lane0 rd_data[27])
+    286.6  u_lane3/hold11451  sg13g2_dlygate4sd3_1  A=scan_in[3]
+    269.0  wire13841          sg13g2_buf_4          A=rd_data\[147\]  (u_lane1 rd_data[19])
+    264.0  u_lane3/hold11644  sg13g2_dlygate4sd3_1  A=cfg_addr[6]
+    254.1  wire13902          sg13g2_buf_4          A=rd_data\[408\]  (u_lane3 rd_data[24])
+
+Twelve of the 19 are top wire buffers on a lane output (``wire*``, put in by
+the top's repair after the diodes at the gates that lanes drive, so the
+diode stands beyond the buffer), and seven are the hold delay cell at a
+lane input inside ``u_lane3`` and ``u_lane2``, where the lane has no diode.
+Sign-off's ``antenna`` check and the kit's deck pass the same GDS. The
+check stays in the own checks of every release and fails there, with design
+review row R33 and the pending row ``antenna_strict``.

@@ -88,7 +88,7 @@ The release 1.2 run gave (`runs/release_1_2.rst`):
 | Worst loss against release 1.1 | 4 ps (scan slow setup) | 3 ps (func slow and typ setup) |
 | Timing views against L19's | abstract equal; 29, 25 and 15 arcs moved by more than 1 ps at slow, typ and fast, each with a changed net on its path; largest `rd_data[30]`, 79.8 ps (slow, its transition) through 12.7 fF more on its port net | reads the spare lane's views |
 | Power, typical corner, workload | 21.214 mW: internal 15.481, switching 5.723, leakage 0.009, clock 6.517, macros 0.186 | 101.698 mW: internal 11.653, switching 5.184, leakage 0.007, clock 8.490, macros 84.854 |
-| Own checks | every one passes but clock arrival, 0.848 ns against 0.3 ns | |
+| Own checks | every one of the run passes but clock arrival, 0.848 ns against 0.3 ns; the stricter antenna check, added after the run, passes the lane alone | the stricter antenna check, added after the run, fails on 19 nets ("What is not signed off") |
 
 The patched bench of release 1.1, which judges both the ECO and the spare
 top, now writes and reads every word address of the unused ranges (946 in

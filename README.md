@@ -315,9 +315,9 @@ levels, `signoff run --only lock,design` under both release 1.2
 configurations, the TopMetal2 and notch checks on their own test layouts and
 the stricter antenna summary on its own bad reports, and ends with a line
 `N passed, N failed`. `.ci/run` checks the tools and calls it. A clean
-clone of ea8793f ran it with an empty HOME: 14 passed, 0 failed, its checks
-895 s in all, 299 s of them the ECO's checks with its mutants and 3 s the
-two release 1.2 lock checks.
+clone of 111d969 ran it with an empty HOME: 15 passed, 0 failed, exit 0, in
+751 s, 235 s of them the ECO's checks with its mutants, 2 s the two release
+1.2 lock checks and 1 s the antenna cases.
 
 `make signoff` builds every release and judges every level of each
 (`flow/signoff.sh`): release 1.0's lane and top, the release 1.1 ECO on the

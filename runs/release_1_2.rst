@@ -310,3 +310,13 @@ lane input inside ``u_lane3`` and ``u_lane2``, where the lane has no diode.
 Sign-off's ``antenna`` check and the kit's deck pass the same GDS. The
 check stays in the own checks of every release and fails there, with design
 review row R33 and the pending row ``antenna_strict``.
+
+The hand-off of the run carries the integration guide of 0a00cdf, which
+still calls the release run to be made and has no power figures. ``make
+handoff THREADS=4`` at commit 542327d, over a copy of this run's build
+(``cp -a``) in a clean clone, took 42 s and gathered the same 51 files
+(205.5 MB): ``diff -r`` against the run's hand-off differs only in
+``doc/integration.rst`` and the manifest's line for it. The spare maps and
+the scaled SPEF files were written again in that copy, with the same
+content.
+

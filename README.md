@@ -273,7 +273,10 @@ and a list of its sources. `make handoff-1.0` collects release 1.0's into
 final databases by `flow/handoff/spare_map.tcl`). In the release 1.2 run,
 `make handoff` gathered 51 files (205.5 MB), release 1.1's 49 with the two
 spare maps, and found the committed tables equal to the databases
-(`runs/release_1_2.rst`). Release 1.2's hand-off holds:
+(`runs/release_1_2.rst`). That hand-off carries the integration guide of
+0a00cdf, written before the run; `make handoff` at 542327d over a copy of
+the run's build gave the same files with the guide of this tree, which adds
+the power of both levels. Release 1.2's hand-off holds:
 
 | Item | Files |
 |---|---|

@@ -460,21 +460,21 @@ Spare group
 
 Every group holds the same 22 cells, 84.48 um of row or 319 um2.
 
-==========================  =====  ============================================
-Cell                        Count  Use in a metal-only change
-==========================  =====  ============================================
-``sg13g2_sdfrbpq_1``        2      a new register, the design's own scan flop
-``nand2``, ``nor2``,        1 each gates
-``and2``, ``or2`` (drive 1)
-``a21oi``, ``o21ai``,       1 each gates
-``xor2``, ``mux2`` (drive 1)
-``inv_2``                   2      polarity
-``buf_4``                   1      a long new wire
-``sg13g2_dlygate4sd3_1``    2      hold on a new path
-``sg13g2_antennanp``        2      a diode for a rerouted input
-``sg13g2_tielo``            4      ties of every input but reset
-``sg13g2_tiehi``            1      ties of the flops' reset
-==========================  =====  ============================================
+================================  ======  ============================================
+Cell                              Count   Use in a metal-only change
+================================  ======  ============================================
+``sg13g2_sdfrbpq_1``              2       a new register, the design's own scan flop
+``nand2``, ``nor2``, ``and2``,    1 each  gates
+``or2`` (drive 1)
+``a21oi``, ``o21ai``, ``xor2``,   1 each  gates
+``mux2`` (drive 1)
+``inv_2``                         2       polarity
+``buf_4``                         1       a long new wire
+``sg13g2_dlygate4sd3_1``          2       hold on a new path
+``sg13g2_antennanp``              2       a diode for a rerouted input
+``sg13g2_tielo``                  4       ties of every input but reset
+``sg13g2_tiehi``                  1       ties of the flops' reset
+================================  ======  ============================================
 
 Every input is held inactive by a tie cell of its own group, so that no
 spare toggles or loads a signal or clock net. The flops' data, scan data,

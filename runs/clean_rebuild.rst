@@ -94,20 +94,20 @@ capture clock 0.063 ns later, which helps setup, while the data path grew
 from 7.440 to 7.676 ns. Why the repair after the tree and the routing left
 that path 0.236 ns slower was not traced.
 
-================================  ==============  ==============
-Figure                            L14, T28        L17, T30
-================================  ==============  ==============
-Lane setup / hold WNS             +0.223 / +0.112 +0.017 / +0.099
-Top setup / hold WNS              +0.157 / +0.097 +0.174 / +0.092
-Flat timing, func slow setup      +0.157          +0.050
-Flat timing, hold (fast)          +0.026          +0.092
-Top hold delay cells, all stages  321             233
-Lane registers' spread, flat      0.425           0.341
-Top registers, slow               4.588 to 5.155  4.315 to 4.917
-Clock arrival window, slow        1.061           0.709
-Clock arrival window, fast        0.452           0.394
-Top IR drop VDD / VSS (added)     0.432 / 0.399%  0.432 / 0.396%
-================================  ==============  ==============
+================================  ===============  ===============
+Figure                            L14, T28         L17, T30
+================================  ===============  ===============
+Lane setup / hold WNS             +0.223 / +0.112  +0.017 / +0.099
+Top setup / hold WNS              +0.157 / +0.097  +0.174 / +0.092
+Flat timing, func slow setup      +0.157           +0.050
+Flat timing, hold (fast)          +0.026           +0.092
+Top hold delay cells, all stages  321              233
+Lane registers' spread, flat      0.425            0.341
+Top registers, slow               4.588 to 5.155   4.315 to 4.917
+Clock arrival window, slow        1.061            0.709
+Clock arrival window, fast        0.452            0.394
+Top IR drop VDD / VSS (added)     0.432 / 0.399%   0.432 / 0.396%
+================================  ===============  ===============
 
 The top's hold delay cells are the global-route stage's 35 and the ECO's
 160 and 38. Every other own check passed as on T29. The flat check's slow

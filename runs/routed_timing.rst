@@ -195,16 +195,16 @@ same in both reports: setup from the port ``il_data[28]`` into
 The top's ECO stage checks each mode and corner in a session of its own on
 its last round's SPEFs. Its figures of T31 against sign-off's:
 
-=================  ==============  ==============  ==============  ==============
-T31 (ns)           Setup, flow     Setup, sign-off Hold, flow      Hold, sign-off
-=================  ==============  ==============  ==============  ==============
-func, slow         +0.416          +0.4156         +0.277          +0.2766
-func, typical      +1.997          +1.9974         +0.175          +0.1752
-func, fast         +2.729          +2.7292         +0.091          +0.0909
-scan, slow         +8.916          +8.9165         +0.277          +0.2766
-scan, typical      +9.186          +9.1862         +0.191          +0.1914
-scan, fast         +9.386          +9.3863         +0.101          +0.1014
-=================  ==============  ==============  ==============  ==============
+=================  ===============  ===============  ===============  ===============
+T31 (ns)           Setup, flow      Setup, sign-off  Hold, flow       Hold, sign-off
+=================  ===============  ===============  ===============  ===============
+func, slow         +0.416           +0.4156          +0.277           +0.2766
+func, typical      +1.997           +1.9974          +0.175           +0.1752
+func, fast         +2.729           +2.7292          +0.091           +0.0909
+scan, slow         +8.916           +8.9165          +0.277           +0.2766
+scan, typical      +9.186           +9.1862          +0.191           +0.1914
+scan, fast         +9.386           +9.3863          +0.101           +0.1014
+=================  ===============  ===============  ===============  ===============
 
 A session like the ECO check's, on the same database and SPEFs, named the
 same worst paths as sign-off's reports: setup at the slow corner from

@@ -210,7 +210,7 @@ specification's uncertainty. Runs are listed in `runs/README.rst`.
 | Lane RTL comparison | every register matches | passed, 4,025 registers, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | spare lane sign-off |
 | Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | spare lane sign-off |
 | Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | spare lane sign-off |
-| Lane release | nothing open | SIGNOFF PASS, 31 passed (L19: 30) | spare lane, `signoff run --release` |
+| Lane release | nothing open | SIGNOFF PASS, 31 passed (L19 in the release 1.1 run: 30) | spare lane, `signoff run --release` |
 | Core clock, top | 8.695 ns | setup WNS +0.413 ns (+0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | spare top sign-off |
 | Spares against release 1.1 | no mode or corner worse by more than 10 ps | at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top (func slow and typ setup) | `make check-eco2-timing`, both spare levels against L19 and E4 of the same run |
 | Spare frozen items | ports, netlist, pins, pin order, outline, placement and clock tree of L19 and E4 | unchanged, with only `spare_*` excepted | spare lane and spare top sign-off `frozen` |

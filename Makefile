@@ -50,6 +50,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/spares.mk
+include flow/eco3.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -1,6 +1,7 @@
 # Spare check test databases
 
 set odb_file $::env(SPARES_ODB)
+set beyond_file $::env(SPARE_BEYOND)
 set out_dir $::env(SPARE_CASES)
 file mkdir $out_dir
 
@@ -11,14 +12,22 @@ if {![regexp {^pds_(lane|top)$} [$block getName] -> level]} {
   error "block [$block getName] is neither pds_lane nor pds_top"
 }
 
-# Write a case and the fault the check must report on it
-proc write_case {name fault} {
-  global out_dir
+# Write a case, its list of cells beyond the bar and the fault the check
+# must report on it. Without a list of its own a case gets the project's.
+proc write_case {name fault {listed ""}} {
+  global out_dir beyond_file
   write_db $out_dir/$name.odb
+  if {$listed eq ""} {
+    file copy -force $beyond_file $out_dir/$name.tsv
+  } else {
+    set out [open $out_dir/$name.tsv w]
+    puts -nonewline $out $listed
+    close $out
+  }
   set out [open $out_dir/$name.expect w]
   puts $out $fault
   close $out
-  puts "spare_cases: wrote $out_dir/$name.odb, expecting \"$fault\""
+  puts "spare_cases: wrote $out_dir/$name.odb and $name.tsv, expecting \"$fault\""
 }
 
 # Find a spare to edit. The spare stage marks every spare dont-touch, which
@@ -53,6 +62,38 @@ $moved connect $signal
 write_case signal_net "spare_${level}_g01_and2/A is on [$signal getName], planned on [$tie_net getName]"
 $moved disconnect
 $moved connect $tie_net
+
+# Pick a logic cell that the project's list does not name
+set in [open $beyond_file]
+set listed_names [lmap line [split [read $in] \n] {lindex [split $line \t] 1}]
+close $in
+set far ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]] || [$inst getName] in $listed_names} continue
+  set far $inst
+  break
+}
+if {$far eq ""} {
+  error "no logic cell to move"
+}
+set far_name [$far getName]
+
+# Move it to the die's lower left corner, far from every group, and back
+set home [$far getLocation]
+set die [$block getDieArea]
+$far setLocation [$die xMin] [$die yMin]
+write_case far_cell "$far_name lies beyond the bar"
+$far setLocation {*}$home
+
+# List it as beyond the bar while it stands at home, and while it goes by
+# another name
+set far_list "$level\t$far_name\tmoved to the die's corner in a test case\n"
+write_case listed_within "listed $far_name is within the bar" $far_list
+$far rename ${far_name}_renamed
+write_case listed_gone "listed $far_name is not in the database" $far_list
+$far rename $far_name
 
 # Remove one cell of the first group
 odb::dbInst_destroy [find_spare spare_${level}_g00_nand2]

@@ -1,15 +1,64 @@
 # Spare cell check
 
+source flow/eco2/grid.tcl
 source flow/eco2/group.tcl
 
 set odb_file [expr {[info exists ::env(SPARES_ODB)] ? $::env(SPARES_ODB) : ""}]
-set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : ""}]
+set beyond_file [expr {[info exists ::env(SPARE_BEYOND)] ? $::env(SPARE_BEYOND) : ""}]
+set stage_script flow/eco2/spares.tcl
 set share_low 1.5
 set share_high 3.0
 set tie_limit 8
 
-if {![string is double -strict $reach] || $reach <= 0} {
-  puts "check-spares: FAIL, SPARE_REACH_UM must give the reach limit in um, found '$reach'"
+# Read the grid of each level from the spare stage. The settings are read
+# from the stage's script and not moved out of it, because the stage's
+# scripts are hashed into the release 1.2 build and an edit would rerun it.
+proc stage_grids {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set command ""
+  foreach line [split $text \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*set\s+grids\s} $command]} {
+      return [lindex $command 2]
+    }
+    set command ""
+  }
+  error "no grid settings"
+}
+
+# Read the cells allowed beyond the bar, as level, cell and reason
+proc read_beyond {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  set listed {}
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    lassign $fields level cell reason
+    if {[llength $fields] != 3 || $level ni {lane top} || $cell eq "" || [string trim $reason] eq ""} {
+      error "line $number is not level, cell and reason separated by tabs"
+    }
+    if {[dict exists $listed $level $cell]} {
+      error "line $number lists $level $cell again"
+    }
+    dict set listed $level $cell $reason
+  }
+  return $listed
+}
+
+if {[catch {stage_grids $stage_script} grids]} {
+  puts "check-spares: FAIL, cannot read the grid from $stage_script: $grids"
+  exit 1
+}
+if {$beyond_file eq "" || [catch {read_beyond $beyond_file} listed]} {
+  set reason [expr {$beyond_file eq "" ? "SPARE_BEYOND is not set" : $listed}]
+  puts "check-spares: FAIL, cannot read the cells listed beyond the bar from '$beyond_file': $reason"
   exit 1
 }
 puts "check-spares: reading $odb_file"
@@ -23,7 +72,18 @@ if {![regexp {^pds_(lane|top)$} [$block getName] -> level]} {
   puts "check-spares: FAIL, block [$block getName] is neither pds_lane nor pds_top"
   exit 1
 }
-puts "check-spares: level $level, reach limit $reach um"
+if {[catch {dict get $grids $level} grid] || ![string is list $grid] || [llength $grid] != 5
+    || [lsearch -not -regexp $grid {^[0-9]+(\.[0-9]+)?$}] >= 0} {
+  puts "check-spares: FAIL, $stage_script gives no grid of five figures for the $level"
+  exit 1
+}
+lassign $grid pitch_x pitch_y origin_x origin_y margin
+if {[dict exists $listed $level]} {
+  set listed [dict get $listed $level]
+} else {
+  set listed {}
+}
+puts "check-spares: level $level, [dict size $listed] cells listed beyond the bar in $beyond_file"
 set faults {}
 
 # Read the group table
@@ -215,8 +275,18 @@ if {$share < $share_low || $share > $share_high} {
   lappend faults [format "share %.2f%% outside %.1f to %.1f%%" $share $share_low $share_high]
 }
 
-# Find the centre of every complete group
+# Find the grid points the stage placed the groups on, in group order
+set points [spare_grid_points $pitch_x $pitch_y $origin_x $origin_y $margin]
+puts [format "check-spares: %d grid points at a pitch of %s x %s um, origin (%s, %s) um, %s um clear of keep-outs" \
+  [llength $points] $pitch_x $pitch_y $origin_x $origin_y $margin]
+if {[llength $points] != [dict size $spares]} {
+  lappend faults "[dict size $spares] groups stand on [llength $points] grid points"
+}
+
+# Find the centre of every complete group and its distance from its point
 set centres {}
+set displacement 0.0
+set displaced ""
 foreach group $complete {
   set left inf
   set bottom inf
@@ -232,13 +302,36 @@ foreach group $complete {
   set x [expr {($left + $right) / 2.0}]
   set y [expr {($bottom + $top) / 2.0}]
   lappend centres [list $group $x $y]
-  puts [format "check-spares: g%s centre (%.2f, %.2f) um, box %.2f x %.2f um" $group \
-    [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}]]
+  set point [lindex $points [scan $group %d]]
+  if {$point eq ""} {
+    lappend faults "g$group has no grid point"
+    continue
+  }
+  lassign $point point_x point_y
+  set distance [expr {(abs($x - $point_x) + abs($y - $point_y)) / $dbu}]
+  if {$distance > $displacement} {
+    set displacement $distance
+    set displaced g$group
+  }
+  puts [format "check-spares: g%s centre (%.2f, %.2f) um, box %.2f x %.2f um, %.2f um from its point (%.2f, %.2f) um" \
+    $group [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {($right - $left) / double($dbu)}] \
+    [expr {($top - $bottom) / double($dbu)}] $distance [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]]
 }
 
+# Derive the bar. A cell in the grid cell of a kept point lies within half
+# the cell's diagonal of it, measured in Manhattan distance like the reach.
+set half_diagonal [expr {($pitch_x + $pitch_y) / 2.0}]
+set bar [expr {$half_diagonal + $displacement}]
+puts [format "check-spares: bar %.2f um, half diagonal %.2f um of the %s x %s um grid cell plus %.2f um, the largest distance of a group from its point (%s)" \
+  $bar $half_diagonal $pitch_x $pitch_y $displacement $displaced]
+
 # Measure the reach from every other standard cell to its nearest group
+set reaches {}
 set farthest -1.0
 set farthest_cell ""
+set farthest_other -1.0
+set farthest_other_cell ""
+set beyond_listed 0
 if {[llength $centres]} {
   foreach inst $logic {
     set box [$inst getBBox]
@@ -253,17 +346,47 @@ if {[llength $centres]} {
         set nearest_group $group
       }
     }
+    set nearest [expr {$nearest / $dbu}]
+    set name [$inst getName]
+    set where [format "%s (%s) at (%.2f, %.2f) um, nearest group g%s" $name \
+      [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $nearest_group]
+    dict set reaches $name [list $nearest $nearest_group]
     if {$nearest > $farthest} {
       set farthest $nearest
-      set farthest_cell [format "%s (%s) at (%.2f, %.2f) um, nearest group g%s" [$inst getName] \
-        [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $nearest_group]
+      set farthest_cell $where
+    }
+    if {[dict exists $listed $name]} {
+      if {$nearest > $bar} {
+        incr beyond_listed
+        puts [format "check-spares: listed beyond the bar, %s %.2f um from g%s, %s" \
+          $name $nearest $nearest_group [dict get $listed $name]]
+      }
+      continue
+    }
+    if {$nearest > $farthest_other} {
+      set farthest_other $nearest
+      set farthest_other_cell $where
+    }
+    if {$nearest > $bar} {
+      lappend faults [format "%s lies beyond the bar, %.2f um from g%s at (%.2f, %.2f) um, and is not listed" \
+        $name $nearest $nearest_group [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
   }
-  set farthest [expr {$farthest / $dbu}]
-  puts [format "check-spares: largest reach %.2f um (limit %s um), %s" $farthest $reach $farthest_cell]
-  if {$farthest > $reach} {
-    lappend faults [format "largest reach %.2f um over the limit of %s um" $farthest $reach]
+
+  # Hold the list to the cells still beyond the bar
+  dict for {name reason} $listed {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend faults "listed $name is not in the database"
+    } elseif {![dict exists $reaches $name]} {
+      lappend faults "listed $name is not one of the other standard cells"
+    } elseif {[lindex [dict get $reaches $name] 0] <= $bar} {
+      lappend faults [format "listed %s is within the bar, %.2f um from g%s" \
+        $name {*}[dict get $reaches $name]]
+    }
   }
+  puts [format "check-spares: largest reach %.2f um, %s" $farthest $farthest_cell]
+  puts [format "check-spares: %d listed cells beyond the bar of %.2f um, largest reach of the other cells %.2f um, %s" \
+    $beyond_listed $bar $farthest_other $farthest_other_cell]
 }
 
 # Report
@@ -278,6 +401,6 @@ if {[llength $faults]} {
   puts "check-spares: FAIL, $level, $count, first: [lindex $faults 0]"
   exit 1
 }
-puts [format "check-spares: PASS, %s: %d complete groups, share %.2f%%, largest reach %.2f um (limit %s um)" \
-  $level [llength $complete] $share $farthest $reach]
+puts [format "check-spares: PASS, %s: %d complete groups, share %.2f%%, bar %.2f um, %d listed cells beyond it, other cells within %.2f um" \
+  $level [llength $complete] $share $bar $beyond_listed $farthest_other]
 exit 0

@@ -523,11 +523,36 @@ logic band where the logic sits at 65 to 95% of the rows, and for 5 of the
 top's. The legalizer then runs with every other cell locked, and the stage
 stops if it moves a spare.
 
-The largest distance from a logic cell to the centre of its nearest group
-is 296 um in the lane and 1,426 um in the top. The top's figure comes from
-the port buffers at the foot of the plain channel between ``u_lane1`` and
-``u_lane2``, which no group may enter. The own check holds the lane to
-300 um and the top to 1,430 um.
+A cell in the grid cell of a kept point lies within half the grid cell's
+diagonal of that point. In Manhattan distance, in which the reach is
+measured, that is half the sum of the two pitches. The cell's nearest group
+is no farther than that plus the distance of the point's group from the
+point. The own check derives each level's bar in this way, from the grid
+settings of ``flow/eco2/spares.tcl``, the points found on the database and
+the centre of each group, and holds the distance from every other standard
+cell to the centre of its nearest group to that bar. A cell beyond the bar
+lies where grid points were dropped, and you must list it by name with its
+reason in ``tests/spares/beyond_reach.tsv``. The check fails on any other
+cell beyond the bar and on a listed cell that is gone or back within it.
+
+=====  =============  ==================  =========  =============  =======================
+Level  Half diagonal  Largest group       Bar        Listed cells   Largest reach of the
+                      offset                                        other cells
+=====  =============  ==================  =========  =============  =======================
+lane   281.10 um      65.88 um (g11)      346.98 um  none           296.22 um
+top    340.00 um      27.33 um (g04)      367.33 um  346, up to     367.32 um (``wire966``)
+                                                     1,425.60 um
+=====  =============  ==================  =========  =============  =======================
+
+The lane's farthest cell is a tie cell of the bank 0 SRAM at (456.00,
+890.19) um. In the top, 304 of the listed cells stand in the top 92 um of
+the band under ``u_lane0``, between x 975 and 1,435 um, where the grid
+points at y 1,620 um fall inside ``u_lane0``. They reach up to 438.12 um
+(``wire12622``). ``output259``, the ``scan_out[15]`` port buffer at the
+west edge under ``u_lane0``, reaches 375.87 um for the same reason. The
+other 41 are the repeaters of the ``stg_*`` inputs at their ports at the
+foot of the plain channel between ``u_lane1`` and ``u_lane2``, where no
+group may stand, and they reach 1,312.86 to 1,425.60 um (``wire13390``).
 
 Lane utilization is held in the band of 51.5% to 52.5% on the placed lane
 plus the lane's spare cells over the same core. The placed lane reads 52.04%

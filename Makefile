@@ -51,6 +51,7 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
+include flow/layers.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -172,20 +172,21 @@ $(TOP_ECO2)/spare_map.tsv: $(TOP_ECO2)/final.odb flow/handoff/spare_map.tcl
 
 # Hand-off of release 1.2: the spare top's GDS, netlists, SPEF and flat
 # timing, the spare lane's views and both spare maps
-.PHONY: handoff
-handoff: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO2)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+.PHONY: handoff-1.2
+handoff-1.2: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO2)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.2 \
 	  HANDOFF_TOP=$(TOP_ECO2) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco2 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco2 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco2 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco2 \
 	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(TOP_ECO2)/spare_map.tsv"
 
-# Releases 1.0 and 1.1 as rebuilt, byte for byte against the release 1.1
-# run's databases and layouts (runs/release_1_1.sha256), and the same check
+# Releases 1.0 to 1.2 as rebuilt, byte for byte against the databases,
+# layouts and lane views of the release 1.1 and 1.2 runs (the digest lists
+# were written by sha256sum in each run's build folder), and the same check
 # seen to fail on a list with one digest changed
 .PHONY: check-rebuilt check-rebuilt-cases
 check-rebuilt:
-	cd $(BUILD_ROOT) && sha256sum --check $(CURDIR)/runs/release_1_1.sha256
+	cd $(BUILD_ROOT) && sha256sum --check $(CURDIR)/runs/release_1_1.sha256 $(CURDIR)/runs/release_1_2.sha256
 
 check-rebuilt-cases:
 	@mkdir -p $(BUILD_ROOT)/rebuilt_cases

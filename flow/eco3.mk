@@ -41,3 +41,68 @@ $(TOP_ECO3)/final.gds: $(TOP_ECO3)/final_gds.sha
 # Sign-off of the repaired top
 signoff-top-eco3: $(TOP_ECO3)/final.gds $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/pds_top_eco3.toml --out $(SIGNOFF_OUT)/pds_top_eco3 -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Own checks of release 1.2 on the repaired top, with release 1.2's lane
+ECO3_CHECK_VARS = LANE_NETLIST=$(LANE_ECO2)/final.v TOP_NETLIST=$(TOP_ECO3)/final.v FLUSH_DIR=$(BUILD_ROOT)/scan_flush_eco3 \
+  RESET_TOP_NETLIST=$(TOP_ECO3)/final.v RESET_LANE_NETLIST=$(LANE_ECO2)/final.v RESET_DIR=$(BUILD_ROOT)/reset-sim_eco3 \
+  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 FLAT_DIR=$(BUILD_ROOT)/flat_eco3 \
+  SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco3 CLOCK_ARRIVAL_DIR=$(BUILD_ROOT)/clock_arrival_eco3 \
+  UTILIZATION_SPARES=$(LANE_ECO2)/final.odb CHANNELS_ODB=$(TOP_ECO3)/final.odb TM2_GDS=$(TOP_ECO3)/final.gds \
+  NOTCH_GDS=$(TOP_ECO3)/final.gds NOTCH_ODB=$(TOP_ECO3)/final.odb \
+  SLEW_LANE_ODB=$(LANE_ECO2)/final.odb SLEW_TOP_ODB=$(TOP_ECO3)/final.odb SLEW_TOP_LIBS=$(LANE_ECO2_VIEWS)/pds_lane_CORNER.lib \
+  IR_LANE_REPORT=$(SIGNOFF_OUT)/pds_lane_eco2/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/pds_top_eco3/report.json \
+  SPARES_TOP_ODB=$(TOP_ECO3)/final.odb
+
+.PHONY: own-checks-eco3
+own-checks-eco3: $(TOP_ECO3)/final.gds
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(ECO3_CHECK_VARS) || failed="$$failed own-checks"; \
+	for target in check-spares scan-flush-spare-cases flat-timing-spare-cases check-eco3-timing check-eco3-timing-cases \
+	  check-eco3-paths check-eco3-layers check-eco3-layers-cases eco3-ratios; do \
+	  echo "make: $$target"; \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) $(ECO3_CHECK_VARS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: own checks of release 1.3 failed:$$failed"; exit 1; fi; \
+	echo "make: own checks of release 1.3 passed"
+
+# Setup and hold of the repaired top against release 1.2 in each mode and
+# corner, within 10 ps, and the same check seen to fail on a worse report
+.PHONY: check-eco3-timing check-eco3-timing-cases
+check-eco3-timing:
+	python3 tests/eco1/timing_against_release.py $(SIGNOFF_OUT)/pds_top_eco2/report.json $(SIGNOFF_OUT)/pds_top_eco3/report.json 0.010
+
+check-eco3-timing-cases:
+	@mkdir -p $(BUILD_ROOT)/eco3_cases
+	python3 tests/cases/worse_timing_report.py $(SIGNOFF_OUT)/pds_top_eco2/report.json $(BUILD_ROOT)/eco3_cases/worse_top_report.json
+	! python3 tests/eco1/timing_against_release.py $(SIGNOFF_OUT)/pds_top_eco2/report.json $(BUILD_ROOT)/eco3_cases/worse_top_report.json 0.010
+	@echo "check-eco3-timing-cases: the check fails the worse top report"
+
+# The worst setup and hold path through each repaired net, before and after,
+# at every mode and corner with each top's sign-off parasitics
+ECO3_PATHS := $(TOP_ECO3)/net_paths
+ECO3_PATH_SESSION := echo "make: paths through the repaired nets, $$0 $$1 $$2"; \
+  CORNER=$$2 MODE=$$1 LANE_VIEWS=$(LANE_ECO2_VIEWS) ODB=$(BUILD_ROOT)/$$3/final.odb \
+  SPEF=$$(ls $(SIGNOFF_OUT)/$$3/parasitics/$${2}_*.spef) NETS=$(TOP_ECO3)/eco/jumpers.tsv OUT=$(ECO3_PATHS)/$$0_$$1_$$2.tsv \
+  openroad -no_init -no_splash -threads 1 -exit flow/eco3/net_paths.tcl > $(ECO3_PATHS)/$$0_$$1_$$2.log 2>&1 \
+  || { tail -n 5 $(ECO3_PATHS)/$$0_$$1_$$2.log; exit 1; }
+
+.PHONY: check-eco3-paths
+check-eco3-paths:
+	@mkdir -p $(ECO3_PATHS)
+	@rm -f $(ECO3_PATHS)/*.tsv
+	for side in before:pds_top_eco2 after:pds_top_eco3; do for mode in func scan; do for corner in slow typ fast; do \
+	  echo $${side%%:*} $$mode $$corner $${side##*:}; done; done; done | xargs -n 4 -P $(THREADS) sh -c '$(ECO3_PATH_SESSION)'
+	python3 flow/eco3/net_paths.py --dir $(ECO3_PATHS) --limit-ns 0.010 --report $(TOP_ECO3)/reports/eco3_paths.rpt
+
+# Hand-off of release 1.3: the repaired top's GDS, netlists, SPEF and flat
+# timing, release 1.2's spare lane views and both spare maps
+$(TOP_ECO3)/spare_map.tsv: $(TOP_ECO3)/final.odb flow/handoff/spare_map.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
+
+.PHONY: handoff
+handoff: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO3)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+	  HANDOFF_TOP=$(TOP_ECO3) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
+	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco3 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
+	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco3 \
+	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(TOP_ECO3)/spare_map.tsv"

@@ -49,15 +49,23 @@ step signoff-lane signoff-lane THREADS="$side" &
 # lane's own sign-off has run, so each top waits for its lane's.
 step top top-gds THREADS="$threads" && { after signoff-lane; step signoff-top signoff-top THREADS="$side"; } &
 after top && step eco1 eco1 THREADS="$threads" &&
-  { step rebuilt check-rebuilt check-rebuilt-cases; after signoff-lane; step signoff-eco1 signoff-eco1 THREADS="$side"; } &
-after eco1 && after eco2-lane && step eco2-top eco2-top THREADS="$threads" &&
-  { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$threads"; }
+  { after signoff-lane; step signoff-eco1 signoff-eco1 THREADS="$side"; } &
+
+# The spares in the top, then release 1.3's jumpers beside release 1.2's
+# sign-off. The rebuilt releases are compared once release 1.2 is built.
+after eco1 && after eco2-lane && step eco2-top eco2-top THREADS="$threads" && {
+  step rebuilt check-rebuilt check-rebuilt-cases &
+  { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$threads"; } &
+  { step eco3 eco3 THREADS="$side" && { after signoff-lane-eco2; step signoff-top-eco3 signoff-top-eco3 THREADS="$side"; }; }
+  wait
+}
 wait
 
 # Own checks of each release, which fail themselves on a missing input
 step own-checks own-checks THREADS="$side" &
 step own-checks-eco1 own-checks-eco1 THREADS="$side" &
-step own-checks-eco2 own-checks-eco2 THREADS="$side"
+step own-checks-eco2 own-checks-eco2 THREADS="$side" &
+step own-checks-eco3 own-checks-eco3 THREADS="$side"
 wait
 
 failed=$(cd "$logs" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')

@@ -30,6 +30,10 @@ run_step jumpers "${openroad_cmd[@]}" flow/eco3/jumpers.tcl
 run_step drc "${openroad_cmd[@]}" -threads "$threads" flow/eco3/drc.tcl
 run_step final "${openroad_cmd[@]}" flow/eco3/final.tcl
 
+# Each jumper's window, for the layer comparison of the two GDS
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { print "net", "x1_um", "y1_um", "x2_um", "y2_um"; next } { print $1, $5, $6, $7, $8 }' \
+  "$build/eco/jumpers.tsv" > "$build/reports/eco3_jumpers.tsv"
+
 # The nets whose wires differ from the release must be the edited ones
 python3 flow/eco2/rerouted.py "$start/final.def" "$build/final.def" "$build/reports/eco3_rerouted.rpt"
 sed -n 's/^  //p' "$build/reports/eco3_rerouted.rpt" | sort > "$build/eco/changed_nets.txt"

@@ -2,6 +2,7 @@
 
 source flow/eco2/grid.tcl
 source flow/eco2/group.tcl
+source tests/spares/reach.tcl
 
 set odb_file [expr {[info exists ::env(SPARES_ODB)] ? $::env(SPARES_ODB) : ""}]
 set beyond_file [expr {[info exists ::env(SPARE_BEYOND)] ? $::env(SPARE_BEYOND) : ""}]
@@ -9,25 +10,6 @@ set stage_script flow/eco2/spares.tcl
 set share_low 1.5
 set share_high 3.0
 set tie_limit 8
-
-# Read the grid of each level from the spare stage. The settings are read
-# from the stage's script and not moved out of it, because the stage's
-# scripts are hashed into the release 1.2 build and an edit would rerun it.
-proc stage_grids {path} {
-  set in [open $path]
-  set text [read $in]
-  close $in
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*set\s+grids\s} $command]} {
-      return [lindex $command 2]
-    }
-    set command ""
-  }
-  error "no grid settings"
-}
 
 # Read the cells allowed beyond the bar, as level, cell and reason
 proc read_beyond {path} {
@@ -72,9 +54,8 @@ if {![regexp {^pds_(lane|top)$} [$block getName] -> level]} {
   puts "check-spares: FAIL, block [$block getName] is neither pds_lane nor pds_top"
   exit 1
 }
-if {[catch {dict get $grids $level} grid] || ![string is list $grid] || [llength $grid] != 5
-    || [lsearch -not -regexp $grid {^[0-9]+(\.[0-9]+)?$}] >= 0} {
-  puts "check-spares: FAIL, $stage_script gives no grid of five figures for the $level"
+if {[catch {spare_level_grid $grids $level} grid]} {
+  puts "check-spares: FAIL, $stage_script $grid"
   exit 1
 }
 lassign $grid pitch_x pitch_y origin_x origin_y margin
@@ -87,44 +68,16 @@ puts "check-spares: level $level, [dict size $listed] cells listed beyond the ba
 set faults {}
 
 # Read the group table
-set planned {}
-foreach cell $spare_cells {
-  lassign $cell row name master tie
-  dict set planned $name [list $master $tie]
-}
+set planned [spare_planned]
 puts "check-spares: a group holds [dict size $planned] cells"
 
 # Sort the standard cells into spares, logic and fill
-set spares {}
-set logic {}
-set fill 0
-set blocks 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    incr fill
-    continue
-  }
-  if {![$master isCore]} {
-    incr blocks
-    continue
-  }
-  set name [$inst getName]
-  if {[regexp {^spare_(.*)_g(\d\d)_(.*)$} $name -> spare_level group cell]} {
-    if {$spare_level ne $level} {
-      lappend faults "$name is named for another level"
-      continue
-    }
-    dict set spares $group $cell $inst
-  } elseif {[string match spare_* $name]} {
-    lappend faults "$name does not follow spare_${level}_g<NN>_<cell>"
-  } else {
-    lappend logic $inst
-  }
-  if {![$inst isPlaced]} {
-    lappend faults "$name is not placed"
-  }
-}
+set sorted [spare_sort_cells $block $level]
+set spares [dict get $sorted spares]
+set logic [dict get $sorted logic]
+set fill [dict get $sorted fill]
+set blocks [dict get $sorted blocks]
+lappend faults {*}[dict get $sorted faults]
 set spare_count 0
 dict for {group cells} $spares {
   incr spare_count [dict size $cells]
@@ -133,29 +86,8 @@ puts [format "check-spares: %d spare cells, %d other standard cells, %d fill cel
   $spare_count [llength $logic] $fill $blocks]
 
 # Check every group against the table
-set complete {}
-foreach group [lsort [dict keys $spares]] {
-  set cells [dict get $spares $group]
-  set whole 1
-  dict for {name plan} $planned {
-    if {![dict exists $cells $name]} {
-      lappend faults "g$group lacks $name"
-      set whole 0
-    } elseif {[[[dict get $cells $name] getMaster] getName] ne [lindex $plan 0]} {
-      lappend faults "g$group $name is a [[[dict get $cells $name] getMaster] getName], planned [lindex $plan 0]"
-      set whole 0
-    }
-  }
-  dict for {name inst} $cells {
-    if {![dict exists $planned $name]} {
-      lappend faults "g$group holds [$inst getName], which the table does not list"
-      set whole 0
-    }
-  }
-  if {$whole} {
-    lappend complete $group
-  }
-}
+lassign [spare_complete_groups $spares $planned] complete group_faults
+lappend faults {*}$group_faults
 puts "check-spares: [dict size $spares] groups, [llength $complete] complete"
 if {[llength $complete] == 0} {
   lappend faults "no complete group"
@@ -283,74 +215,39 @@ if {[llength $points] != [dict size $spares]} {
   lappend faults "[dict size $spares] groups stand on [llength $points] grid points"
 }
 
-# Find the centre of every complete group and its distance from its point
-set centres {}
-set displacement 0.0
-set displaced ""
-foreach group $complete {
-  set left inf
-  set bottom inf
-  set right -inf
-  set top -inf
-  dict for {name inst} [dict get $spares $group] {
-    set box [$inst getBBox]
-    set left [expr {min($left, [$box xMin])}]
-    set bottom [expr {min($bottom, [$box yMin])}]
-    set right [expr {max($right, [$box xMax])}]
-    set top [expr {max($top, [$box yMax])}]
-  }
-  set x [expr {($left + $right) / 2.0}]
-  set y [expr {($bottom + $top) / 2.0}]
-  lappend centres [list $group $x $y]
-  set point [lindex $points [scan $group %d]]
-  if {$point eq ""} {
+# Measure the centre of every complete group, its distance from its point,
+# the bar and the reach of every other standard cell
+set measure [spare_reach $spares $complete $logic $points $pitch_x $pitch_y]
+foreach placed [dict get $measure groups] {
+  lassign $placed group x y width height distance point_x point_y
+  if {$distance eq ""} {
     lappend faults "g$group has no grid point"
     continue
   }
-  lassign $point point_x point_y
-  set distance [expr {(abs($x - $point_x) + abs($y - $point_y)) / $dbu}]
-  if {$distance > $displacement} {
-    set displacement $distance
-    set displaced g$group
-  }
   puts [format "check-spares: g%s centre (%.2f, %.2f) um, box %.2f x %.2f um, %.2f um from its point (%.2f, %.2f) um" \
-    $group [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {($right - $left) / double($dbu)}] \
-    [expr {($top - $bottom) / double($dbu)}] $distance [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]]
+    $group [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$width / double($dbu)}] \
+    [expr {$height / double($dbu)}] $distance [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]]
 }
 
-# Derive the bar. A cell in the grid cell of a kept point lies within half
+# Report the bar. A cell in the grid cell of a kept point lies within half
 # the cell's diagonal of it, measured in Manhattan distance like the reach.
-set half_diagonal [expr {($pitch_x + $pitch_y) / 2.0}]
-set bar [expr {$half_diagonal + $displacement}]
+set bar [dict get $measure bar]
 puts [format "check-spares: bar %.2f um, half diagonal %.2f um of the %s x %s um grid cell plus %.2f um, the largest distance of a group from its point (%s)" \
-  $bar $half_diagonal $pitch_x $pitch_y $displacement $displaced]
+  $bar [dict get $measure half_diagonal] $pitch_x $pitch_y [dict get $measure displacement] [dict get $measure displaced]]
 
-# Measure the reach from every other standard cell to its nearest group
-set reaches {}
+# Hold every other standard cell to the bar
+set reaches [dict get $measure reaches]
 set farthest -1.0
 set farthest_cell ""
 set farthest_other -1.0
 set farthest_other_cell ""
 set beyond_listed 0
-if {[llength $centres]} {
+if {[llength $complete]} {
   foreach inst $logic {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set nearest inf
-    foreach centre $centres {
-      lassign $centre group centre_x centre_y
-      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set nearest_group $group
-      }
-    }
-    set nearest [expr {$nearest / $dbu}]
     set name [$inst getName]
+    lassign [dict get $reaches $name] nearest nearest_group x y
     set where [format "%s (%s) at (%.2f, %.2f) um, nearest group g%s" $name \
       [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] $nearest_group]
-    dict set reaches $name [list $nearest $nearest_group]
     if {$nearest > $farthest} {
       set farthest $nearest
       set farthest_cell $where
@@ -381,7 +278,7 @@ if {[llength $centres]} {
       lappend faults "listed $name is not one of the other standard cells"
     } elseif {[lindex [dict get $reaches $name] 0] <= $bar} {
       lappend faults [format "listed %s is within the bar, %.2f um from g%s" \
-        $name {*}[dict get $reaches $name]]
+        $name {*}[lrange [dict get $reaches $name] 0 1]]
     }
   }
   puts [format "check-spares: largest reach %.2f um, %s" $farthest $farthest_cell]

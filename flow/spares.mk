@@ -1,6 +1,6 @@
 # Spare cells of release 1.2
 
-.PHONY: check-spares check-spares-cases
+.PHONY: check-spares check-spares-cases spares-beyond-list
 
 SPARES := tests/spares
 SPARES_LANE_ODB ?= $(BUILD_ROOT)/pds_lane_eco2/final.odb
@@ -8,6 +8,7 @@ SPARES_TOP_ODB ?= $(BUILD_ROOT)/pds_top_eco2/final.odb
 SPARES_BEYOND ?= $(SPARES)/beyond_reach.tsv
 SPARES_CASES ?= $(BUILD_ROOT)/spare_cases
 SPARE_CASE_NAMES := missing_cell signal_net far_cell listed_within listed_gone
+SPARE_LIST_CASE_NAMES := far_cell foot_cell
 
 # The reach bars are derived from each level's grid, so the limits that used
 # to be given here are refused rather than ignored
@@ -28,11 +29,26 @@ check-spares:
 	if [ -n "$$failed" ]; then echo "check-spares: FAIL on$$failed"; exit 1; fi; \
 	echo "check-spares: PASS on both levels"
 
-# Write the bad lane databases and lists, which the check must fail with the
-# fault each was made with, and pass the lane it started from
+# Rewrite the list of cells beyond the bar from both levels. The list is
+# built beside the old one and replaces it only when both levels pass.
+spares-beyond-list:
+	@rm -f $(SPARES_BEYOND).new
+	@for level in lane top; do \
+	  if [ $$level = lane ]; then odb=$(SPARES_LANE_ODB); else odb=$(SPARES_TOP_ODB); fi; \
+	  echo "spares-beyond-list: $$level, $$odb"; \
+	  SPARES_ODB=$$odb SPARE_BEYOND_OUT=$(SPARES_BEYOND).new $(OPENROAD) $(SPARES)/list_beyond.tcl \
+	    || { rm -f $(SPARES_BEYOND).new; echo "spares-beyond-list: FAIL on $$level, $(SPARES_BEYOND) kept"; exit 1; }; \
+	done
+	@mv $(SPARES_BEYOND).new $(SPARES_BEYOND)
+	@echo "spares-beyond-list: wrote $(SPARES_BEYOND), $$(grep -vc '^#' $(SPARES_BEYOND)) cells"
+
+# Write the bad databases and lists. The check must fail the lane cases and
+# pass the lane they started from, and the list's generator must refuse the
+# cells moved beyond the bar and rewrite the project's list unchanged.
 check-spares-cases:
 	$(spares_no_limits)
 	SPARES_ODB=$(SPARES_LANE_ODB) SPARE_BEYOND=$(SPARES_BEYOND) SPARE_CASES=$(SPARES_CASES) $(OPENROAD) tests/cases/spare_cases.tcl
+	SPARES_ODB=$(SPARES_TOP_ODB) SPARE_BEYOND=$(SPARES_BEYOND) SPARE_CASES=$(SPARES_CASES) $(OPENROAD) tests/cases/spare_cases.tcl
 	@failed=""; \
 	for case in $(SPARE_CASE_NAMES); do \
 	  expected=$$(cat $(SPARES_CASES)/$$case.expect); \
@@ -45,9 +61,28 @@ check-spares-cases:
 	  if [ $$status -eq 0 ] || ! grep -qF "check-spares: $$expected" $(SPARES_CASES)/$$case.log; then \
 	    failed="$$failed $$case"; echo "check-spares-cases: $$case.odb was not failed for its fault"; fi; \
 	done; \
+	for case in $(SPARE_LIST_CASE_NAMES); do \
+	  expected=$$(cat $(SPARES_CASES)/$$case.list.expect); \
+	  echo "check-spares-cases: list_beyond.tcl must refuse $$case.odb with \"$$expected\""; \
+	  rm -f $(SPARES_CASES)/$$case.list.tsv; \
+	  SPARES_ODB=$(SPARES_CASES)/$$case.odb SPARE_BEYOND_OUT=$(SPARES_CASES)/$$case.list.tsv \
+	    $(OPENROAD) $(SPARES)/list_beyond.tcl > $(SPARES_CASES)/$$case.list.log 2>&1; \
+	  status=$$?; \
+	  grep -F "list-beyond: $$expected" $(SPARES_CASES)/$$case.list.log; \
+	  grep '^list-beyond: FAIL' $(SPARES_CASES)/$$case.list.log; \
+	  if [ $$status -eq 0 ] || ! grep -qF "list-beyond: $$expected" $(SPARES_CASES)/$$case.list.log \
+	      || [ -e $(SPARES_CASES)/$$case.list.tsv ]; then \
+	    failed="$$failed $$case.list"; echo "check-spares-cases: list_beyond.tcl did not refuse $$case.odb for its cell"; fi; \
+	done; \
 	echo "check-spares-cases: $(SPARES_LANE_ODB) must pass"; \
 	SPARES_ODB=$(SPARES_LANE_ODB) SPARE_BEYOND=$(SPARES_BEYOND) \
 	  $(OPENROAD) $(SPARES)/check_spares.tcl > $(SPARES_CASES)/original.log 2>&1 || failed="$$failed original"; \
 	grep -E '^check-spares: (PASS|FAIL)' $(SPARES_CASES)/original.log; \
+	echo "check-spares-cases: list_beyond.tcl must rewrite $(SPARES_BEYOND) unchanged"; \
+	$(MAKE) --no-print-directory spares-beyond-list SPARES_BEYOND=$(SPARES_CASES)/beyond_reach.tsv \
+	  > $(SPARES_CASES)/beyond_reach.log 2>&1 || failed="$$failed rewrite"; \
+	grep -E '^(list-beyond|spares-beyond-list): (PASS|FAIL)' $(SPARES_CASES)/beyond_reach.log; \
+	if ! cmp $(SPARES_CASES)/beyond_reach.tsv $(SPARES_BEYOND); then \
+	  failed="$$failed unchanged"; diff $(SPARES_BEYOND) $(SPARES_CASES)/beyond_reach.tsv | head -20; fi; \
 	if [ -n "$$failed" ]; then echo "check-spares-cases: FAIL on$$failed, logs in $(SPARES_CASES)"; exit 1; fi; \
-	echo "check-spares-cases: the check fails every bad case and passes the good lane"
+	echo "check-spares-cases: the check fails every bad case and passes the good lane, the list's generator refuses every moved cell and rewrites the list unchanged"

@@ -30,6 +30,61 @@ proc write_case {name fault {listed ""}} {
   puts "spare_cases: wrote $out_dir/$name.odb and $name.tsv, expecting \"$fault\""
 }
 
+# Write the fault the list's generator must refuse a case with
+proc write_list_case {name fault} {
+  global out_dir
+  if {![file exists $out_dir/$name.odb]} {
+    write_db $out_dir/$name.odb
+  }
+  set out [open $out_dir/$name.list.expect w]
+  puts $out $fault
+  close $out
+  puts "spare_cases: $out_dir/$name.odb must be refused by the list's generator with \"$fault\""
+}
+
+# Read the listed cells as level, name and reason
+set in [open $beyond_file]
+set listed_lines {}
+foreach line [split [read $in] \n] {
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend listed_lines [split $line \t]
+  }
+}
+close $in
+set listed_names [lmap line $listed_lines {lindex $line 1}]
+
+# Pick a logic cell that the project's list does not name
+proc pick_logic {block listed_names} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]] || [$inst getName] in $listed_names} continue
+    return $inst
+  }
+  error "no logic cell to move"
+}
+
+# Move a logic cell of the top onto the first listed repeater at the foot
+# of the plain channel. It stands as far from the groups as the repeater,
+# but it is not on the channel inputs, so no rule explains it there.
+if {$level eq "top"} {
+  set foot_cell [pick_logic $block $listed_names]
+  set repeater NULL
+  foreach line $listed_lines {
+    lassign $line line_level name reason
+    if {$line_level eq "top" && [string match "repeater of *" $reason]} {
+      set repeater [$block findInst $name]
+      break
+    }
+  }
+  if {$repeater eq "NULL"} {
+    error "the list names no repeater of the top that is in the database"
+  }
+  $foot_cell setLocation {*}[$repeater getLocation]
+  write_list_case foot_cell "[$foot_cell getName] lies beyond the bar and no rule explains it"
+  exit
+}
+
 # Find a spare to edit. The spare stage marks every spare dont-touch, which
 # blocks any change to its pins, so the mark is cleared here.
 proc find_spare {name} {
@@ -64,20 +119,7 @@ $moved disconnect
 $moved connect $tie_net
 
 # Pick a logic cell that the project's list does not name
-set in [open $beyond_file]
-set listed_names [lmap line [split [read $in] \n] {lindex [split $line \t] 1}]
-close $in
-set far ""
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [string match sg13g2_tie* [$master getName]]} continue
-  if {[string match spare_* [$inst getName]] || [$inst getName] in $listed_names} continue
-  set far $inst
-  break
-}
-if {$far eq ""} {
-  error "no logic cell to move"
-}
+set far [pick_logic $block $listed_names]
 set far_name [$far getName]
 
 # Move it to the die's lower left corner, far from every group, and back
@@ -85,6 +127,7 @@ set home [$far getLocation]
 set die [$block getDieArea]
 $far setLocation [$die xMin] [$die yMin]
 write_case far_cell "$far_name lies beyond the bar"
+write_list_case far_cell "$far_name lies beyond the bar and no rule explains it"
 $far setLocation {*}$home
 
 # List it as beyond the bar while it stands at home, and while it goes by

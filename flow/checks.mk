@@ -97,16 +97,21 @@ ANTENNA_TOP_ODB ?= $(CHANNELS_ODB)
 ANTENNA_LANE_ODB ?= $(SLEW_LANE_ODB)
 ANTENNA_DIR ?= $(dir $(ANTENNA_GDS))antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+# The stricter deck's edits, and the test that a written deck took them
+ANTENNA_STRICT_SED = -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|"
+antenna_strict_edited = grep -q "put('has_diode', 0)" $(1) && grep -q '{ "d" => diode, var =>' $(1) && \
+  grep -q 'area(d) > 0.16 ? 0 : area(\#{var})' $(1) && grep -q "^script_dir = '" $(1)
+
 .PHONY: check-antenna-strict check-antenna-strict-lane check-antenna-strict-cases
 check-antenna-strict:
 	@test -r $(ANTENNA_DECKS)/antenna.drc || { echo "check-antenna-strict: FAIL, no $(ANTENNA_DECKS)/antenna.drc"; exit 1; }
 	@test -r $(ANTENNA_GDS) || { echo "check-antenna-strict: FAIL, no $(ANTENNA_GDS)"; exit 1; }
 	@mkdir -p $(ANTENNA_DIR)
 	@rm -f $(ANTENNA_DIR)/strict.drc $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/over.tsv $(ANTENNA_DIR)/named.tsv
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc && \
-	  grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc && grep -q "^script_dir = '" $(ANTENNA_DIR)/strict.drc || \
+	sed $(ANTENNA_STRICT_SED) $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@$(call antenna_strict_edited,$(ANTENNA_DIR)/strict.drc) || \
 	  { echo "check-antenna-strict: FAIL, the kit's deck no longer takes the edit"; exit 1; }
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOPCELL) \
 	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(THREADS) -rd log=$(abspath $(ANTENNA_DIR))/antenna.log \

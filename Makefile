@@ -52,6 +52,7 @@ include flow/eco2.mk
 include flow/spares.mk
 include flow/eco3.mk
 include flow/layers.mk
+include flow/ratios.mk
 
 # Checks run on every landing
 .PHONY: ci

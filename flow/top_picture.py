@@ -1,5 +1,6 @@
 # Top picture with lanes, channels, notch and marked cells
 
+import math
 import os
 import re
 import pya
@@ -12,6 +13,7 @@ width = int(width)
 height = int(height)
 mark_file = globals().get("mark_file", "")
 mark_prefix = globals().get("mark_prefix", "")
+mark_windows = globals().get("mark_windows", "")
 
 
 # Walk DEF statements
@@ -87,6 +89,25 @@ def plain(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+# Collect a DEF net's wire segments
+
+def wires(text):
+    segments = []
+    for piece in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\s|\sNEW\s", text)[1:]:
+        piece = piece.split(" + ")[0]
+        words = piece.split()
+        if not words or "RECT" in words or "VIRTUAL" in words:
+            continue
+        path = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", piece):
+            last = path[-1] if path else None
+            path.append(pya.Point(last.x if x == "*" else int(x),
+                                  last.y if y == "*" else int(y)))
+        for start, end in zip(path, path[1:]):
+            segments.append((words[0], start, end))
+    return segments
+
+
 # Match a placed lane
 lane_entry = re.compile(
     r"^-\s+(u_lane\d+)\s+(\S+)\s.*?\+\s*(?:PLACED|FIXED|COVER)\s*"
@@ -107,6 +128,44 @@ if mark_file:
         raise RuntimeError("picture: no instance names in " + mark_file)
     print("picture: %d instances to mark" % len(marks))
 
+# Read the windows to mark
+windows = []
+if mark_windows:
+    if mark_file or mark_prefix:
+        raise RuntimeError("picture: mark_windows puts its inset in the notch "
+                           "and cannot go with mark_file or mark_prefix")
+    print("picture: reading", mark_windows)
+    header = ["net", "x1_um", "y1_um", "x2_um", "y2_um"]
+    with open(mark_windows) as handle:
+        lines = list(enumerate(handle, 1))
+    if not lines or lines[0][1].split() != header:
+        raise RuntimeError("picture: %s does not begin with the header %s"
+                           % (mark_windows, " ".join(header)))
+    for number, line in lines[1:]:
+        row = line.split()
+        if not row:
+            continue
+        try:
+            if len(row) != 5:
+                raise ValueError
+            corners = [float(value) for value in row[1:]]
+            if not all(math.isfinite(value) for value in corners):
+                raise ValueError
+        except ValueError:
+            raise RuntimeError("picture: %s line %d is not a net and four "
+                               "numbers: %s" % (mark_windows, number,
+                                                line.strip()))
+        x1, y1, x2, y2 = corners
+        if not (x1 < x2 and y1 < y2):
+            raise RuntimeError("picture: %s line %d has no area: %s"
+                               % (mark_windows, number, line.strip()))
+        windows.append((plain(row[0]), corners))
+    if not windows:
+        raise RuntimeError("picture: no windows in " + mark_windows)
+    print("picture: %d windows to mark" % len(windows))
+window_nets = set(net for net, _ in windows)
+wiring = {}
+
 # Read units, die, lanes, blockages
 print("picture: reading", def_file)
 units = None
@@ -118,7 +177,8 @@ marked = []
 others = []
 prefixed = set()
 spares = []
-for section, text in statements(def_file, ("COMPONENTS", "BLOCKAGES")):
+sections = ("COMPONENTS", "BLOCKAGES") + (("NETS",) if windows else ())
+for section, text in statements(def_file, sections):
     if section is None and text.startswith("UNITS"):
         units = int(text.split()[3])
     elif section is None and text.startswith("DIEAREA"):
@@ -153,6 +213,10 @@ for section, text in statements(def_file, ("COMPONENTS", "BLOCKAGES")):
         for corners in re.findall(r"RECT\s*(\([^)]*\)\s*\([^)]*\))", text):
             box = pya.Box(*points(corners))
             blockages.setdefault(box, set()).add(layer)
+    elif section == "NETS":
+        name = plain(text.split(None, 2)[1])
+        if name in window_nets:
+            wiring[name] = wires(text)
 
 if units is None or len(die) < 2:
     raise RuntimeError("picture: no DIEAREA in " + def_file)
@@ -581,6 +645,187 @@ if groups:
     label(title, centre)
     overlay("legend frame", 0xe6007e, 0xe6007e, 1, 2).insert(tags[-1])
     clear += pya.Region(tag)
+
+# Mark the windows, ringed in clusters, with the densest one in an inset
+if windows:
+    pixel = per_pixel * units
+    inner = die_box.enlarged(margin - round(pixel), margin - round(pixel))
+    mark = round(3 * pixel)
+    smallest = round(20 * pixel)
+    jumpers = []
+    for net, corners in windows:
+        box = pya.Box(*[round(value * units) for value in corners])
+        if not (pya.Region(box) - die_region).is_empty():
+            raise RuntimeError("picture: window of %s at %s um lies outside "
+                               "the die" % (net, box.to_dtype(micron)))
+        if net not in wiring:
+            raise RuntimeError("picture: %s of %s is not a net in %s"
+                               % (net, mark_windows, def_file))
+        pieces = [pya.Box(start, end) for layer, start, end in wiring[net]
+                  if layer == "Metal5" and box.contains(start)
+                  and box.contains(end)]
+        runs = [pya.Box(start, end) for layer, start, end in wiring[net]
+                if layer == "Metal4" and start.x == end.x
+                and pya.Box(start, end).touches(box)]
+        if not pieces:
+            raise RuntimeError("picture: %s has no Metal5 piece inside its "
+                               "window at %s um" % (net, box.to_dtype(micron)))
+        jumpers.append((net, box, pieces, runs))
+        print("picture: %s window %s um, %d Metal4 and %d Metal5 wires"
+              % (net, box.to_dtype(micron), len(runs), len(pieces)))
+
+    # Ring each cluster, and merge clusters until no two rings come close
+    def cluster_ring(members):
+        ring = at_least(pya.Region([jumpers[index][1] for index in members])
+                        .bbox().enlarged(mark, mark), smallest, smallest)
+        return ring.moved(max(0, inner.left - ring.left)
+                          - max(0, ring.right - inner.right),
+                          max(0, inner.bottom - ring.bottom)
+                          - max(0, ring.top - inner.top))
+
+    clusters = [[index] for index in range(len(jumpers))]
+    gap = round(4 * pixel)
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(clusters)):
+            for second in range(first + 1, len(clusters)):
+                if (cluster_ring(clusters[first]).enlarged(gap, gap)
+                        .overlaps(cluster_ring(clusters[second]))):
+                    clusters[first] += clusters.pop(second)
+                    merged = True
+                    break
+            if merged:
+                break
+    clusters.sort(key=lambda members: cluster_ring(members).left)
+    window_rings = [cluster_ring(members) for members in clusters]
+    rings += window_rings
+    thick = round(2 * pixel)
+    jumper_cells = pya.Region()
+    jumper_lines = pya.Region()
+    for members, ring in zip(clusters, window_rings):
+        for index in members:
+            jumper_cells.insert(at_least(jumpers[index][1], mark, mark))
+        jumper_lines += pya.Region(ring) - pya.Region(ring.enlarged(-thick,
+                                                                    -thick))
+        print("picture: cluster of %d windows, ring %s"
+              % (len(members), ring.to_dtype(micron)))
+    put(overlay("jumpers", 0xff1493, 0xff1493, 0, 0), jumper_cells)
+
+    # Fit the title across the notch and the inset below or above it
+    densest = max(range(len(clusters)), key=lambda index: (
+        len(clusters[index]), -window_rings[index].area()))
+    ring = window_rings[densest]
+    cluster = pya.Region([jumpers[index][1]
+                          for index in clusters[densest]]).bbox()
+    title = "antenna jumpers (%d)" % len(jumpers)
+    title_across = round((len(title) + 1) * cell_width * units)
+    title_up = round(1.2 * cell_height * units)
+    pad = title_up // 3
+    border = round(6 * pixel)
+    if notch_region.is_empty():
+        raise RuntimeError("picture: no notch for the inset of the windows")
+    room = max(boxes_inside(notch_region), key=lambda box: box.area())
+    widest = min(round(0.3 * width * pixel), room.width() - 2 * pad)
+    inset_up = room.height() - 3 * pad - title_up
+    if (room.width() < title_across + 2 * pad
+            or inset_up < round(0.2 * height * pixel)):
+        raise RuntimeError("picture: the notch %s um is too small for the "
+                           "inset and its title" % room.to_dtype(micron))
+
+    # Zoom the densest cluster as far as the inset's height allows, and
+    # narrow the inset to the cluster
+    scale = min((widest - 2 * border) / cluster.width(),
+                (inset_up - 2 * border) / cluster.height())
+    inset_across = min(widest, round(cluster.width() * scale) + 2 * border)
+    centre = ring.center()
+    low = abs(centre.y - room.bottom) <= abs(centre.y - room.top)
+    left = min(max(centre.x - inset_across // 2, room.left + pad),
+               room.right - pad - inset_across)
+    bottom = room.bottom + pad if low else room.top - pad - inset_up
+    inset = pya.Box(left, bottom, left + inset_across, bottom + inset_up)
+    if abs(centre.x - room.right) < abs(centre.x - room.left):
+        title_x = room.right - pad - title_across // 2
+    else:
+        title_x = room.left + pad + title_across // 2
+    title_y = (room.top - pad - title_up // 2 if low
+               else room.bottom + pad + title_up // 2)
+    title_centre = pya.Point(title_x, title_y)
+    clear += pya.Region(inset.enlarged(pad, pad))
+    clear += pya.Region(pya.Box(title_centre, title_centre).enlarged(
+        title_across // 2 + pad, title_up // 2 + pad))
+    half = pya.Vector(round(inset.width() / scale / 2),
+                      round(inset.height() / scale / 2))
+    window = pya.Box(cluster.center() - half, cluster.center() + half)
+    zoom = pya.ICplxTrans(scale, 0, False,
+                          inset.left - window.left * scale,
+                          inset.bottom - window.bottom * scale)
+    print("picture: jumper inset %s um, title at %s"
+          % (inset.to_dtype(micron), title_centre.to_dtype(micron)))
+    print("picture: inset of %.1f x %.1f um at %.1fx, %d windows"
+          % (window.width() * micron, window.height() * micron, scale,
+             len(clusters[densest])))
+    view_region = pya.Region(window)
+    put(overlay("inset back", 0xffffff, 0xffffff, 0, 0), pya.Region(inset))
+    put(overlay("inset lanes", 0xcfe0f5, 0xcfe0f5, 0, 0),
+        (lane_region & view_region).transformed(zoom))
+    edge_lines = overlay("inset lane edge", 0x1f4e9c, 0x1f4e9c, 1, 2)
+    for edge in (lane_region.edges() & view_region).transformed(zoom).each():
+        edge_lines.insert(edge.to_dtype(micron))
+
+    # Draw every window's Metal4 run and Metal5 piece, grown to be seen
+    inset_runs = pya.Region()
+    inset_marks = pya.Region()
+    inset_pieces = pya.Region()
+    for net, box, pieces, runs in jumpers:
+        if not box.overlaps(window):
+            continue
+        for run in runs:
+            for part in (pya.Region(run.enlarged(1, 0)) & view_region).each():
+                inset_runs.insert(at_least(part.bbox().transformed(zoom),
+                                           round(pixel), 0))
+        inset_marks.insert(at_least(box.transformed(zoom), round(3 * pixel),
+                                    round(11 * pixel)))
+        for piece in pieces:
+            inset_pieces.insert(at_least(piece.transformed(zoom),
+                                         round(pixel), round(5 * pixel)))
+    put(overlay("inset Metal4 runs", 0x9c6500, 0x9c6500, 0, 0), inset_runs)
+    put(overlay("inset jumpers", 0xe6007e, 0xe6007e, 0, 0), inset_marks)
+    put(overlay("inset Metal5 pieces", 0x1a1a1a, 0x1a1a1a, 0, 0),
+        inset_pieces)
+
+    # Frame the inset and lead to it from its ring
+    line = round(2 * pixel)
+    jumper_lines += pya.Region(inset.enlarged(line, line)) - pya.Region(inset)
+    path = pya.Path(leader(ring, inset), line)
+    jumper_lines += pya.Region(path.polygon())
+    clear += pya.Region(path.polygon()).sized(pad)
+    put(overlay("jumper rings", 0xe6007e, 0xe6007e, 0, 0), jumper_lines)
+    label(title, title_centre)
+
+    # Put each ring's count beside it, clear of other rings and labels
+    for members, ring in zip(clusters, window_rings):
+        text = str(len(members))
+        half = pya.Vector(round((len(text) + 1) * cell_width * units / 2),
+                          round(0.6 * cell_height * units))
+        across = ring.width() // 2 + half.x + gap
+        up = ring.height() // 2 + half.y + gap
+        centre = ring.center()
+        for spot in (centre - pya.Vector(0, up), centre + pya.Vector(0, up),
+                     centre + pya.Vector(across, 0),
+                     centre - pya.Vector(across, 0)):
+            tag = pya.Box(spot - half, spot + half)
+            if (inner.contains(tag.p1) and inner.contains(tag.p2)
+                    and not any(tag.overlaps(other) for other in rings)
+                    and (clear & pya.Region(tag)).is_empty()
+                    and not any(tag.to_dtype(micron).overlaps(other)
+                                for other in tags)):
+                break
+        else:
+            raise RuntimeError("picture: no free place for the count of the "
+                               "ring at %s um" % ring.to_dtype(micron))
+        label(text, spot)
+        clear += pya.Region(tag)
 
 # Label top and notch
 room = max(boxes_inside(top_region - pya.Region(channels) - clear),

@@ -94,6 +94,10 @@ check-eco3-paths:
 	  echo $${side%%:*} $$mode $$corner $${side##*:}; done; done; done | xargs -n 4 -P $(THREADS) sh -c '$(ECO3_PATH_SESSION)'
 	python3 flow/eco3/net_paths.py --dir $(ECO3_PATHS) --limit-ns 0.010 --report $(TOP_ECO3)/reports/eco3_paths.rpt
 
+# Routed picture of the repaired top with its jumpers marked
+runs/pds_top_eco3_route.png: $(TOP_ECO3)/final.odb flow/top_picture.py
+	klayout -zz -r flow/top_picture.py -rd def_file=$(TOP_ECO3)/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(LANE_ECO2_VIEWS)/pds_lane.lef) -rd mark_windows=$(TOP_ECO3)/reports/eco3_jumpers.tsv -rd width=800 -rd height=400
+
 # Hand-off of release 1.3: the repaired top's GDS, netlists, SPEF and flat
 # timing, release 1.2's spare lane views and both spare maps
 $(TOP_ECO3)/spare_map.tsv: $(TOP_ECO3)/final.odb flow/handoff/spare_map.tcl

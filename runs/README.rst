@@ -666,7 +666,12 @@ the ECO's 41 cells ringed and enlarged in an inset, drawn from E4's DEF
 with the command of the rule ``runs/pds_top_eco1_route.png``. ``pds_lane_eco2_route.png`` and ``pds_top_eco2_route.png`` are
 the routed lane and top of S1, which the release 1.2 run rebuilt byte for
 byte, with each spare group's cells drawn enlarged and ringed, drawn by the
-rules of the same names in ``flow/eco2.mk``. The top's
+rules of the same names in ``flow/eco2.mk``. ``pds_top_eco3_route.png``
+is the routed top of release 1.3, drawn from trial run J1's DEF by the rule
+of the same name in ``flow/eco3.mk``, with the 17 antenna jumpers enlarged
+and ringed by cluster with each cluster's count, and the cluster of 11 above
+``u_lane3`` in an inset that shows each jumper's Metal5 piece on its Metal4
+run. The top's
 picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
 lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.

@@ -20,8 +20,11 @@ take them again from the hand-off of the build that you integrate, where
 levels (see Spare cells) and changes nothing else: the release 1.2 run
 rebuilt releases 1.0 and 1.1 byte for byte and measured the same pins,
 outline, grid, clock tree and drop, so the figures below hold for all three
-releases unless a row says otherwise. ``make handoff`` collects release 1.2
-from the last ``make signoff``, ``make handoff-1.1`` release 1.1 and ``make
+releases unless a row says otherwise. Release 1.3 repairs antenna ratios on
+17 nets of release 1.2's top in Metal4, Via4 and Metal5 alone (see Antenna
+repairs) and changes no cell, pin or lane, so the figures hold for it too.
+``make handoff`` collects release 1.3 from the last ``make signoff``, ``make
+handoff-1.2`` release 1.2, ``make handoff-1.1`` release 1.1 and ``make
 handoff-1.0`` release 1.0.
 
 Outline and orientation
@@ -357,6 +360,24 @@ To use a spare in a metal-only change:
 A change inside a lane is made and signed off on the lane, in its own
 configuration, since the top sees each lane as one instance.
 
+Antenna repairs
+---------------
+
+Release 1.3 cuts the top's vertical Metal4 run on 17 nets that cross a
+lane's edge and bridges each gap by two Via4 cuts and a 0.84 um Metal5 piece
+(``make eco3``), so that the gate no longer sees the long Metal4 while it is
+etched. Twelve nets are lane outputs into a top wire buffer and five are
+lane inputs. Every other shape of the top, every cell and both lanes are
+release 1.2's, and the assembled GDS differs from release 1.2's only on
+Metal4, Via4 and Metal5 at the jumpers. Two more nets, ``rd_data[174]`` and
+``rd_data[396]``, read 215.9 and 213.4 by the stricter deck and stay as
+they are, because their Metal4 lies inside the lane.
+
+If you read the top's wires, note that each jumper's Metal5 piece runs
+vertically across three Metal5 tracks. ``reports/antenna_jumpers.tsv`` in
+the hand-off lists the repaired nets, each with the box in um that holds its
+jumper.
+
 Hand-off files
 --------------
 
@@ -414,6 +435,9 @@ verdicts.
    * - ``spares/pds_lane_spares.tsv``, ``pds_top_spares.tsv``
      - Spare map of each level: group, cell, master, origin and orientation
      - ``make handoff``
+   * - ``reports/antenna_jumpers.tsv``
+     - The nets repaired in release 1.3, each with its jumper's box
+     - ``make eco3``
 
 The lane's timing models hold the functional arcs of every port against
 ``core_clk`` and the shift arcs (setup and hold of ``scan_in`` and
@@ -439,11 +463,16 @@ their own corner without a further factor.
 Open items
 ----------
 
-Both releases sign off the lane, and the top is not signed off in either.
-The items below are open in T31 and in E4, each with L19.
+Every release signs off the lane, and the top is not signed off in any.
+The items below are open in the top of every release (T31, E4, the spare
+top of release 1.2 and the repaired top of release 1.3).
 
 - Mutation testing catches 25 of 30 mutants at the top, short of 26. No
   test that the specification allows reaches the five survivors.
-- The registers of the flat design are clocked within 0.850 ns at the slow
-  corner, against a 0.3 ns window. Flat timing and sign-off's own clock
-  checks pass with this tree.
+- The registers of the flat design are clocked within 0.848 to 0.850 ns at
+  the slow corner, against a 0.3 ns window. Flat timing and sign-off's own
+  clock checks pass with this tree.
+- The kit's antenna deck, with a diffusion counted only once the net joins
+  it at the layer etched, finds 19 nets over the ratio of 200 in the tops
+  of releases 1.0 to 1.2, and 2 in release 1.3 (see Antenna repairs).
+  Sign-off's antenna check and the kit's own deck pass every release.

@@ -609,3 +609,187 @@ A later metal-only change made from these spares keeps sign-off's
 ``base_layers`` against release 1.2 at both levels. The top's table sees
 each lane as one instance, so a change inside the lane is signed off in the
 lane's own configuration.
+
+Release 1.3: antenna ratios repaired in metal
+---------------------------------------------
+
+Release 1.3 repairs, in metal alone, the nets of release 1.2's top that
+break the antenna rule when the kit's deck counts a diffusion only once the
+net joins it at the layer being etched (``make check-antenna-strict``).
+Everything else stays as released: no cell is added, removed, moved or
+resized, the four lanes are release 1.2's spare lane with its GDS, abstract
+and views, and the netlist, RTL, constraints and clock trees are those of
+release 1.2.
+
+The deck sums one ratio per metal, each being the area of that metal joined
+to the gate while that metal is etched, over the net's gate area. Every net
+below breaks the limit of 200 at Metal4, and every one is driven across a
+lane's edge. For a lane output, the lane's own wire from its output buffer
+to its pin rises to Metal5 near the buffer and then runs on Metal4, so
+while Metal4 is etched the top's gate sees that Metal4 and the top's own
+run, and the driver only joins through Metal5. Release 1.0's flow put a
+diode at each gate that a lane drives, but repair added wire buffers on
+these nets afterwards, so the diode stands beyond the buffer. For a lane
+input, the top's route climbs from its driver to Metal5 and comes down on a
+long Metal4 run to the lane's pin, and the gate is a hold cell inside the
+lane, which has no diode at its inputs.
+
+The ratios were read from the deck before any edit (``make eco3-ratios``,
+trial run J1 on the release 1.2 top). Each lane input's own share was read
+from the lane's GDS alone. Gate areas are in um2.
+
+=================  ================  ========  ======  ======  ======  ======  ======  =====
+Gate               Lane pin          Gate      Metal1  Metal2  Metal3  Metal4  Sum     Lane
+                                     area                                              share
+=================  ================  ========  ======  ======  ======  ======  ======  =====
+wire13858          u_lane0 rd 27     0.2132    0.7     5.8     10.6    303.7   320.8
+u_lane3/hold11451  u_lane3 scan 3    0.1092    3.9     1.3     5.0     276.5   286.6   84.0
+wire13841          u_lane1 rd 19     0.3146    0.6     6.1     70.1    192.2   269.0
+u_lane3/hold11644  u_lane3 cfg_a 6   0.1092    3.9     16.7    125.5   117.9   264.0   144.7
+wire13902          u_lane3 rd 24     0.3146    0.6     1.0     40.5    212.0   254.1
+u_lane3/hold11482  u_lane3 pix 3     0.1092    3.9     46.1    18.7    178.2   246.8   59.2
+u_lane2/hold11653  u_lane2 il 121    0.1092    3.9     123.0   9.3     109.5   245.7   163.6
+u_lane3/hold11487  u_lane3 pix 10    0.1092    3.9     71.1    19.2    148.2   242.4   92.7
+wire13908          u_lane3 rd 124    0.3146    0.6     1.8     39.3    187.9   229.5
+u_lane3/hold11490  u_lane3 cfg_d 7   0.1092    3.9     4.4     25.3    189.0   222.5   32.2
+wire13836          u_lane1 rd 45     0.3146    0.6     1.3     74.6    144.1   220.5
+wire13820          u_lane2 rd 2      0.3146    0.6     0.5     0.5     216.7   218.2
+wire13920          u_lane3 dw 1      0.3146    0.6     0.5     70.6    144.8   216.4
+wire13835          u_lane1 rd 46     0.3146    0.6     5.3     40.3    169.7   215.9
+wire13906          u_lane3 rd 12     0.3146    0.6     146.1   2.3     64.3    213.4
+u_lane3/hold11478  u_lane3 pix 6     0.1092    3.9     53.0    8.9     145.2   210.9   64.4
+wire13917          u_lane3 rd 10     0.3146    0.6     0.7     71.6    137.9   210.8
+wire13857          u_lane0 rd 31     0.3146    0.6     23.8    2.0     184.0   210.4
+wire13893          u_lane3 rd 49     0.3146    0.6     13.3    27.7    163.8   205.3
+=================  ================  ========  ======  ======  ======  ======  ======  =====
+
+Lane pins are abbreviated: ``rd`` is ``rd_data``, ``dw`` ``dw_code``,
+``scan`` ``scan_in``, ``cfg_a`` ``cfg_addr``, ``cfg_d`` ``cfg_data``,
+``pix`` ``pix_data`` and ``il`` ``il_data``. Metal5 and the top metals add
+nothing, since the driver has joined by then. The twelve gates at the top
+are the input pins of wire buffers on lane outputs. The seven hold cells
+are the first cell behind a lane input, and their lane shares are held
+mostly on Metal2 and Metal3 inside the lane.
+
+Jumpers
+~~~~~~~
+
+Each repair is a jumper on the top's vertical Metal4 run nearest the gate:
+next to the gate's via stack for a lane output, and next to the lane's pin
+for a lane input. The run is ended at one point and started again 0.84 um
+further on (two Metal5 tracks), and the gap is bridged by a Via4
+(``Via4_YX``) at each end and a Metal5 piece between them. While Metal4 is
+etched, the gate then sees its own Metal1 to Metal3 share and the Metal4
+stub, and at Metal5 the driver has joined the net. Every other shape of the
+net stays. A jumper can stand only outside a lane, because the lane's
+abstract blocks Metal1 to Metal5 over its outline, so a lane input keeps its
+lane share.
+
+The stub starts at 0.84 um and grows one track at a time until the bridge
+finds free Metal5. The piece and the vias' Metal5 pads must keep 0.21 um
+from every other Metal5 shape of the assembled GDS, lanes included, and
+0.24 um from wide ones, and no other wire of the net may join the run
+between the gate and the far cut. The Metal4 ends then stand 0.55 um
+apart.
+
+``make eco3`` repairs ``build/pds_top_eco2/final.odb`` into
+``build/pds_top_eco3``, one script per step under ``flow/eco3``:
+
+#. Check the stricter check's named nets against the database and find each
+   net at the top, through the lane's pin of the same name for a gate
+   inside a lane (``nets.tcl``).
+#. Follow each net's wire from the gate to its driver and take the first
+   vertical Metal4 segment (``runs.tcl``). A net whose top wire has no
+   Metal4 there gets no jumper.
+#. Place each jumper on free Metal5 in release 1.2's GDS (``plan.py``).
+#. Rewrite each net's wire with the run split and the vias and piece added,
+   and compare the decoded wire with the one read (``jumpers.tcl``,
+   ``edit.tcl``). Each via and the piece are written as paths of their own,
+   as the router writes them, because a via inside a path was read back by
+   the detailed router on the wrong layer.
+#. Run the detailed router over the edited database to search it for
+   markers (``drc.tcl``). Its database is not kept, and the DEF it writes
+   has the same shapes.
+#. Compare every cell with release 1.2, write the database, DEF and netlist
+   (``final.tcl``), and check that the nets whose wires differ from release
+   1.2 are the edited ones.
+#. Extract a SPEF for each corner, time both modes at every corner, and
+   assemble the GDS with release 1.2's spare lane.
+
+The router can't make these jumpers. Its antenna check sees none of the
+nets, since the lane's abstract has no antenna values, and a reroute would
+rebuild the net's Via1 and Metal2 at its pins, which the release holds. No
+diode is connected either, because a spare diode's pin is on Metal1.
+
+==================  ================  =====  ======  ======
+Net                 Metal4 run        Stub   Before  After
+                    x, length (um)    (um)
+==================  ================  =====  ======  ======
+``rd_data[27]``     939.84, 44.10     2.94   320.8   20.2
+``net13267``        4498.08, 110.46   0.84   286.6   85.9
+``rd_data[147]``    937.92, 83.16     3.78   269.0   79.3
+``net10300``        4454.88, 50.52    1.26   264.0   148.9
+``rd_data[408]``    4486.08, 94.50    0.84   254.1   42.8
+``net9339``         4440.00, 97.02    2.10   246.8   73.0
+``net5918``         2648.64, 44.52    4.20   245.7   171.9
+``net9249``         4488.00, 80.64    0.84   242.4   96.3
+``rd_data[508]``    4405.44, 77.28    4.20   229.5   44.5
+``net10210``        4432.32, 102.90   1.26   222.5   36.4
+``rd_data[173]``    872.64, 23.82     0.84   220.5   77.2
+``rd_data[258]``    2664.96, 67.20    1.68   218.2   2.8
+``dw_code[19]``     4460.64, 21.00    1.68   216.4   72.9
+``rd_data[174]``    none              .      215.9   215.9
+``rd_data[396]``    none              .      213.4   213.4
+``net9298``         4443.36, 78.96    1.26   210.9   68.6
+``rd_data[394]``    4455.36, 89.46    0.84   210.8   73.6
+``rd_data[31]``     932.16, 13.86     2.10   210.4   27.9
+``rd_data[433]``    4469.76, 65.52    0.84   205.3   42.2
+==================  ================  =====  ======  ======
+
+The nets are in the order of the first table. The run's length is the top's
+own Metal4 from the gate's via stack (or the lane's pin) to the next via or
+bend. Most of a lane output's Metal4 lies inside the lane: ``rd_data[27]``
+has 44 um of it at the top and 273 um in ``u_lane0``. The largest ratio
+left on a repaired net is ``net5918`` (``il_data[121]`` of ``u_lane2``) at
+171.9, whose lane share alone is 163.6.
+
+Two nets can't be repaired in metal. The top wires of ``rd_data[174]``
+(``u_lane1`` ``rd_data[46]`` to ``wire13835``, 215.9) and ``rd_data[396]``
+(``u_lane3`` ``rd_data[12]`` to ``wire13906``, 213.4) run on Metal2 and
+Metal3 alone, and their Metal4 is the lane's own wire to its pin. Their
+ratio can fall only by cutting a held layer at the top or a wire inside the
+lane, so they stay listed with their figures.
+
+Masks and sign-off
+~~~~~~~~~~~~~~~~~~
+
+Metal4, Via4 and Metal5 change, and only at the 17 jumpers. Metal1 to Via3
+and the top's grid layers (TopVia1, TopMetal1, TopVia2, TopMetal2) are held
+by sign-off's ``[frozen] layers``, and ``make check-eco3-layers`` compares
+the assembled GDS of releases 1.2 and 1.3 cell by cell and layer by layer.
+It fails unless every cell but the top is the same, and the top differs only
+on Metal4, Via4 and Metal5 inside the jumpers' windows.
+
+``signoff/pds_top_eco3.toml`` includes the top's locked limits unchanged and
+takes release 1.2's spare lane as its macro. Its ``[frozen]`` table starts
+from release 1.2's top, keeps ports, netlist, pins, pin order, outline,
+placement, clock tree and base layers, holds the layers named above and has
+no ``except``. Its goals allow no cell to be added, removed, moved or
+resized, and at most 17 rerouted nets. Setup and hold in every mode and
+corner may lose at most 10 ps against release 1.2's sign-off of the same run
+(``make check-eco3-timing``), and the worst setup and hold paths through
+each repaired net are listed before and after (``make check-eco3-paths``),
+within the same 10 ps. Each via adds about 20 ohm.
+
+Next release with new base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause lies in the top's full-layer flow. Repair added wire buffers on
+lane outputs after the diodes had been placed at the gates that lanes drive,
+and no diode stands beside a lane's input, because the router's antenna
+check can't see a gate inside the lane. The next release that changes base
+layers (a speed grade or a derivative) runs antenna repair after the last
+step that adds a cell on a lane net, and puts a diode beside each lane input
+or gives the lane's abstract antenna values in a run-time copy of its LEF,
+so that repair sees the gate. ``rd_data[174]`` and ``rd_data[396]`` are
+repaired there. Releases 1.0 to 1.2 keep their released base layers.

@@ -58,7 +58,7 @@ own-checks-eco3: $(TOP_ECO3)/final.gds
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(ECO3_CHECK_VARS) || failed="$$failed own-checks"; \
 	for target in check-spares scan-flush-spare-cases flat-timing-spare-cases check-eco3-timing check-eco3-timing-cases \
-	  check-eco3-paths check-eco3-layers check-eco3-layers-cases eco3-ratios; do \
+	  check-eco3-paths check-eco3-paths-cases check-eco3-layers check-eco3-layers-cases eco3-ratios; do \
 	  echo "make: $$target"; \
 	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) $(ECO3_CHECK_VARS) || failed="$$failed $$target"; \
 	done; \
@@ -109,4 +109,42 @@ handoff: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO3)/spare_map.tsv
 	  HANDOFF_TOP=$(TOP_ECO3) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco3 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco3 \
-	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(TOP_ECO3)/spare_map.tsv"
+	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(TOP_ECO3)/spare_map.tsv \
+	    reports/antenna_jumpers.tsv=$(TOP_ECO3)/reports/eco3_jumpers.tsv"
+
+# Per-layer antenna ratios of the listed nets on the release 1.2 and 1.3
+# tops, with each lane input's own share on the lane's GDS alone. Every net
+# that got a jumper must read under 200; the others are printed.
+ECO3_RATIOS := $(TOP_ECO3)/antenna_ratios
+ECO3_RATIO_VARS = RATIOS_TOPCELL=pds_top RATIOS_LANE_ODB=$(LANE_ECO2)/final.odb RATIOS_NETS=$(TOP_ECO3)/eco/nets.tsv
+
+.PHONY: eco3-ratios
+eco3-ratios:
+	@echo "eco3-ratios: the stricter deck on the release 1.2 top, the release 1.3 top and the lane, side by side"
+	@$(MAKE) --no-print-directory antenna-ratios THREADS=$(THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO2)/final.gds \
+	  RATIOS_TOP_ODB=$(TOP_ECO2)/final.odb RATIOS_DIR=$(ECO3_RATIOS)/before > $(ECO3_RATIOS)_before.log 2>&1 & \
+	$(MAKE) --no-print-directory antenna-ratios THREADS=$(THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO3)/final.gds \
+	  RATIOS_TOP_ODB=$(TOP_ECO3)/final.odb RATIOS_DIR=$(ECO3_RATIOS)/after > $(ECO3_RATIOS)_after.log 2>&1 & \
+	$(MAKE) --no-print-directory antenna-ratios-lane THREADS=$(THREADS) $(ECO3_RATIO_VARS) \
+	  RATIOS_DIR=$(ECO3_RATIOS)/lane_run RATIOS_LANE_DIR=$(ECO3_RATIOS)/lane > $(ECO3_RATIOS)_lane.log 2>&1 & \
+	wait
+	@for side in before after lane; do \
+	  test -s $(ECO3_RATIOS)/$$side/named.tsv || { tail -n 5 $(ECO3_RATIOS)_$$side.log; echo "eco3-ratios: FAIL, no ratios of the $$side run"; exit 1; }; \
+	done
+	$(STREAM) flow/eco3/ratio_table.py --nets $(TOP_ECO3)/eco/nets.tsv --before $(ECO3_RATIOS)/before/named.tsv \
+	  --after $(ECO3_RATIOS)/after/named.tsv --lane $(ECO3_RATIOS)/lane/named.tsv --require-under 200 \
+	  --repaired $(TOP_ECO3)/eco/edited_nets.txt --out $(TOP_ECO3)/reports/eco3_ratios.rpt --tsv $(TOP_ECO3)/reports/eco3_ratios.tsv
+
+# The path comparison fails an after side whose paths lost 20 ps
+.PHONY: check-eco3-paths-cases
+check-eco3-paths-cases:
+	@mkdir -p $(BUILD_ROOT)/eco3_cases/paths
+	@rm -f $(BUILD_ROOT)/eco3_cases/paths/*.tsv
+	@for table in $(ECO3_PATHS)/before_*.tsv; do \
+	  cp $$table $(BUILD_ROOT)/eco3_cases/paths/; \
+	  awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $$5 = sprintf("%.4f", $$5 - 0.020) } { print }' $$table \
+	    > $(BUILD_ROOT)/eco3_cases/paths/after_$${table##*/before_}; \
+	done
+	! python3 flow/eco3/net_paths.py --dir $(BUILD_ROOT)/eco3_cases/paths --limit-ns 0.010 \
+	  --report $(BUILD_ROOT)/eco3_cases/paths/report.rpt
+	@echo "check-eco3-paths-cases: the comparison fails paths that lost 20 ps"

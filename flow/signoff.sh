@@ -55,8 +55,8 @@ after top && step eco1 eco1 THREADS="$threads" &&
 # sign-off. The rebuilt releases are compared once release 1.2 is built.
 after eco1 && after eco2-lane && step eco2-top eco2-top THREADS="$threads" && {
   step rebuilt check-rebuilt check-rebuilt-cases &
-  { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$threads"; } &
-  { step eco3 eco3 THREADS="$side" && { after signoff-lane-eco2; step signoff-top-eco3 signoff-top-eco3 THREADS="$side"; }; }
+  { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$side"; } &
+  { step eco3 eco3 THREADS="$side" && { after signoff-lane-eco2; step signoff-top-eco3 signoff-top-eco3 THREADS="$threads"; }; }
   wait
 }
 wait

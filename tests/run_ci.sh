@@ -66,6 +66,12 @@ eco2_top_lock() {
 }
 check top-eco2-lock eco2_top_lock
 
+# Release 1.3: the locked limits under the repaired top's configuration
+eco3_top_lock() {
+  make eco1-src && signoff_only signoff/pds_top_eco3.toml lock,design top-eco3-lock
+}
+check top-eco3-lock eco3_top_lock
+
 # Lane flow through placement, its floorplan targets and its constraints
 check lane-place make place THREADS="$threads"
 check lane-floorplan make check-floorplan THREADS="$threads"
@@ -82,8 +88,10 @@ check top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb top
 check tm2-cases make check-tm2-cases
 check notch-cases make check-notch-cases
 
-# The stricter antenna summary against its own bad reports
+# The stricter antenna summary and the ratio table against their own bad
+# inputs
 check antenna-cases make check-antenna-strict-cases
+check antenna-ratio-cases make antenna-ratios-cases
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

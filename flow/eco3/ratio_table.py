@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--lane", required=True, help="named ratios of the lane's GDS alone")
     parser.add_argument("--limit", type=float, default=200.0)
     parser.add_argument("--require-under", type=float, help="fail on any net at or over this ratio after the cuts")
+    parser.add_argument("--repaired", help="nets that got a jumper, one a line; --require-under then holds only these")
     parser.add_argument("--out", required=True, help="text report")
     parser.add_argument("--tsv", required=True, help="the report as TSV")
     args = parser.parse_args()
@@ -164,14 +165,30 @@ def main():
     print(f"ratio-table: wrote {args.out} and {args.tsv}; {len(rows) - len(over)} of {len(rows)} nets "
           f"under {args.limit:.0f} {judged}")
 
-    # Hold the after values under the required ratio
+    # Hold the after values under the required ratio, on the repaired nets
+    # alone when they are named
     if args.require_under is not None:
-        held = [row for row in rows if row["after_sum"] >= args.require_under]
+        judged_rows = rows
+        if args.repaired:
+            try:
+                with open(args.repaired) as names:
+                    repaired = {line.strip() for line in names if line.strip()}
+            except OSError as error:
+                fail(f"cannot read {args.repaired}: {error}")
+            unknown = sorted(repaired - {row["net"] for row in rows})
+            if unknown:
+                fail(f"{args.repaired} names nets that the table lacks: {', '.join(unknown)}")
+            judged_rows = [row for row in rows if row["net"] in repaired]
+            for row in rows:
+                if row["net"] not in repaired:
+                    print(f"ratio-table: {row['net']} has no jumper and reads {row['after_sum']:.1f} after the cuts")
+        held = [row for row in judged_rows if row["after_sum"] >= args.require_under]
         if held:
             listing = ", ".join(f"{row['net']} ({row['after_sum']:.1f})" for row in held)
             plural = "net" if len(held) == 1 else "nets"
             fail(f"{len(held)} {plural} at or over {args.require_under:.0f} after the cuts: {listing}")
-        print(f"ratio-table: PASS, every net under {args.require_under:.0f} after the cuts")
+        print(f"ratio-table: PASS, every {'repaired ' if args.repaired else ''}net under "
+              f"{args.require_under:.0f} after the cuts ({len(judged_rows)} nets)")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,10 @@ the release 1.2 run, which built the spare levels byte for byte as the
 spare stage's trial run S1 on L19 and E4. Rows R32 and R33 come from a
 reading of run S1's results: the gap between a view arc and the whole
 lane's timing of the same port, and the kit's antenna rule applied layer by
-layer to the top's GDS.
+layer to the top's GDS. Rows R34 to R36 come from a reading of the release
+1.3 plan, which repairs in metal alone the nets of R33 on the routed top of
+release 1.2, and their state is that of trial run J1 on the release 1.2
+top.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +410,65 @@ layer to the top's GDS.
        with ``make check-antenna-strict-cases``; the lane's own GDS passes
        it alone.
      - Not met (release 1.2 run's spare top; T31 and E4 the same 19 nets)
+   * - R34
+     - The router can't build the jumpers, and a reroute changes the held
+       masks. The top's ``check_antennas`` finds no violating net, since the
+       lane's abstract has no antenna values, so ``repair_antennas
+       -jumper_only`` leaves every net as it is. Destroying and rerouting a
+       net such as ``rd_data[27]`` (320.8) rebuilds its Via1 and Metal2 at
+       the buffer's pin and at the lane's Metal2 pin, which the release
+       holds. The long runs are vertical Metal4, Metal5 runs horizontal and
+       TopMetal1 is the grid's, so no run can move to another layer.
+     - high
+     - Each jumper is a wire edit that keeps every shape of the net, ends
+       its Metal4 run next to the gate's via stack (or the lane's pin), and
+       bridges the gap by Via4, a short Metal5 piece and Via4 on free
+       tracks (``make eco3``). The detailed router searches the edited
+       database for markers, and its database is not kept.
+     - ``[frozen]`` ``layers`` and ``base_layers`` in ``pds_top_eco3``;
+       ``make check-eco3-layers`` compares the 1.2 and 1.3 GDS layer by
+       layer and fails a moved Metal2 shape and a Metal4 shape outside the
+       jumpers (``make check-eco3-layers-cases``).
+     - Passes (J1: 17 nets edited, 0 markers from the router, 17 nets
+       rerouted by sign-off's count, every held layer and the base layers
+       unchanged, and the GDS differs only on Metal4, Via4 and Metal5 inside
+       the 17 jumpers)
+   * - R35
+     - A spare diode breaks the plan's own checks. Its pin is on Metal1,
+       so its connection changes Via1 to Via3 and ``layers`` fails.
+       Sign-off leaves a cell without an output out of the netlist
+       comparison and of ``cells_added`` (release 1.2 counted 480 of 528),
+       so an ``except`` naming the diode matches no change and
+       ``[frozen]`` fails on it. ``check-spares`` fails a diode pin on a
+       net, and on a lane output the load costs about 4.4 ps per fF
+       against the 10 ps bar.
+     - high
+     - Release 1.3 connects no diode. A net that a jumper can't bring under
+       200 stays listed with its figure for the next release with new base
+       layers.
+     - ``cells_added`` and ``base_layers`` in ``pds_top_eco3``;
+       ``check-spares`` unchanged on the 1.3 top.
+     - Passes (J1: 0 cells added, removed, moved or resized, base layers
+       unchanged, ``check-spares`` passes on the 1.3 top)
+   * - R36
+     - The lane's own share of the seven lane-input nets is unknown. The
+       lane's wire from ``scan_in[3]`` to ``u_lane3/hold11451`` (286.6)
+       crosses the north SRAM row, and a jumper can stand only outside the
+       lane, whose abstract blocks Metal1 to Metal5. Whatever the top does,
+       the lane's share stays in the sum, and the lane's passing run prints
+       no figure below 200.
+     - high
+     - Before any edit, the per-layer ratios and gate area of each net are
+       dumped from the stricter deck, and each lane input's own share is
+       measured on the lane's GDS alone (``make eco3-ratios``). A jumper is
+       planned only where the lane's share, the top's share through Metal3
+       and the stub stay under 200.
+     - The per-net table of ratios before and after in ``make
+       eco3-ratios``; ``make check-antenna-strict`` on the 1.3 top.
+     - Met for 17 of 19 nets (J1: lane shares from 32.2 to 163.6, every
+       repaired net under 200, the largest 171.9). Not met for
+       ``rd_data[174]`` and ``rd_data[396]`` (215.9 and 213.4), whose
+       top wires have no Metal4 to cut
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

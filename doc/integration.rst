@@ -129,7 +129,9 @@ The top counts each of its four lanes as a macro with the 21.21 mW of the
 lane's own workload run, so 84.854 mW of the top's total are the lanes and
 16.84 mW the top's own logic and clock. The lane's macros are its
 four SRAMs. Releases 1.0 and 1.1 draw 2.4 uW less in the lane and 11.7 uW
-less in the top (21.211 mW and 101.687 mW for release 1.1 in the same run).
+less in the top (21.211 mW and 101.687 mW for release 1.1 in the same run). Release 1.3's top reads
+the same to the shown digit in its trial run J1, where the jumpers took
+1 nW off the switching power.
 
 Clock entry
 -----------

@@ -80,7 +80,7 @@ check-eco3-timing-cases:
 # The worst setup and hold path through each repaired net, before and after,
 # at every mode and corner with each top's sign-off parasitics
 ECO3_PATHS := $(TOP_ECO3)/net_paths
-ECO3_PATH_SESSION := echo "make: paths through the repaired nets, $$0 $$1 $$2"; \
+ECO3_PATH_SESSION = echo "make: paths through the repaired nets, $$0 $$1 $$2"; \
   CORNER=$$2 MODE=$$1 LANE_VIEWS=$(LANE_ECO2_VIEWS) ODB=$(BUILD_ROOT)/$$3/final.odb \
   SPEF=$$(ls $(SIGNOFF_OUT)/$$3/parasitics/$${2}_*.spef) NETS=$(TOP_ECO3)/eco/jumpers.tsv OUT=$(ECO3_PATHS)/$$0_$$1_$$2.tsv \
   openroad -no_init -no_splash -threads 1 -exit flow/eco3/net_paths.tcl > $(ECO3_PATHS)/$$0_$$1_$$2.log 2>&1 \

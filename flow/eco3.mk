@@ -116,16 +116,17 @@ handoff: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO3)/spare_map.tsv
 # tops, with each lane input's own share on the lane's GDS alone. Every net
 # that got a jumper must read under 200; the others are printed.
 ECO3_RATIOS := $(TOP_ECO3)/antenna_ratios
+ECO3_RATIO_THREADS = $(shell expr \( $(THREADS) + 2 \) / 3)
 ECO3_RATIO_VARS = RATIOS_TOPCELL=pds_top RATIOS_LANE_ODB=$(LANE_ECO2)/final.odb RATIOS_NETS=$(TOP_ECO3)/eco/nets.tsv
 
 .PHONY: eco3-ratios
 eco3-ratios:
 	@echo "eco3-ratios: the stricter deck on the release 1.2 top, the release 1.3 top and the lane, side by side"
-	@$(MAKE) --no-print-directory antenna-ratios THREADS=$(THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO2)/final.gds \
+	@$(MAKE) --no-print-directory antenna-ratios THREADS=$(ECO3_RATIO_THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO2)/final.gds \
 	  RATIOS_TOP_ODB=$(TOP_ECO2)/final.odb RATIOS_DIR=$(ECO3_RATIOS)/before > $(ECO3_RATIOS)_before.log 2>&1 & \
-	$(MAKE) --no-print-directory antenna-ratios THREADS=$(THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO3)/final.gds \
+	$(MAKE) --no-print-directory antenna-ratios THREADS=$(ECO3_RATIO_THREADS) $(ECO3_RATIO_VARS) RATIOS_GDS=$(TOP_ECO3)/final.gds \
 	  RATIOS_TOP_ODB=$(TOP_ECO3)/final.odb RATIOS_DIR=$(ECO3_RATIOS)/after > $(ECO3_RATIOS)_after.log 2>&1 & \
-	$(MAKE) --no-print-directory antenna-ratios-lane THREADS=$(THREADS) $(ECO3_RATIO_VARS) \
+	$(MAKE) --no-print-directory antenna-ratios-lane THREADS=$(ECO3_RATIO_THREADS) $(ECO3_RATIO_VARS) \
 	  RATIOS_DIR=$(ECO3_RATIOS)/lane_run RATIOS_LANE_DIR=$(ECO3_RATIOS)/lane > $(ECO3_RATIOS)_lane.log 2>&1 & \
 	wait
 	@for side in before after lane; do \

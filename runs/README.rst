@@ -590,6 +590,17 @@ less the SRAMs or lanes.
      - 528 added
      - not read
      - ``release_1_2.rst``
+   * - J1
+     - release 1.3 jumpers on the release 1.2 top as S1 built it: 17 of the stricter deck's 19 nets repaired in Metal4, Via4 and Metal5, every repaired net under 200
+     - sign-off, SIGNOFF FAIL on levels and record alone (S1's lane report, no row for pds_top_eco3 yet), open: mutants; 29 passed
+     - +0.413
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 0 added, moved, removed or resized
+     - not read
+     - ``eco3.rst``
    * - S1 lane
      - release 1.2 spares on L19: 16 groups, 352 cells, 80 tie nets routed, 124 start nets moved by the router; abstract equal to L19's
      - sign-off, SIGNOFF FAIL on record alone (no row for pds_lane_eco2 yet), 30 passed

@@ -33,7 +33,11 @@ J1
 ``make eco3`` took 2.3 minutes after the stricter check's list of release
 1.2's top (5 minutes at 4 threads). ``make signoff-top-eco3`` took 27
 minutes at 8 threads, 1,620 s of it in the kit's DRC deck.
-``make own-checks-eco3`` followed at 8 threads.
+``make own-checks-eco3`` followed at 8 threads in 25 minutes. Its path
+comparison stopped at once there, because the variable holding the
+session read the sign-off folder before the Makefile set it. It was fixed
+at f7cefe7 and run again alone (``make check-eco3-paths
+check-eco3-paths-cases``), and passed.
 
 =====================================  ========================================
 Item                                   Result
@@ -70,3 +74,29 @@ under release 1.2's.
 The per-net ratios before and after are in ``doc/plan.rst`` (Release 1.3),
 from ``make eco3-ratios``, which ran the deck on both tops and on the lane
 alone side by side in 10 minutes at 2 threads each.
+
+The own checks of release 1.2 gave the same results on the 1.3 top as on
+release 1.2's: scan flush through all 20 chains, the reset simulation, flat
+timing, utilization (52.31%), channels, TopMetal2 spacing, the notch, IR
+drop (VDD 0.439%, VSS 0.397%) and the spare check pass, and clock arrival
+fails at 0.848 ns against 0.3 ns. The clock slew check reads NOT LIMITED,
+as before. The stricter antenna check fails on the two nets without a run.
+The checks of release 1.3 pass:
+
+=====================================  ========================================
+Check                                  J1
+=====================================  ========================================
+``check-eco3-timing``                  every mode and corner within 1 ps of
+                                       release 1.2 (0.000 ns at the shown
+                                       digit)
+``check-eco3-paths``                   204 paths through the 17 nets, largest
+                                       loss 1.5 ps (``net10300`` and
+                                       ``net9298`` setup)
+``check-eco3-layers``                  only Metal4, Via4 and Metal5 differ,
+                                       inside the 17 windows, 34 vias added
+``eco3-ratios``                        every repaired net under 200
+=====================================  ========================================
+
+Each check's cases fail as they must: a report 21 ps worse, paths that
+lost 20 ps, a moved Metal2 shape, a Metal4 shape outside the windows, a
+missing GDS and a short table line.

@@ -19,8 +19,8 @@ reading of run S1's results: the gap between a view arc and the whole
 lane's timing of the same port, and the kit's antenna rule applied layer by
 layer to the top's GDS. Rows R34 to R36 come from a reading of the release
 1.3 plan, which repairs in metal alone the nets of R33 on the routed top of
-release 1.2, and their state is that of trial run J1 on the release 1.2
-top.
+release 1.2, and their state is that of the release 1.3 run, which built
+the repaired top byte for byte as trial run J1.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +429,7 @@ top.
        ``make check-eco3-layers`` compares the 1.2 and 1.3 GDS layer by
        layer and fails a moved Metal2 shape and a Metal4 shape outside the
        jumpers (``make check-eco3-layers-cases``).
-     - Passes (J1: 17 nets edited, 0 markers from the router, 17 nets
+     - Passes (release 1.3 run: 17 nets edited, 0 markers from the router, 17 nets
        rerouted by sign-off's count, every held layer and the base layers
        unchanged, and the GDS differs only on Metal4, Via4 and Metal5 inside
        the 17 jumpers)
@@ -448,7 +448,7 @@ top.
        layers.
      - ``cells_added`` and ``base_layers`` in ``pds_top_eco3``;
        ``check-spares`` unchanged on the 1.3 top.
-     - Passes (J1: 0 cells added, removed, moved or resized, base layers
+     - Passes (release 1.3 run: 0 cells added, removed, moved or resized, base layers
        unchanged, ``check-spares`` passes on the 1.3 top)
    * - R36
      - The lane's own share of the seven lane-input nets is unknown. The
@@ -465,7 +465,7 @@ top.
        and the stub stay under 200.
      - The per-net table of ratios before and after in ``make
        eco3-ratios``; ``make check-antenna-strict`` on the 1.3 top.
-     - Met for 17 of 19 nets (J1: lane shares from 32.2 to 163.6, every
+     - Met for 17 of 19 nets (release 1.3 run: lane shares from 32.2 to 163.6, every
        repaired net under 200, the largest 171.9). Not met for
        ``rd_data[174]`` and ``rd_data[396]`` (215.9 and 213.4), whose
        top wires have no Metal4 to cut

@@ -635,7 +635,7 @@ long Metal4 run to the lane's pin, and the gate is a hold cell inside the
 lane, which has no diode at its inputs.
 
 The ratios were read from the deck before any edit (``make eco3-ratios``,
-trial run J1 on the release 1.2 top). Each lane input's own share was read
+trial run J1 on the release 1.2 top, and the same in the release 1.3 run). Each lane input's own share was read
 from the lane's GDS alone. Gate areas are in um2.
 
 =================  ================  ========  ======  ======  ======  ======  ======  =====

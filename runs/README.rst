@@ -590,6 +590,17 @@ less the SRAMs or lanes.
      - 528 added
      - not read
      - ``release_1_2.rst``
+   * - 1.3 top
+     - release 1.3: the repaired top of the release 1.3 run from a clean clone of 110bede, byte for byte J1's; also ``signoff run --release``, SIGNOFF FAIL on the mutants alone, 31 passed
+     - sign-off, SIGNOFF OPEN (mutants), 30 passed
+     - +0.413
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 0 added, moved, removed or resized
+     - not read
+     - ``release_1_3.rst``
    * - J1
      - release 1.3 jumpers on the release 1.2 top as S1 built it: 17 of the stricter deck's 19 nets repaired in Metal4, Via4 and Metal5, every repaired net under 200
      - sign-off, SIGNOFF FAIL on levels and record alone (S1's lane report, no row for pds_top_eco3 yet), open: mutants; 29 passed

@@ -1,16 +1,18 @@
 # Jewelwing-PDS
 
-Release 1.2 is built from commit 0a00cdf and is the current release. It is
-release 1.1 with spare cells in both levels, for a later change of a few
-gates made in metal alone, and changes nothing else. One clean clone of
-0a00cdf, beside the locked limits and with an empty build folder, ran `make
+Release 1.3 is built from commit 110bede and is the current release. It is
+release 1.2 with 17 nets of the top repaired in metal alone, so that the
+kit's antenna rule holds on them when a diffusion counts only once the net
+joins it at the layer etched, and changes nothing else. One clean clone of
+110bede, beside the locked limits and with an empty build folder, ran `make
 signoff THREADS=8 SIGNOFF_FLAGS=--record` from start to end: it rebuilt
-releases 1.0 and 1.1 byte for byte (L19, T31 and E4), put the spares into
-the lane and the top, ran the sign-off command on all five levels and the
-own checks of each release. `signoff run --release` on both spare levels
-and `make handoff` followed in the same clone (`runs/release_1_2.rst`). The
-lane is signed off, with and without its spares. The top of every release
-is **not signed off**, for the reasons under "What is not signed off".
+releases 1.0 to 1.2 byte for byte (L19, T31, E4 and the spare lane and top),
+put the jumpers into release 1.2's top, ran the sign-off command on all six
+levels and the own checks of each release. `signoff run --release` on the
+repaired top and `make handoff` followed in the same clone
+(`runs/release_1_3.rst`). The lane is signed off, with and without its
+spares. The top of every release is **not signed off**, for the reasons
+under "What is not signed off".
 
 Jewelwing-PDS is the top level of the raster pixel dose sequencer in the
 pattern datapath of an electron-beam mask writer, built in IHP SG13G2 at
@@ -29,6 +31,8 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
+![Routed top of release 1.3: the four lanes, the top's own logic, the channels and the notch, with the 17 antenna jumpers marked in four clusters by their count and the cluster of 11 above u_lane3 enlarged in the notch, each repaired net's Metal4 run in amber and each jumper's Metal5 piece dark. Drawn from trial run J1's DEF, which the release 1.3 run rebuilt byte for byte](runs/pds_top_eco3_route.png)
+
 ![Routed top of release 1.2: the four lanes with their instance names and orientations, the top's own logic, the channels and the notch, with the 24 spare groups ringed in the spines and the hub. Drawn from run S1's DEF, which the release 1.2 run rebuilt byte for byte](runs/pds_top_eco2_route.png)
 
 ![Routed lane of release 1.2 without fill: the north and south SRAM rows, the logic between them and the pin channel, with the 16 spare groups ringed, the lower row in the nearly empty south half of the logic band and the upper row spread where the logic is dense. Drawn from run S1's DEF, which the release 1.2 run rebuilt byte for byte](runs/pds_lane_eco2_route.png)
@@ -43,7 +47,8 @@ L-shaped outline.
 |---|---|---|---|
 | 1.0 | 725aeec | lane L19, top T31; every response OKAY | check out 725aeec and run `make signoff`, or run `make signoff` at 210dc3a, which rebuilt L19 and T31 byte for byte |
 | 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a or 0a00cdf builds release 1.0 and then the ECO on its top, byte for byte; `make handoff-1.1` collects it |
-| 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf builds releases 1.0 and 1.1 and then the spares; `make handoff` collects release 1.2 |
+| 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf or 110bede builds releases 1.0 and 1.1 and then the spares, byte for byte; `make handoff-1.2` at 110bede collects it |
+| 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede builds releases 1.0 to 1.2 and then the jumpers; `make handoff` collects release 1.3 |
 
 Release 1.1 answers a register access that selects no register, or that the
 register does not allow, with SLVERR instead of OKAY: unused addresses,
@@ -107,11 +112,45 @@ release 1.1 in the same run (21.211 mW and 101.687 mW), the spares add
 2.4 uW to the lane and 11.7 uW to the top, 9.6 uW of it in the four spare
 lanes.
 
+Release 1.3 repairs the antenna ratios that the stricter copy of the kit's
+deck finds on release 1.2's top, in metal alone, and changes nothing else
+(`doc/plan.rst`, "Release 1.3: antenna ratios repaired in metal"). Nineteen
+nets break the ratio of 200 at Metal4, each driven across a lane's edge.
+`make eco3` follows each net's wire from its gate to its driver, ends the
+top's first vertical Metal4 run next to the gate's via stack or the lane's
+pin, and bridges the gap by two Via4 cuts and a 0.84 um Metal5 piece on free
+tracks, as a wire edit that keeps every other shape. While Metal4 is
+etched, the gate then sees only its stub. Seventeen nets get a jumper.
+`rd_data[174]` and `rd_data[396]` have no Metal4 in the top's wire, and
+their Metal4 is the lane's own, so they stay as they are, listed for the
+next release with new base layers. The detailed router searches the edited
+database for markers and its database is not kept.
+`signoff/pds_top_eco3.toml` holds the top to release 1.2's database with a
+`[frozen]` table that keeps the base layers and holds Metal1 to Via3 and the
+grid layers, with no exception, and goals of no cell added, removed, moved
+or resized and at most 17 rerouted nets.
+
+The release 1.3 run gave (`runs/release_1_3.rst`):
+
+| Item | Repaired top (`pds_top_eco3`) |
+|---|---|
+| Nets repaired | 17 of the 19 named by the stricter check; every one under 200 afterwards, the largest 171.9 (`net5918`, `il_data[121]` of `u_lane2`, whose lane share alone is 163.6) |
+| Nets left | `rd_data[174]` at 215.9 and `rd_data[396]` at 213.4, with no Metal4 in the top's wire |
+| Routing | 0 markers from the router's search; the nets whose wires differ from release 1.2 are the 17 edited |
+| Masks | only Metal4, Via4 and Metal5 differ from release 1.2's GDS, inside the 17 jumpers (`make check-eco3-layers`) |
+| Sign-off | SIGNOFF OPEN on the mutants alone, 30 passed; `--release` SIGNOFF FAIL on the mutants alone, 31 passed |
+| `[frozen]` | unchanged, every held layer and the base layers included; 0 cells added, moved, removed or resized; `nets_rerouted` 17 |
+| Setup / hold WNS | +0.413 / +0.092 ns, as release 1.2's |
+| Against release 1.2 | 0 ps in every mode and corner to the shown digit; 204 worst paths through the 17 nets lose at most 1.5 ps (`net10300` and `net9298` setup) |
+| Power, typical corner, workload | 101.698 mW: internal 11.653, switching 5.184, leakage 0.007, clock 8.490, macros 84.854; 1.4 nW under release 1.2's, in switching |
+| Own checks | those of release 1.2 give the same results (clock arrival 0.848 ns against 0.3 ns; the stricter antenna check fails on the 2 nets left); timing, paths, layers and every repaired net under 200 pass |
+
 ## What is signed off
 
 The lane is signed off in every release. `pds_lane_eco2`, the lane of
-release 1.2, ends SIGNOFF PASS with 30 checks passed, and `signoff run
---release` on it SIGNOFF PASS with 31: the lock of the specification's
+releases 1.2 and 1.3, ends SIGNOFF PASS with 30 checks passed in the
+release 1.3 run, as in the release 1.2 run, where `signoff run --release`
+on it ended SIGNOFF PASS with 31: the lock of the specification's
 limits, setup (+0.339 ns) and hold (+0.101 ns) in both modes at every
 corner, the kit's DRC deck, LVS, equivalence, the RTL comparison, every
 gate simulation, IR drop, the `[frozen]` table against L19 (ports, netlist,
@@ -139,18 +178,31 @@ either level sets a clock-path transition limit, and sign-off's clock slew
 check passes. The tops of releases 1.0 and 1.1 (T31 and E4) give their
 earlier verdicts in the same run.
 
+At the top of release 1.3 (`pds_top_eco3`), every check of the sign-off
+command passes but the mutants, as at release 1.2: setup and hold as
+release 1.2's, the `[frozen]` table against release 1.2's top with every
+held layer and the base layers unchanged, the goals (no cell added, moved,
+removed or resized, 17 nets rerouted), the levels check on the spare lane's
+record, the kit's DRC deck, LVS, equivalence, the RTL comparison, every gate
+simulation, IR drop, the lock and the specification's goals. The own checks
+of release 1.2 give the same results on it, and the checks of release 1.3
+pass: timing within 10 ps of release 1.2 in every mode and corner, the paths
+through the repaired nets, the layer comparison of the two GDS, and every
+repaired net under 200.
+
 ## What is not signed off
 
 The top is **not signed off** in any release. Its sign-off ends SIGNOFF
 OPEN and its release run SIGNOFF FAIL on the mutants, which
-`signoff/pending` lists for `pds_top`, `pds_top_eco1` and `pds_top_eco2`,
-and two own checks fail, each with its row in `signoff/pending`:
+`signoff/pending` lists for `pds_top`, `pds_top_eco1`, `pds_top_eco2` and
+`pds_top_eco3`, and two own checks fail, each with its row in
+`signoff/pending`:
 
 - Mutants: the top's testbench catches 25 of 30 mutants, short of 26 (20 of
   20 in control logic), in every release. The patched bench of release 1.1,
-  which judges releases 1.1 and 1.2, draws the same mutants and leaves the
+  which judges releases 1.1 to 1.3, draws the same mutants and leaves the
   same five survivors, none in the new logic; the spares add no logic that
-  a mutant can reach. No test that the specification allows reaches the
+  a mutant can reach, and the jumpers change wires alone. No test that the specification allows reaches the
   five survivors. Three are masked by the four lanes running in lockstep (a
   lost reset on a register that is reloaded before use, a staging flag that
   shows only when one lane underruns alone, and a lane's `dw_valid` under the
@@ -161,8 +213,8 @@ and two own checks fail, each with its row in `signoff/pending`:
   for them.
 - Clock arrival window: the registers of the flat design are clocked within
   0.850 ns at the slow corner in releases 1.0 and 1.1 and 0.848 ns in
-  release 1.2, against the plan's 0.3 ns. Neither the ECO nor the spares
-  changed the tree. The top's own
+  releases 1.2 and 1.3, against the plan's 0.3 ns. Neither the ECO, the
+  spares nor the jumpers changed the tree. The top's own
   registers spread from 4.271 ns (behind the AXI clock gate) to 5.121 ns
   (the lockup latches that end the top's chains, at their falling edge, and
   the interleave network's `return_data` registers up to 5.01 ns), and each
@@ -181,7 +233,11 @@ and two own checks fail, each with its row in `signoff/pending`:
   seven lane inputs at the first cell inside the lane, since the lanes'
   inputs have no diodes. The lane's GDS alone passes it. A diode is a new
   base-layer cell, which neither the ECO nor the spare release may add
-  (design review row R33).
+  (design review row R33). Release 1.3 repairs 17 of the nets in metal
+  alone, and on its top the check fails on the other two, `rd_data[174]`
+  (215.9) and `rd_data[396]` (213.4). Their top wires run on Metal2 and
+  Metal3 and their Metal4 lies inside the lane, so only a cut in a held
+  layer or in the lane would lower them (design review row R36).
 
 Also open, and written down in `runs/release_1_2.rst` and the design
 review: seven of the lane's sixteen spare groups are spread over more rows
@@ -192,16 +248,17 @@ corner (the top's flat timing and sign-off pass with it).
 
 ## Targets and results
 
-Every figure comes from the release 1.2 run: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in one clean clone of 0a00cdf beside the locked
+Every figure comes from the release 1.3 run: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in one clean clone of 110bede beside the locked
 limits, with an empty build folder, and `signoff run --release` on
-`pds_lane_eco2` and `pds_top_eco2` (`runs/release_1_2.rst`). It rebuilt L19,
-T31 and E4 byte for byte and built the spare lane and the spare top, byte
-for byte as run S1. "Spare lane" and "spare top" name the two release 1.2
-levels. Where release 1.1's level differs, its figure is given in
-parentheses. Sign-off timing is at the kit's slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners with extracted parasitics, 5% derates and the
-specification's uncertainty. Runs are listed in `runs/README.rst`.
+`pds_top_eco3` (`runs/release_1_3.rst`). It rebuilt L19, T31, E4 and the
+spare lane and top byte for byte and built the repaired top, byte for byte
+as run J1. "Spare lane" names the lane of releases 1.2 and 1.3, and
+"repaired top" the top of release 1.3. Where an earlier release's level
+differs, its figure is given in parentheses. Sign-off timing is at the
+kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with extracted
+parasitics, 5% derates and the specification's uncertainty. Runs are listed
+in `runs/README.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -210,16 +267,19 @@ specification's uncertainty. Runs are listed in `runs/README.rst`.
 | Lane RTL comparison | every register matches | passed, 4,025 registers, with three merged registers under `[[retimed]]` (`runs/lane_rtl_check.rst`) | spare lane sign-off |
 | Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | spare lane sign-off |
 | Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | spare lane sign-off |
-| Lane release | nothing open | SIGNOFF PASS, 31 passed (L19 in the release 1.1 run: 30) | spare lane, `signoff run --release` |
-| Core clock, top | 8.695 ns | setup WNS +0.413 ns (+0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | spare top sign-off |
+| Lane release | nothing open | SIGNOFF PASS, 31 passed, in the release 1.2 run (L19 in the release 1.1 run: 30) | spare lane, `signoff run --release` |
+| Core clock, top | 8.695 ns | setup WNS +0.413 ns (E4 +0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | repaired top sign-off |
+| Jumpers against release 1.2 | no mode or corner worse by more than 10 ps | 0 ps lost in every mode and corner to the shown digit; at most 1.5 ps on the 204 worst paths through the repaired nets | `make check-eco3-timing`, `make check-eco3-paths` |
+| Jumper frozen items | ports, netlist, pins, pin order, outline, placement, clock tree and base layers of the spare top; Metal1 to Via3 and the grid layers | unchanged; 0 cells added, moved, removed or resized; 17 nets rerouted | repaired top sign-off `frozen` and goals |
+| Jumper masks | only Metal4, Via4 and Metal5 change, on the repaired nets | only those three layers differ, inside the 17 jumpers | `make check-eco3-layers` |
 | Spares against release 1.1 | no mode or corner worse by more than 10 ps | at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top (func slow and typ setup) | `make check-eco2-timing`, both spare levels against L19 and E4 of the same run |
 | Spare frozen items | ports, netlist, pins, pin order, outline, placement and clock tree of L19 and E4 | unchanged, with only `spare_*` excepted | spare lane and spare top sign-off `frozen` |
 | Spare cells | the plan's groups only; none moved, removed or resized | lane 16 groups, 352 cells (320 counted by sign-off, diodes aside); top 24 groups, 528 (480); 0 moved, removed or resized | spare sign-off goals, `make check-spares` |
-| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, 296 um (300 um); top 1.96%, 1,426 um (1,430 um) | `make check-spares` |
-| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; sign-off `routing` and `antenna` pass | spare top |
-| Top DRC (kit deck) | clean | clean | spare top sign-off |
-| Top LVS | clean | passed, with the spare lane's signed-off GDS | spare top sign-off |
-| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | spare top sign-off |
+| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, every cell within 296.22 um of a group against a bar of 346.98 um; top 1.96%, every cell within 367.32 um against 367.33 um but 346 listed cells (304 in the strip under `u_lane0`, a port buffer there, 41 repeaters at the foot of a plain channel), up to 1,425.60 um | `make check-spares` on the spare lane and the repaired top |
+| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; 0 markers from the router's search after the jumpers; sign-off `routing` and `antenna` pass | spare top, repaired top |
+| Top DRC (kit deck) | clean | clean | repaired top sign-off |
+| Top LVS | clean | passed, with the spare lane's signed-off GDS | repaired top sign-off |
+| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | repaired top sign-off |
 | Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | spare top sign-off |
 | Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, spare top sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
@@ -228,7 +288,7 @@ specification's uncertainty. Runs are listed in `runs/README.rst`.
 | Bench | at most twelve runs and 40 s | 12 runs; 19.7 s of simulation for all twelve of the patched bench | run S1's sign-off of `pds_top_eco1` |
 | Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | spare top and spare lane sign-off |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (every release); lane 27 of 30 and 20 of 20 by its design bench | spare top and spare lane sign-off |
-| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed | spare top, `signoff run --release` |
+| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed | repaired top, `signoff run --release` |
 | Lane utilization | 52% on the placed lane | 52.04% placed, 52.31% with the spares' area (1,715.52 x 1,088.64 um) | `make check-utilization` with the spare lane |
 | Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | spare sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,494 placed, `STAGE_LINES` 3 | `make check-utilization`, L19 |
@@ -242,8 +302,8 @@ specification's uncertainty. Runs are listed in `runs/README.rst`.
 | Flat timing, both levels | clean | passed: setup +0.226 ns (+0.227 ns), hold +0.242 ns (+0.244 ns) (func slow); hold +0.092 ns (func fast) | `make flat-timing`, spare top with the spare lane |
 | Clock arrival window | 0.3 ns over every register at the slow corner | 0.848 ns (0.850 ns in releases 1.0 and 1.1; lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, every release |
 | Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, spare top and spare lane sign-off |
-| Antennas by the stricter deck | the kit's ratio of 200 | 19 nets over 200 on the top's GDS of every release (11 over 220, the largest 320.8); the lane alone passes; not met | `make check-antenna-strict` at ea2e94b, after the release run |
-| Power, typical corner, workload | not limited | lane 21.214 mW, top 101.698 mW of which 84.854 mW the four lanes | spare lane and spare top sign-off |
+| Antennas by the stricter deck | the kit's ratio of 200 | releases 1.0 to 1.2: 19 nets over 200 on the top's GDS (11 over 220, the largest 320.8); release 1.3: 17 repaired, every one under 200 (the largest 171.9), 2 left at 215.9 and 213.4; the lane alone passes; not met | `make check-antenna-strict` on every release, `make eco3-ratios` |
+| Power, typical corner, workload | not limited | lane 21.214 mW, top 101.698 mW of which 84.854 mW the four lanes | spare lane and repaired top sign-off |
 
 ## RTL freeze
 
@@ -263,32 +323,31 @@ a reason from a report, a review or a failing test.
 
 ## Hand-off
 
-`make handoff-1.1` collects release 1.1's views from the last `make signoff`
-run into `build/handoff_1.1`: the ECO's GDS, netlists, SPEF and the top's SDC,
-with the lane's unchanged views, a manifest of each file's size and checksum
-and a list of its sources. `make handoff-1.0` collects release 1.0's into
-`build/handoff_1.0`, and `make handoff` collects release 1.2's into
-`build/handoff`, with the spare lane's views and a spare map of each level
+`make handoff` collects release 1.3's views from the last `make signoff`
+run into `build/handoff`: the repaired top's GDS, netlists, SPEF and SDC,
+release 1.2's spare lane views, a spare map of each level
 (`spares/pds_lane_spares.tsv`, `spares/pds_top_spares.tsv`, written from the
-final databases by `flow/handoff/spare_map.tcl`). In the release 1.2 run,
-`make handoff` gathered 51 files (205.5 MB), release 1.1's 49 with the two
-spare maps, and found the committed tables equal to the databases
-(`runs/release_1_2.rst`). That hand-off carries the integration guide of
-0a00cdf, written before the run; `make handoff` at 542327d over a copy of
-the run's build gave the same files with the guide of this tree, which adds
-the power of both levels. Release 1.2's hand-off holds:
+final databases by `flow/handoff/spare_map.tcl`), the table of repaired nets
+with each jumper's box (`reports/antenna_jumpers.tsv`), a manifest of each
+file's size and checksum and a list of its sources. `make handoff-1.2`,
+`handoff-1.1` and `handoff-1.0` collect the earlier releases into
+`build/handoff_1.2`, `build/handoff_1.1` and `build/handoff_1.0`. In the
+release 1.3 run, `make handoff` gathered 52 files (205.5 MB), release 1.2's 51 with the jumper table, and found the committed
+tables equal to the databases (`runs/release_1_3.rst`). Every document that
+it carries was final in 110bede. Release 1.3's hand-off holds:
 
 | Item | Files |
 |---|---|
-| Assembled GDS of the spare top with the four spare lanes | `gds/pds_top.gds` |
+| Assembled GDS of the repaired top with the four spare lanes | `gds/pds_top.gds` |
 | Spare map of each level: group, cell, master, origin and orientation | `spares/pds_lane_spares.tsv`, `spares/pds_top_spares.tsv` |
+| Repaired nets, each with its jumper's box | `reports/antenna_jumpers.tsv` |
 | Lane abstract | `lef/pds_lane.lef` |
 | Lane timing views, functional and scan arcs | `lib/pds_lane_slow.lib`, `_typ`, `_fast` |
 | Final netlists, with and without supplies | `netlist/pds_top.v`, `pds_top.pg.v`, `pds_lane.v`, `pds_lane.pg.v` |
 | Parasitics at the slow and fast corners, scaled to each corner as sign-off times them | `spef/pds_top_*.spef`, `spef/pds_lane_*.spef` |
 | Constraints of each mode and level | `sdc/pds_top.func.sdc`, `.scan.sdc`, `sdc/pds_lane.*.sdc` |
 | Flat timing, with every lane port's slack in all four placements | `flat/` |
-| Clock insertion delay at each corner, notch check | `reports/` |
+| Clock insertion delay at each corner, notch check | `reports/clock_latency_*.tsv`, `reports/notch.txt` |
 | Integration guide | `doc/integration.rst` |
 
 The pin order of both levels (`doc/pin_order.rst`) and the lane's budget
@@ -315,46 +374,51 @@ the patches, the lane and the top through placement with their
 floorplan and scan chain checks (`tests/check_floorplan.tcl`,
 `tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
 levels, `signoff run --only lock,design` under both release 1.2
-configurations, the TopMetal2 and notch checks on their own test layouts and
-the stricter antenna summary on its own bad reports, and ends with a line
-`N passed, N failed`. `.ci/run` checks the tools and calls it. A clean
-clone of 111d969 ran it with an empty HOME: 15 passed, 0 failed, exit 0, in
-751 s, 235 s of them the ECO's checks with its mutants, 2 s the two release
-1.2 lock checks and 1 s the antenna cases.
+configurations and the release 1.3 one, the TopMetal2 and notch checks on
+their own test layouts, and the stricter antenna summary and the antenna
+ratio table on their own bad inputs, and ends with a line `N passed, N
+failed`. `.ci/run` checks the tools and calls it. A clean clone of 110bede ran it with an empty HOME: 17 passed, 0 failed,
+exit 0, in 812 s, 255 s of them the ECO's checks with its mutants, 2 s the
+release 1.3 lock check and 2 s the antenna ratio cases. Later commits
+change only records and documents.
 
 `make signoff` builds every release and judges every level of each
 (`flow/signoff.sh`): release 1.0's lane and top, the release 1.1 ECO on the
-top and the release 1.2 spares in the lane and the top, the sign-off command
-on `pds_lane`, `pds_top`, `pds_top_eco1`, `pds_lane_eco2` and `pds_top_eco2`,
-the byte-for-byte check of releases 1.0 and 1.1 against the release 1.1
-run's digests (`runs/release_1_1.sha256`), and the own checks on each
-release's databases. Steps that don't need each other run side by side, the
-flows at `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and
-each top's sign-off waits for its lane's, since its LVS takes the lane as
-clean only then. Each step's log is in `build/logs/signoff/`. In the
-release 1.2 run, a clean clone of 0a00cdf ran it from an empty build folder
-with 8 and 4 threads in 107 minutes, and the release runs of both spare
-levels and `make handoff` took 11 minutes more. A rehearsal at f9786ac (run
-P1, without `--record`) took 121 minutes, and the release 1.1 run, whose
-`make signoff` ran one step after another, 225. It ends with exit status 2
-while an own check fails, as the clock arrival window does in every
-release. It runs outside CI.
+top, the release 1.2 spares in the lane and the top and the release 1.3
+jumpers on the spare top, the sign-off command on `pds_lane`, `pds_top`,
+`pds_top_eco1`, `pds_lane_eco2`, `pds_top_eco2` and `pds_top_eco3`, the
+byte-for-byte check of releases 1.0 to 1.2 against the digests of the
+release 1.1 and 1.2 runs (`runs/release_1_1.sha256`,
+`runs/release_1_2.sha256`), and the own checks on each release's databases.
+Steps that don't need each other run side by side, the flows at `THREADS`
+and the sign-offs beside them at `SIDE_THREADS` (4). Once the spare top is
+built, its sign-off (at 4 threads) runs beside the jumper stage (at 4) and
+then the repaired top's sign-off (at 8), and the own checks of the four
+releases run side by side at the end. Each top's sign-off waits for its
+lane's, since its LVS takes the lane as clean only then. Each step's log is
+in `build/logs/signoff/`. In the
+release 1.3 run, a clean clone of 110bede ran it from an empty build folder
+with 8 and 4 threads in 148 minutes, and the release run of the repaired top
+and `make handoff` took 11 minutes more. The release 1.2 run took 107
+minutes for five levels, and the release 1.1 run, whose `make signoff` ran
+one step after another, 225. It ends with exit status 2 while an
+own check fails, as the clock arrival window does in every release. It runs
+outside CI.
 
-To rebuild release 1.2, check out commit 0a00cdf where the sign-off command
+To rebuild release 1.3, check out commit 110bede where the sign-off command
 finds the specification's locked limits, so that its `lock` check runs,
 point `build` at an empty folder, and run `make signoff THREADS=8` and then
-`make handoff`. The same run rebuilds releases 1.0 and 1.1 and checks them
-against the release 1.1 run's digests (`runs/release_1_1.sha256`) before it
-builds the spares; `make handoff-1.1` and `make handoff-1.0` collect their
-views. The flow repeats exactly at a pinned thread count: three clean runs
-(P1 at f9786ac, the release 1.2 run, and run S1 on the release 1.1 build)
-gave the same spare databases byte for byte. Commits after 0a00cdf change
-no input of a flow stage: they add the release run's sign-off rows, the
-stricter antenna check to the own checks, and records and documents. To rebuild release 1.1 on its own, run the same at
-commit 210dc3a, where `make handoff` gives release 1.1. To rebuild release
-1.0 on its own, check out 725aeec and take its hand-off from 565c4c8 or
-later over the same build, since the lane budget table of 725aeec was
-regenerated from the release databases in commit 565c4c8.
+`make handoff`. The same run rebuilds releases 1.0 to 1.2 and checks them
+against the recorded digests before it builds the jumpers; `make
+handoff-1.2`, `handoff-1.1` and `handoff-1.0` collect their views. The flow
+repeats exactly at a pinned thread count: the release 1.3 run built the
+repaired top byte for byte as trial run J1, and releases 1.0 to 1.2 as
+their own release runs. To rebuild release 1.2 on its own, run the same at
+commit 0a00cdf, where `make handoff` gives release 1.2, and release 1.1 at
+commit 210dc3a. To rebuild release 1.0 on its own, check out 725aeec and
+take its hand-off from 565c4c8 or later over the same build, since the lane
+budget table of 725aeec was regenerated from the release databases in
+commit 565c4c8.
 
 | Target | What it does |
 |---|---|
@@ -370,8 +434,11 @@ regenerated from the release databases in commit 565c4c8.
 | `make eco1-src`, `eco1` | the patched copy of the RTL, bench and cases; the release 1.1 ECO on release 1.0's final top, into `build/pds_top_eco1` (`runs/eco1.rst`) |
 | `make signoff-eco1`, `own-checks-eco1` | the ECO's sign-off; the own checks on its database, with its timing against release 1.0 (`make check-eco1-timing`) |
 | `make eco2`, `signoff-lane-eco2`, `signoff-top-eco2`, `own-checks-eco2` | the release 1.2 spares in the lane (with its views, their comparison with L19's, each output arc also at equal external load, and the cause of each moved arc and of each pin whose capacitance moved) and in the top; their sign-off; the own checks on their databases, with `check-spares`, the spare cases of the scan flush and flat timing, and their timing against release 1.1 (`check-eco2-timing`) |
-| `make check-rebuilt` | releases 1.0 and 1.1 in `build/` byte for byte against `runs/release_1_1.sha256` |
-| `make handoff`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.1` or `build/handoff_1.0` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
+| `make check-spares`, `spares-beyond-list` | the spare groups, ties, share and reach of both levels, with each level's reach bar derived from its grid and the cells beyond it listed with their reasons in `tests/spares/beyond_reach.tsv`; the list's generator |
+| `make eco3`, `signoff-top-eco3`, `own-checks-eco3` | the release 1.3 jumpers on the spare top, into `build/pds_top_eco3`; their sign-off; the own checks of release 1.2 on the repaired top, with its timing against release 1.2 (`check-eco3-timing`), the worst paths through each repaired net before and after (`check-eco3-paths`), the layer comparison of the two GDS (`check-eco3-layers`) and the per-layer antenna ratios of the 19 nets before and after, with each lane input's own share (`eco3-ratios`) |
+| `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
+| `make check-rebuilt` | releases 1.0 to 1.2 in `build/` byte for byte against `runs/release_1_1.sha256` and `runs/release_1_2.sha256` |
+| `make handoff`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.2`, `build/handoff_1.1` or `build/handoff_1.0` with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 
 Set `THREADS` to pin the thread count.

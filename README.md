@@ -85,7 +85,7 @@ The release 1.2 run gave (`runs/release_1_2.rst`):
 | Item | Lane (`pds_lane_eco2`) | Top (`pds_top_eco2`) |
 |---|---|---|
 | Groups, spare cells, share of the level's cells | 16, 352, 1.82% | 24, 528, 1.96% |
-| Largest distance from a logic cell to a group | 296 um (limit 300 um) | 1,426 um (port buffers at the foot of a plain channel; limit 1,430 um) |
+| Largest distance from a logic cell to a group | 296 um (the check's limit then, 300 um) | 1,426 um (port buffers at the foot of a plain channel; the limit then, 1,430 um); release 1.3 derives the bars from the grid (Targets and results) |
 | Routing | 0 markers, 0 antenna nets, 80 tie nets, 124 start nets moved | 0 markers, 0 antenna nets, 120 tie nets, 75 start nets moved |
 | Sign-off | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 31 passed | SIGNOFF OPEN on the mutants alone, 30 passed; `--release` SIGNOFF FAIL on the mutants alone, 31 passed |
 | `[frozen]` | unchanged; 320 added (diodes aside), 0 moved, removed or resized; `nets_rerouted` 204 | unchanged; 480 added, 0 moved, removed or resized; `nets_rerouted` 195 |
@@ -244,7 +244,15 @@ review: seven of the lane's sixteen spare groups are spread over more rows
 in the dense upper half of the logic band, up to 159 um from their grid
 point, and the spare group g09's tie net added 12.7 fF to the port net of
 `rd_data[30]`, which moves that view arc by 56.5 ps of delay at the slow
-corner (the top's flat timing and sign-off pass with it).
+corner (the top's flat timing and sign-off pass with it). With the reach
+bars derived from the grid, 346 cells of the top lie beyond the top's bar
+of 367.33 um and are listed with their reasons: 304 in the top 92 um of the
+band under `u_lane0`, where the grid's points fall inside the lane, a port
+buffer there, and 41 repeaters of the `stg_*` inputs at the foot of a plain
+channel, up to 1,425.60 um from a group. In the release 1.3 run, the own
+checks of release 1.2 rewrote the folder that holds the jumper stage's list
+of nets after the stage had read it, with the same list
+(`runs/release_1_3.rst`, "Known weakness").
 
 ## Targets and results
 
@@ -318,8 +326,9 @@ figures. Release 1.1 leaves `rtl/` as released and makes its change, two
 response registers and their decode in the AXI slave, as a patch in `eco/`
 (design review rows R22 to R26). Release 1.2 changes neither `rtl/` nor the
 patches: its spares are cells of the layout only, with every input tied and
-every output open (design review rows R27 to R31). A later RTL change needs
-a reason from a report, a review or a failing test.
+every output open (design review rows R27 to R31). Release 1.3 changes
+neither, since its jumpers are wires only (rows R34 to R36). A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Hand-off
 

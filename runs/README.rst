@@ -601,6 +601,17 @@ less the SRAMs or lanes.
      - 0 added, moved, removed or resized
      - not read
      - ``release_1_3.rst``
+   * - 1.4 top
+     - release 1.4: the halt change of the release 1.4 run from a clean clone of b9ec57b, byte for byte H8's; also ``signoff run --release``, SIGNOFF FAIL on the mutants alone, 31 passed
+     - sign-off, SIGNOFF OPEN (mutants), 30 passed
+     - +0.413
+     - 0
+     - +0.092
+     - 0
+     - 0 (router); kit deck clean
+     - 0 added, moved, removed or resized
+     - not read
+     - ``release_1_4.rst``
    * - H8
      - release 1.4 halt change on the release 1.3 top: 11 spares, 36 nets changed, every other wire held
      - sign-off, SIGNOFF FAIL on record alone (no row for pds_top_eco4 yet), open: mutants; 30 passed

@@ -91,3 +91,20 @@ pds_top_eco3,setup_slack_ns,0.413067
 pds_top_eco3,synth_cells,11732
 pds_top_eco3,timed_endpoints,13809
 pds_top_eco3,wire_length_um,3.02949e+06
+pds_top_eco4,bench_line_latency_cycles,10
+pds_top_eco4,bench_pass_pixels_per_cycle,4
+pds_top_eco4,bench_pixels_per_cycle,4
+pds_top_eco4,bench_underrun_cycles,0
+pds_top_eco4,cell_area_um2,417526
+pds_top_eco4,core_area_um2,1.41759e+07
+pds_top_eco4,die_area_um2,1.41887e+07
+pds_top_eco4,excepted_endpoints,66
+pds_top_eco4,exceptions,8
+pds_top_eco4,hold_slack_ns,0.092031
+pds_top_eco4,max_delays_ns,12
+pds_top_eco4,period_ns,8.695
+pds_top_eco4,power_mw,101.705
+pds_top_eco4,setup_slack_ns,0.413134
+pds_top_eco4,synth_cells,11650
+pds_top_eco4,timed_endpoints,13815
+pds_top_eco4,wire_length_um,3.03381e+06

@@ -487,8 +487,9 @@ spare cells, and are in work until its release run.
        at pass 1 line 60, line 63 is late and ends the pass while halted,
        and after the flags are cleared in pass 2 the rest of pass 2 and all
        of pass 3 start within 0.466 cycles of the stage.
-     - In work (trial H8's sign-off: the bench's 12 runs pass, the
-       ``reset_stage`` run among them; the release 1.4 run is to come)
+     - Met (release 1.4 run: the bench's 12 runs pass in the sign-off of
+       ``pds_top_eco4``, the ``reset_stage`` run among them, on the RTL and
+       in the gate simulations)
    * - R38
      - Release 1.1's patch rule would pick up the new patches. It applies
        every ``eco/*.patch``, and the sign-offs of releases 1.1 to 1.3 use
@@ -503,9 +504,10 @@ spare cells, and are in work until its release run.
      - The sign-offs of ``pds_top_eco1`` to ``pds_top_eco3`` unchanged;
        the release 1.4 bench fails on release 1.3's RTL in the ``config``,
        ``late``, ``tracker``, ``abut`` and ``reset_stage`` runs.
-     - In work (the five runs fail on release 1.3's RTL, and ``make
-       eco1-src`` gives the release 1.3 run's copy; the release 1.4 run,
-       which signs off all seven levels, is to come)
+     - Met (the five runs fail on release 1.3's RTL; in the release 1.4
+       run the sign-offs of ``pds_top_eco1`` to ``pds_top_eco3`` gave
+       release 1.3's verdicts, and ``make check-rebuilt`` passed on
+       releases 1.0 to 1.3)
    * - R39
      - The spare flip-flop may have no clock leaf with room near it.
        Release 1.1 filled the ``axi_bvalid`` leaf to eight sinks, and a
@@ -521,9 +523,9 @@ spare cells, and are in work until its release run.
        become a new leaf driver if none stayed within 10 ps.
      - The leaf survey in the Design plan (Release 1.4) and the timing
        comparison with release 1.3 (``make check-eco4-timing``).
-     - In work (trial H8: ``clknet_4_10`` with ``spare_top_g03_dff0``,
-       sinks 2.55 ps later at the slow corner; sign-off within 2 ps of
-       release 1.3 in every mode and corner)
+     - Met (release 1.4 run: ``clknet_4_10`` with ``spare_top_g03_dff0``,
+       sinks 2.55 ps later at the slow corner and 1.61 ps at the fast;
+       sign-off within 2 ps of release 1.3 in every mode and corner)
    * - R40
      - The rerouted-net goal left out the tie nets. Taking a spare input
        off its tie cell changes that tie net's wires, so a goal of the
@@ -532,8 +534,8 @@ spare cells, and are in work until its release run.
      - The goal is the count from a comparison of the release 1.3 and 1.4
        DEF: the connected nets plus every tie net that loses a pin.
      - ``nets_rerouted`` in ``pds_top_eco4``.
-     - In work (trial H8: 36 nets by the DEF comparison and by sign-off's
-       count, 10 of them tie nets)
+     - Met (release 1.4 run: 36 nets by the DEF comparison and by
+       sign-off's count, 10 of them tie nets)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

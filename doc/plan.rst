@@ -869,7 +869,7 @@ stayed within 10 ps. The leaf of ``axi_bvalid`` (``clknet_4_2``) holds 8
 sinks and is left out. For each leaf, the candidate that shifts its sinks
 least (shift in ps, distance from the flip-flop's clock pin to the
 nearest pin of the leaf and to ``u_regfile.track_enable`` in um; trial run
-H8):
+H8, and the same survey in the release 1.4 run):
 
 =========  =====  ==============  ========  ==========  ==========  ========
 Leaf       Sinks  Flip-flop       Distance  Slow shift  Fast shift  To CTRL

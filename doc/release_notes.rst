@@ -13,10 +13,159 @@ Release  Lane                            Top
 1.1      ``pds_lane``, run L19           ``pds_top_eco1``, run E4
 1.2      ``pds_lane_eco2``, spare lane   ``pds_top_eco2``, spare top
 1.3      ``pds_lane_eco2``, spare lane   ``pds_top_eco3``, repaired top
+1.4      ``pds_lane_eco2``, spare lane   ``pds_top_eco4``, 1.4 top
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
-and the repaired top is byte for byte that of trial run J1.
+the repaired top is byte for byte that of trial run J1, and the 1.4 top
+that of trial run H8.
+
+Release 1.4
+-----------
+
+Release 1.4 is built from commit b9ec57b. It adds ``CTRL[1]`` HALT (Interface
+specification, "Halt on exposure errors"): while HALT is 1 and any of
+STAGING_ERR, SKIPPED, OVERRUN, UNDERRUN or LATE is set, a window sample
+makes no line pending and the line is skipped, so the host can stop
+exposure at the first spoiled line while the tracker stays in step with the
+stage. Only the step of the tracker that makes a window sample's line
+pending changes; a line already pending is still triggered, and the halt
+ends when the flags or HALT are cleared (design review row R37).
+
+The change is made in metal alone on release 1.3's routed top, from the
+spare cells that release 1.2 placed there (Design plan, "Release 1.4: halt
+on exposure errors from the spares"). Its RTL, model, case generator and
+bench are three patches in ``eco/halt/``, applied after release 1.1's to a
+copy of their own, so the sources and benches of releases 1.1 to 1.3 stay as
+they are (R38). ``make eco4`` maps the change to the spare cell types (10
+gates and the register), binds them to 11 spares of groups g03, g04, g05
+and g09, hangs the register on the AXI clock leaf
+``clknet_4_10__leaf_net182_regs`` chosen by a survey of every candidate
+leaf (R39), stitches it into the scan chain after
+``u_axi_slave.axi_rdata[12]``, routes only the changed nets with every
+other wire held, and lets the router search the result for markers.
+``signoff/pds_top_eco4.toml`` holds the top to release 1.3's database with a
+``[frozen]`` table that keeps ports, pins, pin order, outline, placement,
+clock tree and base layers and holds the grid layers, and names only
+``spare_top_g03_dff0``, whose clock pin joins the tree, in ``except``. Its
+goals allow no cell to be added, removed, moved or resized and at most 36
+rerouted nets, the count of a comparison of the 1.3 and 1.4 DEF (R40).
+
+Release run
+~~~~~~~~~~~
+
+One clean clone of b9ec57b, beside the locked limits and with an empty
+build folder, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from
+start to end in 170 minutes. It rebuilt releases 1.0 to 1.3 byte for byte,
+put the halt change into release 1.3's top, and ran the sign-off command on
+all seven levels and the own checks of each release. ``signoff run
+--release`` on the 1.4 top and ``make handoff`` followed in the same clone
+(run record "Release 1.4 run"). It gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - 1.4 top (``pds_top_eco4``)
+   * - Spares used
+     - 11: ``inv_2`` twice, ``nand2``, ``nor2`` twice each, ``and2``,
+       ``a21oi``, ``o21ai`` and ``mux2``, and the flip-flop
+       ``spare_top_g03_dff0``. 517 spares stay free and 20 of the 24 groups
+       whole.
+   * - Nets changed
+     - 36: 11 new, 15 of release 1.3 that gain or lose a pin, 10 tie nets
+       that lose one. Exactly these differ from release 1.3's DEF.
+   * - Routing
+     - 0 markers from the router's search, 0 antenna nets, 0 of 206,551
+       cells added, removed, moved or resized.
+   * - Masks
+     - Only Metal1 to Metal5 and Via1 to Via4 differ from release 1.3's GDS,
+       inside 1,748 windows of the 36 nets (``make check-eco4-layers``).
+   * - Sign-off
+     - SIGNOFF OPEN on the mutants alone, 30 passed. ``--release`` SIGNOFF
+       FAIL on the mutants alone, 31 passed.
+   * - ``[frozen]``
+     - Unchanged, every held layer and the base layers included, with
+       ``spare_top_g03_dff0``'s clock as the one excepted change. 0 cells
+       added, moved, removed or resized, ``nets_rerouted`` 36.
+   * - Setup / hold WNS
+     - +0.413 / +0.092 ns, as release 1.3's
+   * - Against release 1.3
+     - At most 2 ps lost in any mode and corner (func and scan slow hold,
+       0.275 to 0.273 ns). Every path through the 11 new nets meets its
+       check at 6 modes and corners, setup +3.352 ns and hold +0.331 ns at
+       worst.
+   * - Bench
+     - 12 runs, 12.2 s of simulation; 24 of 24 gate simulations
+   * - Power, typical corner, workload
+     - 101.705 mW (internal 11.656, switching 5.188, leakage 0.007, clock
+       8.494, macros 84.854), 7 uW over release 1.3's
+   * - Own checks
+     - Those of release 1.3 give the same results but the clock arrival
+       window (0.854 ns, 0.848 ns in release 1.3) and the scan flush, which
+       counts the new register (18,085 flops, the AXI chain 504). Timing,
+       paths, layers and the stricter check's nets against release 1.3's
+       pass.
+
+Review state
+~~~~~~~~~~~~
+
+At the 1.4 top, every check of the sign-off command passes but the
+mutants, as at release 1.3. Setup and hold are release 1.3's within 2 ps,
+and the ``[frozen]`` table against release 1.3's top passes with every held
+layer and the base layers unchanged. The goals pass, and so do equivalence
+with the synthesis of the RTL with both patch sets, the RTL comparison, the
+kit's DRC deck, LVS, every gate simulation, IR drop, the lock and the
+specification's goals. Design review rows R37 to R40 are met.
+
+The top is not signed off in any release, and the three items of release
+1.3 stay open:
+
+Mutants
+   25 of 30 caught, 20 of 20 in control logic, by the release 1.4 bench.
+   The draw is release 1.3's with one mutant in the halt term
+   (``u_regfile.halt_enable`` stuck at 1 in ``u_tracker.halted``) in place
+   of one in a lane reader, and that one is caught. The five survivors are
+   those of releases 1.0 to 1.3 (see Release 1.3).
+
+Clock arrival window
+   0.854 ns at the slow corner, against 0.3 ns, from 4.272 ns (the AXI
+   registers behind their gate) to 5.126 ns (the top's own ``core_clk``
+   registers). Release 1.3 reads 0.848 ns. The change's new Metal5
+   wires run beside clock nets that stay as they are: ``halt_04`` and
+   ``halt_05`` beside ``clknet_5_7__leaf_core_clk_regs`` add 14 fF to it,
+   which clocks some core registers up to 12 ps later, and the earliest AXI
+   registers come 3 ps earlier. Signed-off slack moves by 2 ps at most.
+   Twice the spacing on the change's nets was tried in trials H9 and H10;
+   it left 17 router markers at the pins, or broke the router's antenna
+   ratio on ``read_bit1_low_halt`` where it was kept to Metal4 and Metal5,
+   so the route keeps the usual spacing.
+
+Antennas by a stricter deck
+   The 1.4 top has the two nets of release 1.3 over the ratio
+   (``rd_data[174]`` at 215.9, ``rd_data[396]`` at 213.4) and no other
+   (``make check-eco4-antenna``).
+
+The release 1.4 bench does not test a halt on UNDERRUN alone, because no
+allowed stimulus raises it, and the model refuses a case in which HALT or a
+flag changes within one cycle of a window sample, so that boundary is not
+tested either (Testbench cases, "Release 1.4 bench").
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` collects release 1.4's views from the last ``make
+signoff`` run into ``build/handoff``: release 1.3's files with the 1.4
+top's GDS, netlists and SPEF in place of the repaired top's, the top's
+spare map with the net that each used spare drives, the table of the spares
+used (``reports/halt_spares.tsv``) and the Interface specification
+(``doc/interface.rst``). In the release 1.4 run it gathered 54 files
+(205.7 MB) and found the committed tables equal to the databases. Every
+document that it carries was final in b9ec57b. Its clock insertion delays
+differ from the Integration guide's table, measured on E4, by up to 5 ps
+(the latest ``core_clk`` register of the top at the slow corner, 5.126 ns
+against 5.121), and ``axi_clk`` has 291 registers with the halt register.
 
 Release 1.3
 -----------

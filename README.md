@@ -17,73 +17,71 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.3: the four lanes, the top's own logic, the channels and the notch, with the 17 antenna jumpers marked in four clusters by their count and the cluster of 11 above u_lane3 enlarged in the notch, each repaired net's Metal4 run in amber and each jumper's Metal5 piece dark. Drawn from trial run J1's DEF, which the release 1.3 run rebuilt byte for byte](runs/pds_top_eco3_route.png)
+![Routed top of release 1.4: the four lanes, the top's own logic, the channels and the notch, with the 11 spare cells that the halt change uses marked in the top's logic and enlarged in the notch, the wires of the nets they drive in amber. Drawn from the release 1.4 run's DEF, which is trial run H8's byte for byte](runs/pds_top_eco4_route.png)
 
 ## Current release
 
-Release 1.3 is built from commit 110bede and is the current release. It is
-release 1.2 with 17 nets of the top repaired in metal alone, so that the
-kit's antenna rule holds on them when a diffusion counts only once the net
-joins it at the layer etched. Nothing else changed. The release 1.3 run,
-described under "Targets and results", rebuilt releases 1.0 to 1.2 byte for
-byte and built the repaired top byte for byte as trial run J1. The
-[Release notes](doc/release_notes.rst) give each release's changes, the
-figures of its release run and its review state.
-
-Release 1.4 (CTRL[1] HALT, a metal-only change from the spares) is in work
-and not yet released. This commit holds its sources, stage, sign-off
-configuration and own checks, and `make signoff` builds it after release
-1.3. Trial run H8 made it on release 1.3's top with 11 spare cells and 36
-changed nets, no cell added, removed, moved or resized, and no router
-marker (run record "Release 1.4 halt change: trial runs H1 to H11").
-Sign-off of that top passed 30 checks and failed only on its missing
-record, with the mutants open as in every release, and every mode and
-corner stayed within 2 ps of release 1.3. Its release run, from one clean
-clone of one commit, is still to come.
+Release 1.4 is built from commit b9ec57b and is the current release. It is
+release 1.3 with one function added, `CTRL[1]` HALT: while HALT is 1 and an
+exposure error flag is set, a window sample makes no line pending, so the
+host can stop exposure at the first spoiled line while the tracker stays in
+step with the stage (Interface specification, "Halt on exposure errors").
+It is made in metal alone from 11 spare cells of release 1.3's top, with no
+cell added, removed, moved or resized, the base layers and the grid as they
+are, and the lanes of release 1.2. The release 1.4 run, described under
+"Targets and results", rebuilt releases 1.0 to 1.3 byte for byte and built
+the 1.4 top byte for byte as trial run H8. The [Release
+notes](doc/release_notes.rst) give each release's changes, the figures of
+its release run and its review state.
 
 ## Sign-off state
 
 The lane is signed off in every release. The top is **not signed off** in
 any release. The verdicts below are those of `make signoff` in the release
-1.3 run, and of `signoff run --release` in each level's own release run.
+1.4 run, and of `signoff run --release` in each level's own release run.
 
-| Level | Releases | `make signoff`, release 1.3 run | `signoff run --release` |
+| Level | Releases | `make signoff`, release 1.4 run | `signoff run --release` |
 |---|---|---|---|
 | `pds_lane` (L19) | 1.0, 1.1 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (release 1.1 run) |
-| `pds_lane_eco2` (spare lane) | 1.2, 1.3 | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (release 1.2 run) |
+| `pds_lane_eco2` (spare lane) | 1.2 to 1.4 | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (release 1.2 run) |
 | `pds_top` (T31) | 1.0 | SIGNOFF OPEN on the mutants, 29 passed | SIGNOFF FAIL on the mutants, 30 passed (release 1.0 run) |
 | `pds_top_eco1` (E4) | 1.1 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.1 run) |
 | `pds_top_eco2` (spare top) | 1.2 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.2 run) |
 | `pds_top_eco3` (repaired top) | 1.3 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.3 run) |
+| `pds_top_eco4` (1.4 top) | 1.4 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.4 run) |
 
 Every other check of the sign-off command passes at the top. Three items
 stay open in every release, each with its row in `signoff/pending`:
 
 - Mutants: the top's testbench catches 25 of 30 mutants (20 of 20 in
   control logic), short of 26. No test that the specification allows
-  reaches the five survivors.
+  reaches the five survivors. The release 1.4 bench catches the one mutant
+  drawn in the halt logic.
 - Clock arrival window, an own check: the registers of the flat design are
-  clocked within 0.848 ns at the slow corner (0.850 ns in releases 1.0 and
-  1.1), against the plan's 0.3 ns. Sign-off's clock checks and flat timing
-  pass with this tree.
+  clocked within 0.854 ns at the slow corner in release 1.4 (0.848 ns in
+  releases 1.2 and 1.3, 0.850 ns in releases 1.0 and 1.1), against the
+  plan's 0.3 ns. Sign-off's clock checks and flat timing pass with this
+  tree. The halt change's new wires run beside clock nets that stay as they
+  are and add up to 6 ps to the window.
 - Antennas by the stricter deck, an own check: `make check-antenna-strict`
   finds 19 nets over the ratio of 200 on the tops of releases 1.0 to 1.2.
   Release 1.3 repairs 17 of them, and the other two (`rd_data[174]` at
-  215.9 and `rd_data[396]` at 213.4) need new base layers. Sign-off's
-  antenna check and the kit's deck pass every release.
+  215.9 and `rd_data[396]` at 213.4) need new base layers. Release 1.4's top
+  has the same two and no other. Sign-off's antenna check and the kit's
+  deck pass every release.
 
 The causes of these items and what was tried are given in Release notes,
-"Release 1.3", and the open items of the spare cells in Release notes,
-"Release 1.2".
+"Release 1.4" and "Release 1.3", and the open items of the spare cells in
+Release notes, "Release 1.2".
 
 ## Targets and results
 
-Every figure comes from the release 1.3 run: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in one clean clone of 110bede beside the locked
+Every figure comes from the release 1.4 run: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in one clean clone of b9ec57b beside the locked
 limits, with an empty build folder, then `signoff run --release` on
-`pds_top_eco3` and `make handoff` in the same clone (run record "Release
-1.3 run"). "Spare lane" names the lane of releases 1.2 and 1.3, and
-"repaired top" the top of release 1.3. Where an earlier release's level
+`pds_top_eco4` and `make handoff` in the same clone (run record "Release
+1.4 run"). "Spare lane" names the lane of releases 1.2 to 1.4, "repaired
+top" the top of release 1.3 and "1.4 top" the top of release 1.4. Where an earlier release's level
 differs, its figure is given in parentheses. Sign-off timing is at the
 kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with extracted
 parasitics, 5% derates and the specification's uncertainty. Every run is
@@ -97,42 +95,47 @@ listed in the run table (Runs).
 | Lane static IR drop | 1.5% per rail (3% shared with the top) | VSS 0.044%, VDD 0.043% | spare lane sign-off |
 | Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | spare lane sign-off |
 | Lane release | nothing open | SIGNOFF PASS, 31 passed, in the release 1.2 run (L19 in the release 1.1 run: 30) | spare lane, `signoff run --release` |
-| Core clock, top | 8.695 ns | setup WNS +0.413 ns (E4 +0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | repaired top sign-off |
+| Core clock, top | 8.695 ns | setup WNS +0.413 ns (E4 +0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | 1.4 top sign-off |
+| Halt function | `CTRL[1]` HALT as the Interface specification, "Halt on exposure errors", gives it | the release 1.4 bench's 12 runs pass on the RTL and in the 24 gate simulations, and five of them fail on release 1.3's RTL (Testbench cases, "Release 1.4 bench"); UNDERRUN alone is not reached (no allowed stimulus raises it) | 1.4 top sign-off |
+| Halt against release 1.3 | no mode or corner worse by more than 10 ps | at most 2 ps lost (func and scan slow hold); every path through the 11 new nets met at 6 modes and corners, setup +3.352 ns and hold +0.331 ns at worst | `make check-eco4-timing`, `make check-eco4-paths` |
+| Halt clock leaf | a leaf whose sinks move by less than 10 ps | `clknet_4_10__leaf_net182_regs` with `spare_top_g03_dff0`, sinks 2.55 ps later at the slow corner and 1.61 ps at the fast | leaf survey of `make eco4` |
+| Halt frozen items | ports, pins, pin order, outline, placement, clock tree and base layers of the repaired top; the grid layers | unchanged, with only `spare_top_g03_dff0`'s clock excepted; 0 cells added, removed, moved or resized; 36 nets rerouted (11 new, 15 that gain or lose a pin, 10 tie nets) | 1.4 top sign-off `frozen` and goals |
+| Halt masks | Metal1 to Metal5 and Via1 to Via4 differ only on the changed nets | only those layers differ, inside 1,748 windows of the 36 nets; base and grid layers equal | `make check-eco4-layers` |
 | Jumpers against release 1.2 | no mode or corner worse by more than 10 ps | 0 ps lost in every mode and corner to the shown digit; at most 1.5 ps on the 204 worst paths through the repaired nets | `make check-eco3-timing`, `make check-eco3-paths` |
 | Jumper frozen items | ports, netlist, pins, pin order, outline, placement, clock tree and base layers of the spare top; Metal1 to Via3 and the grid layers | unchanged; 0 cells added, moved, removed or resized; 17 nets rerouted | repaired top sign-off `frozen` and goals |
 | Jumper masks | only Metal4, Via4 and Metal5 change, on the repaired nets | only those three layers differ, inside the 17 jumpers | `make check-eco3-layers` |
 | Spares against release 1.1 | no mode or corner worse by more than 10 ps | at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top (func slow and typ setup) | `make check-eco2-timing`, both spare levels against L19 and E4 of the same run |
 | Spare frozen items | ports, netlist, pins, pin order, outline, placement and clock tree of L19 and E4 | unchanged, with only `spare_*` excepted | spare lane and spare top sign-off `frozen` |
 | Spare cells | the plan's groups only; none moved, removed or resized | lane 16 groups, 352 cells (320 counted by sign-off, diodes aside); top 24 groups, 528 (480); 0 moved, removed or resized | spare sign-off goals, `make check-spares` |
-| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, every cell within 296.22 um of a group against a bar of 346.98 um; top 1.96%, every cell within 367.32 um against 367.33 um but 346 listed cells (304 in the strip under `u_lane0`, a port buffer there, 41 repeaters at the foot of a plain channel), up to 1,425.60 um | `make check-spares` on the spare lane and the repaired top |
-| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; 0 markers from the router's search after the jumpers; sign-off `routing` and `antenna` pass | spare top, repaired top |
-| Top DRC (kit deck) | clean | clean | repaired top sign-off |
-| Top LVS | clean | passed, with the spare lane's signed-off GDS | repaired top sign-off |
-| Equivalence | the layout equals its synthesis | passed against the patched RTL's synthesis | repaired top sign-off |
+| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, every cell within 296.22 um of a group against a bar of 346.98 um; top 1.96%, every cell within 367.32 um against 367.33 um but 346 listed cells (304 in the strip under `u_lane0`, a port buffer there, 41 repeaters at the foot of a plain channel), up to 1,425.60 um; on the 1.4 top 11 spares used in 4 groups, 517 free, 20 whole groups, reach to a whole group up to 1,874.19 um | `make check-spares` on the spare lane, the repaired top and the 1.4 top |
+| Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; 0 markers from the router's search after the jumpers and after the halt change, 0 antenna nets after the halt change; sign-off `routing` and `antenna` pass | spare top, repaired top, 1.4 top |
+| Top DRC (kit deck) | clean | clean | 1.4 top sign-off |
+| Top LVS | clean | passed, with the spare lane's signed-off GDS | 1.4 top sign-off |
+| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with both patch sets | 1.4 top sign-off |
 | Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | spare top sign-off |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, spare top sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, 1.4 top sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
-| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, spare top sign-off goal |
+| Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, 1.4 top sign-off goal |
 | Underrun cycles | 0 | 0 | bench `test=workload` |
-| Bench | at most twelve runs and 40 s | 12 runs; 19.7 s of simulation for all twelve of the patched bench | run S1's sign-off of `pds_top_eco1` |
-| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | spare top and spare lane sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (every release); lane 27 of 30 and 20 of 20 by its design bench | spare top and spare lane sign-off |
-| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed | repaired top, `signoff run --release` |
+| Bench | at most twelve runs and 40 s | 12 runs; 12.2 s of simulation for all twelve of the release 1.4 bench (11.4 s for release 1.1's) | sign-off of `pds_top_eco4` and `pds_top_eco1` |
+| Line and branch coverage | 90% | 100% and 100% at the top, 100% and 100% at the lane | 1.4 top and spare lane sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 25 of 30 and 20 of 20 (every release); lane 27 of 30 and 20 of 20 by its design bench | 1.4 top and spare lane sign-off |
+| Top release | nothing open | SIGNOFF FAIL on the mutants alone, 31 passed | 1.4 top, `signoff run --release` |
 | Lane utilization | 52% on the placed lane | 52.04% placed, 52.31% with the spares' area (1,715.52 x 1,088.64 um) | `make check-utilization` with the spare lane |
 | Outline | L, 2:1, notched north-east quarter; die goals lane 1,867,584 um2, top 14,188,678 um2 | lane 1,867,584 um2; top 5,327.04 x 2,663.52 um (14,188,678 um2 die, 10,641,508 um2 L), the boundary drawn as the L | spare sign-off goals, `make check-notch` |
 | Lane size | about 15,000 cells | 16,494 placed, `STAGE_LINES` 3 | `make check-utilization`, L19 |
-| Top's own size | about 14,000 cells | 11,732 synthesized | spare top sign-off |
+| Top's own size | about 14,000 cells | 11,650 synthesized from the release 1.4 RTL (11,732 in releases 1.1 to 1.3) | 1.4 top sign-off |
 | SRAMs | 16 | 16 | L19 |
-| Plain channels | at most 90 um | 60.48 um | `make check-channels`, spare top |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,084 flops, on the final netlists, with 32 and 176 tie-clocked spare flops set aside by name | `make scan-flush`, spare top with the spare lane |
-| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, spare top with the spare lane |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, spare top |
-| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, spare top |
-| Flat timing, both levels | clean | passed: setup +0.226 ns (+0.227 ns), hold +0.242 ns (+0.244 ns) (func slow); hold +0.092 ns (func fast) | `make flat-timing`, spare top with the spare lane |
-| Clock arrival window | 0.3 ns over every register at the slow corner | 0.848 ns (0.850 ns in releases 1.0 and 1.1; lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, every release |
-| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, spare top and spare lane sign-off |
-| Antennas by the stricter deck | the kit's ratio of 200 | releases 1.0 to 1.2: 19 nets over 200 on the top's GDS (11 over 220, the largest 320.8); release 1.3: 17 repaired, every one under 200 (the largest 171.9), 2 left at 215.9 and 213.4; the lane alone passes; not met | `make check-antenna-strict` on every release, `make eco3-ratios` |
-| Power, typical corner, workload | not limited | lane 21.214 mW, top 101.698 mW of which 84.854 mW the four lanes | spare lane and repaired top sign-off |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels`, 1.4 top |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,085 flops with the halt register (18,084 in releases 1.2 and 1.3), on the final netlists, with 32 and 175 tie-clocked spare flops set aside by name | `make scan-flush`, 1.4 top with the spare lane |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone, on the final netlists | `make reset-sim`, 1.4 top with the spare lane |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 markers over 133 wide parts of the assembled GDS | `make check-tm2`, 1.4 top |
+| Notch | nothing of the design in the notch | no shape in the notch, boundary the L | `make check-notch`, 1.4 top |
+| Flat timing, both levels | clean | passed: setup +0.225 ns (releases 1.2 and 1.3 +0.226 ns, 1.0 and 1.1 +0.227 ns), hold +0.240 ns (+0.242 ns, +0.244 ns) (func slow); hold +0.092 ns (func fast) | `make flat-timing`, 1.4 top with the spare lane |
+| Clock arrival window | 0.3 ns over every register at the slow corner | 0.854 ns (0.848 ns in releases 1.2 and 1.3, 0.850 ns in releases 1.0 and 1.1; lanes' own spread 0.336 ns at most); not met | `make check-clock-arrival`, every release |
+| Static IR drop, both levels added | 3% per rail | VDD 0.396% + 0.043% = 0.439%, VSS 0.353% + 0.044% = 0.397% (top + lane) | `make check-ir`, 1.4 top and spare lane sign-off |
+| Antennas by the stricter deck | the kit's ratio of 200 | releases 1.0 to 1.2: 19 nets over 200 on the top's GDS (11 over 220, the largest 320.8); release 1.3: 17 repaired, every one under 200 (the largest 171.9), 2 left at 215.9 and 213.4; release 1.4: the same 2 and no other; the lane alone passes; not met | `make check-antenna-strict` on every release, `make eco3-ratios`, `make check-eco4-antenna` |
+| Power, typical corner, workload | not limited | lane 21.214 mW, top 101.705 mW (release 1.3: 101.698 mW) of which 84.854 mW the four lanes | spare lane and 1.4 top sign-off |
 
 ## Releases
 
@@ -141,12 +144,14 @@ listed in the run table (Runs).
 | 1.0 | 725aeec | lane L19, top T31; every response OKAY | check out 725aeec and run `make signoff`, or run `make signoff` at 210dc3a, which rebuilt L19 and T31 byte for byte |
 | 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a or 0a00cdf builds release 1.0 and then the ECO on its top, byte for byte; `make handoff-1.1` collects it |
 | 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf or 110bede builds releases 1.0 and 1.1 and then the spares, byte for byte; `make handoff-1.2` at 110bede collects it |
-| 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede builds releases 1.0 to 1.2 and then the jumpers; `make handoff` at 110bede, or `make handoff-1.3` later, collects release 1.3 |
+| 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede or b9ec57b builds releases 1.0 to 1.2 and then the jumpers, byte for byte; `make handoff` at 110bede, or `make handoff-1.3` at b9ec57b, collects release 1.3 |
+| 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` collects release 1.4 |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
-changes them by patches under `eco/`, which make applies to a copy, and
-releases 1.2 and 1.3 change only cells and wires of the layout, so one
-checkout rebuilds every release. The RTL was frozen in commit 75e1172
+changes them by patches under `eco/`, and release 1.4 by patches under
+`eco/halt/`, which make applies to copies of their own, and releases 1.2
+and 1.3 change only cells and wires of the layout, so one checkout rebuilds
+every release. The RTL was frozen in commit 75e1172
 (Design plan, "RTL freeze"), and a later RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -201,44 +206,42 @@ threads) runs beside the jumper stage (at 4). The repaired top's sign-off
 the end, and the comparison of the stricter antenna check's nets on the 1.3
 and 1.4 tops after both. Each top's sign-off waits for its lane's, since
 its LVS takes the lane as clean only then. Each step's log is in
-`build/logs/signoff/`. In the release 1.3 run, before release 1.4 joined
-it, it took 148 minutes with 8 and 4 threads from an empty build folder,
-and the release run of the
-repaired top and `make handoff` took 11 minutes more. It ends with exit
+`build/logs/signoff/`. In the release 1.4 run it took 170 minutes with 8
+and 4 threads from an empty build folder, and the release run of the 1.4
+top and `make handoff` took 11 minutes more (run record "Release 1.4 run",
+with each step's time). It ends with exit
 status 2 while an own check fails, as the clock arrival window does in
 every release. It runs outside CI.
 
 ### Rebuilding a release
 
-To rebuild release 1.3, check out commit 110bede where the sign-off command
+To rebuild release 1.4, check out commit b9ec57b where the sign-off command
 finds the specification's locked limits, so that its `lock` check runs,
 point `build` at an empty folder, and run `make signoff THREADS=8` and then
-`make handoff`. The same run rebuilds releases 1.0 to 1.2 and checks them
-against the recorded digests before it builds the jumpers, and `make
-handoff-1.2`, `handoff-1.1` and `handoff-1.0` collect their views. The flow
-repeats exactly at a pinned thread count. The release 1.3 run built the
-repaired top byte for byte as trial run J1, and releases 1.0 to 1.2 as
-their own release runs. To rebuild release 1.2 on its own, run the same at
-commit 0a00cdf, where `make handoff` gives release 1.2, and release 1.1 at
-commit 210dc3a. To rebuild release 1.0 on its own, check out 725aeec and
-take its hand-off from 565c4c8 or later over the same build, since the lane
-budget table of 725aeec was regenerated from the release databases in
-commit 565c4c8.
+`make handoff`. The same run rebuilds releases 1.0 to 1.3 and checks them
+against the recorded digests before it builds the halt change, and `make
+handoff-1.3`, `handoff-1.2`, `handoff-1.1` and `handoff-1.0` collect their
+views. The flow repeats exactly at a pinned thread count. The release 1.4
+run built the 1.4 top byte for byte as trial run H8, and releases 1.0 to
+1.3 as their own release runs. To rebuild release 1.3 on its own, run the
+same at commit 110bede, where `make handoff` gives release 1.3, release 1.2
+at commit 0a00cdf and release 1.1 at commit 210dc3a. To rebuild release 1.0
+on its own, check out 725aeec and take its hand-off from 565c4c8 or later
+over the same build, since the lane budget table of 725aeec was regenerated
+from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-At 110bede, `make handoff` collects release 1.3's views from the last
-`make signoff` run into `build/handoff`, with a manifest of each file's
-size and checksum and a list of its sources. From this commit on, `make
-handoff` collects release 1.4 and `make handoff-1.3` release 1.3 into
-`build/handoff_1.3`. `make handoff-1.2`, `handoff-1.1` and `handoff-1.0`
-collect the earlier releases into `build/handoff_1.2`,
-`build/handoff_1.1` and `build/handoff_1.0`. The Integration guide lists
-the files under "Hand-off files", and Release notes, "Release 1.3" lists
-those of release 1.3. The Pin order of both levels and the Lane port
-budgets table are generated from the final databases by `make
-handoff-tables`, and `make handoff` fails where the committed tables differ
-from the databases.
+`make handoff` collects release 1.4's views from the last `make signoff`
+run into `build/handoff`, with a manifest of each file's size and checksum
+and a list of its sources, and `make handoff-1.3`, `handoff-1.2`,
+`handoff-1.1` and `handoff-1.0` collect the earlier releases into
+`build/handoff_1.3`, `build/handoff_1.2`, `build/handoff_1.1` and
+`build/handoff_1.0`. The Integration guide lists the files under "Hand-off
+files", and Release notes, "Release 1.4" lists those of release 1.4. The
+Pin order of both levels and the Lane port budgets table are generated from
+the final databases by `make handoff-tables`, and `make handoff` fails where
+the committed tables differ from the databases.
 
 ### Make targets
 
@@ -269,7 +272,7 @@ Set `THREADS` to pin the thread count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | the release 1.1 change to the RTL and bench, as patches |
+| `eco/` | the release 1.1 change to the RTL and bench, and in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |

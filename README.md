@@ -180,11 +180,12 @@ levels, `signoff run --only lock,design` under both release 1.2
 configurations and the release 1.3 one, the TopMetal2 and notch checks on
 their own test layouts, and the stricter antenna summary and the antenna
 ratio table on their own bad inputs, and ends with a line `N passed, N
-failed`. `.ci/run` checks the tools and calls it. A clean clone of 4a14cab
-ran it with an empty HOME: 18 passed, 0 failed, exit 0, in 1,064 s (under
-18 minutes), of which 251 s were release 1.1's checks with their mutants
-and 263 s release 1.4's. The 17 checks before release 1.4 took 812 s at
-110bede.
+failed`. `.ci/run` checks the tools and calls it. A clean clone of 2b685b1
+ran it with an empty HOME: 18 passed, 0 failed, exit 0, in 1,050 s (17.5
+minutes), of which 251 s were release 1.1's checks with their mutants and
+261 s release 1.4's. CI stays within 20 minutes because release 1.4 adds
+one check, on its function alone, to a schedule that is otherwise as it
+was; the 17 checks before release 1.4 took 812 s at 110bede.
 
 ### Build and sign-off
 

@@ -180,13 +180,13 @@ handoff-1.2: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO2)/spare_map.tsv
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco2 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco2 \
 	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(TOP_ECO2)/spare_map.tsv"
 
-# Releases 1.0 to 1.2 as rebuilt, byte for byte against the databases,
-# layouts and lane views of the release 1.1 and 1.2 runs (the digest lists
+# Releases 1.0 to 1.4 as rebuilt, byte for byte against the databases,
+# layouts and lane views of the release 1.1 to 1.4 runs (the digest lists
 # were written by sha256sum in each run's build folder), and the same check
 # seen to fail on a list with one digest changed
 .PHONY: check-rebuilt check-rebuilt-cases
 check-rebuilt:
-	cd $(BUILD_ROOT) && sha256sum --check $(CURDIR)/runs/release_1_1.sha256 $(CURDIR)/runs/release_1_2.sha256 $(CURDIR)/runs/release_1_3.sha256
+	cd $(BUILD_ROOT) && sha256sum --check $(CURDIR)/runs/release_1_1.sha256 $(CURDIR)/runs/release_1_2.sha256 $(CURDIR)/runs/release_1_3.sha256 $(CURDIR)/runs/release_1_4.sha256
 
 check-rebuilt-cases:
 	@mkdir -p $(BUILD_ROOT)/rebuilt_cases

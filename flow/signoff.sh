@@ -58,11 +58,11 @@ after top && step eco1 eco1 THREADS="$threads" &&
 
 # The spares in the top, then release 1.3's jumpers beside release 1.2's
 # sign-off, and release 1.4's change beside release 1.3's sign-off. The
-# rebuilt releases are compared once release 1.3 is built.
+# rebuilt releases are compared once release 1.4 is built.
 after eco1 && after eco2-lane && step eco2-top eco2-top THREADS="$threads" && {
   { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$side"; } &
   step eco3 eco3 THREADS="$side" && {
-    step rebuilt check-rebuilt check-rebuilt-cases &
+    { settled eco4; step rebuilt check-rebuilt check-rebuilt-cases; } &
     { after signoff-lane-eco2; step signoff-top-eco3 signoff-top-eco3 THREADS="$threads"; } &
     step eco4 eco4 eco4-src THREADS="$side" && { settled signoff-top-eco3; step signoff-top-eco4 signoff-top-eco4 THREADS="$threads"; }
     wait

@@ -264,7 +264,7 @@ the committed tables differ from the databases.
 | `make eco3`, `signoff-top-eco3`, `own-checks-eco3` | the release 1.3 jumpers on the spare top, into `build/pds_top_eco3`, with the stricter check's list of nets in its own folder `strict_input`; their sign-off; the own checks of release 1.2 on the repaired top, with its timing against release 1.2 (`check-eco3-timing`), the worst paths through each repaired net before and after (`check-eco3-paths`), the layer comparison of the two GDS (`check-eco3-layers`) and the per-layer antenna ratios of the 19 nets before and after, with each lane input's own share (`eco3-ratios`) |
 | `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
 | `make eco4-src`, `eco4`, `signoff-top-eco4`, `own-checks-eco4`, `check-eco4-antenna` | release 1.4: the copy with both patch sets and the cases its generator writes; the halt change on the repaired top, into `build/pds_top_eco4`; its sign-off; the own checks of release 1.3 on the 1.4 top, with its timing against release 1.3 (`check-eco4-timing`), the paths through the used spares (`check-eco4-paths`), the layer comparison around the changed nets (`check-eco4-layers`) and the stricter antenna check's nets against release 1.3's |
-| `make check-rebuilt` | releases 1.0 to 1.3 in `build/` byte for byte against `runs/release_1_1.sha256`, `runs/release_1_2.sha256` and `runs/release_1_3.sha256` |
+| `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
 | `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.3` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 

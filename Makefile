@@ -54,6 +54,7 @@ include flow/eco3.mk
 include flow/layers.mk
 include flow/ratios.mk
 include flow/eco4.mk
+include flow/grade.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -1,9 +1,17 @@
 # Lane partition
 
-LANE := $(BUILD_ROOT)/pds_lane
-LANE_JSON := designs/pds_lane.json
+# A grade (GRADE=125) builds its own levels from its own design files and
+# functional constraints, with the same scripts
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_CLOCK_PS_125 := 8000
+GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
+
+LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
+LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json
+LANE_SDC := constraints/pds_lane$(GRADE_SUFFIX).func.sdc
 LANE_RTL ?= $(if $(wildcard $(LANE_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)))
-LANE_ENV := BUILD_DIR=$(LANE)
+LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV)
 LANE_CORNERS := slow typ fast
 
 .PHONY: synth floorplan pdn place early views check-floorplan
@@ -23,7 +31,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.sha
 	$(call run_logged,DESIGN=pds_lane RTL_FILES="$(LANE_RTL)" $(LANE_ENV) $(YOSYS) -c flow/synth.tcl,$(LANE)/logs/1_synth.log)
 
 # Floorplan, with the scan flops swapped in
-$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/floorplan.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/floorplan.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sha
@@ -37,7 +45,7 @@ $(LANE)/3_pdn.odb: $(LANE)/3_pdn.sha
 	$(call run_logged,$(LANE_ENV) $(OPENROAD) flow/lane/pdn.tcl,$(LANE)/logs/3_pdn.log)
 
 # Global placement, repair and detailed placement
-$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/4_place.odb: $(LANE)/4_place.sha
@@ -45,7 +53,7 @@ $(LANE)/4_place.odb: $(LANE)/4_place.sha
 
 # Constraints and taps against the lane's limits, before routing
 early: $(LANE)/4_place.odb
-	$(SIGNOFF) run signoff/pds_lane.toml --early $(LANE)/4_place.odb --out $(LANE)/early -j $(THREADS)
+	$(SIGNOFF) run signoff/pds_lane$(GRADE_SUFFIX).toml --early $(LANE)/4_place.odb --out $(LANE)/early -j $(THREADS)
 
 # Views of the lane for the top: an abstract, the pin order, and a timing
 # model and parasitics per corner, each in a session of its own. The views
@@ -54,12 +62,12 @@ early: $(LANE)/4_place.odb
 # driving cell, which write_timing_model would otherwise count into every arc.
 LANE_VIEW_SOURCE ?= final
 
-$(LANE)/5_views.sha: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/platform.tcl $(SRAM_LIBS) flow/lane/views.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/5_views.sha: $(LANE)/$(LANE_VIEW_SOURCE).odb flow/platform.tcl $(SRAM_LIBS) flow/lane/views.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/views/pds_lane.sdc: $(LANE)/5_views.sha
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/pds_lane.func.sdc > $@
+	grep -v '^set_driving_cell' $(LANE_SDC) > $@
 
 $(LANE)/views/pds_lane.lef: $(LANE)/5_views.sha
 	$(call run_logged,$(LANE_ENV) VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW=abstract $(OPENROAD) flow/lane/views.tcl,$(LANE)/logs/5_views_abstract.log)
@@ -81,14 +89,14 @@ check-floorplan: $(LANE)/4_place.odb
 cts: $(LANE)/5_cts.odb
 groute: $(LANE)/6_groute.odb
 
-$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/5_cts.odb: $(LANE)/5_cts.sha
 	@mkdir -p $(LANE)/logs
 	$(LANE_ENV) $(OPENROAD) flow/lane/cts.tcl 2>&1 | tee $(LANE)/logs/5_cts.log | { grep --line-buffered -E '^(cts|check|platform):|^\[ERROR|^Error' || true; }
 
-$(LANE)/6_groute.sha: $(LANE)/5_cts.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/groute.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/6_groute.sha: $(LANE)/5_cts.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/groute.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/6_groute.odb: $(LANE)/6_groute.sha
@@ -102,7 +110,7 @@ route: $(LANE)/7_route.odb
 final: $(LANE)/final.odb
 gds: $(LANE)/final.gds
 
-$(LANE)/7_route.sha: $(LANE)/6_groute.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/route.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/7_route.sha: $(LANE)/6_groute.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/route.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/7_route.odb: $(LANE)/7_route.sha
@@ -114,7 +122,7 @@ $(LANE)/7_route.odb: $(LANE)/7_route.sha
 .PHONY: eco
 eco: $(LANE)/7_1_eco.odb
 
-$(LANE)/7_1_eco.sha: $(LANE)/7_route.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/eco.sh flow/lane/eco.tcl flow/lane/eco_timing.tcl constraints/pds_lane.func.sdc FORCE
+$(LANE)/7_1_eco.sha: $(LANE)/7_route.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/eco.sh flow/lane/eco.tcl flow/lane/eco_timing.tcl $(LANE_SDC) FORCE
 	$(hash_inputs)
 
 $(LANE)/7_1_eco.odb: $(LANE)/7_1_eco.sha

@@ -39,8 +39,10 @@ opt
 setundef -zero
 
 # Map logic with the area script, which gives faster logic on this kit than
-# the speed script does
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args -D 8695
+# the speed script does. The target is the core period in picoseconds, which
+# a grade sets for itself.
+set clock_ps [expr {[info exists ::env(CLOCK_PS)] ? $::env(CLOCK_PS) : 8695}]
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args -D $clock_ps
 splitnets
 opt_clean -purge
 

@@ -1,10 +1,11 @@
 # Top level
 
-TOP := $(BUILD_ROOT)/pds_top
-TOP_JSON := designs/pds_top.json
+TOP := $(BUILD_ROOT)/pds_top$(GRADE_SUFFIX)
+TOP_JSON := designs/pds_top$(GRADE_SUFFIX).json
+TOP_SDC := constraints/pds_top$(GRADE_SUFFIX).func.sdc
 TOP_RTL ?= $(if $(wildcard $(TOP_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 LANE_VIEWS := $(LANE)/views
-TOP_ENV := BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS)
+TOP_ENV := BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) $(GRADE_ENV)
 TOP_LANE_VIEWS := $(LANE_VIEWS)/pds_lane.lef $(LANE_VIEWS)/pds_lane_slow.lib
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-early check-top-floorplan
@@ -20,10 +21,10 @@ $(TOP)/1_synth.sha: flow/synth.tcl $(TOP_RTL) FORCE
 	$(hash_inputs)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha
-	$(call run_logged,DESIGN=pds_top RTL_FILES="--blackboxed-module pds_lane $(TOP_RTL)" BUILD_DIR=$(TOP) $(YOSYS) -c flow/synth.tcl,$(TOP)/logs/1_synth.log)
+	$(call run_logged,DESIGN=pds_top RTL_FILES="--blackboxed-module pds_lane $(TOP_RTL)" BUILD_DIR=$(TOP) $(GRADE_ENV) $(YOSYS) -c flow/synth.tcl,$(TOP)/logs/1_synth.log)
 
 # Floorplan, with the lanes placed and the scan flops swapped in
-$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/floorplan.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/floorplan.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
@@ -38,7 +39,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.sha
 
 # Global placement, repair and detailed placement, timed with the lane's
 # view from its placed database
-$(TOP)/4_place.sha: $(TOP)/3_pdn.odb $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/place.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/4_place.sha: $(TOP)/3_pdn.odb $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/place.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.sha
@@ -46,7 +47,7 @@ $(TOP)/4_place.odb: $(TOP)/4_place.sha
 
 # Constraints against the top's limits, before routing
 top-early: $(TOP)/4_place.odb
-	$(SIGNOFF) run signoff/pds_top.toml --early $(TOP)/4_place.odb --out $(TOP)/early -j $(THREADS)
+	$(SIGNOFF) run signoff/pds_top$(GRADE_SUFFIX).toml --early $(TOP)/4_place.odb --out $(TOP)/early -j $(THREADS)
 
 # Floorplan, grid and scan targets on the placed top
 check-top-floorplan: $(TOP)/4_place.odb
@@ -65,14 +66,14 @@ top-eco: $(TOP)/7_1_eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
-$(TOP)/5_cts.sha: $(TOP)/4_place.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/cts.tcl flow/top/arrivals.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/5_cts.sha: $(TOP)/4_place.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/cts.tcl flow/top/arrivals.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/5_cts.log | { grep --line-buffered -E '^(cts|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl flow/top/arrivals.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/6_groute.sha: $(TOP)/5_cts.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/groute.tcl flow/top/hold.tcl flow/top/arrivals.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 # Global route with setup repair at both corners, then hold repair in a
@@ -82,7 +83,7 @@ $(TOP)/6_groute.odb: $(TOP)/6_groute.sha
 	$(TOP_ENV) $(OPENROAD) flow/top/groute.tcl 2>&1 | tee $(TOP)/logs/6_groute.log | { grep --line-buffered -E '^(groute|check|platform):|^\[ERROR|^Error' || true; }
 	$(TOP_ENV) CORNER=fast $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log | { grep --line-buffered -E '^(hold|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl constraints/pds_top.func.sdc FORCE
+$(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 $(TOP)/7_route.odb: $(TOP)/7_route.sha
@@ -92,7 +93,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 # Hold ECO on the routed wires. Each round extracts the wires, times them in
 # every mode at every corner in sessions of their own, and puts delay cells
 # in front of the endpoints short of hold, with an incremental route.
-$(TOP)/7_1_eco.sha: $(TOP)/7_route.odb $(LANE_VIEWS)/pds_lane_slow.lib $(LANE_VIEWS)/pds_lane_typ.lib $(LANE_VIEWS)/pds_lane_fast.lib flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/eco.sh flow/top/eco_extract.tcl flow/top/eco_check.tcl flow/top/eco.tcl constraints/pds_top.func.sdc constraints/pds_top.scan.sdc FORCE
+$(TOP)/7_1_eco.sha: $(TOP)/7_route.odb $(LANE_VIEWS)/pds_lane_slow.lib $(LANE_VIEWS)/pds_lane_typ.lib $(LANE_VIEWS)/pds_lane_fast.lib flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/eco.sh flow/top/eco_extract.tcl flow/top/eco_check.tcl flow/top/eco.tcl $(TOP_SDC) constraints/pds_top.scan.sdc FORCE
 	$(hash_inputs)
 
 $(TOP)/7_1_eco.odb: $(TOP)/7_1_eco.sha

@@ -143,44 +143,62 @@ Clock entry
 
 ``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
 block's own clock tree. The table gives the insertion delay from that pin in
-the functional mode, in nanoseconds, measured on E4 with L19 and the
-sign-off parasitics of E4 scaled to each corner. T31 gives the same figures,
-with 288 registers on ``axi_clk``.
+the functional mode, in nanoseconds, as ``make handoff`` measured it in the
+release 1.4 run on release 1.4's top with the spare lane's timing models and
+the sign-off parasitics scaled to each corner. The hand-off of an earlier release
+carries its own table in ``doc/clock_entry.rst``. Release 1.0's top has 288
+registers on ``axi_clk``, and releases 1.1 to 1.3 have 290.
 
-====================================================  =================  =================  =================
-Point                                                 Slow               Typical            Fast
-====================================================  =================  =================  =================
-``core_clk`` at the top's 1,727 registers, mean       4.827              3.017              2.043
-Same, earliest to latest register                     4.515 to 5.121     2.859 to 3.246     1.944 to 2.193
-``axi_clk`` at the top's 290 registers, mean          4.335              2.728              1.846
-``u_lane0`` clock pin                                 2.351              1.501              1.032
-``u_lane1`` clock pin                                 2.322              1.493              1.032
-``u_lane2`` clock pin                                 2.344              1.500              1.034
-``u_lane3`` clock pin                                 2.416              1.568              1.088
-Lane's own tree, from its clock pin (lane model)      0.422 to 2.493     0.296 to 1.607     0.220 to 1.119
-``axi_aclk`` at its output pin                        5.443              3.419              2.318
-``stage_clk`` at the 42 stage registers, mean         1.279              0.794              0.520
-====================================================  =================  =================  =================
+.. clock entry table begin: written by flow/handoff/clock_table.py from
+   the hand-off's reports/clock_latency_CORNER.tsv, edit the generator
+
+===============================================  ==============  ==============  ==============
+Point                                            Slow            Typical         Fast
+===============================================  ==============  ==============  ==============
+``core_clk`` at the top's 1,727 registers, mean  4.829           3.018           2.043
+Same, earliest to latest register                4.515 to 5.126  2.859 to 3.248  1.944 to 2.194
+``axi_clk`` at the top's 291 registers, mean     4.336           2.729           1.847
+Same, earliest to latest register                4.272 to 4.494  2.687 to 2.836  1.814 to 1.915
+``stage_clk`` at the top's 42 registers, mean    1.280           0.794           0.520
+Same, earliest to latest register                1.239 to 1.292  0.771 to 0.806  0.508 to 0.532
+``axi_aclk`` at its output pin                   5.443           3.419           2.318
+``u_lane0`` clock pin                            2.352           1.501           1.032
+``u_lane0`` registers and SRAMs (lane model)     2.775 to 4.846  1.798 to 3.109  1.252 to 2.152
+``u_lane1`` clock pin                            2.323           1.494           1.032
+``u_lane1`` registers and SRAMs (lane model)     2.746 to 4.817  1.791 to 3.101  1.252 to 2.152
+``u_lane2`` clock pin                            2.344           1.500           1.034
+``u_lane2`` registers and SRAMs (lane model)     2.767 to 4.838  1.797 to 3.107  1.254 to 2.154
+``u_lane3`` clock pin                            2.416           1.568           1.088
+``u_lane3`` registers and SRAMs (lane model)     2.839 to 4.910  1.865 to 3.176  1.308 to 2.208
+===============================================  ==============  ==============  ==============
+
+.. clock entry table end
 
 The top's tree takes each lane's clock pin as a sink with the mean arrival
 of the lane's registers, which the lane's views measure, so the lanes'
 registers come with the top's own rather than after them. The flat design's
-registers still spread over 0.850 ns at the slow corner (see Open items).
+registers still spread over 0.854 ns at the slow corner in release 1.4 (see
+Open items).
 
-The ``stage_clk`` row counts from the ``stg_clk`` pin (south edge, Metal2,
+The ``stage_clk`` rows count from the ``stg_clk`` pin (south edge, Metal2,
 x = 1,751.04 um), through the stage clock mux. The mean over the top's own
 registers is the reference from which every ``core_clk`` port budget counts,
 and the ``stage_clk`` mean the reference of the stage inputs. Each
 register is taken midway between its early and late arrival with the 5%
 derates. The lanes' registers are not in the mean. They are clocked at their
 instance's pin plus the lane's own tree, which the lane's timing model gives
-as its shortest and longest clock path.
+as its shortest and longest clock path, and the table adds that path to
+each lane's pin.
 
 ``make handoff`` measures this with ``flow/handoff/clock_latency.tcl``, once
 per corner, on the top's final database with the functional SDC, propagated
 clocks and the sign-off SPEF scaled to that corner, and writes
 ``reports/clock_latency_CORNER.tsv``. Each file also names the register that
-the budgets refer to at that corner.
+the budgets refer to at that corner. ``flow/handoff/clock_table.py`` writes
+the table above from these files into the hand-off's ``doc/clock_entry.rst``
+and compares it with this guide, and ``make handoff`` stops when the two
+differ. ``make handoff-clock-table`` writes it into this guide from the
+reports of ``HANDOFF_DIR``.
 
 ``axi_aclk`` is ``core_clk`` divided by 2 by a clock gate that passes every
 other core pulse. It leaves on the west edge (Metal3, y = 1,146.60 um) and
@@ -314,9 +332,9 @@ no budget there. The stage samples are asynchronous to ``core_clk``, and the
 block bounds their crossing itself.
 
 To turn a ``core_clk`` budget into a time at the block's clock pin, add the
-mean arrival of Clock entry. At the slow corner of T31, for example, a
-rasterizer input must reach its pin 4.827 + 4.3 = 9.127 ns after ``core_clk``
-rises at the block's pin.
+mean arrival of Clock entry. At the slow corner of release 1.4, for example,
+a rasterizer input must reach its pin 4.829 + 4.3 = 9.129 ns after
+``core_clk`` rises at the block's pin.
 
 The SDC files give the budgets as sign-off times them. They source the
 sign-off tool's SDC procedures in ``/opt/signoff/sdc.tcl``, whose
@@ -401,8 +419,9 @@ Hand-off files
 last ``make signoff`` and ``make flat-timing`` runs, and builds nothing. It
 stops with a message when a file is missing or empty, when the GDS, a lane
 view or an SDC differs from what sign-off judged, when the flat timing results
-are older than the netlists they time, or when a generated table no longer
-matches the final databases. ``MANIFEST.tsv`` gives the size and SHA-256 of
+are older than the netlists they time, when a generated table no longer
+matches the final databases, or when the table of Clock entry differs from
+the measured delays. ``MANIFEST.tsv`` gives the size and SHA-256 of
 every file, and ``SOURCES.tsv`` the source of each and both sign-off
 verdicts.
 
@@ -446,8 +465,10 @@ verdicts.
      - ``make handoff``
    * - ``doc/``
      - Pin order and Lane port budgets, regenerated and compared with the
-       committed ones, and this guide
-     - ``make handoff-tables``
+       committed ones, the table of Clock entry (``clock_entry.rst``)
+       written from this hand-off's reports and compared with this guide's,
+       and this guide
+     - ``make handoff-tables``, ``make handoff``
    * - ``spares/pds_lane_spares.tsv``, ``pds_top_spares.tsv``
      - Spare map of each level: group, cell, master, origin and orientation,
        and in the top's the net that each used spare drives

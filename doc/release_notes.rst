@@ -166,6 +166,9 @@ document that it carries was final in b9ec57b. Its clock insertion delays
 differ from the Integration guide's table, measured on E4, by up to 5 ps
 (the latest ``core_clk`` register of the top at the slow corner, 5.126 ns
 against 5.121), and ``axi_clk`` has 291 registers with the halt register.
+The guide's table of Clock entry now holds this hand-off's figures, written
+from its reports by ``flow/handoff/clock_table.py``, and ``make handoff``
+stops when the table differs from the delays that it measures.
 
 Release 1.3
 -----------

@@ -78,15 +78,16 @@ own-checks-eco1: $(ECO1)/final.odb
 	echo "make: own checks of the ECO passed"
 
 # Hand-off of release 1.1: the ECO's GDS, netlists, SPEF and flat timing,
-# with the lane's release views
+# with the lane's release views. The guide's clock entry table is the
+# current release's, so these hand-offs keep their own table and compare none.
 .PHONY: handoff-1.1 handoff-1.0
 handoff-1.1:
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.1 \
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.1 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(ECO1) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco1 HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco1 \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco1 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco1
 
 handoff-1.0:
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.0
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.0 HANDOFF_CLOCK_GUIDE=
 
 # Routed picture of the ECO's top with its new cells marked
 runs/pds_top_eco1_route.png: $(ECO1)/final.odb flow/top_picture.py

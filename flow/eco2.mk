@@ -171,10 +171,11 @@ $(TOP_ECO2)/spare_map.tsv: $(TOP_ECO2)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
 # Hand-off of release 1.2: the spare top's GDS, netlists, SPEF and flat
-# timing, the spare lane's views and both spare maps
+# timing, the spare lane's views and both spare maps, with its own clock
+# entry table compared with no guide
 .PHONY: handoff-1.2
 handoff-1.2: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO2)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.2 \
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.2 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(TOP_ECO2) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco2 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco2 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco2 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco2 \

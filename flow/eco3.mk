@@ -101,13 +101,14 @@ runs/pds_top_eco3_route.png: $(TOP_ECO3)/final.odb flow/top_picture.py
 	klayout -zz -r flow/top_picture.py -rd def_file=$(TOP_ECO3)/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(LANE_ECO2_VIEWS)/pds_lane.lef) -rd mark_windows=$(TOP_ECO3)/reports/eco3_jumpers.tsv -rd width=800 -rd height=400
 
 # Hand-off of release 1.3: the repaired top's GDS, netlists, SPEF and flat
-# timing, release 1.2's spare lane views and both spare maps
+# timing, release 1.2's spare lane views and both spare maps, with its own
+# clock entry table compared with no guide
 $(TOP_ECO3)/spare_map.tsv: $(TOP_ECO3)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
 .PHONY: handoff-1.3
 handoff-1.3: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO3)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.3 \
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.3 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(TOP_ECO3) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco3 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco3 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco3 \

@@ -11,6 +11,7 @@ HANDOFF_PYTHON := $(STREAM)
 HANDOFF_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_FLAT_FILES := figures.tsv setup.rpt hold.rpt lane_ports.tsv sta.log
+HANDOFF_CLOCK_GUIDE ?= doc/integration.rst
 
 # Files of the sign-off runs, each as its place in the hand-off and its source
 HANDOFF_ITEMS := \
@@ -29,12 +30,14 @@ HANDOFF_ITEMS := \
   doc/integration.rst=doc/integration.rst \
   $(HANDOFF_EXTRA_ITEMS)
 
-.PHONY: handoff-release handoff-tables check-notch check-notch-odb check-notch-cases check-notch-copies
+.PHONY: handoff-release handoff-tables handoff-clock-table check-clock-table-cases check-notch check-notch-odb check-notch-cases check-notch-copies
 
 # Collect the hand-off from the last sign-off and flat timing runs, measure
 # the top's clock entry, and write the manifest. Nothing is built here. The
 # notch check's outcome is recorded without stopping the hand-off, because
-# the own checks of make signoff are where it fails the build.
+# the own checks of make signoff are where it fails the build. A hand-off
+# with HANDOFF_CLOCK_GUIDE empty keeps its clock entry table in its own doc/
+# and compares it with no guide.
 handoff-release: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(SCALED_SPEF)/$(level)_$(corner).spef))
 	python3 flow/handoff/collect.py copy --out $(HANDOFF_DIR) \
 	  --signoff-report $(HANDOFF_LANE_OUT)/report.json --signoff-report $(HANDOFF_TOP_OUT)/report.json \
@@ -56,6 +59,8 @@ handoff-release: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,
 	    || { echo "handoff: FAIL, doc/$$table.rst differs from the final databases, run make handoff-tables and commit it"; exit 1; }; \
 	done
 	@echo "handoff: doc/pin_order.rst and doc/lane_budgets.rst match the final databases"
+	python3 flow/handoff/clock_table.py --reports $(HANDOFF_DIR)/reports --out $(HANDOFF_DIR)/doc/clock_entry.rst \
+	  $(if $(HANDOFF_CLOCK_GUIDE),--check $(HANDOFF_CLOCK_GUIDE))
 	@if $(HANDOFF_PYTHON) tests/notch/notch_gds.py $(HANDOFF_DIR)/gds/pds_top.gds > $(HANDOFF_DIR)/reports/notch.txt 2>&1; \
 	  then echo "handoff: notch check passed"; \
 	  else echo "handoff: the notch check FAILS on this GDS, see $(HANDOFF_DIR)/reports/notch.txt"; tail -n 1 $(HANDOFF_DIR)/reports/notch.txt; fi
@@ -80,6 +85,55 @@ handoff-tables: $(SRAM_LIBS)
 	  --top-reach $(TABLES_WORK)/pds_top_reach.tsv --lane-reach $(TABLES_WORK)/pds_lane_reach.tsv \
 	  --lane-config signoff/pds_lane.toml --lane-sdc constraints/pds_lane.func.sdc constraints/pds_lane.scan.sdc \
 	  --pin-order $(TABLES_DIR)/pin_order.rst --budgets $(TABLES_DIR)/lane_budgets.rst
+
+# Clock entry table of the guide, written from the clock insertion reports
+# of the hand-off in HANDOFF_DIR
+handoff-clock-table:
+	python3 flow/handoff/clock_table.py --reports $(HANDOFF_DIR)/reports --out $(TABLES_WORK)/clock_entry.rst \
+	  --update $(HANDOFF_CLOCK_GUIDE)
+
+# Compare the committed guide with the clock insertion reports that the
+# release 1.4 run handed off (copied into tests/cases/clock_latency_1.4),
+# then show that the comparison fails on a mean moved by 1 ps, on one
+# register more, on a guide without its end marker and on a missing or
+# short report
+CLOCK_CASES := $(BUILD_ROOT)/clock_table_cases
+CLOCK_CASE_REPORTS := tests/cases/clock_latency_1.4
+CLOCK_CASE_GUIDE := doc/integration.rst
+CLOCK_TABLE := python3 flow/handoff/clock_table.py --out $(CLOCK_CASES)/clock_entry.rst
+
+check-clock-table-cases:
+	@rm -rf $(CLOCK_CASES)
+	@mkdir -p $(CLOCK_CASES)/mean $(CLOCK_CASES)/count $(CLOCK_CASES)/missing $(CLOCK_CASES)/short
+	$(CLOCK_TABLE) --reports $(CLOCK_CASE_REPORTS) --check $(CLOCK_CASE_GUIDE)
+	@echo "check-clock-table-cases: the slow core_clk mean 1 ps later"
+	cp $(CLOCK_CASE_REPORTS)/*.tsv $(CLOCK_CASES)/mean/
+	awk -F'\t' -v OFS='\t' '$$2 ~ /^core_clk / { $$5 = sprintf("%.3f", $$5 + 0.001) } 1' \
+	  $(CLOCK_CASE_REPORTS)/clock_latency_slow.tsv > $(CLOCK_CASES)/mean/clock_latency_slow.tsv
+	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/mean --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/mean.log
+	grep -q '^+``core_clk`` at the top.s 1,727 registers, mean  4.830 ' $(CLOCK_CASES)/mean.log
+	grep -q 'FAIL, the clock entry table of $(CLOCK_CASE_GUIDE) differs' $(CLOCK_CASES)/mean.log
+	@echo "check-clock-table-cases: one axi_clk register more at every corner"
+	for corner in slow typ fast; do \
+	  awk -F'\t' -v OFS='\t' '$$2 ~ /^axi_clk / { $$3 += 1 } 1' $(CLOCK_CASE_REPORTS)/clock_latency_$$corner.tsv \
+	    > $(CLOCK_CASES)/count/clock_latency_$$corner.tsv; \
+	done
+	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/count --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/count.log
+	grep -q '^+``axi_clk`` at the top.s 292 registers' $(CLOCK_CASES)/count.log
+	@echo "check-clock-table-cases: a guide without its end marker"
+	grep -v '^\.\. clock entry table end$$' $(CLOCK_CASE_GUIDE) > $(CLOCK_CASES)/no_end.rst
+	! $(CLOCK_TABLE) --reports $(CLOCK_CASE_REPORTS) --check $(CLOCK_CASES)/no_end.rst | tee $(CLOCK_CASES)/no_end.log
+	grep -q 'FAIL, .* found 1 and 0$$' $(CLOCK_CASES)/no_end.log
+	@echo "check-clock-table-cases: no report of the typical corner"
+	cp $(CLOCK_CASE_REPORTS)/clock_latency_slow.tsv $(CLOCK_CASE_REPORTS)/clock_latency_fast.tsv $(CLOCK_CASES)/missing/
+	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/missing --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/missing.log
+	grep -q 'FAIL, .*clock_latency_typ.tsv is missing' $(CLOCK_CASES)/missing.log
+	@echo "check-clock-table-cases: a fast report without u_lane3's pin"
+	cp $(CLOCK_CASE_REPORTS)/*.tsv $(CLOCK_CASES)/short/
+	grep -v 'u_lane3 clock pin' $(CLOCK_CASE_REPORTS)/clock_latency_fast.tsv > $(CLOCK_CASES)/short/clock_latency_fast.tsv
+	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/short --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/short.log
+	grep -q "FAIL, .*clock_latency_fast.tsv lacks \['u_lane3 clock pin'\]" $(CLOCK_CASES)/short.log
+	@echo "check-clock-table-cases: the guide matches release 1.4's reports and every bad input fails"
 
 # Nothing of the design in the notch of the assembled GDS, fill included,
 # and a boundary that is the L

@@ -108,6 +108,51 @@ all seven levels and the own checks of each release. ``signoff run
        paths, layers and the stricter check's nets against release 1.3's
        pass.
 
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 run measured the halt change against its own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Halt function
+     - ``CTRL[1]`` HALT as the Interface specification, "Halt on exposure
+       errors", gives it
+     - the release 1.4 bench's 12 runs pass on the RTL and in the 24 gate
+       simulations, and five of them fail on release 1.3's RTL (Testbench
+       cases, "Release 1.4 bench"); UNDERRUN alone is not reached (no allowed
+       stimulus raises it)
+     - 1.4 top sign-off
+   * - Halt against release 1.3
+     - no mode or corner worse by more than 10 ps
+     - at most 2 ps lost (func and scan slow hold); every path through the 11
+       new nets met at 6 modes and corners, setup +3.352 ns and hold +0.331 ns
+       at worst
+     - ``make check-eco4-timing``, ``make check-eco4-paths``
+   * - Halt clock leaf
+     - a leaf whose sinks move by less than 10 ps
+     - ``clknet_4_10__leaf_net182_regs`` with ``spare_top_g03_dff0``, sinks
+       2.55 ps later at the slow corner and 1.61 ps at the fast
+     - leaf survey of ``make eco4``
+   * - Halt frozen items
+     - ports, pins, pin order, outline, placement, clock tree and base layers
+       of the repaired top; the grid layers
+     - unchanged, with only ``spare_top_g03_dff0``'s clock excepted; 0 cells
+       added, removed, moved or resized; 36 nets rerouted (11 new, 15 that gain
+       or lose a pin, 10 tie nets)
+     - 1.4 top sign-off ``frozen`` and goals
+   * - Halt masks
+     - Metal1 to Metal5 and Via1 to Via4 differ only on the changed nets
+     - only those layers differ, inside 1,748 windows of the 36 nets; base and
+       grid layers equal
+     - ``make check-eco4-layers``
+
 Review state
 ~~~~~~~~~~~~
 
@@ -244,6 +289,35 @@ in the same clone (run record "Release 1.3 run"). It gave:
      - Those of release 1.2 give the same results (clock arrival 0.848 ns
        against 0.3 ns, and the stricter antenna check fails on the 2 nets
        left). Timing, paths, layers and every repaired net under 200 pass.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 run, which rebuilt the repaired top byte for byte, measured
+the jumpers against their own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Jumpers against release 1.2
+     - no mode or corner worse by more than 10 ps
+     - 0 ps lost in every mode and corner to the shown digit; at most 1.5 ps on
+       the 204 worst paths through the repaired nets
+     - ``make check-eco3-timing``, ``make check-eco3-paths``
+   * - Jumper frozen items
+     - ports, netlist, pins, pin order, outline, placement, clock tree and base
+       layers of the spare top; Metal1 to Via3 and the grid layers
+     - unchanged; 0 cells added, moved, removed or resized; 17 nets rerouted
+     - repaired top sign-off ``frozen`` and goals
+   * - Jumper masks
+     - only Metal4, Via4 and Metal5 change, on the repaired nets
+     - only those three layers differ, inside the 17 jumpers
+     - ``make check-eco3-layers``
 
 Review state
 ~~~~~~~~~~~~
@@ -421,8 +495,8 @@ The release 1.2 run built five levels from commit 0a00cdf in 107 minutes
    * - Largest distance from a logic cell to a group
      - 296 um (the check's limit then, 300 um)
      - 1,426 um (port buffers at the foot of a plain channel, the limit then
-       1,430 um). Release 1.3 derives the bars from the grid (README,
-       "Targets and results").
+       1,430 um). Release 1.3 derives the bars from the grid (see
+       "Targets of the change" below).
    * - Routing
      - 0 markers, 0 antenna nets, 80 tie nets, 124 start nets moved
      - 0 markers, 0 antenna nets, 120 tie nets, 75 start nets moved
@@ -474,6 +548,48 @@ top's own logic and clock. The lane's macros are its four SRAMs. Against
 release 1.1 in the same run (21.211 mW and 101.687 mW), the spares add
 2.4 uW to the lane and 11.7 uW to the top, 9.6 uW of it in the four spare
 lanes.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 run, which rebuilt the spare lane and the spare top byte for
+byte, measured the spares against their own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Spares against release 1.1
+     - no mode or corner worse by more than 10 ps
+     - at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top
+       (func slow and typ setup)
+     - ``make check-eco2-timing``, both spare levels against L19 and E4 of the
+       same run
+   * - Spare frozen items
+     - ports, netlist, pins, pin order, outline, placement and clock tree of
+       L19 and E4
+     - unchanged, with only ``spare_*`` excepted
+     - spare lane and spare top sign-off ``frozen``
+   * - Spare cells
+     - the plan's groups only; none moved, removed or resized
+     - lane 16 groups, 352 cells (320 counted by sign-off, diodes aside); top
+       24 groups, 528 (480); 0 moved, removed or resized
+     - spare sign-off goals, ``make check-spares``
+   * - Spare share and reach
+     - 1.5% to 3% of the level's cells; every logic cell within reach of a
+       group
+     - lane 1.82%, every cell within 296.22 um of a group against a bar of
+       346.98 um; top 1.96%, every cell within 367.32 um against 367.33 um but
+       346 listed cells (304 in the strip under ``u_lane0``, a port buffer
+       there, 41 repeaters at the foot of a plain channel), up to 1,425.60 um;
+       on the 1.4 top 11 spares used in 4 groups, 517 free, 20 whole groups,
+       reach to a whole group up to 1,874.19 um
+     - ``make check-spares`` on the spare lane, the repaired top and the 1.4
+       top
 
 Review state
 ~~~~~~~~~~~~
@@ -560,6 +676,28 @@ SIGNOFF OPEN on the mutants alone and its release run SIGNOFF FAIL on them,
 and the clock arrival window of the flat design is 0.850 ns (see Release
 1.3, "Review state"). The tops of releases 1.0 and 1.1 gave these earlier
 verdicts again in the release 1.2 and 1.3 runs.
+
+Targets of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.4 run measured the SLVERR responses on the spare top, which
+carries release 1.1's change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Register port responses
+     - SLVERR for every access that the map refuses (Interface specification,
+       "Responses")
+     - every row of the response table and every listed case checked by the
+       patched bench, which fails on release 1.0's RTL; gate simulations 24 of
+       24
+     - spare top sign-off
 
 Release 1.0
 -----------

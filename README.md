@@ -87,6 +87,12 @@ kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with extracted
 parasitics, 5% derates and the specification's uncertainty. Every run is
 listed in the run table (Runs).
 
+The table gives the specification's targets. The targets of each release's
+own change (the SLVERR responses of release 1.1, the spares of release 1.2,
+the jumpers of release 1.3 and the halt of release 1.4), as the same run
+measured them, are in the [Release notes](doc/release_notes.rst) under each
+release, "Targets of the change".
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 8.695 ns (115 MHz) | setup WNS +0.339 ns, hold WNS +0.101 ns, both modes and corners | spare lane sign-off |
@@ -96,23 +102,10 @@ listed in the run table (Runs).
 | Lane gate simulation | every bench run on both netlists | 16 of 16 (lane testbench), with the top testbench as extra bench | spare lane sign-off |
 | Lane release | nothing open | SIGNOFF PASS, 31 passed, in the release 1.2 run (L19 in the release 1.1 run: 30) | spare lane, `signoff run --release` |
 | Core clock, top | 8.695 ns | setup WNS +0.413 ns (E4 +0.416 ns), hold WNS +0.092 ns, met in both modes at every corner | 1.4 top sign-off |
-| Halt function | `CTRL[1]` HALT as the Interface specification, "Halt on exposure errors", gives it | the release 1.4 bench's 12 runs pass on the RTL and in the 24 gate simulations, and five of them fail on release 1.3's RTL (Testbench cases, "Release 1.4 bench"); UNDERRUN alone is not reached (no allowed stimulus raises it) | 1.4 top sign-off |
-| Halt against release 1.3 | no mode or corner worse by more than 10 ps | at most 2 ps lost (func and scan slow hold); every path through the 11 new nets met at 6 modes and corners, setup +3.352 ns and hold +0.331 ns at worst | `make check-eco4-timing`, `make check-eco4-paths` |
-| Halt clock leaf | a leaf whose sinks move by less than 10 ps | `clknet_4_10__leaf_net182_regs` with `spare_top_g03_dff0`, sinks 2.55 ps later at the slow corner and 1.61 ps at the fast | leaf survey of `make eco4` |
-| Halt frozen items | ports, pins, pin order, outline, placement, clock tree and base layers of the repaired top; the grid layers | unchanged, with only `spare_top_g03_dff0`'s clock excepted; 0 cells added, removed, moved or resized; 36 nets rerouted (11 new, 15 that gain or lose a pin, 10 tie nets) | 1.4 top sign-off `frozen` and goals |
-| Halt masks | Metal1 to Metal5 and Via1 to Via4 differ only on the changed nets | only those layers differ, inside 1,748 windows of the 36 nets; base and grid layers equal | `make check-eco4-layers` |
-| Jumpers against release 1.2 | no mode or corner worse by more than 10 ps | 0 ps lost in every mode and corner to the shown digit; at most 1.5 ps on the 204 worst paths through the repaired nets | `make check-eco3-timing`, `make check-eco3-paths` |
-| Jumper frozen items | ports, netlist, pins, pin order, outline, placement, clock tree and base layers of the spare top; Metal1 to Via3 and the grid layers | unchanged; 0 cells added, moved, removed or resized; 17 nets rerouted | repaired top sign-off `frozen` and goals |
-| Jumper masks | only Metal4, Via4 and Metal5 change, on the repaired nets | only those three layers differ, inside the 17 jumpers | `make check-eco3-layers` |
-| Spares against release 1.1 | no mode or corner worse by more than 10 ps | at most 4 ps lost in the lane (scan slow setup) and 3 ps in the top (func slow and typ setup) | `make check-eco2-timing`, both spare levels against L19 and E4 of the same run |
-| Spare frozen items | ports, netlist, pins, pin order, outline, placement and clock tree of L19 and E4 | unchanged, with only `spare_*` excepted | spare lane and spare top sign-off `frozen` |
-| Spare cells | the plan's groups only; none moved, removed or resized | lane 16 groups, 352 cells (320 counted by sign-off, diodes aside); top 24 groups, 528 (480); 0 moved, removed or resized | spare sign-off goals, `make check-spares` |
-| Spare share and reach | 1.5% to 3% of the level's cells; every logic cell within reach of a group | lane 1.82%, every cell within 296.22 um of a group against a bar of 346.98 um; top 1.96%, every cell within 367.32 um against 367.33 um but 346 listed cells (304 in the strip under `u_lane0`, a port buffer there, 41 repeaters at the foot of a plain channel), up to 1,425.60 um; on the 1.4 top 11 spares used in 4 groups, 517 free, 20 whole groups, reach to a whole group up to 1,874.19 um | `make check-spares` on the spare lane, the repaired top and the 1.4 top |
 | Top detailed route, antennas | no marker | 0 markers, 0 antenna nets after the spare route; 0 markers from the router's search after the jumpers and after the halt change, 0 antenna nets after the halt change; sign-off `routing` and `antenna` pass | spare top, repaired top, 1.4 top |
 | Top DRC (kit deck) | clean | clean | 1.4 top sign-off |
 | Top LVS | clean | passed, with the spare lane's signed-off GDS | 1.4 top sign-off |
 | Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with both patch sets | 1.4 top sign-off |
-| Register port responses | SLVERR for every access that the map refuses (Interface specification, "Responses") | every row of the response table and every listed case checked by the patched bench, which fails on release 1.0's RTL; gate simulations 24 of 24 | spare top sign-off |
 | Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any bench run | bench, 1.4 top sign-off |
 | Pixels per cycle inside lines | at least 4.0 | 4.000 | bench `test=workload` |
 | Pixels per cycle over a pass | at least 4.0 | 4.000 | bench `test=workload`, 1.4 top sign-off goal |

@@ -146,8 +146,7 @@ block's own clock tree. The table gives the insertion delay from that pin in
 the functional mode, in nanoseconds, as ``make handoff`` measured it in the
 release 1.4 run on release 1.4's top with the spare lane's timing models and
 the sign-off parasitics scaled to each corner. The hand-off of an earlier release
-carries its own table in ``doc/clock_entry.rst``. Release 1.0's top has 288
-registers on ``axi_clk``, and releases 1.1 to 1.3 have 290.
+carries its own table, measured on its own top, in ``doc/clock_entry.rst``.
 
 .. clock entry table begin: written by flow/handoff/clock_table.py from
    the hand-off's reports/clock_latency_CORNER.tsv, edit the generator

@@ -57,4 +57,4 @@ $(GRADE_SRC)/tb/%.sv: $(GRADE_SRC)/applied ;
 grade-place:
 	$(MAKE) --no-print-directory GRADE=125 place
 	$(MAKE) --no-print-directory GRADE=125 LANE_VIEW_SOURCE=4_place views
-	$(MAKE) --no-print-directory GRADE=125 top-place
+	$(MAKE) --no-print-directory GRADE=125 LANE_VIEW_SOURCE=4_place top-place

@@ -7,11 +7,23 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_CLOCK_PS_125 := 8000
 GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 
+# The grade's lane holds its interleave input registers in rows under the pin
+# window (flow/lane/place.tcl)
+GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88
+
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
 LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json
 LANE_SDC := constraints/pds_lane$(GRADE_SUFFIX).func.sdc
 LANE_RTL ?= $(if $(wildcard $(LANE_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)))
-LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV)
+LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE))
+LANE_SETTINGS := $(if $(GRADE),$(LANE)/settings.env)
+
+# Keep a grade's settings in a file, so that a changed setting reruns the
+# stages that read it
+$(LANE)/settings.env: FORCE
+	@mkdir -p $(@D)
+	@echo '$(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: settings of $(@D) changed"; fi
 LANE_CORNERS := slow typ fast
 
 .PHONY: synth floorplan pdn place early views check-floorplan
@@ -23,7 +35,7 @@ place: $(LANE)/4_place.odb
 views: $(LANE)/views/pds_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/views/pds_lane_$(corner).lib)
 
 # Synthesis
-$(LANE)/1_synth.sha: flow/synth.tcl $(LANE_RTL) FORCE
+$(LANE)/1_synth.sha: flow/synth.tcl $(LANE_RTL) $(LANE_SETTINGS) FORCE
 	@test -n "$(LANE_RTL)" || { echo "make: no lane RTL, $(LANE_JSON) is missing"; exit 1; }
 	$(hash_inputs)
 
@@ -45,7 +57,7 @@ $(LANE)/3_pdn.odb: $(LANE)/3_pdn.sha
 	$(call run_logged,$(LANE_ENV) $(OPENROAD) flow/lane/pdn.tcl,$(LANE)/logs/3_pdn.log)
 
 # Global placement, repair and detailed placement
-$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl $(LANE_SDC) FORCE
+$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl $(LANE_SDC) $(LANE_SETTINGS) FORCE
 	$(hash_inputs)
 
 $(LANE)/4_place.odb: $(LANE)/4_place.sha

@@ -16,7 +16,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 
 # Synthesis, with the lanes left as black boxes for their hardened views
-$(TOP)/1_synth.sha: flow/synth.tcl $(TOP_RTL) FORCE
+$(TOP)/1_synth.sha: flow/synth.tcl $(TOP_RTL) $(LANE_SETTINGS) FORCE
 	@test -n "$(TOP_RTL)" || { echo "make: no top RTL, $(TOP_JSON) is missing"; exit 1; }
 	$(hash_inputs)
 

@@ -13,6 +13,53 @@ set block [ord::get_db_block]
 buffer_ports
 global_connect
 
+# Place the interleave input registers in rows at the logic band's top edge
+# under the pin window, and hold them there through global placement. The
+# top's one-cycle transfer to the far lanes leaves a grade's lane too little
+# time for the 600 um that placement gave these registers otherwise. The
+# placer's regions were no help here: gpl counted the band's edge into the
+# region as fixed area and diverged (GPL-0305).
+set held_registers {}
+if {[info exists ::env(IL_ROWS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [[lindex [$block getBlockages] 0] getBBox]
+  set reach [expr {round($::env(IL_REACH) * $dbu)}]
+  set left [expr {[$channel xMin] - $reach}]
+  set right [expr {[$channel xMax] + $reach}]
+  set gap [expr {round($::env(IL_GAP) * $dbu)}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_reader\.il_(data|sel|valid)_q} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $names] {
+    lappend held_registers [$block findInst $name]
+  }
+  set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+  set rows [lrange $rows 1 $::env(IL_ROWS)]
+  set index 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set x $left
+    while {$index < [llength $held_registers]} {
+      set inst [lindex $held_registers $index]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $right} break
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [lindex $entry 0]
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $width + $gap}]
+      incr index
+    }
+  }
+  if {$index < [llength $held_registers]} {
+    error "place: only $index of [llength $held_registers] interleave registers fit in $::env(IL_ROWS) rows"
+  }
+  puts [format "place: %d interleave registers held in %d rows from %.2f to %.2f um" \
+    $index $::env(IL_ROWS) [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+}
+
 # Place the cells once with the ports where the floorplan left them
 set density 0.60
 global_placement -skip_io -density $density
@@ -43,6 +90,9 @@ set_io_pin_constraint -pin_names $port_names -region top:$window_left-$window_ri
 place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -density $density
 global_connect
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Stop on a fault that later stages would only hide
 check_macros

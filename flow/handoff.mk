@@ -93,12 +93,12 @@ handoff-clock-table:
 	  --update $(HANDOFF_CLOCK_GUIDE)
 
 # Compare the committed guide with the clock insertion reports that the
-# release 1.4 run handed off (copied into tests/cases/clock_latency_1.4),
+# release 1.4 run handed off (copied into tests/fixtures/clock_latency_1.4),
 # then show that the comparison fails on a mean moved by 1 ps, on one
 # register more, on a guide without its end marker and on a missing or
 # short report
 CLOCK_CASES := $(BUILD_ROOT)/clock_table_cases
-CLOCK_CASE_REPORTS := tests/cases/clock_latency_1.4
+CLOCK_CASE_REPORTS := tests/fixtures/clock_latency_1.4
 CLOCK_CASE_GUIDE := doc/integration.rst
 CLOCK_TABLE := python3 flow/handoff/clock_table.py --out $(CLOCK_CASES)/clock_entry.rst
 

@@ -26,36 +26,41 @@ set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 # Port budgets
 #
-# All four lanes are placed with one budget. The far lanes sit about 1,700 um
-# of wire from the top's interleave register at the inner corner, and a
-# re-dealt word must reach a lane's il_ register within one cycle. Repeated,
-# that wire takes about 2 ns at the slow corner. With the register's
-# clock-to-output, the 4:1 select, uncertainty and the skew between the two
-# levels' clock trees, the top is given 6.0 ns outside every data and control
-# port. The lane keeps 2.0 ns for a port buffer and about 200 um of wire down
-# the pin channel to a register at the edge of the logic band. Outputs are the
-# mirror image, from a register at the band's edge up to the pin window.
+# All four lanes are placed with one budget per port, derived from the placed
+# grade (Design plan, Release 2.0). The far lanes sit about 1,700 um of wire
+# from the top's interleave register, and a re-dealt word must reach a lane's
+# il_ register within one cycle, so the top is given 6.9 ns outside the il_
+# ports and the lane keeps 1.1 ns. The lane holds its il_ registers in rows
+# under the pin window to meet that, and the top keeps the words for 0.3 ns
+# after the edge, which its least path to an il_ pin (0.37 ns at the fast
+# corner, placed) leaves. Every other data and control port has
+# 3 ns or more to spare on the top's side at placement, so the top is given
+# 4.5 ns outside them and the lane keeps 3.5 ns. Outputs are the mirror image.
 #
-# The reset is the exception. It reaches every register of the lane through a
-# buffer tree, so the lane keeps 4.0 ns for recovery and the top drives it
-# within 4.0 ns of the edge. The static lane_id and the scan ports take the
-# data budget.
+# The reset reaches every register of the lane through a buffer tree, so the
+# lane keeps 4.0 ns for recovery and the top drives it within 4.0 ns of the
+# edge. The static lane_id and the scan ports take the il_ ports' budget,
+# since the top's scan chain reaches the far lane as the il_ words do.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set data_inputs [get_ports {pix_* il_* ln_* cfg_*}]
-set_input_delay {*}$outside -max 6.0 $data_inputs
+set interleave_inputs [get_ports {il_*}]
+set_input_delay {*}$outside -max 6.9 $interleave_inputs
+set_input_delay {*}$outside -min 0.3 $interleave_inputs
+
+set data_inputs [get_ports {pix_* ln_* cfg_*}]
+set_input_delay {*}$outside -max 4.5 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 
 set data_outputs [get_ports {rd_* dw_* st_*}]
-set_output_delay {*}$outside -max 6.0 $data_outputs
+set_output_delay {*}$outside -max 4.5 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 set_input_delay {*}$outside -max 4.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 set other_inputs [get_ports {lane_id* scan_en scan_in*}]
-set_input_delay {*}$outside -max 6.0 $other_inputs
+set_input_delay {*}$outside -max 6.9 $other_inputs
 set_input_delay {*}$outside -min 0.0 $other_inputs
-set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 6.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -52,41 +52,41 @@ plusargs = [
   "+test=scan",
 ]
 
-# Lane port budgets, the same for all four placements
+# Lane port budgets of the grade, the same for all four placements
 [[timing.port]]
 name = "pix_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "il_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.3, 6.9]
 
 [[timing.port]]
 name = "ln_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "dw_*"
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "st_*"
 modes = ["func"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 4.5]
 
 # The synchronized reset reaches every lane register through a buffer tree,
 # so the top delivers it to the pin with more of the cycle left over
@@ -105,8 +105,8 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 6.9]
+output_ns = [0.0, 6.9]
 
 [[timing.port]]
 name = "*"

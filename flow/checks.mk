@@ -82,7 +82,7 @@ check-clock-arrival: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SPEFS) tests/clo
 	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
 	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \
 	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
-	  --jobs $(THREADS)
+	  --sdc $(FLAT_FUNC_SDC) --jobs $(THREADS)
 
 # Antenna ratios of the top's GDS by a stricter copy of the kit's antenna
 # deck, which sign-off does not run. The kit's deck takes a net as protected

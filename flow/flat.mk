@@ -34,6 +34,8 @@ FLAT_SRAM_SLOW := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 FLAT_SRAM_FAST := $(KIT_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 FLAT_SCRIPTS := tests/flat_timing/run_flat.py tests/flat_timing/flat.tcl
+FLAT_FUNC_SDC ?= constraints/pds_top.func.sdc
+FLAT_LANE_CONFIG ?= signoff/pds_lane.toml
 
 .PHONY: flat-timing flat-timing-estimate
 
@@ -44,6 +46,7 @@ flat-timing: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS) $(FLAT_SPEFS)
 	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
 	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \
 	  --sram-lib-slow $(FLAT_SRAM_SLOW) --sram-lib-fast $(FLAT_SRAM_FAST) \
+	  --func-sdc $(FLAT_FUNC_SDC) --lane-config $(FLAT_LANE_CONFIG) \
 	  --jobs $(THREADS)
 
 # Stand-in before routing, with netlists and wires estimated from the placed

@@ -58,3 +58,42 @@ grade-place:
 	$(MAKE) --no-print-directory GRADE=125 place
 	$(MAKE) --no-print-directory GRADE=125 LANE_VIEW_SOURCE=4_place views
 	$(MAKE) --no-print-directory GRADE=125 LANE_VIEW_SOURCE=4_place top-place
+
+# The grade's levels to GDS, their sign-off and the own checks
+GRADE_LANE := $(BUILD_ROOT)/pds_lane_125
+GRADE_TOP := $(BUILD_ROOT)/pds_top_125
+GRADE_LANE_OUT := $(SIGNOFF_OUT)/pds_lane_125
+GRADE_TOP_OUT := $(SIGNOFF_OUT)/pds_top_125
+
+.PHONY: grade-lane grade-top signoff-lane-125 signoff-top-125 own-checks-125 signoff-2.0
+
+grade-lane:
+	$(MAKE) --no-print-directory GRADE=125 gds views THREADS=$(THREADS)
+
+grade-top:
+	$(MAKE) --no-print-directory GRADE=125 top-gds THREADS=$(THREADS)
+
+signoff-lane-125:
+	$(MAKE) --no-print-directory grade-src
+	$(SIGNOFF) run signoff/pds_lane_125.toml --out $(GRADE_LANE_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-top-125:
+	$(MAKE) --no-print-directory grade-src
+	$(SIGNOFF) run signoff/pds_top_125.toml --out $(GRADE_TOP_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+GRADE_CHECK_VARS = GRADE=125 \
+  LANE_NETLIST=$(GRADE_LANE)/final.v TOP_NETLIST=$(GRADE_TOP)/final.v FLUSH_DIR=$(BUILD_ROOT)/scan_flush_125 \
+  RESET_TOP_NETLIST=$(GRADE_TOP)/final.v RESET_LANE_NETLIST=$(GRADE_LANE)/final.v RESET_DIR=$(BUILD_ROOT)/reset-sim_125 \
+  RESET_PLUSARGS=+period_ns=8.0 \
+  FLAT_TOP_OUT=$(GRADE_TOP_OUT) FLAT_LANE_OUT=$(GRADE_LANE_OUT) FLAT_DIR=$(BUILD_ROOT)/flat_125 \
+  SCALED_SPEF=$(BUILD_ROOT)/parasitics_125 FLAT_FUNC_SDC=constraints/pds_top_125.func.sdc \
+  FLAT_LANE_CONFIG=signoff/pds_lane_125.toml CLOCK_ARRIVAL_DIR=$(BUILD_ROOT)/clock_arrival_125 \
+  UTILIZATION_ODB=$(GRADE_LANE)/4_place.odb CHANNELS_ODB=$(GRADE_TOP)/final.odb TM2_GDS=$(GRADE_TOP)/final.gds \
+  NOTCH_GDS=$(GRADE_TOP)/final.gds NOTCH_ODB=$(GRADE_TOP)/final.odb \
+  SLEW_LANE_ODB=$(GRADE_LANE)/final.odb SLEW_TOP_ODB=$(GRADE_TOP)/final.odb \
+  SLEW_LANE_SDC="constraints/pds_lane_125.func.sdc constraints/pds_lane.scan.sdc" \
+  SLEW_TOP_SDC="constraints/pds_top_125.func.sdc constraints/pds_top.scan.sdc" \
+  IR_LANE_REPORT=$(GRADE_LANE_OUT)/report.json IR_TOP_REPORT=$(GRADE_TOP_OUT)/report.json
+
+own-checks-125:
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(GRADE_CHECK_VARS)

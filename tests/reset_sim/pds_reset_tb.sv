@@ -4,9 +4,7 @@
 
 module pds_reset_tb;
 
-  localparam real CORE_PERIOD = 8.695;
   localparam real STAGE_PERIOD = 100.2;
-  localparam real SAMPLE_DELAY = CORE_PERIOD / 4.0;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int STAGE_RESET_CYCLES = 2;
@@ -99,8 +97,18 @@ module pds_reset_tb;
     .axi_rready  (axi_rready)
   );
 
-  // Run the clocks
-  always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
+  // Take the core period of the grade under test, 8.695 ns unless given
+  real CORE_PERIOD = 8.695;
+  real SAMPLE_DELAY = 8.695 / 4.0;
+
+  // Run the clocks, the core clock once its period is read
+  initial begin
+    if ($value$plusargs("period_ns=%f", CORE_PERIOD)) begin
+      SAMPLE_DELAY = CORE_PERIOD / 4.0;
+    end
+    $display("reset_sim: core_clk %0.3f ns", CORE_PERIOD);
+    forever #(CORE_PERIOD / 2.0) core_clk = !core_clk;
+  end
 
   initial begin
     #(STAGE_PERIOD * 0.37);

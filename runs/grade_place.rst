@@ -1,0 +1,86 @@
+Release 1.4's RTL placed at 8.000 ns
+====================================
+
+Trials P1 to P3 place release 1.4's RTL (release 1.0's sources with the
+patches of releases 1.1 and 1.4, no grade patch) at both levels with the
+grade's constraints, ``core_clk`` at 8.000 ns and synthesis mapped for
+8,000 ps. They ran from commits 93fb69a (P1), cd03191 (P2) and 0326682 (P3)
+with ``make grade-place``, and the lane on to global routing with
+``make GRADE=125 groute``, at 8 threads. Timing is at the slow corner with
+scan flops and clock gates in, 5% derates and 0.26 ns of setup uncertainty.
+Up to placement the clocks are ideal and the wires estimated from placement.
+``flow/grade/paths.tcl`` groups the worst 3,000 endpoints by the registers or
+ports at both ends, and ``flow/grade/budgets.tcl`` gives each lane port's
+slack at the top through the lanes' placed models and in the lane alone.
+
+Worst paths
+-----------
+
+===========================================================  ==========  ==========  ==========
+Path class (slow corner, placed)                             P1 (ns)     P2 (ns)     P3 (ns)
+===========================================================  ==========  ==========  ==========
+Lane, worst of all                                           +0.325      +0.550      +0.019
+Lane, ``core_rst_n`` to the staging registers (recovery)     +0.325      \-          \-
+Lane, ``u_reader.line_q`` to the even staging registers      +0.815      \-          \-
+Lane, SRAM read data to ``capture_q``                        +0.633      \-          \-
+Lane, ``il_data`` to ``u_reader.il_data_q``                  +0.706      +1.098      +0.184
+Top, worst of all                                            -0.120      -0.144      -0.128
+Top, ``u_tracker.trigger_fraction`` to ``line_count``        -0.120      -0.071      -0.071
+Top, ``u_regfile.line_pitch`` to ``u_tracker.threshold``     +0.043      -0.144      -0.128
+Top, ``u_regfile.inverse_velocity`` to ``product_low``       -0.057      \-          \-
+Top, interleave select to ``u_lane3/il_data``                +0.159      +0.266      +0.255
+===========================================================  ==========  ==========  ==========
+
+A dash marks a class that was not among the worst 3,000 endpoints or was not
+read. Both levels lie within 2% of 8.000 ns at placement, and the transfer
+across them (the last row, timed through the lane's placed model) has slack.
+
+In P1 the lane's ``il_`` registers lay anywhere from x = 249 to 1,158 um and
+y = 658 to 888 um, so their reach from the pin window (x = 798 to 918 um at
+the top edge) was up to about 600 um. From P2 on, the lane's placement holds
+its 130 ``il_`` registers (``il_data_q``, ``il_sel_q``, ``il_valid_q``) in
+ten rows at the logic band's top edge, 120 um either side of the pin channel,
+through both global placements (``IL_ROWS``, ``IL_REACH`` and ``IL_GAP`` of
+the grade). OpenROAD's placement regions were tried first: with a region
+(inclusive or exclusive) and a group, global placement counted the band's
+edge into the region as fixed area (utilization -258%) and diverged
+(GPL-0305), and with a region alone it ignored the region.
+
+The top's two failing classes at placement are 32-bit ripple additions in the
+tracker (``threshold[j-1] + line_pitch``) and the sequencer's line count
+behind its write decision, each about 7.5 ns of logic. They were left to the
+flow's repair, since the placed top is within 2% of the period.
+
+Lane budgets
+------------
+
+P2 ran with release 1.0's split (6.0 ns outside every data port). The slacks
+at P2 placement gave each port's needs on both sides, and the grade's budgets
+(constraints ``pds_lane_125.func.sdc``) follow from them. P3 ran with them.
+
+==============  ======  ===================  ===================  =====================
+Port            Dir     P2 lane / top (ns)   Budget outside (ns)  P3 lane / top (ns)
+==============  ======  ===================  ===================  =====================
+``il_data``     input   +1.098 / -0.832      0.3 to 6.9           +0.184 / +0.071
+``il_sel``      input   +1.155 / +4.108      0.3 to 6.9           +0.235 / +5.079
+``pix_data``    input   +1.145 / +3.181      0.0 to 4.5           +2.655 / +1.693
+``ln_line``     input   +1.136 / +3.988      0.0 to 4.5           +2.601 / +2.494
+``cfg_data``    input   +1.097 / +3.464      0.0 to 4.5           +2.452 / +2.002
+``core_rst_n``  input   +0.903 / +0.873      0.0 to 4.0           +0.859 / +0.880
+``scan_in``     input   +1.207 / -0.680      0.0 to 6.9           +0.330 / +0.226
+``rd_data``     output  +0.696 / +5.143      0.0 to 4.5           +1.935 / +3.735
+``dw_code``     output  +0.710 / +5.461      0.0 to 4.5           +2.107 / +3.962
+``st_underrun`` output  +0.892 / +3.752      0.0 to 4.5           +2.433 / +2.250
+``scan_out``    output  +0.904 / +1.911      0.0 to 6.9           +0.019 / +2.898
+==============  ======  ===================  ===================  =====================
+
+The top side's slack is the flat slack less the lane's. The ``il_`` minimum of
+0.3 ns comes from the top's least arrival at an ``il_`` pin at the fast corner
+in P2 (0.373 ns at ``u_lane2``), so that the lane's hold repair does not have
+to delay words that the top cannot change sooner.
+
+Utilization
+-----------
+
+``make check-utilization`` reads 52.14% on P1's placed lane and 51.98% on
+P3's, before spares and diodes, against the bar of 51.5% to 52.5%.

@@ -55,6 +55,7 @@ include flow/layers.mk
 include flow/ratios.mk
 include flow/eco4.mk
 include flow/grade.mk
+include flow/grade_equiv.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -1,22 +1,13 @@
 # Spare reach
 
-# Read the grid of each level from the spare stage. The settings are read
-# from the stage's script and not moved out of it, because the stage's
-# scripts are hashed into the release 1.2 build and an edit would rerun it.
+source flow/stage_setting.tcl
+
+# Read the grid of each level from the spare stage
 proc stage_grids {path} {
-  set in [open $path]
-  set text [read $in]
-  close $in
-  set command ""
-  foreach line [split $text \n] {
-    append command $line \n
-    if {![info complete $command]} continue
-    if {[regexp {^\s*set\s+grids\s} $command]} {
-      return [lindex $command 2]
-    }
-    set command ""
+  if {[catch {stage_setting $path grids} grids]} {
+    error "no grid settings"
   }
-  error "no grid settings"
+  return $grids
 }
 
 # Return the pitches, origin and margin of a level's grid

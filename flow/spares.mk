@@ -88,3 +88,64 @@ check-spares-cases:
 	  failed="$$failed unchanged"; diff $(SPARES_BEYOND) $(SPARES_CASES)/beyond_reach.tsv | head -20; fi; \
 	if [ -n "$$failed" ]; then echo "check-spares-cases: FAIL on$$failed, logs in $(SPARES_CASES)"; exit 1; fi; \
 	echo "check-spares-cases: the check fails every bad case and passes the good lane, the list's generator refuses every moved cell and rewrites the list unchanged"
+
+# Spare cells of the 125 MHz grade, which its own placement inserts. The
+# grade adds points to release 1.2's grid and lists no cell beyond the bar,
+# so every cell beyond it fails. SPARES_125_STAGE=4_place checks the placed
+# levels.
+.PHONY: check-spares-125 check-spares-125-cases
+
+SPARES_125_STAGE ?= final
+SPARES_125_LANE_ODB ?= $(BUILD_ROOT)/pds_lane_125/$(SPARES_125_STAGE).odb
+SPARES_125_TOP_ODB ?= $(BUILD_ROOT)/pds_top_125/$(SPARES_125_STAGE).odb
+SPARES_125_GRADE := flow/grade/spares.tcl
+SPARES_125_CASES ?= $(BUILD_ROOT)/spare_cases_125
+SPARE_125_CASE_NAMES := $(SPARE_CASE_NAMES) group_moved no_grade group_gone
+
+check-spares-125:
+	$(spares_no_limits)
+	@failed=""; \
+	for level in lane top; do \
+	  if [ $$level = lane ]; then odb=$(SPARES_125_LANE_ODB); else odb=$(SPARES_125_TOP_ODB); fi; \
+	  echo "check-spares-125: $$level, $$odb"; \
+	  SPARES_ODB=$$odb SPARE_BEYOND=/dev/null SPARE_GRADE=$(SPARES_125_GRADE) $(OPENROAD) $(SPARES)/check_spares.tcl || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-spares-125: FAIL on$$failed"; exit 1; fi; \
+	echo "check-spares-125: PASS on both levels"
+
+# Write the bad databases of both levels into a folder each. The check must
+# fail every case for its fault and pass both levels they started from. The
+# no_grade case is checked without the grade's points and exists only where
+# the grade adds any.
+check-spares-125-cases:
+	$(spares_no_limits)
+	@failed=""; \
+	for level in lane top; do \
+	  if [ $$level = lane ]; then odb=$(SPARES_125_LANE_ODB); else odb=$(SPARES_125_TOP_ODB); fi; \
+	  cases=$(SPARES_125_CASES)/$$level; \
+	  rm -rf $$cases; mkdir -p $$cases; : > $$cases/none.tsv; \
+	  echo "check-spares-125-cases: writing the cases of the $$level from $$odb"; \
+	  SPARES_ODB=$$odb SPARE_BEYOND=$$cases/none.tsv SPARE_GRADE=$(SPARES_125_GRADE) SPARE_CASES=$$cases \
+	    $(OPENROAD) tests/cases/spare_cases.tcl > $$cases/cases.log 2>&1 \
+	    || { failed="$$failed $$level.cases"; tail -n 5 $$cases/cases.log; continue; }; \
+	  for case in $(SPARE_125_CASE_NAMES); do \
+	    if [ $$case = no_grade ] && [ ! -e $$cases/$$case.expect ]; then continue; fi; \
+	    if [ ! -e $$cases/$$case.expect ]; then failed="$$failed $$level.$$case"; echo "check-spares-125-cases: $$level $$case was not written"; continue; fi; \
+	    expected=$$(cat $$cases/$$case.expect); \
+	    grade=$(SPARES_125_GRADE); if [ $$case = no_grade ]; then grade=; fi; \
+	    echo "check-spares-125-cases: $$level $$case.odb must fail with \"$$expected\""; \
+	    SPARES_ODB=$$cases/$$case.odb SPARE_BEYOND=$$cases/$$case.tsv SPARE_GRADE=$$grade \
+	      $(OPENROAD) $(SPARES)/check_spares.tcl > $$cases/$$case.log 2>&1; \
+	    status=$$?; \
+	    grep -F "check-spares: $$expected" $$cases/$$case.log | head -n 1; \
+	    grep '^check-spares: FAIL' $$cases/$$case.log; \
+	    if [ $$status -eq 0 ] || ! grep -qF "check-spares: $$expected" $$cases/$$case.log; then \
+	      failed="$$failed $$level.$$case"; echo "check-spares-125-cases: $$level $$case.odb was not failed for its fault"; fi; \
+	  done; \
+	  echo "check-spares-125-cases: $$odb must pass"; \
+	  SPARES_ODB=$$odb SPARE_BEYOND=$$cases/none.tsv SPARE_GRADE=$(SPARES_125_GRADE) \
+	    $(OPENROAD) $(SPARES)/check_spares.tcl > $$cases/original.log 2>&1 || failed="$$failed $$level.original"; \
+	  grep -E '^check-spares: (PASS|FAIL)' $$cases/original.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-spares-125-cases: FAIL on$$failed, logs in $(SPARES_125_CASES)"; exit 1; fi; \
+	echo "check-spares-125-cases: the check fails every bad case of both levels and passes both levels"

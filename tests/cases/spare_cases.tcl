@@ -3,6 +3,7 @@
 set odb_file $::env(SPARES_ODB)
 set beyond_file $::env(SPARE_BEYOND)
 set out_dir $::env(SPARE_CASES)
+set grade_file [expr {[info exists ::env(SPARE_GRADE)] ? $::env(SPARE_GRADE) : ""}]
 file mkdir $out_dir
 
 puts "spare_cases: reading $odb_file"
@@ -66,8 +67,9 @@ proc pick_logic {block listed_names} {
 
 # Move a logic cell of the top onto the first listed repeater at the foot
 # of the plain channel. It stands as far from the groups as the repeater,
-# but it is not on the channel inputs, so no rule explains it there.
-if {$level eq "top"} {
+# but it is not on the channel inputs, so no rule explains it there. A
+# grade's top lists no cell and takes the lane's cases instead.
+if {$level eq "top" && $grade_file eq ""} {
   set foot_cell [pick_logic $block $listed_names]
   set repeater NULL
   foreach line $listed_lines {
@@ -138,6 +140,56 @@ $far rename ${far_name}_renamed
 write_case listed_gone "listed $far_name is not in the database" $far_list
 $far rename $far_name
 
+# Write the cases of a grade's own groups and points: the last group moved
+# 400 um along its rows towards the die's middle, the level checked without
+# the grade's points where the grade adds any, and the last group removed.
+# The check must hold a moved group to the grade's offset limit rather than
+# widen the bar by 400 um.
+if {$grade_file ne ""} {
+  source flow/stage_setting.tcl
+  set added [llength [dict get [stage_setting $grade_file spare_added_points] $level]]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^spare_${level}_g(\\d\\d)_" [$inst getName] -> group]} {
+      dict lappend groups [scan $group %d] $inst
+    }
+  }
+  set last [tcl::mathfunc::max {*}[dict keys $groups]]
+  set count [dict size $groups]
+  set cells [dict get $groups $last]
+
+  set shift [expr {round(400 * [$block getDbUnitsPerMicron])}]
+  if {[lindex [[lindex $cells 0] getLocation] 0] > [[$block getDieArea] xMax] / 2} {
+    set shift [expr {-$shift}]
+  }
+  foreach inst $cells {
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus $status
+  }
+  write_case group_moved [format "g%02d stands" $last]
+  foreach inst $cells {
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+    $inst setPlacementStatus $status
+  }
+
+  if {$added} {
+    write_case no_grade "$count groups stand on [expr {$count - $added}] grid points"
+  }
+
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  write_case group_gone "[expr {$count - 1}] groups stand on $count grid points"
+}
+
 # Remove one cell of the first group
 odb::dbInst_destroy [find_spare spare_${level}_g00_nand2]
 write_case missing_cell "g00 lacks nand2"
+

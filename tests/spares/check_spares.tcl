@@ -7,6 +7,7 @@ source tests/spares/reach.tcl
 set odb_file [expr {[info exists ::env(SPARES_ODB)] ? $::env(SPARES_ODB) : ""}]
 set beyond_file [expr {[info exists ::env(SPARE_BEYOND)] ? $::env(SPARE_BEYOND) : ""}]
 set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set grade_file [expr {[info exists ::env(SPARE_GRADE)] ? $::env(SPARE_GRADE) : ""}]
 set stage_script flow/eco2/spares.tcl
 set share_low 1.5
 set share_high 3.0
@@ -60,6 +61,30 @@ if {[catch {spare_level_grid $grids $level} grid]} {
   exit 1
 }
 lassign $grid pitch_x pitch_y origin_x origin_y margin
+
+# Read the points that a grade adds to the grid and the offset it holds its
+# groups to
+set added {}
+set offset_limit ""
+if {$grade_file ne ""} {
+  if {[catch {stage_setting $grade_file spare_added_points} added_points]
+      || [catch {dict get $added_points $level} added]
+      || [catch {stage_setting $grade_file spare_offset_limit} offset_limit]} {
+    puts "check-spares: FAIL, cannot read the added points and offset limit from '$grade_file'"
+    exit 1
+  }
+  foreach point $added {
+    if {[llength $point] != 2 || [lsearch -not -regexp $point {^[0-9]+(\.[0-9]+)?$}] >= 0} {
+      puts "check-spares: FAIL, $grade_file gives an added point of the $level that is not two figures: $point"
+      exit 1
+    }
+  }
+  if {![regexp {^[0-9]+(\.[0-9]+)?$} $offset_limit]} {
+    puts "check-spares: FAIL, $grade_file gives no offset limit in um"
+    exit 1
+  }
+  puts "check-spares: [llength $added] points added to the grid of the $level and groups held within $offset_limit um of their points, from $grade_file"
+}
 if {[dict exists $listed $level]} {
   set listed [dict get $listed $level]
 } else {
@@ -266,6 +291,12 @@ if {$share < $share_low || $share > $share_high} {
 set points [spare_grid_points $pitch_x $pitch_y $origin_x $origin_y $margin]
 puts [format "check-spares: %d grid points at a pitch of %s x %s um, origin (%s, %s) um, %s um clear of keep-outs" \
   [llength $points] $pitch_x $pitch_y $origin_x $origin_y $margin]
+if {[llength $added]} {
+  foreach point $added {
+    lappend points [lmap figure $point {expr {round($figure * $dbu)}}]
+  }
+  puts "check-spares: [llength $points] points with the [llength $added] added"
+}
 if {[llength $points] != [dict size $spares]} {
   lappend faults "[dict size $spares] groups stand on [llength $points] grid points"
 }
@@ -282,6 +313,9 @@ foreach placed [dict get $measure groups] {
   puts [format "check-spares: g%s centre (%.2f, %.2f) um, box %.2f x %.2f um, %.2f um from its point (%.2f, %.2f) um" \
     $group [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$width / double($dbu)}] \
     [expr {$height / double($dbu)}] $distance [expr {$point_x / double($dbu)}] [expr {$point_y / double($dbu)}]]
+  if {$offset_limit ne "" && $distance > $offset_limit} {
+    lappend faults [format "g%s stands %.2f um from its point, over the limit of %s um" $group $distance $offset_limit]
+  }
 }
 
 # Report the bar. A cell in the grid cell of a kept point lies within half

@@ -332,6 +332,14 @@ proc clock_balance::run {label mode} {
   }
   dict unset segments [$block findNet core_clk]
 
+  # Leave out the registers off the tree. The spare flops of a grade that
+  # places its spares have their clock pins tied low.
+  dict for {iterm entry} $registers {
+    if {![dict exists $segments [$iterm getNet]]} {
+      dict unset registers $iterm
+    }
+  }
+
   # Gather the units: branch buffers with the nets and registers below
   # them, gates with the registers of their segment, leaf buffers with their
   # registers, and single registers

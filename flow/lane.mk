@@ -8,8 +8,10 @@ GRADE_CLOCK_PS_125 := 8000
 GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 
 # The grade's lane holds its interleave input registers in rows under the pin
-# window (flow/lane/place.tcl)
-GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88
+# window, and both levels of the grade place their spares (flow/lane/place.tcl,
+# flow/top/place.tcl)
+GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88 SPARES=1
+GRADE_TOP_ENV_125 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
 LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json
@@ -17,12 +19,13 @@ LANE_SDC := constraints/pds_lane$(GRADE_SUFFIX).func.sdc
 LANE_RTL ?= $(if $(wildcard $(LANE_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)))
 LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE))
 LANE_SETTINGS := $(if $(GRADE),$(LANE)/settings.env)
+GRADE_SPARE_SCRIPTS := $(if $(GRADE),flow/grade/spares.tcl flow/stage_setting.tcl flow/eco2/spares.tcl flow/eco2/grid.tcl flow/eco2/group.tcl flow/eco2/place.tcl flow/eco2/tie.tcl)
 
 # Keep a grade's settings in a file, so that a changed setting reruns the
 # stages that read it
 $(LANE)/settings.env: FORCE
 	@mkdir -p $(@D)
-	@echo '$(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE))' > $@.new
+	@echo '$(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE)) $(GRADE_TOP_ENV_$(GRADE))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: settings of $(@D) changed"; fi
 LANE_CORNERS := slow typ fast
 
@@ -57,7 +60,7 @@ $(LANE)/3_pdn.odb: $(LANE)/3_pdn.sha
 	$(call run_logged,$(LANE_ENV) $(OPENROAD) flow/lane/pdn.tcl,$(LANE)/logs/3_pdn.log)
 
 # Global placement, repair and detailed placement
-$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl $(LANE_SDC) $(LANE_SETTINGS) FORCE
+$(LANE)/4_place.sha: $(LANE)/3_pdn.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/place.tcl $(LANE_SDC) $(LANE_SETTINGS) $(GRADE_SPARE_SCRIPTS) FORCE
 	$(hash_inputs)
 
 $(LANE)/4_place.odb: $(LANE)/4_place.sha

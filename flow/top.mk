@@ -5,7 +5,7 @@ TOP_JSON := designs/pds_top$(GRADE_SUFFIX).json
 TOP_SDC := constraints/pds_top$(GRADE_SUFFIX).func.sdc
 TOP_RTL ?= $(if $(wildcard $(TOP_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 LANE_VIEWS := $(LANE)/views
-TOP_ENV := BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) $(GRADE_ENV)
+TOP_ENV := BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) $(GRADE_ENV) $(GRADE_TOP_ENV_$(GRADE))
 TOP_LANE_VIEWS := $(LANE_VIEWS)/pds_lane.lef $(LANE_VIEWS)/pds_lane_slow.lib
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-early check-top-floorplan
@@ -39,7 +39,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.sha
 
 # Global placement, repair and detailed placement, timed with the lane's
 # view from its placed database
-$(TOP)/4_place.sha: $(TOP)/3_pdn.odb $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/place.tcl $(TOP_SDC) FORCE
+$(TOP)/4_place.sha: $(TOP)/3_pdn.odb $(TOP_LANE_VIEWS) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/place.tcl $(TOP_SDC) $(LANE_SETTINGS) $(GRADE_SPARE_SCRIPTS) FORCE
 	$(hash_inputs)
 
 $(TOP)/4_place.odb: $(TOP)/4_place.sha

@@ -117,6 +117,12 @@ set_max_transition 0.6 [current_design]
 repair_design
 global_connect
 
+# Place the grade's spare groups, which the 115 MHz releases add by an ECO
+if {[info exists ::env(SPARES)]} {
+  source flow/grade/spares.tcl
+  place_spares lane
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -164,6 +164,12 @@ estimate_parasitics -placement
 repair_timing -setup -skip_buffering
 global_connect
 
+# Place the grade's spare groups, which the 115 MHz releases add by an ECO
+if {[info exists ::env(SPARES)]} {
+  source flow/grade/spares.tcl
+  place_spares top
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring

@@ -39,8 +39,11 @@ set_max_capacitance 0.064 [get_pins */A_DOUT*]
 #
 # The reset reaches every register of the lane through a buffer tree, so the
 # lane keeps 4.0 ns for recovery and the top drives it within 4.0 ns of the
-# edge. The static lane_id and the scan ports take the il_ ports' budget,
-# since the top's scan chain reaches the far lane as the il_ words do.
+# edge. The static lane_id takes the data budget. The scan ports take the il_
+# ports' budget, since the top's scan chain reaches the far lane as the il_
+# words do, and scan_in is held for 0.25 ns after the edge (the top's least
+# path to a scan_in pin was 0.28 ns at the fast corner, placed), so that the
+# lane's hold repair on the first flop of each chain fits in the 1.1 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -48,7 +51,7 @@ set interleave_inputs [get_ports {il_*}]
 set_input_delay {*}$outside -max 6.9 $interleave_inputs
 set_input_delay {*}$outside -min 0.3 $interleave_inputs
 
-set data_inputs [get_ports {pix_* ln_* cfg_*}]
+set data_inputs [get_ports {pix_* ln_* cfg_* lane_id*}]
 set_input_delay {*}$outside -max 4.5 $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
 
@@ -59,8 +62,9 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 set_input_delay {*}$outside -max 4.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
-set other_inputs [get_ports {lane_id* scan_en scan_in*}]
-set_input_delay {*}$outside -max 6.9 $other_inputs
-set_input_delay {*}$outside -min 0.0 $other_inputs
+set_input_delay {*}$outside -max 6.9 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 6.9 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.25 [get_ports scan_in*]
 set_output_delay {*}$outside -max 6.9 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

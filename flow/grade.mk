@@ -91,7 +91,7 @@ GRADE_CHECK_VARS = GRADE=125 \
   UTILIZATION_ODB=$(GRADE_LANE)/4_place.odb CHANNELS_ODB=$(GRADE_TOP)/final.odb TM2_GDS=$(GRADE_TOP)/final.gds \
   NOTCH_GDS=$(GRADE_TOP)/final.gds NOTCH_ODB=$(GRADE_TOP)/final.odb \
   SLEW_LANE_ODB=$(GRADE_LANE)/final.odb SLEW_TOP_ODB=$(GRADE_TOP)/final.odb \
-  SLEW_LANE_SDC="constraints/pds_lane_125.func.sdc constraints/pds_lane.scan.sdc" \
+  SLEW_LANE_SDC="constraints/pds_lane_125.func.sdc constraints/pds_lane_125.scan.sdc" \
   SLEW_TOP_SDC="constraints/pds_top_125.func.sdc constraints/pds_top.scan.sdc" \
   IR_LANE_REPORT=$(GRADE_LANE_OUT)/report.json IR_TOP_REPORT=$(GRADE_TOP_OUT)/report.json
 

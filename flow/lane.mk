@@ -10,7 +10,7 @@ GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 # The grade's lane holds its interleave input registers in rows under the pin
 # window, and both levels of the grade place their spares (flow/lane/place.tcl,
 # flow/top/place.tcl)
-GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88 SPARES=1
+GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88 IL_CLOCK_LATE=0.2 SPARES=1
 GRADE_TOP_ENV_125 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
@@ -104,7 +104,7 @@ check-floorplan: $(LANE)/4_place.odb
 cts: $(LANE)/5_cts.odb
 groute: $(LANE)/6_groute.odb
 
-$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_SDC) FORCE
+$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_SDC) $(LANE_SETTINGS) FORCE
 	$(hash_inputs)
 
 $(LANE)/5_cts.odb: $(LANE)/5_cts.sha

@@ -13,7 +13,7 @@ sdc = ["constraints/pds_lane_125.func.sdc"]
 
 [[mode]]
 name = "scan"
-sdc = ["constraints/pds_lane.scan.sdc"]
+sdc = ["constraints/pds_lane_125.scan.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -90,6 +90,21 @@ output_ns = [0.0, 4.5]
 
 # The synchronized reset reaches every lane register through a buffer tree,
 # so the top delivers it to the pin with more of the cycle left over
+[[timing.port]]
+name = "lane_id*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.25, 6.9]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan"]
+input_ns = [0.25, 10.0]
+
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]

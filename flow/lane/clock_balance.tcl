@@ -107,6 +107,21 @@ proc clock_balance::outside {low high} {
   return $found
 }
 
+# Target of a unit. A grade may ask for its interleave input registers later
+# than the rest (IL_CLOCK_LATE, in ns), which its one-cycle transfer from the
+# top needs, since they sit nearest the clock's entry.
+proc clock_balance::unit_target {below target} {
+  if {![info exists ::env(IL_CLOCK_LATE)]} {
+    return $target
+  }
+  foreach pin $below {
+    if {![regexp {^u_reader\.il_(data|sel|valid)_q} [[$pin getInst] getName]]} {
+      return $target
+    }
+  }
+  return [expr {$target + $::env(IL_CLOCK_LATE) * 1e-9}]
+}
+
 # Hang each unit whose registers lie off the target on the net of its own
 # clock segment whose driver arrival brings them nearest, then take back the
 # moves that did not bring them nearer. A unit is an input pin and the
@@ -160,7 +175,7 @@ proc clock_balance::move_units {kind units target threshold max_distance} {
   # Move the units furthest off first, so that they get the free slots
   set ranked {}
   foreach unit $units {
-    set off [expr {[mean_arrival [lindex $unit 1]] - $target}]
+    set off [expr {[mean_arrival [lindex $unit 1]] - [unit_target [lindex $unit 1] $target]}]
     if {abs($off) >= $threshold} {
       lappend ranked [list [expr {abs($off)}] $off {*}$unit]
     }
@@ -241,7 +256,7 @@ proc clock_balance::move_units {kind units target threshold max_distance} {
   set kept {}
   foreach move $moves {
     lassign $move input home below off
-    if {abs([mean_arrival $below] - $target) > abs($off) - 0.005e-9 && [llength [loads $home]] < 8} {
+    if {abs([mean_arrival $below] - [unit_target $below $target]) > abs($off) - 0.005e-9 && [llength [loads $home]] < 8} {
       $input disconnect
       $input connect $home
     } else {

@@ -1,6 +1,7 @@
 # Release 2.0: the 125 MHz grade of release 1.4
 
 GRADE_SRC := $(BUILD_ROOT)/pds_top_125/src
+GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print("%.3f" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/pds_top_125.json)
 GRADE_RTL_PATCHES := $(sort $(wildcard grade/125/rtl/*.patch))
 GRADE_BENCH_PATCHES := $(sort $(wildcard grade/125/bench/*.patch))
 
@@ -18,12 +19,16 @@ define grade_copy
 	@touch $(1)/applied
 endef
 
-# Write a copy's cases with its own generator, and read each back with its
-# own model
+# Write a copy's cases with its own generator and the options given, and
+# read each back with its own model. A case written for another period than
+# release 1.4's names it, so the model reads it back at that period.
 define grade_cases
 	@rm -f $(1)/cases.log
-	@echo "grade: writing the cases of $(1)"
-	@cd $(1) && python3 model/gen_cases.py > cases.log.new 2>&1 || { tail -n 20 cases.log.new; exit 1; }
+	@echo "grade: writing the cases of $(1) $(2)"
+	@cd $(1) && python3 model/gen_cases.py $(2) > cases.log.new 2>&1 || { tail -n 20 cases.log.new; exit 1; }
+	@cd $(1) && for case in tests/cases/*.case; do \
+	  grep -q "wrote $$case$$" cases.log.new || { echo "grade: $$case of $(1) was not written by its generator"; exit 1; }; \
+	done
 	@cd $(1) && for case in tests/cases/*.case; do \
 	  python3 model/pds_model.py $$case > model.log 2>&1 && tail -n 1 model.log | tee -a cases.log.new | grep -q '^MODEL OK' || { tail -n 5 model.log; exit 1; }; \
 	done
@@ -37,14 +42,14 @@ endef
 # The grade's RTL, bench, model and cases
 grade-src: $(GRADE_SRC)/cases.log
 
-$(GRADE_SRC)/applied.sha: $(ECO1_ORIGINALS) $(ECO4_PATCHES) $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES) FORCE
+$(GRADE_SRC)/applied.sha: $(ECO1_ORIGINALS) $(ECO4_PATCHES) $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES) designs/pds_top_125.json FORCE
 	$(hash_inputs)
 
 $(GRADE_SRC)/applied: $(GRADE_SRC)/applied.sha
 	$(call grade_copy,$(GRADE_SRC),$(ECO4_PATCHES) $(GRADE_RTL_PATCHES) $(GRADE_BENCH_PATCHES))
 
 $(GRADE_SRC)/cases.log: $(GRADE_SRC)/applied
-	$(call grade_cases,$(GRADE_SRC))
+	$(call grade_cases,$(GRADE_SRC),--period-ns $(GRADE_PERIOD_NS))
 
 # The copy's files come with its patches
 $(GRADE_SRC)/rtl/%.sv: $(GRADE_SRC)/applied ;

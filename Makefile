@@ -56,6 +56,7 @@ include flow/ratios.mk
 include flow/eco4.mk
 include flow/grade.mk
 include flow/grade_equiv.mk
+include flow/grade_bench.mk
 
 # Checks run on every landing
 .PHONY: ci

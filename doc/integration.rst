@@ -72,16 +72,26 @@ the L. Its 33 pins are on Metal3, 0.72 x 0.20 um at a pitch of 0.84 um, with
 their centres at x = 2,663.16 um. Each pin's shape ends on the notch's edge,
 so you reach it from inside the notch.
 
-===================  ====================  =====================
+===================  ====================  ==============================
 Pins                 Centres, y (um)       Meaning
-===================  ====================  =====================
-``blk_delay[7:0]``   1,342.32 to 1,348.20  Line-start delay code
+===================  ====================  ==============================
+``blk_delay[7:0]``   1,342.32 to 1,348.20  Line-start delay code, 0 to 79
+                                           sixteenths of a core cycle
 ``blk_dwell[23:0]``  1,349.04 to 1,368.36  Four dwell codes
 ``blk_valid``        1,369.20              Dwell codes valid
-===================  ====================  =====================
+===================  ====================  ==============================
 
 All three are registered outputs on ``core_clk``. The Pin order document
-gives every pin in order along its edge.
+gives every pin in order along its edge. The delay code counts in the core
+period of the grade you integrate, so your driver must scale it by that
+grade's unit:
+
+=========  ===========  ===============  ======================
+Grade      Core period  Delay code unit  Largest delay, code 79
+=========  ===========  ===============  ======================
+115 MHz    8.695 ns     0.543 ns         42.9 ns
+125 MHz    8.000 ns     0.500 ns         39.5 ns
+=========  ===========  ===============  ======================
 
 Power
 -----

@@ -12,15 +12,30 @@ RTL. This edition describes release 1.4. Its RTL is that of release 1.0
 1.2 and 1.3 changed the layout alone. Where a release changed what you see at
 the ports, both behaviours are given side by side.
 
+Release 2.0, the 125 MHz grade, has the function of release 1.4 cycle for
+cycle at a shorter core period. Every figure counted in core cycles holds for
+both grades. Where a figure in nanoseconds differs, the 125 MHz grade's is
+given beside the 115 MHz one.
+
 Conventions
 -----------
 
-All times are in cycles of ``core_clk`` (8.695 ns) unless stated. Cycle ``c``
+All times are in cycles of ``core_clk`` unless stated. Cycle ``c``
 is the time between rising edges ``c`` and ``c+1``. A signal "in cycle c" is
 driven after edge ``c`` and sampled at edge ``c+1``. A stripe is 64 lines of
 1,024 pixels. Pixel columns are ``x = 0..1023``, lines ``y = 0..63``. Lane
 ``L`` (``0..3``) owns every column with ``x mod 4 = L``; its column index is
 ``k = x div 4`` (``0..255``).
+
+The clock periods of the two grades are:
+
+=================  ===========  ===========
+Clock              115 MHz      125 MHz
+=================  ===========  ===========
+``core_clk``       8.695 ns     8.000 ns
+``axi_aclk``       17.390 ns    16.000 ns
+``stg_clk``        100 ns       100 ns
+=================  ===========  ===========
 
 Top-level ports
 ---------------
@@ -31,7 +46,7 @@ Clocks, resets and test
 =================  ===  =====  ====================================================
 Port               Dir  Width  Description
 =================  ===  =====  ====================================================
-``core_clk``       in   1      Core clock, 115 MHz.
+``core_clk``       in   1      Core clock, 115 MHz or 125 MHz by grade.
 ``core_rst_n``     in   1      Core reset, active low, asynchronous assert.
 ``axi_aclk``       out  1      AXI4-Lite clock, ``core_clk`` divided by 2.
 ``axi_aresetn``    in   1      AXI4-Lite reset, active low, asynchronous assert.
@@ -452,7 +467,15 @@ with ``B`` as held in step 1 of the line start:
 It is 0 to 79 sixteenths of a core cycle. The beam then starts every line at
 ``B``, whether its stream was moved within the range or not, and two written
 lines whose beam starts are less than 256 cycles apart occur only when the
-stage runs faster than the maximum speed.
+stage runs faster than the maximum speed. In time the code's unit and range
+depend on the grade:
+
+==========================  ===========  ===========
+Delay code                  115 MHz      125 MHz
+==========================  ===========  ===========
+Unit, 1/16 core cycle       0.543 ns     0.500 ns
+Largest code, 79            42.9 ns      39.5 ns
+==========================  ===========  ===========
 
 Trigger window
 ^^^^^^^^^^^^^^
@@ -465,17 +488,38 @@ the time at which the stage crosses ``S(n)``, because the sample reaches edge
 
 A line is triggered on time when its first window sample comes at least 16
 cycles of travel before ``S(n)``: 11 for the lead and 5 for the prediction.
-Samples come every 11.5 core cycles (100 ns), so program ``W`` to at least
-``(11.5 + 17) * v * (1 + t)`` position units, where ``t`` is the stage's speed
-tolerance (1% for the maximum speed), and below ``LINE_PITCH`` less one
-sample step. A larger ``W`` moves the first window sample earlier and lets the
-speed error act for longer on ``B``.
+Samples come every ``m`` core cycles, 100 ns divided by the core period, so program
+``W`` to at least ``(m + 17) * v * (1 + t)`` position units, where ``t`` is
+the stage's speed tolerance (1% for the maximum speed), and below
+``LINE_PITCH`` less one sample step. A larger ``W`` moves the first window
+sample earlier and lets the speed error act for longer on ``B``. The table
+gives the figures for each grade, at the maximum speed for a ``LINE_PITCH``
+of 8,192 position units (``v`` = 32, ``INV_VEL`` = 128 in both grades).
+
+==========================================================  ===========  ===========
+Trigger window                                              115 MHz      125 MHz
+==========================================================  ===========  ===========
+Sample spacing ``m``, core cycles                           11.5         12.5
+``(m + 17) * (1 + t)`` at ``t`` = 1%, cycles of travel      28.8         29.8
+Least ``W`` at ``v`` = 32                                   922          954
+Sample step at ``v`` = 32                                   368          400
+==========================================================  ===========  ===========
 
 The maximum stage speed is one line per 256 core cycles, with
 ``LINE_PITCH * INV_VEL = 4096 * 256`` at that speed. At that speed, with every
 sample on time, the first line of a pass starts at the centre of its range and
 every later line abuts its predecessor, so a pass of 64 lines takes 16,384
-cycles from its first dwell codes to its last.
+cycles from its first dwell codes to its last. ``INV_VEL`` is programmed
+alike in both grades, and in time the stage may run 8.7% faster in the 125 MHz
+grade:
+
+==================================  ===============  ===============
+At the maximum speed                115 MHz          125 MHz
+==================================  ===============  ===============
+Line time, 256 cycles               2.226 us         2.048 us
+Stage speed                         449.3 lines/ms   488.3 lines/ms
+Pass of 64 lines, 16,384 cycles     142.5 us         131.1 us
+==================================  ===============  ===============
 
 Staging window
 ~~~~~~~~~~~~~~

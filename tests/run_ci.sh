@@ -4,6 +4,7 @@ set -uo pipefail
 threads=${THREADS:-8}
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.passed "$out"/*.failed
 passed=0
 failed=0
 failures=()
@@ -14,12 +15,12 @@ check() {
   shift
   echo "ci: $name started"
   local start=$SECONDS
+  rm -f "$out/$name.passed" "$out/$name.failed"
   if "$@" >"$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    touch "$out/$name.passed"
     echo "ci: $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    touch "$out/$name.failed"
     echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log"
   fi
@@ -47,57 +48,93 @@ signoff_early() {
   [ $status -eq 0 ] && verdict "$out/$name.signoff.log"
 }
 
-# Function: lock, design, bench and mutants at both levels
-check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
-check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
+# Two streams run side by side: the function checks at 4 threads and the
+# placement flows at 8, so that CI stays near 20 minutes with the grade
+function_checks() {
+  local threads=$function_threads
 
-# Function of the release 1.1 ECO, on the patched copy of the RTL and bench
-eco1_function() {
-  make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
+  # Release 1.0: lock, design, bench, coverage and mutants at both levels
+  check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
+  check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
+
+  # Release 1.1's ECO, on the patched copy of the RTL and bench
+  eco1_function() {
+    make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
+  }
+  check eco1-function eco1_function
+
+  # Release 1.2: the locked limits under both spare configurations. The
+  # design check goes with the lock, because a run that judges nothing fails
+  # where no lock is present to compare.
+  check lane-eco2-lock signoff_only signoff/pds_lane_eco2.toml lock,design lane-eco2-lock
+  eco2_top_lock() {
+    make eco1-src && signoff_only signoff/pds_top_eco2.toml lock,design top-eco2-lock
+  }
+  check top-eco2-lock eco2_top_lock
+
+  # Release 1.3: the locked limits under the repaired top's configuration
+  eco3_top_lock() {
+    make eco1-src && signoff_only signoff/pds_top_eco3.toml lock,design top-eco3-lock
+  }
+  check top-eco3-lock eco3_top_lock
+
+  # Release 1.4, on the copy with both patch sets
+  eco4_function() {
+    make eco4-src && signoff_only signoff/pds_top_eco4.toml lock,design,bench,mutants eco4-function
+  }
+  check eco4-function eco4_function
+
+  # The 125 MHz grade, on the copy with its own patches and cases
+  grade_function() {
+    make grade-src && signoff_only signoff/pds_top_125.toml lock,design,bench,mutants grade-function
+  }
+  check grade-function grade_function
+  grade_lane_function() {
+    make grade-src && signoff_only signoff/pds_lane_125.toml lock,design,bench,mutants grade-lane-function
+  }
+  check grade-lane-function grade_lane_function
+
+  # The own checks' cases, which need no build
+  check tm2-cases make check-tm2-cases
+  check notch-cases make check-notch-cases
+  check antenna-cases make check-antenna-strict-cases
+  check antenna-ratio-cases make antenna-ratios-cases
+  check clock-table-cases make check-clock-table-cases
 }
-check eco1-function eco1_function
 
-# Release 1.2: the locked limits under both spare configurations. The design
-# check goes with the lock, because a run that judges nothing fails where no
-# lock is present to compare.
-check lane-eco2-lock signoff_only signoff/pds_lane_eco2.toml lock,design lane-eco2-lock
-eco2_top_lock() {
-  make eco1-src && signoff_only signoff/pds_top_eco2.toml lock,design top-eco2-lock
+# The grade's lane and top through placement, with their floorplan targets
+# and constraints. They run release 1.0's scripts with the grade's settings,
+# so they stand for release 1.0's placement checks too.
+placement_checks() {
+  local threads=$place_threads
+  check lane-place make GRADE=125 place THREADS="$threads"
+  check lane-floorplan make GRADE=125 check-floorplan THREADS="$threads"
+  check lane-early signoff_early signoff/pds_lane_125.toml build/pds_lane_125/4_place.odb lane-early
+  check lane-views make GRADE=125 views LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check top-place make GRADE=125 top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check top-floorplan make GRADE=125 check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check top-early signoff_early signoff/pds_top_125.toml build/pds_top_125/4_place.odb top-early
 }
-check top-eco2-lock eco2_top_lock
 
-# Release 1.3: the locked limits under the repaired top's configuration
-eco3_top_lock() {
-  make eco1-src && signoff_only signoff/pds_top_eco3.toml lock,design top-eco3-lock
-}
-check top-eco3-lock eco3_top_lock
+function_threads=${FUNCTION_THREADS:-4}
+place_threads=${threads}
 
-# Function of release 1.4, on the copy with both patch sets
-eco4_function() {
-  make eco4-src && signoff_only signoff/pds_top_eco4.toml lock,design,bench,mutants eco4-function
-}
-check eco4-function eco4_function
+# Both streams need the grade's sources; make them once before they part
+check grade-src make grade-src
+function_checks &
+function_pid=$!
+placement_checks &
+placement_pid=$!
+wait $function_pid $placement_pid
 
-# Lane flow through placement, its floorplan targets and its constraints
-check lane-place make place THREADS="$threads"
-check lane-floorplan make check-floorplan THREADS="$threads"
-check lane-early signoff_early signoff/pds_lane.toml build/pds_lane/4_place.odb lane-early
-
-# Top flow through placement on the lane's views, its floorplan targets and
-# its constraints
-check lane-views make views LANE_VIEW_SOURCE=4_place THREADS="$threads"
-check top-place make top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
-check top-floorplan make check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
-check top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb top-early
-
-# The TopMetal2 check against its own bad and good layouts
-check tm2-cases make check-tm2-cases
-check notch-cases make check-notch-cases
-
-# The stricter antenna summary and the ratio table against their own bad
-# inputs
-check antenna-cases make check-antenna-strict-cases
-check antenna-ratio-cases make antenna-ratios-cases
+# Count the marks that each check left
+for mark in "$out"/*.passed "$out"/*.failed; do
+  [ -e "$mark" ] || continue
+  case $mark in
+    *.passed) passed=$((passed + 1)) ;;
+    *.failed) failed=$((failed + 1)); failures+=("$(basename "$mark" .failed)") ;;
+  esac
+done
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

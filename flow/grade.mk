@@ -102,3 +102,15 @@ GRADE_CHECK_VARS = GRADE=125 \
 
 own-checks-125:
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) $(GRADE_CHECK_VARS)
+
+# The grade alone, for trials: its lane, then the lane's sign-off beside the
+# top's flow, the top's sign-off, and the own checks with the equivalence
+# proof
+signoff-2.0:
+	$(MAKE) --no-print-directory grade-lane THREADS=$(THREADS)
+	{ $(MAKE) --no-print-directory signoff-lane-125 THREADS=$(SIDE_THREADS) > $(BUILD_ROOT)/signoff-lane-125.log 2>&1; echo $$? > $(BUILD_ROOT)/signoff-lane-125.status; } & \
+	$(MAKE) --no-print-directory grade-top THREADS=$(THREADS); top=$$?; wait; \
+	lane=$$(cat $(BUILD_ROOT)/signoff-lane-125.status); tail -n 1 $(BUILD_ROOT)/signoff-lane-125.log; \
+	[ $$top -eq 0 ] && [ $$lane -eq 0 ]
+	$(MAKE) --no-print-directory signoff-top-125 THREADS=$(THREADS)
+	$(MAKE) --no-print-directory own-checks-125 check-spares-125 grade-equiv THREADS=$(SIDE_THREADS)

@@ -42,6 +42,18 @@ settled() {
   done
 }
 
+# The 125 MHz grade needs no database of the 115 MHz releases, so its lane
+# starts beside release 1.0's and its top as soon as its lane is done, each
+# level's sign-off once it is built
+grade=${GRADE_THREADS:-$side}
+{
+  step grade-lane grade-lane THREADS="$grade" && {
+    step signoff-lane-125 signoff-lane-125 THREADS="$side" &
+    step grade-top grade-top THREADS="$grade" && { settled signoff-lane-125; step signoff-top-125 signoff-top-125 THREADS="$side"; }
+    wait
+  }
+} &
+
 # Release 1.0 lane and its views, then its sign-off, the spare lane and the
 # spare lane's sign-off beside the top's flow
 step lane gds views THREADS="$threads"
@@ -81,6 +93,9 @@ step own-checks-eco3 own-checks-eco3 THREADS="$side" &
 step own-checks-eco4 own-checks-eco4 THREADS="$side"
 settled own-checks-eco3
 step eco4-antenna check-eco4-antenna check-eco4-antenna-cases
+settled signoff-top-125
+step own-checks-125 own-checks-125 check-spares-125 THREADS="$side"
+step grade-equiv grade-equiv THREADS="$side"
 wait
 
 failed=$(cd "$logs" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')

@@ -43,7 +43,9 @@ set_max_capacitance 0.064 [get_pins */A_DOUT*]
 # ports' budget, since the top's scan chain reaches the far lane as the il_
 # words do, and scan_in is held for 0.25 ns after the edge (the top's least
 # path to a scan_in pin was 0.28 ns at the fast corner, placed), so that the
-# lane's hold repair on the first flop of each chain fits in the 1.1 ns.
+# lane's hold repair on the first flop of each chain fits in the 1.1 ns. A
+# chain may end on an il_ register, whose clock comes late (trial P4), so
+# scan_out leaves the lane 2.5 ns, of which the top had 2.9 ns to spare.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -66,5 +68,5 @@ set_input_delay {*}$outside -max 6.9 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$outside -max 6.9 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.25 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.9 [get_ports scan_out*]
+set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

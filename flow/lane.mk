@@ -10,7 +10,7 @@ GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 # The grade's lane holds its interleave input registers in rows under the pin
 # window, and both levels of the grade place their spares (flow/lane/place.tcl,
 # flow/top/place.tcl)
-GRADE_LANE_ENV_125 := IL_ROWS=10 IL_REACH=120 IL_GAP=2.88 IL_CLOCK_LATE=0.2 SPARES=1
+GRADE_LANE_ENV_125 := IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_GAP=3.84 IL_CLOCK_LATE=0.2 SPARES=1
 GRADE_TOP_ENV_125 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)

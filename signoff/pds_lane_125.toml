@@ -106,6 +106,11 @@ modes = ["scan"]
 input_ns = [0.25, 10.0]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
 input_ns = [0.0, 4.0]

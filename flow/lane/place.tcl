@@ -16,7 +16,9 @@ global_connect
 # Place the interleave input registers in rows at the logic band's top edge
 # under the pin window, and hold them there through global placement. The
 # top's one-cycle transfer to the far lanes leaves a grade's lane too little
-# time for the 600 um that placement gave these registers otherwise. The
+# time for the 600 um that placement gave these registers otherwise. The top
+# rows are skipped (IL_SKIP), because the port wires fan out of the pin
+# channel there and overflowed global routing in trial P4. The
 # placer's regions were no help here: gpl counted the band's edge into the
 # region as fixed area and diverged (GPL-0305).
 set held_registers {}
@@ -37,7 +39,7 @@ if {[info exists ::env(IL_ROWS)]} {
     lappend held_registers [$block findInst $name]
   }
   set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
-  set rows [lrange $rows 1 $::env(IL_ROWS)]
+  set rows [lrange $rows $::env(IL_SKIP) [expr {$::env(IL_SKIP) + $::env(IL_ROWS) - 1}]]
   set index 0
   foreach entry $rows {
     set row [lindex $entry 1]

@@ -22,7 +22,9 @@ layer to the top's GDS. Rows R34 to R36 come from a reading of the release
 release 1.2, and their state is that of the release 1.3 run, which built
 the repaired top byte for byte as trial run J1. Rows R37 to R40 come from a
 reading of the release 1.4 plan, CTRL[1] HALT made in metal from the top's
-spare cells, and are in work until its release run.
+spare cells, and their state is that of the release 1.4 run. Rows R41 to R48
+come from a reading of the release 2.0 plan, the 125 MHz grade built from
+new base layers, and are in work until its release run.
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +538,94 @@ spare cells, and are in work until its release run.
      - ``nets_rerouted`` in ``pds_top_eco4``.
      - Met (release 1.4 run: 36 nets by the DEF comparison and by
        sign-off's count, 10 of them tie nets)
+
+   * - R41
+     - The grade may not fit the lane's utilization bar on the unchanged
+       outline. L19 reads 52.04% without spares and 52.31% with them, and
+       the grade places its spares in the flow, adds register copies, a
+       diode at each lane input that drives a gate and larger cells.
+     - high
+     - Utilization is counted as release 1.0 counts it, with spares and
+       diodes as placed cells, and read at every placement trial. Area is
+       recovered by sizing and by where the copies go, never by removing
+       function or padding.
+     - ``make check-utilization`` on the grade's placed lane.
+     - In work (52.14% in trial P1 and 51.98% in P3 without spares, 52.26%
+       with the grade's spares on P3's placement)
+   * - R42
+     - A register on the class select per group of loads either adds a
+       stage or holds a value that no release 1.4 register holds, so a
+       register-matched proof leaves it as free state and is undecided.
+     - high
+     - ``line_q[3]`` itself is copied once per group of even registers with
+       the select gates behind each copy. The proof names each copy's
+       original, proves the copies equal to it by induction, then the
+       outputs.
+     - ``make grade-equiv`` and ``make grade-equiv-cases``.
+     - Met (eight copies; 463 of 463 partitions proved; a copy loaded from
+       ``ln_line[2]``, a copy reset to 1, a changed start step and an
+       unnamed copy each fail)
+   * - R43
+     - The delay code counts sixteenths of a core cycle, 0.543 ns at
+       115 MHz and 0.500 ns at 125 MHz. A blanker set for 115 MHz moves
+       every line start by up to 3.4 ns.
+     - medium
+     - The interface specification and the integration guide give the
+       unit for each grade, and the grade's hand-off names its core period
+       beside the blanker port.
+     - The grade's rows in the interface specification and the guide of
+       the grade's hand-off.
+     - In work (specification and guide give both units; no grade hand-off
+       yet)
+   * - R44
+     - Nine levels may not fit the release run in six hours if the grade's
+       top waits behind the chain of 115 MHz ECO stages.
+     - medium
+     - The grade's lane starts beside release 1.0's lane and its top as soon
+       as its lane is done, and ``make signoff-2.0`` builds the grade alone.
+     - The schedule and times in the release 2.0 run record.
+     - In work (schedule in ``flow/signoff.sh``; not yet run)
+   * - R45
+     - CI took 1,050 s, and a function check of the grade's size adds about
+       260 s.
+     - medium
+     - The grade's lane and top take the place of release 1.0's in the
+       placement checks, and the function checks run at 4 threads beside
+       the placement flows at 8.
+     - CI's time in the README, from a clean clone with an empty HOME.
+     - In work
+   * - R46
+     - The one-cycle transfer from the interleave register to the far lane's
+       ``il_`` register is the 1.4 top's worst path, +0.413 ns at 8.695 ns,
+       about -0.28 ns at 8.000 ns, and no RTL change shortens it.
+     - high
+     - The lane's ``il_`` registers are held in rows under the pin window,
+       their clock is taken 0.2 ns after the lane's mean, and the lane
+       budgets are derived again (0.3 to 6.9 ns outside the ``il_`` ports).
+     - Placed trials of release 1.4's RTL at 8.000 ns and the grade's flat
+       timing with each lane port's slack in all four placements.
+     - In work (placed: +0.255 ns across both levels in trial P3, +0.184 ns
+       on the lane's side and +0.071 ns on the top's)
+   * - R47
+     - With the stage clock at 11.525 core periods, a run at 8.000 ns samples
+       every 92.2 ns and is cycle for cycle the 115 MHz run.
+     - medium
+     - Every run prints the periods it simulated, the grade's limits hold
+       the stage period to 100 ns or more, and the grade's cases carry the
+       window of the specification's rule at 12.5 cycles a sample (954).
+     - ``bench_min_stage_period_ns`` and ``bench_max_core_period_ns`` in the
+       grade's limits.
+     - Met (``pds_top_125`` bench: 8.0 ns and 100.2 ns in every run, 16 of
+       16 items)
+   * - R48
+     - Release 1.4's digests were only prefixes in its run record.
+     - low
+     - The full digests of the 1.4 top's database, DEF, GDS and netlist are
+       recorded from the release 1.4 run's build of b9ec57b, whose prefixes
+       are the record's, and the rebuild check reads them.
+     - ``make check-rebuilt`` in the release 2.0 run.
+     - In work (``runs/release_1_4.sha256``; the check passes on the
+       release 1.4 run's build folder)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -976,3 +976,144 @@ drives are listed at every mode and corner (``make check-eco4-paths``). The
 stricter antenna check may name no net on the 1.4 top but the two of
 release 1.3 (``make check-eco4-antenna``), and the spare check counts the
 free spares and whole groups and measures reach to the whole groups.
+
+Release 2.0: the 125 MHz grade
+------------------------------
+
+Release 2.0 is a faster speed grade of release 1.4, built from new base
+layers. Its function is release 1.4's cycle for cycle, SLVERR of release 1.1
+and HALT of release 1.4 included, on the same outline, floorplan, lane
+placements, pins, SRAMs and ``STAGE_LINES`` (3). The grade's levels are
+``pds_lane_125`` and ``pds_top_125``. The modules keep their names, so the
+top still places four ``pds_lane`` macros.
+
+=====================  ================  ================  ======
+Clock                  115 MHz           125 MHz grade     Mode
+=====================  ================  ================  ======
+``core_clk``           8.695 ns          8.000 ns          func
+``axi_clk``            17.39 ns          16.000 ns         func
+``stg_clk``            100 ns, async     100 ns, async     func
+``scan_clk``           40 ns             40 ns             scan
+=====================  ================  ================  ======
+
+Port budgets, uncertainties, derates, drive and load keep their figures in
+nanoseconds, and every figure counted in core cycles keeps its count. The
+stage's maximum speed of one line per 256 cycles is 2.048 us in the grade.
+
+Sources
+~~~~~~~
+
+The grade's own changes are patches in ``grade/125/``: ``rtl/`` for the RTL
+and ``bench/`` for the bench, model and generator. ``make grade-src``
+copies release 1.0's sources to ``build/pds_top_125/src``, applies release
+1.1's and release 1.4's patches and then the grade's, and writes the
+grade's cases at 8.000 ns with the patched generator, which the patched
+model reads back. The released sources, patches, model and cases stay as
+they are. The bench keeps its stage samples 100.2 ns apart (12.525 core
+cycles), and the testbench notes list each changed bench line.
+
+The grade's RTL changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's slot select for a starting line was its longest path. It ran
+from ``u_reader.line_q[3]`` through the modulo-3 slot select to all 512 even
+registers of the running buffers, and the chain of placement buffers on
+that net took 3.9 ns in run L17. The grade copies ``line_q[3]`` eight
+times. Every copy is loaded from ``ln_line[3]`` with the same reset as
+``line_q[3]``, so it always holds the same value, and it drives its own slot
+select. A copy serves one pixel bit of one word half in all four running
+buffers, 64 even registers, because in placement the even registers of one
+bit index sit together while those of one running buffer spread over the
+whole lane. No stage is added. ``line_q[3]`` keeps the reader's start
+registers, the start step and the pixel start path (33 registers).
+
+Synthesis would merge the copies into ``line_q[3]``, so the copies and the
+line control registers carry the ``keep`` attribute. The synthesized lane
+has 4,026 flip-flops against release 1.4's 4,018.
+
+==================================================  ==========================================
+Copy (``u_reader.<copy>``)                          Registers it drives
+==================================================  ==========================================
+``g_copy_half[0].g_copy_bit[0..3].line_bit3_q``     64 even each (bits j, j+4 to 63), 4 pixel
+``g_copy_half[1].g_copy_bit[0..3].line_bit3_q``     64 even each (bits 64+j, 68+j to 127)
+==================================================  ==========================================
+
+``make grade-equiv`` proves the grade's lane equivalent to release 1.4's
+with EQY on smtbmc and z3. The SRAM wrappers are black boxes, and the clock
+gates are modelled so that the gated clocks keep their edges. First every
+copy is proved equal to ``line_q[3]`` by induction after any reset. Then
+each copy's loads are given ``line_q[3]``, every register and latch of the
+grade must match one of release 1.4's by name, and all partitions must be
+proved. An undecided or timed-out partition fails the proof. The top's other
+sources are release 1.4's byte for byte, which the same target checks.
+``make grade-equiv-cases`` shows the proof failing on a copy loaded from
+``ln_line[2]``, a copy reset to 1, a changed start step and a copy that no
+rule names, and the top check failing on a changed top source.
+
+Placement at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL was first placed at 8.000 ns at both levels with the
+grade's constraints (trials P1 to P3, ``runs/grade_place.rst``). Both levels
+came within 2% of the period at the slow corner with ideal clocks, and the
+transfer into the far lane had slack across both levels. The top's two
+failing classes, 32-bit ripple additions in the tracker and the sequencer's
+line count behind its write decision, are left to the flow's repair.
+
+The one-cycle transfer from the interleave register to the far lane's
+``il_`` registers is recovered in the layout. In P1 those registers lay up
+to about 600 um from the pin window. The grade's lane placement holds its
+130 ``il_`` registers in ten rows below the logic band's top edge under the
+pin window, three rows down and 140 um either side of the pin channel
+(``IL_SKIP``, ``IL_ROWS``, ``IL_REACH``, ``IL_GAP``), through both global
+placements. The rows start three rows down because the port wires fan out
+of the channel there, and global routing overflowed by 8 with the rows at
+the edge (trial P4). These registers sit nearest the clock's entry and came
+0.15 ns before the lane's mean arrival in trial P3, so the lane's clock
+balance takes them 0.2 ns after the mean (``IL_CLOCK_LATE``).
+
+Lane budgets at 8.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived from the placed grade: each lane port's slack at the
+top through the lanes' placed models, and in the lane alone
+(``flow/grade/budgets.tcl``). The far lane sets the ``il_`` budget. Every
+other port had 3 ns or more to spare on the top's side, so the lane gets
+more of the cycle there than in release 1.0.
+
+==================================  ============  ============  =========================
+Ports                               Outside (ns)  Lane keeps    Reason
+==================================  ============  ============  =========================
+``il_*``                            0.3 to 6.9    1.1 ns        the far lane's transfer
+``pix_*``, ``ln_*``, ``cfg_*``,     0.0 to 4.5    3.5 ns        3 ns or more spare at top
+``lane_id``
+``rd_*``, ``dw_*``, ``st_*``        0.0 to 4.5    3.5 ns        as the inputs
+``core_rst_n``                      0.0 to 4.0    4.0 ns        recovery through the tree
+``scan_in`` (func and scan)         0.25 to 6.9   1.1 ns        as ``il_``, held 0.25 ns
+``scan_out``                        0.0 to 5.5    2.5 ns        a chain may end on ``il_``
+==================================  ============  ============  =========================
+
+The minimum of 0.3 ns at the ``il_`` ports is the top's least arrival at an
+``il_`` pin at the fast corner in the placed grade (0.373 ns at
+``u_lane2``), and 0.25 ns at ``scan_in`` the same for the scan chains
+(0.284 ns at ``u_lane0``). The top is timed against the complement through
+the lanes' models, and flat timing lists each lane port's slack in all four
+placements.
+
+Spares
+~~~~~~
+
+The grade's placement inserts the spares after repair and before
+legalization (``flow/grade/spares.tcl``), in the groups of release 1.2's
+grid, with five more groups in the strip under ``u_lane0`` and one at the
+foot of each plain channel. On P3's placement this gave 352 spares in 16
+groups in the lane and 682 in 31 groups at the top, with no cell beyond the
+reach bar of either level (``make check-spares-125``, which lists no cell
+beyond the bar for the grade).
+
+Utilization
+~~~~~~~~~~~
+
+The lane keeps release 1.0's bar of 51.5% to 52.5% on the unchanged outline,
+counted with the spares and diodes as placed cells. P3's placed lane read
+51.98% without spares and 52.26% with them.

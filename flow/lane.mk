@@ -10,7 +10,7 @@ GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 # The grade's lane holds its interleave input registers in rows under the pin
 # window, and both levels of the grade place their spares (flow/lane/place.tcl,
 # flow/top/place.tcl)
-GRADE_LANE_ENV_125 := IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_GAP=3.84 IL_CLOCK_LATE=0.2 SPARES=1
+GRADE_LANE_ENV_125 := LANE_HEIGHT=1088.64 IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_GAP=3.84 IL_CLOCK_LATE=0.2 SPARES=1
 GRADE_TOP_ENV_125 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
@@ -46,7 +46,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.sha
 	$(call run_logged,DESIGN=pds_lane RTL_FILES="$(LANE_RTL)" $(LANE_ENV) $(YOSYS) -c flow/synth.tcl,$(LANE)/logs/1_synth.log)
 
 # Floorplan, with the scan flops swapped in
-$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/floorplan.tcl $(LANE_SDC) FORCE
+$(LANE)/2_floorplan.sha: $(LANE)/1_synth.v flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_SETTINGS) FORCE
 	$(hash_inputs)
 
 $(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sha

@@ -72,6 +72,11 @@ set placement_growth 0.142
 set placed_area [expr {$cell_area * (1 + $placement_growth)}]
 set row_pair [expr {2 * $row_height}]
 set lane_height [expr {$row_pair * round(($placed_area + $sram_area) / $target_utilization / $lane_width / $row_pair)}]
+
+# Hold a grade's lane to the released outline
+if {[info exists ::env(LANE_HEIGHT)]} {
+  set lane_height $::env(LANE_HEIGHT)
+}
 set expected [expr {100 * ($placed_area + $sram_area) / $lane_width / $lane_height}]
 puts [format "floorplan: cells %.0f um2 after scan, %.0f um2 expected placed, SRAMs %.0f um2" $cell_area $placed_area $sram_area]
 puts [format "floorplan: lane %.2f x %.2f um, expected utilization %.1f%%" $lane_width $lane_height $expected]

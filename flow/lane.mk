@@ -10,15 +10,20 @@ GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 # The grade's lane holds its interleave input registers in rows under the pin
 # window, and both levels of the grade place their spares (flow/lane/place.tcl,
 # flow/top/place.tcl)
-GRADE_LANE_ENV_125 := LANE_HEIGHT=1088.64 IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_GAP=3.84 IL_CLOCK_LATE=0.2 SPARES=1
+GRADE_LANE_ENV_125 := LANE_HEIGHT=1088.64 IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_GAP=3.84 SPARES=1
+
+# Clock tree settings of the grade's lane: its interleave input registers are
+# clocked late (flow/lane/cts.tcl, flow/lane/clock_balance.tcl)
+GRADE_LANE_CTS_ENV_125 := IL_CLOCK_LATE=0.2 IL_CLOCK_BUFFER=sg13g2_buf_1
 GRADE_TOP_ENV_125 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
 LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json
 LANE_SDC := constraints/pds_lane$(GRADE_SUFFIX).func.sdc
 LANE_RTL ?= $(if $(wildcard $(LANE_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)))
-LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE))
+LANE_ENV := BUILD_DIR=$(LANE) $(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE)) $(GRADE_LANE_CTS_ENV_$(GRADE))
 LANE_SETTINGS := $(if $(GRADE),$(LANE)/settings.env)
+LANE_CTS_SETTINGS := $(if $(GRADE),$(LANE)/cts_settings.env)
 GRADE_SPARE_SCRIPTS := $(if $(GRADE),flow/grade/spares.tcl flow/stage_setting.tcl flow/eco2/spares.tcl flow/eco2/grid.tcl flow/eco2/group.tcl flow/eco2/place.tcl flow/eco2/tie.tcl)
 
 # Keep a grade's settings in a file, so that a changed setting reruns the
@@ -27,6 +32,11 @@ $(LANE)/settings.env: FORCE
 	@mkdir -p $(@D)
 	@echo '$(GRADE_ENV) $(GRADE_LANE_ENV_$(GRADE)) $(GRADE_TOP_ENV_$(GRADE))' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: settings of $(@D) changed"; fi
+
+$(LANE)/cts_settings.env: FORCE
+	@mkdir -p $(@D)
+	@echo '$(GRADE_LANE_CTS_ENV_$(GRADE))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: clock tree settings of $(@D) changed"; fi
 LANE_CORNERS := slow typ fast
 
 .PHONY: synth floorplan pdn place early views check-floorplan
@@ -104,7 +114,7 @@ check-floorplan: $(LANE)/4_place.odb
 cts: $(LANE)/5_cts.odb
 groute: $(LANE)/6_groute.odb
 
-$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_SDC) $(LANE_SETTINGS) FORCE
+$(LANE)/5_cts.sha: $(LANE)/4_place.odb flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/lane/cts.tcl flow/lane/clock_balance.tcl $(LANE_SDC) $(LANE_SETTINGS) $(LANE_CTS_SETTINGS) FORCE
 	$(hash_inputs)
 
 $(LANE)/5_cts.odb: $(LANE)/5_cts.sha

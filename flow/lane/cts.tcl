@@ -115,6 +115,29 @@ puts "cts: SRAM branch of one root and $index leaf buffers"
 # Balance the registers' arrivals on the placed wires, then legalize the
 # delay buffers that the balance put in
 clock_balance::run cts placement
+
+# Clock a grade's interleave input registers later than the rest, by a
+# buffer between each leaf net and the registers on it (IL_CLOCK_BUFFER).
+# They sit nearest the clock's entry and came 0.15 ns early in trials P3
+# and P5, which the one-cycle transfer from the top can't spare. The
+# buffers go in on placed wires, since the timer refuses nets changed on
+# global routes (EST-0104, trial P6).
+if {[info exists ::env(IL_CLOCK_BUFFER)]} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_reader\.il_(data|sel|valid)_q} [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    dict lappend leaves [[$clock getNet] getName] [clock_balance::sta_pin $clock]
+  }
+  set added 0
+  dict for {net pins} $leaves {
+    insert_buffer -buffer_cell $::env(IL_CLOCK_BUFFER) -load_pins $pins \
+      -buffer_name il_clock_$added -net_name il_clock_${added}_net
+    [[ord::get_db_block] findNet il_clock_${added}_net] setSigType CLOCK
+    incr added
+  }
+  puts "cts: $added $::env(IL_CLOCK_BUFFER) cells clock the interleave input registers late"
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -173,26 +196,6 @@ dict for {layer adjustment} {Metal1 0.8 Metal2 0.35 Metal3 0.4 Metal4 0.1 Metal5
 global_route -congestion_iterations 50 -allow_congestion
 clock_balance::run cts global_routing
 
-# Clock a grade's interleave input registers later than the rest, by a
-# buffer between each leaf net and the registers on it (IL_CLOCK_BUFFER).
-# They sit nearest the clock's entry and came 0.15 ns early in trials P3
-# and P5, which the one-cycle transfer from the top can't spare.
-if {[info exists ::env(IL_CLOCK_BUFFER)]} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_reader\.il_(data|sel|valid)_q} [$inst getName]]} continue
-    set clock [$inst findITerm CLK]
-    dict lappend leaves [[$clock getNet] getName] [clock_balance::sta_pin $clock]
-  }
-  set added 0
-  dict for {net pins} $leaves {
-    insert_buffer -buffer_cell $::env(IL_CLOCK_BUFFER) -load_pins $pins \
-      -buffer_name il_clock_$added -net_name il_clock_${added}_net
-    [[ord::get_db_block] findNet il_clock_${added}_net] setSigType CLOCK
-    incr added
-  }
-  puts "cts: $added $::env(IL_CLOCK_BUFFER) cells clock the interleave input registers late"
-}
 detailed_placement
 estimate_parasitics -placement
 

@@ -58,21 +58,21 @@ P2 ran with release 1.0's split (6.0 ns outside every data port). The slacks
 at P2 placement gave each port's needs on both sides, and the grade's budgets
 (constraints ``pds_lane_125.func.sdc``) follow from them. P3 ran with them.
 
-==============  ======  ===================  ===================  =====================
-Port            Dir     P2 lane / top (ns)   Budget outside (ns)  P3 lane / top (ns)
-==============  ======  ===================  ===================  =====================
-``il_data``     input   +1.098 / -0.832      0.3 to 6.9           +0.184 / +0.071
-``il_sel``      input   +1.155 / +4.108      0.3 to 6.9           +0.235 / +5.079
-``pix_data``    input   +1.145 / +3.181      0.0 to 4.5           +2.655 / +1.693
-``ln_line``     input   +1.136 / +3.988      0.0 to 4.5           +2.601 / +2.494
-``cfg_data``    input   +1.097 / +3.464      0.0 to 4.5           +2.452 / +2.002
-``core_rst_n``  input   +0.903 / +0.873      0.0 to 4.0           +0.859 / +0.880
-``scan_in``     input   +1.207 / -0.680      0.0 to 6.9           +0.330 / +0.226
-``rd_data``     output  +0.696 / +5.143      0.0 to 4.5           +1.935 / +3.735
-``dw_code``     output  +0.710 / +5.461      0.0 to 4.5           +2.107 / +3.962
-``st_underrun`` output  +0.892 / +3.752      0.0 to 4.5           +2.433 / +2.250
-``scan_out``    output  +0.904 / +1.911      0.0 to 6.9           +0.019 / +2.898
-==============  ======  ===================  ===================  =====================
+===============  ======  ===================  ===================  =====================
+Port             Dir     P2 lane / top (ns)   Budget outside (ns)  P3 lane / top (ns)
+===============  ======  ===================  ===================  =====================
+``il_data``      input   +1.098 / -0.832      0.3 to 6.9           +0.184 / +0.071
+``il_sel``       input   +1.155 / +4.108      0.3 to 6.9           +0.235 / +5.079
+``pix_data``     input   +1.145 / +3.181      0.0 to 4.5           +2.655 / +1.693
+``ln_line``      input   +1.136 / +3.988      0.0 to 4.5           +2.601 / +2.494
+``cfg_data``     input   +1.097 / +3.464      0.0 to 4.5           +2.452 / +2.002
+``core_rst_n``   input   +0.903 / +0.873      0.0 to 4.0           +0.859 / +0.880
+``scan_in``      input   +1.207 / -0.680      0.0 to 6.9           +0.330 / +0.226
+``rd_data``      output  +0.696 / +5.143      0.0 to 4.5           +1.935 / +3.735
+``dw_code``      output  +0.710 / +5.461      0.0 to 4.5           +2.107 / +3.962
+``st_underrun``  output  +0.892 / +3.752      0.0 to 4.5           +2.433 / +2.250
+``scan_out``     output  +0.904 / +1.911      0.0 to 6.9           +0.019 / +2.898
+===============  ======  ===================  ===================  =====================
 
 The top side's slack is the flat slack less the lane's. The ``il_`` minimum of
 0.3 ns comes from the top's least arrival at an ``il_`` pin at the fast corner
@@ -84,3 +84,56 @@ Utilization
 
 ``make check-utilization`` reads 52.14% on P1's placed lane and 51.98% on
 P3's, before spares and diodes, against the bar of 51.5% to 52.5%.
+
+The grade's lane, trials P4 to P7
+---------------------------------
+
+From P4 on the lane carries the grade's RTL (the eight ``line_q[3]``
+copies) and its spares. Each trial ran ``make grade-lane`` at 8 threads
+from the commit named.
+
+=====  ========  =====================================================  ==========================================
+Trial  Commit    Outcome                                                Change for the next
+=====  ========  =====================================================  ==========================================
+P3     0326682   routed, setup -0.103 ns (``il_data``, registers         ``il_`` registers clocked late,
+                 clocked 0.152 ns before the mean), -0.097 ns            ``lane_id`` on the data budget,
+                 (``lane_id``), hold -0.150 ns (``scan_in``)            ``scan_in`` held 0.25 ns
+P4     6fb35b6   global route of the route stage overflowed by 8 at     ``il_`` rows three rows down,
+                 the pin channel's mouth; ``scan_out`` -0.113 ns        ``scan_out`` 5.5 ns outside
+                 from a late ``il_`` register
+P5     cc8575d   routed, setup -0.152 ns at ``il_data``: the balance    a buffer on the ``il_`` registers'
+                 left the ``il_`` registers 0.17 ns early; placed        clock (``IL_CLOCK_BUFFER``)
+                 utilization 52.43% with spares
+P6     c3d9c98   the clock tree stage stopped (EST-0104): the buffers   the buffers go in on placed wires
+                 went in on nets already globally routed
+=====  ========  =====================================================  ==========================================
+
+The grade's top, trial T1
+-------------------------
+
+T1 took the top of the grade's RTL through routing with P3's routed lane as
+its macro (``make GRADE=125 BUILD_ROOT=... LANE_VIEW_SOURCE=7_route
+top-route`` at 6 threads), so that the top's figures came before a lane of
+the final settings.
+
+=======================  ==============  ====================================================
+Stage                    Setup (ns)      Worst paths
+=======================  ==============  ====================================================
+Clock tree               -0.312          tracker additions
+Global route, repaired   -0.529          ``line_pitch`` and ``line_offset`` to ``threshold``
+                                         (-0.529, -0.464), ``threshold`` to
+                                         ``flight_entry`` (-0.475) and ``evaluated_window``
+Route                    -0.528          interleave select to ``u_lane3/il_data`` (-0.528)
+=======================  ==============  ====================================================
+
+At route the far lane's transfer is the worst path. Of its 7.2 ns from the
+select register's clock pin to the lane pin, 1.5 ns go to the select
+register's fanout of 128 through three small buffers (``sg13g2_buf_1``,
+``buf_2``, ``buf_1``), and 4.8 ns to 23 ``sg13g2_buf_2`` repeaters. The
+select register can be copied as the lane's ``line_q[3]`` is, and the
+repeaters sized up, and neither was tried yet. The tracker's additions need
+restructuring in the RTL. Paths from the scan lockup latches into the AXI
+registers' scan inputs (-0.500 ns) are timed only because the flow leaves
+``scan_en`` free. The window of the top's own registers at the slow corner
+was 0.575 ns after the tree and 0.541 ns at global route, from the AXI
+registers (earliest) to the top's other registers.

@@ -92,21 +92,29 @@ From P4 on the lane carries the grade's RTL (the eight ``line_q[3]``
 copies) and its spares. Each trial ran ``make grade-lane`` at 8 threads
 from the commit named.
 
-=====  ========  =====================================================  ==========================================
-Trial  Commit    Outcome                                                Change for the next
-=====  ========  =====================================================  ==========================================
-P3     0326682   routed, setup -0.103 ns (``il_data``, registers         ``il_`` registers clocked late,
-                 clocked 0.152 ns before the mean), -0.097 ns            ``lane_id`` on the data budget,
-                 (``lane_id``), hold -0.150 ns (``scan_in``)            ``scan_in`` held 0.25 ns
-P4     6fb35b6   global route of the route stage overflowed by 8 at     ``il_`` rows three rows down,
-                 the pin channel's mouth; ``scan_out`` -0.113 ns        ``scan_out`` 5.5 ns outside
-                 from a late ``il_`` register
-P5     cc8575d   routed, setup -0.152 ns at ``il_data``: the balance    a buffer on the ``il_`` registers'
-                 left the ``il_`` registers 0.17 ns early; placed        clock (``IL_CLOCK_BUFFER``)
-                 utilization 52.43% with spares
-P6     c3d9c98   the clock tree stage stopped (EST-0104): the buffers   the buffers go in on placed wires
-                 went in on nets already globally routed
-=====  ========  =====================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit
+     - Outcome
+     - Change for the next
+   * - P3
+     - 0326682
+     - routed, setup -0.103 ns (``il_data``, registers clocked 0.152 ns before the mean), -0.097 ns (``lane_id``), hold -0.150 ns (``scan_in``)
+     - ``il_`` registers clocked late, ``lane_id`` on the data budget, ``scan_in`` held 0.25 ns
+   * - P4
+     - 6fb35b6
+     - global route of the route stage overflowed by 8 at the pin channel's mouth, ``scan_out`` -0.113 ns from a late ``il_`` register
+     - ``il_`` rows three rows down, ``scan_out`` 5.5 ns outside
+   * - P5
+     - cc8575d
+     - routed, setup -0.152 ns at ``il_data``, since the balance left the ``il_`` registers 0.17 ns early; placed utilization 52.43% with spares
+     - a buffer on the ``il_`` registers' clock (``IL_CLOCK_BUFFER``)
+   * - P6
+     - c3d9c98
+     - the clock tree stage stopped (EST-0104), since the buffers went in on nets already globally routed
+     - the buffers go in on placed wires
 
 The grade's top, trial T1
 -------------------------

@@ -127,13 +127,13 @@ if {[info exists ::env(IL_CLOCK_BUFFER)]} {
   foreach inst [$block getInsts] {
     if {![regexp {^u_reader\.il_(data|sel|valid)_q} [$inst getName]]} continue
     set clock [$inst findITerm CLK]
-    dict lappend leaves [[$clock getNet] getName] [clock_balance::sta_pin $clock]
+    dict lappend leaves [[$clock getNet] getName] $clock
   }
   set added 0
-  dict for {net pins} $leaves {
-    insert_buffer -buffer_cell $::env(IL_CLOCK_BUFFER) -load_pins $pins \
+  dict for {net clocks} $leaves {
+    insert_buffer -buffer_cell $::env(IL_CLOCK_BUFFER) -load_pins [lmap clock $clocks {clock_balance::sta_pin $clock}] \
       -buffer_name il_clock_$added -net_name il_clock_${added}_net
-    [[ord::get_db_block] findNet il_clock_${added}_net] setSigType CLOCK
+    [[lindex $clocks 0] getNet] setSigType CLOCK
     incr added
   }
   puts "cts: $added $::env(IL_CLOCK_BUFFER) cells clock the interleave input registers late"

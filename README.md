@@ -34,6 +34,32 @@ the 1.4 top byte for byte as trial run H8. The [Release
 notes](doc/release_notes.rst) give each release's changes, the figures of
 its release run and its review state.
 
+## Release 2.0 in work
+
+Release 2.0, a 125 MHz grade of release 1.4 (`core_clk` at 8.000 ns,
+500 Mpixel/s), is in work and is not released. Its levels are
+`pds_lane_125` and `pds_top_125`, built with release 1.0's scripts and the
+grade's settings from release 1.4's RTL with patches of its own in
+`grade/125/` (Design plan, "Release 2.0: the 125 MHz grade"). What stands so
+far:
+
+- The grade's bench, model and cases at 8.000 ns, with the stage samples
+  100.2 ns apart. `signoff run signoff/pds_top_125.toml --only
+  lock,design,bench` passes, and the mutants are 25 of 30 with release
+  1.4's five survivors (a pending row).
+- Eight copies of the lane's `line_q[3]`, proved equal to it and the lane
+  proved equivalent to release 1.4's (`make grade-equiv`, 463 of 463
+  partitions).
+- Placement trials of release 1.4's RTL at 8.000 ns at both levels, the
+  lane budgets derived from them, the lane's `il_` registers held under the
+  pin window and clocked late, and spares placed by the flow
+  (`runs/grade_place.rst`).
+- Open: the top's tracker additions (-0.529 ns at global route) and the
+  transfer into the far lane (-0.528 ns routed) in trial T1, so the grade's
+  top does not close yet, and neither level of the grade has been signed
+  off. The antenna fixes, the clock arrival window and the release run
+  are still to come.
+
 ## Sign-off state
 
 The lane is signed off in every release. The top is **not signed off** in
@@ -260,6 +286,10 @@ the committed tables differ from the databases.
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
 | `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.3` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
+| `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |
+| `make signoff-lane-125`, `signoff-top-125`, `own-checks-125`, `check-spares-125`, `signoff-2.0` | the grade's sign-off at each level; release 1.0's own checks on the grade; the grade's spare check, which lists no cell beyond the bar; all of these for the grade alone |
+| `make grade-equiv`, `grade-equiv-cases` | the equivalence proof of the grade's RTL against release 1.4's, and the same proof seen to fail on its bad inputs |
+| `make grade-cross`, `grade-cross-cases` | the grade's bench on release 1.4's RTL and on the grade's, and release 1.4's bench on the grade's RTL, and the same runs seen to fail on bad RTL |
 
 Set `THREADS` to pin the thread count.
 
@@ -267,6 +297,7 @@ Set `THREADS` to pin the thread count.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
 | `eco/` | the release 1.1 change to the RTL and bench, and in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, as patches |
+| `grade/125/` | the 125 MHz grade's changes to the RTL (`rtl/`) and to the bench, model and case generator (`bench/`), as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage |

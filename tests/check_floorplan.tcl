@@ -243,6 +243,7 @@ proc scan_source {net} {
 }
 
 set chain_ports {0 1 2 3}
+set spare_flops 0
 set scan_flops {}
 set lockup_count 0
 set enable_faults {}
@@ -254,6 +255,13 @@ foreach inst [$block getInsts] {
   }
   if {![string match sg13g2_sdf* $master_name]} continue
   set name [$inst getName]
+
+  # Leave out the grade's spare flops, which stay off the chains with their
+  # scan inputs tied, as the spare check asks
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
   dict set scan_flops $name 0
   if {[scan_source [[$inst findITerm SCE] getNet]] ne {port scan_en 0}} {
     lappend enable_faults $name
@@ -330,7 +338,7 @@ foreach k $chain_ports {
 
 set unchained [dict keys [dict filter $scan_flops value 0]]
 result scan_coverage [expr {[llength $unchained] == 0 && $lockups_seen == $lockup_count}] \
-  "[expr {[dict size $scan_flops] - [llength $unchained]}] of [dict size $scan_flops] scan flops and $lockups_seen of $lockup_count lockups on the chains [lrange $unchained 0 2]"
+  "[expr {[dict size $scan_flops] - [llength $unchained]}] of [dict size $scan_flops] scan flops and $lockups_seen of $lockup_count lockups on the chains, $spare_flops spare flops left off [lrange $unchained 0 2]"
 set sorted [lsort -integer $lengths]
 set shortest [expr {[llength $sorted] ? [lindex $sorted 0] : 0}]
 set longest [expr {[llength $sorted] ? [lindex $sorted end] : 0}]

@@ -41,9 +41,10 @@ set_max_capacitance 0.064 [get_pins */A_DOUT*]
 # lane keeps 4.0 ns for recovery and the top drives it within 4.0 ns of the
 # edge. The static lane_id takes the data budget. The scan ports take the il_
 # ports' budget, since the top's scan chain reaches the far lane as the il_
-# words do, and scan_in is held for 0.25 ns after the edge (the top's least
-# path to a scan_in pin was 0.28 ns at the fast corner, placed), so that the
-# lane's hold repair on the first flop of each chain fits in the 1.1 ns. A
+# words do, and scan_in is held for 0.15 ns after the edge (the top's least
+# path to a scan_in pin was 0.168 ns at the fast corner in routed trial T1),
+# so that the lane's hold repair on the first flop of each chain fits in the
+# 1.1 ns. A
 # chain may end on an il_ register, whose clock comes late (trial P4), so
 # scan_out leaves the lane 2.5 ns, of which the top had 2.9 ns to spare.
 source /opt/signoff/sdc.tcl
@@ -67,6 +68,6 @@ set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -max 6.9 [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 set_input_delay {*}$outside -max 6.9 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.25 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -32,7 +32,7 @@ set shift_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 10.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 
-# Hold scan_in for 0.25 ns, as the grade's functional constraints do
-set_input_delay {*}$outside -min 0.25 [get_ports scan_in*]
+# Hold scan_in for 0.15 ns, as the grade's functional constraints do
+set_input_delay {*}$outside -min 0.15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

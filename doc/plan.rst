@@ -1089,14 +1089,15 @@ Ports                               Outside (ns)  Lane keeps    Reason
 ``lane_id``
 ``rd_*``, ``dw_*``, ``st_*``        0.0 to 4.5    3.5 ns        as the inputs
 ``core_rst_n``                      0.0 to 4.0    4.0 ns        recovery through the tree
-``scan_in`` (func and scan)         0.25 to 6.9   1.1 ns        as ``il_``, held 0.25 ns
+``scan_in`` (func and scan)         0.15 to 6.9   1.1 ns        as ``il_``, held 0.15 ns
 ``scan_out``                        0.0 to 5.5    2.5 ns        a chain may end on ``il_``
 ==================================  ============  ============  =========================
 
 The minimum of 0.3 ns at the ``il_`` ports is the top's least arrival at an
 ``il_`` pin at the fast corner in the placed grade (0.373 ns at
-``u_lane2``), and 0.25 ns at ``scan_in`` the same for the scan chains
-(0.284 ns at ``u_lane0``). The top is timed against the complement through
+``u_lane2``, and about 0.37 ns again in the routed top of trial T1), and
+0.15 ns at ``scan_in`` the same for the scan chains (0.168 ns at
+``u_lane0`` in trial T1; the placed top gave 0.284 ns). The top is timed against the complement through
 the lanes' models, and flat timing lists each lane port's slack in all four
 placements.
 

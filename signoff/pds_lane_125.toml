@@ -98,12 +98,12 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.25, 6.9]
+input_ns = [0.15, 6.9]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["scan"]
-input_ns = [0.25, 10.0]
+input_ns = [0.15, 10.0]
 
 [[timing.port]]
 name = "scan_out*"

@@ -4,7 +4,7 @@ GRADE_EQUIV := $(BUILD_ROOT)/grade_equiv
 GRADE_EQUIV_RULES := flow/grade_equiv/copies.tsv
 GRADE_EQUIV_POINTS := flow/grade_equiv/points.txt
 GRADE_EQUIV_SCRIPTS := flow/grade_equiv/run.sh flow/grade_equiv/configure.py flow/grade_equiv/registers.py \
-  flow/grade_equiv/sg13g2_slgcp_1.v flow/grade_equiv/sg13g2_mux2_2.v
+  flow/grade_equiv/boxes.py flow/grade_equiv/sg13g2_slgcp_1.v flow/grade_equiv/sg13g2_mux2_2.v
 
 .PHONY: grade-equiv grade-equiv-cases
 
@@ -14,8 +14,8 @@ grade-equiv: $(GRADE_SRC)/applied $(ECO4_SRC)/applied $(GRADE_EQUIV_SCRIPTS) $(G
 	THREADS=$(THREADS) flow/grade_equiv/run.sh lane $(ECO4_SRC)/rtl $(GRADE_SRC)/rtl $(GRADE_EQUIV)/lane $(GRADE_EQUIV_RULES)
 
 # Bad copies, a changed start step outside the copies, a copy the rules
-# leave out and a changed top source, each of which must fail for its own
-# reason
+# leave out, a changed top source and a lane given another number, each of
+# which must fail for its own reason
 GRADE_EQUIV_CASES := $(BUILD_ROOT)/grade_equiv_cases
 
 define grade_equiv_case
@@ -36,4 +36,5 @@ grade-equiv-cases: $(GRADE_SRC)/applied $(ECO4_SRC)/applied $(GRADE_EQUIV_SCRIPT
 	$(call grade_equiv_case,stage_step,lane,tests/cases/grade_equiv_stage_step.patch,$(GRADE_EQUIV_RULES),Failed to prove equivalence of partition pds_lane.u_stage.step_q)
 	$(call grade_equiv_case,copy_unnamed,lane,,tests/cases/grade_equiv_copies_unnamed.tsv,^  u_reader.g_copy_half\[1\].g_copy_bit\[3\].line_bit3_q$$)
 	$(call grade_equiv_case,top_changed,top,tests/cases/grade_equiv_top_changed.patch,$(GRADE_EQUIV_POINTS),Failed to prove equivalence of partition pds_top.u_blk_port.blk_valid)
-	@echo "grade-equiv-cases: the proofs fail both bad copies, the changed start step, the copy that no rule names and the changed top source"
+	$(call grade_equiv_case,lane_id,top,tests/cases/grade_equiv_lane_id.patch,$(GRADE_EQUIV_POINTS),u_lane1.lane_id\[1\]: 0 in release 1.4)
+	@echo "grade-equiv-cases: the proofs fail both bad copies, the changed start step, the copy that no rule names, the changed top source and the lane's number"

@@ -78,9 +78,12 @@ os.makedirs(out, exist_ok=True)
 # nets that its points list, each of which is then proved on its own.
 points = read_points(args.points) if args.level == "top" and args.points else []
 kept = "".join(f" w:{point} %u" for point in points)
+# Write the top's black boxes with their pins for their own check
+boxes = ["write_json {boxes}"] if args.level == "top" else []
 state = [
     "setattr -unset keep",
     "opt_clean",
+] + boxes + [
     "select -set state t:$*dff* t:$*latch* %u %x:+[Q] t:* %d",
     "tee -q -o {registers} select -list @state",
     "clk2fflogic",
@@ -91,10 +94,11 @@ state = [
 def write_eqy(name, title, gold, gate):
     with open(os.path.join(out, f"{name}.eqy"), "w") as config:
         config.write(f"# {title}, written by flow/grade_equiv/configure.py\n\n")
-        config.write("[options]\nsplitnets on\n\n[gold]\n")
-        config.write("\n".join(gold).replace("{registers}", os.path.join(out, "gold_registers.txt")) + "\n\n")
-        config.write("[gate]\n")
-        config.write("\n".join(gate).replace("{registers}", os.path.join(out, "gate_registers.txt")) + "\n\n")
+        config.write("[options]\nsplitnets on\n\n")
+        for side, script in (("gold", gold), ("gate", gate)):
+            text = "\n".join(script).replace("{registers}", os.path.join(out, f"{side}_registers.txt"))
+            text = text.replace("{boxes}", os.path.join(out, f"{side}_boxes.json"))
+            config.write(f"[{side}]\n{text}\n\n")
         config.write(f"[strategy sby]\nuse sby\ndepth 2\nengine smtbmc z3\ntimeout {args.timeout}\n")
 
 

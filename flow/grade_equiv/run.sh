@@ -58,6 +58,9 @@ if ! eqy -f -m -d "$level" "$level.eqy" > "${level}_setup.log" 2>&1; then
   exit 1
 fi
 python3 "$here/registers.py" gold_registers.txt gate_registers.txt
+if [ "$level" = top ]; then
+  python3 "$here/boxes.py" gold_boxes.json gate_boxes.json pds_lane pds_sram_512x128
+fi
 
 # Prove the level partition by partition
 partitions=$(wc -l < "$level/partition.list")

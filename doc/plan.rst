@@ -1038,17 +1038,48 @@ Copy (``u_reader.<copy>``)                          Registers it drives
 ``g_copy_half[1].g_copy_bit[0..3].line_bit3_q``     64 even each (bits 64+j, 68+j to 127)
 ==================================================  ==========================================
 
-``make grade-equiv`` proves the grade's lane equivalent to release 1.4's
-with EQY on smtbmc and z3. The SRAM wrappers are black boxes, and the clock
-gates are modelled so that the gated clocks keep their edges. First every
-copy is proved equal to ``line_q[3]`` by induction after any reset. Then
-each copy's loads are given ``line_q[3]``, every register and latch of the
-grade must match one of release 1.4's by name, and all partitions must be
-proved. An undecided or timed-out partition fails the proof. The top's other
-sources are release 1.4's byte for byte, which the same target checks.
-``make grade-equiv-cases`` shows the proof failing on a copy loaded from
-``ln_line[2]``, a copy reset to 1, a changed start step and a copy that no
-rule names, and the top check failing on a changed top source.
+The tracker's line starts and its comparison with the held sample were
+32-bit ripple additions, about 40 cell levels, which came 0.3 to 0.5 ns
+short after global routing in trial T1. The grade forms each sum with a
+carry-select adder (``pds_tracker_add``). Every byte is added with and
+without a carry in, and the carries out of the bytes below select one.
+Synthesis would merge the byte sums back into one ripple adder, so they
+carry the ``keep`` attribute and are selected with gates. The comparison's
+adder also gives S - sample - 1, whose sign is the line start's ``behind``
+flag, so that flag no longer waits for a zero test of the difference. The
+distance to the predicted line start is taken from the comparison's low
+half, and the lines passed are counted in two halves, which select the line
+ahead before their sum is known. No register is added, so the tracker
+keeps every cycle and every register name.
+
+============================================  =========  =========
+Tracker path (placed, slow corner)            1.4 RTL    Grade
+============================================  =========  =========
+``line_pitch`` to ``threshold``               -0.128 ns  1.765 ns
+``line_offset`` to ``threshold``              0.350 ns   2.576 ns
+``threshold`` to ``flight_entry``             0.006 ns   1.575 ns
+``threshold`` to ``evaluated_window``         0.026 ns   1.129 ns
+``threshold`` to ``evaluated_passed``         0.158 ns   2.031 ns
+Top cells after synthesis                     11,654     12,989
+============================================  =========  =========
+
+``make grade-equiv`` proves the grade's top and lane equivalent to release
+1.4's with EQY on smtbmc and z3. The SRAM wrappers are black boxes, and the
+clock gates and clock multiplexers are modelled so that the gated clocks
+keep their edges. In the top's proof the lanes are black boxes too. EQY
+matches the nets on their pins, and the constants on their pins must be
+release 1.4's bit for bit. The tracker's ``behind`` and ``in_window`` flags
+are matched by name beside the registers and proved on their own, because
+the solver does not prove the comparison and the line count in one piece
+within the time-out. In the lane, every copy is first proved equal to
+``line_q[3]`` by induction after any reset, and each copy's loads are then
+given ``line_q[3]``. At both levels every register and latch of the grade
+must match one of release 1.4's by name, and all partitions must be proved.
+An undecided or timed-out partition fails the proof. ``make
+grade-equiv-cases`` shows the proof failing on a copy loaded from
+``ln_line[2]``, a copy reset to 1, a changed start step, a copy that no rule
+names, a changed top source, a lane given another number and a changed bit
+of the pitch that the tracker adds.
 
 Placement at 8.000 ns
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1057,8 +1088,10 @@ Release 1.4's RTL was first placed at 8.000 ns at both levels with the
 grade's constraints (trials P1 to P3, ``runs/grade_place.rst``). Both levels
 came within 2% of the period at the slow corner with ideal clocks, and the
 transfer into the far lane had slack across both levels. The top's two
-failing classes, 32-bit ripple additions in the tracker and the sequencer's
-line count behind its write decision, are left to the flow's repair.
+failing classes were 32-bit ripple additions in the tracker, which the
+grade's RTL restructures (see "The grade's RTL changes"), and the
+sequencer's line count behind its write decision, which is left to the
+flow's repair.
 
 The one-cycle transfer from the interleave register to the far lane's
 ``il_`` registers is recovered in the layout. In P1 those registers lay up

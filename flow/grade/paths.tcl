@@ -29,14 +29,16 @@ foreach path $paths {
   set key "[path_class [get_property $path startpoint]] -> [path_class [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {![dict exists $classes $key]} {
-    dict set classes $key [list $slack 1 $path]
+    dict set classes $key [list $slack 1 [get_property $path endpoint]]
   } else {
     lassign [dict get $classes $key] worst count first
     dict set classes $key [list $worst [expr {$count + 1}] $first]
   }
 }
 
-# Write the classes, worst first, and the worst path of each of the first ones
+# Write the classes, worst first, and the worst path of each of the first
+# ones. Each class keeps its worst endpoint rather than the path, because a
+# report invalidates the paths found before it.
 set out [open $::env(OUT) w]
 puts $out "slack\tendpoints\tstart -> end"
 set shown 0
@@ -49,5 +51,5 @@ puts "paths: [llength $paths] endpoints in [dict size $classes] classes, written
 foreach key [lrange [dict keys $classes] 0 [expr {$::env(DETAIL) - 1}]] {
   lassign [dict get $classes $key] worst count first
   puts "paths: class $key, $count endpoints, worst $worst"
-  report_checks -path_delay max -to [get_property $first endpoint] -fields {fanout capacitance} -digits 3
+  report_checks -path_delay max -to $first -fields {fanout capacitance} -digits 3
 }

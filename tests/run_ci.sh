@@ -48,14 +48,14 @@ signoff_early() {
   [ $status -eq 0 ] && verdict "$out/$name.signoff.log"
 }
 
-# Two streams run side by side: the function checks at 4 threads and the
-# placement flows at 8, so that CI stays near 20 minutes with the grade
+# Three streams run side by side: the function checks in two streams at 4
+# threads each and the placement flows at 8, so that CI stays near 20
+# minutes with the grade
 function_checks() {
   local threads=$function_threads
 
-  # Release 1.0: lock, design, bench, coverage and mutants at both levels
+  # Release 1.0's top: lock, design, bench, coverage and mutants
   check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
-  check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
 
   # Release 1.1's ECO, on the patched copy of the RTL and bench
   eco1_function() {
@@ -83,6 +83,13 @@ function_checks() {
     make eco4-src && signoff_only signoff/pds_top_eco4.toml lock,design,bench,mutants eco4-function
   }
   check eco4-function eco4_function
+}
+
+function_checks_grade() {
+  local threads=$function_threads
+
+  # Release 1.0's lane
+  check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
 
   # The 125 MHz grade, on the copy with its own patches and cases
   grade_function() {
@@ -123,9 +130,11 @@ place_threads=${threads}
 check grade-src make grade-src
 function_checks &
 function_pid=$!
+function_checks_grade &
+grade_pid=$!
 placement_checks &
 placement_pid=$!
-wait $function_pid $placement_pid
+wait $function_pid $grade_pid $placement_pid
 
 # Count the marks that each check left
 for mark in "$out"/*.passed "$out"/*.failed; do

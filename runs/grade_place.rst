@@ -115,6 +115,14 @@ from the commit named.
      - c3d9c98
      - the clock tree stage stopped (EST-0104), since the buffers went in on nets already globally routed
      - the buffers go in on placed wires
+   * - P7
+     - 1b93caf
+     - the clock tree stage stopped on the buffer's net name, which ``insert_buffer`` numbers
+     - the net is taken from the register's clock pin
+   * - P8
+     - 57bb8b0
+     - 20 ``sg13g2_buf_1`` on the ``il_`` clock; routed setup -0.047 ns and hold -0.590 ns at the ``il_`` inputs; after the routed repair setup -0.084 ns (a 0.68 ns hold cell in front of ``il_data_q[123]``, whose clock came 0.43 ns after the mean) and hold +0.061 ns, so the repair stage stops; placed utilization 52.43% with spares
+     - open: with 1.1 ns inside the lane and 0.3 ns of hold at the pin, the ``il_`` paths leave a window of about 0.3 ns at the slow corner once the derates act on 2.7 ns of clock tree
 
 The grade's top, trial T1
 -------------------------
@@ -145,3 +153,11 @@ registers' scan inputs (-0.500 ns) are timed only because the flow leaves
 ``scan_en`` free. The window of the top's own registers at the slow corner
 was 0.575 ns after the tree and 0.541 ns at global route, from the AXI
 registers (earliest) to the top's other registers.
+
+Trial T2 (the top with the tracker's carry-select sums, placed and taken to
+global route with T1's lane views) moved every tracker class above +1.1 ns
+at placement, and after setup repair at global route the tracker's worst
+was +0.031 ns (``distance_held`` to ``product_low``). The top's worst there,
+-0.433 ns, is the sequencer's ``end_count`` to ``line_count``, which T1 did
+not show among its 60 worst. The Design plan, Release 2.0, gives the
+change and its proof.

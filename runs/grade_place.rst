@@ -154,7 +154,7 @@ registers' scan inputs (-0.500 ns) are timed only because the flow leaves
 was 0.575 ns after the tree and 0.541 ns at global route, from the AXI
 registers (earliest) to the top's other registers.
 
-Trial T2 (the top with the tracker's carry-select sums, placed and taken to
+Trial T2 (the top with the tracker's carry-select sums of 454af8c, placed and taken to
 global route with T1's lane views) moved every tracker class above +1.1 ns
 at placement, and after setup repair at global route the tracker's worst
 was +0.031 ns (``distance_held`` to ``product_low``). The top's worst there,

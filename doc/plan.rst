@@ -1090,8 +1090,10 @@ came within 2% of the period at the slow corner with ideal clocks, and the
 transfer into the far lane had slack across both levels. The top's two
 failing classes were 32-bit ripple additions in the tracker, which the
 grade's RTL restructures (see "The grade's RTL changes"), and the
-sequencer's line count behind its write decision, which is left to the
-flow's repair.
+sequencer's line count behind its write decision, which was left to the
+flow's repair. With the tracker's sums in place, repair left it at
+-0.433 ns at global route (``end_count`` to ``line_count``, trial T2), so
+it needs restructuring too, and the grade's RTL is not frozen yet.
 
 The one-cycle transfer from the interleave register to the far lane's
 ``il_`` registers is recovered in the layout. In P1 those registers lay up
@@ -1151,3 +1153,16 @@ Utilization
 The lane keeps release 1.0's bar of 51.5% to 52.5% on the unchanged outline,
 counted with the spares and diodes as placed cells. P3's placed lane read
 51.98% without spares and 52.26% with them.
+
+State
+~~~~~
+
+Neither level of the grade is routed to timing closure yet. The lane's
+``il_`` paths leave a window of about 0.3 ns at the slow corner: routed in
+trial P8 with its ``il_`` registers clocked late, the lane missed setup by
+0.084 ns after a hold cell went in front of an ``il_`` register. The top's
+transfer into the far lane missed by 0.528 ns when routed in trial T1, of
+which 1.5 ns went to the select register's fanout and 4.8 ns to small
+repeaters, and the sequencer's line count misses at global route. The
+antenna fixes, the clock arrival window, the grade's sign-off and its
+release run are still to come.

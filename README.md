@@ -47,18 +47,21 @@ far:
   100.2 ns apart. `signoff run signoff/pds_top_125.toml --only
   lock,design,bench` passes, and the mutants are 25 of 30 with release
   1.4's five survivors (a pending row).
-- Eight copies of the lane's `line_q[3]`, proved equal to it and the lane
-  proved equivalent to release 1.4's (`make grade-equiv`, 463 of 463
-  partitions).
+- Eight copies of the lane's `line_q[3]`, proved equal to it, and the lane
+  and top proved equivalent to release 1.4's (`make grade-equiv`, 463 of
+  463 and 236 of 236 partitions).
 - Placement trials of release 1.4's RTL at 8.000 ns at both levels, the
   lane budgets derived from them, the lane's `il_` registers held under the
   pin window and clocked late, and spares placed by the flow
   (`runs/grade_place.rst`).
-- Open: the top's tracker additions (-0.529 ns at global route) and the
-  transfer into the far lane (-0.528 ns routed) in trial T1, so the grade's
-  top does not close yet, and neither level of the grade has been signed
-  off. The antenna fixes, the clock arrival window and the release run
-  are still to come.
+- The tracker's additions restructured as carry-select sums, which moved
+  them from -0.529 ns at global route (trial T1) to +0.031 ns (trial T2),
+  and the top proved equivalent to release 1.4's as well.
+- Open: the transfer into the far lane (-0.528 ns routed in T1), the
+  sequencer's line count (-0.433 ns at global route in T2) and the lane's
+  `il_` inputs (-0.084 ns routed in trial P8), so neither level of the grade
+  closes yet or has been signed off. The antenna fixes, the clock arrival
+  window and the release run are still to come.
 
 ## Sign-off state
 

@@ -550,8 +550,8 @@ new base layers, and are in work until its release run.
        recovered by sizing and by where the copies go, never by removing
        function or padding.
      - ``make check-utilization`` on the grade's placed lane.
-     - In work (52.14% in trial P1 and 51.98% in P3 without spares, 52.26%
-       with the grade's spares on P3's placement)
+     - In work (52.14% in trial P1 and 51.98% in P3 without spares, 52.43%
+       with the grade's spares and copies in P8; diodes not yet placed)
    * - R42
      - A register on the class select per group of loads either adds a
        stage or holds a value that no release 1.4 register holds, so a
@@ -562,9 +562,9 @@ new base layers, and are in work until its release run.
        original, proves the copies equal to it by induction, then the
        outputs.
      - ``make grade-equiv`` and ``make grade-equiv-cases``.
-     - Met (eight copies; 463 of 463 partitions proved; a copy loaded from
-       ``ln_line[2]``, a copy reset to 1, a changed start step and an
-       unnamed copy each fail)
+     - Met (eight copies; 463 of 463 lane and 236 of 236 top partitions
+       proved; a copy loaded from ``ln_line[2]``, a copy reset to 1, a
+       changed start step and an unnamed copy each fail)
    * - R43
      - The delay code counts sixteenths of a core cycle, 0.543 ns at
        115 MHz and 0.500 ns at 125 MHz. A blanker set for 115 MHz moves
@@ -604,8 +604,9 @@ new base layers, and are in work until its release run.
        budgets are derived again (0.3 to 6.9 ns outside the ``il_`` ports).
      - Placed trials of release 1.4's RTL at 8.000 ns and the grade's flat
        timing with each lane port's slack in all four placements.
-     - In work (placed: +0.255 ns across both levels in trial P3, +0.184 ns
-       on the lane's side and +0.071 ns on the top's)
+     - Open (placed: +0.255 ns across both levels in trial P3; routed:
+       -0.528 ns at the top's side in trial T1, and -0.084 ns on the
+       lane's side in P8)
    * - R47
      - With the stage clock at 11.525 core periods, a run at 8.000 ns samples
        every 92.2 ns and is cycle for cycle the 115 MHz run.

@@ -49,19 +49,13 @@ signoff_early() {
 }
 
 # Three streams run side by side: the function checks in two streams at 4
-# threads each and the placement flows at 8, so that CI stays near 20
-# minutes with the grade
+# threads each, and the placement flows at 8 followed by more function
+# checks at 4, so that CI stays near 20 minutes with the grade
 function_checks() {
   local threads=$function_threads
 
   # Release 1.0's top: lock, design, bench, coverage and mutants
   check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
-
-  # Release 1.1's ECO, on the patched copy of the RTL and bench
-  eco1_function() {
-    make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
-  }
-  check eco1-function eco1_function
 
   # Release 1.2: the locked limits under both spare configurations. The
   # design check goes with the lock, because a run that judges nothing fails
@@ -88,25 +82,17 @@ function_checks() {
 function_checks_grade() {
   local threads=$function_threads
 
-  # Release 1.0's lane
-  check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
+  # Release 1.1's ECO, on the patched copy of the RTL and bench
+  eco1_function() {
+    make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
+  }
+  check eco1-function eco1_function
 
   # The 125 MHz grade, on the copy with its own patches and cases
   grade_function() {
     make grade-src && signoff_only signoff/pds_top_125.toml lock,design,bench,mutants grade-function
   }
   check grade-function grade_function
-  grade_lane_function() {
-    make grade-src && signoff_only signoff/pds_lane_125.toml lock,design,bench,mutants grade-lane-function
-  }
-  check grade-lane-function grade_lane_function
-
-  # The own checks' cases, which need no build
-  check tm2-cases make check-tm2-cases
-  check notch-cases make check-notch-cases
-  check antenna-cases make check-antenna-strict-cases
-  check antenna-ratio-cases make antenna-ratios-cases
-  check clock-table-cases make check-clock-table-cases
 }
 
 # The grade's lane and top through placement, with their floorplan targets
@@ -121,12 +107,29 @@ placement_checks() {
   check top-place make GRADE=125 top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
   check top-floorplan make GRADE=125 check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
   check top-early signoff_early signoff/pds_top_125.toml build/pds_top_125/4_place.odb top-early
+
+  # Then function checks at 4 threads, in the cores that the flows leave
+  threads=$function_threads
+
+  # Release 1.0's lane and the grade's
+  check lane-function signoff_only signoff/pds_lane.toml lock,design,bench,mutants lane-function
+  grade_lane_function() {
+    make grade-src && signoff_only signoff/pds_lane_125.toml lock,design,bench,mutants grade-lane-function
+  }
+  check grade-lane-function grade_lane_function
+
+  # The own checks' cases, which need no build
+  check tm2-cases make check-tm2-cases
+  check notch-cases make check-notch-cases
+  check antenna-cases make check-antenna-strict-cases
+  check antenna-ratio-cases make antenna-ratios-cases
+  check clock-table-cases make check-clock-table-cases
 }
 
 function_threads=${FUNCTION_THREADS:-4}
 place_threads=${threads}
 
-# Both streams need the grade's sources; make them once before they part
+# Every stream needs the grade's sources; make them once before they part
 check grade-src make grade-src
 function_checks &
 function_pid=$!

@@ -193,21 +193,25 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels of
-release 1.0 (with coverage at the top), on `pds_top_eco1` after applying
-release 1.1's patches and on `pds_top_eco4` after applying both patch sets
-and writing its cases, the lane and the top through placement with their
-floorplan and scan chain checks (`tests/check_floorplan.tcl`,
-`tests/check_top_floorplan.tcl`), `signoff run --early` on both placed
-levels, `signoff run --only lock,design` under both release 1.2
-configurations and the release 1.3 one, the TopMetal2 and notch checks on
-their own test layouts, and the stricter antenna summary and the antenna
-ratio table on their own bad inputs, and ends with a line `N passed, N
-failed`. `.ci/run` checks the tools and calls it. A clean clone of 2b685b1
-ran it with an empty HOME: 18 passed, 0 failed, exit 0, in 1,050 s (17.5
-minutes), of which 251 s were release 1.1's checks with their mutants and
-261 s release 1.4's. CI stays within 20 minutes because release 1.4 adds
-one check, on its function alone, to a schedule that is otherwise as it
-was; the 17 checks before release 1.4 took 812 s at 110bede.
+release 1.0 (with coverage at the top), at both levels of the 125 MHz grade
+after writing its copy and cases, on `pds_top_eco1` after applying release
+1.1's patches and on `pds_top_eco4` after applying both patch sets and
+writing its cases, and `signoff run --only lock,design` under both release
+1.2 configurations and the release 1.3 one. The grade's lane and top go
+through placement with their floorplan and scan chain checks
+(`tests/check_floorplan.tcl`, `tests/check_top_floorplan.tcl`) and
+`signoff run --early` on both placed levels. They run release 1.0's scripts
+with the grade's settings, so they stand in for release 1.0's placement.
+The TopMetal2 and notch checks run on their own test layouts, and the
+stricter antenna summary, the antenna ratio table and the clock table's
+comparison on their own bad inputs. The checks run in three streams side
+by side: release 1.0's top with releases 1.2 to 1.4 at 4 threads, release
+1.1 and the grade's top at 4, and the placement flows at 8 followed by both
+lanes' function and the cases at 4. It ends with a line `N passed, N
+failed`. `.ci/run` checks the tools and calls it. A clean clone of b4a9c3c ran it
+with an empty HOME: 22 passed, 0 failed, exit 0, in 1,007 s (16.8
+minutes). The longest stream was release 1.1's and the grade's top (428 s
+and 571 s).
 
 ### Build and sign-off
 

@@ -593,7 +593,7 @@ new base layers, and are in work until its release run.
        placement checks, and the function checks run at 4 threads beside
        the placement flows at 8.
      - CI's time in the README, from a clean clone with an empty HOME.
-     - In work
+     - Met (b4a9c3c: 22 passed in 1,007 s, three streams)
    * - R46
      - The one-cycle transfer from the interleave register to the far lane's
        ``il_`` register is the 1.4 top's worst path, +0.413 ns at 8.695 ns,

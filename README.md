@@ -45,8 +45,9 @@ far:
 
 - The grade's bench, model and cases at 8.000 ns, with the stage samples
   100.2 ns apart. `signoff run signoff/pds_top_125.toml --only
-  lock,design,bench` passes, and the mutants are 25 of 30 with release
-  1.4's five survivors (a pending row).
+  lock,design,bench` passes. The mutants are 25 of 30 (a pending row):
+  four of release 1.4's survivors and one new one in the tracker's
+  carry-select comparison, for which a case is still to be written.
 - Eight copies of the lane's `line_q[3]`, proved equal to it, and the lane
   and top proved equivalent to release 1.4's (`make grade-equiv`, 463 of
   463 and 236 of 236 partitions).

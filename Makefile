@@ -40,6 +40,9 @@ $(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
 	@grep -q 'max_capacitance  : "0.064"' $@
 
+.PHONY: kit-libs
+kit-libs: $(SRAM_LIBS)
+
 include flow/lane.mk
 include flow/top.mk
 include flow/scan.mk

@@ -48,9 +48,9 @@ signoff_early() {
   [ $status -eq 0 ] && verdict "$out/$name.signoff.log"
 }
 
-# Three streams run side by side: the function checks in two streams at 4
-# threads each, and the placement flows at 8 followed by more function
-# checks at 4, so that CI stays near 20 minutes with the grade
+# Four streams run side by side: the function checks in two streams at 4
+# threads each, the grade's placement flows at 8 followed by more function
+# checks at 4, and release 1.0's placement flows at 4
 function_checks() {
   local threads=$function_threads
 
@@ -95,9 +95,21 @@ function_checks_grade() {
   check grade-function grade_function
 }
 
+# Release 1.0's lane and top through placement, with their floorplan targets
+# and released constraints, and the early sign-off against their own limits
+release_placement_checks() {
+  local threads=$release_place_threads
+  check release-lane-place make place THREADS="$threads"
+  check release-lane-floorplan make check-floorplan THREADS="$threads"
+  check release-lane-early signoff_early signoff/pds_lane.toml build/pds_lane/4_place.odb release-lane-early
+  check release-lane-views make views LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check release-top-place make top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check release-top-floorplan make check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
+  check release-top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb release-top-early
+}
+
 # The grade's lane and top through placement, with their floorplan targets
-# and constraints. They run release 1.0's scripts with the grade's settings,
-# so they stand for release 1.0's placement checks too.
+# and constraints
 placement_checks() {
   local threads=$place_threads
   check lane-place make GRADE=125 place THREADS="$threads"
@@ -128,16 +140,21 @@ placement_checks() {
 
 function_threads=${FUNCTION_THREADS:-4}
 place_threads=${threads}
+release_place_threads=${RELEASE_PLACE_THREADS:-4}
 
-# Every stream needs the grade's sources; make them once before they part
+# Make the grade's sources and the SRAM's Liberty copies once, before the
+# streams that read them part
 check grade-src make grade-src
+check kit-libs make kit-libs
 function_checks &
 function_pid=$!
 function_checks_grade &
 grade_pid=$!
 placement_checks &
 placement_pid=$!
-wait $function_pid $grade_pid $placement_pid
+release_placement_checks &
+release_pid=$!
+wait $function_pid $grade_pid $placement_pid $release_pid
 
 # Count the marks that each check left
 for mark in "$out"/*.passed "$out"/*.failed; do

@@ -198,21 +198,22 @@ release 1.0 (with coverage at the top), at both levels of the 125 MHz grade
 after writing its copy and cases, on `pds_top_eco1` after applying release
 1.1's patches and on `pds_top_eco4` after applying both patch sets and
 writing its cases, and `signoff run --only lock,design` under both release
-1.2 configurations and the release 1.3 one. The grade's lane and top go
-through placement with their floorplan and scan chain checks
+1.2 configurations and the release 1.3 one. Two configurations go through
+placement, each lane and top with its floorplan and scan chain checks
 (`tests/check_floorplan.tcl`, `tests/check_top_floorplan.tcl`) and
-`signoff run --early` on both placed levels. They run release 1.0's scripts
-with the grade's settings, so they stand in for release 1.0's placement.
-The TopMetal2 and notch checks run on their own test layouts, and the
-stricter antenna summary, the antenna ratio table and the clock table's
-comparison on their own bad inputs. The checks run in three streams side
-by side: release 1.0's top with releases 1.2 to 1.4 at 4 threads, release
-1.1 and the grade's top at 4, and the placement flows at 8 followed by both
-lanes' function and the cases at 4. It ends with a line `N passed, N
-failed`. `.ci/run` checks the tools and calls it. A clean clone of b4a9c3c ran it
-with an empty HOME: 22 passed, 0 failed, exit 0, in 1,007 s (16.8
-minutes). The longest stream was release 1.1's and the grade's top (428 s
-and 571 s).
+`signoff run --early` on the placed database against the level's own
+limits: release 1.0's lane and top with their released constraints
+(`signoff/pds_lane.toml`, `signoff/pds_top.toml`), and the grade's with
+its own (`signoff/pds_lane_125.toml`, `signoff/pds_top_125.toml`). Each top
+is placed on its lane's views from the lane's placed database. The
+TopMetal2 and notch checks run on their own test layouts, and the stricter
+antenna summary, the antenna ratio table and the clock table's comparison
+on their own bad inputs. The checks run in four streams side by side:
+release 1.0's top with releases 1.2 to 1.4 at 4 threads, release 1.1 and
+the grade's top at 4, the grade's placement flows at 8 followed by both
+lanes' function and the cases at 4, and release 1.0's placement flows at
+4. It ends with a line `N passed, N failed`. `.ci/run` checks the tools and
+calls it. CI_TIME_PLACEHOLDER
 
 ### Build and sign-off
 

@@ -2,8 +2,10 @@
 
 # Read an SDC and stop on any name that matches nothing
 proc read_checked_sdc {sdc} {
-  # Read a grade's own functional constraints in place of the level's
-  if {[info exists ::env(GRADE)] && [regexp {^constraints/(pds_[a-z]+)\.func\.sdc$} $sdc -> level]} {
+  # Read a grade's own functional constraints in place of the level's, where
+  # it has its own
+  if {[info exists ::env(GRADE)] && [regexp {^constraints/(pds_[a-z]+)\.func\.sdc$} $sdc -> level]
+      && [file exists constraints/${level}_$::env(GRADE).func.sdc]} {
     set sdc constraints/${level}_$::env(GRADE).func.sdc
   }
   tee -variable messages [list read_sdc $sdc]

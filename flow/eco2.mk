@@ -189,6 +189,11 @@ handoff-1.2: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO2)/spare_map.tsv
 check-rebuilt:
 	cd $(BUILD_ROOT) && sha256sum --check $(CURDIR)/runs/release_1_1.sha256 $(CURDIR)/runs/release_1_2.sha256 $(CURDIR)/runs/release_1_3.sha256 $(CURDIR)/runs/release_1_4.sha256
 
+# The lanes alone, for a run that builds no top of releases 1.0 to 1.4
+.PHONY: check-rebuilt-lanes
+check-rebuilt-lanes:
+	cd $(BUILD_ROOT) && grep -h ' pds_lane' $(CURDIR)/runs/release_1_1.sha256 $(CURDIR)/runs/release_1_2.sha256 | sha256sum --check
+
 check-rebuilt-cases:
 	@mkdir -p $(BUILD_ROOT)/rebuilt_cases
 	sed '1s/^./0/; 1s/^00/11/' runs/release_1_1.sha256 > $(BUILD_ROOT)/rebuilt_cases/changed.sha256

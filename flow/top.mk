@@ -2,7 +2,7 @@
 
 TOP := $(BUILD_ROOT)/pds_top$(GRADE_SUFFIX)
 TOP_JSON := designs/pds_top$(GRADE_SUFFIX).json
-TOP_SDC := constraints/pds_top$(GRADE_SUFFIX).func.sdc
+TOP_SDC := $(firstword $(wildcard constraints/pds_top$(GRADE_SUFFIX).func.sdc) constraints/pds_top.func.sdc)
 TOP_RTL ?= $(if $(wildcard $(TOP_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)))
 LANE_VIEWS := $(LANE)/views
 TOP_ENV := BUILD_DIR=$(TOP) LANE_VIEWS=$(LANE_VIEWS) $(GRADE_ENV) $(GRADE_TOP_ENV_$(GRADE))
@@ -108,7 +108,8 @@ $(TOP)/final.odb: $(TOP)/final.sha
 
 # Assembled GDS, with each lane's own layout
 TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_VIEWS)/pds_lane.lef
-TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(LANE)/final.gds
+TOP_LANE_GDS := $(LANE)/final.gds
+TOP_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(TOP_LANE_GDS)
 
 $(TOP)/final_gds.sha: $(TOP)/final.odb flow/stream.py $(TOP_LEFS) $(TOP_GDS) FORCE
 	$(hash_inputs)

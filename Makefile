@@ -60,6 +60,7 @@ include flow/eco4.mk
 include flow/grade.mk
 include flow/grade_equiv.mk
 include flow/grade_bench.mk
+include flow/reset_crossing.mk
 include flow/r15.mk
 
 # Checks run on every landing

@@ -280,6 +280,7 @@ the committed tables differ from the databases.
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top by stage, on the lane's views; `top-eco` repairs setup and hold on the routed top (`runs/top_eco.rst`, `runs/top_t27_t28.rst`) |
 | `make scan-flush` | shifts a pattern through every scan chain of both netlists (`tests/scan_flush/`) |
 | `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
+| `make check-reset-crossing`, `check-reset-crossing-cases` | the registers that `axi_aresetn` or `core_rst_n` clears asynchronously held at X up to the next core edge in a four-state simulation of an RTL folder (`CROSSING_RTL`), with every other register and clock required to stay known, and the same check seen to fail on release 1.4's RTL (`tests/reset_crossing/`) |
 | `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |
 | `make check-clock-arrival` | the clock arrival of every register of the flat design at both corners, judged on a 0.3 ns window at the slow corner (`tests/clock_arrival/`) |
 | `make check-notch` | no shape of the assembled GDS in the notch, and its boundary the L (`tests/notch/`) |

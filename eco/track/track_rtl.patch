@@ -66,7 +66,17 @@
    // Stage clock, core_clk in scan test
 --- a/rtl/pds_tracker.sv
 +++ b/rtl/pds_tracker.sv
-@@ -45,11 +45,20 @@
+@@ -36,6 +36,9 @@
+   localparam int COUNT_BITS = $clog2(STAGE_LINES + 2);
+   localparam int ENTRY_BITS = $clog2(ENTRIES);
+ 
++  // Lines in the first half of the count
++  localparam int HALF = (STAGE_LINES + 1) / 2;
++
+   // Prediction stages from the sample's edge
+   localparam int FLIGHT = 5;
+ 
+@@ -45,16 +48,30 @@
    logic [6:0]                 base_line;
    logic [1:0]                 base_pass;
    logic                       advanced;
@@ -75,12 +85,15 @@
 -  logic [21:0]                line_offset;
 +  logic [31:0]                origin_current;
 +  logic [31:0]                origin_next;
++  logic [ENTRIES-1:0][5:0]    line_index;
++  logic [ENTRIES-1:0]         index_wrapped;
 +  logic [ENTRIES-1:0]         wrapped;
 +  logic [ENTRIES-1:0][21:0]   line_offset;
 +  logic [15:0]                window_taken;
 +  logic [15:0]                velocity_taken;
 +  logic                       track_taken;
    logic [ENTRIES-1:0][31:0]   threshold;
++  logic [ENTRIES-1:0][31:0]   threshold_next;
 +  logic [15:0]                velocity_used;
 +  logic                       track_used;
 +  logic [15:0]                velocity_held;
@@ -90,7 +103,14 @@
    logic [ENTRIES-1:0]         in_window;
    logic [STAGE_LINES:0]       line_behind;
    logic [STAGE_LINES:0]       line_window;
-@@ -75,7 +84,6 @@
+   logic [STAGE_LINES:0]       line_exists;
+   logic [COUNT_BITS-1:0]      passed;
++  logic [COUNT_BITS-1:0]      passed_first;
++  logic [COUNT_BITS-1:0]      passed_second;
+   logic                       in_reach;
+   logic                       reach_exists;
+   logic                       last_line;
+@@ -75,7 +92,6 @@
    logic                       flight_start;
    logic                       pending;
    logic [ENTRY_BITS-1:0]      flight_entry;
@@ -98,13 +118,25 @@
    logic [15:0]                distance;
    logic [15:0]                product_low;
    logic [23:0]                product_high;
-@@ -109,39 +117,51 @@
+@@ -109,66 +125,112 @@
  
    assign sample_arrived = toggle_sync != toggle_seen;
  
 -  // Select the origins and the base line's offset
 -  assign origin_following = origin[base_pass + 2'd1];
--
++  // Number each entry's line within its pass
++  always_ff @(posedge core_clk or negedge core_rst_n) begin
++    if (!core_rst_n) begin
++      line_index <= '0;
++      index_wrapped <= '0;
++    end else begin
++      for (int j = 0; j < ENTRIES; j++) begin
++        line_index[j] <= 6'(base_line + 7'(j));
++        index_wrapped[j] <= (base_line + 7'(j)) >= 7'd64;
++      end
++    end
++  end
+ 
 +  // Take the registers and each entry's line offset at one edge. Every
 +  // value that a sample uses passes through the same two stages, so that a
 +  // register write or an AXI reset reaches all of them at the same edge.
@@ -123,9 +155,9 @@
 -      line_offset <= 22'(base_line[5:0]) * 22'(line_pitch);
 +      origin_current <= origin[base_pass];
 +      origin_next <= origin[base_pass + 2'd1];
++      wrapped <= index_wrapped;
 +      for (int j = 0; j < ENTRIES; j++) begin
-+        wrapped[j] <= (base_line + 7'(j)) >= 7'd64;
-+        line_offset[j] <= 22'(6'(base_line + 7'(j))) * 22'(line_pitch);
++        line_offset[j] <= 22'(line_index[j]) * 22'(line_pitch);
 +      end
 +      window_taken <= trigger_window;
 +      velocity_taken <= inverse_velocity;
@@ -136,8 +168,18 @@
 -  // Form the line starts one entry per cycle. A trigger or a late line
 -  // leaves the base alone and sets advanced, because the starts take 8
 -  // cycles to settle and the next sample may come sooner.
++  // Add each entry's offset to its origin
++  for (genvar j = 0; j < ENTRIES; j++) begin : g_start
++    pds_tracker_add u_start_add (
++      .a           (wrapped[j] ? origin_next : origin_current),
++      .b           (32'(line_offset[j])),
++      .sum         (threshold_next[j]),
++      .sum_carried ()
++    );
++  end
++
 +  // Form the line starts. A trigger or a late line leaves the base alone and
-+  // sets advanced, because the starts take 3 cycles to follow the base and
++  // sets advanced, because the starts take 4 cycles to follow the base and
 +  // the next sample may come sooner.
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
@@ -153,7 +195,7 @@
 -          threshold[j] <= threshold[j-1] + 32'(line_pitch);
 -        end
 +      for (int j = 0; j < ENTRIES; j++) begin
-+        threshold[j] <= (wrapped[j] ? origin_next : origin_current) + 32'(line_offset[j]);
++        threshold[j] <= threshold_next[j];
        end
 +      velocity_used <= velocity_taken;
 +      track_used <= track_taken;
@@ -165,8 +207,10 @@
 +    logic [15:0] start_low;
      logic [17:0] window_offset;
      logic [31:0] difference;
++    logic [31:0] difference_less;
      logic        borrow;
-@@ -150,11 +170,13 @@
+     logic [1:0]  window_top;
+ 
      // Offset the low half by the window. The low half of S - sample is at
      // most W when sample + W - S reaches 0, or 65536 after a borrow, which
      // is known without waiting for the subtraction.
@@ -181,15 +225,75 @@
        end
      end
  
-@@ -162,6 +184,7 @@
-     // The held sample is stable here, and only the registers loaded under
-     // sample_arrived take the result.
-     assign difference = threshold[j] - held_sample;
+-    // Subtract the held sample, and recover the borrow out of the low half.
+-    // The held sample is stable here, and only the registers loaded under
+-    // sample_arrived take the result.
+-    assign difference = threshold[j] - held_sample;
++    // Subtract the held sample as S + ~sample + 1, which gives S - sample - 1
++    // as well, and recover the borrow out of the low half. The held sample
++    // is stable here, and only the registers loaded under sample_arrived
++    // take the result.
++    pds_tracker_add u_difference (
++      .a           (threshold[j]),
++      .b           (~held_sample),
++      .sum         (difference_less),
++      .sum_carried (difference)
++    );
++
 +    assign difference_low[j] = difference[15:0];
      assign borrow = difference[16] ^ threshold[j][16] ^ held_sample[16];
      assign window_top = 2'((18'(held_sample[15:0]) + window_offset) >> 16);
  
-@@ -214,7 +237,7 @@
+     // The line start is at or behind the sample when sample - S, taken as
+-    // signed, is 0 or more. That is S - sample at 0 or negative, except
+-    // 0x80000000, whose negation is negative as well.
+-    assign behind[j] = difference[31] == (|difference[30:0]);
++    // signed, is 0 or more. That is S - sample - 1 negative, which also
++    // leaves out S - sample at 0x80000000, whose negation is negative too.
++    assign behind[j] = difference_less[31];
+     assign in_window[j] = !behind[j] & (difference[31:16] == 16'd0) & !window_top[1] & (window_top[0] | !borrow);
+   end
+ 
+@@ -193,28 +255,37 @@
+     end
+   end
+ 
+-  // Count the lines passed
++  // Count the lines passed in two halves
+   always_comb begin
+-    passed = '0;
+-    for (int j = 0; j <= STAGE_LINES; j++) begin
+-      passed = passed + COUNT_BITS'(line_behind[j] & line_exists[j]);
++    passed_first = '0;
++    passed_second = '0;
++    for (int j = 0; j < HALF; j++) begin
++      passed_first = passed_first + COUNT_BITS'(line_behind[j] & line_exists[j]);
++    end
++    for (int j = HALF; j <= STAGE_LINES; j++) begin
++      passed_second = passed_second + COUNT_BITS'(line_behind[j] & line_exists[j]);
+     end
+   end
+ 
+-  // Select the line ahead
++  assign passed = passed_first + passed_second;
++
++  // Select the line ahead by the two halves' counts, which come before
++  // their sum
+   always_comb begin
+     in_reach = 1'b0;
+     reach_exists = 1'b0;
+-    for (int j = 0; j < STAGE_LINES + 1; j++) begin
+-      if (passed == COUNT_BITS'(j)) begin
+-        in_reach = line_window[j];
+-        reach_exists = line_exists[j];
++    for (int first = 0; first <= HALF; first++) begin
++      for (int second = 0; first + second < STAGE_LINES + 1; second++) begin
++        if ((passed_first == COUNT_BITS'(first)) && (passed_second == COUNT_BITS'(second))) begin
++          in_reach = line_window[first + second];
++          reach_exists = line_exists[first + second];
++        end
+       end
+     end
    end
  
    // Evaluate the sample
@@ -198,7 +302,7 @@
  
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -223,6 +246,8 @@
+@@ -223,6 +294,8 @@
        evaluated_passed <= '0;
        evaluated_window <= 1'b0;
        flight_entry <= '0;
@@ -207,7 +311,7 @@
      end else begin
        toggle_seen <= toggle_sync;
        evaluated <= sample_arrived & evaluate;
-@@ -230,6 +255,10 @@
+@@ -230,6 +303,10 @@
          evaluated_passed <= passed;
          evaluated_window <= in_reach & reach_exists & (passed != COUNT_BITS'(STAGE_LINES + 1));
          flight_entry <= ENTRY_BITS'(advanced_now) + ENTRY_BITS'(passed);
@@ -218,7 +322,7 @@
        end
      end
    end
-@@ -327,20 +356,16 @@
+@@ -327,20 +404,16 @@
      end
    end
  
@@ -242,7 +346,7 @@
    // Multiply the distance's bytes by INV_VEL. The low byte of the low
    // product falls away in the division by 256.
    logic [15:0] distance_held;
-@@ -358,8 +383,8 @@
+@@ -358,8 +431,8 @@
        product_low <= '0;
        product_high <= '0;
      end else if (flight[1]) begin
@@ -253,3 +357,45 @@
      end
    end
  
+@@ -412,3 +485,41 @@
+   end
+ 
+ endmodule
++
++// Tracker adder
++
++module pds_tracker_add (
++  input  logic [31:0] a,
++  input  logic [31:0] b,
++  output logic [31:0] sum,
++  output logic [31:0] sum_carried
++);
++
++  logic [4:0] carry;
++  logic [4:0] carry_carried;
++
++  // Add each byte with and without a carry in, and select each by the carry
++  // out of the bytes below. Keep the byte sums and select with gates rather
++  // than multiplexers, because synthesis would otherwise merge the bytes
++  // back into one ripple adder, or each pair into one adder behind the carry.
++  (* keep *) logic [3:0][8:0] byte_sum;
++  (* keep *) logic [3:0][8:0] byte_carried;
++
++  // Carry into each byte of a + b and of a + b + 1
++  assign carry[0] = 1'b0;
++  assign carry_carried[0] = 1'b1;
++
++  // Write a + b + 1 as a - (511 - b), so that it is one adder of its own and
++  // not a + b followed by an increment
++  for (genvar k = 0; k < 4; k++) begin : g_byte
++    assign byte_sum[k] = {1'b0, a[8*k +: 8]} + {1'b0, b[8*k +: 8]};
++    assign byte_carried[k] = {1'b0, a[8*k +: 8]} - {1'b1, ~b[8*k +: 8]};
++
++    assign carry[k+1] = byte_sum[k][8] | (byte_carried[k][8] & carry[k]);
++    assign carry_carried[k+1] = byte_sum[k][8] | (byte_carried[k][8] & carry_carried[k]);
++
++    assign sum[8*k +: 8] = (byte_carried[k][7:0] & {8{carry[k]}}) | (byte_sum[k][7:0] & {8{!carry[k]}});
++    assign sum_carried[8*k +: 8] = (byte_carried[k][7:0] & {8{carry_carried[k]}}) | (byte_sum[k][7:0] & {8{!carry_carried[k]}});
++  end
++
++endmodule

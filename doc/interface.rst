@@ -123,6 +123,11 @@ The slave serves one transaction at a time. A write is accepted when both
 taken. ``axi_wstrb`` is ignored: every write writes the whole register.
 Responses are given in the next section.
 
+The slave is idle while it holds no response and serves no request. A request
+that waits while the slave is idle, with no write waiting before a read, is
+accepted at the second ``axi_aclk`` edge at which it waits, and
+``axi_bvalid`` or ``axi_rvalid`` rises at the next edge.
+
 When a write and a read are both waiting in the same cycle, the write is served
 first, so the read returns the value just written. A read always returns the
 value left by every write whose response has been given.
@@ -196,9 +201,11 @@ Address  Name              Access  Fields
 =======  ================  ======  ==========================================
 
 RW registers reset to 0 on ``axi_aresetn``. A read of ``CTRL`` returns
-TRACK_EN and HALT in bits ``[1:0]`` and 0 in the other bits. ``OFFSET`` and
-``TABLE`` are held in the lanes, in the core domain, and reset to 0 on
-``core_rst_n``. They are write-only and read as 0.
+TRACK_EN and HALT in bits ``[1:0]`` and 0 in the other bits. A written line is
+counted in ``LINE_COUNT`` from cycle ``T + 1``, with ``T`` its trigger edge,
+and a read returns the count of the cycle before its data are captured.
+``OFFSET`` and ``TABLE`` are held in the lanes, in the core domain, and reset
+to 0 on ``core_rst_n``. They are write-only and read as 0.
 
 ``STATUS`` fields:
 
@@ -229,7 +236,10 @@ Bits         Name            Access  Meaning
                                      pattern.
 ===========  ==============  ======  =========================================
 
-Other bits read as 0.
+Other bits read as 0. Each read-only field shows its value of one of the 3
+cycles before the read data are captured, and the fields of one read may come
+from different cycles. While EXPOSING is 0, PASS reads 0 and FINAL keeps the
+value of the stripe last exposed (0 after a core reset).
 
 A sticky flag is cleared by writing 1 to its bit. When an event sets a flag in
 the same cycle as a write clears it, the flag stays set. Sticky flags live in
@@ -248,6 +258,8 @@ and the core is out of reset. After beat 4095 the fill bank is complete and
 marks the stripe as the last of a pattern.
 
 The banks swap when the fill bank is complete and the exposure bank is done.
+The swap comes at most 4 cycles after the later of the two, and ``ras_ready``
+is 1 from the cycle after the swap.
 After a core reset the exposure bank counts as done, so the first complete
 stripe swaps in at once. The exposure bank is done once all four passes of its
 stripe have ended and the last line written has left the blanker port. At the
@@ -307,7 +319,9 @@ The first sample after a stage reset is not forward.
 A sample is evaluated at core edge ``a``, the third rising ``core_clk`` edge
 after the ``stg_clk`` edge that captured it, and sees the tracker's state as
 it stood before that edge. Samples are evaluated while TRACK_EN is 1 and the
-exposure bank holds a stripe, and ignored otherwise.
+exposure bank holds a stripe, and ignored otherwise. A sample evaluated at edge
+``a`` takes TRACK_EN from every write whose ``axi_bvalid`` rose at edge
+``a - 3`` or earlier, and from no later write.
 
 1. A sample that is not forward is ignored. The stage is then travelling back
    or standing still, and nothing is written.
@@ -381,6 +395,8 @@ LATE set by a prediction               ``a + 7``, two cycles after the edge
                                        late.
 UNDERRUN set                           The first cycle inside a line in which
                                        ``blk_valid`` is 0.
+FRAME_ERR set                          ``b + 1``, with ``b`` the edge at which
+                                       the beat is taken.
 =====================================  ======================================
 
 Release 1.3 has no HALT. It differs from release 1.4 only here:
@@ -506,7 +522,9 @@ Sample step at ``v`` = 32                                   368          400
 ==========================================================  ===========  ===========
 
 The maximum stage speed is one line per 256 core cycles, with
-``LINE_PITCH * INV_VEL = 4096 * 256`` at that speed. At that speed, with every
+``LINE_PITCH * INV_VEL = 4096 * 256`` at that speed. This limit includes the
+tolerance. Command the stage at no more than ``1 / (1 + t)`` of it, because a
+faster stage can lose lines as overruns. At the maximum speed, with every
 sample on time, the first line of a pass starts at the centre of its range and
 every later line abuts its predecessor, so a pass of 64 lines takes 16,384
 cycles from its first dwell codes to its last. ``INV_VEL`` is programmed
@@ -532,11 +550,14 @@ the stage may lead by up to two lines.
 
 A line ``y`` is staged once the words of source lines ``y + dy`` and
 ``y + dy + 1`` have been read, which takes at most 262 core cycles from the
-moment the line enters the window or becomes stageable. While no stripe is
-being exposed ``ln_base`` is 64 and nothing is staged. A line whose source
-lines pass line 63 can be staged only once the next stripe is complete in the
-fill bank, or when the exposed stripe is the last of a pattern. A late next
-stripe therefore gives a staging error and never wrong data.
+moment the line enters the window or becomes stageable. After an OFFSET write
+of the running pass, each line of the window is staged again within 262 core
+cycles of the write's response, or of becoming stageable if that is later.
+While no stripe is being exposed ``ln_base`` is 64 and nothing is staged. A
+line whose source lines pass line 63 can be staged only once the next stripe
+is complete in the fill bank, or when the exposed stripe is the last of a
+pattern. A late next stripe therefore gives a staging error and never wrong
+data.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -569,10 +590,14 @@ AXI write to TABLE of the running pass       Lines that start 16 or more cycles
                                              after the write response use the
                                              new entry. A running line may show
                                              old and new codes.
-AXI write to ORIGIN, LINE_PITCH,             Applies from the next sample
-TRIG_WINDOW or INV_VEL during a pass         evaluated. A pending prediction
-                                             keeps the values it was made
-                                             with.
+AXI write to ORIGIN, LINE_PITCH,             A sample evaluated at edge ``a``
+TRIG_WINDOW or INV_VEL during a pass         uses, for every line start, the
+                                             window and its prediction, the
+                                             values of every write whose
+                                             ``axi_bvalid`` rose at edge
+                                             ``a - 3`` or earlier, and of no
+                                             later write. A pending prediction
+                                             keeps the values it was made with.
 AXI write to OFFSET, TABLE or STATUS that    The write is lost with the rest of
 was accepted but not yet answered when       the core state, and is never
 ``core_rst_n`` falls                         applied after the reset ends.
@@ -613,8 +638,11 @@ axi_aresetn   4 axi_aclk cycles   Resets the AXI4-Lite slave and the RW
                                   0 during the reset.
 stg_rst_n     2 stg_clk cycles    Resets the stage capture. Samples captured
                                   during the reset are ignored, and the first
-                                  sample after it is not forward. The tracker
-                                  keeps its pass, line and arming.
+                                  sample after it is not forward. A sample
+                                  captured before the reset whose edge ``a``
+                                  comes after ``stg_rst_n`` falls may be
+                                  evaluated or ignored. The tracker keeps its
+                                  pass, line and arming.
 ============  ==================  ===========================================
 
 After a reset ends, the port behind it takes a transfer once the

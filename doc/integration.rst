@@ -212,17 +212,22 @@ reports of ``HANDOFF_DIR``.
 ``axi_aclk`` is ``core_clk`` divided by 2 by a clock gate that passes every
 other core pulse. It leaves on the west edge (Metal3, y = 1,146.60 um) and
 clocks your AXI4-Lite master. The AXI4-Lite budgets count from its edge at
-that pin, so route the AXI4-Lite wires together with it. It stops while
-``core_rst_n`` is asserted and restarts within 4 core cycles after the
-release.
+that pin, so route the AXI4-Lite wires together with it. In release 1.5 it
+stops within 4 core cycles after ``core_rst_n`` falls, with whole pulses
+only, stays stopped while the reset is asserted and restarts within 4 core
+cycles after the release. Releases 1.0 to 1.4 stop it at the fall.
 
 Resets
 ------
 
-Each domain has its own reset, active low, asserted asynchronously and
-released through a synchronizer of its own domain. You can therefore release
-a reset at any time in its clock's cycle. The minimum lengths are those of
-the Interface specification (section Resets).
+Each reset is active low and may be asserted and released at any time in
+its clock's cycle. ``core_rst_n`` and ``stg_rst_n`` are asserted
+asynchronously and released through a synchronizer of their own domain.
+In release 1.5 ``axi_aresetn`` is taken at ``core_clk`` edges through a
+synchronizer, both its assertion and its release, so that the core never
+sees an AXI4-Lite register change between its edges. Releases 1.0 to 1.4
+assert it asynchronously. The minimum lengths are those of the
+Interface specification (section Resets).
 
 ===============  ============  ========================  ===============================
 Reset            Domain        Minimum length            Pin
@@ -233,9 +238,12 @@ Reset            Domain        Minimum length            Pin
 ===============  ============  ========================  ===============================
 
 The resets are independent, and any one can be applied alone. At power-up,
-assert all three together and release ``core_rst_n`` first. ``axi_aclk``
-stops while ``core_rst_n`` is low, so an AXI4-Lite reset that ends before
-the core's sees fewer clock edges than its length suggests. The four-state
+assert all three together and release ``core_rst_n`` first. In release 1.5
+``core_clk`` must run during the AXI4-Lite reset, since its synchronizer
+takes it at ``core_clk`` edges, whether or not ``axi_aclk`` runs. In
+releases 1.0 to 1.4 ``axi_aclk`` stops while ``core_rst_n`` is low, so an
+AXI4-Lite reset that ends before the core's sees fewer clock edges than its
+length suggests. The four-state
 reset simulation asserts the three together and releases them after their
 minimum lengths in time (``core_rst_n`` after 34.8 ns, ``axi_aresetn`` after
 69.6 ns, ``stg_rst_n`` after 200.4 ns), and every control output is known

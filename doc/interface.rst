@@ -7,10 +7,10 @@ dwell codes and a line-start delay code to the blanker driver in every core
 cycle of a line. This document gives what you see at the ports of ``pds_top``
 and ``pds_lane`` and in the register map. It is written to verify from: the
 reference model in ``model/pds_model.py`` and the testbench follow it, not the
-RTL. This edition describes release 1.4. Its RTL is that of release 1.0
-(commit 725aeec) with the patches of releases 1.1 and 1.4 applied. Releases
-1.2 and 1.3 changed the layout alone. Where a release changed what you see at
-the ports, both behaviours are given side by side.
+RTL. This edition describes release 1.5, which is in work. Its RTL is that of
+release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4 and 1.5
+applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
+changed what you see at the ports, both behaviours are given side by side.
 
 Release 2.0, the 125 MHz grade, has the function of release 1.4 cycle for
 cycle at a shorter core period. Every figure counted in core cycles holds for
@@ -598,6 +598,12 @@ TRIG_WINDOW or INV_VEL during a pass         uses, for every line start, the
                                              ``a - 3`` or earlier, and of no
                                              later write. A pending prediction
                                              keeps the values it was made with.
+                                             Releases 1.0 to 1.4 take the line
+                                             starts from writes answered at
+                                             ``a - 5`` to ``a - 8``, the window
+                                             at ``a - 2``, TRACK_EN at
+                                             ``a - 1`` and INV_VEL at
+                                             ``a + 1``.
 AXI write to OFFSET, TABLE or STATUS that    The write is lost with the rest of
 was accepted but not yet answered when       the core state, and is never
 ``core_rst_n`` falls                         applied after the reset ends.
@@ -616,9 +622,13 @@ cleared
 Resets
 ------
 
-Each domain has its own reset. Each is asserted asynchronously and released
-through a synchronizer of its own domain. In ``test_mode`` each reset comes
-straight from its pin.
+Each domain has its own reset. ``core_rst_n`` and ``stg_rst_n`` are asserted
+asynchronously and released through a synchronizer of their own domain.
+``axi_aresetn`` is taken at rising ``core_clk`` edges by a synchronizer, its
+assertion as well as its release, and acts from the second or third edge
+after it changes. In releases 1.0 to 1.4 it is asserted asynchronously and
+released through a synchronizer on ``axi_aclk``. In ``test_mode`` each reset
+comes straight from its pin.
 
 ============  ==================  ===========================================
 Reset         Minimum length      What it does alone
@@ -627,15 +637,31 @@ core_rst_n    4 core_clk cycles   Resets the lanes, the banks (both empty,
                                   exposure done), the tracker (pass 0, line 0,
                                   disarmed), the sticky flags, LINE_COUNT,
                                   OFFSET and TABLE. ``ras_ready`` and
-                                  ``blk_valid`` are 0. ``axi_aclk`` stops, so
-                                  the AXI4-Lite port takes no transfer, and
-                                  restarts within 4 core cycles of the release.
-                                  The RW registers keep their values.
+                                  ``blk_valid`` are 0. ``axi_aclk`` stops
+                                  within 4 core cycles of the fall, with whole
+                                  pulses only, so the AXI4-Lite port takes no
+                                  transfer after that, and restarts within 4
+                                  core cycles of the release. Its last rising
+                                  edge comes at or before the fourth rising
+                                  ``core_clk`` edge after the fall. In releases
+                                  1.0 to 1.4 it stops at the fall, and a fall
+                                  late in a low phase of ``core_clk`` can cut
+                                  its pulse short. The RW registers keep their
+                                  values.
 axi_aresetn   4 axi_aclk cycles   Resets the AXI4-Lite slave and the RW
-                                  registers. TRACK_EN falls, so the tracker
-                                  ignores samples until it is set again. A
-                                  running line finishes. The ready outputs are
-                                  0 during the reset.
+                                  registers from the third rising ``core_clk``
+                                  edge after the fall (from the fall in
+                                  releases 1.0 to 1.4). From that edge until
+                                  the release the ready and valid outputs are
+                                  0 and both responses are OKAY. TRACK_EN
+                                  falls, so the tracker ignores samples until
+                                  it is set again. A sample sees the reset as a
+                                  write of 0 answered at the edge at which the
+                                  reset acts. A running line finishes, and a
+                                  pending line keeps its prediction. A write in
+                                  flight is applied whole or not at all, and
+                                  its response may be lost. A write to OFFSET
+                                  or TABLE that has been answered is kept.
 stg_rst_n     2 stg_clk cycles    Resets the stage capture. Samples captured
                                   during the reset are ignored, and the first
                                   sample after it is not forward. A sample

@@ -6,6 +6,7 @@ set -uo pipefail
 copy=$(readlink -f "$1")
 shift
 design=${GRADE_DESIGN:-designs/pds_top_125.json}
+source_prefix=${GRADE_SOURCE:-build/pds_top_125/src}
 threads=${THREADS:-4}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -26,8 +27,8 @@ design = json.load(open(sys.argv[1]))
 items = {"files": design["files"], "bench": design["bench"]["files"],
          "plusargs": design["bench"]["plusargs"], "top": [design["bench"]["top"]]}[sys.argv[2]]
 for item in items:
-    print(item.replace("build/pds_top_125/src/", sys.argv[3] + "/"))
-' "$design" "$1" "$copy"
+    print(item.replace(sys.argv[4] + "/", sys.argv[3] + "/"))
+' "$design" "$1" "$copy" "$source_prefix"
 }
 mapfile -t rtl < <(read_design files)
 mapfile -t bench < <(read_design bench)

@@ -5,6 +5,7 @@
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 GRADE_CLOCK_PS_125 := 8000
+GRADE_CLOCK_PS_r15 := 8695
 GRADE_ENV := $(if $(GRADE),GRADE=$(GRADE) CLOCK_PS=$(GRADE_CLOCK_PS_$(GRADE)))
 
 # The grade's lane holds its interleave input registers in rows under the pin
@@ -16,6 +17,10 @@ GRADE_LANE_ENV_125 := LANE_HEIGHT=1088.64 IL_SKIP=3 IL_ROWS=10 IL_REACH=140 IL_G
 # clocked late (flow/lane/cts.tcl, flow/lane/clock_balance.tcl)
 GRADE_LANE_CTS_ENV_125 := IL_CLOCK_LATE=0.2 IL_CLOCK_BUFFER=sg13g2_buf_1
 GRADE_TOP_ENV_125 := SPARES=1
+
+# Release 1.5's top (GRADE=r15) is built the same way at the release clock,
+# with its spares placed by the flow
+GRADE_TOP_ENV_r15 := SPARES=1
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
 LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json

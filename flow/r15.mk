@@ -4,8 +4,6 @@
 R15 := $(BUILD_ROOT)/pds_top_r15
 R15_SRC := $(R15)/src
 R15_PATCHES := $(ECO4_PATCHES) $(sort $(wildcard eco/track/*.patch))
-GRADE_CLOCK_PS_r15 := 8695
-GRADE_TOP_ENV_r15 := SPARES=1
 
 .PHONY: r15-src r15-place r15-top signoff-top-r15
 
@@ -86,3 +84,20 @@ r15-ci-place: $(R15_SRC)/applied
 
 r15-ci-floorplan: $(R15_SRC)/applied
 	$(R15_CI_MAKE) check-top-floorplan
+
+# Release 1.5's bench on release 1.4's RTL. The tracker run must fail on the
+# bench's register timing checks, and the other 11 runs must pass.
+R15_BENCH_PATCHES := $(sort $(wildcard eco/track/*bench*.patch))
+R15_CROSS := $(R15)/cross/bench_1_4_rtl
+
+.PHONY: r15-bench-cases
+r15-bench-cases:
+	$(call grade_copy,$(R15_CROSS)/src,$(ECO4_PATCHES) $(R15_BENCH_PATCHES))
+	$(call grade_cases,$(R15_CROSS)/src,)
+	! THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) GRADE_DESIGN=designs/pds_top_r15.json GRADE_SOURCE=build/pds_top_r15/src \
+	  flow/grade_cross.sh $(R15_CROSS)/src 8.695 | tee $(R15_CROSS).log
+	grep -q 'test=tracker at 8.695 ns: FAIL' $(R15_CROSS).log
+	grep -q 'tracker timing, .*: FAIL' $(R15_CROSS)/run/test=tracker.8.695.log
+	test "$$(grep -c ' ns: PASS in' $(R15_CROSS).log)" -eq 11
+	@grep 'tracker timing, .*: FAIL' $(R15_CROSS)/run/test=tracker.8.695.log | sed 's/^ */r15-bench-cases: /'
+	@echo "r15-bench-cases: PASS, release 1.5's bench fails release 1.4's RTL on the tracker's register timing alone"

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Every release to GDS, with sign-off and own checks
+# Every level of the current release and of the grade to GDS, with sign-off
+# and own checks
 set -uo pipefail
 
 # Flows run at THREADS, and each sign-off beside them at SIDE_THREADS
@@ -54,45 +55,24 @@ grade=${GRADE_THREADS:-$side}
   }
 } &
 
-# Release 1.0 lane and its views, then its sign-off, the spare lane and the
-# spare lane's sign-off beside the top's flow
+# Release 1.0 lane and its views, then its sign-off beside the spare lane of
+# release 1.2, and the spare lane's sign-off and the lanes' comparison with
+# the release digests beside the release 1.5 top. A top's LVS takes its lane
+# as clean only once the lane's own sign-off has run, so the top waits for
+# the spare lane's.
 step lane gds views THREADS="$threads"
 step signoff-lane signoff-lane THREADS="$side" &
-{ step eco2-lane eco2-lane eco2-views eco2-liberty eco2-arc-causes THREADS="$side" &&
-  step signoff-lane-eco2 signoff-lane-eco2 THREADS="$side"; } &
-
-# Release 1.0 top and the release 1.1 ECO, with their sign-off beside the
-# spares in the top. A top's LVS takes its lanes as clean only once the
-# lane's own sign-off has run, so each top waits for its lane's.
-step top top-gds THREADS="$threads" && { after signoff-lane; step signoff-top signoff-top THREADS="$side"; } &
-after top && step eco1 eco1 THREADS="$threads" &&
-  { after signoff-lane; step signoff-eco1 signoff-eco1 THREADS="$side"; } &
-
-# The spares in the top, then release 1.3's jumpers beside release 1.2's
-# sign-off, and release 1.4's change beside release 1.3's sign-off. The
-# rebuilt releases are compared once release 1.4 is built.
-after eco1 && after eco2-lane && step eco2-top eco2-top THREADS="$threads" && {
-  { after signoff-lane-eco2; step signoff-top-eco2 signoff-top-eco2 THREADS="$side"; } &
-  step eco3 eco3 THREADS="$side" && {
-    { settled eco4; step rebuilt check-rebuilt check-rebuilt-cases; } &
-    { after signoff-lane-eco2; step signoff-top-eco3 signoff-top-eco3 THREADS="$threads"; } &
-    step eco4 eco4 eco4-src THREADS="$side" && { settled signoff-top-eco3; step signoff-top-eco4 signoff-top-eco4 THREADS="$threads"; }
-    wait
-  }
+step eco2-lane eco2-lane eco2-views eco2-liberty eco2-arc-causes THREADS="$threads" && {
+  step rebuilt check-rebuilt-lanes check-rebuilt-cases &
+  step signoff-lane-eco2 signoff-lane-eco2 THREADS="$side" &
+  step r15-top r15-top r15-src THREADS="$threads" && { after signoff-lane-eco2; step signoff-top-r15 signoff-top-r15 THREADS="$threads"; }
   wait
 }
 wait
 
-# Own checks of each release, which fail themselves on a missing input.
-# Release 1.4's compares the stricter antenna check's nets with release
-# 1.3's, so that comparison waits for both.
-step own-checks own-checks THREADS="$side" &
-step own-checks-eco1 own-checks-eco1 THREADS="$side" &
-step own-checks-eco2 own-checks-eco2 THREADS="$side" &
-step own-checks-eco3 own-checks-eco3 THREADS="$side" &
-step own-checks-eco4 own-checks-eco4 THREADS="$side"
-settled own-checks-eco3
-step eco4-antenna check-eco4-antenna check-eco4-antenna-cases
+# Own checks of release 1.5, which fail themselves on a missing input, then
+# the grade's
+step own-checks-r15 own-checks-r15 THREADS="$side"
 settled signoff-top-125
 step own-checks-125 own-checks-125 check-spares-125 THREADS="$side"
 step grade-equiv grade-equiv THREADS="$side"

@@ -50,53 +50,39 @@ signoff_early() {
 
 # Four streams run side by side: the function checks in two streams at 4
 # threads each, the grade's placement flows at 8 followed by more function
-# checks at 4, and release 1.0's placement flows at 4
+# checks at 4, and the placement flows of releases 1.0 and 1.5 at 4
 function_checks() {
   local threads=$function_threads
 
   # Release 1.0's top: lock, design, bench, coverage and mutants
   check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
 
-  # Release 1.2: the locked limits under both spare configurations. The
-  # design check goes with the lock, because a run that judges nothing fails
-  # where no lock is present to compare.
-  check lane-eco2-lock signoff_only signoff/pds_lane_eco2.toml lock,design lane-eco2-lock
-  eco2_top_lock() {
-    make eco1-src && signoff_only signoff/pds_top_eco2.toml lock,design top-eco2-lock
+  # Release 1.5, on the copy with its patch sets and the cases its generator
+  # writes
+  r15_function() {
+    make r15-src && signoff_only signoff/pds_top_r15.toml lock,design,bench,coverage,mutants r15-function
   }
-  check top-eco2-lock eco2_top_lock
-
-  # Release 1.3: the locked limits under the repaired top's configuration
-  eco3_top_lock() {
-    make eco1-src && signoff_only signoff/pds_top_eco3.toml lock,design top-eco3-lock
-  }
-  check top-eco3-lock eco3_top_lock
-
-  # Release 1.4, on the copy with both patch sets
-  eco4_function() {
-    make eco4-src && signoff_only signoff/pds_top_eco4.toml lock,design,bench,mutants eco4-function
-  }
-  check eco4-function eco4_function
+  check r15-function r15_function
 }
 
 function_checks_grade() {
   local threads=$function_threads
-
-  # Release 1.1's ECO, on the patched copy of the RTL and bench
-  eco1_function() {
-    make eco1-src && signoff_only signoff/pds_top_eco1.toml lock,design,bench,mutants eco1-function
-  }
-  check eco1-function eco1_function
 
   # The 125 MHz grade, on the copy with its own patches and cases
   grade_function() {
     make grade-src && signoff_only signoff/pds_top_125.toml lock,design,bench,mutants grade-function
   }
   check grade-function grade_function
+
+  # Release 1.2's spare lane, which release 1.5 keeps: its locked limits.
+  # The design check goes with the lock, because a run that judges nothing
+  # fails where no lock is present to compare.
+  check lane-eco2-lock signoff_only signoff/pds_lane_eco2.toml lock,design lane-eco2-lock
 }
 
 # Release 1.0's lane and top through placement, with their floorplan targets
-# and released constraints, and the early sign-off against their own limits
+# and released constraints, and the early sign-off against their own limits,
+# then release 1.5's top on the same lane views
 release_placement_checks() {
   local threads=$release_place_threads
   check release-lane-place make place THREADS="$threads"
@@ -106,6 +92,11 @@ release_placement_checks() {
   check release-top-place make top-place LANE_VIEW_SOURCE=4_place THREADS="$threads"
   check release-top-floorplan make check-top-floorplan LANE_VIEW_SOURCE=4_place THREADS="$threads"
   check release-top-early signoff_early signoff/pds_top.toml build/pds_top/4_place.odb release-top-early
+
+  # Release 1.5's top on the same lane views, in a folder of its own
+  check r15-top-place make r15-ci-place THREADS="$threads"
+  check r15-top-floorplan make r15-ci-floorplan THREADS="$threads"
+  check r15-top-early signoff_early signoff/pds_top_r15.toml build/pds_top_r15_place/4_place.odb r15-top-early
 }
 
 # The grade's lane and top through placement, with their floorplan targets
@@ -136,15 +127,25 @@ placement_checks() {
   check antenna-cases make check-antenna-strict-cases
   check antenna-ratio-cases make antenna-ratios-cases
   check clock-table-cases make check-clock-table-cases
+
+  # Release 1.5's reset crossings, and the same check on release 1.4's RTL,
+  # which must fail
+  check reset-crossing make check-reset-crossing CROSSING_RTL=build/pds_top_r15/src/rtl
+  check reset-crossing-cases make check-reset-crossing-cases
+
+  # Release 1.5's bench on release 1.4's RTL, which must fail the tracker
+  # run on its register timing checks alone
+  check r15-bench-cases make r15-bench-cases THREADS="$threads"
 }
 
 function_threads=${FUNCTION_THREADS:-4}
 place_threads=${threads}
 release_place_threads=${RELEASE_PLACE_THREADS:-4}
 
-# Make the grade's sources and the SRAM's Liberty copies once, before the
-# streams that read them part
+# Make the grade's and release 1.5's sources and the SRAM's Liberty copies
+# once, before the streams that read them part
 check grade-src make grade-src
+check r15-src make r15-src
 check kit-libs make kit-libs
 function_checks &
 function_pid=$!

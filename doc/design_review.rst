@@ -24,7 +24,9 @@ the repaired top byte for byte as trial run J1. Rows R37 to R40 come from a
 reading of the release 1.4 plan, CTRL[1] HALT made in metal from the top's
 spare cells, and their state is that of the release 1.4 run. Rows R41 to R48
 come from a reading of the release 2.0 plan, the 125 MHz grade built from
-new base layers, and are in work until its release run.
+new base layers, and are in work until its release run. Rows R49 to R52 come
+from a reading of release 1.4's top RTL, are repaired in release 1.5, and
+are in work until its release run.
 
 .. list-table::
    :header-rows: 1
@@ -624,9 +626,55 @@ new base layers, and are in work until its release run.
      - The full digests of the 1.4 top's database, DEF, GDS and netlist are
        recorded from the release 1.4 run's build of b9ec57b, whose prefixes
        are the record's, and the rebuild check reads them.
-     - ``make check-rebuilt`` in the release 2.0 run.
+     - ``make check-rebuilt`` on a build of ``make signoff`` at b9ec57b,
+       which builds release 1.4.
      - In work (``runs/release_1_4.sha256``; the check passes on the
        release 1.4 run's build folder)
+   * - R49
+     - An AXI reset or an ``INV_VEL`` write just after a window sample's
+       evaluation edge changes its prediction, since ``INV_VEL`` was taken two
+       edges later. With ``INV_VEL`` cleared the line is found late and lost.
+     - high
+     - The prediction takes ``INV_VEL`` and the distance held at the
+       evaluation edge, from the same register stages as the line starts.
+     - The bench's tracker run (``eco/track/track_bench.patch``) and ``make
+       r15-bench-cases``, where it fails on release 1.4's RTL.
+     - Repaired in the RTL (bench passes, 12 of 12 runs)
+   * - R50
+     - A sample a few cycles after an ``ORIGIN`` or ``LINE_PITCH`` write counts
+       a mix of old and new line starts, since the starts were formed one
+       entry per cycle, and the window was taken at yet another edge.
+     - high
+     - Every start, the window and TRACK_EN pass through the same two
+       register stages, so a sample at edge ``a`` sees every write answered
+       at ``a - 3`` or earlier and no later one.
+     - The bench's tracker run at ``a - 4``, ``a - 3`` and ``a - 2`` for
+       ``LINE_PITCH``, ``ORIGIN0``, TRACK_EN and ``TRIG_WINDOW``, and ``make
+       r15-bench-cases``.
+     - Repaired in the RTL (bench passes, 12 of 12 runs)
+   * - R51
+     - ``axi_aresetn`` clears the AXI slave's address, data and strobe and the
+       RW registers asynchronously while the core samples them, so a reset can
+       load a wrong ``TABLE`` or ``OFFSET`` entry or clear flags.
+     - high
+     - ``axi_aresetn`` is taken by a two-flop synchronizer on ``core_clk``,
+       assertion and release, so every AXI register changes just after a core
+       edge.
+     - ``make check-reset-crossing`` on release 1.5's RTL, and
+       ``check-reset-crossing-cases``, where release 1.4's fails.
+     - Repaired in the RTL (14 of 14 scenarios pass)
+   * - R52
+     - The core reset clears the AXI clock divider asynchronously, and the
+       divider enables the latch gate of ``axi_aclk``, so a reset late in a
+       low phase can cut a runt pulse.
+     - high
+     - The divider is cleared through its data path by a two-flop
+       synchronizer of ``core_rst_n``, and ``axi_aclk`` stops within 4 core
+       cycles with whole pulses. The other gates enabled by cleared registers
+       clock only registers of the same reset.
+     - ``make check-reset-crossing`` and the bench's clock checks
+       (``eco/track/reset_bench.patch``).
+     - Repaired in the RTL (14 of 14 scenarios pass)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

@@ -977,6 +977,106 @@ stricter antenna check may name no net on the 1.4 top but the two of
 release 1.3 (``make check-eco4-antenna``), and the spare check counts the
 free spares and whole groups and measures reach to the whole groups.
 
+Release 1.5: tracker and reset crossings repaired
+-------------------------------------------------
+
+Release 1.5 repairs four faults of release 1.4's top RTL, all of them also
+in release 1.0's. Two are in the tracker and can be seen in a zero-delay
+simulation, and two are reset-domain crossings that only a four-state
+simulation or a layout shows.
+
+- A sample took its line starts, its window and ``INV_VEL`` at different
+  edges. The starts were formed one entry per cycle and settled 6 to 7
+  cycles after an ``ORIGIN`` or ``LINE_PITCH`` write, the window was taken
+  one edge earlier, and ``INV_VEL`` two edges after the evaluation. A sample
+  a few cycles after a write then counted a mix of old and new starts, and
+  an AXI reset or an ``INV_VEL`` write just after a window sample changed its
+  prediction, which could lose the pending line.
+- ``axi_aresetn`` cleared the AXI slave's address, data and write strobe
+  asynchronously, while the core samples them at its own edges into the
+  lanes' ``OFFSET`` and ``TABLE`` and into the sticky flag clear. The RW
+  registers, which the tracker samples at every core edge, were cleared the
+  same way.
+- The AXI clock divider was cleared asynchronously by the core reset and
+  drives the enable of the latch gate that makes ``axi_aclk``, so a core
+  reset late in a low phase could cut a runt pulse.
+
+The change is a new run of the top from the RTL with all three patch sets,
+since it adds registers. The lanes are release 1.2's spare lane as it is,
+and the top's spares are placed by the flow at placement, as the grade's
+are.
+
+Sources
+~~~~~~~
+
+The RTL change is ``eco/track/track_rtl.patch``. The bench changes are the
+other patches in ``eco/track/``: the reset checks at the new figures, the
+copy's own case folder, the tests of the tracker's register timing, and a
+test that resumes tracking three lines on, which reaches the carry of the
+comparison with the fourth line start. ``make
+r15-src`` copies the RTL, testbench, model and cases to
+``build/pds_top_r15/src``, applies release 1.1's and release 1.4's patches
+and then these, and writes the cases there with the copy's generator. The
+level is ``pds_top_r15``, with ``designs/pds_top_r15.json`` and
+``signoff/pds_top_r15.toml``, under the locked limits of ``pds_top``. The
+flow is release 1.0's, with ``GRADE=r15`` for its folder and settings
+(``flow/r15.mk``), on the spare lane's views and GDS.
+
+The tracker
+~~~~~~~~~~~
+
+Every value that one sample uses now passes through the same two register
+stages from the RW registers. The first takes ``ORIGIN`` of the pass and of
+the next pass, the window, ``INV_VEL``, TRACK_EN and, for each of the
+``STAGE_LINES + 2`` entries, the wrap past line 63 and the line offset
+``(E + j) mod 64 * LINE_PITCH``. The second forms each start and its window
+offset, each by a byte-wise carry-select adder. At the evaluation edge the
+distance to each start and ``INV_VEL`` are held for the prediction. The
+comparison of the held sample with each start uses the same adder, and the
+lines passed are counted in two halves, which select the line ahead before
+their sum. A sample evaluated at edge ``a`` therefore
+sees every write whose response was given at ``a - 3`` or earlier and no
+later one, and an AXI reset acts as a write of 0 at the edge at which it is
+taken. Each entry's line number within its pass and its wrap are registered from
+the base line a stage before the products. That stage follows the tracker's
+own state only, so it does not move the edge at which a write is seen. The
+five line offsets take five 6 x 16 bit products in place of one, and the top
+synthesizes to 2,313 flip-flops in place of 2,013 and 15,654 cells in place
+of 11,650. The starts follow a new base line 4 cycles after it changes, in
+place of 8, and ``advanced`` still covers a trigger before the next sample.
+
+Resets and the AXI clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_aresetn`` is taken by a two-flop synchronizer on ``core_clk``, for its
+assertion as well as its release, and its output clears the whole AXI
+domain. Every AXI register then changes just after a core edge, and the core
+samples it a cycle later. The synchronizer runs on ``core_clk`` because
+``axi_aclk`` stops during a core reset. The divider is cleared through its
+data path by a two-flop synchronizer of ``core_rst_n``, so the gate's enable
+changes only at core edges and ``axi_aclk`` stops with whole pulses. In
+``test_mode`` both take their reset from the pin, as the other resets do.
+
+The other clock gates that an asynchronously cleared register enables are
+the interleave network's word gates and the lanes' gates. Each clocks only
+registers that the same reset clears, so a runt there leaves no state
+behind. No gate clocks an SRAM.
+
+The interface changes with the fix. The AXI4-Lite outputs fall to 0 from the
+third core edge after ``axi_aresetn`` falls in place of at once, and
+``axi_aclk`` stops within 4 core cycles of ``core_rst_n`` falling. A write
+in flight during an AXI reset is applied whole or not at all.
+
+Checks
+~~~~~~
+
+The bench adds tests of both tracker faults, and its reset checks follow the
+new stop and clear figures. ``make check-reset-crossing`` simulates the
+elaborated RTL with every register that a reset clears asynchronously held
+unknown in the cycle of its assertion, and requires every other register and
+every clock to stay known. ``make check-reset-crossing-cases`` runs it on
+release 1.4's RTL, where it must fail both ways.
+
 Release 2.0: the 125 MHz grade
 ------------------------------
 

@@ -1040,9 +1040,9 @@ later one, and an AXI reset acts as a write of 0 at the edge at which it is
 taken. Each entry's line number within its pass and its wrap are registered from
 the base line a stage before the products. That stage follows the tracker's
 own state only, so it does not move the edge at which a write is seen. The
-five line offsets take five 6 x 16 bit products in place of one, and the top
-synthesizes to 2,313 flip-flops in place of 2,013 and 15,654 cells in place
-of 11,650. The starts follow a new base line 4 cycles after it changes, in
+five line offsets take five 6 x 16 bit products in place of one. With the
+same script the top synthesizes to 15,654 cells and 2,313 flip-flops, where
+release 1.4's RTL gives 11,654 and 2,013. The starts follow a new base line 4 cycles after it changes, in
 place of 8, and ``advanced`` still covers a trigger before the next sample.
 
 Resets and the AXI clock

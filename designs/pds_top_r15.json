@@ -90,7 +90,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pds_top.func.sdc"
+      "constraints/pds_top_r15.func.sdc"
     ]
   },
   "goal": {

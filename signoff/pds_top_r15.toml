@@ -10,7 +10,7 @@ gds = "build/pds_top_r15/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pds_top.func.sdc"]
+sdc = ["constraints/pds_top_r15.func.sdc"]
 
 [[mode]]
 name = "scan"
@@ -36,6 +36,12 @@ reason = "scan flops are swapped in and stitched at placement"
 scheme = "synchroniser"
 from = ["u_stage_capture.toggle"]
 reason = "the stage domain's toggle for each new sample, taken into core_clk by a two-stage synchronizer"
+
+# AXI reset into the core domain
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+reason = "the AXI reset, asynchronous at the pin, taken by a two-flop synchronizer on core_clk whose output clears the AXI domain just after a core edge"
 
 [[crossing]]
 scheme = "qualified"

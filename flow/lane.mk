@@ -19,8 +19,9 @@ GRADE_LANE_CTS_ENV_125 := IL_CLOCK_LATE=0.2 IL_CLOCK_BUFFER=sg13g2_buf_1
 GRADE_TOP_ENV_125 := SPARES=1
 
 # Release 1.5's top (GRADE=r15) is built the same way at the release clock,
-# with its spares placed by the flow
-GRADE_TOP_ENV_r15 := SPARES=1
+# with its spares placed by the flow. Its constraints take axi_aresetn as an
+# asynchronous input into the first stage of its synchronizer.
+GRADE_TOP_ENV_r15 := SPARES=1 ASYNC_INPUTS=axi_aresetn ASYNC_STAGES=u_clocks.axi_reset_taken
 
 LANE := $(BUILD_ROOT)/pds_lane$(GRADE_SUFFIX)
 LANE_JSON := designs/pds_lane$(GRADE_SUFFIX).json

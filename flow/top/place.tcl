@@ -99,7 +99,12 @@ check_supply_pins
 # Stop on unconstrained endpoints, missing delays, loops and clock faults.
 # Until the chains are stitched, the open SCD and SCE pins and the scan_out
 # ports behind the lanes' open chains are left out. So is axi_aclk, which
-# carries the forwarded clock and no data.
+# carries the forwarded clock and no data. An asynchronous input that the
+# constraints bound with a maximum delay has no input delay, and its
+# synchronizer's first stage no clocked path, so the inputs and stages that
+# the settings name (ASYNC_INPUTS, ASYNC_STAGES) are left out too.
+set async_inputs [split [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : ""}] ,]
+set async_stages [split [expr {[info exists ::env(ASYNC_STAGES)] ? $::env(ASYNC_STAGES) : ""}] ,]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -112,7 +117,17 @@ set left_out 0
 foreach line [split $report \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning: There*" $name]} continue
-  if {$name in $clock_ports} {
+  if {$name in $clock_ports || $name in $async_inputs} {
+    incr left_out
+    continue
+  }
+  set first_stage 0
+  foreach stage $async_stages {
+    if {[string first "$stage\[" $name] == 0} {
+      set first_stage 1
+    }
+  }
+  if {$first_stage} {
     incr left_out
     continue
   }
@@ -135,7 +150,7 @@ foreach line [split $report \n] {
 if {[llength $faults]} {
   error "check_setup is not clean on [llength $faults] items, first [lrange $faults 0 9]"
 }
-puts "check: check_setup clean, $left_out open scan pins, open lane chains and forwarded clocks left out"
+puts "check: check_setup clean, $left_out open scan pins, open lane chains, forwarded clocks and asynchronous inputs left out"
 write_db $build_dir/4_1_place_gp.odb
 puts "place: wrote $build_dir/4_1_place_gp.odb"
 

@@ -1,10 +1,12 @@
 Release notes
 =============
 
-Release 1.0 is the lane and the top as built from the frozen RTL. Every later
-release starts from the routed databases of the release before it and changes
-them by a script of its own, so one ``make signoff`` rebuilds every release
-from a single checkout, byte for byte.
+Release 1.0 is the lane and the top as built from the frozen RTL. Releases
+1.1 to 1.4 start from the routed databases of the release before them and
+change them by a script of their own, so one ``make signoff`` at b9ec57b
+rebuilds releases 1.0 to 1.4 from a single checkout, byte for byte. Release
+1.5, in work, changes the top's RTL by registers and so builds its top anew
+on release 1.2's spare lane, and ``make signoff`` now builds its levels.
 
 =======  ==============================  ===================================
 Release  Lane                            Top
@@ -14,11 +16,45 @@ Release  Lane                            Top
 1.2      ``pds_lane_eco2``, spare lane   ``pds_top_eco2``, spare top
 1.3      ``pds_lane_eco2``, spare lane   ``pds_top_eco3``, repaired top
 1.4      ``pds_lane_eco2``, spare lane   ``pds_top_eco4``, 1.4 top
+1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, in work
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
 the repaired top is byte for byte that of trial run J1, and the 1.4 top
 that of trial run H8.
+
+Release 1.5 (in work)
+---------------------
+
+Release 1.5 repairs four faults of the top's RTL that release 1.4 carries
+from release 1.0: a sample took its line starts, window and ``INV_VEL`` at
+different edges, so a write or an AXI reset near a sample could mix old and
+new values or lose the pending line, and two reset-domain crossings let the
+AXI reset's clear and the core reset's stop of ``axi_aclk`` act between
+clock edges. The Design plan, "Release 1.5: tracker and reset crossings
+repaired", gives the change. What you see at the ports changes as follows
+(Interface specification):
+
+- A sample evaluated at edge ``a`` uses every write to ``ORIGIN``,
+  ``LINE_PITCH``, ``TRIG_WINDOW``, ``INV_VEL`` and TRACK_EN answered at
+  ``a - 3`` or earlier, and no later one.
+- The AXI4-Lite outputs are 0 and OKAY from the third rising ``core_clk``
+  edge after ``axi_aresetn`` falls, in place of at once, and a write in
+  flight is applied whole or not at all.
+- ``axi_aclk`` stops within 4 core cycles of ``core_rst_n`` falling, with
+  whole pulses only, in place of at once.
+
+The top is built anew as ``pds_top_r15`` from the RTL with the patches of
+releases 1.1, 1.4 and 1.5, with its spares placed by the flow, on the spare
+lane as it is. ``axi_aresetn`` is an asynchronous input in the release's
+functional constraints. The trial runs of the top are in the run record
+"Release 1.5 top". No release run has been made.
+
+The bench, the mutants (25 of 30), the reset crossing check and the
+spare lane's sign-off (SIGNOFF PASS, 31 passed) pass. The top has not
+reached a final database: the fourth trial run placed at +0.095 ns and met
+setup after global routing, and its detailed route left one Metal5 short at
+``u_lane3``'s pin window.
 
 Release 1.4
 -----------

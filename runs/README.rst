@@ -722,6 +722,50 @@ less the SRAMs or lanes.
      - not read
      - not read
      - ``top_repair.rst``
+   * - R1
+     - release 1.5 top, first tracker patch, on the spare lane
+     - placement
+     - -1.376 (i)
+     - -14.865 (i)
+     - +0.349 (i)
+     - not routed
+     - not routed
+     - 27,445
+     - 408,184
+     - ``release_1_5_top.rst``
+   * - R2
+     - release 1.5 top, carry-select tracker, no spares (settings not read)
+     - detailed route; stopped in the ECO
+     - -0.733 (routed)
+     - -2.682
+     - +0.081 (groute, fast)
+     - 0
+     - 0 (router)
+     - 29,271
+     - 423,771
+     - ``release_1_5_top.rst``
+   * - R3
+     - R2 with 682 spares and the release clock target
+     - ECO, stopped in round 3 on the AXI reset's input
+     - -0.524 (routed, extracted); -1.732 after round 2
+     - -1.305
+     - +0.081 (groute, fast)
+     - 0
+     - 0 (router)
+     - 29,953
+     - 433,671
+     - ``release_1_5_top.rst``
+   * - R4
+     - R3 with ``axi_aresetn`` an asynchronous input
+     - detailed route, stopped on 1 marker
+     - -0.322 (routed, before the ECO)
+     - -1.455
+     - +0.090 (groute, fast)
+     - 0
+     - 1 (router, Metal5 short)
+     - 29,953
+     - 433,671
+     - ``release_1_5_top.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19

@@ -34,6 +34,39 @@ the 1.4 top byte for byte as trial run H8. The [Release
 notes](doc/release_notes.rst) give each release's changes, the figures of
 its release run and its review state.
 
+## Release 1.5 in work
+
+Release 1.5 repairs four faults of the top's RTL, found in release 1.4 and
+present since release 1.0 (Design plan, "Release 1.5: tracker and reset
+crossings repaired"). A sample now takes every line start, the window,
+TRACK_EN and `INV_VEL` from the registers as they stood three edges before
+its evaluation, and keeps its distance and `INV_VEL` for its prediction, so
+a register write or an AXI reset never mixes old and new values or loses a
+pending line. `axi_aresetn` is taken at `core_clk` edges, and the AXI clock
+divider is cleared synchronously, so no register of the core samples an
+asynchronous clear and `axi_aclk` stops with whole pulses. The change adds
+registers, so the top is built anew (`pds_top_r15`, `make r15-top`) from the
+RTL with the patches of releases 1.1, 1.4 and 1.5 (`eco/track/`), on release
+1.2's spare lane, with spares placed by the flow. What stands:
+
+- The release's bench passes its 12 runs on release 1.5's RTL and catches
+  25 of 30 mutants (a pending row; the five survivors are release 1.4's).
+  It tests both tracker faults, and `make r15-bench-cases` sees it fail on
+  release 1.4's RTL. `make check-reset-crossing` passes on release 1.5's RTL
+  and fails on release 1.4's for both crossings. CI runs all of these.
+- The Interface specification and the Integration guide give the edge at
+  which a sample takes the registers (`a - 3`), what an AXI reset does to a
+  write in flight, and the stop of `axi_aclk` (within 4 core cycles).
+- Release 1.0's lane and the spare lane were rebuilt: `pds_lane/final.odb`
+  and the spare lane's database, GDS, abstract and three timing views equal
+  the release digests, and the spare lane's sign-off ends SIGNOFF PASS, 31
+  passed.
+- The top is not yet built to GDS. Trial run R4 placed at +0.095 ns and met
+  setup after global routing (+0.066 ns, no overflow), and its detailed
+  route left one short on Metal5 at `u_lane3`'s pin window, where the route
+  stage stops (run record "Release 1.5 top"). So `pds_top_r15` has no final
+  database or sign-off, and release 1.4 stays the current release.
+
 ## Release 2.0 in work
 
 Release 2.0, a 125 MHz grade of release 1.4 (`core_clk` at 8.000 ns,
@@ -62,7 +95,9 @@ far:
   sequencer's line count (-0.433 ns at global route in T2) and the lane's
   `il_` inputs (-0.084 ns routed in trial P8), so neither level of the grade
   closes yet or has been signed off. The antenna fixes, the clock arrival
-  window and the release run are still to come.
+  window and the release run are still to come, and so is release 1.5's
+  repair in the grade's tracker and clocks, whose patches the grade does not
+  yet apply.
 
 ## Sign-off state
 
@@ -99,6 +134,9 @@ stay open in every release, each with its row in `signoff/pending`:
   215.9 and `rd_data[396]` at 213.4) need new base layers. Release 1.4's top
   has the same two and no other. Sign-off's antenna check and the kit's
   deck pass every release.
+
+Release 1.5's top, `pds_top_r15`, has no final database yet, so it has no
+sign-off (see "Release 1.5 in work").
 
 The causes of these items and what was tried are given in Release notes,
 "Release 1.4" and "Release 1.3", and the open items of the spare cells in
@@ -171,10 +209,14 @@ release, "Targets of the change".
 | 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` collects release 1.4 |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
-changes them by patches under `eco/`, and release 1.4 by patches under
-`eco/halt/`, which make applies to copies of their own, and releases 1.2
-and 1.3 change only cells and wires of the layout, so one checkout rebuilds
-every release. The RTL was frozen in commit 75e1172
+changes them by patches under `eco/`, release 1.4 by patches under
+`eco/halt/` and release 1.5 by patches under `eco/track/`, which make
+applies to copies of their own, and releases 1.2 and 1.3 change only cells
+and wires of the layout. `make signoff` builds the levels of release 1.5
+and of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
+`eco2-top`, `eco3`, `eco4` and their sign-off and own-check targets) stay in
+the tree outside `make signoff` and CI, and run at commit b9ec57b, where
+`make signoff` builds them. The RTL was frozen in commit 75e1172
 (Design plan, "RTL freeze"), and a later RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -194,53 +236,48 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels of
-release 1.0 (with coverage at the top), at both levels of the 125 MHz grade
-after writing its copy and cases, on `pds_top_eco1` after applying release
-1.1's patches and on `pds_top_eco4` after applying both patch sets and
-writing its cases, and `signoff run --only lock,design` under both release
-1.2 configurations and the release 1.3 one. Two configurations go through
-placement, each lane and top with its floorplan and scan chain checks
-(`tests/check_floorplan.tcl`, `tests/check_top_floorplan.tcl`) and
-`signoff run --early` on the placed database against the level's own
-limits: release 1.0's lane and top with their released constraints
-(`signoff/pds_lane.toml`, `signoff/pds_top.toml`), and the grade's with
-its own (`signoff/pds_lane_125.toml`, `signoff/pds_top_125.toml`). Each top
-is placed on its lane's views from the lane's placed database. The
-TopMetal2 and notch checks run on their own test layouts, and the stricter
-antenna summary, the antenna ratio table and the clock table's comparison
-on their own bad inputs. The checks run in four streams side by side:
-release 1.0's top with releases 1.2 to 1.4 at 4 threads, release 1.1 and
-the grade's top at 4, the grade's placement flows at 8 followed by both
-lanes' function and the cases at 4, and release 1.0's placement flows at
-4. It ends with a line `N passed, N failed`. `.ci/run` checks the tools and
-calls it. CI_TIME_PLACEHOLDER
+release 1.0 (with coverage at the top), on `pds_top_r15` after writing
+release 1.5's copy and cases (with coverage), and at both levels of the
+125 MHz grade after writing its copy and cases, and `signoff run --only
+lock,design` under the spare lane's configuration. Three configurations go
+through placement, each top with its floorplan and scan chain checks
+(`tests/check_top_floorplan.tcl`, and `tests/check_floorplan.tcl` for each
+lane) and `signoff run --early` on the placed database against the level's
+own limits: release 1.0's lane and top with their released constraints
+(`signoff/pds_lane.toml`, `signoff/pds_top.toml`), release 1.5's top on the
+same lane (`signoff/pds_top_r15.toml`), and the grade's lane and top with
+their own (`signoff/pds_lane_125.toml`, `signoff/pds_top_125.toml`). Each
+top is placed on its lane's views from the lane's placed database. The
+reset crossing check runs on release 1.5's RTL and, where it must fail, on
+release 1.4's. The TopMetal2 and notch checks run on their own test layouts,
+and the stricter antenna summary, the antenna ratio table and the clock
+table's comparison on their own bad inputs. The checks run in four streams
+side by side: release 1.0's and release 1.5's top at 4 threads, the grade's
+top and the spare lane at 4, the grade's placement flows at 8 followed by
+both lanes' function and the cases at 4, and the placement flows of
+releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
+`.ci/run` checks the tools and calls it. A clean clone of 9351e56 ran it with
+an empty HOME: 34 passed, 0 failed, exit 0, in 967 s (16.1 minutes), while a
+layout flow of the top ran beside it at 8 threads. The longest streams were
+release 1.0's and release 1.5's top (424 s and 525 s) and the grade's
+placement followed by the lanes' function and the cases (948 s together).
 
 ### Build and sign-off
 
-`make signoff` builds every release and judges every level of each
-(`flow/signoff.sh`): release 1.0's lane and top, the release 1.1 ECO on the
-top, the release 1.2 spares in the lane and the top, the release 1.3
-jumpers on the spare top and the release 1.4 halt change on the repaired
-top, the sign-off command on `pds_lane`, `pds_top`, `pds_top_eco1`,
-`pds_lane_eco2`, `pds_top_eco2`, `pds_top_eco3` and `pds_top_eco4`, the
-byte-for-byte check of releases 1.0 to 1.3 against the digests of the
-release 1.1, 1.2 and 1.3 runs (`runs/release_1_1.sha256`,
-`runs/release_1_2.sha256`, `runs/release_1_3.sha256`), and the own checks
-on each release's databases. Steps that don't need each other run side by
-side, the flows at `THREADS` and the sign-offs beside them at
-`SIDE_THREADS` (4). Once the spare top is built, its sign-off (at 4
-threads) runs beside the jumper stage (at 4). The repaired top's sign-off
-(at 8) then runs beside the halt stage (at 4), and the 1.4 top's sign-off
-(at 8) follows it. The own checks of the five releases run side by side at
-the end, and the comparison of the stricter antenna check's nets on the 1.3
-and 1.4 tops after both. Each top's sign-off waits for its lane's, since
-its LVS takes the lane as clean only then. Each step's log is in
-`build/logs/signoff/`. In the release 1.4 run it took 170 minutes with 8
-and 4 threads from an empty build folder, and the release run of the 1.4
-top and `make handoff` took 11 minutes more (run record "Release 1.4 run",
-with each step's time). It ends with exit
-status 2 while an own check fails, as the clock arrival window does in
-every release. It runs outside CI.
+`make signoff` builds the levels of release 1.5 and of the grade and
+judges each (`flow/signoff.sh`): release 1.0's lane, release 1.2's spare
+lane from it, and release 1.5's top on the spare lane, the sign-off command
+on `pds_lane`, `pds_lane_eco2` and `pds_top_r15`, the byte-for-byte check of
+both lanes against the digests of the release 1.1 and 1.2 runs (`make
+check-rebuilt-lanes`), and release 1.5's own checks. The grade's lane and
+top are built beside them, with their sign-off, own checks and equivalence
+proof. Steps that don't need each other run side by side, the flows at
+`THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and the top's
+sign-off at `THREADS` once it is built. A top's sign-off waits for its
+lane's, since its LVS takes the lane as clean only then. Each step's log is
+in `build/logs/signoff/`. It ends with exit status 2 while an own check
+fails, as the clock arrival window does in every release. It runs outside
+CI. It has not yet run whole, since release 1.5's top stops at routing.
 
 ### Rebuilding a release
 
@@ -261,8 +298,8 @@ from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-`make handoff` collects release 1.4's views from the last `make signoff`
-run into `build/handoff`, with a manifest of each file's size and checksum
+`make handoff` collects release 1.4's views from a `make signoff` run at
+b9ec57b into `build/handoff`, with a manifest of each file's size and checksum
 and a list of its sources, and `make handoff-1.3`, `handoff-1.2`,
 `handoff-1.1` and `handoff-1.0` collect the earlier releases into
 `build/handoff_1.3`, `build/handoff_1.2`, `build/handoff_1.1` and
@@ -270,7 +307,8 @@ and a list of its sources, and `make handoff-1.3`, `handoff-1.2`,
 files", and Release notes, "Release 1.4" lists those of release 1.4. The
 Pin order of both levels and the Lane port budgets table are generated from
 the final databases by `make handoff-tables`, and `make handoff` fails where
-the committed tables differ from the databases.
+the committed tables differ from the databases. Release 1.5 has no hand-off
+target yet.
 
 ### Make targets
 
@@ -296,6 +334,9 @@ the committed tables differ from the databases.
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
 | `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.3` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
+| `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
+| `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |
+| `make check-rebuilt-lanes`, `kit-libs` | both lanes against the digests of the release 1.1 and 1.2 runs; the SRAM Liberty copies |
 | `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |
 | `make signoff-lane-125`, `signoff-top-125`, `own-checks-125`, `check-spares-125`, `signoff-2.0` | the grade's sign-off at each level; release 1.0's own checks on the grade; the grade's spare check, which lists no cell beyond the bar; all of these for the grade alone |
 | `make grade-equiv`, `grade-equiv-cases` | the equivalence proof of the grade's RTL against release 1.4's, and the same proof seen to fail on its bad inputs |
@@ -306,7 +347,7 @@ Set `THREADS` to pin the thread count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | the release 1.1 change to the RTL and bench, and in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, as patches |
+| `eco/` | the release 1.1 change to the RTL and bench, in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, and in `eco/track/` the release 1.5 change to the RTL and bench, as patches |
 | `grade/125/` | the 125 MHz grade's changes to the RTL (`rtl/`) and to the bench, model and case generator (`bench/`), as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |

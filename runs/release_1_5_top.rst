@@ -95,12 +95,18 @@ did not clear::
       srcs: net:rd_data\[465\] net:rd_data\[511\]
       bbox = (4397.2000, 1119.6200) - (4397.4000, 1119.8200) on Layer Metal5
 
-It stands on Metal5 just above ``u_lane3``'s top edge (y 1,118.88 um), among
-the pins of its read data in the pin window where R3's early markers had
-gathered. The route stage stops on any marker, so R4 ended there with no ECO,
-final database or sign-off. The cause is not yet known. The two nets are lane
-outputs, and the next step is to read their pin access and the wire buffers
-in front of that part of the pin window before routing again.
+It stands on Metal5 just above ``u_lane3``'s top edge (y 1,118.88 um), in the
+pin window where R3's early markers had gathered. The two nets are the
+lane's ``rd_data[127]`` and ``rd_data[81]``, whose pins are stacked at the
+same place on the lane's edge, x 822.14 to 822.34 um (4,403.90 um in the
+top), the first on Metal2 and the second on Metal4. Both climb to Metal5 and
+cross 6.7 um west of their pins, where the pin window's pins stand every
+0.48 um on each layer. R3 routed the same placement clean with other wire
+buffers in front of the window, so the short follows from how the router
+meets the stacked pins and not from a lack of tracks. The route stage stops
+on any marker, so R4 ended there with no ECO, final database or sign-off.
+Rerouting the two nets alone, three times, kept the short. The next step is
+to route again with the nets around these pins ripped up together.
 
 What was not done
 -----------------

@@ -102,8 +102,8 @@ same place on the lane's edge, x 822.14 to 822.34 um (4,403.90 um in the
 top), the first on Metal2 and the second on Metal4. Both climb to Metal5 and
 cross 6.7 um west of their pins, where the pin window's pins stand every
 0.48 um on each layer. R3 routed the same placement clean with other wire
-buffers in front of the window, so the short follows from how the router
-meets the stacked pins and not from a lack of tracks. The route stage stops
+buffers in front of the window, which points to the router's access to the
+stacked pins rather than to a lack of tracks. The route stage stops
 on any marker, so R4 ended there with no ECO, final database or sign-off.
 Rerouting the two nets alone, three times, kept the short. The next step is
 to route again with the nets around these pins ripped up together.

@@ -27,10 +27,13 @@ Release 1.4 adds ``CTRL[1]`` HALT (see the Interface specification, "Halt
 on exposure errors") from 11 spare cells of release 1.3's top, in metal
 alone (see Spare cells). It adds no cell and changes no pin, lane or grid,
 and its one new register hangs on an existing leaf of the AXI clock, so the
-figures hold for it as well. ``make handoff`` collects release 1.4 from the
-last ``make signoff``, ``make handoff-1.3`` release 1.3, ``make
+figures hold for it as well. ``make handoff`` collects release 1.4 from a
+``make signoff`` at b9ec57b, ``make handoff-1.3`` release 1.3, ``make
 handoff-1.2`` release 1.2, ``make handoff-1.1`` release 1.1 and ``make
-handoff-1.0`` release 1.0.
+handoff-1.0`` release 1.0. Release 1.5, in work, changes how the AXI reset
+is taken and how ``axi_aclk`` stops, and where it differs below both
+behaviours are given. Its top is not yet built, so the figures of this
+guide are release 1.4's.
 
 Outline and orientation
 -----------------------

@@ -57,10 +57,10 @@ RTL with the patches of releases 1.1, 1.4 and 1.5 (`eco/track/`), on release
 - The Interface specification and the Integration guide give the edge at
   which a sample takes the registers (`a - 3`), what an AXI reset does to a
   write in flight, and the stop of `axi_aclk` (within 4 core cycles).
-- Release 1.0's lane and the spare lane were rebuilt: `pds_lane/final.odb`
-  and the spare lane's database, GDS, abstract and three timing views equal
-  the release digests, and the spare lane's sign-off ends SIGNOFF PASS, 31
-  passed.
+- Release 1.0's lane and the spare lane were rebuilt with this tree's
+  scripts, and `make check-rebuilt-lanes` passed: both lanes' databases and
+  GDS and the spare lane's abstract and three timing views equal the
+  release digests. The spare lane's sign-off ends SIGNOFF PASS, 31 passed.
 - The top is not yet built to GDS. Trial run R4 placed at +0.095 ns and met
   setup after global routing (+0.066 ns, no overflow), and its detailed
   route left one short on Metal5 at `u_lane3`'s pin window, where the route

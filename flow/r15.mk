@@ -54,7 +54,7 @@ R15_CHECK_VARS = LANE_NETLIST=$(LANE_ECO2)/final.v TOP_NETLIST=$(R15)/final.v FL
   CROSSING_RTL=$(R15_SRC)/rtl CROSSING_DIR=$(BUILD_ROOT)/reset-crossing-r15
 
 .PHONY: own-checks-r15 check-spares-r15
-own-checks-r15: $(R15)/final.gds r15-src
+own-checks-r15: r15-top r15-src
 	@failed=""; \
 	for target in scan-flush reset-sim flat-timing check-clock-arrival check-utilization check-channels check-tm2 check-notch \
 	  check-clock-slew check-ir check-antenna-strict check-antenna-strict-cases check-spares-r15 \

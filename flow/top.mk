@@ -83,12 +83,13 @@ $(TOP)/6_groute.odb: $(TOP)/6_groute.sha
 	$(TOP_ENV) $(OPENROAD) flow/top/groute.tcl 2>&1 | tee $(TOP)/logs/6_groute.log | { grep --line-buffered -E '^(groute|check|platform):|^\[ERROR|^Error' || true; }
 	$(TOP_ENV) CORNER=fast $(OPENROAD) flow/top/hold.tcl 2>&1 | tee $(TOP)/logs/6_hold.log | { grep --line-buffered -E '^(hold|check|platform):|^\[ERROR|^Error' || true; }
 
-$(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl $(TOP_SDC) FORCE
+$(TOP)/7_route.sha: $(TOP)/6_groute.odb $(TOP_LANE_TIMING) flow/platform.tcl flow/checks.tcl $(SRAM_LIBS) flow/top/route.tcl flow/top/route_check.tcl flow/top/markers.tcl $(TOP_SDC) FORCE
 	$(hash_inputs)
 
 $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	@mkdir -p $(TOP)/logs
 	$(TOP_ENV) THREADS=$(THREADS) $(OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/7_route.log | { grep --line-buffered -E '^(route|check|platform):|^\[ERROR|^Error' || true; }
+	$(TOP_ENV) THREADS=$(THREADS) $(OPENROAD) flow/top/route_check.tcl 2>&1 | tee $(TOP)/logs/7_route_check.log | { grep --line-buffered -E '^(route_check|platform):|^\[ERROR|^Error' || true; }
 
 # Hold ECO on the routed wires. Each round extracts the wires, times them in
 # every mode at every corner in sessions of their own, and puts delay cells
@@ -116,3 +117,8 @@ $(TOP)/final_gds.sha: $(TOP)/final.odb flow/stream.py $(TOP_LEFS) $(TOP_GDS) FOR
 
 $(TOP)/final.gds: $(TOP)/final_gds.sha
 	$(call run_logged,$(STREAM) flow/stream.py pds_top $(TOP)/final.def $@ "$(TOP_LEFS)" "$(TOP_GDS)",$(TOP)/logs/8_stream.log)
+
+# The route stage's marker count on its cases
+.PHONY: check-route-markers-cases
+check-route-markers-cases:
+	$(OPENROAD) tests/route_markers_cases.tcl

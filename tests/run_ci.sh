@@ -123,6 +123,7 @@ placement_checks() {
 
   # The own checks' cases, which need no build
   check tm2-cases make check-tm2-cases
+  check route-markers-cases make check-route-markers-cases
   check notch-cases make check-notch-cases
   check antenna-cases make check-antenna-strict-cases
   check antenna-ratio-cases make antenna-ratios-cases

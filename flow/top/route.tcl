@@ -52,16 +52,21 @@ check_supply_pins
 # Route every signal on Metal2 to Metal5. The router's own iterations are
 # capped: in run T12 the last 3 markers stood from iteration 27 to 43, with
 # iterations of up to 27 minutes. Markers left after the cap are cleared by
-# routing their nets again from scratch, three rounds at most.
+# routing again from scratch their nets and every net with a wire within a
+# margin of a marker, three rounds at most, the margin growing each round.
+# Release 1.5's run R4 kept one short between two nets over three rounds
+# that routed only those two nets again.
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 24 \
   -drc_report_iter_step 4 -save_guide_updates -verbose 1
 
-# Count the router's markers, and name the signal nets they touch
+# Count the router's markers, and name the signal nets they touch and the
+# markers' boxes in database units
 proc read_markers {file} {
   set markers 0
   set nets {}
+  set boxes {}
   if {[file exists $file]} {
     set drc [open $file]
     set text [read $drc]
@@ -72,13 +77,63 @@ proc read_markers {file} {
         lappend nets $name
       }
     }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach {- x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend boxes [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $units)}}]
+    }
+    if {[llength $boxes] != $markers} {
+      error "read [llength $boxes] boxes for $markers markers in $file"
+    }
   }
-  return [list $markers $nets]
+  return [list $markers $nets $boxes]
 }
-lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
+
+# Name the signal nets with a wire shape that touches any of the boxes grown
+# by the margin (database units)
+proc nets_near {block boxes margin} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      set item [odb::dbWirePathShape]
+      while {!$hit && [$itr getNextShape $item]} {
+        set shape [[$item cget -shape] getBox]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 - $margin && [$shape xMin] <= $x1 + $margin &&
+              [$shape yMax] >= $y0 - $margin && [$shape yMin] <= $y1 + $margin} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets marker_boxes
 puts "route: $markers routing markers left"
 
+set units [$block getDbUnitsPerMicron]
+set margins {3 8 15}
 for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
+  set margin [lindex $margins [expr {$round - 1}]]
+  foreach name [nets_near $block $marker_boxes [expr {$margin * $units}]] {
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
   set cleared 0
   foreach name $marker_nets {
     set net [$block findNet $name]
@@ -86,11 +141,11 @@ for {set round 1} {$round <= 3 && $markers > 0} {incr round} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "route: round $round routes $cleared nets again for $markers markers"
+  puts "route: round $round routes $cleared nets again, those within $margin um of $markers markers"
   if {$cleared == 0} break
   detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 24 \
     -save_guide_updates -verbose 1
-  lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
+  lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets marker_boxes
   puts "route: $markers routing markers left after round $round"
 }
 
@@ -113,7 +168,7 @@ if {$antenna_nets > 0} {
   tee -variable antenna_log [list check_antennas -report_file $reports/7_route_antenna.rpt]
   regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 }
-lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets
+lassign [read_markers $reports/7_route_drc.rpt] markers marker_nets marker_boxes
 puts "route: $markers routing markers and $antenna_nets antenna nets left"
 
 write_db $build_dir/7_route.odb
@@ -146,7 +201,10 @@ foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -digits 3 > $reports/7_route_hold_$scene.rpt
 }
 
-# Stop on what sign-off would fail
+# The markers are judged by route_check.tcl in a session of its own, which
+# reads the written database again. In release 1.5's run R5 this session's
+# router kept one short that no shape of the written database makes: a new
+# session found 0 markers on it, with the same wire length and vias.
 if {$markers > 0} {
-  error "detailed route left $markers markers"
+  puts "route: $markers markers left in this session, for route_check.tcl to judge"
 }

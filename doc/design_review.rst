@@ -583,10 +583,12 @@ are in work until its release run.
      - Nine levels may not fit the release run in six hours if the grade's
        top waits behind the chain of 115 MHz ECO stages.
      - medium
-     - The grade's lane starts beside release 1.0's lane and its top as soon
-       as its lane is done, and ``make signoff-2.0`` builds the grade alone.
+     - ``make signoff`` builds release 1.5's levels alone (``flow/signoff.sh``)
+       and ``make signoff-2.0`` builds the grade, its lane first and its top
+       beside the lane's sign-off.
      - The schedule and times in the release 2.0 run record.
-     - In work (schedule in ``flow/signoff.sh``; not yet run)
+     - In work (the grade is not built by ``make signoff``; ``make
+       signoff-2.0`` has not run whole)
    * - R45
      - CI took 1,050 s, and a function check of the grade's size adds about
        260 s.

@@ -220,13 +220,15 @@ runs/pds_top_eco4_route.png: $(TOP_ECO4)/final.odb flow/top_picture.py
 # Hand-off of release 1.4: the 1.4 top's GDS, netlists, SPEF and flat timing,
 # release 1.2's spare lane views, both spare maps (the top's naming the net
 # each used spare drives), the jumper table of release 1.3 and the
-# specification of release 1.4
+# specification. Release 1.4's own documents are those of commit b9ec57b,
+# where make handoff collects it, so the clock entry table is compared with
+# no guide here.
 $(TOP_ECO4)/spare_map.tsv: $(TOP_ECO4)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
-.PHONY: handoff
-handoff: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO4)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+.PHONY: handoff-1.4
+handoff-1.4: $(LANE_ECO2)/spare_map.tsv $(TOP_ECO4)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.4 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(TOP_ECO4) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco4 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_eco4 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_eco4 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_eco4 \

@@ -12,6 +12,7 @@ HANDOFF_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LATENCY_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_FLAT_FILES := figures.tsv setup.rpt hold.rpt lane_ports.tsv sta.log
 HANDOFF_CLOCK_GUIDE ?= doc/integration.rst
+HANDOFF_TOP_FUNC_SDC ?= constraints/pds_top.func.sdc
 
 # Files of the sign-off runs, each as its place in the hand-off and its source
 HANDOFF_ITEMS := \
@@ -24,7 +25,8 @@ HANDOFF_ITEMS := \
   netlist/pds_lane.pg.v=$(HANDOFF_LANE_OUT)/layout/final.pg.v \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_top_$(corner).spef=$(SCALED_SPEF)/pds_top_$(corner).spef) \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),spef/pds_lane_$(corner).spef=$(SCALED_SPEF)/pds_lane_$(corner).spef) \
-  $(foreach level,pds_top pds_lane,$(foreach mode,func scan,sdc/$(level).$(mode).sdc=constraints/$(level).$(mode).sdc)) \
+  sdc/pds_top.func.sdc=$(HANDOFF_TOP_FUNC_SDC) sdc/pds_top.scan.sdc=constraints/pds_top.scan.sdc \
+  $(foreach mode,func scan,sdc/pds_lane.$(mode).sdc=constraints/pds_lane.$(mode).sdc) \
   flat/lane_ports.txt=$(HANDOFF_FLAT)/lane_ports.txt \
   $(foreach mode,func scan,$(foreach corner,slow fast,$(foreach file,$(HANDOFF_FLAT_FILES),flat/$(mode)/$(corner)/$(file)=$(HANDOFF_FLAT)/$(mode)/$(corner)/$(file)))) \
   doc/integration.rst=doc/integration.rst \
@@ -47,7 +49,7 @@ handoff-release: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,
 	@for corner in $(HANDOFF_LATENCY_CORNERS); do \
 	  name=$${corner%%:*}; log=$(HANDOFF_DIR)/reports/clock_latency_$$name.log; \
 	  echo "handoff: clock insertion delay at the $$name corner, log $$log"; \
-	  CORNER=$$name ODB=$(HANDOFF_TOP)/final.odb SDC=constraints/pds_top.func.sdc \
+	  CORNER=$$name ODB=$(HANDOFF_TOP)/final.odb SDC=$(HANDOFF_TOP_FUNC_SDC) \
 	    SPEF=$(SCALED_SPEF)/pds_top_$${corner#*:}.spef LANE_LIB=$(HANDOFF_LANE_VIEWS)/pds_lane_$$name.lib \
 	    OUT=$(HANDOFF_DIR)/reports/clock_latency_$$name.tsv $(OPENROAD) flow/handoff/clock_latency.tcl > $$log 2>&1 \
 	    || { tail -n 20 $$log; echo "handoff: FAIL, clock insertion delay at the $$name corner"; exit 1; }; \

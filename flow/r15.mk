@@ -102,3 +102,18 @@ r15-bench-cases:
 	test "$$(grep -c ' ns: PASS in' $(R15_CROSS).log)" -eq 11
 	@grep 'tracker timing, .*: FAIL' $(R15_CROSS)/run/test=tracker.8.695.log | sed 's/^ */r15-bench-cases: /'
 	@echo "r15-bench-cases: PASS, release 1.5's bench fails release 1.4's RTL on the tracker's register timing alone"
+
+# Hand-off of release 1.5: the release's top with its constraints, GDS,
+# netlists, SPEF and flat timing, release 1.2's spare lane views, both spare
+# maps and the specification
+$(R15)/spare_map.tsv: $(R15)/final.odb flow/handoff/spare_map.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
+
+.PHONY: handoff
+handoff: $(LANE_ECO2)/spare_map.tsv $(R15)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+	  HANDOFF_TOP=$(R15) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r15 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
+	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_r15 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) HANDOFF_TOP_FUNC_SDC=constraints/pds_top_r15.func.sdc \
+	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r15 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r15 \
+	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(R15)/spare_map.tsv \
+	    doc/interface.rst=doc/interface.rst"

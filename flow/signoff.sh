@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Every level of the current release and of the grade to GDS, with sign-off
-# and own checks
+# Every level of release 1.5 to GDS, with sign-off and own checks. The
+# 125 MHz grade is built on its own by make signoff-2.0.
 set -uo pipefail
 
 # Flows run at THREADS, and each sign-off beside them at SIDE_THREADS
@@ -43,18 +43,6 @@ settled() {
   done
 }
 
-# The 125 MHz grade needs no database of the 115 MHz releases, so its lane
-# starts beside release 1.0's and its top as soon as its lane is done, each
-# level's sign-off once it is built
-grade=${GRADE_THREADS:-$side}
-{
-  step grade-lane grade-lane THREADS="$grade" && {
-    step signoff-lane-125 signoff-lane-125 THREADS="$side" &
-    step grade-top grade-top THREADS="$grade" && { settled signoff-lane-125; step signoff-top-125 signoff-top-125 THREADS="$side"; }
-    wait
-  }
-} &
-
 # Release 1.0 lane and its views, then its sign-off beside the spare lane of
 # release 1.2, and the spare lane's sign-off and the lanes' comparison with
 # the release digests beside the release 1.5 top. A top's LVS takes its lane
@@ -70,13 +58,8 @@ step eco2-lane eco2-lane eco2-views eco2-liberty eco2-arc-causes THREADS="$threa
 }
 wait
 
-# Own checks of release 1.5, which fail themselves on a missing input, then
-# the grade's
+# Own checks of release 1.5, which fail themselves on a missing input
 step own-checks-r15 own-checks-r15 THREADS="$side"
-settled signoff-top-125
-step own-checks-125 own-checks-125 check-spares-125 THREADS="$side"
-step grade-equiv grade-equiv THREADS="$side"
-wait
 
 failed=$(cd "$logs" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')
 echo "signoff: $(( ($(date +%s) - start) / 60 )) min in all"

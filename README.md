@@ -264,14 +264,14 @@ placement followed by the lanes' function and the cases (948 s together).
 
 ### Build and sign-off
 
-`make signoff` builds the levels of release 1.5 and of the grade and
-judges each (`flow/signoff.sh`): release 1.0's lane, release 1.2's spare
-lane from it, and release 1.5's top on the spare lane, the sign-off command
-on `pds_lane`, `pds_lane_eco2` and `pds_top_r15`, the byte-for-byte check of
+`make signoff` builds the levels of release 1.5 and judges each
+(`flow/signoff.sh`): release 1.0's lane, release 1.2's spare lane from it,
+and release 1.5's top on the spare lane, the sign-off command on
+`pds_lane`, `pds_lane_eco2` and `pds_top_r15`, the byte-for-byte check of
 both lanes against the digests of the release 1.1 and 1.2 runs (`make
-check-rebuilt-lanes`), and release 1.5's own checks. The grade's lane and
-top are built beside them, with their sign-off, own checks and equivalence
-proof. Steps that don't need each other run side by side, the flows at
+check-rebuilt-lanes`), and release 1.5's own checks. `make signoff-2.0`
+builds the grade's lane and top, with their sign-off, own checks and
+equivalence proof. Steps that don't need each other run side by side, the flows at
 `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and the top's
 sign-off at `THREADS` once it is built. A top's sign-off waits for its
 lane's, since its LVS takes the lane as clean only then. Each step's log is

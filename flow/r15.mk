@@ -117,3 +117,8 @@ handoff: $(LANE_ECO2)/spare_map.tsv $(R15)/spare_map.tsv
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r15 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r15 \
 	  HANDOFF_EXTRA_ITEMS="spares/pds_lane_spares.tsv=$(LANE_ECO2)/spare_map.tsv spares/pds_top_spares.tsv=$(R15)/spare_map.tsv \
 	    doc/interface.rst=doc/interface.rst"
+
+# Routed picture of the release's top, its spare cells marked
+runs/pds_top_r15_route.png: $(R15)/final.odb flow/top_picture.py
+	klayout -zz -r flow/top_picture.py -rd def_file=$(R15)/final.def -rd png_file=$@ -rd extra_lefs=$(abspath $(LANE_ECO2_VIEWS)/pds_lane.lef) \
+	  -rd mark_prefix=spare_ -rd mark_title="spare cells" -rd width=800 -rd height=400

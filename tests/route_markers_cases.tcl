@@ -1,4 +1,4 @@
-# The route stage's marker count on its cases (tests/cases/route_markers/,
+# The route stage's marker count on its cases (tests/cases/route_markers_*.rpt,
 # written by hand in the router's report format, the marker being run R5's):
 # an empty report counts 0, a report of one marker 1, and a missing report,
 # a marker without its box and a line that is no marker are errors.
@@ -17,11 +17,11 @@ proc expect {what file want} {
     incr failed
   }
 }
-expect "empty report" $cases/none.rpt 0
-expect "one marker" $cases/one.rpt 1
-expect "missing report" $cases/missing.rpt error
-expect "marker without its box" $cases/no_box.rpt error
-expect "line that is no marker" $cases/unread.rpt error
+expect "empty report" ${cases}_none.rpt 0
+expect "one marker" ${cases}_one.rpt 1
+expect "missing report" ${cases}_missing.rpt error
+expect "marker without its box" ${cases}_no_box.rpt error
+expect "line that is no marker" ${cases}_unread.rpt error
 if {$failed > 0} {
   error "$failed cases gave the wrong count"
 }

@@ -40,8 +40,10 @@ FLAT_LANE_CONFIG ?= signoff/pds_lane.toml
 .PHONY: flat-timing flat-timing-estimate
 
 # Time both modes at both corners on the extracted layouts
+FLAT_ASYNC_INPUTS ?=
+FLAT_ASYNC_STAGES ?=
 flat-timing: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST) $(FLAT_SCRIPTS) $(FLAT_SPEFS)
-	python3 tests/flat_timing/run_flat.py --out $(FLAT_DIR) \
+	ASYNC_INPUTS=$(FLAT_ASYNC_INPUTS) ASYNC_STAGES=$(FLAT_ASYNC_STAGES) python3 tests/flat_timing/run_flat.py --out $(FLAT_DIR) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --lane-netlist $(FLAT_LANE_NETLIST) \
 	  --top-spef-slow $(FLAT_TOP_SPEF_SLOW) --top-spef-fast $(FLAT_TOP_SPEF_FAST) \
 	  --lane-spef-slow $(FLAT_LANE_SPEF_SLOW) --lane-spef-fast $(FLAT_LANE_SPEF_FAST) \

@@ -50,6 +50,7 @@ R15_CHECK_VARS = LANE_NETLIST=$(LANE_ECO2)/final.v TOP_NETLIST=$(R15)/final.v FL
   NOTCH_GDS=$(R15)/final.gds NOTCH_ODB=$(R15)/final.odb \
   SLEW_LANE_ODB=$(LANE_ECO2)/final.odb SLEW_TOP_ODB=$(R15)/final.odb SLEW_TOP_LIBS=$(LANE_ECO2_VIEWS)/pds_lane_CORNER.lib \
   SLEW_TOP_SDC="constraints/pds_top_r15.func.sdc constraints/pds_top.scan.sdc" FLAT_FUNC_SDC=constraints/pds_top_r15.func.sdc \
+  FLAT_ASYNC_INPUTS=axi_aresetn FLAT_ASYNC_STAGES=u_clocks.axi_reset_taken \
   IR_LANE_REPORT=$(SIGNOFF_OUT)/pds_lane_eco2/report.json IR_TOP_REPORT=$(SIGNOFF_OUT)/pds_top_r15/report.json \
   CROSSING_RTL=$(R15_SRC)/rtl CROSSING_DIR=$(BUILD_ROOT)/reset-crossing-r15
 

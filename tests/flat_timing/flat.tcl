@@ -210,7 +210,14 @@ if {[llength $loose]} {
 # Fail on unconstrained endpoints, loops and clock faults. The forwarded
 # clock's output carries no data. The placed stand-in has its scan chains
 # still open, so its unconnected SCD and SCE pins and the ports that the
-# open chains tie off are set aside there and only there.
+# open chains tie off are set aside there and only there. An asynchronous
+# input that the constraints bound with a maximum delay has no input delay,
+# and its synchronizer's first stage no clocked path, so the inputs and
+# stages that ASYNC_INPUTS and ASYNC_STAGES name (comma-separated) are set
+# aside too; the maximum delay is still timed.
+set async_inputs [split [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : ""}] ,]
+set async_stages [split [expr {[info exists ::env(ASYNC_STAGES)] ? $::env(ASYNC_STAGES) : ""}] ,]
+set async_items 0
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -225,6 +232,16 @@ foreach line [split $text \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Warning: *" $name]} continue
   if {$name in $clock_ports} continue
+  set first_stage [expr {$name in $async_inputs}]
+  foreach stage $async_stages {
+    if {[string first "$stage\[" $name] == 0} {
+      set first_stage 1
+    }
+  }
+  if {$first_stage} {
+    incr async_items
+    continue
+  }
   if {[dict exists $spares [file dirname $name]]} {
     incr spare_items
     continue
@@ -255,6 +272,9 @@ if {$set_aside} {
 }
 if {$spare_items} {
   puts "flat: $spare_items check_setup items on the spare flops set aside"
+}
+if {$async_items} {
+  puts "flat: $async_items check_setup items on the asynchronous inputs and their first stages set aside"
 }
 
 # Record the worst and total negative slack

@@ -27,13 +27,16 @@ Release 1.4 adds ``CTRL[1]`` HALT (see the Interface specification, "Halt
 on exposure errors") from 11 spare cells of release 1.3's top, in metal
 alone (see Spare cells). It adds no cell and changes no pin, lane or grid,
 and its one new register hangs on an existing leaf of the AXI clock, so the
-figures hold for it as well. ``make handoff`` collects release 1.4 from a
-``make signoff`` at b9ec57b, ``make handoff-1.3`` release 1.3, ``make
-handoff-1.2`` release 1.2, ``make handoff-1.1`` release 1.1 and ``make
-handoff-1.0`` release 1.0. Release 1.5, in work, changes how the AXI reset
-is taken and how ``axi_aclk`` stops, and where it differs below both
-behaviours are given. Its top is not yet built, so the figures of this
-guide are release 1.4's.
+figures hold for it as well. Release 1.5 changes how the AXI reset is
+taken and how ``axi_aclk`` stops, and where it differs below both behaviours
+are given. Its top is built anew from its RTL on the spare lane, with the
+same outline, pins, lanes and grid, and spares of its own. The tables of
+Clock entry and Lane port budgets are release 1.5's, measured on its top;
+the other figures are those of release 1.4 unless a row names release 1.5.
+``make handoff`` collects release 1.5 from a ``make signoff`` in the same
+tree. ``make handoff`` at b9ec57b collects release 1.4, ``make
+handoff-1.3`` release 1.3, ``make handoff-1.2`` release 1.2, ``make
+handoff-1.1`` release 1.1 and ``make handoff-1.0`` release 1.0.
 
 Outline and orientation
 -----------------------
@@ -156,9 +159,9 @@ Clock entry
 
 ``core_clk`` enters on the west edge (Metal3, y = 1,328.04 um) and feeds the
 block's own clock tree. The table gives the insertion delay from that pin in
-the functional mode, in nanoseconds, as ``make handoff`` measured it in the
-release 1.4 run on release 1.4's top with the spare lane's timing models and
-the sign-off parasitics scaled to each corner. The hand-off of an earlier release
+the functional mode, in nanoseconds, as ``make handoff`` measured it on
+release 1.5's top (run R5) with the spare lane's timing models and the
+sign-off parasitics scaled to each corner. The hand-off of an earlier release
 carries its own table, measured on its own top, in ``doc/clock_entry.rst``.
 
 .. clock entry table begin: written by flow/handoff/clock_table.py from
@@ -167,21 +170,21 @@ carries its own table, measured on its own top, in ``doc/clock_entry.rst``.
 ===============================================  ==============  ==============  ==============
 Point                                            Slow            Typical         Fast
 ===============================================  ==============  ==============  ==============
-``core_clk`` at the top's 1,727 registers, mean  4.829           3.018           2.043
-Same, earliest to latest register                4.515 to 5.126  2.859 to 3.248  1.944 to 2.194
-``axi_clk`` at the top's 291 registers, mean     4.336           2.729           1.847
-Same, earliest to latest register                4.272 to 4.494  2.687 to 2.836  1.814 to 1.915
-``stage_clk`` at the top's 42 registers, mean    1.280           0.794           0.520
-Same, earliest to latest register                1.239 to 1.292  0.771 to 0.806  0.508 to 0.532
-``axi_aclk`` at its output pin                   5.443           3.419           2.318
-``u_lane0`` clock pin                            2.352           1.501           1.032
-``u_lane0`` registers and SRAMs (lane model)     2.775 to 4.846  1.798 to 3.109  1.252 to 2.152
-``u_lane1`` clock pin                            2.323           1.494           1.032
-``u_lane1`` registers and SRAMs (lane model)     2.746 to 4.817  1.791 to 3.101  1.252 to 2.152
-``u_lane2`` clock pin                            2.344           1.500           1.034
-``u_lane2`` registers and SRAMs (lane model)     2.767 to 4.838  1.797 to 3.107  1.254 to 2.154
-``u_lane3`` clock pin                            2.416           1.568           1.088
-``u_lane3`` registers and SRAMs (lane model)     2.839 to 4.910  1.865 to 3.176  1.308 to 2.208
+``core_clk`` at the top's 2,030 registers, mean  4.751           2.978           2.021
+Same, earliest to latest register                4.485 to 4.941  2.820 to 3.126  1.919 to 2.130
+``axi_clk`` at the top's 289 registers, mean     4.380           2.769           1.881
+Same, earliest to latest register                4.299 to 4.531  2.712 to 2.860  1.839 to 1.952
+``stage_clk`` at the top's 42 registers, mean    1.279           0.796           0.524
+Same, earliest to latest register                1.247 to 1.293  0.781 to 0.804  0.520 to 0.528
+``axi_aclk`` at its output pin                   5.528           3.478           2.361
+``u_lane0`` clock pin                            2.301           1.485           1.028
+``u_lane0`` registers and SRAMs (lane model)     2.723 to 4.794  1.782 to 3.093  1.248 to 2.147
+``u_lane1`` clock pin                            2.369           1.538           1.073
+``u_lane1`` registers and SRAMs (lane model)     2.792 to 4.863  1.834 to 3.145  1.292 to 2.192
+``u_lane2`` clock pin                            2.248           1.450           1.006
+``u_lane2`` registers and SRAMs (lane model)     2.670 to 4.741  1.747 to 3.057  1.226 to 2.125
+``u_lane3`` clock pin                            2.316           1.517           1.059
+``u_lane3`` registers and SRAMs (lane model)     2.739 to 4.810  1.814 to 3.125  1.279 to 2.178
 ===============================================  ==============  ==============  ==============
 
 .. clock entry table end
@@ -189,8 +192,8 @@ Same, earliest to latest register                1.239 to 1.292  0.771 to 0.806 
 The top's tree takes each lane's clock pin as a sink with the mean arrival
 of the lane's registers, which the lane's views measure, so the lanes'
 registers come with the top's own rather than after them. The flat design's
-registers still spread over 0.854 ns at the slow corner in release 1.4 (see
-Open items).
+registers still spread over 0.641 ns at the slow corner in release 1.5
+(0.854 ns in release 1.4; see Open items).
 
 The ``stage_clk`` rows count from the ``stg_clk`` pin (south edge, Metal2,
 x = 1,751.04 um), through the stage clock mux. The mean over the top's own
@@ -352,8 +355,8 @@ no budget there. The stage samples are asynchronous to ``core_clk``, and the
 block bounds their crossing itself.
 
 To turn a ``core_clk`` budget into a time at the block's clock pin, add the
-mean arrival of Clock entry. At the slow corner of release 1.4, for example,
-a rasterizer input must reach its pin 4.829 + 4.3 = 9.129 ns after
+mean arrival of Clock entry. At the slow corner of release 1.5, for example,
+a rasterizer input must reach its pin 4.751 + 4.3 = 9.051 ns after
 ``core_clk`` rises at the block's pin.
 
 The SDC files give the budgets as sign-off times them. They source the
@@ -378,7 +381,10 @@ group, with its master, origin and orientation. They are written from the
 final databases by ``flow/handoff/spare_map.tcl``. From release 1.4 on, the
 top's map has a last column that names the net each used spare now drives,
 and ``-`` for a free one. ``reports/halt_spares.tsv`` lists the 11 spares
-that release 1.4 uses with their places.
+that release 1.4 uses with their places. Release 1.5's top is built anew,
+and the flow places its spares: 31 groups in the top's logic, of the same
+cells, all free. Its hand-off has the top's map of these groups and no
+``halt_spares.tsv`` or ``antenna_jumpers.tsv``.
 
 A group holds two scan flip-flops (``sg13g2_sdfrbpq_1``), one each of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``a21oi``, ``o21ai``, ``xor2`` and
@@ -408,7 +414,7 @@ To use a spare in a metal-only change:
 A change inside a lane is made and signed off on the lane, in its own
 configuration, since the top sees each lane as one instance.
 
-Release 1.4 uses 10 gates and one flip-flop of the top's groups g03, g04,
+In release 1.4's top, release 1.4 uses 10 gates and one flip-flop of the top's groups g03, g04,
 g05 and g09, next to the register file, the tracker and the status
 registers, and the flip-flop joins the AXI clock leaf
 ``clknet_4_10__leaf_net182_regs`` and the scan chain after
@@ -495,10 +501,11 @@ verdicts.
      - ``make handoff``
    * - ``reports/antenna_jumpers.tsv``
      - The nets repaired in release 1.3, each with its jumper's box
+       (hand-offs of releases 1.3 and 1.4)
      - ``make eco3``
    * - ``reports/halt_spares.tsv``
      - The spares that release 1.4 uses, with the net each drives and its
-       origin
+       origin (hand-off of release 1.4)
      - ``make eco4``
    * - ``doc/interface.rst``
      - The Interface specification of the release

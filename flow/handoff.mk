@@ -55,7 +55,7 @@ handoff-release: $(SRAM_LIBS) $(foreach level,pds_top pds_lane,$(foreach corner,
 	    || { tail -n 20 $$log; echo "handoff: FAIL, clock insertion delay at the $$name corner"; exit 1; }; \
 	  grep -E '^clock_latency: [a-z]+, (core_clk|axi_aclk)' $$log; \
 	done
-	$(MAKE) --no-print-directory handoff-tables TABLES_DIR=$(HANDOFF_DIR)/doc TABLES_TOP=$(HANDOFF_TOP)
+	$(MAKE) --no-print-directory handoff-tables TABLES_DIR=$(HANDOFF_DIR)/doc TABLES_TOP=$(HANDOFF_TOP) LANE_VIEWS=$(HANDOFF_LANE_VIEWS)
 	@for table in pin_order lane_budgets; do \
 	  cmp -s $(HANDOFF_DIR)/doc/$$table.rst doc/$$table.rst \
 	    || { echo "handoff: FAIL, doc/$$table.rst differs from the final databases, run make handoff-tables and commit it"; exit 1; }; \
@@ -94,13 +94,13 @@ handoff-clock-table:
 	python3 flow/handoff/clock_table.py --reports $(HANDOFF_DIR)/reports --out $(TABLES_WORK)/clock_entry.rst \
 	  --update $(HANDOFF_CLOCK_GUIDE)
 
-# Compare the committed guide with the clock insertion reports that the
-# release 1.4 run handed off (copied into tests/fixtures/clock_latency_1.4),
-# then show that the comparison fails on a mean moved by 1 ps, on one
+# Compare the committed guide with the clock insertion reports of release
+# 1.5's top (the hand-off of run R5, copied into tests/fixtures/
+# clock_latency_1.5), then show that the comparison fails on a mean moved by 1 ps, on one
 # register more, on a guide without its end marker and on a missing or
 # short report
 CLOCK_CASES := $(BUILD_ROOT)/clock_table_cases
-CLOCK_CASE_REPORTS := tests/fixtures/clock_latency_1.4
+CLOCK_CASE_REPORTS := tests/fixtures/clock_latency_1.5
 CLOCK_CASE_GUIDE := doc/integration.rst
 CLOCK_TABLE := python3 flow/handoff/clock_table.py --out $(CLOCK_CASES)/clock_entry.rst
 
@@ -113,7 +113,7 @@ check-clock-table-cases:
 	awk -F'\t' -v OFS='\t' '$$2 ~ /^core_clk / { $$5 = sprintf("%.3f", $$5 + 0.001) } 1' \
 	  $(CLOCK_CASE_REPORTS)/clock_latency_slow.tsv > $(CLOCK_CASES)/mean/clock_latency_slow.tsv
 	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/mean --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/mean.log
-	grep -q '^+``core_clk`` at the top.s 1,727 registers, mean  4.830 ' $(CLOCK_CASES)/mean.log
+	grep -q '^+``core_clk`` at the top.s 2,030 registers, mean  4.752 ' $(CLOCK_CASES)/mean.log
 	grep -q 'FAIL, the clock entry table of $(CLOCK_CASE_GUIDE) differs' $(CLOCK_CASES)/mean.log
 	@echo "check-clock-table-cases: one axi_clk register more at every corner"
 	for corner in slow typ fast; do \
@@ -121,7 +121,7 @@ check-clock-table-cases:
 	    > $(CLOCK_CASES)/count/clock_latency_$$corner.tsv; \
 	done
 	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/count --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/count.log
-	grep -q '^+``axi_clk`` at the top.s 292 registers' $(CLOCK_CASES)/count.log
+	grep -q '^+``axi_clk`` at the top.s 290 registers' $(CLOCK_CASES)/count.log
 	@echo "check-clock-table-cases: a guide without its end marker"
 	grep -v '^\.\. clock entry table end$$' $(CLOCK_CASE_GUIDE) > $(CLOCK_CASES)/no_end.rst
 	! $(CLOCK_TABLE) --reports $(CLOCK_CASE_REPORTS) --check $(CLOCK_CASES)/no_end.rst | tee $(CLOCK_CASES)/no_end.log
@@ -135,7 +135,7 @@ check-clock-table-cases:
 	grep -v 'u_lane3 clock pin' $(CLOCK_CASE_REPORTS)/clock_latency_fast.tsv > $(CLOCK_CASES)/short/clock_latency_fast.tsv
 	! $(CLOCK_TABLE) --reports $(CLOCK_CASES)/short --check $(CLOCK_CASE_GUIDE) | tee $(CLOCK_CASES)/short.log
 	grep -q "FAIL, .*clock_latency_fast.tsv lacks \['u_lane3 clock pin'\]" $(CLOCK_CASES)/short.log
-	@echo "check-clock-table-cases: the guide matches release 1.4's reports and every bad input fails"
+	@echo "check-clock-table-cases: the guide matches release 1.5's reports and every bad input fails"
 
 # Nothing of the design in the notch of the assembled GDS, fill included,
 # and a boundary that is the L

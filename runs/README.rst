@@ -766,6 +766,17 @@ less the SRAMs or lanes.
      - 29,953
      - 433,671
      - ``release_1_5_top.rst``
+   * - R5
+     - R4's route stage again, its markers judged in a new session
+     - final database and GDS, sign-off
+     - +0.207 (sign-off, func slow)
+     - 0.000
+     - +0.096 (sign-off, func fast)
+     - 0
+     - 0 (new session; sign-off DRC clean)
+     - 31,783 (sign-off, placed)
+     - 474,906 (sign-off)
+     - ``release_1_5_top.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19

@@ -105,8 +105,48 @@ cross 6.7 um west of their pins, where the pin window's pins stand every
 buffers in front of the window, which points to the router's access to the
 stacked pins rather than to a lack of tracks. The route stage stops
 on any marker, so R4 ended there with no ECO, final database or sign-off.
-Rerouting the two nets alone, three times, kept the short. The next step is
-to route again with the nets around these pins ripped up together.
+Rerouting the two nets alone, three times, kept the short.
+
+R5: the marker judged in a new session, ECO and final database
+---------------------------------------------------------------
+
+R5 reran the route stage alone, with marker rounds that route again the
+marker's nets and every net with a wire within 3, 8 and then 15 um of it
+(33, 87 and 160 nets). The router reported the same short after each
+round. The database that the stage wrote has no Metal5 shape of either net
+there: ``rd_data[465]`` runs on Metal5 at y 1,119.72 um only west of x
+4,388.18 um and at y 1,120.56 um, and ``rd_data[511]`` crosses on Metal3.
+A new OpenROAD session read that database and ran the detailed router on
+it: 0 violations in its first iteration, with the same wire length
+(3,292,913 um) and via count (239,673) as the routing session. The short
+is the routing session's own and not the layout's.
+
+The route stage now writes its database whatever its own session counts,
+and ``flow/top/route_check.tcl`` judges it in a new session (three router
+iterations, which also repair what they can; the stage stops on any marker
+left). R5's trial installed the routing session's database as the stage's
+output and ran the check by hand on it, since the stage's script had
+changed only in its last lines after the database is written: 0 markers.
+The release run rebuilds the stage with the committed scripts.
+
+The ECO stage then took two rounds:
+
+==========================  ===========  ===========  ===========
+Session                     Routed       Round 1      Round 2
+==========================  ===========  ===========  ===========
+func slow, setup (ns)       -0.322       +0.207       +0.207
+func fast, hold (ns)        -0.015       +0.034       +0.096
+scan slow, hold (ns)        -0.549       +0.286       +0.286
+scan fast, hold (ns)        -0.265       +0.095       +0.099
+==========================  ===========  ===========  ===========
+
+Round 1 repaired setup (-0.772 ns with the lane inputs on their budget,
+-0.118 ns estimated after sizing and buffering of 290 cells on 427 nets)
+and put 175 delay cells in front of 152 endpoints; round 2 put 41 more.
+Both rounds routed with 0 markers and 0 antenna nets. The worst setup
+paths on the routed wires had run from ``u_interleave``'s select registers
+into the lanes (-0.322 ns) and from lockup latches into the RW registers
+(-0.192 ns). ``final.odb`` and ``final.gds`` were written at 12:07.
 
 What was not done
 -----------------

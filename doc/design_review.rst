@@ -26,7 +26,8 @@ spare cells, and their state is that of the release 1.4 run. Rows R41 to R48
 come from a reading of the release 2.0 plan, the 125 MHz grade built from
 new base layers, and are in work until its release run. Rows R49 to R52 come
 from a reading of release 1.4's top RTL, are repaired in release 1.5, and
-are in work until its release run.
+their state is that of the release 1.5 run, which built the 1.5 top byte for
+byte as trial run R5.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +642,7 @@ are in work until its release run.
        evaluation edge, from the same register stages as the line starts.
      - The bench's tracker run (``eco/track/track_bench.patch``) and ``make
        r15-bench-cases``, where it fails on release 1.4's RTL.
-     - Repaired in the RTL (bench passes, 12 of 12 runs)
+     - Passes (release 1.5: bench 12 of 12 runs at the 1.5 top's sign-off)
    * - R50
      - A sample a few cycles after an ``ORIGIN`` or ``LINE_PITCH`` write counts
        a mix of old and new line starts, since the starts were formed one
@@ -653,7 +654,7 @@ are in work until its release run.
      - The bench's tracker run at ``a - 4``, ``a - 3`` and ``a - 2`` for
        ``LINE_PITCH``, ``ORIGIN0``, TRACK_EN and ``TRIG_WINDOW``, and ``make
        r15-bench-cases``.
-     - Repaired in the RTL (bench passes, 12 of 12 runs)
+     - Passes (release 1.5: bench 12 of 12 runs at the 1.5 top's sign-off)
    * - R51
      - ``axi_aresetn`` clears the AXI slave's address, data and strobe and the
        RW registers asynchronously while the core samples them, so a reset can
@@ -664,7 +665,8 @@ are in work until its release run.
        edge.
      - ``make check-reset-crossing`` on release 1.5's RTL, and
        ``check-reset-crossing-cases``, where release 1.4's fails.
-     - Repaired in the RTL (14 of 14 scenarios pass)
+     - Passes (release 1.5: 14 of 14 scenarios; the 1.5 top's sign-off
+       crossings pass)
    * - R52
      - The core reset clears the AXI clock divider asynchronously, and the
        divider enables the latch gate of ``axi_aclk``, so a reset late in a
@@ -676,7 +678,8 @@ are in work until its release run.
        clock only registers of the same reset.
      - ``make check-reset-crossing`` and the bench's clock checks
        (``eco/track/reset_bench.patch``).
-     - Repaired in the RTL (14 of 14 scenarios pass)
+     - Passes (release 1.5: 14 of 14 scenarios; the 1.5 top's sign-off
+       crossings pass)
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

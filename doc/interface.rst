@@ -7,7 +7,7 @@ dwell codes and a line-start delay code to the blanker driver in every core
 cycle of a line. This document gives what you see at the ports of ``pds_top``
 and ``pds_lane`` and in the register map. It is written to verify from: the
 reference model in ``model/pds_model.py`` and the testbench follow it, not the
-RTL. This edition describes release 1.5, which is in work. Its RTL is that of
+RTL. This edition describes release 1.5. Its RTL is that of
 release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4 and 1.5
 applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
 changed what you see at the ports, both behaviours are given side by side.

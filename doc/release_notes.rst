@@ -5,8 +5,8 @@ Release 1.0 is the lane and the top as built from the frozen RTL. Releases
 1.1 to 1.4 start from the routed databases of the release before them and
 change them by a script of their own, so one ``make signoff`` at b9ec57b
 rebuilds releases 1.0 to 1.4 from a single checkout, byte for byte. Release
-1.5, in work, changes the top's RTL by registers and so builds its top anew
-on release 1.2's spare lane, and ``make signoff`` now builds its levels.
+1.5 changes the top's RTL by registers and so builds its top anew on
+release 1.2's spare lane, and ``make signoff`` builds its levels.
 
 =======  ==============================  ===================================
 Release  Lane                            Top
@@ -16,15 +16,15 @@ Release  Lane                            Top
 1.2      ``pds_lane_eco2``, spare lane   ``pds_top_eco2``, spare top
 1.3      ``pds_lane_eco2``, spare lane   ``pds_top_eco3``, repaired top
 1.4      ``pds_lane_eco2``, spare lane   ``pds_top_eco4``, 1.4 top
-1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, in work
+1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, 1.5 top
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
-the repaired top is byte for byte that of trial run J1, and the 1.4 top
-that of trial run H8.
+the repaired top is byte for byte that of trial run J1, the 1.4 top that
+of trial run H8, and the 1.5 top that of trial run R5.
 
-Release 1.5 (in work)
----------------------
+Release 1.5
+-----------
 
 Release 1.5 repairs four faults of the top's RTL that release 1.4 carries
 from release 1.0: a sample took its line starts, window and ``INV_VEL`` at
@@ -44,17 +44,45 @@ repaired", gives the change. What you see at the ports changes as follows
 - ``axi_aclk`` stops within 4 core cycles of ``core_rst_n`` falling, with
   whole pulses only, in place of at once.
 
-The top is built anew as ``pds_top_r15`` from the RTL with the patches of
-releases 1.1, 1.4 and 1.5, with its spares placed by the flow, on the spare
-lane as it is. ``axi_aresetn`` is an asynchronous input in the release's
-functional constraints. The trial runs of the top are in the run record
-"Release 1.5 top". No release run has been made.
+Release 1.5 is built from commit 0bcbfbf. The top is built anew as
+``pds_top_r15`` from the RTL with the patches of releases 1.1, 1.4 and 1.5,
+with its spares placed by the flow (31 groups, all free), on the spare lane
+as it is. ``axi_aresetn`` is an asynchronous input in the release's
+functional constraints (``constraints/pds_top_r15.func.sdc``), which the
+hand-off carries as the top's functional SDC. The trial runs of the top are
+in the run record "Release 1.5 top" and the release run in "Release 1.5
+run".
 
-The bench, the mutants (25 of 30), the reset crossing check and the
-spare lane's sign-off (SIGNOFF PASS, 31 passed) pass. The top has not
-reached a final database: the fourth trial run placed at +0.095 ns and met
-setup after global routing, and its detailed route left one Metal5 short at
-``u_lane3``'s pin window.
+Release run
+~~~~~~~~~~~
+
+The release 1.5 run rebuilt release 1.0's lane and the spare lane, whose
+databases, GDS and views equal the release 1.1 and 1.2 digests, and built
+the 1.5 top byte for byte as trial run R5 (``runs/release_1_5.sha256``).
+``make signoff`` ended with three own checks failed: flat timing (fixed in
+0671b80 and passed on the same build), the clock arrival window and the
+stricter antenna deck. The 1.5 top: SIGNOFF OPEN on the mutants, 29
+passed; ``signoff run --release``: SIGNOFF FAIL on the mutants alone, 30
+passed. ``make handoff`` at 0671b80 passed over the release build.
+
+What stands on the 1.5 top, from R5's sign-off and own checks on the same
+databases:
+
+- Timing met in both modes at every corner: setup +0.207 ns (func slow),
+  hold +0.096 ns (func fast) and +0.099 ns (scan fast); flat timing with
+  the lanes +0.089 ns setup and +0.096 ns hold.
+- DRC, LVS, equivalence, routing, antenna, crossings, bench (12 runs),
+  coverage (100% and 100%), gate simulation and IR drop pass at sign-off.
+  The mutants stay at 25 of 30 (a pending row).
+- Scan flush (20 chains, 18,385 flops), four-state reset, reset crossings
+  (14 of 14), channels, TopMetal2 spacing, notch, clock slew, utilization,
+  spares and IR drop pass as own checks.
+- Not met: the clock arrival window, 0.641 ns against 0.3 ns (release 1.4:
+  0.854 ns), and the stricter antenna deck, 15 nets over the ratio of 200
+  (10 over 220, the largest 322.8), against 2 on release 1.4's top. Release
+  1.3's jumpers were cut into release 1.2's wires, and the new top's nets
+  have had no such repair. Sign-off's antenna check and the kit's deck pass.
+- The grade's tracker and clocks do not carry release 1.5's repair.
 
 Release 1.4
 -----------

@@ -108,3 +108,20 @@ pds_top_eco4,setup_slack_ns,0.413134
 pds_top_eco4,synth_cells,11650
 pds_top_eco4,timed_endpoints,13815
 pds_top_eco4,wire_length_um,3.03381e+06
+pds_top_r15,bench_line_latency_cycles,10
+pds_top_r15,bench_pass_pixels_per_cycle,4
+pds_top_r15,bench_pixels_per_cycle,4
+pds_top_r15,bench_underrun_cycles,0
+pds_top_r15,cell_area_um2,474906
+pds_top_r15,core_area_um2,1.41759e+07
+pds_top_r15,die_area_um2,1.41887e+07
+pds_top_r15,excepted_endpoints,198
+pds_top_r15,exceptions,10
+pds_top_r15,hold_slack_ns,0.09624
+pds_top_r15,max_delays_ns,16.3
+pds_top_r15,period_ns,8.695
+pds_top_r15,power_mw,104.192
+pds_top_r15,setup_slack_ns,0.206702
+pds_top_r15,synth_cells,15650
+pds_top_r15,timed_endpoints,15610
+pds_top_r15,wire_length_um,3.29496e+06

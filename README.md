@@ -17,55 +17,45 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.4: the four lanes, the top's own logic, the channels and the notch, with the 11 spare cells that the halt change uses marked in the top's logic and enlarged in the notch, the wires of the nets they drive in amber. Drawn from the release 1.4 run's DEF, which is trial run H8's byte for byte](runs/pds_top_eco4_route.png)
+![Routed top of release 1.5: the four lanes, the top's own logic, the channels and the notch, with the top's 31 spare groups marked. Drawn from run R5's DEF, which the release 1.5 run rebuilt byte for byte](runs/pds_top_r15_route.png)
 
 ## Current release
 
-Release 1.4 is built from commit b9ec57b and is the current release. It is
-release 1.3 with one function added, `CTRL[1]` HALT: while HALT is 1 and an
-exposure error flag is set, a window sample makes no line pending, so the
-host can stop exposure at the first spoiled line while the tracker stays in
-step with the stage (Interface specification, "Halt on exposure errors").
-It is made in metal alone from 11 spare cells of release 1.3's top, with no
-cell added, removed, moved or resized, the base layers and the grid as they
-are, and the lanes of release 1.2. The release 1.4 run, described under
-"Targets and results", rebuilt releases 1.0 to 1.3 byte for byte and built
-the 1.4 top byte for byte as trial run H8. The [Release
-notes](doc/release_notes.rst) give each release's changes, the figures of
-its release run and its review state.
-
-## Release 1.5 in work
-
-Release 1.5 repairs four faults of the top's RTL, found in release 1.4 and
-present since release 1.0 (Design plan, "Release 1.5: tracker and reset
-crossings repaired"). A sample now takes every line start, the window,
-TRACK_EN and `INV_VEL` from the registers as they stood three edges before
-its evaluation, and keeps its distance and `INV_VEL` for its prediction, so
-a register write or an AXI reset never mixes old and new values or loses a
+Release 1.5 is built from commit 0bcbfbf and is the current release. It
+repairs four faults of the top's RTL, found in release 1.4 and present since
+release 1.0 (Design plan, "Release 1.5: tracker and reset crossings
+repaired"). A sample now takes every line start, the window, TRACK_EN and
+`INV_VEL` from the registers as they stood three edges before its
+evaluation, and keeps its distance and `INV_VEL` for its prediction, so a
+register write or an AXI reset never mixes old and new values or loses a
 pending line. `axi_aresetn` is taken at `core_clk` edges, and the AXI clock
 divider is cleared synchronously, so no register of the core samples an
 asynchronous clear and `axi_aclk` stops with whole pulses. The change adds
 registers, so the top is built anew (`pds_top_r15`, `make r15-top`) from the
 RTL with the patches of releases 1.1, 1.4 and 1.5 (`eco/track/`), on release
-1.2's spare lane, with spares placed by the flow. What stands:
+1.2's spare lane, with spares placed by the flow. The run record "Release
+1.5 top" gives its trial runs (R1 to R5) and "Release 1.5 run" the release
+run, which rebuilt release 1.0's lane and the spare lane against their
+release digests and R5's top byte for byte. The [Release
+notes](doc/release_notes.rst) give each release's changes, the figures of
+its release run and its review state.
 
 - The release's bench passes its 12 runs on release 1.5's RTL and catches
   25 of 30 mutants (a pending row; the five survivors are release 1.4's).
   It tests both tracker faults, and `make r15-bench-cases` sees it fail on
   release 1.4's RTL. `make check-reset-crossing` passes on release 1.5's RTL
-  and fails on release 1.4's for both crossings. CI runs all of these.
+  (14 of 14) and fails on release 1.4's for both crossings. CI runs all of
+  these.
 - The Interface specification and the Integration guide give the edge at
   which a sample takes the registers (`a - 3`), what an AXI reset does to a
   write in flight, and the stop of `axi_aclk` (within 4 core cycles).
-- Release 1.0's lane and the spare lane were rebuilt with this tree's
-  scripts, and `make check-rebuilt-lanes` passed: both lanes' databases and
-  GDS and the spare lane's abstract and three timing views equal the
-  release digests. The spare lane's sign-off ends SIGNOFF PASS, 31 passed.
-- The top is not yet built to GDS. Trial run R4 placed at +0.095 ns and met
-  setup after global routing (+0.066 ns, no overflow), and its detailed
-  route left one short on Metal5 at `u_lane3`'s pin window, where the route
-  stage stops (run record "Release 1.5 top"). So `pds_top_r15` has no final
-  database or sign-off, and release 1.4 stays the current release.
+- The top meets timing at sign-off in both modes at every corner, its
+  DRC, LVS, equivalence, routing and antenna checks pass, and so do its own
+  checks but two: the clock arrival window (0.641 ns against 0.3 ns, better
+  than release 1.4's 0.854 ns) and the stricter antenna deck, on which the
+  new top has 15 nets over the ratio of 200 (release 1.4: 2), since the
+  jumpers of release 1.3 belonged to the old top's wires (see "Sign-off
+  state").
 
 ## Release 2.0 in work
 
@@ -102,18 +92,21 @@ far:
 ## Sign-off state
 
 The lane is signed off in every release. The top is **not signed off** in
-any release. The verdicts below are those of `make signoff` in the release
-1.4 run, and of `signoff run --release` in each level's own release run.
+any release. The verdicts below are those of `make signoff` in the last
+release run that built each level (release 1.5's for both lanes and
+`pds_top_r15`, release 1.4's for the older tops), and of `signoff run
+--release` in each level's own release run.
 
-| Level | Releases | `make signoff`, release 1.4 run | `signoff run --release` |
+| Level | Releases | `make signoff`, last release run | `signoff run --release` |
 |---|---|---|---|
-| `pds_lane` (L19) | 1.0, 1.1 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed (release 1.1 run) |
-| `pds_lane_eco2` (spare lane) | 1.2 to 1.4 | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed (release 1.2 run) |
-| `pds_top` (T31) | 1.0 | SIGNOFF OPEN on the mutants, 29 passed | SIGNOFF FAIL on the mutants, 30 passed (release 1.0 run) |
-| `pds_top_eco1` (E4) | 1.1 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.1 run) |
-| `pds_top_eco2` (spare top) | 1.2 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.2 run) |
-| `pds_top_eco3` (repaired top) | 1.3 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.3 run) |
-| `pds_top_eco4` (1.4 top) | 1.4 | SIGNOFF OPEN on the mutants, 30 passed | SIGNOFF FAIL on the mutants, 31 passed (release 1.4 run) |
+| `pds_lane` (L19) | 1.0, 1.1 | SIGNOFF PASS, 29 passed (release 1.5 run) | SIGNOFF PASS, 30 passed (release 1.1 run) |
+| `pds_lane_eco2` (spare lane) | 1.2 to 1.5 | SIGNOFF PASS, 30 passed (release 1.5 run) | SIGNOFF PASS, 31 passed (release 1.2 run) |
+| `pds_top` (T31) | 1.0 | SIGNOFF OPEN on the mutants, 29 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.0 run) |
+| `pds_top_eco1` (E4) | 1.1 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.1 run) |
+| `pds_top_eco2` (spare top) | 1.2 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.2 run) |
+| `pds_top_eco3` (repaired top) | 1.3 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.3 run) |
+| `pds_top_eco4` (1.4 top) | 1.4 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.4 run) |
+| `pds_top_r15` (1.5 top, R5) | 1.5 | SIGNOFF OPEN on the mutants, 29 passed (release 1.5 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.5 run) |
 
 Every other check of the sign-off command passes at the top. Three items
 stay open in every release, each with its row in `signoff/pending`:
@@ -121,30 +114,62 @@ stay open in every release, each with its row in `signoff/pending`:
 - Mutants: the top's testbench catches 25 of 30 mutants (20 of 20 in
   control logic), short of 26. No test that the specification allows
   reaches the five survivors. The release 1.4 bench catches the one mutant
-  drawn in the halt logic.
+  drawn in the halt logic, and release 1.5's the one drawn in the new
+  carry-select comparison.
 - Clock arrival window, an own check: the registers of the flat design are
-  clocked within 0.854 ns at the slow corner in release 1.4 (0.848 ns in
-  releases 1.2 and 1.3, 0.850 ns in releases 1.0 and 1.1), against the
-  plan's 0.3 ns. Sign-off's clock checks and flat timing pass with this
-  tree. The halt change's new wires run beside clock nets that stay as they
-  are and add up to 6 ps to the window.
+  clocked within 0.641 ns at the slow corner in release 1.5, 0.854 ns in
+  release 1.4 (0.848 ns in releases 1.2 and 1.3, 0.850 ns in releases 1.0
+  and 1.1), against the plan's 0.3 ns. Sign-off's clock checks and flat
+  timing pass with this tree.
 - Antennas by the stricter deck, an own check: `make check-antenna-strict`
-  finds 19 nets over the ratio of 200 on the tops of releases 1.0 to 1.2.
-  Release 1.3 repairs 17 of them, and the other two (`rd_data[174]` at
-  215.9 and `rd_data[396]` at 213.4) need new base layers. Release 1.4's top
-  has the same two and no other. Sign-off's antenna check and the kit's
-  deck pass every release.
-
-Release 1.5's top, `pds_top_r15`, has no final database yet, so it has no
-sign-off (see "Release 1.5 in work").
+  finds 15 nets over the ratio of 200 on release 1.5's top (10 over 220,
+  the largest 322.8), 19 on the tops of releases 1.0 to 1.2, and 2 on those
+  of releases 1.3 and 1.4, whose jumpers repaired 17 of release 1.2's in
+  metal. Release 1.5's top is a new layout, so those jumpers do not apply
+  to it and no repair of its nets has been made. Sign-off's antenna check
+  and the kit's deck pass every release.
 
 The causes of these items and what was tried are given in Release notes,
-"Release 1.4" and "Release 1.3", and the open items of the spare cells in
-Release notes, "Release 1.2".
+"Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
+spare cells in Release notes, "Release 1.2".
 
 ## Targets and results
 
-Every figure comes from the release 1.4 run: `make signoff THREADS=8
+### Release 1.5's top
+
+The figures of release 1.5's top come from run R5's sign-off and own checks
+in the working build (`make signoff-top-r15`, `make own-checks-r15` with
+the flat timing filter of 569d500, `make handoff`), on the same databases
+that the release 1.5 run rebuilt byte for byte (run record "Release 1.5
+run"). The lane's figures are those of the spare lane below.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, top | 8.695 ns | setup WNS +0.207 ns (func slow), hold WNS +0.096 ns (func fast), +0.099 ns (scan fast), met in both modes at every corner | R5 sign-off |
+| Top detailed route, antennas | no marker | 0 markers in the new session of the route stage and after both ECO rounds, 0 antenna nets; sign-off `routing` and `antenna` pass | R5, R5 sign-off |
+| Top DRC (kit deck), LVS | clean | clean; LVS passed with the spare lane's signed-off GDS | R5 sign-off |
+| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with the three patch sets | R5 sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 9 to 11 over the bench runs | R5 sign-off |
+| Pixels per cycle, underrun | at least 4.0 in lines and over a pass, 0 underrun cycles | 4.000, 4.000, 0 | bench `test=workload`, R5 sign-off |
+| Bench | at most twelve runs and 40 s | 12 runs, 14.4 s of simulation | R5 sign-off |
+| Line and branch coverage | 90% | 100% and 100% | R5 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 20 of 20 in control; not met (pending row) | R5 sign-off |
+| Top's own size | about 14,000 cells | 15,650 synthesized (1.4: 11,650), 31,783 placed with the tree, repairs and spares | R5 sign-off |
+| Plain channels | at most 90 um | 60.48 um | `make check-channels` |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,385 flops, with 32 and 190 tie-clocked spare flops set aside by name | `make scan-flush` |
+| Reset, four-state | no control output unknown | passed, all resets together and each alone | `make reset-sim` |
+| Reset crossings | no register samples an asynchronous clear | 14 of 14 scenarios pass on release 1.5's RTL; release 1.4's fails 12 of 14 | `make check-reset-crossing`, `-cases` |
+| TopMetal2 spacing, notch | TM2.bR clean; nothing in the notch | 0 markers over 133 wide parts; no shape in the notch, boundary the L | `make check-tm2`, `make check-notch` |
+| Flat timing, both levels | clean | passed: func slow setup +0.089 ns, hold +0.186 ns; func fast hold +0.096 ns; scan fast hold +0.099 ns | `make flat-timing` |
+| Clock arrival window | 0.3 ns at the slow corner | 0.641 ns; not met | `make check-clock-arrival` |
+| Static IR drop, both levels added | 3% per rail | VDD 0.397% + 0.043% = 0.441%, VSS 0.354% + 0.044% = 0.398% | `make check-ir` |
+| Antennas by the stricter deck | the kit's ratio of 200 | 15 nets over 200 on the top's GDS (10 over 220, the largest 322.8); not met | `make check-antenna-strict` |
+| Spares | 1.5 to 3% of the cells, each cell within reach | top 31 groups, 682 cells, 2.19%, every other cell within 332.67 um of a group | `make check-spares-r15` |
+| Power, typical corner, workload | not limited | 104.192 mW, of which 84.854 mW the four lanes | R5 sign-off |
+
+### Release 1.4 run
+
+Every figure below comes from the release 1.4 run: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in one clean clone of b9ec57b beside the locked
 limits, with an empty build folder, then `signoff run --release` on
 `pds_top_eco4` and `make handoff` in the same clone (run record "Release
@@ -206,14 +231,15 @@ release, "Targets of the change".
 | 1.1 | 210dc3a | release 1.0 with the SLVERR ECO on T31 (run E4) | `make signoff` at 210dc3a or 0a00cdf builds release 1.0 and then the ECO on its top, byte for byte; `make handoff-1.1` collects it |
 | 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf or 110bede builds releases 1.0 and 1.1 and then the spares, byte for byte; `make handoff-1.2` at 110bede collects it |
 | 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede or b9ec57b builds releases 1.0 to 1.2 and then the jumpers, byte for byte; `make handoff` at 110bede, or `make handoff-1.3` at b9ec57b, collects release 1.3 |
-| 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` collects release 1.4 |
+| 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` at b9ec57b collects release 1.4 |
+| 1.5 | 0bcbfbf | the tracker and reset crossings repaired in the RTL, the top built anew on the spare lane (the 1.5 top of the release 1.5 run, byte for byte as trial run R5) | `make signoff` at 0bcbfbf or later builds release 1.0's lane, the spare lane and the 1.5 top; `make handoff` collects release 1.5 with the hand-off documents of 0671b80 or later |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
 changes them by patches under `eco/`, release 1.4 by patches under
 `eco/halt/` and release 1.5 by patches under `eco/track/`, which make
 applies to copies of their own, and releases 1.2 and 1.3 change only cells
-and wires of the layout. `make signoff` builds the levels of release 1.5
-and of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
+and wires of the layout. `make signoff` builds the levels of release 1.5,
+and `make signoff-2.0` those of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
 `eco2-top`, `eco3`, `eco4` and their sign-off and own-check targets) stay in
 the tree outside `make signoff` and CI, and run at commit b9ec57b, where
 `make signoff` builds them. The RTL was frozen in commit 75e1172
@@ -277,9 +303,16 @@ sign-off at `THREADS` once it is built. A top's sign-off waits for its
 lane's, since its LVS takes the lane as clean only then. Each step's log is
 in `build/logs/signoff/`. It ends with exit status 2 while an own check
 fails, as the clock arrival window does in every release. It runs outside
-CI. It has not yet run whole, since release 1.5's top stops at routing.
+CI. The release 1.5 run ran it whole (run record "Release 1.5 run").
 
 ### Rebuilding a release
+
+To rebuild release 1.5, check out commit 0bcbfbf or later beside the
+specification's locked limits, point `build` at an empty folder, and run
+`make signoff THREADS=8` and then `make handoff` from commit 0671b80
+or later, whose hand-off documents and own-check filter the release run
+took over the same build. The run rebuilds release 1.0's lane and the spare
+lane against the release 1.1 and 1.2 digests before it builds the 1.5 top.
 
 To rebuild release 1.4, check out commit b9ec57b where the sign-off command
 finds the specification's locked limits, so that its `lock` check runs,
@@ -298,17 +331,19 @@ from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-`make handoff` collects release 1.4's views from a `make signoff` run at
-b9ec57b into `build/handoff`, with a manifest of each file's size and checksum
-and a list of its sources, and `make handoff-1.3`, `handoff-1.2`,
-`handoff-1.1` and `handoff-1.0` collect the earlier releases into
-`build/handoff_1.3`, `build/handoff_1.2`, `build/handoff_1.1` and
-`build/handoff_1.0`. The Integration guide lists the files under "Hand-off
-files", and Release notes, "Release 1.4" lists those of release 1.4. The
-Pin order of both levels and the Lane port budgets table are generated from
-the final databases by `make handoff-tables`, and `make handoff` fails where
-the committed tables differ from the databases. Release 1.5 has no hand-off
-target yet.
+`make handoff` collects release 1.5's views from a `make signoff` run into
+`build/handoff`, with a manifest of each file's size and checksum and a list
+of its sources: the 1.5 top's GDS, netlists, SPEF, its own functional SDC
+(`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the flat
+timing, the spare lane's views and both spare maps. `make handoff` at
+b9ec57b collects release 1.4, and `make handoff-1.3`, `handoff-1.2`,
+`handoff-1.1` and `handoff-1.0` the earlier releases at that commit into
+`build/handoff_1.3` and so on. The Integration guide lists the files under
+"Hand-off files". The Pin order of both levels and the Lane port budgets
+table are generated from the final databases by `make handoff-tables`, and
+`make handoff` fails where the committed tables differ from the databases,
+or where the guide's clock entry table differs from the hand-off's
+measurement.
 
 ### Make targets
 
@@ -332,7 +367,9 @@ target yet.
 | `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
 | `make eco4-src`, `eco4`, `signoff-top-eco4`, `own-checks-eco4`, `check-eco4-antenna` | release 1.4: the copy with both patch sets and the cases its generator writes; the halt change on the repaired top, into `build/pds_top_eco4`; its sign-off; the own checks of release 1.3 on the 1.4 top, with its timing against release 1.3 (`check-eco4-timing`), the paths through the used spares (`check-eco4-paths`), the layer comparison around the changed nets (`check-eco4-layers`) and the stricter antenna check's nets against release 1.3's |
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
-| `make handoff`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.3` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes |
+| `make handoff`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.4` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
+| `make check-route-markers-cases` | the top route stage's marker count on its cases: an empty report, one marker, a missing report and two unread reports (`tests/route_markers_cases.tcl`) |
+| `make runs/pds_top_r15_route.png` | the routed picture of release 1.5's top with its spare groups marked |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 | `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
 | `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |

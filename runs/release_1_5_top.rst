@@ -151,8 +151,7 @@ into the lanes (-0.322 ns) and from lockup latches into the RW registers
 What was not done
 -----------------
 
-No run of ``pds_top_r15`` has reached a final database, so the sign-off
-command, the own checks and the layout picture of release 1.5's top are
-still to come, as are a whole run of the new ``make signoff`` and a release
-run. The RTL, the bench and the checks of the repair do not depend on the
-layout and pass in CI.
+R5's sign-off, own checks and hand-off are given in the README's targets of
+release 1.5's top, and the release run, which rebuilt R5 byte for byte, in
+the run record "Release 1.5 run". The stricter antenna deck's 15 nets on
+R5's top have had no repair.

@@ -282,11 +282,11 @@ side by side: release 1.0's and release 1.5's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of 9351e56 ran it with
-an empty HOME: 34 passed, 0 failed, exit 0, in 967 s (16.1 minutes), while a
-layout flow of the top ran beside it at 8 threads. The longest streams were
-release 1.0's and release 1.5's top (424 s and 525 s) and the grade's
-placement followed by the lanes' function and the cases (948 s together).
+`.ci/run` checks the tools and calls it. A clean clone of 569d500 ran it with
+an empty HOME: 35 passed, 0 failed, exit 0, in 1,406 s (23.4 minutes), while
+the release 1.5 run's top flow ran beside it at 8 threads. The commits after
+569d500 change the clock table's cases (run by hand: passed), the hand-off
+rules and documents, and CI has not run on them.
 
 ### Build and sign-off
 

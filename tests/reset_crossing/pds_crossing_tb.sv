@@ -18,6 +18,7 @@ module pds_crossing_tb;
   localparam logic [11:0] LINE_PITCH = 12'h008;
   localparam logic [11:0] TRIG_WINDOW = 12'h00c;
   localparam logic [11:0] INV_VEL = 12'h010;
+  localparam logic [11:0] LINE_COUNT = 12'h014;
   localparam logic [11:0] ORIGIN = 12'h020;
   localparam logic [11:0] OFFSET = 12'h030;
   localparam logic [11:0] TABLE = 12'h100;
@@ -33,6 +34,7 @@ module pds_crossing_tb;
   logic        axi_wvalid = 1'b0;
   logic [11:0] axi_araddr = '0;
   logic        axi_arvalid = 1'b0;
+  logic        ras_valid = 1'b0;
 
   wire        axi_aclk;
   wire        axi_awready;
@@ -61,7 +63,7 @@ module pds_crossing_tb;
     .scan_in     (20'b0),
     .scan_out    (scan_out),
     .ras_data    (64'b0),
-    .ras_valid   (1'b0),
+    .ras_valid   (ras_valid),
     .ras_ready   (ras_ready),
     .ras_sos     (1'b0),
     .ras_last    (1'b0),
@@ -97,6 +99,12 @@ module pds_crossing_tb;
 
   int aclk_edges = 0;
   always @(posedge axi_aclk) aclk_edges++;
+
+  bit          answered;
+  int          later_edges;
+  logic        answer_valid;
+  logic [31:0] answer_data;
+  realtime     answer_time;
 
   // Offer a write and return the time of the axi_aclk edge that accepts it
   task automatic offer_write(input logic [11:0] address, input logic [31:0] data, output realtime accepted);
@@ -137,7 +145,8 @@ module pds_crossing_tb;
     end
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+  // Offer a read and return the time of the axi_aclk edge that accepts it
+  task automatic offer_read(input logic [11:0] address, output realtime accepted);
     int cycles;
     @(posedge axi_aclk);
     #1;
@@ -148,8 +157,20 @@ module pds_crossing_tb;
       @(posedge axi_aclk);
       cycles++;
     end while (!axi_arready && cycles < AXI_TIMEOUT);
+    accepted = $realtime;
     #1;
     axi_arvalid = 1'b0;
+    if (cycles >= AXI_TIMEOUT) begin
+      $display("crossing: FAIL, read of 0x%03h not accepted", address);
+      $finish;
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    realtime accepted;
+    int cycles;
+    offer_read(address, accepted);
+    cycles = 0;
     do begin
       @(posedge axi_aclk);
       cycles++;
@@ -184,12 +205,15 @@ module pds_crossing_tb;
     string scenario;
     string pin;
     string title;
+    string transfer;
     int edge_number;
     real lead_ns;
     logic resolve;
     logic [11:0] address;
     logic [31:0] data;
     logic [31:0] readback;
+    logic [31:0] value_before;
+    bit reading;
     realtime accepted;
     realtime offered;
     realtime asserted;
@@ -208,6 +232,8 @@ module pds_crossing_tb;
     if (!$value$plusargs("edge=%d", edge_number)) edge_number = 1;
     if (!$value$plusargs("lead_ns=%f", lead_ns)) lead_ns = 1.0;
     if (!$value$plusargs("resolve=%b", resolve)) resolve = 1'b0;
+    reading = 1'b0;
+    transfer = "write";
     if (scenario == "table" || scenario == "status") begin
       pin = "axi_aresetn";
       address = scenario == "table" ? TABLE + 12'h0b4 : STATUS;
@@ -222,6 +248,17 @@ module pds_crossing_tb;
       address = LINE_PITCH;
       data = 32'h0000_1adf;
       title = "LINE_PITCH write";
+      outside = ~CLEARED_CORE_RST_N;
+      clocks_outside = CLOCKS_OUTSIDE_CORE_RST_N;
+      cleared_count = CLEARED_COUNT_CORE_RST_N;
+      stage_count = STAGE_COUNT_CORE_RST_N;
+    end else if (scenario == "read" || scenario == "count") begin
+      pin = "core_rst_n";
+      reading = 1'b1;
+      transfer = "read";
+      address = scenario == "read" ? STATUS : LINE_COUNT;
+      value_before = scenario == "read" ? 32'h0000_0010 : 32'h0000_a5c3;
+      title = scenario == "read" ? "STATUS read" : "LINE_COUNT read";
       outside = ~CLEARED_CORE_RST_N;
       clocks_outside = CLOCKS_OUTSIDE_CORE_RST_N;
       cleared_count = CLEARED_COUNT_CORE_RST_N;
@@ -258,15 +295,76 @@ module pds_crossing_tb;
     end
     repeat (4) @(posedge core_clk);
 
+    // Set FRAME_ERR with one beat that comes without ras_sos
+    if (scenario == "read") begin
+      @(posedge core_clk);
+      #1;
+      ras_valid = 1'b1;
+      @(posedge core_clk);
+      if (ras_ready !== 1'b1) begin
+        $display("crossing: FAIL, ras_ready is %b for the beat", ras_ready);
+        $finish;
+      end
+      #1;
+      ras_valid = 1'b0;
+      repeat (4) @(posedge core_clk);
+    end
+
+    // Deposit a line count. No line is run, so the count would stay at its
+    // reset value, and a bit at its reset value is never made X. The
+    // sequencer is idle, so the deposited value holds.
+    if (scenario == "count") begin
+      @(posedge core_clk);
+      #1;
+      dut.\u_sequencer.line_count  = value_before[15:0];
+      repeat (4) @(posedge core_clk);
+    end
+
+    // Check the value before the reset
+    if (reading) begin
+      axi_read(address, readback);
+      if (readback !== value_before) begin
+        $display("crossing: FAIL, %s reads 0x%08h before the reset, 0x%08h expected", title, readback, value_before);
+        $finish;
+      end
+      $display("crossing: %s returns 0x%08h before the reset", title, readback);
+      repeat (4) @(posedge core_clk);
+    end
+
     // Assert the reset part-way into the chosen cycle. Up to the next core
     // edge the pin and the registers that it clears asynchronously are X,
     // because the clear can reach each of them before or after that edge.
     fork
-      offer_write(address, data, offered);
+      if (reading) offer_read(address, offered);
+      else offer_write(address, data, offered);
     join_none
-    wait (axi_awvalid === 1'b1 && axi_awready === 1'b1);
+    if (reading) wait (axi_arvalid === 1'b1 && axi_arready === 1'b1);
+    else wait (axi_awvalid === 1'b1 && axi_awready === 1'b1);
     @(posedge axi_aclk);
     accepted = $realtime;
+
+    // Take the read response at the first core edge that shows it. The
+    // core clock is used, because axi_aclk may stop before the answer.
+    answered = 1'b0;
+    later_edges = 0;
+    if (reading) begin
+      fork
+        forever begin
+          @(posedge axi_aclk);
+          later_edges++;
+        end
+        for (int cycle = 0; cycle < WATCH_CYCLES && !answered; cycle++) begin
+          @(posedge core_clk);
+          #(PERIOD / 4);
+          if (axi_rvalid !== 1'b0) begin
+            answered = 1'b1;
+            answer_valid = axi_rvalid;
+            answer_data = axi_rdata;
+            answer_time = $realtime;
+          end
+        end
+      join_none
+    end
     asserted = accepted + edge_number * PERIOD - lead_ns;
     cleared = accepted + edge_number * PERIOD + CLEAR_NS;
     #(asserted - $realtime);
@@ -285,8 +383,8 @@ module pds_crossing_tb;
     if (pin == "axi_aresetn") axi_aresetn = 1'b0;
     else core_rst_n = 1'b0;
     force_cleared(pin);
-    $display("crossing: write accepted at %0.3f ns, %s low from %0.3f ns, its %0d asynchronously cleared registers X up to %0.3f ns, %0d first stages",
-             accepted, pin, asserted, cleared_count, cleared, stage_count);
+    $display("crossing: %s accepted at %0.3f ns, %s low from %0.3f ns, its %0d asynchronously cleared registers X up to %0.3f ns, %0d first stages",
+             transfer, accepted, pin, asserted, cleared_count, cleared, stage_count);
 
     // Watch every register and clock outside the reset
     went_unknown = '0;
@@ -320,6 +418,19 @@ module pds_crossing_tb;
     went_unknown &= outside;
     clock_unknown &= clocks_outside;
     failures = 0;
+
+    // Check the read data: the value before the reset or the reset value
+    if (reading) begin
+      if (!answered) begin
+        $display("crossing: read not answered, axi_aclk stopped after %0d more edges", later_edges);
+      end else if (answer_valid === 1'b1 && (answer_data === value_before || answer_data === 32'h0)) begin
+        $display("crossing: read returned 0x%08h with axi_rvalid at %0.3f ns", answer_data, answer_time);
+      end else begin
+        $display("crossing: read returned 0x%08h with axi_rvalid %b at %0.3f ns, neither 0x%08h nor 0",
+                 answer_data, answer_valid, answer_time, value_before);
+        failures++;
+      end
+    end
     if (went_unknown != '0) begin
       $display("crossing: %0d of %0d registers outside %s went X", $countones(went_unknown), $countones(outside), pin);
       list_registers(went_unknown);
@@ -334,8 +445,8 @@ module pds_crossing_tb;
     end else begin
       $display("crossing: none of %0d clocks of those registers went X", $countones(clocks_outside));
     end
-    $display("crossing: %s, %s with %s before core edge %0d, first stages at %b", failures == 0 ? "PASS" : "FAIL",
-             title, pin, edge_number, resolve);
+    $display("crossing: %s, %s with %s before core edge %0d by %0.1f ns, first stages at %b",
+             failures == 0 ? "PASS" : "FAIL", title, pin, edge_number, lead_ns, resolve);
     $finish;
   end
 

@@ -47,10 +47,14 @@ echo "crossing: prepared in $((SECONDS - start)) s"
 # strobe. The core reset falls 0.5 ns before the core edges that follow a
 # LINE_PITCH write, late in the low phase in which the axi_aclk gate is
 # open, at edges 2 and 4 with the divider at 1 and at edge 3 with it at 0.
+# In a STATUS or LINE_COUNT read, edge 2 is the axi_aclk edge that captures
+# the read data, and it is tried at several leads.
 scenarios=(
   "table 1 1.0" "table 2 1.0"
   "status 1 1.0" "status 2 1.0"
   "pitch 2 0.5" "pitch 3 0.5" "pitch 4 0.5"
+  "read 2 0.2" "read 2 0.5" "read 2 2.0" "read 2 4.0" "read 1 0.5" "read 3 0.5" "read 4 0.5"
+  "count 2 0.5" "count 1 0.5"
 )
 failed=0
 total=0
@@ -59,6 +63,13 @@ for entry in "${scenarios[@]}"; do
   for resolve in 0 1; do
     total=$((total + 1))
     log=$build_dir/$scenario.$edge.$resolve.log
+    # Name a read's log by its lead as well, in picoseconds
+    case $scenario in
+      read | count)
+        lead_ps=$(awk -v lead="$lead" 'BEGIN { printf "%.0f", lead * 1000 }')
+        log=$build_dir/$scenario.$edge.${lead_ps}ps.$resolve.log
+        ;;
+    esac
     vvp -n "$build_dir/crossing.vvp" +scenario="$scenario" +edge="$edge" +lead_ns="$lead" +resolve="$resolve" \
       > "$log" 2>&1
     grep '^crossing:' "$log" | grep -v '^crossing: \(PASS\|FAIL\), '

@@ -14,6 +14,11 @@ check-reset-crossing:
 # core's configuration registers, and a core reset cuts axi_aclk short
 CROSSING_BAD := $(BUILD_ROOT)/reset-crossing-1.4
 
+# Release 1.5's RTL must fail the read: a core reset just before the axi_aclk
+# edge that captures the read data reaches axi_rdata. The release's folder is
+# made in the recipe, because flow/r15.mk is read after this file.
+CROSSING_READ := $(BUILD_ROOT)/reset-crossing-1.5
+
 check-reset-crossing-cases: $(ECO4_SRC)/applied
 	! $(MAKE) --no-print-directory check-reset-crossing CROSSING_RTL=$(ECO4_SRC)/rtl CROSSING_DIR=$(CROSSING_BAD) \
 	  | tee $(CROSSING_BAD).log
@@ -28,4 +33,22 @@ check-reset-crossing-cases: $(ECO4_SRC)/applied
 	grep -q 'clock went X: axi_aclk (axi_clk)$$' $(CROSSING_BAD)/pitch.2.0.log
 	grep -q 'clock went X: u_regfile.pitch_clk$$' $(CROSSING_BAD)/pitch.2.0.log
 	@echo "crossing-cases: a core reset late in the low phase before an AXI edge makes axi_aclk and the LINE_PITCH clock X"
-	@echo "crossing-cases: PASS, release 1.4's RTL fails both reset crossings"
+	@echo "crossing-cases: release 1.4's RTL fails both reset crossings"
+	$(MAKE) --no-print-directory r15-src
+	! $(MAKE) --no-print-directory check-reset-crossing CROSSING_RTL=$(R15_SRC)/rtl CROSSING_DIR=$(CROSSING_READ) \
+	  | tee $(CROSSING_READ).log
+	grep -q '^crossing: FAIL, STATUS read with core_rst_n before core edge 2 by 0.5 ns, first stages at 0' $(CROSSING_READ).log
+	grep -q '^crossing: FAIL, STATUS read with core_rst_n before core edge 2 by 0.5 ns, first stages at 1' $(CROSSING_READ).log
+	grep -q 'register went X: u_axi_slave.axi_rdata$$' $(CROSSING_READ)/read.2.500ps.0.log
+	grep -q 'register went X: u_axi_slave.axi_rdata$$' $(CROSSING_READ)/read.2.500ps.1.log
+	grep -q '^crossing: read returned 0x000000X0 with axi_rvalid 1 at .*, neither 0x00000010 nor 0$$' $(CROSSING_READ)/read.2.500ps.0.log
+	grep -q '^crossing: FAIL, LINE_COUNT read with core_rst_n before core edge 2 by 0.5 ns, first stages at 0' $(CROSSING_READ).log
+	grep -q '^crossing: FAIL, LINE_COUNT read with core_rst_n before core edge 2 by 0.5 ns, first stages at 1' $(CROSSING_READ).log
+	grep -q 'register went X: u_axi_slave.axi_rdata$$' $(CROSSING_READ)/count.2.500ps.0.log
+	grep -q 'register went X: u_axi_slave.axi_rdata$$' $(CROSSING_READ)/count.2.500ps.1.log
+	grep -q '^crossing: PASS, STATUS read with core_rst_n before core edge 1 by 0.5 ns, first stages at 0' $(CROSSING_READ).log
+	grep -q '^crossing: PASS, STATUS read with core_rst_n before core edge 1 by 0.5 ns, first stages at 1' $(CROSSING_READ).log
+	grep -q '^crossing: PASS, LINE_COUNT read with core_rst_n before core edge 1 by 0.5 ns, first stages at 0' $(CROSSING_READ).log
+	grep -q '^crossing: PASS, LINE_COUNT read with core_rst_n before core edge 1 by 0.5 ns, first stages at 1' $(CROSSING_READ).log
+	@echo "crossing-cases: a core reset just before the axi_aclk edge that captures a STATUS or LINE_COUNT read makes axi_rdata X, and one a cycle earlier does not"
+	@echo "crossing-cases: PASS, release 1.4's RTL fails both reset crossings and release 1.5's fails the read"

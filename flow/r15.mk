@@ -106,13 +106,13 @@ r15-bench-cases:
 
 # Hand-off of release 1.5: the release's top with its constraints, GDS,
 # netlists, SPEF and flat timing, release 1.2's spare lane views, both spare
-# maps and the specification
+# maps and the specification of this edition
 $(R15)/spare_map.tsv: $(R15)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
-.PHONY: handoff
-handoff: $(LANE_ECO2)/spare_map.tsv $(R15)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+.PHONY: handoff-1.5
+handoff-1.5: $(LANE_ECO2)/spare_map.tsv $(R15)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.5 \
 	  HANDOFF_TOP=$(R15) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r15 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_r15 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) HANDOFF_TOP_FUNC_SDC=constraints/pds_top_r15.func.sdc \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r15 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r15 \

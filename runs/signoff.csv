@@ -125,3 +125,20 @@ pds_top_r15,setup_slack_ns,0.206702
 pds_top_r15,synth_cells,15650
 pds_top_r15,timed_endpoints,15610
 pds_top_r15,wire_length_um,3.29496e+06
+pds_top_r16,bench_line_latency_cycles,10
+pds_top_r16,bench_pass_pixels_per_cycle,4
+pds_top_r16,bench_pixels_per_cycle,4
+pds_top_r16,bench_underrun_cycles,0
+pds_top_r16,cell_area_um2,474906
+pds_top_r16,core_area_um2,1.41759e+07
+pds_top_r16,die_area_um2,1.41887e+07
+pds_top_r16,excepted_endpoints,198
+pds_top_r16,exceptions,10
+pds_top_r16,hold_slack_ns,0.09624
+pds_top_r16,max_delays_ns,16.3
+pds_top_r16,period_ns,8.695
+pds_top_r16,power_mw,104.196
+pds_top_r16,setup_slack_ns,0.21432
+pds_top_r16,synth_cells,15512
+pds_top_r16,timed_endpoints,15610
+pds_top_r16,wire_length_um,3.30015e+06

@@ -7,9 +7,9 @@ dwell codes and a line-start delay code to the blanker driver in every core
 cycle of a line. This document gives what you see at the ports of ``pds_top``
 and ``pds_lane`` and in the register map. It is written to verify from: the
 reference model in ``model/pds_model.py`` and the testbench follow it, not the
-RTL. This edition describes release 1.5. Its RTL is that of
-release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4 and 1.5
-applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
+RTL. This edition describes release 1.6. Its RTL is that of
+release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4, 1.5 and
+1.6 applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
 changed what you see at the ports, both behaviours are given side by side.
 
 Release 2.0, the 125 MHz grade, has the function of release 1.4 cycle for
@@ -634,20 +634,33 @@ comes straight from its pin.
 Reset         Minimum length      What it does alone
 ============  ==================  ===========================================
 core_rst_n    4 core_clk cycles   Resets the lanes, the banks (both empty,
-                                  exposure done), the tracker (pass 0, line 0,
-                                  disarmed), the sticky flags, LINE_COUNT,
+                                  exposure done), the tracker (pass 0, line
+                                  0, disarmed), the sticky flags, LINE_COUNT,
                                   OFFSET and TABLE. ``ras_ready`` and
                                   ``blk_valid`` are 0. ``axi_aclk`` stops
-                                  within 4 core cycles of the fall, with whole
-                                  pulses only, so the AXI4-Lite port takes no
-                                  transfer after that, and restarts within 4
-                                  core cycles of the release. Its last rising
-                                  edge comes at or before the fourth rising
-                                  ``core_clk`` edge after the fall. In releases
-                                  1.0 to 1.4 it stops at the fall, and a fall
-                                  late in a low phase of ``core_clk`` can cut
-                                  its pulse short. The RW registers keep their
-                                  values.
+                                  within 4 core cycles of the fall, with
+                                  whole pulses only, so the AXI4-Lite port
+                                  takes no transfer after that, and restarts
+                                  within 4 core cycles of the release. Its
+                                  last rising edge comes at or before the
+                                  fourth rising ``core_clk`` edge after the
+                                  fall. In releases 1.0 to 1.4 it stops at
+                                  the fall, and a fall late in a low phase of
+                                  ``core_clk`` can cut its pulse short. The
+                                  registers that STATUS and LINE_COUNT show
+                                  take their reset values together, just
+                                  after the second or third rising
+                                  ``core_clk`` edge after the fall. A read
+                                  whose data are captured after the fall
+                                  returns each field either as it stood
+                                  before the fall or as its reset value,
+                                  never a mix of the two. An event in the
+                                  core cycle of the fall may or may not reach
+                                  a flag or the count. In releases 1.0 to 1.5
+                                  these registers are cleared at the fall,
+                                  and a read captured in that core cycle can
+                                  return bits of both values. The RW
+                                  registers keep their values.
 axi_aresetn   4 axi_aclk cycles   Resets the AXI4-Lite slave and the RW
                                   registers from the third rising ``core_clk``
                                   edge after the fall (from the fall in

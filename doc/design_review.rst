@@ -27,7 +27,9 @@ come from a reading of the release 2.0 plan, the 125 MHz grade built from
 new base layers, and are in work until its release run. Rows R49 to R52 come
 from a reading of release 1.4's top RTL, are repaired in release 1.5, and
 their state is that of the release 1.5 run, which built the 1.5 top byte for
-byte as trial run R5.
+byte as trial run R5. Row R53 comes from a reading of release 1.5's top RTL
+against its Resets table, is repaired in release 1.6, and its state is that
+of the 1.6 top.
 
 .. list-table::
    :header-rows: 1
@@ -680,6 +682,24 @@ byte as trial run R5.
        (``eco/track/reset_bench.patch``).
      - Passes (release 1.5: 14 of 14 scenarios; the 1.5 top's sign-off
        crossings pass)
+   * - R53
+     - A STATUS or LINE_COUNT read captured at an ``axi_aclk`` edge just
+       after ``core_rst_n`` falls samples the flags, the tracker's fields and
+       the line count while the reset clears them asynchronously, since
+       ``axi_aclk`` runs on for up to 4 core cycles and ``axi_rdata`` is
+       cleared only by the AXI reset. The read can mix bits of both values.
+     - high
+     - The 34 flip-flops that ``axi_rdata`` reads from the core are cleared
+       by the core reset as taken at core edges, the divider's synchronizer,
+       so they change just after a core edge. Made in metal from eight
+       spare buffers on release 1.5's routed top.
+     - The read and count scenarios of ``make check-reset-crossing``,
+       ``check-reset-crossing-cases``, where release 1.5's RTL fails them,
+       and ``make check-status-clear``.
+     - Passes (release 1.6, run C1: 32 of 32 scenarios, release 1.5's RTL
+       fails the reads; clear paths +0.925 ns setup, +1.035 ns hold; the 1.6
+       top's sign-off crossings pass). A flag or field with an event in
+       flight at the fall is not covered and is a stated limit.
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

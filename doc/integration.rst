@@ -33,8 +33,12 @@ are given. Its top is built anew from its RTL on the spare lane, with the
 same outline, pins, lanes and grid, and spares of its own. The tables of
 Clock entry and Lane port budgets are release 1.5's, measured on its top;
 the other figures are those of release 1.4 unless a row names release 1.5.
-``make handoff`` collects release 1.5 from a ``make signoff`` in the same
-tree. ``make handoff`` at b9ec57b collects release 1.4, ``make
+Release 1.6 moves the reset pins of the registers behind STATUS and
+LINE_COUNT onto 8 spare buffers of release 1.5's top, in metal alone (see
+Spare cells), and changes no clock net, cell, pin, lane or grid, so release
+1.5's figures hold for it. ``make handoff`` collects release 1.6 from a
+``make signoff`` in the same tree, and ``make handoff-1.5`` release 1.5.
+``make handoff`` at b9ec57b collects release 1.4, ``make
 handoff-1.3`` release 1.3, ``make handoff-1.2`` release 1.2, ``make
 handoff-1.1`` release 1.1 and ``make handoff-1.0`` release 1.0.
 
@@ -246,7 +250,10 @@ Reset            Domain        Minimum length            Pin
 The resets are independent, and any one can be applied alone. At power-up,
 assert all three together and release ``core_rst_n`` first. In release 1.5
 ``core_clk`` must run during the AXI4-Lite reset, since its synchronizer
-takes it at ``core_clk`` edges, whether or not ``axi_aclk`` runs. In
+takes it at ``core_clk`` edges, whether or not ``axi_aclk`` runs. From
+release 1.6 the registers behind STATUS and LINE_COUNT are cleared only at
+the second or third ``core_clk`` edge after ``core_rst_n`` falls, so
+``core_clk`` must also run during the core reset. In
 releases 1.0 to 1.4 ``axi_aclk`` stops while ``core_rst_n`` is low, so an
 AXI4-Lite reset that ends before the core's sees fewer clock edges than its
 length suggests. The four-state
@@ -384,7 +391,9 @@ and ``-`` for a free one. ``reports/halt_spares.tsv`` lists the 11 spares
 that release 1.4 uses with their places. Release 1.5's top is built anew,
 and the flow places its spares: 31 groups in the top's logic, of the same
 cells, all free. Its hand-off has the top's map of these groups and no
-``halt_spares.tsv`` or ``antenna_jumpers.tsv``.
+``halt_spares.tsv`` or ``antenna_jumpers.tsv``. Release 1.6 uses the
+``buf_4`` of groups g04, g05, g06, g09, g10, g13, g26 and g28 for the status
+reset, and its hand-off lists them in ``reports/status_reset_spares.tsv``.
 
 A group holds two scan flip-flops (``sg13g2_sdfrbpq_1``), one each of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``a21oi``, ``o21ai``, ``xor2`` and
@@ -507,6 +516,10 @@ verdicts.
      - The spares that release 1.4 uses, with the net each drives and its
        origin (hand-off of release 1.4)
      - ``make eco4``
+   * - ``reports/status_reset_spares.tsv``
+     - The spare buffers that release 1.6 uses, by group, with the net each
+       drives (hand-off of release 1.6)
+     - ``make r16-top``
    * - ``doc/interface.rst``
      - The Interface specification of the release
      - committed

@@ -1077,6 +1077,90 @@ unknown in the cycle of its assertion, and requires every other register and
 every clock to stay known. ``make check-reset-crossing-cases`` runs it on
 release 1.4's RTL, where it must fail both ways.
 
+Release 1.6: status registers cleared at core edges
+---------------------------------------------------
+
+Release 1.6 repairs a reset-domain crossing of release 1.5's top RTL. Since
+release 1.5, ``axi_aclk`` gives up to two more edges after ``core_rst_n``
+falls. ``u_axi_slave.axi_rdata``, which only the AXI reset clears, loads the
+read data at those edges from registers that the core reset clears
+asynchronously, so a STATUS or LINE_COUNT read captured in the core cycle
+of the fall could take some bits before the clear and some after it, and a
+bit that samples a changing input can go metastable on an output pin.
+Releases 1.0 to 1.4 have the same capture, which there met the runt pulse of
+``axi_aclk``.
+
+No other register outside the core reset samples a core register. The
+registers that ``axi_rdata`` reads from the core are these (34 flip-flops in
+the routed top):
+
+==============================  =========================================
+Register                        Field
+==============================  =========================================
+``u_sequencer.status_flags``    the six sticky flags of STATUS
+``u_sequencer.line_count``      LINE_COUNT
+``u_sequencer.exposing``        EXPOSING
+``u_sequencer.final_stripe``    FINAL
+``u_ras_in.fill_complete``      FILL_COMPLETE
+``u_tracker.pass``              PASS
+``u_tracker.expected``          EXPECTED (bit 6 is always 0 and is not
+                                a flip-flop)
+``u_tracker.armed``             ARMED
+==============================  =========================================
+
+They are now cleared by the core reset as taken at core edges, the output of
+the two-flop synchronizer that already clears the AXI clock divider
+(``u_clocks.core_reset_taken`` through ``u_clocks.u_divider_bypass``). They
+change only just after a core edge, and the paths from that edge through
+their clear into ``axi_rdata`` are timed like any other. They take their
+reset values together at the second or third edge after the fall, and are
+released at the same edge as the rest of the core or one edge apart from it
+when the two first stages resolve differently. In ``test_mode`` the clear
+comes from the pin, as every reset does. Until their clear they still take
+their inputs from registers that the pin clears at once, so an event in the
+core cycle of the fall may or may not reach them, and a field of several
+bits can then show the event in some bits only. A clean capture there would
+need the whole core cleared at core edges, and ``ras_ready`` and
+``blk_valid`` would then fall up to three cycles late.
+
+The change moves only reset pins, so it is made in metal on release 1.5's
+routed top from eight spare buffers (``buf_4``). The free buffer nearest
+each unit's registers is its hub, and the hubs of ``u_ras_in`` (g26),
+``u_tracker`` (g04) and ``u_sequencer`` (g09) are chained from the divider's
+bypass multiplexer in that order. Sign-off allows a fanout of 8, so a hub
+whose unit has more registers than that drives leaf buffers, each the free
+one nearest a chunk of at most 8 registers: g28 and g05 for the tracker,
+g13, g10 and g06 for the sequencer. Each hop stays within about 700 um, so
+that every net keeps within the router's antenna ratio, because this stage
+places no diode. The 29 nets that are new or gain or lose a pin are routed again with
+every other wire held, by release 1.4's route, detailed route and assembly
+scripts.
+
+Sources
+~~~~~~~
+
+The RTL change is ``eco/read/read_rtl.patch``. It gives ``pds_clocks`` the
+output ``status_reset_n`` and splits the listed registers into processes of
+their own with that clear. The bench, model and cases are release 1.5's.
+``make r16-src`` copies the sources to ``build/pds_top_r16/src`` and applies
+the patches of releases 1.1, 1.4, 1.5 and 1.6. The level is ``pds_top_r16``,
+with ``designs/pds_top_r16.json`` and ``signoff/pds_top_r16.toml`` under the
+locked limits of ``pds_top``, release 1.5's functional constraints and a
+``[frozen]`` table against release 1.5's routed top. The metal change is
+``flow/r16/r16.sh`` (``make r16-top``), and it stops on a routing marker, an
+antenna violation, a cell that moved and a net outside the change.
+
+Checks
+~~~~~~
+
+``make check-reset-crossing`` adds a STATUS read with FRAME_ERR set and a
+LINE_COUNT read, each with ``core_rst_n`` falling before the edge that
+captures the data, and ``make check-reset-crossing-cases`` requires release
+1.5's RTL to fail them. The simulation clears a register in the same time
+step as the clock edge, so ``make check-status-clear`` times the paths
+through the moved clears with OpenSTA's clear arcs turned on, at the three
+corners with sign-off's parasitics.
+
 Release 2.0: the 125 MHz grade
 ------------------------------
 

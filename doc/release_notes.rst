@@ -6,7 +6,8 @@ Release 1.0 is the lane and the top as built from the frozen RTL. Releases
 change them by a script of their own, so one ``make signoff`` at b9ec57b
 rebuilds releases 1.0 to 1.4 from a single checkout, byte for byte. Release
 1.5 changes the top's RTL by registers and so builds its top anew on
-release 1.2's spare lane, and ``make signoff`` builds its levels.
+release 1.2's spare lane. Release 1.6 changes release 1.5's routed top in
+metal, and ``make signoff`` builds the levels of both.
 
 =======  ==============================  ===================================
 Release  Lane                            Top
@@ -17,11 +18,61 @@ Release  Lane                            Top
 1.3      ``pds_lane_eco2``, spare lane   ``pds_top_eco3``, repaired top
 1.4      ``pds_lane_eco2``, spare lane   ``pds_top_eco4``, 1.4 top
 1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, 1.5 top
+1.6      ``pds_lane_eco2``, spare lane   ``pds_top_r16``, 1.6 top
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
 the repaired top is byte for byte that of trial run J1, the 1.4 top that
-of trial run H8, and the 1.5 top that of trial run R5.
+of trial run H8, the 1.5 top that of trial run R5, and the 1.6 top is run
+C1 on R5's databases.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs a reset-domain crossing of release 1.5's top RTL: a
+STATUS or LINE_COUNT read captured at an ``axi_aclk`` edge just after
+``core_rst_n`` falls sampled the flags, the tracker's fields and the line
+count while the reset cleared them asynchronously, so the read could mix
+bits of both values. Those 34 flip-flops are now cleared by the core reset
+as taken at core edges, with the AXI clock divider. The Design plan,
+"Release 1.6: status registers cleared at core edges", gives the change.
+What you see at the ports changes in one place (Interface specification,
+Resets): a read captured after the fall returns each field as it stood
+before the fall or as its reset value, and the registers take their reset
+values at the second or third core edge after the fall in place of at once.
+
+The change moves reset pins alone, so it is made in metal on release 1.5's
+routed top from eight of its spare buffers (``make r16-top``), with the
+RTL patch ``eco/read/read_rtl.patch`` applied after the patches of releases
+1.1, 1.4 and 1.5. No cell is added, moved or resized. The run record
+"Release 1.6 top" gives the trials and run C1. No release run in a clean
+clone was made for this release. C1 started from the working build's
+release 1.5 top, whose database, DEF, netlist and GDS equal the release 1.5
+digests (``runs/release_1_5.sha256``), and a second run of
+``flow/r16/r16.sh`` at 8 threads wrote C1's database, DEF and netlist byte
+for byte (``runs/release_1_6.sha256``).
+
+What stands on the 1.6 top, from C1's sign-off and own checks:
+
+- Timing met in both modes at every corner: setup +0.214 ns (func slow),
+  hold +0.096 ns (func fast). Every path through the moved clears meets
+  setup and hold at the three corners with the clear arcs timed (``make
+  check-status-clear``). Flat timing with the lanes passes at +0.051 ns
+  setup (release 1.5: +0.089 ns) and +0.096 ns hold.
+- DRC, LVS, equivalence, routing, antenna, electrical, frozen and goals,
+  crossings, bench (12 runs), coverage, gate simulation and IR drop pass at
+  sign-off. The mutants are 25 of 30 (a pending row), with control at 19 of
+  20.
+- The reset crossing check passes its 32 scenarios on release 1.6's RTL,
+  and release 1.5's RTL fails the STATUS and LINE_COUNT reads. Scan flush,
+  four-state reset, channels, TopMetal2 spacing, notch, utilization and IR
+  drop pass as own checks.
+- Not met, as in release 1.5: the clock arrival window (0.643 ns against
+  0.3 ns) and the stricter antenna deck.
+- A flag, the count or a tracker field that an event changes in the core
+  cycle of the fall can take the event in some bits only. The crossing
+  check's scenarios have no event in flight and do not show this.
+- The grade does not carry release 1.5's or release 1.6's repair.
 
 Release 1.5
 -----------

@@ -777,6 +777,28 @@ less the SRAMs or lanes.
      - 31,783 (sign-off, placed)
      - 474,906 (sign-off)
      - ``release_1_5_top.rst``
+   * - C0a, C0b
+     - release 1.6 change on R5, one buffer per unit (a) and one root with leaves (b)
+     - final database (a), antenna step (b)
+     - +0.206 (a, own extraction)
+     - 0.000
+     - +0.096 (a, fast)
+     - not run
+     - 0 (router)
+     - 31,783
+     - 474,906
+     - ``release_1_6.rst``
+   * - C1
+     - release 1.6 change on R5, hubs and leaves, 8 spare buffers
+     - final database and GDS, sign-off
+     - +0.214 (sign-off, func slow)
+     - 0.000
+     - +0.096 (sign-off, func fast)
+     - not run
+     - 0 (router; sign-off DRC clean)
+     - 31,783
+     - 474,906 (sign-off)
+     - ``release_1_6.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19
@@ -796,6 +818,8 @@ run. The top's
 picture is drawn by ``flow/top_picture.py`` from the top's DEF and the
 lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.
-``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
+``pds_top_r16_route.png`` is the routed top of release 1.6, drawn from run
+C1's DEF by the rule of the same name in ``flow/r16.mk``, with the 31 spare
+groups marked. ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
 without wires), drawn with ``flow/picture.tcl`` and ``flow/picture.py`` from
 its ``6_groute.odb``.

@@ -17,45 +17,51 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.5: the four lanes, the top's own logic, the channels and the notch, with the top's 31 spare groups marked. Drawn from run R5's DEF, which the release 1.5 run rebuilt byte for byte](runs/pds_top_r15_route.png)
+![Routed top of release 1.6: the four lanes, the top's own logic, the channels and the notch, with the top's 31 spare groups marked, eight of whose buffers now clear the status registers. Drawn from run C1's DEF](runs/pds_top_r16_route.png)
 
 ## Current release
 
-Release 1.5 is built from commit 0bcbfbf and is the current release. It
-repairs four faults of the top's RTL, found in release 1.4 and present since
-release 1.0 (Design plan, "Release 1.5: tracker and reset crossings
-repaired"). A sample now takes every line start, the window, TRACK_EN and
-`INV_VEL` from the registers as they stood three edges before its
-evaluation, and keeps its distance and `INV_VEL` for its prediction, so a
-register write or an AXI reset never mixes old and new values or loses a
-pending line. `axi_aresetn` is taken at `core_clk` edges, and the AXI clock
-divider is cleared synchronously, so no register of the core samples an
-asynchronous clear and `axi_aclk` stops with whole pulses. The change adds
-registers, so the top is built anew (`pds_top_r15`, `make r15-top`) from the
-RTL with the patches of releases 1.1, 1.4 and 1.5 (`eco/track/`), on release
-1.2's spare lane, with spares placed by the flow. The run record "Release
-1.5 top" gives its trial runs (R1 to R5) and "Release 1.5 run" the release
-run, which rebuilt release 1.0's lane and the spare lane against their
-release digests and R5's top byte for byte. The [Release
-notes](doc/release_notes.rst) give each release's changes, the figures of
-its release run and its review state.
+Release 1.6 is the current release. It repairs a reset-domain crossing of
+release 1.5's top RTL (Design plan, "Release 1.6: status registers cleared
+at core edges"). Release 1.5 keeps `axi_aclk` running for up to four core
+edges after `core_rst_n` falls, and a STATUS or LINE_COUNT read captured at
+one of them sampled the flags, the tracker's fields and the line count while
+the reset cleared them asynchronously. Those 34 flip-flops are now cleared
+by the core reset as taken at core edges, through the synchronizer that
+already clears the AXI clock divider, so they change only just after a core
+edge and the capture is timed. The change moves reset pins alone, so it is
+made in metal on release 1.5's routed top (`pds_top_r16`, `make r16-top`)
+from eight spare buffers, with the RTL patch `eco/read/read_rtl.patch`
+applied after those of releases 1.1, 1.4 and 1.5. The run record "Release
+1.6 top" gives its trials and run C1. No release run in a clean clone was
+made for release 1.6: C1 ran on the working build's 1.5 top, whose files
+equal the release 1.5 digests. The [Release notes](doc/release_notes.rst)
+give each release's changes, the figures of its runs and its review state.
 
-- The release's bench passes its 12 runs on release 1.5's RTL and catches
-  25 of 30 mutants (a pending row; the five survivors are release 1.4's).
-  It tests both tracker faults, and `make r15-bench-cases` sees it fail on
-  release 1.4's RTL. `make check-reset-crossing` passes on release 1.5's RTL
-  (14 of 14) and fails on release 1.4's for both crossings. CI runs all of
-  these.
-- The Interface specification and the Integration guide give the edge at
-  which a sample takes the registers (`a - 3`), what an AXI reset does to a
-  write in flight, and the stop of `axi_aclk` (within 4 core cycles).
-- The top meets timing at sign-off in both modes at every corner, its
-  DRC, LVS, equivalence, routing and antenna checks pass, and so do its own
-  checks but two: the clock arrival window (0.641 ns against 0.3 ns, better
-  than release 1.4's 0.854 ns) and the stricter antenna deck, on which the
-  new top has 15 nets over the ratio of 200 (release 1.4: 2), since the
-  jumpers of release 1.3 belonged to the old top's wires (see "Sign-off
-  state").
+- `make check-reset-crossing` runs 32 scenarios, among them a STATUS read
+  with FRAME_ERR set and a LINE_COUNT read with `core_rst_n` falling before
+  the capturing edge. Release 1.6's RTL passes all 32, release 1.5's fails
+  the reads with `axi_rdata` unknown, and `make
+  check-reset-crossing-cases` requires that. `make check-status-clear`
+  times every path through the moved clears, which the simulation cannot,
+  and finds setup and hold met at the three corners.
+- The Interface specification's Resets table gives what a read captured
+  after the fall returns: each field as it stood before the fall or as its
+  reset value. A field that an event changes in the core cycle of the fall
+  can show that event in some bits only. The crossing check has no event in
+  flight at the fall and does not show this case.
+- The 1.6 top meets timing at sign-off in both modes at every corner
+  (setup +0.214 ns, hold +0.096 ns), and its DRC, LVS, equivalence,
+  routing, antenna, electrical and frozen checks pass. The mutants stay at
+  25 of 30 (a pending row), and the own checks fail where release 1.5's
+  did: the clock arrival window and the stricter antenna deck.
+
+Release 1.5, the previous release, is built from commit 0bcbfbf. It repairs
+four faults of the top's RTL found in release 1.4 (Design plan, "Release
+1.5: tracker and reset crossings repaired"), and builds its top anew
+(`pds_top_r15`) on release 1.2's spare lane. Its release run rebuilt
+release 1.0's lane and the spare lane against their release digests and
+trial run R5's top byte for byte (run record "Release 1.5 run").
 
 ## Release 2.0 in work
 
@@ -85,9 +91,9 @@ far:
   sequencer's line count (-0.433 ns at global route in T2) and the lane's
   `il_` inputs (-0.084 ns routed in trial P8), so neither level of the grade
   closes yet or has been signed off. The antenna fixes, the clock arrival
-  window and the release run are still to come, and so is release 1.5's
-  repair in the grade's tracker and clocks, whose patches the grade does not
-  yet apply.
+  window and the release run are still to come, and so are release 1.5's
+  repair in the grade's tracker and clocks and release 1.6's status reset,
+  whose patches the grade does not yet apply.
 
 ## Sign-off state
 
@@ -95,77 +101,83 @@ The lane is signed off in every release. The top is **not signed off** in
 any release. The verdicts below are those of `make signoff` in the last
 release run that built each level (release 1.5's for both lanes and
 `pds_top_r15`, release 1.4's for the older tops), and of `signoff run
---release` in each level's own release run.
+--release` in each level's own release run. Release 1.6 had no release
+run, and its top's verdict is that of `make signoff-top-r16` on run C1.
 
 | Level | Releases | `make signoff`, last release run | `signoff run --release` |
 |---|---|---|---|
 | `pds_lane` (L19) | 1.0, 1.1 | SIGNOFF PASS, 29 passed (release 1.5 run) | SIGNOFF PASS, 30 passed (release 1.1 run) |
-| `pds_lane_eco2` (spare lane) | 1.2 to 1.5 | SIGNOFF PASS, 30 passed (release 1.5 run) | SIGNOFF PASS, 31 passed (release 1.2 run) |
+| `pds_lane_eco2` (spare lane) | 1.2 to 1.6 | SIGNOFF PASS, 30 passed (release 1.5 run) | SIGNOFF PASS, 31 passed (release 1.2 run) |
 | `pds_top` (T31) | 1.0 | SIGNOFF OPEN on the mutants, 29 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.0 run) |
 | `pds_top_eco1` (E4) | 1.1 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.1 run) |
 | `pds_top_eco2` (spare top) | 1.2 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.2 run) |
 | `pds_top_eco3` (repaired top) | 1.3 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.3 run) |
 | `pds_top_eco4` (1.4 top) | 1.4 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.4 run) |
 | `pds_top_r15` (1.5 top, R5) | 1.5 | SIGNOFF OPEN on the mutants, 29 passed (release 1.5 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.5 run) |
+| `pds_top_r16` (1.6 top, C1) | 1.6 | SIGNOFF OPEN on the mutants, 31 passed (`make signoff-top-r16` on C1, no release run) | not run |
 
 Every other check of the sign-off command passes at the top. Three items
 stay open in every release, each with its row in `signoff/pending`:
 
 - Mutants: the top's testbench catches 25 of 30 mutants (20 of 20 in
-  control logic), short of 26. No test that the specification allows
-  reaches the five survivors. The release 1.4 bench catches the one mutant
-  drawn in the halt logic, and release 1.5's the one drawn in the new
-  carry-select comparison.
+  control logic, 19 of 20 in release 1.6), short of 26. No test that the
+  specification allows reaches the five survivors. The release 1.4 bench
+  catches the one mutant drawn in the halt logic, and release 1.5's the one
+  drawn in the new carry-select comparison. Release 1.6's draw adds a
+  control survivor, the tracker's toggle synchronizer without the reset of
+  its first stage, which can act only while no stripe is exposed.
 - Clock arrival window, an own check: the registers of the flat design are
-  clocked within 0.641 ns at the slow corner in release 1.5, 0.854 ns in
+  clocked within 0.643 ns at the slow corner in release 1.6, 0.641 ns in
+  release 1.5, 0.854 ns in
   release 1.4 (0.848 ns in releases 1.2 and 1.3, 0.850 ns in releases 1.0
   and 1.1), against the plan's 0.3 ns. Sign-off's clock checks and flat
   timing pass with this tree.
 - Antennas by the stricter deck, an own check: `make check-antenna-strict`
-  finds 15 nets over the ratio of 200 on release 1.5's top (10 over 220,
-  the largest 322.8), 19 on the tops of releases 1.0 to 1.2, and 2 on those
+  finds 15 nets over the ratio of 200 on the tops of releases 1.5 and 1.6
+  (the same nets and ratios, 10 over 220, the largest 322.8), 19 on the
+  tops of releases 1.0 to 1.2, and 2 on those
   of releases 1.3 and 1.4, whose jumpers repaired 17 of release 1.2's in
   metal. Release 1.5's top is a new layout, so those jumpers do not apply
   to it and no repair of its nets has been made. Sign-off's antenna check
   and the kit's deck pass every release.
 
 The causes of these items and what was tried are given in Release notes,
-"Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
+"Release 1.6", "Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
 spare cells in Release notes, "Release 1.2".
 
 ## Targets and results
 
-### Release 1.5's top
+### Release 1.6's top
 
-The figures of release 1.5's top come from run R5's sign-off and own checks
-in the working build (`make signoff-top-r15`, `make own-checks-r15` with
-the flat timing filter of 569d500, `make handoff`), on the same databases
-that the release 1.5 run rebuilt byte for byte (run record "Release 1.5
-run"). The lane's figures are those of the spare lane below.
+The figures of release 1.6's top come from run C1 in the working build
+(`make r16-top`, `make signoff-top-r16`, `make own-checks-r16`), on release
+1.5's top as the release 1.5 run built it. Release 1.5's figure, from run
+R5, is given in parentheses where it differs. The lane's figures are those
+of the spare lane below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, top | 8.695 ns | setup WNS +0.207 ns (func slow), hold WNS +0.096 ns (func fast), +0.099 ns (scan fast), met in both modes at every corner | R5 sign-off |
-| Top detailed route, antennas | no marker | 0 markers in the new session of the route stage and after both ECO rounds, 0 antenna nets; sign-off `routing` and `antenna` pass | R5, R5 sign-off |
-| Top DRC (kit deck), LVS | clean | clean; LVS passed with the spare lane's signed-off GDS | R5 sign-off |
-| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with the three patch sets | R5 sign-off |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 9 to 11 over the bench runs | R5 sign-off |
-| Pixels per cycle, underrun | at least 4.0 in lines and over a pass, 0 underrun cycles | 4.000, 4.000, 0 | bench `test=workload`, R5 sign-off |
-| Bench | at most twelve runs and 40 s | 12 runs, 14.4 s of simulation | R5 sign-off |
-| Line and branch coverage | 90% | 100% and 100% | R5 sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 20 of 20 in control; not met (pending row) | R5 sign-off |
-| Top's own size | about 14,000 cells | 15,650 synthesized (1.4: 11,650), 31,783 placed with the tree, repairs and spares | R5 sign-off |
+| Core clock, top | 8.695 ns | setup WNS +0.214 ns (+0.207 ns) (func slow), hold WNS +0.096 ns (func fast), +0.097 ns (+0.099 ns) (scan fast), met in both modes at every corner | C1 sign-off, C1 |
+| Paths through the moved clears | met | setup +0.925 ns (slow), hold +1.035 ns (fast), into `axi_rdata` | `make check-status-clear` |
+| Top detailed route, antennas | no marker | 0 markers and 0 antenna nets after the change; sign-off `routing` and `antenna` pass | C1, C1 sign-off |
+| Top DRC (kit deck), LVS | clean | clean; LVS passed with the spare lane's signed-off GDS | C1 sign-off |
+| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with the four patch sets | C1 sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload | C1 sign-off |
+| Pixels per cycle, underrun | at least 4.0 in lines and over a pass, 0 underrun cycles | 4.000, 4.000, 0 | bench `test=workload`, C1 sign-off |
+| Bench, coverage | at most twelve runs and 40 s; 90% | 12 runs pass; 100% lines and branches | C1 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 (20 of 20) in control; not met (pending row) | C1 sign-off |
+| Top's own size | about 14,000 cells | 15,512 synthesized (15,650), 31,783 placed with the tree, repairs and spares | C1 sign-off |
 | Plain channels | at most 90 um | 60.48 um | `make check-channels` |
-| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,385 flops, with 32 and 190 tie-clocked spare flops set aside by name | `make scan-flush` |
+| Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,385 flops | `make scan-flush` |
 | Reset, four-state | no control output unknown | passed, all resets together and each alone | `make reset-sim` |
-| Reset crossings | no register samples an asynchronous clear | 14 of 14 scenarios pass on release 1.5's RTL; release 1.4's fails 12 of 14 | `make check-reset-crossing`, `-cases` |
+| Reset crossings | no register samples an asynchronous clear | 32 of 32 scenarios pass on release 1.6's RTL; release 1.5's fails 10 of 32 (the reads), release 1.4's 24 of 32 | `make check-reset-crossing`, `-cases` |
 | TopMetal2 spacing, notch | TM2.bR clean; nothing in the notch | 0 markers over 133 wide parts; no shape in the notch, boundary the L | `make check-tm2`, `make check-notch` |
-| Flat timing, both levels | clean | passed: func slow setup +0.089 ns, hold +0.186 ns; func fast hold +0.096 ns; scan fast hold +0.099 ns | `make flat-timing` |
-| Clock arrival window | 0.3 ns at the slow corner | 0.641 ns; not met | `make check-clock-arrival` |
-| Static IR drop, both levels added | 3% per rail | VDD 0.397% + 0.043% = 0.441%, VSS 0.354% + 0.044% = 0.398% | `make check-ir` |
-| Antennas by the stricter deck | the kit's ratio of 200 | 15 nets over 200 on the top's GDS (10 over 220, the largest 322.8); not met | `make check-antenna-strict` |
-| Spares | 1.5 to 3% of the cells, each cell within reach | top 31 groups, 682 cells, 2.19%, every other cell within 332.67 um of a group | `make check-spares-r15` |
-| Power, typical corner, workload | not limited | 104.192 mW, of which 84.854 mW the four lanes | R5 sign-off |
+| Flat timing, both levels | clean | passed: func slow setup +0.051 ns (+0.089 ns), hold +0.184 ns (+0.186 ns); func fast hold +0.096 ns; scan fast hold +0.097 ns (+0.099 ns) | `make flat-timing` |
+| Clock arrival window | 0.3 ns at the slow corner | 0.643 ns (0.641 ns); not met | `make check-clock-arrival` |
+| Static IR drop, both levels added | 3% per rail | VDD 0.441%, VSS 0.398% | `make check-ir` |
+| Antennas by the stricter deck | the kit's ratio of 200 | 15 nets over 200 on the top's GDS, the same nets and ratios as release 1.5's (10 over 220, the largest 322.8); not met | `make check-antenna-strict` |
+| Spares | 1.5 to 3% of the cells, each cell within reach | top 31 groups, 682 cells, 2.19%, 8 buffers used in 8 groups, every other cell within 332.67 um of a group; reach to the 23 whole groups up to 984.69 um | `make check-spares-r16` |
+| Power, typical corner, workload | not limited | 104.196 mW (104.192 mW) | C1 sign-off |
 
 ### Release 1.4 run
 
@@ -232,13 +244,15 @@ release, "Targets of the change".
 | 1.2 | 0a00cdf | release 1.1 with spare cells in both levels (the spare lane and the spare top of the release 1.2 run, byte for byte as trial run S1) | `make signoff` at 0a00cdf or 110bede builds releases 1.0 and 1.1 and then the spares, byte for byte; `make handoff-1.2` at 110bede collects it |
 | 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede or b9ec57b builds releases 1.0 to 1.2 and then the jumpers, byte for byte; `make handoff` at 110bede, or `make handoff-1.3` at b9ec57b, collects release 1.3 |
 | 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` at b9ec57b collects release 1.4 |
-| 1.5 | 0bcbfbf | the tracker and reset crossings repaired in the RTL, the top built anew on the spare lane (the 1.5 top of the release 1.5 run, byte for byte as trial run R5) | `make signoff` at 0bcbfbf or later builds release 1.0's lane, the spare lane and the 1.5 top; `make handoff` collects release 1.5 with the hand-off documents of 0671b80 or later |
+| 1.5 | 0bcbfbf | the tracker and reset crossings repaired in the RTL, the top built anew on the spare lane (the 1.5 top of the release 1.5 run, byte for byte as trial run R5) | `make signoff` at 0bcbfbf or later builds release 1.0's lane, the spare lane and the 1.5 top; `make handoff` at 0671b80, or `make handoff-1.5` at 5bc7fb5 or later, collects release 1.5 |
+| 1.6 | 5bc7fb5 | release 1.5 with the registers behind STATUS and LINE_COUNT cleared by the core reset as taken at core edges, made in metal from 8 spare buffers of the 1.5 top (run C1, no release run) | `make signoff` at 5bc7fb5 or later builds release 1.5's levels and then the change; `make handoff` collects release 1.6 |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
 changes them by patches under `eco/`, release 1.4 by patches under
-`eco/halt/` and release 1.5 by patches under `eco/track/`, which make
-applies to copies of their own, and releases 1.2 and 1.3 change only cells
-and wires of the layout. `make signoff` builds the levels of release 1.5,
+`eco/halt/`, release 1.5 by patches under `eco/track/` and release 1.6
+by a patch under `eco/read/`, which make applies to copies of their own,
+and releases 1.2 and 1.3 change only cells and wires of the layout. `make
+signoff` builds the levels of releases 1.5 and 1.6,
 and `make signoff-2.0` those of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
 `eco2-top`, `eco3`, `eco4` and their sign-off and own-check targets) stay in
 the tree outside `make signoff` and CI, and run at commit b9ec57b, where
@@ -262,8 +276,8 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels of
-release 1.0 (with coverage at the top), on `pds_top_r15` after writing
-release 1.5's copy and cases (with coverage), and at both levels of the
+release 1.0 (with coverage at the top), on `pds_top_r16` after writing
+release 1.6's copy and cases (with coverage), and at both levels of the
 125 MHz grade after writing its copy and cases, and `signoff run --only
 lock,design` under the spare lane's configuration. Three configurations go
 through placement, each top with its floorplan and scan chain checks
@@ -274,28 +288,28 @@ own limits: release 1.0's lane and top with their released constraints
 same lane (`signoff/pds_top_r15.toml`), and the grade's lane and top with
 their own (`signoff/pds_lane_125.toml`, `signoff/pds_top_125.toml`). Each
 top is placed on its lane's views from the lane's placed database. The
-reset crossing check runs on release 1.5's RTL and, where it must fail, on
-release 1.4's. The TopMetal2 and notch checks run on their own test layouts,
+reset crossing check runs on release 1.6's RTL and, where it must fail, on
+the RTL of releases 1.4 and 1.5. The TopMetal2 and notch checks run on their own test layouts,
 and the stricter antenna summary, the antenna ratio table and the clock
 table's comparison on their own bad inputs. The checks run in four streams
-side by side: release 1.0's and release 1.5's top at 4 threads, the grade's
+side by side: release 1.0's and release 1.6's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of 569d500 ran it with
-an empty HOME: 35 passed, 0 failed, exit 0, in 1,406 s (23.4 minutes), while
-the release 1.5 run's top flow ran beside it at 8 threads. The commits after
-569d500 change the clock table's cases (run by hand: passed), the hand-off
-rules and documents, and CI has not run on them.
+`.ci/run` checks the tools and calls it. A clean clone of ebf5e67 ran it with
+an empty HOME: 36 passed, 0 failed, exit 0, in 1,277 s (21.3 minutes), while
+a sign-off of the 1.6 top ran beside it at 8 threads. The commits after
+ebf5e67 change documents, the sign-off record and the pending rows, and CI
+has not run on them.
 
 ### Build and sign-off
 
-`make signoff` builds the levels of release 1.5 and judges each
+`make signoff` builds the levels of release 1.6 and judges each
 (`flow/signoff.sh`): release 1.0's lane, release 1.2's spare lane from it,
-and release 1.5's top on the spare lane, the sign-off command on
-`pds_lane`, `pds_lane_eco2` and `pds_top_r15`, the byte-for-byte check of
-both lanes against the digests of the release 1.1 and 1.2 runs (`make
-check-rebuilt-lanes`), and release 1.5's own checks. `make signoff-2.0`
+release 1.5's top on the spare lane and release 1.6's change on that top,
+the sign-off command on `pds_lane`, `pds_lane_eco2` and `pds_top_r16`, the
+byte-for-byte check of both lanes against the digests of the release 1.1
+and 1.2 runs (`make check-rebuilt-lanes`), and release 1.6's own checks. `make signoff-2.0`
 builds the grade's lane and top, with their sign-off, own checks and
 equivalence proof. Steps that don't need each other run side by side, the flows at
 `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and the top's
@@ -303,9 +317,17 @@ sign-off at `THREADS` once it is built. A top's sign-off waits for its
 lane's, since its LVS takes the lane as clean only then. Each step's log is
 in `build/logs/signoff/`. It ends with exit status 2 while an own check
 fails, as the clock arrival window does in every release. It runs outside
-CI. The release 1.5 run ran it whole (run record "Release 1.5 run").
+CI. The release 1.5 run ran it whole at 0bcbfbf (run record "Release 1.5
+run"). It has not run whole since release 1.6 was added.
 
 ### Rebuilding a release
+
+To rebuild release 1.6, check out commit 5bc7fb5 or later beside the
+specification's locked limits, point `build` at an empty folder, and run
+`make signoff THREADS=8` and then `make handoff`. The run builds release
+1.5's levels as below and then makes the change on its top. Run C1 made the
+change on a build of release 1.5 whose files equal the release 1.5
+digests, and no clean rebuild of release 1.6 has been run.
 
 To rebuild release 1.5, check out commit 0bcbfbf or later beside the
 specification's locked limits, point `build` at an empty folder, and run
@@ -331,12 +353,14 @@ from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-`make handoff` collects release 1.5's views from a `make signoff` run into
+`make handoff` collects release 1.6's views from a `make signoff` run into
 `build/handoff`, with a manifest of each file's size and checksum and a list
-of its sources: the 1.5 top's GDS, netlists, SPEF, its own functional SDC
-(`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the flat
-timing, the spare lane's views and both spare maps. `make handoff` at
-b9ec57b collects release 1.4, and `make handoff-1.3`, `handoff-1.2`,
+of its sources: the 1.6 top's GDS, netlists, SPEF, release 1.5's functional
+SDC (`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the
+flat timing, the spare lane's views, both spare maps and the list of the
+spare buffers that the change used. `make handoff-1.5` collects release
+1.5 into `build/handoff_1.5`, `make handoff` at b9ec57b collects release
+1.4, and `make handoff-1.3`, `handoff-1.2`,
 `handoff-1.1` and `handoff-1.0` the earlier releases at that commit into
 `build/handoff_1.3` and so on. The Integration guide lists the files under
 "Hand-off files". The Pin order of both levels and the Lane port budgets
@@ -367,11 +391,12 @@ measurement.
 | `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
 | `make eco4-src`, `eco4`, `signoff-top-eco4`, `own-checks-eco4`, `check-eco4-antenna` | release 1.4: the copy with both patch sets and the cases its generator writes; the halt change on the repaired top, into `build/pds_top_eco4`; its sign-off; the own checks of release 1.3 on the 1.4 top, with its timing against release 1.3 (`check-eco4-timing`), the paths through the used spares (`check-eco4-paths`), the layer comparison around the changed nets (`check-eco4-layers`) and the stricter antenna check's nets against release 1.3's |
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
-| `make handoff`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.4` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
+| `make handoff`, `handoff-1.5`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.5` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
 | `make check-route-markers-cases` | the top route stage's marker count on its cases: an empty report, one marker, a missing report and two unread reports (`tests/route_markers_cases.tcl`) |
-| `make runs/pds_top_r15_route.png` | the routed picture of release 1.5's top with its spare groups marked |
+| `make runs/pds_top_r15_route.png`, `runs/pds_top_r16_route.png` | the routed picture of release 1.5's or 1.6's top with its spare groups marked |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 | `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
+| `make r16-src`, `r16-top`, `signoff-top-r16`, `own-checks-r16`, `check-spares-r16`, `check-status-clear`, `check-status-clear-cases` | release 1.6: its copy with the patches of releases 1.1, 1.4, 1.5 and 1.6; the change on release 1.5's routed top from its spare buffers, into `build/pds_top_r16` (`flow/r16/r16.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.5 on it with the spare check and the clear paths; the spares with the used buffers; every path through the moved clears timed with the clear arcs on, and the same check seen to fail with them off |
 | `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |
 | `make check-rebuilt-lanes`, `kit-libs` | both lanes against the digests of the release 1.1 and 1.2 runs; the SRAM Liberty copies |
 | `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |
@@ -384,7 +409,7 @@ Set `THREADS` to pin the thread count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | the release 1.1 change to the RTL and bench, in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, and in `eco/track/` the release 1.5 change to the RTL and bench, as patches |
+| `eco/` | the release 1.1 change to the RTL and bench, in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, in `eco/track/` the release 1.5 change to the RTL and bench, and in `eco/read/` the release 1.6 change to the RTL, as patches |
 | `grade/125/` | the 125 MHz grade's changes to the RTL (`rtl/`) and to the bench, model and case generator (`bench/`), as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |

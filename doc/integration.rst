@@ -36,7 +36,9 @@ the other figures are those of release 1.4 unless a row names release 1.5.
 Release 1.6 moves the reset pins of the registers behind STATUS and
 LINE_COUNT onto 8 spare buffers of release 1.5's top, in metal alone (see
 Spare cells), and changes no clock net, cell, pin, lane or grid, so release
-1.5's figures hold for it. ``make handoff`` collects release 1.6 from a
+1.5's figures hold for it. The new wires move the clock entry by up to 3 ps,
+so release 1.6's hand-off carries its own measured Clock entry table in
+``doc/clock_entry.rst``. ``make handoff`` collects release 1.6 from a
 ``make signoff`` in the same tree, and ``make handoff-1.5`` release 1.5.
 ``make handoff`` at b9ec57b collects release 1.4, ``make
 handoff-1.3`` release 1.3, ``make handoff-1.2`` release 1.2, ``make

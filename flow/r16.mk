@@ -106,13 +106,14 @@ check-spares-r16:
 
 # Hand-off of release 1.6: the release's top with its constraints, GDS,
 # netlists, SPEF and flat timing, release 1.2's spare lane views, both spare
-# maps, the buffers that the change used and the specification
+# maps, the buffers that the change used and the specification. Its clock
+# entry table, up to 3 ps off release 1.5's in the guide, stays in its doc/.
 $(R16)/spare_map.tsv: $(R16)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
 .PHONY: handoff
 handoff: $(LANE_ECO2)/spare_map.tsv $(R16)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff \
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(R16) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r16 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_r16 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) HANDOFF_TOP_FUNC_SDC=constraints/pds_top_r15.func.sdc \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r16 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r16 \

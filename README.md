@@ -358,7 +358,10 @@ from the release databases in commit 565c4c8.
 of its sources: the 1.6 top's GDS, netlists, SPEF, release 1.5's functional
 SDC (`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the
 flat timing, the spare lane's views, both spare maps and the list of the
-spare buffers that the change used. `make handoff-1.5` collects release
+spare buffers that the change used. Run C1's hand-off passed: 54 files,
+223.5 MB. Its clock entry, up to 3 ps off the guide's release 1.5 table,
+is kept in the hand-off's own `doc/clock_entry.rst` and not compared with
+the guide. `make handoff-1.5` collects release
 1.5 into `build/handoff_1.5`, `make handoff` at b9ec57b collects release
 1.4, and `make handoff-1.3`, `handoff-1.2`,
 `handoff-1.1` and `handoff-1.0` the earlier releases at that commit into

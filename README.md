@@ -296,11 +296,9 @@ side by side: release 1.0's and release 1.6's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of ebf5e67 ran it with
-an empty HOME: 36 passed, 0 failed, exit 0, in 1,277 s (21.3 minutes), while
-a sign-off of the 1.6 top ran beside it at 8 threads. The commits after
-ebf5e67 change documents, the sign-off record and the pending rows, and CI
-has not run on them.
+`.ci/run` checks the tools and calls it. A clean clone of 04c6810 ran it with
+an empty HOME: 36 passed, 0 failed, exit 0, in 1,118 s (18.6 minutes). The
+commit after it changes only this line.
 
 ### Build and sign-off
 

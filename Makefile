@@ -63,6 +63,7 @@ include flow/grade_bench.mk
 include flow/reset_crossing.mk
 include flow/r15.mk
 include flow/r16.mk
+include flow/r17.mk
 
 # Checks run on every landing
 .PHONY: ci

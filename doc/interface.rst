@@ -7,9 +7,9 @@ dwell codes and a line-start delay code to the blanker driver in every core
 cycle of a line. This document gives what you see at the ports of ``pds_top``
 and ``pds_lane`` and in the register map. It is written to verify from: the
 reference model in ``model/pds_model.py`` and the testbench follow it, not the
-RTL. This edition describes release 1.6. Its RTL is that of
-release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4, 1.5 and
-1.6 applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
+RTL. This edition describes release 1.7. Its RTL is that of
+release 1.0 (commit 725aeec) with the patches of releases 1.1, 1.4, 1.5, 1.6
+and 1.7 applied. Releases 1.2 and 1.3 changed the layout alone. Where a release
 changed what you see at the ports, both behaviours are given side by side.
 
 Release 2.0, the 125 MHz grade, has the function of release 1.4 cycle for
@@ -47,7 +47,8 @@ Clocks, resets and test
 Port               Dir  Width  Description
 =================  ===  =====  ====================================================
 ``core_clk``       in   1      Core clock, 115 MHz or 125 MHz by grade.
-``core_rst_n``     in   1      Core reset, active low, asynchronous assert.
+``core_rst_n``     in   1      Core reset, active low, taken at rising
+                                 ``core_clk`` edges.
 ``axi_aclk``       out  1      AXI4-Lite clock, ``core_clk`` divided by 2.
 ``axi_aresetn``    in   1      AXI4-Lite reset, active low, asynchronous assert.
 ``stg_clk``        in   1      Stage sample clock, 10 MHz, asynchronous.
@@ -622,13 +623,15 @@ cleared
 Resets
 ------
 
-Each domain has its own reset. ``core_rst_n`` and ``stg_rst_n`` are asserted
-asynchronously and released through a synchronizer of their own domain.
-``axi_aresetn`` is taken at rising ``core_clk`` edges by a synchronizer, its
-assertion as well as its release, and acts from the second or third edge
-after it changes. In releases 1.0 to 1.4 it is asserted asynchronously and
-released through a synchronizer on ``axi_aclk``. In ``test_mode`` each reset
-comes straight from its pin.
+Each domain has its own reset. ``core_rst_n`` and ``axi_aresetn`` are taken
+at rising ``core_clk`` edges by synchronizers, their assertion as well as
+their release, and act from the second or third edge after they change, so
+``core_clk`` must run while either is asserted. ``stg_rst_n`` is asserted
+asynchronously and released through a synchronizer on ``stg_clk``. In
+releases 1.0 to 1.6 ``core_rst_n`` is asserted asynchronously and released
+through its synchronizer, and in releases 1.0 to 1.4 ``axi_aresetn`` is
+asserted asynchronously and released through a synchronizer on ``axi_aclk``.
+In ``test_mode`` each reset comes straight from its pin.
 
 ============  ==================  ===========================================
 Reset         Minimum length      What it does alone
@@ -636,31 +639,36 @@ Reset         Minimum length      What it does alone
 core_rst_n    4 core_clk cycles   Resets the lanes, the banks (both empty,
                                   exposure done), the tracker (pass 0, line
                                   0, disarmed), the sticky flags, LINE_COUNT,
-                                  OFFSET and TABLE. ``ras_ready`` and
-                                  ``blk_valid`` are 0. ``axi_aclk`` stops
-                                  within 4 core cycles of the fall, with
-                                  whole pulses only, so the AXI4-Lite port
-                                  takes no transfer after that, and restarts
-                                  within 4 core cycles of the release. Its
-                                  last rising edge comes at or before the
-                                  fourth rising ``core_clk`` edge after the
-                                  fall. In releases 1.0 to 1.4 it stops at
-                                  the fall, and a fall late in a low phase of
-                                  ``core_clk`` can cut its pulse short. The
-                                  registers that STATUS and LINE_COUNT show
-                                  take their reset values together, just
-                                  after the second or third rising
-                                  ``core_clk`` edge after the fall. A read
-                                  whose data are captured after the fall
-                                  returns each field either as it stood
-                                  before the fall or as its reset value,
-                                  never a mix of the two. An event in the
-                                  core cycle of the fall may or may not reach
-                                  a flag or the count. In releases 1.0 to 1.5
-                                  these registers are cleared at the fall,
-                                  and a read captured in that core cycle can
-                                  return bits of both values. The RW
-                                  registers keep their values.
+                                  OFFSET and TABLE, just after the second or
+                                  third rising ``core_clk`` edge after the
+                                  fall, all at the same edge. Until that edge
+                                  the core runs on, and a beat, a line or an
+                                  event in those cycles takes its course.
+                                  From that edge until the release
+                                  ``ras_ready`` and ``blk_valid`` are 0, and
+                                  a running line is cut. In releases 1.0 to
+                                  1.6 the reset acts at the fall.
+                                  ``axi_aclk`` stops within 4 core cycles of
+                                  the fall, with whole pulses only, so the
+                                  AXI4-Lite port takes no transfer after
+                                  that, and restarts within 4 core cycles of
+                                  the release. Its last rising edge comes at
+                                  or before the fourth rising ``core_clk``
+                                  edge after the fall. In releases 1.0 to 1.4
+                                  it stops at the fall, and a fall late in a
+                                  low phase of ``core_clk`` can cut its pulse
+                                  short. A read whose data are captured after
+                                  the fall returns each field as it stood
+                                  after one core edge, either before the
+                                  reset acted or with its reset value, never
+                                  a mix of the two. So a count of 255 with a
+                                  line written in the cycle of the fall reads
+                                  255, 256 or 0. In releases 1.0 to 1.5 a
+                                  read captured in the core cycle of the fall
+                                  can return bits of both values, and in
+                                  release 1.6 so can a field that an event
+                                  changes in that cycle. The RW registers
+                                  keep their values.
 axi_aresetn   4 axi_aclk cycles   Resets the AXI4-Lite slave and the RW
                                   registers from the third rising ``core_clk``
                                   edge after the fall (from the fall in

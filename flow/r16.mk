@@ -111,9 +111,9 @@ check-spares-r16:
 $(R16)/spare_map.tsv: $(R16)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
-.PHONY: handoff
-handoff: $(LANE_ECO2)/spare_map.tsv $(R16)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff HANDOFF_CLOCK_GUIDE= \
+.PHONY: handoff-1.6
+handoff-1.6: $(LANE_ECO2)/spare_map.tsv $(R16)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.6 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(R16) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r16 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_r16 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) HANDOFF_TOP_FUNC_SDC=constraints/pds_top_r15.func.sdc \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r16 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r16 \

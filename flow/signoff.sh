@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every level of release 1.6 to GDS, with sign-off and own checks. The
+# Every level of release 1.7 to GDS, with sign-off and own checks. The
 # 125 MHz grade is built on its own by make signoff-2.0.
 set -uo pipefail
 
@@ -54,13 +54,14 @@ step eco2-lane eco2-lane eco2-views eco2-liberty eco2-arc-causes THREADS="$threa
   step rebuilt check-rebuilt-lanes check-rebuilt-cases &
   step signoff-lane-eco2 signoff-lane-eco2 THREADS="$side" &
   step r15-top r15-top r15-src THREADS="$threads" && step r16-top r16-top THREADS="$threads" &&
-    { after signoff-lane-eco2; step signoff-top-r16 signoff-top-r16 THREADS="$threads"; }
+    step r17-top r17-top THREADS="$threads" &&
+    { after signoff-lane-eco2; step signoff-top-r17 signoff-top-r17 THREADS="$threads"; }
   wait
 }
 wait
 
-# Own checks of release 1.6, which fail themselves on a missing input
-step own-checks-r16 own-checks-r16 THREADS="$side"
+# Own checks of release 1.7, which fail themselves on a missing input
+step own-checks-r17 own-checks-r17 THREADS="$side"
 
 failed=$(cd "$logs" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')
 echo "signoff: $(( ($(date +%s) - start) / 60 )) min in all"

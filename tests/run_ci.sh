@@ -57,12 +57,12 @@ function_checks() {
   # Release 1.0's top: lock, design, bench, coverage and mutants
   check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
 
-  # Release 1.6, on the copy with its patch sets and the cases its generator
+  # Release 1.7, on the copy with its patch sets and the cases its generator
   # writes
-  r16_function() {
-    make r16-src && signoff_only signoff/pds_top_r16.toml lock,design,bench,coverage,mutants r16-function
+  r17_function() {
+    make r17-src && signoff_only signoff/pds_top_r17.toml lock,design,bench,coverage,mutants r17-function
   }
-  check r16-function r16_function
+  check r17-function r17_function
 }
 
 function_checks_grade() {
@@ -74,7 +74,7 @@ function_checks_grade() {
   }
   check grade-function grade_function
 
-  # Release 1.2's spare lane, which releases 1.5 and 1.6 keep: its locked limits.
+  # Release 1.2's spare lane, which releases 1.5 to 1.7 keep: its locked limits.
   # The design check goes with the lock, because a run that judges nothing
   # fails where no lock is present to compare.
   check lane-eco2-lock signoff_only signoff/pds_lane_eco2.toml lock,design lane-eco2-lock
@@ -129,9 +129,9 @@ placement_checks() {
   check antenna-ratio-cases make antenna-ratios-cases
   check clock-table-cases make check-clock-table-cases
 
-  # Release 1.6's reset crossings, and the same check on the RTL of releases
-  # 1.4 and 1.5, which must fail
-  check reset-crossing make check-reset-crossing CROSSING_RTL=build/pds_top_r16/src/rtl
+  # Release 1.7's reset crossings, and the same check on the RTL of releases
+  # 1.4, 1.5 and 1.6, which must fail
+  check reset-crossing make check-reset-crossing CROSSING_RTL=build/pds_top_r17/src/rtl
   check reset-crossing-cases make check-reset-crossing-cases
 
   # Release 1.5's bench on release 1.4's RTL, which must fail the tracker
@@ -143,11 +143,12 @@ function_threads=${FUNCTION_THREADS:-4}
 place_threads=${threads}
 release_place_threads=${RELEASE_PLACE_THREADS:-4}
 
-# Make the sources of the grade and of releases 1.5 and 1.6 and the SRAM's
+# Make the sources of the grade and of releases 1.5 to 1.7 and the SRAM's
 # Liberty copies once, before the streams that read them part
 check grade-src make grade-src
 check r15-src make r15-src
 check r16-src make r16-src
+check r17-src make r17-src
 check kit-libs make kit-libs
 function_checks &
 function_pid=$!

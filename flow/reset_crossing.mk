@@ -19,6 +19,11 @@ CROSSING_BAD := $(BUILD_ROOT)/reset-crossing-1.4
 # made in the recipe, because flow/r15.mk is read after this file.
 CROSSING_READ := $(BUILD_ROOT)/reset-crossing-1.5
 
+# Release 1.6's RTL must fail the reads with an event at the fall: its status
+# registers take the event from registers that the core reset clears at the
+# fall, in the cycle that ends at core edge 1
+CROSSING_EVENT := $(BUILD_ROOT)/reset-crossing-1.6
+
 check-reset-crossing-cases: $(ECO4_SRC)/applied
 	! $(MAKE) --no-print-directory check-reset-crossing CROSSING_RTL=$(ECO4_SRC)/rtl CROSSING_DIR=$(CROSSING_BAD) \
 	  | tee $(CROSSING_BAD).log
@@ -51,4 +56,20 @@ check-reset-crossing-cases: $(ECO4_SRC)/applied
 	grep -q '^crossing: PASS, LINE_COUNT read with core_rst_n before core edge 1 by 0.5 ns, first stages at 0' $(CROSSING_READ).log
 	grep -q '^crossing: PASS, LINE_COUNT read with core_rst_n before core edge 1 by 0.5 ns, first stages at 1' $(CROSSING_READ).log
 	@echo "crossing-cases: a core reset just before the axi_aclk edge that captures a STATUS or LINE_COUNT read makes axi_rdata X, and one a cycle earlier does not"
-	@echo "crossing-cases: PASS, release 1.4's RTL fails both reset crossings and release 1.5's fails the read"
+	$(MAKE) --no-print-directory r16-src
+	! $(MAKE) --no-print-directory check-reset-crossing CROSSING_RTL=$(R16_SRC)/rtl CROSSING_DIR=$(CROSSING_EVENT) \
+	  | tee $(CROSSING_EVENT).log
+	test "$$(grep -c '^crossing: FAIL, LINE_COUNT read with a line written with core_rst_n before core edge 1 by ' $(CROSSING_EVENT).log)" -eq 8
+	test "$$(grep -l 'register went X: u_sequencer.line_count$$' $(CROSSING_EVENT)/written.1.*.log | wc -l)" -eq 8
+	test "$$(grep -l '^crossing: read returned 0x00000Xxx with axi_rvalid 1 at .*, neither 0x000000ff, 0x00000100 nor 0$$' \
+	  $(CROSSING_EVENT)/written.1.*.log | wc -l)" -eq 8
+	test "$$(grep -c '^crossing: FAIL, STATUS read with a tracker evaluation with core_rst_n before core edge 1 by ' $(CROSSING_EVENT).log)" -eq 8
+	test "$$(grep -l 'register went X: u_tracker.expected$$' $(CROSSING_EVENT)/evaluated.1.*.log | wc -l)" -eq 8
+	test "$$(grep -l '^crossing: read returned 0x0XXx0X00 with axi_rvalid 1 at .*, neither 0x01070000, 0x01080000 nor 0$$' \
+	  $(CROSSING_EVENT)/evaluated.1.*.log | wc -l)" -eq 8
+	test "$$(grep -c '^crossing: FAIL, STATUS read with a frame error with core_rst_n before core edge 1 by ' $(CROSSING_EVENT).log)" -eq 8
+	test "$$(grep -l 'register went X: u_sequencer.status_flags$$' $(CROSSING_EVENT)/frame.1.*.log | wc -l)" -eq 8
+	test "$$(grep -l '^crossing: read returned 0x000000X0 with axi_rvalid 1 at .*, neither 0x00000000, 0x00000010 nor 0$$' \
+	  $(CROSSING_EVENT)/frame.1.*.log | wc -l)" -eq 8
+	@echo "crossing-cases: a core reset in the cycle of a line written, a tracker evaluation or a frame error makes LINE_COUNT or STATUS read X on release 1.6's RTL"
+	@echo "crossing-cases: PASS, release 1.4's RTL fails both reset crossings, release 1.5's fails the read and release 1.6's the reads with an event"

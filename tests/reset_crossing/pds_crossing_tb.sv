@@ -8,6 +8,7 @@ module pds_crossing_tb;
   localparam real STAGE_PERIOD = 100.2;
   localparam real RESOLVE_NS = 0.05;
   localparam real CLEAR_NS = 0.1;
+  localparam real EVENT_NS = 0.1;
   localparam int WATCH_CYCLES = 24;
   localparam int AXI_TIMEOUT = 64;
   localparam real WATCHDOG_NS = 20000.0;
@@ -213,7 +214,9 @@ module pds_crossing_tb;
     logic [31:0] data;
     logic [31:0] readback;
     logic [31:0] value_before;
+    logic [31:0] value_after;
     bit reading;
+    bit with_event;
     realtime accepted;
     realtime offered;
     realtime asserted;
@@ -233,6 +236,7 @@ module pds_crossing_tb;
     if (!$value$plusargs("lead_ns=%f", lead_ns)) lead_ns = 1.0;
     if (!$value$plusargs("resolve=%b", resolve)) resolve = 1'b0;
     reading = 1'b0;
+    with_event = 1'b0;
     transfer = "write";
     if (scenario == "table" || scenario == "status") begin
       pin = "axi_aresetn";
@@ -252,17 +256,37 @@ module pds_crossing_tb;
       clocks_outside = CLOCKS_OUTSIDE_CORE_RST_N;
       cleared_count = CLEARED_COUNT_CORE_RST_N;
       stage_count = STAGE_COUNT_CORE_RST_N;
-    end else if (scenario == "read" || scenario == "count") begin
+    end else if (scenario == "read" || scenario == "count" || scenario == "written" || scenario == "evaluated" ||
+                 scenario == "frame") begin
       pin = "core_rst_n";
       reading = 1'b1;
       transfer = "read";
-      address = scenario == "read" ? STATUS : LINE_COUNT;
-      value_before = scenario == "read" ? 32'h0000_0010 : 32'h0000_a5c3;
-      title = scenario == "read" ? "STATUS read" : "LINE_COUNT read";
+      address = scenario == "count" || scenario == "written" ? LINE_COUNT : STATUS;
       outside = ~CLEARED_CORE_RST_N;
       clocks_outside = CLOCKS_OUTSIDE_CORE_RST_N;
       cleared_count = CLEARED_COUNT_CORE_RST_N;
       stage_count = STAGE_COUNT_CORE_RST_N;
+      if (scenario == "read") begin
+        value_before = 32'h0000_0010;
+        title = "STATUS read";
+      end else if (scenario == "count") begin
+        value_before = 32'h0000_a5c3;
+        title = "LINE_COUNT read";
+      end else if (scenario == "written") begin
+        value_before = 32'h0000_00ff;
+        value_after = 32'h0000_0100;
+        title = "LINE_COUNT read with a line written";
+      end else if (scenario == "evaluated") begin
+        value_before = 32'h0107_0000;
+        value_after = 32'h0108_0000;
+        title = "STATUS read with a tracker evaluation";
+      end else begin
+        value_before = 32'h0000_0000;
+        value_after = 32'h0000_0010;
+        title = "STATUS read with a frame error";
+      end
+      with_event = scenario == "written" || scenario == "evaluated" || scenario == "frame";
+      if (!with_event) value_after = value_before;
     end else begin
       $display("crossing: FAIL, unknown scenario %s", scenario);
       $finish;
@@ -313,10 +337,20 @@ module pds_crossing_tb;
     // Deposit a line count. No line is run, so the count would stay at its
     // reset value, and a bit at its reset value is never made X. The
     // sequencer is idle, so the deposited value holds.
-    if (scenario == "count") begin
+    if (scenario == "count" || scenario == "written") begin
       @(posedge core_clk);
       #1;
       dut.\u_sequencer.line_count  = value_before[15:0];
+      repeat (4) @(posedge core_clk);
+    end
+
+    // Deposit expected line 7 and arm the tracker, which holds them while
+    // no stripe is exposed
+    if (scenario == "evaluated") begin
+      @(posedge core_clk);
+      #1;
+      dut.\u_tracker.expected  = 7'd7;
+      dut.\u_tracker.armed  = 1'b1;
       repeat (4) @(posedge core_clk);
     end
 
@@ -340,6 +374,13 @@ module pds_crossing_tb;
     join_none
     if (reading) wait (axi_arvalid === 1'b1 && axi_arready === 1'b1);
     else wait (axi_awvalid === 1'b1 && axi_awready === 1'b1);
+
+    // Offer beat 0 without ras_sos in the core cycle that ends at the accept
+    // edge, the one in which the axi_aclk gate is open
+    if (scenario == "frame") begin
+      do @(negedge core_clk); while (dut.\u_clocks.axi_enable  !== 1'b1);
+      ras_valid = 1'b1;
+    end
     @(posedge axi_aclk);
     accepted = $realtime;
 
@@ -364,6 +405,26 @@ module pds_crossing_tb;
           end
         end
       join_none
+    end
+
+    // Start the event just after the accept edge, so that its registers
+    // take it at core edge 1. Deposited values hold only up to that edge.
+    if (with_event) begin
+      #(EVENT_NS);
+      if (scenario == "written") begin
+        dut.\u_tracker.trigger  = 1'b1;
+        dut.\u_sequencer.staged  = 1'b1;
+      end else if (scenario == "evaluated") begin
+        dut.\u_tracker.evaluated  = 1'b1;
+        dut.\u_tracker.evaluated_passed  = 1;
+      end else begin
+        ras_valid = 1'b0;
+        if (dut.\u_ras_in.frame_error  !== 1'b1) begin
+          $display("crossing: FAIL, beat 0 was not taken at the accept edge");
+          $finish;
+        end
+      end
+      $display("crossing: event started at %0.3f ns, 0x%08h expected from core edge 1", $realtime, value_after);
     end
     asserted = accepted + edge_number * PERIOD - lead_ns;
     cleared = accepted + edge_number * PERIOD + CLEAR_NS;
@@ -419,12 +480,28 @@ module pds_crossing_tb;
     clock_unknown &= clocks_outside;
     failures = 0;
 
-    // Check the read data: the value before the reset or the reset value
+    // Check the read data: the value before the reset, the reset value or,
+    // in a read with an event, the event's value. A reset that falls after
+    // edge 1, where the event is taken, must leave the event's value.
     if (reading) begin
       if (!answered) begin
         $display("crossing: read not answered, axi_aclk stopped after %0d more edges", later_edges);
-      end else if (answer_valid === 1'b1 && (answer_data === value_before || answer_data === 32'h0)) begin
+        if (with_event) failures++;
+      end else if (with_event && edge_number > 1) begin
+        if (answer_valid === 1'b1 && answer_data === value_after) begin
+          $display("crossing: read returned 0x%08h with axi_rvalid at %0.3f ns, the event's value", answer_data, answer_time);
+        end else begin
+          $display("crossing: read returned 0x%08h with axi_rvalid %b at %0.3f ns, not the event's value 0x%08h",
+                   answer_data, answer_valid, answer_time, value_after);
+          failures++;
+        end
+      end else if (answer_valid === 1'b1 &&
+                   (answer_data === value_before || answer_data === value_after || answer_data === 32'h0)) begin
         $display("crossing: read returned 0x%08h with axi_rvalid at %0.3f ns", answer_data, answer_time);
+      end else if (with_event) begin
+        $display("crossing: read returned 0x%08h with axi_rvalid %b at %0.3f ns, neither 0x%08h, 0x%08h nor 0",
+                 answer_data, answer_valid, answer_time, value_before, value_after);
+        failures++;
       end else begin
         $display("crossing: read returned 0x%08h with axi_rvalid %b at %0.3f ns, neither 0x%08h nor 0",
                  answer_data, answer_valid, answer_time, value_before);

@@ -48,13 +48,19 @@ echo "crossing: prepared in $((SECONDS - start)) s"
 # LINE_PITCH write, late in the low phase in which the axi_aclk gate is
 # open, at edges 2 and 4 with the divider at 1 and at edge 3 with it at 0.
 # In a STATUS or LINE_COUNT read, edge 2 is the axi_aclk edge that captures
-# the read data, and it is tried at several leads.
+# the read data, and it is tried at several leads. A read with an event
+# (a line written, a tracker evaluation, a frame error) has the event's
+# registers change at edge 1, which is tried at the same leads. The same
+# read with the reset before edge 2 must return the event's value.
 scenarios=(
   "table 1 1.0" "table 2 1.0"
   "status 1 1.0" "status 2 1.0"
   "pitch 2 0.5" "pitch 3 0.5" "pitch 4 0.5"
   "read 2 0.2" "read 2 0.5" "read 2 2.0" "read 2 4.0" "read 1 0.5" "read 3 0.5" "read 4 0.5"
   "count 2 0.5" "count 1 0.5"
+  "written 1 0.2" "written 1 0.5" "written 1 2.0" "written 1 4.0" "written 2 0.5"
+  "evaluated 1 0.2" "evaluated 1 0.5" "evaluated 1 2.0" "evaluated 1 4.0" "evaluated 2 0.5"
+  "frame 1 0.2" "frame 1 0.5" "frame 1 2.0" "frame 1 4.0" "frame 2 0.5"
 )
 failed=0
 total=0
@@ -65,7 +71,7 @@ for entry in "${scenarios[@]}"; do
     log=$build_dir/$scenario.$edge.$resolve.log
     # Name a read's log by its lead as well, in picoseconds
     case $scenario in
-      read | count)
+      read | count | written | evaluated | frame)
         lead_ps=$(awk -v lead="$lead" 'BEGIN { printf "%.0f", lead * 1000 }')
         log=$build_dir/$scenario.$edge.${lead_ps}ps.$resolve.log
         ;;

@@ -23,6 +23,31 @@ $(R17_SRC)/cases.log: $(R17_SRC)/applied
 $(R17_SRC)/rtl/%.sv: $(R17_SRC)/applied ;
 $(R17_SRC)/tb/%.sv: $(R17_SRC)/applied ;
 
+# Release 1.7's bench on release 1.6's RTL, which clears the core at the
+# fall of core_rst_n. The four runs with a core reset after the power-on one
+# must fail, each error on an output cleared before the reset may act, and
+# the other 8 runs must pass.
+R17_BENCH_PATCHES := $(sort $(wildcard eco/taken/*bench*.patch eco/taken/*model*.patch))
+R17_CROSS := $(R17)/cross/bench_1_6_rtl
+R17_CROSS_FAILS := tracker config reset_core reset_min
+
+.PHONY: r17-bench-cases
+r17-bench-cases:
+	$(call grade_copy,$(R17_CROSS)/src,$(R16_PATCHES) $(R17_BENCH_PATCHES))
+	$(call grade_cases,$(R17_CROSS)/src,)
+	! THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) GRADE_DESIGN=designs/pds_top_r16.json GRADE_SOURCE=build/pds_top_r16/src \
+	  flow/grade_cross.sh $(R17_CROSS)/src 8.695 | tee $(R17_CROSS).log
+	for run in $(R17_CROSS_FAILS); do \
+	  grep -q "test=$$run at 8.695 ns: FAIL" $(R17_CROSS).log || exit 1; \
+	  grep -q '^ERROR.*before the reset may act' $(R17_CROSS)/run/test=$$run.8.695.log || exit 1; \
+	  ! grep '^ERROR' $(R17_CROSS)/run/test=$$run.8.695.log | grep -v 'before the reset may act' || exit 1; \
+	done
+	test "$$(grep -c ' ns: PASS in' $(R17_CROSS).log)" -eq 8
+	@for run in $(R17_CROSS_FAILS); do \
+	  grep -m 1 '^ERROR' $(R17_CROSS)/run/test=$$run.8.695.log | sed "s/^/r17-bench-cases: $$run: /"; \
+	done
+	@echo "r17-bench-cases: PASS, release 1.7's bench fails release 1.6's RTL on outputs cleared before the core reset may act"
+
 # Synthesis of the patched RTL, which sign-off compares the layout with
 R17_JSON := designs/pds_top_r17.json
 R17_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R17_JSON))

@@ -137,6 +137,10 @@ placement_checks() {
   # Release 1.5's bench on release 1.4's RTL, which must fail the tracker
   # run on its register timing checks alone
   check r15-bench-cases make r15-bench-cases THREADS="$threads"
+
+  # Release 1.7's bench on release 1.6's RTL, which must fail the runs with a
+  # core reset on outputs cleared before the reset may act
+  check r17-bench-cases make r17-bench-cases THREADS="$threads"
 }
 
 function_threads=${FUNCTION_THREADS:-4}

@@ -29,7 +29,9 @@ from a reading of release 1.4's top RTL, are repaired in release 1.5, and
 their state is that of the release 1.5 run, which built the 1.5 top byte for
 byte as trial run R5. Row R53 comes from a reading of release 1.5's top RTL
 against its Resets table, is repaired in release 1.6, and its state is that
-of the 1.6 top.
+of the 1.6 top. Row R54 comes from reads of release 1.6's RTL in the reset
+crossing check with an event in the core cycle of the fall, is repaired in
+release 1.7, and its state is that of the 1.7 top.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +701,26 @@ of the 1.6 top.
      - Passes (release 1.6, run C1: 32 of 32 scenarios, release 1.5's RTL
        fails the reads; clear paths +0.925 ns setup, +1.035 ns hold; the 1.6
        top's sign-off crossings pass). A flag or field with an event in
-       flight at the fall is not covered and is a stated limit.
+       flight at the fall is not covered here (row R54).
+   * - R54
+     - A STATUS or LINE_COUNT read captured after ``core_rst_n`` falls, with
+       a line written, a tracker evaluation or a FRAME_ERR event in the
+       core cycle of the fall, returns the line count, EXPECTED or the flag
+       unknown in the bits where the two values differ. The registers behind
+       those fields are cleared at a core edge, but they sample events that
+       the pin clears at once.
+     - high
+     - The core reset is taken at core edges for the whole core, its
+       assertion as well as its release, and the status registers are on
+       it, so no core register changes between core edges. Made in metal by
+       moving four pins of release 1.6's routed top.
+     - The ``written``, ``evaluated`` and ``frame`` reads of ``make
+       check-reset-crossing``, ``check-reset-crossing-cases``, where release
+       1.6's RTL fails them, and ``make check-core-clear``.
+     - Passes (release 1.7, run D1: 62 of 62 scenarios, release 1.6's RTL
+       fails 26 of 62; clear paths +0.119 ns setup at the slow corner,
+       +1.304 ns hold at the fast corner; the 1.7 top's sign-off crossings
+       pass).
 
 The reading of the changed plan also estimated about 0.5 ns of setup slack
 on the ``ras_ready`` output once the balanced tree adds 2.5 to 2.8 ns of

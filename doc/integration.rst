@@ -38,8 +38,11 @@ LINE_COUNT onto 8 spare buffers of release 1.5's top, in metal alone (see
 Spare cells), and changes no clock net, cell, pin, lane or grid, so release
 1.5's figures hold for it. The new wires move the clock entry by up to 3 ps,
 so release 1.6's hand-off carries its own measured Clock entry table in
-``doc/clock_entry.rst``. ``make handoff`` collects release 1.6 from a
-``make signoff`` in the same tree, and ``make handoff-1.5`` release 1.5.
+``doc/clock_entry.rst``. Release 1.7 takes the core reset at core edges
+(see Resets) by moving four pins of release 1.6's top in metal, and changes
+no clock net, cell, pin, lane or grid either. ``make handoff`` collects
+release 1.7 from a ``make signoff`` in the same tree, ``make handoff-1.6``
+release 1.6 and ``make handoff-1.5`` release 1.5.
 ``make handoff`` at b9ec57b collects release 1.4, ``make
 handoff-1.3`` release 1.3, ``make handoff-1.2`` release 1.2, ``make
 handoff-1.1`` release 1.1 and ``make handoff-1.0`` release 1.0.
@@ -233,12 +236,12 @@ Resets
 ------
 
 Each reset is active low and may be asserted and released at any time in
-its clock's cycle. ``core_rst_n`` and ``stg_rst_n`` are asserted
-asynchronously and released through a synchronizer of their own domain.
-In release 1.5 ``axi_aresetn`` is taken at ``core_clk`` edges through a
-synchronizer, both its assertion and its release, so that the core never
-sees an AXI4-Lite register change between its edges. Releases 1.0 to 1.4
-assert it asynchronously. The minimum lengths are those of the
+its clock's cycle. ``core_rst_n`` and ``axi_aresetn`` are taken at
+``core_clk`` edges through synchronizers, both their assertion and their
+release, so that no core or AXI4-Lite register changes between core edges.
+``stg_rst_n`` is asserted asynchronously and released through a
+synchronizer on ``stg_clk``. Releases 1.0 to 1.6 assert ``core_rst_n``
+asynchronously, and releases 1.0 to 1.4 ``axi_aresetn`` too. The minimum lengths are those of the
 Interface specification (section Resets).
 
 ===============  ============  ========================  ===============================
@@ -252,10 +255,12 @@ Reset            Domain        Minimum length            Pin
 The resets are independent, and any one can be applied alone. At power-up,
 assert all three together and release ``core_rst_n`` first. In release 1.5
 ``core_clk`` must run during the AXI4-Lite reset, since its synchronizer
-takes it at ``core_clk`` edges, whether or not ``axi_aclk`` runs. From
-release 1.6 the registers behind STATUS and LINE_COUNT are cleared only at
-the second or third ``core_clk`` edge after ``core_rst_n`` falls, so
-``core_clk`` must also run during the core reset. In
+takes it at ``core_clk`` edges, whether or not ``axi_aclk`` runs. In
+release 1.7 the whole core takes its reset just after the second or third
+``core_clk`` edge after ``core_rst_n`` falls, so ``core_clk`` must also run
+during the core reset, and ``ras_ready`` and ``blk_valid`` can stay 1 for
+up to three cycles after the fall. From release 1.6 the registers behind
+STATUS and LINE_COUNT already take their reset so. In
 releases 1.0 to 1.4 ``axi_aclk`` stops while ``core_rst_n`` is low, so an
 AXI4-Lite reset that ends before the core's sees fewer clock edges than its
 length suggests. The four-state
@@ -396,6 +401,8 @@ cells, all free. Its hand-off has the top's map of these groups and no
 ``halt_spares.tsv`` or ``antenna_jumpers.tsv``. Release 1.6 uses the
 ``buf_4`` of groups g04, g05, g06, g09, g10, g13, g26 and g28 for the status
 reset, and its hand-off lists them in ``reports/status_reset_spares.tsv``.
+Release 1.7 keeps them, with g26 fed from the core reset tree, and its
+hand-off carries the same list.
 
 A group holds two scan flip-flops (``sg13g2_sdfrbpq_1``), one each of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``a21oi``, ``o21ai``, ``xor2`` and

@@ -647,28 +647,30 @@ core_rst_n    4 core_clk cycles   Resets the lanes, the banks (both empty,
                                   From that edge until the release
                                   ``ras_ready`` and ``blk_valid`` are 0, and
                                   a running line is cut. In releases 1.0 to
-                                  1.6 the reset acts at the fall.
-                                  ``axi_aclk`` stops within 4 core cycles of
-                                  the fall, with whole pulses only, so the
-                                  AXI4-Lite port takes no transfer after
-                                  that, and restarts within 4 core cycles of
-                                  the release. Its last rising edge comes at
-                                  or before the fourth rising ``core_clk``
-                                  edge after the fall. In releases 1.0 to 1.4
-                                  it stops at the fall, and a fall late in a
-                                  low phase of ``core_clk`` can cut its pulse
-                                  short. A read whose data are captured after
-                                  the fall returns each field as it stood
-                                  after one core edge, either before the
-                                  reset acted or with its reset value, never
-                                  a mix of the two. So a count of 255 with a
-                                  line written in the cycle of the fall reads
-                                  255, 256 or 0. In releases 1.0 to 1.5 a
-                                  read captured in the core cycle of the fall
-                                  can return bits of both values, and in
-                                  release 1.6 so can a field that an event
-                                  changes in that cycle. The RW registers
-                                  keep their values.
+                                  1.6 it acts at the fall, except on the
+                                  registers behind STATUS and LINE_COUNT,
+                                  which release 1.6 clears just after the
+                                  second or third edge. ``axi_aclk`` stops
+                                  within 4 core cycles of the fall, with
+                                  whole pulses only, so the AXI4-Lite port
+                                  takes no transfer after that, and restarts
+                                  within 4 core cycles of the release. Its
+                                  last rising edge comes at or before the
+                                  fourth rising ``core_clk`` edge after the
+                                  fall. In releases 1.0 to 1.4 it stops at
+                                  the fall, and a fall late in a low phase of
+                                  ``core_clk`` can cut its pulse short. A
+                                  read whose data are captured after the fall
+                                  returns each field as it stood after one
+                                  core edge, either before the reset acted or
+                                  with its reset value, never a mix of the
+                                  two. So a count of 255 with a line written
+                                  in the cycle of the fall reads 255, 256 or
+                                  0. In releases 1.0 to 1.5 a read captured
+                                  in the core cycle of the fall can return
+                                  bits of both values, and in release 1.6 so
+                                  can a field that an event changes in that
+                                  cycle. The RW registers keep their values.
 axi_aresetn   4 axi_aclk cycles   Resets the AXI4-Lite slave and the RW
                                   registers from the third rising ``core_clk``
                                   edge after the fall (from the fall in

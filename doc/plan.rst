@@ -1161,6 +1161,76 @@ step as the clock edge, so ``make check-status-clear`` times the paths
 through the moved clears with OpenSTA's clear arcs turned on, at the three
 corners with sign-off's parasitics.
 
+Release 1.7: core reset taken at core edges
+-------------------------------------------
+
+Release 1.7 repairs a reset-domain crossing that release 1.6 left one step
+earlier. Release 1.6 clears the registers behind STATUS and LINE_COUNT just
+after a core edge, but their next values come from registers that the pin
+cleared at once: the events, ``written``, the swap terms and the tracker's
+``evaluated`` and ``evaluated_passed``. A fall late in a core cycle in which
+one of these is active changes it just before the next edge, and the status
+registers, still out of reset, sample it. A multi-bit field could then take
+the event in some bits only, and a flip-flop that samples a changing input
+can go metastable.
+
+The core reset is now taken at core edges for the whole core, its assertion
+as well as its release, as release 1.5 does for the AXI reset.
+``u_clocks.u_core_reset`` is a two-flop synchronizer without a clear
+(``pds_reset_take``), with the same test-mode bypass as before, and
+``status_reset_n`` is the core reset itself. Every register on the core
+reset, the lanes' included, changes only just after the second or third
+core edge after the fall, all at the same edge, and the paths from that
+edge through the clears are timed like any other. The core runs on until
+then, so ``ras_ready`` and ``blk_valid`` fall up to three cycles after the
+fall, and ``core_clk`` must run while the reset is asserted, as it already
+had to for the release. The AXI clock divider keeps its own synchronizer
+(``u_clocks.core_reset_taken``), so ``axi_aclk`` stops as in release 1.5,
+and the divider and the core can act one edge apart when the two first
+stages resolve differently. In ``test_mode`` the core reset still comes
+straight from its pin.
+
+Synthesis merges the two synchronizers, whose flip-flops take the same
+input, into one. The layout keeps both, since each already has its place
+and its scan position.
+
+The change moves four pins, so it is made in metal on release 1.6's routed
+top, with no cell added. The first stage's data pin leaves its tie cell for
+the core reset's input net, which fed both stages' clears, and both clears
+go to that tie cell. The input of g26, the first of release 1.6's status
+buffers, leaves the divider's reset for the core reset tree net with a pin
+nearest to it (``net9285``, 53.7 um). The four nets are routed again with
+every other wire held, by release 1.4's route, detailed route and assembly
+scripts.
+
+Sources
+~~~~~~~
+
+The RTL change is ``eco/taken/taken_rtl.patch``, with the bench change in
+the same folder. ``make r17-src`` copies the sources to
+``build/pds_top_r17/src`` and applies the patches of releases 1.1, 1.4,
+1.5, 1.6 and 1.7. The level is ``pds_top_r17``, with
+``designs/pds_top_r17.json`` and ``signoff/pds_top_r17.toml`` under the
+locked limits of ``pds_top``, release 1.5's functional constraints and a
+``[frozen]`` table against release 1.6's routed top. The metal change is
+``flow/r17/r17.sh`` (``make r17-top``), and it stops on a routing marker, an
+antenna violation, a cell that moved, a net outside the change and a missed
+setup or hold time.
+
+Checks
+~~~~~~
+
+``make check-reset-crossing`` adds three reads with an event in the core
+cycle of the fall: a line written with LINE_COUNT at 255, a tracker
+evaluation that advances EXPECTED from 7 to 8, and a beat that sets
+FRAME_ERR, each with the capturing ``axi_aclk`` edge after the fall, and
+``make check-reset-crossing-cases`` requires release 1.6's RTL to fail them.
+``make check-core-clear`` times every path through the clear of a register
+on the core reset with OpenSTA's clear arcs turned on, at the three corners
+with sign-off's parasitics. The lane's view times its reset pin as a data
+input with setup and hold at its registers, and has no clear arcs, so this
+check does not time the paths from a lane's clears to its outputs.
+
 Release 2.0: the 125 MHz grade
 ------------------------------
 

@@ -799,6 +799,17 @@ less the SRAMs or lanes.
      - 31,783
      - 474,906 (sign-off)
      - ``release_1_6.rst``
+   * - D1
+     - release 1.7 change on C1, four pins moved, no cell used
+     - final database and GDS, sign-off
+     - +0.215 (sign-off, func slow)
+     - 0.000
+     - +0.096 (sign-off, func fast)
+     - not run
+     - 0 (router; sign-off DRC clean)
+     - 31,783
+     - 474,906 (sign-off)
+     - ``release_1_7.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19
@@ -820,6 +831,9 @@ lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.
 ``pds_top_r16_route.png`` is the routed top of release 1.6, drawn from run
 C1's DEF by the rule of the same name in ``flow/r16.mk``, with the 31 spare
-groups marked. ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
+groups marked. ``pds_top_r17_route.png`` is the routed top of release 1.7,
+drawn from run D1's DEF by the rule of the same name in ``flow/r17.mk``,
+with the three cells whose pins moved ringed and their four nets drawn.
+``pds_top_groute.png`` shows T11 after global routing (cells and lanes,
 without wires), drawn with ``flow/picture.tcl`` and ``flow/picture.py`` from
 its ``6_groute.odb``.

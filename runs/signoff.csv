@@ -142,3 +142,20 @@ pds_top_r16,setup_slack_ns,0.21432
 pds_top_r16,synth_cells,15512
 pds_top_r16,timed_endpoints,15610
 pds_top_r16,wire_length_um,3.30015e+06
+pds_top_r17,bench_line_latency_cycles,10
+pds_top_r17,bench_pass_pixels_per_cycle,4
+pds_top_r17,bench_pixels_per_cycle,4
+pds_top_r17,bench_underrun_cycles,0
+pds_top_r17,cell_area_um2,474906
+pds_top_r17,core_area_um2,1.41759e+07
+pds_top_r17,die_area_um2,1.41887e+07
+pds_top_r17,excepted_endpoints,198
+pds_top_r17,exceptions,10
+pds_top_r17,hold_slack_ns,0.09624
+pds_top_r17,max_delays_ns,16.3
+pds_top_r17,period_ns,8.695
+pds_top_r17,power_mw,104.196
+pds_top_r17,setup_slack_ns,0.214653
+pds_top_r17,synth_cells,15570
+pds_top_r17,timed_endpoints,15608
+pds_top_r17,wire_length_um,3.29991e+06

@@ -6,8 +6,9 @@ Release 1.0 is the lane and the top as built from the frozen RTL. Releases
 change them by a script of their own, so one ``make signoff`` at b9ec57b
 rebuilds releases 1.0 to 1.4 from a single checkout, byte for byte. Release
 1.5 changes the top's RTL by registers and so builds its top anew on
-release 1.2's spare lane. Release 1.6 changes release 1.5's routed top in
-metal, and ``make signoff`` builds the levels of both.
+release 1.2's spare lane. Releases 1.6 and 1.7 change release 1.5's routed
+top in metal, each on the one before, and ``make signoff`` builds the levels
+of all three.
 
 =======  ==============================  ===================================
 Release  Lane                            Top
@@ -19,12 +20,68 @@ Release  Lane                            Top
 1.4      ``pds_lane_eco2``, spare lane   ``pds_top_eco4``, 1.4 top
 1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, 1.5 top
 1.6      ``pds_lane_eco2``, spare lane   ``pds_top_r16``, 1.6 top
+1.7      ``pds_lane_eco2``, spare lane   ``pds_top_r17``, 1.7 top
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
 the repaired top is byte for byte that of trial run J1, the 1.4 top that
-of trial run H8, the 1.5 top that of trial run R5, and the 1.6 top is run
-C1 on R5's databases.
+of trial run H8, the 1.5 top that of trial run R5, the 1.6 top is run
+C1 on R5's databases, and the 1.7 top run D1 on C1's.
+
+Release 1.7
+-----------
+
+Release 1.7 repairs a reset-domain crossing that release 1.6 left one step
+earlier: the registers behind STATUS and LINE_COUNT were cleared at a core
+edge, but they sampled events that ``core_rst_n`` cleared at once, so a
+read captured after the fall, with a line written, a tracker evaluation or
+a flag's event in the core cycle of the fall, could return a count, a line
+number or a flag that the block never held. The core reset is now taken at
+core edges for the whole core, its assertion as well as its release. The
+Design plan, "Release 1.7: core reset taken at core edges", gives the
+change. What you see at the ports changes as follows (Interface
+specification, Resets):
+
+- The core, ``ras_ready`` and ``blk_valid`` take their reset values just
+  after the second or third rising ``core_clk`` edge after the fall, all at
+  the same edge, in place of at the fall. Until then the core runs on, and
+  ``core_clk`` must run while the reset is asserted.
+- A read whose data are captured after the fall returns each field as it
+  stood after one core edge, before the reset acted or with its reset
+  value, never a mix of the two.
+
+The change moves four pins, so it is made in metal on release 1.6's routed
+top (``make r17-top``), with the RTL patch ``eco/taken/taken_rtl.patch``
+applied after the patches of releases 1.1, 1.4, 1.5 and 1.6. No cell is
+added, moved or resized. The run record "Release 1.7 top" gives run D1. No
+release run in a clean clone was made for this release. D1 started from the
+working build's release 1.6 top, whose database, DEF, netlist and GDS equal
+the release 1.6 digests, and a second run of ``flow/r17/r17.sh`` at 8
+threads wrote D1's database, DEF and netlist byte for byte
+(``runs/release_1_7.sha256``).
+
+What stands on the 1.7 top, from D1's sign-off and own checks:
+
+- Timing met in both modes at every corner: setup +0.215 ns (func slow),
+  hold +0.096 ns (func fast). Every path through the clear of a register on
+  the core reset meets setup and hold at the three corners with the clear
+  arcs timed (``make check-core-clear``, +0.119 ns setup at the slow
+  corner). Flat timing with the lanes passes at +0.051 ns setup and
+  +0.096 ns hold.
+- DRC, LVS, equivalence, routing, antenna, electrical, frozen and goals,
+  crossings, bench (12 runs with the release 1.7 bench and model patches),
+  coverage, gate simulation and IR drop pass at sign-off. The mutants are
+  25 of 30 (a pending row), with control at 20 of 20.
+- The reset crossing check passes its 62 scenarios on release 1.7's RTL,
+  and release 1.6's RTL fails the reads with an event in flight. The
+  release 1.7 bench judges the ports by the edge after the fall at which
+  the reset acts, and it fails release 1.6's RTL on outputs cleared before
+  then (``make r17-bench-cases``). Scan
+  flush, four-state reset, channels, TopMetal2 spacing, notch, utilization
+  and IR drop pass as own checks.
+- Not met, as in release 1.6: the clock arrival window (0.643 ns against
+  0.3 ns) and the stricter antenna deck (the same 15 nets).
+- The grade carries none of the repairs of releases 1.5 to 1.7.
 
 Release 1.6
 -----------
@@ -70,8 +127,8 @@ What stands on the 1.6 top, from C1's sign-off and own checks:
 - Not met, as in release 1.5: the clock arrival window (0.643 ns against
   0.3 ns) and the stricter antenna deck.
 - A flag, the count or a tracker field that an event changes in the core
-  cycle of the fall can take the event in some bits only. The crossing
-  check's scenarios have no event in flight and do not show this.
+  cycle of the fall can take the event in some bits only. Release 1.7
+  repairs this.
 - The grade does not carry release 1.5's or release 1.6's repair.
 
 Release 1.5

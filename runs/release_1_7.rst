@@ -102,6 +102,19 @@ Power, typical                    104.196 mW            104.196 mW
 Synthesized cells                 15,512                15,570
 ================================  ====================  ====================
 
+Sign-off and own checks
+-----------------------
+
+``make signoff-top-r17 SIGNOFF_FLAGS=--record`` wrote D1's rows of
+``runs/signoff.csv`` and ended SIGNOFF OPEN on the mutants, 30 passed
+(27 min at 8 threads). The next sign-off of the same files, run as
+``signoff run signoff/pds_top_r17.toml`` into a folder of its own, ended
+SIGNOFF OPEN on the mutants, 31 passed, ``record`` among them. The mutants
+are 25 of 30 with control at 20 of 20, and the five survivors are release
+1.5's. ``make own-checks-r17`` passed but the clock arrival window and the
+stricter antenna deck, as in release 1.6, and ``make handoff`` passed with
+54 files, 223.5 MB.
+
 Unchecked and open
 ------------------
 

@@ -17,46 +17,57 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.6: the four lanes, the top's own logic, the channels and the notch, with the top's 31 spare groups marked, eight of whose buffers now clear the status registers. Drawn from run C1's DEF](runs/pds_top_r16_route.png)
+![Routed top of release 1.7: the four lanes, the top's own logic, the channels and the notch, with the three cells whose pins the release moved and their nets marked. Drawn from run D1's DEF](runs/pds_top_r17_route.png)
 
 ## Current release
 
-Release 1.6 is the current release. It repairs a reset-domain crossing of
-release 1.5's top RTL (Design plan, "Release 1.6: status registers cleared
-at core edges"). Release 1.5 keeps `axi_aclk` running for up to four core
-edges after `core_rst_n` falls, and a STATUS or LINE_COUNT read captured at
-one of them sampled the flags, the tracker's fields and the line count while
-the reset cleared them asynchronously. Those 34 flip-flops are now cleared
-by the core reset as taken at core edges, through the synchronizer that
-already clears the AXI clock divider, so they change only just after a core
-edge and the capture is timed. The change moves reset pins alone, so it is
-made in metal on release 1.5's routed top (`pds_top_r16`, `make r16-top`)
-from eight spare buffers, with the RTL patch `eco/read/read_rtl.patch`
-applied after those of releases 1.1, 1.4 and 1.5. The run record "Release
-1.6 top" gives its trials and run C1. No release run in a clean clone was
-made for release 1.6: C1 ran on the working build's 1.5 top, whose files
-equal the release 1.5 digests. The [Release notes](doc/release_notes.rst)
-give each release's changes, the figures of its runs and its review state.
+Release 1.7 is the current release. It takes the core reset at core edges
+for the whole core, its assertion as well as its release, so that no core
+register changes between core edges (Design plan, "Release 1.7: core reset
+taken at core edges"). In release 1.6 the registers behind STATUS and
+LINE_COUNT were cleared at a core edge but sampled events that `core_rst_n`
+cleared at once, so a read captured after the fall, with an event in the
+core cycle of the fall, could return a count, a line number or a flag in
+which some bits took the event and some did not. The core reset's two
+synchronizer flip-flops now sample the pin without a clear of their own, and
+the status registers are on the core reset. The change moves four pins, so
+it is made in metal on release 1.6's routed top (`pds_top_r17`, `make
+r17-top`), with the RTL patch `eco/taken/taken_rtl.patch` applied after
+those of releases 1.1, 1.4, 1.5 and 1.6. The run record "Release 1.7 top"
+gives run D1. No release run in a clean clone was made for release 1.7: D1
+ran on the working build's 1.6 top, whose files equal the release 1.6
+digests. The [Release notes](doc/release_notes.rst) give each release's
+changes, the figures of its runs and its review state.
 
-- `make check-reset-crossing` runs 32 scenarios, among them a STATUS read
-  with FRAME_ERR set and a LINE_COUNT read with `core_rst_n` falling before
-  the capturing edge. Release 1.6's RTL passes all 32, release 1.5's fails
-  the reads with `axi_rdata` unknown, and `make
-  check-reset-crossing-cases` requires that. `make check-status-clear`
-  times every path through the moved clears, which the simulation cannot,
-  and finds setup and hold met at the three corners.
-- The Interface specification's Resets table gives what a read captured
-  after the fall returns: each field as it stood before the fall or as its
-  reset value. A field that an event changes in the core cycle of the fall
-  can show that event in some bits only. The crossing check has no event in
-  flight at the fall and does not show this case.
-- The 1.6 top meets timing at sign-off in both modes at every corner
-  (setup +0.214 ns, hold +0.096 ns), and its DRC, LVS, equivalence,
-  routing, antenna, electrical and frozen checks pass. The mutants stay at
-  25 of 30 (a pending row), and the own checks fail where release 1.5's
-  did: the clock arrival window and the stricter antenna deck.
+- The Interface specification's Resets table gives when the core takes the
+  reset: just after the second or third rising `core_clk` edge after the
+  fall, all at the same edge, with `ras_ready` and `blk_valid` 0 from then
+  until the release. A read whose data are captured after the fall returns
+  each field as it stood after one core edge, before the reset acted or
+  with its reset value, never a mix of the two.
+- `make check-reset-crossing` runs 62 scenarios, among them reads with a
+  line written, a tracker evaluation or a FRAME_ERR event in the core cycle
+  of the fall. Release 1.7's RTL passes all 62, release 1.6's fails those
+  reads, and `make check-reset-crossing-cases` requires that. `make
+  check-core-clear` times every path through the clear of a register on the
+  core reset, which the simulation cannot, and finds setup and hold met at
+  the three corners.
+- The 1.7 top meets timing at sign-off in both modes at every corner
+  (setup +0.215 ns, hold +0.096 ns), and its DRC, LVS, equivalence,
+  routing, antenna, electrical and frozen checks pass. The
+  bench passes its 12 runs with release 1.7's bench patch, on the RTL and
+  on both netlists, and the mutants stay at 25 of 30 (a pending row), with
+  control at 20 of 20.
+  The own checks fail where release 1.6's did: the clock arrival window and
+  the stricter antenna deck.
 
-Release 1.5, the previous release, is built from commit 0bcbfbf. It repairs
+Release 1.6, the previous release, is built from commit 5bc7fb5. It clears
+the registers behind STATUS and LINE_COUNT by the core reset as taken at
+core edges, made in metal from eight spare buffers on release 1.5's routed
+top (Design plan, "Release 1.6: status registers cleared at core edges").
+It had no release run.
+
+Release 1.5 is built from commit 0bcbfbf. It repairs
 four faults of the top's RTL found in release 1.4 (Design plan, "Release
 1.5: tracker and reset crossings repaired"), and builds its top anew
 (`pds_top_r15`) on release 1.2's spare lane. Its release run rebuilt
@@ -92,8 +103,8 @@ far:
   `il_` inputs (-0.084 ns routed in trial P8), so neither level of the grade
   closes yet or has been signed off. The antenna fixes, the clock arrival
   window and the release run are still to come, and so are release 1.5's
-  repair in the grade's tracker and clocks and release 1.6's status reset,
-  whose patches the grade does not yet apply.
+  repair in the grade's tracker and clocks, release 1.6's status reset and
+  release 1.7's core reset, whose patches the grade does not yet apply.
 
 ## Sign-off state
 
@@ -101,13 +112,15 @@ The lane is signed off in every release. The top is **not signed off** in
 any release. The verdicts below are those of `make signoff` in the last
 release run that built each level (release 1.5's for both lanes and
 `pds_top_r15`, release 1.4's for the older tops), and of `signoff run
---release` in each level's own release run. Release 1.6 had no release
-run, and its top's verdict is that of `make signoff-top-r16` on run C1.
+--release` in each level's own release run. Releases 1.6 and 1.7 had no
+release run, and their tops' verdicts are those of `make signoff-top-r16`
+on run C1 and of `signoff run signoff/pds_top_r17.toml` on run D1, after
+`make signoff-top-r17 SIGNOFF_FLAGS=--record` had written its rows.
 
 | Level | Releases | `make signoff`, last release run | `signoff run --release` |
 |---|---|---|---|
 | `pds_lane` (L19) | 1.0, 1.1 | SIGNOFF PASS, 29 passed (release 1.5 run) | SIGNOFF PASS, 30 passed (release 1.1 run) |
-| `pds_lane_eco2` (spare lane) | 1.2 to 1.6 | SIGNOFF PASS, 30 passed (release 1.5 run) | SIGNOFF PASS, 31 passed (release 1.2 run) |
+| `pds_lane_eco2` (spare lane) | 1.2 to 1.7 | SIGNOFF PASS, 30 passed (release 1.5 run) | SIGNOFF PASS, 31 passed (release 1.2 run) |
 | `pds_top` (T31) | 1.0 | SIGNOFF OPEN on the mutants, 29 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.0 run) |
 | `pds_top_eco1` (E4) | 1.1 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.1 run) |
 | `pds_top_eco2` (spare top) | 1.2 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.2 run) |
@@ -115,6 +128,7 @@ run, and its top's verdict is that of `make signoff-top-r16` on run C1.
 | `pds_top_eco4` (1.4 top) | 1.4 | SIGNOFF OPEN on the mutants, 30 passed (release 1.4 run) | SIGNOFF FAIL on the mutants, 31 passed (release 1.4 run) |
 | `pds_top_r15` (1.5 top, R5) | 1.5 | SIGNOFF OPEN on the mutants, 29 passed (release 1.5 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.5 run) |
 | `pds_top_r16` (1.6 top, C1) | 1.6 | SIGNOFF OPEN on the mutants, 31 passed (`make signoff-top-r16` on C1, no release run) | not run |
+| `pds_top_r17` (1.7 top, D1) | 1.7 | SIGNOFF OPEN on the mutants, 31 passed (sign-off of D1 after its `--record` run, no release run) | not run |
 
 Every other check of the sign-off command passes at the top. Three items
 stay open in every release, each with its row in `signoff/pending`:
@@ -125,15 +139,16 @@ stay open in every release, each with its row in `signoff/pending`:
   catches the one mutant drawn in the halt logic, and release 1.5's the one
   drawn in the new carry-select comparison. Release 1.6's draw adds a
   control survivor, the tracker's toggle synchronizer without the reset of
-  its first stage, which can act only while no stripe is exposed.
+  its first stage, which can act only while no stripe is exposed. Release
+  1.7's draw does not hold it, and its survivors are release 1.5's five.
 - Clock arrival window, an own check: the registers of the flat design are
-  clocked within 0.643 ns at the slow corner in release 1.6, 0.641 ns in
+  clocked within 0.643 ns at the slow corner in releases 1.6 and 1.7, 0.641 ns in
   release 1.5, 0.854 ns in
   release 1.4 (0.848 ns in releases 1.2 and 1.3, 0.850 ns in releases 1.0
   and 1.1), against the plan's 0.3 ns. Sign-off's clock checks and flat
   timing pass with this tree.
 - Antennas by the stricter deck, an own check: `make check-antenna-strict`
-  finds 15 nets over the ratio of 200 on the tops of releases 1.5 and 1.6
+  finds 15 nets over the ratio of 200 on the tops of releases 1.5 to 1.7
   (the same nets and ratios, 10 over 220, the largest 322.8), 19 on the
   tops of releases 1.0 to 1.2, and 2 on those
   of releases 1.3 and 1.4, whose jumpers repaired 17 of release 1.2's in
@@ -142,42 +157,42 @@ stay open in every release, each with its row in `signoff/pending`:
   and the kit's deck pass every release.
 
 The causes of these items and what was tried are given in Release notes,
-"Release 1.6", "Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
+"Release 1.7", "Release 1.6", "Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
 spare cells in Release notes, "Release 1.2".
 
 ## Targets and results
 
-### Release 1.6's top
+### Release 1.7's top
 
-The figures of release 1.6's top come from run C1 in the working build
-(`make r16-top`, `make signoff-top-r16`, `make own-checks-r16`), on release
-1.5's top as the release 1.5 run built it. Release 1.5's figure, from run
-R5, is given in parentheses where it differs. The lane's figures are those
-of the spare lane below.
+The figures of release 1.7's top come from run D1 in the working build
+(`make r17-top`, `make signoff-top-r17`, `make own-checks-r17`), on release
+1.6's top as run C1 built it. Release 1.6's figure, from run C1, is given in
+parentheses where it differs. The lane's figures are those of the spare
+lane below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, top | 8.695 ns | setup WNS +0.214 ns (+0.207 ns) (func slow), hold WNS +0.096 ns (func fast), +0.097 ns (+0.099 ns) (scan fast), met in both modes at every corner | C1 sign-off, C1 |
-| Paths through the moved clears | met | setup +0.925 ns (slow), hold +1.035 ns (fast), into `axi_rdata` | `make check-status-clear` |
-| Top detailed route, antennas | no marker | 0 markers and 0 antenna nets after the change; sign-off `routing` and `antenna` pass | C1, C1 sign-off |
-| Top DRC (kit deck), LVS | clean | clean; LVS passed with the spare lane's signed-off GDS | C1 sign-off |
-| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with the four patch sets | C1 sign-off |
-| Line latency | at most 12 core cycles from the trigger | 10 in the workload | C1 sign-off |
-| Pixels per cycle, underrun | at least 4.0 in lines and over a pass, 0 underrun cycles | 4.000, 4.000, 0 | bench `test=workload`, C1 sign-off |
-| Bench, coverage | at most twelve runs and 40 s; 90% | 12 runs pass; 100% lines and branches | C1 sign-off |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 19 of 20 (20 of 20) in control; not met (pending row) | C1 sign-off |
-| Top's own size | about 14,000 cells | 15,512 synthesized (15,650), 31,783 placed with the tree, repairs and spares | C1 sign-off |
+| Core clock, top | 8.695 ns | setup WNS +0.215 ns (+0.214 ns) (func slow), hold WNS +0.096 ns (func fast), +0.097 ns (scan fast), met in both modes at every corner | D1 sign-off |
+| Paths through the core reset's clears | met | setup +0.119 ns (+0.925 ns through the status clears) (slow), hold +1.304 ns (fast), into `axi_rdata`, over 2,006 clear pins | `make check-core-clear` |
+| Top detailed route, antennas | no marker | 0 markers and 0 antenna nets after the change; sign-off `routing` and `antenna` pass | D1, D1 sign-off |
+| Top DRC (kit deck), LVS | clean | clean; LVS passed with the spare lane's signed-off GDS | D1 sign-off |
+| Equivalence | the layout equals its synthesis | passed against the synthesis of the RTL with the five patch sets, which merges the two core reset synchronizers | D1 sign-off |
+| Line latency | at most 12 core cycles from the trigger | 10 in the workload, 11 at most in any run | D1 sign-off |
+| Pixels per cycle, underrun | at least 4.0 in lines and over a pass, 0 underrun cycles | 4.000, 4.000, 0 | bench `test=workload`, D1 sign-off |
+| Bench, coverage | at most twelve runs and 40 s; 90% | 12 runs pass with the release 1.7 bench; 100% lines and branches; 24 of 24 gate simulations | D1 sign-off |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 20 of 20 (19 of 20) in control; not met (pending row) | D1 sign-off |
+| Top's own size | about 14,000 cells | 15,570 synthesized (15,512), 31,783 placed with the tree, repairs and spares | D1 sign-off |
 | Plain channels | at most 90 um | 60.48 um | `make check-channels` |
 | Scan chains | every chain flushed | lane 4 chains, 4,018 flops; top 20 chains, 18,385 flops | `make scan-flush` |
 | Reset, four-state | no control output unknown | passed, all resets together and each alone | `make reset-sim` |
-| Reset crossings | no register samples an asynchronous clear | 32 of 32 scenarios pass on release 1.6's RTL; release 1.5's fails 10 of 32 (the reads), release 1.4's 24 of 32 | `make check-reset-crossing`, `-cases` |
+| Reset crossings | no register samples a clear between clock edges | 62 of 62 scenarios pass on release 1.7's RTL; release 1.6's fails 26 of 62 (the reads with an event in flight), release 1.5's and 1.4's fail as before | `make check-reset-crossing`, `-cases` |
 | TopMetal2 spacing, notch | TM2.bR clean; nothing in the notch | 0 markers over 133 wide parts; no shape in the notch, boundary the L | `make check-tm2`, `make check-notch` |
-| Flat timing, both levels | clean | passed: func slow setup +0.051 ns (+0.089 ns), hold +0.184 ns (+0.186 ns); func fast hold +0.096 ns; scan fast hold +0.097 ns (+0.099 ns) | `make flat-timing` |
-| Clock arrival window | 0.3 ns at the slow corner | 0.643 ns (0.641 ns); not met | `make check-clock-arrival` |
+| Flat timing, both levels | clean | passed: func slow setup +0.051 ns, hold +0.184 ns; func fast hold +0.096 ns; scan fast hold +0.097 ns | `make flat-timing` |
+| Clock arrival window | 0.3 ns at the slow corner | 0.643 ns; not met | `make check-clock-arrival` |
 | Static IR drop, both levels added | 3% per rail | VDD 0.441%, VSS 0.398% | `make check-ir` |
-| Antennas by the stricter deck | the kit's ratio of 200 | 15 nets over 200 on the top's GDS, the same nets and ratios as release 1.5's (10 over 220, the largest 322.8); not met | `make check-antenna-strict` |
-| Spares | 1.5 to 3% of the cells, each cell within reach | top 31 groups, 682 cells, 2.19%, 8 buffers used in 8 groups, every other cell within 332.67 um of a group; reach to the 23 whole groups up to 984.69 um | `make check-spares-r16` |
-| Power, typical corner, workload | not limited | 104.196 mW (104.192 mW) | C1 sign-off |
+| Antennas by the stricter deck | the kit's ratio of 200 | 15 nets over 200 on the top's GDS, the same nets and ratios as release 1.6's (10 over 220, the largest 322.8); not met | `make check-antenna-strict` |
+| Spares | 1.5 to 3% of the cells, each cell within reach | top 31 groups, 682 cells, 2.19%, release 1.6's 8 buffers used in 8 groups, every other cell within 332.67 um of a group; reach to the 23 whole groups up to 984.69 um | `make check-spares-r17` |
+| Power, typical corner, workload | not limited | 104.196 mW | D1 sign-off |
 
 ### Release 1.4 run
 
@@ -245,14 +260,16 @@ release, "Targets of the change".
 | 1.3 | 110bede | release 1.2 with 17 antenna nets of the top repaired in Metal4, Via4 and Metal5 (the repaired top of the release 1.3 run, byte for byte as trial run J1) | `make signoff` at 110bede or b9ec57b builds releases 1.0 to 1.2 and then the jumpers, byte for byte; `make handoff` at 110bede, or `make handoff-1.3` at b9ec57b, collects release 1.3 |
 | 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` at b9ec57b collects release 1.4 |
 | 1.5 | 0bcbfbf | the tracker and reset crossings repaired in the RTL, the top built anew on the spare lane (the 1.5 top of the release 1.5 run, byte for byte as trial run R5) | `make signoff` at 0bcbfbf or later builds release 1.0's lane, the spare lane and the 1.5 top; `make handoff` at 0671b80, or `make handoff-1.5` at 5bc7fb5 or later, collects release 1.5 |
-| 1.6 | 5bc7fb5 | release 1.5 with the registers behind STATUS and LINE_COUNT cleared by the core reset as taken at core edges, made in metal from 8 spare buffers of the 1.5 top (run C1, no release run) | `make signoff` at 5bc7fb5 or later builds release 1.5's levels and then the change; `make handoff` collects release 1.6 |
+| 1.6 | 5bc7fb5 | release 1.5 with the registers behind STATUS and LINE_COUNT cleared by the core reset as taken at core edges, made in metal from 8 spare buffers of the 1.5 top (run C1, no release run) | `make signoff` at 5bc7fb5 builds release 1.5's levels and then the change; `make handoff` there, or `make handoff-1.6` at b9eb371 or later, collects release 1.6 |
+| 1.7 | b9eb371 | release 1.6 with the core reset taken at core edges, its assertion as well as its release, made in metal by moving four pins of the 1.6 top (run D1, no release run) | `make signoff` at b9eb371 or later builds release 1.6's levels and then the change; `make handoff` collects release 1.7 |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
 changes them by patches under `eco/`, release 1.4 by patches under
-`eco/halt/`, release 1.5 by patches under `eco/track/` and release 1.6
-by a patch under `eco/read/`, which make applies to copies of their own,
+`eco/halt/`, release 1.5 by patches under `eco/track/`, release 1.6
+by a patch under `eco/read/` and release 1.7 by patches under `eco/taken/`,
+which make applies to copies of their own,
 and releases 1.2 and 1.3 change only cells and wires of the layout. `make
-signoff` builds the levels of releases 1.5 and 1.6,
+signoff` builds the levels of releases 1.5 to 1.7,
 and `make signoff-2.0` those of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
 `eco2-top`, `eco3`, `eco4` and their sign-off and own-check targets) stay in
 the tree outside `make signoff` and CI, and run at commit b9ec57b, where
@@ -276,8 +293,8 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels of
-release 1.0 (with coverage at the top), on `pds_top_r16` after writing
-release 1.6's copy and cases (with coverage), and at both levels of the
+release 1.0 (with coverage at the top), on `pds_top_r17` after writing
+release 1.7's copy and cases (with coverage), and at both levels of the
 125 MHz grade after writing its copy and cases, and `signoff run --only
 lock,design` under the spare lane's configuration. Three configurations go
 through placement, each top with its floorplan and scan chain checks
@@ -288,26 +305,29 @@ own limits: release 1.0's lane and top with their released constraints
 same lane (`signoff/pds_top_r15.toml`), and the grade's lane and top with
 their own (`signoff/pds_lane_125.toml`, `signoff/pds_top_125.toml`). Each
 top is placed on its lane's views from the lane's placed database. The
-reset crossing check runs on release 1.6's RTL and, where it must fail, on
-the RTL of releases 1.4 and 1.5. The TopMetal2 and notch checks run on their own test layouts,
+reset crossing check runs on release 1.7's RTL and, where it must fail, on
+the RTL of releases 1.4 to 1.6, and release 1.7's bench runs on release
+1.6's RTL, where it must fail. The TopMetal2 and notch checks run on their own test layouts,
 and the stricter antenna summary, the antenna ratio table and the clock
 table's comparison on their own bad inputs. The checks run in four streams
-side by side: release 1.0's and release 1.6's top at 4 threads, the grade's
+side by side: release 1.0's and release 1.7's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of 04c6810 ran it with
-an empty HOME: 36 passed, 0 failed, exit 0, in 1,118 s (18.6 minutes). The
-commit after it changes only this line.
+`.ci/run` checks the tools and calls it. A clean clone of 3101c26 ran it with
+an empty HOME: 38 passed, 0 failed, exit 0, in 1,605 s (26.7 minutes), with
+a sign-off of the 1.7 top at 8 threads beside it. The commits after it
+change only documents, notes and the sign-off record.
 
 ### Build and sign-off
 
-`make signoff` builds the levels of release 1.6 and judges each
+`make signoff` builds the levels of release 1.7 and judges each
 (`flow/signoff.sh`): release 1.0's lane, release 1.2's spare lane from it,
-release 1.5's top on the spare lane and release 1.6's change on that top,
-the sign-off command on `pds_lane`, `pds_lane_eco2` and `pds_top_r16`, the
+release 1.5's top on the spare lane and the changes of releases 1.6 and 1.7
+on that top, the sign-off command on `pds_lane`, `pds_lane_eco2` and
+`pds_top_r17`, the
 byte-for-byte check of both lanes against the digests of the release 1.1
-and 1.2 runs (`make check-rebuilt-lanes`), and release 1.6's own checks. `make signoff-2.0`
+and 1.2 runs (`make check-rebuilt-lanes`), and release 1.7's own checks. `make signoff-2.0`
 builds the grade's lane and top, with their sign-off, own checks and
 equivalence proof. Steps that don't need each other run side by side, the flows at
 `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and the top's
@@ -316,14 +336,24 @@ lane's, since its LVS takes the lane as clean only then. Each step's log is
 in `build/logs/signoff/`. It ends with exit status 2 while an own check
 fails, as the clock arrival window does in every release. It runs outside
 CI. The release 1.5 run ran it whole at 0bcbfbf (run record "Release 1.5
-run"). It has not run whole since release 1.6 was added.
+run"). It has not run whole since release 1.6 was added. Release 1.6's
+sign-off and own checks (`make signoff-top-r16`, `own-checks-r16`) stay in
+the tree outside it.
 
 ### Rebuilding a release
 
-To rebuild release 1.6, check out commit 5bc7fb5 or later beside the
+To rebuild release 1.7, check out commit b9eb371 or later beside the
 specification's locked limits, point `build` at an empty folder, and run
 `make signoff THREADS=8` and then `make handoff`. The run builds release
-1.5's levels as below and then makes the change on its top. Run C1 made the
+1.6's top as below and then makes the change on it. Run D1 made the change
+on a build of release 1.6 whose files equal the release 1.6 digests, and no
+clean rebuild of release 1.7 has been run.
+
+To rebuild release 1.6, check out commit 5bc7fb5 beside the
+specification's locked limits, point `build` at an empty folder, and run
+`make signoff THREADS=8` and then `make handoff`, or take `make handoff-1.6`
+from a later commit. The run builds release 1.5's levels as below and then
+makes the change on its top. Run C1 made the
 change on a build of release 1.5 whose files equal the release 1.5
 digests, and no clean rebuild of release 1.6 has been run.
 
@@ -351,16 +381,17 @@ from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-`make handoff` collects release 1.6's views from a `make signoff` run into
+`make handoff` collects release 1.7's views from a `make signoff` run into
 `build/handoff`, with a manifest of each file's size and checksum and a list
-of its sources: the 1.6 top's GDS, netlists, SPEF, release 1.5's functional
+of its sources: the 1.7 top's GDS, netlists, SPEF, release 1.5's functional
 SDC (`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the
 flat timing, the spare lane's views, both spare maps and the list of the
-spare buffers that the change used. Run C1's hand-off passed: 54 files,
-223.5 MB. Its clock entry, up to 3 ps off the guide's release 1.5 table,
-is kept in the hand-off's own `doc/clock_entry.rst` and not compared with
-the guide. `make handoff-1.5` collects release
-1.5 into `build/handoff_1.5`, `make handoff` at b9ec57b collects release
+spare buffers that release 1.6 used. Run D1's hand-off passed: 54 files,
+223.5 MB. Its clock entry, up to
+3 ps off the guide's release 1.5 table, is kept in the hand-off's own
+`doc/clock_entry.rst` and not compared with the guide. `make handoff-1.6`
+collects release 1.6 into `build/handoff_1.6` (run C1's passed: 54 files,
+223.5 MB), `make handoff-1.5` release 1.5 into `build/handoff_1.5`, `make handoff` at b9ec57b collects release
 1.4, and `make handoff-1.3`, `handoff-1.2`,
 `handoff-1.1` and `handoff-1.0` the earlier releases at that commit into
 `build/handoff_1.3` and so on. The Integration guide lists the files under
@@ -378,7 +409,7 @@ measurement.
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-final`, `top-gds` | the top by stage, on the lane's views; `top-eco` repairs setup and hold on the routed top (`runs/top_eco.rst`, `runs/top_t27_t28.rst`) |
 | `make scan-flush` | shifts a pattern through every scan chain of both netlists (`tests/scan_flush/`) |
 | `make reset-sim` | four-state reset simulation of the top in Icarus (`tests/reset_sim/`) |
-| `make check-reset-crossing`, `check-reset-crossing-cases` | the registers that `axi_aresetn` or `core_rst_n` clears asynchronously held at X up to the next core edge in a four-state simulation of an RTL folder (`CROSSING_RTL`), with every other register and clock required to stay known, and the same check seen to fail on release 1.4's RTL (`tests/reset_crossing/`) |
+| `make check-reset-crossing`, `check-reset-crossing-cases` | the registers that `axi_aresetn` or `core_rst_n` clears asynchronously held at X up to the next core edge in a four-state simulation of an RTL folder (`CROSSING_RTL`), with every other register and clock required to stay known and each read to return a value the specification allows, and the same check seen to fail on the RTL of releases 1.4, 1.5 and 1.6 (`tests/reset_crossing/`) |
 | `make flat-timing` | both levels timed flat, with every lane port's slack in all four placements (`tests/flat_timing/`) |
 | `make check-clock-arrival` | the clock arrival of every register of the flat design at both corners, judged on a 0.3 ns window at the slow corner (`tests/clock_arrival/`) |
 | `make check-notch` | no shape of the assembled GDS in the notch, and its boundary the L (`tests/notch/`) |
@@ -392,12 +423,13 @@ measurement.
 | `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
 | `make eco4-src`, `eco4`, `signoff-top-eco4`, `own-checks-eco4`, `check-eco4-antenna` | release 1.4: the copy with both patch sets and the cases its generator writes; the halt change on the repaired top, into `build/pds_top_eco4`; its sign-off; the own checks of release 1.3 on the 1.4 top, with its timing against release 1.3 (`check-eco4-timing`), the paths through the used spares (`check-eco4-paths`), the layer comparison around the changed nets (`check-eco4-layers`) and the stricter antenna check's nets against release 1.3's |
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
-| `make handoff`, `handoff-1.5`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.5` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
+| `make handoff`, `handoff-1.6`, `handoff-1.5`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.6` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
 | `make check-route-markers-cases` | the top route stage's marker count on its cases: an empty report, one marker, a missing report and two unread reports (`tests/route_markers_cases.tcl`) |
-| `make runs/pds_top_r15_route.png`, `runs/pds_top_r16_route.png` | the routed picture of release 1.5's or 1.6's top with its spare groups marked |
+| `make runs/pds_top_r15_route.png`, `runs/pds_top_r16_route.png`, `runs/pds_top_r17_route.png` | the routed picture of release 1.5's or 1.6's top with its spare groups marked, or of release 1.7's with the cells whose pins moved |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 | `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
 | `make r16-src`, `r16-top`, `signoff-top-r16`, `own-checks-r16`, `check-spares-r16`, `check-status-clear`, `check-status-clear-cases` | release 1.6: its copy with the patches of releases 1.1, 1.4, 1.5 and 1.6; the change on release 1.5's routed top from its spare buffers, into `build/pds_top_r16` (`flow/r16/r16.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.5 on it with the spare check and the clear paths; the spares with the used buffers; every path through the moved clears timed with the clear arcs on, and the same check seen to fail with them off |
+| `make r17-src`, `r17-top`, `signoff-top-r17`, `own-checks-r17`, `check-spares-r17`, `check-core-clear`, `check-core-clear-cases`, `r17-bench-cases` | release 1.7: its copy with the patches of releases 1.1, 1.4, 1.5, 1.6 and 1.7; the change on release 1.6's routed top, into `build/pds_top_r17` (`flow/r17/r17.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.6 on it with `check-core-clear` in place of `check-status-clear`; the spares with release 1.6's used buffers; every path through the clear of a register on the core reset timed with the clear arcs on, and the same check seen to fail with them off; release 1.7's bench on release 1.6's RTL, which must fail |
 | `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |
 | `make check-rebuilt-lanes`, `kit-libs` | both lanes against the digests of the release 1.1 and 1.2 runs; the SRAM Liberty copies |
 | `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |
@@ -410,7 +442,7 @@ Set `THREADS` to pin the thread count.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, as in release 1.0 |
-| `eco/` | the release 1.1 change to the RTL and bench, in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, in `eco/track/` the release 1.5 change to the RTL and bench, and in `eco/read/` the release 1.6 change to the RTL, as patches |
+| `eco/` | the release 1.1 change to the RTL and bench, in `eco/halt/` the release 1.4 change to the RTL, model, case generator and bench, in `eco/track/` the release 1.5 change to the RTL and bench, in `eco/read/` the release 1.6 change to the RTL, and in `eco/taken/` the release 1.7 change to the RTL and bench, as patches |
 | `grade/125/` | the 125 MHz grade's changes to the RTL (`rtl/`) and to the bench, model and case generator (`bench/`), as patches |
 | `tb/`, `model/`, `tests/` | testbench, reference model, case generator and cases, floorplan checks, own checks |
 | `constraints/` | SDC by level and mode |

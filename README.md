@@ -314,10 +314,9 @@ side by side: release 1.0's and release 1.7's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of 3101c26 ran it with
-an empty HOME: 38 passed, 0 failed, exit 0, in 1,605 s (26.7 minutes), with
-a sign-off of the 1.7 top at 8 threads beside it. The commits after it
-change only documents, notes and the sign-off record.
+`.ci/run` checks the tools and calls it. A clean clone of f1d6a36 ran it with
+an empty HOME: 38 passed, 0 failed, exit 0, in 1,441 s (24.0 minutes). The
+commit after it changes only this line.
 
 ### Build and sign-off
 

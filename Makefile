@@ -64,6 +64,7 @@ include flow/reset_crossing.mk
 include flow/r15.mk
 include flow/r16.mk
 include flow/r17.mk
+include flow/r18.mk
 
 # Checks run on every landing
 .PHONY: ci

@@ -1231,6 +1231,64 @@ with sign-off's parasitics. The lane's view times its reset pin as a data
 input with setup and hold at its registers, and has no clear arcs, so this
 check does not time the paths from a lane's clears to its outputs.
 
+Release 1.8 in work: diodes at the lanes' edges
+-----------------------------------------------
+
+Release 1.8 is to repair the antenna ratios of the nets that cross a lane's
+edge on release 1.7's top, and is not released. The kit's antenna deck,
+with a diffusion counted only once the net joins it at the layer etched,
+finds 15 nets of the 1.7 top's GDS over the ratio of 200 at Metal4 (10 over
+220, the largest 322.8): seven lane inputs whose first cell inside the lane
+is a hold delay cell (``scan_in[3]`` of ``u_lane1`` and ``u_lane3``,
+``cfg_addr[6]``, ``pix_data[10]``, ``pix_data[6]`` and ``pix_data[0]``), seven
+lane outputs at a top gate with no diode beside it (six of the wire buffers
+that ``repair_design`` put after the route stage had placed its diodes, and
+``u_interleave.return_data[324]``), and ``ras_data[30]`` at a hold cell, at
+200.9. The lane's abstract carries no antenna areas, so neither the router's
+``check_antennas`` nor ``repair_antennas`` sees a net that crosses a lane's
+edge, and sign-off's antenna check and the kit's own deck pass the GDS.
+
+The change puts an ``sg13g2_antennanp`` beside each signal input of a lane
+and beside each input of a standard cell on a net that a lane drives, on
+release 1.7's routed top, with every other cell in place, and routes the
+nets they join again (``flow/r18/r18.sh``, ``make r18-top``). A pin with a
+diode on its net within 10 um keeps that one. The lanes' clock inputs are on
+the clock tree's nets and get none. The new diodes are legalized into free
+sites with every other cell locked. Where one lands farther from its pin
+than a diode already on the net, it is taken out again, as long as the net
+keeps a diode for each such pin. On release 1.7's top that gives 960 diodes
+on 959 nets: 768 at the lanes' 768 signal inputs and 192 at gates that lanes
+drive. The rows next to the lanes' pin windows are full, so the diodes stand
+up to 155.67 um from their pins: the lane inputs' 27 to 75 um away at
+``u_lane0``, ``u_lane1`` and ``u_lane3``, and 78 to 156 um at ``u_lane2``,
+over whose window the floorplan keeps a band of 40 um free of cells. ``make check-lane-diodes``
+reads a top's database and fails unless every such pin has a diode on its
+net, and each net as many diodes as such pins, with the distances reported.
+``make check-lane-diodes-cases`` requires it to fail on release 1.7's top.
+The lanes are not changed: the spare lane's own GDS passes the stricter
+deck, so its SRAMs' inputs keep their wires as they are.
+
+What stands, from the trials in the run record "Release 1.8 trials":
+
+- Routing the 959 nets again from scratch leaves the detailed router with
+  shorts at the lanes' pin windows. After four iterations 2,933 markers
+  stood, 2,490 of them shorts, 440 spacing and 3 cut shorts, on Metal2
+  (1,239) to Metal5, every one within 100 um of a lane's pin window: 2,816
+  at ``u_lane0``, ``u_lane1`` and ``u_lane3``, where the ports' wires turn
+  in, and 117 at ``u_lane2``. They fell by 2 to 11% an iteration from
+  there. Keeping the nets' wires and adding the diodes to them gave about
+  the same after three iterations (3,387 against 3,308).
+- The change has therefore not reached a routed database, and none of the
+  release's timing, sign-off or antenna figures exists. Release 1.7 stays
+  the current release, with the 15 nets.
+- Still to do: route only each diode's branch onto the net's wire as it
+  stands, with every other wire held, as release 1.4's change routed its
+  nets, so that the wires into the pin windows stay as they are; then the
+  timing of every mode and corner, sign-off of a level ``pds_top_r18`` with
+  a ``[frozen]`` table against release 1.7's top, and the stricter deck on
+  its GDS. ``ras_data[30]`` at 200.9 is a top input, not a lane's net, so
+  the change does not reach it.
+
 Release 2.0: the 125 MHz grade
 ------------------------------
 

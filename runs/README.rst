@@ -810,6 +810,50 @@ less the SRAMs or lanes.
      - 31,783
      - 474,906 (sign-off)
      - ``release_1_7.rst``
+   * - F1
+     - release 1.8 change on R5, 1,226 diodes placed, 50 rounds of incremental global route
+     - incremental global route, stopped after 26 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
+   * - F2
+     - release 1.8 change on D1, 960 diodes on 959 nets, routed again
+     - detailed route, stopped by hand after nine iterations
+     - not timed
+     - not timed
+     - not timed
+     - 1,214
+     - 2,443 (router)
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
+   * - F3
+     - F2 with the nets' wires kept
+     - detailed route, stopped after three iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 3,387 (router)
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
+   * - F4
+     - F2 with four detailed iterations, for the marker report
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 1,214
+     - 2,933 (router)
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19

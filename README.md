@@ -74,6 +74,25 @@ four faults of the top's RTL found in release 1.4 (Design plan, "Release
 release 1.0's lane and the spare lane against their release digests and
 trial run R5's top byte for byte (run record "Release 1.5 run").
 
+## Release 1.8 in work
+
+Release 1.8 is to repair the antenna ratios of the nets that cross a lane's
+edge on release 1.7's top, and is not released. The stricter antenna deck
+finds 15 nets of the 1.7 top's GDS over the ratio of 200 (10 over 220, the
+largest 322.8), 14 of them lane inputs or lane outputs, because the lane's
+abstract carries no antenna areas and the router can't see them. The
+change (`make r18-top`, `flow/r18/`) puts a diode beside each of the lanes'
+768 signal inputs and beside each gate that a lane drives and has none near
+it, 960 diodes on 959 nets, and routes those nets again on release 1.7's
+routed top. `make check-lane-diodes` checks a top for them, and fails on
+release 1.7's. The change has not yet reached a routed database: the
+detailed router leaves shorts at the lanes' pin windows, 2,443 markers
+after nine iterations, so release 1.8 has no timing, sign-off or antenna
+figures, and release 1.7 stays the current release (Design plan, "Release
+1.8 in work: diodes at the lanes' edges"; run record "Release 1.8
+trials"). Still to come is a route of each diode's branch alone onto the
+nets' wires as they stand.
+
 ## Release 2.0 in work
 
 Release 2.0, a 125 MHz grade of release 1.4 (`core_clk` at 8.000 ns,
@@ -154,7 +173,9 @@ stay open in every release, each with its row in `signoff/pending`:
   of releases 1.3 and 1.4, whose jumpers repaired 17 of release 1.2's in
   metal. Release 1.5's top is a new layout, so those jumpers do not apply
   to it and no repair of its nets has been made. Sign-off's antenna check
-  and the kit's deck pass every release.
+  and the kit's deck pass every release. Release 1.8, in work, is to repair
+  the 14 of the 15 nets that cross a lane's edge with diodes (Release 1.8 in
+  work, above).
 
 The causes of these items and what was tried are given in Release notes,
 "Release 1.7", "Release 1.6", "Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the

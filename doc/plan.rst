@@ -1277,13 +1277,15 @@ What stands, from the trials in the run record "Release 1.8 trials":
   at ``u_lane0``, ``u_lane1`` and ``u_lane3``, where the ports' wires turn
   in, and 117 at ``u_lane2``. They fell by 2 to 11% an iteration from
   there. Keeping the nets' wires and adding the diodes to them gave about
-  the same after three iterations (3,387 against 3,308).
+  the same after three iterations (3,387 against 3,308), and so did
+  holding every other net as well (4,619), since the router routed the
+  changed nets again whole.
 - The change has therefore not reached a routed database, and none of the
   release's timing, sign-off or antenna figures exists. Release 1.7 stays
   the current release, with the 15 nets.
 - Still to do: route only each diode's branch onto the net's wire as it
-  stands, with every other wire held, as release 1.4's change routed its
-  nets, so that the wires into the pin windows stay as they are; then the
+  stands, with that wire and every other held, so that the wires into the
+  pin windows stay as they are; then the
   timing of every mode and corner, sign-off of a level ``pds_top_r18`` with
   a ``[frozen]`` table against release 1.7's top, and the stricter deck on
   its GDS. ``ras_data[30]`` at 200.9 is a top input, not a lane's net, so

@@ -854,6 +854,17 @@ less the SRAMs or lanes.
      - not counted
      - not counted
      - ``release_1_8_trials.rst``
+   * - F5
+     - F2 with the nets' wires kept and every other net held
+     - detailed route, stopped after three iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 4,619 (router)
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19

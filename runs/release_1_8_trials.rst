@@ -90,10 +90,18 @@ Runs
        Metal3 769, Metal4 642, Metal5 280, Via4 3; 1,227 within 100 um of
        ``u_lane0``'s pin window, 855 of ``u_lane1``'s, 734 of ``u_lane3``'s
        and 117 of ``u_lane2``'s
+   * - F5
+     - The diodes of F2 with the nets' wires kept, every other net held as
+       special wiring, and release 1.4's detailed route of the changed nets
+       in a scratch design (``flow/eco4/route_detail.py``), a scratch copy of
+       the stage, 6 threads
+     - 0 overflow, with Metal1 open to the changed nets as in release 1.4's
+       route; markers 9,970, 4,860, 4,619, then stopped by hand
 
 A copy of F2 at 6 threads gave the same overflow and the same markers in
 its first five iterations. The markers are all at the lanes' pin windows,
-where the ports' wires turn in. So the
-change needs a route that keeps the nets' wires into the windows and adds
-only each diode's branch, with every other wire held (Design plan, "Release
-1.8 in work: diodes at the lanes' edges").
+where the ports' wires turn in. In F3 and F5 the detailed router routed the
+changed nets again whole, their kept wires included, and holding every
+other net did not help. So the change needs a route of each diode's branch
+alone, with the net's own wire held as well (Design plan, "Release 1.8 in
+work: diodes at the lanes' edges").

@@ -335,9 +335,9 @@ side by side: release 1.0's and release 1.7's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of f1d6a36 ran it with
-an empty HOME: 38 passed, 0 failed, exit 0, in 1,441 s (24.0 minutes). The
-commit after it changes only this line.
+`.ci/run` checks the tools and calls it. A clean clone of 18a3fe8 ran it with
+an empty HOME: 38 passed, 0 failed, exit 0, in 1,547 s (25.8 minutes). The
+commit after it changes documents only.
 
 ### Build and sign-off
 
@@ -450,6 +450,7 @@ measurement.
 | `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
 | `make r16-src`, `r16-top`, `signoff-top-r16`, `own-checks-r16`, `check-spares-r16`, `check-status-clear`, `check-status-clear-cases` | release 1.6: its copy with the patches of releases 1.1, 1.4, 1.5 and 1.6; the change on release 1.5's routed top from its spare buffers, into `build/pds_top_r16` (`flow/r16/r16.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.5 on it with the spare check and the clear paths; the spares with the used buffers; every path through the moved clears timed with the clear arcs on, and the same check seen to fail with them off |
 | `make r17-src`, `r17-top`, `signoff-top-r17`, `own-checks-r17`, `check-spares-r17`, `check-core-clear`, `check-core-clear-cases`, `r17-bench-cases` | release 1.7: its copy with the patches of releases 1.1, 1.4, 1.5, 1.6 and 1.7; the change on release 1.6's routed top, into `build/pds_top_r17` (`flow/r17/r17.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.6 on it with `check-core-clear` in place of `check-status-clear`; the spares with release 1.6's used buffers; every path through the clear of a register on the core reset timed with the clear arcs on, and the same check seen to fail with them off; release 1.7's bench on release 1.6's RTL, which must fail |
+| `make r18-top`, `check-lane-diodes`, `check-lane-diodes-cases` | release 1.8, in work: the diodes beside the lanes' inputs and the gates that lanes drive on release 1.7's routed top, into `build/pds_top_r18` (`flow/r18/r18.sh`), which stops on a routing marker and does not yet get past the detailed route; the check that a top has a diode on the net of each such pin, and the same check seen to fail on release 1.7's top |
 | `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |
 | `make check-rebuilt-lanes`, `kit-libs` | both lanes against the digests of the release 1.1 and 1.2 runs; the SRAM Liberty copies |
 | `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |

@@ -19,9 +19,8 @@ if {$diode_master eq "NULL"} {
   error "edit: no master $diode_name"
 }
 
-# A diode on the same net within this distance of a pin counts as beside it.
-# The diodes that release 1.5's route stage put at the gates that lanes drive
-# were legalized up to a few micrometres from their gates.
+# A diode on the same net within this distance of a pin counts as beside it,
+# and the pin gets no new one
 set beside [expr {$::env(BESIDE_UM) * $units}]
 
 # The diodes already on each net, and the pins at the lanes' edges
@@ -176,8 +175,9 @@ close $names
 puts "edit: [llength $touched] nets to route again"
 # Five rounds of congestion repair at most, overflow allowed: with 50 rounds
 # the incremental route of these nets ran over 25 minutes on one thread
-# without ending, in a trial on release 1.5's top, and the detailed router
-# clears what global routing leaves over the pin windows
+# without ending, in trial F1 on release 1.5's top. What overflow is left
+# goes to the detailed router, which in trial F2 still left 2,443 markers
+# at the lanes' pin windows after nine iterations.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $reports/r18_route_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1

@@ -1283,9 +1283,15 @@ What stands, from the trials in the run record "Release 1.8 trials":
 - The change has therefore not reached a routed database, and none of the
   release's timing, sign-off or antenna figures exists. Release 1.7 stays
   the current release, with the 15 nets.
-- Still to do: route only each diode's branch onto the net's wire as it
-  stands, with that wire and every other held, so that the wires into the
-  pin windows stay as they are; then the
+- Routed again as a whole by release 1.5's route stage, with the diodes in
+  place, the top's markers fell as in release 1.5's own route: 490 after
+  six iterations, against 358 after five there (trial F6, still running
+  when this was written).
+- Still to do: either route only each diode's branch onto the net's wire
+  as it stands, with that wire and every other held, so that the wires into
+  the pin windows stay as they are, or route the whole top again with the
+  diodes in place and repair hold on the new wires as release 1.5's ECO
+  stage does; then the
   timing of every mode and corner, sign-off of a level ``pds_top_r18`` with
   a ``[frozen]`` table against release 1.7's top, and the stricter deck on
   its GDS. ``ras_data[30]`` at 200.9 is a top input, not a lane's net, so

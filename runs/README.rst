@@ -865,6 +865,17 @@ less the SRAMs or lanes.
      - not counted
      - not counted
      - ``release_1_8_trials.rst``
+   * - F6
+     - F2's diodes, the whole top routed again by release 1.5's route stage
+     - detailed route, running when recorded
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 490 after six iterations (router)
+     - not counted
+     - not counted
+     - ``release_1_8_trials.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19

@@ -97,11 +97,23 @@ Runs
        the stage, 6 threads
      - 0 overflow, with Metal1 open to the changed nets as in release 1.4's
        route; markers 9,970, 4,860, 4,619, then stopped by hand
+   * - F6
+     - The diodes of F2, every signal and clock wire of the top taken out,
+       and the whole top routed again by release 1.5's route stage
+       (``flow/top/route.tcl``, 6 threads): global route, its antenna
+       repair, legalization and detailed route
+     - Global route's antenna repair found 32 nets, then 7, then 0; the
+       legalization moved no cell. Markers after each detailed iteration:
+       20,068, 10,954, 9,590, 1,421, 735, 490, with the run still going
+       when this record was written
 
 A copy of F2 at 6 threads gave the same overflow and the same markers in
 its first five iterations. The markers are all at the lanes' pin windows,
 where the ports' wires turn in. In F3 and F5 the detailed router routed the
 changed nets again whole, their kept wires included, and holding every
-other net did not help. So the change needs a route of each diode's branch
-alone, with the net's own wire held as well (Design plan, "Release 1.8 in
-work: diodes at the lanes' edges").
+other net did not help. Routed again as a whole, the top with the diodes
+(F6) fell from its first iterations as release 1.5's own route did (19,485,
+9,744, 9,027, 869, 358 in the rebuild of run R5 above). So the change needs a route of each
+diode's branch alone, with the net's own wire held as well, or a route of
+the whole top, followed by the hold repair of release 1.5's ECO stage
+(Design plan, "Release 1.8 in work: diodes at the lanes' edges").

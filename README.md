@@ -91,7 +91,9 @@ after nine iterations, so release 1.8 has no timing, sign-off or antenna
 figures, and release 1.7 stays the current release (Design plan, "Release
 1.8 in work: diodes at the lanes' edges"; run record "Release 1.8
 trials"). Still to come is a route of each diode's branch alone onto the
-nets' wires as they stand.
+nets' wires as they stand, or a route of the whole top with the diodes in
+place, which in a trial fell to 490 markers after six iterations as
+release 1.5's own route did.
 
 ## Release 2.0 in work
 
@@ -335,8 +337,8 @@ side by side: release 1.0's and release 1.7's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of 18a3fe8 ran it with
-an empty HOME: 38 passed, 0 failed, exit 0, in 1,547 s (25.8 minutes). The
+`.ci/run` checks the tools and calls it. A clean clone of f898fbd ran it with
+an empty HOME: 38 passed, 0 failed, exit 0, in 1,578 s (26.3 minutes). The
 commit after it changes documents only.
 
 ### Build and sign-off

@@ -132,12 +132,15 @@ check-spares-r17:
 
 # Paths through the clear of every register on the core reset, from the
 # synchronizer into every register that captures them, in functional mode at
-# each corner with sign-off's parasitics. The cases turn the clear arcs off,
+# each corner with sign-off's parasitics, on release 1.7's top or the top
+# that CLEAR_TOP and CLEAR_LEVEL name. The cases turn the clear arcs off,
 # where no such path exists and the check must fail.
-R17_CLEAR := $(R17)/clear_paths
+CLEAR_TOP ?= $(R17)
+CLEAR_LEVEL ?= pds_top_r17
+R17_CLEAR = $(CLEAR_TOP)/clear_paths
 R17_CLEAR_SESSION = echo "make: clear paths, func $$0"; \
-  MODE=func CORNER=$$0 GRADE=r15 LANE_VIEWS=$(LANE_ECO2_VIEWS) CLEAR_ODB=$(R17)/final.odb CLEAR_ARCS=$(R17_CLEAR_ARCS) \
-  CLEAR_SPEF=$$(ls $(SIGNOFF_OUT)/pds_top_r17/parasitics/$${0}_*.spef) CLEAR_OUT=$(R17_CLEAR)/$$0.tsv \
+  MODE=func CORNER=$$0 GRADE=r15 LANE_VIEWS=$(LANE_ECO2_VIEWS) CLEAR_ODB=$(CLEAR_TOP)/final.odb CLEAR_ARCS=$(R17_CLEAR_ARCS) \
+  CLEAR_SPEF=$$(ls $(SIGNOFF_OUT)/$(CLEAR_LEVEL)/parasitics/$${0}_*.spef) CLEAR_OUT=$(R17_CLEAR)/$$0.tsv \
   openroad -no_init -no_splash -threads 1 -exit flow/r17/clear_paths.tcl > $(R17_CLEAR)/$$0.log 2>&1 \
   || { grep -E "^(clear_paths|Error)" $(R17_CLEAR)/$$0.log; exit 1; }; grep "^clear_paths:" $(R17_CLEAR)/$$0.log
 
@@ -151,7 +154,7 @@ check-core-clear:
 	@echo "check-core-clear: PASS, every path through the clears of the core reset meets setup and hold at the three corners"
 
 check-core-clear-cases: R17_CLEAR_ARCS = 0
-check-core-clear-cases: R17_CLEAR := $(R17)/clear_paths_cases
+check-core-clear-cases: R17_CLEAR = $(CLEAR_TOP)/clear_paths_cases
 check-core-clear-cases:
 	@rm -rf $(R17_CLEAR) && mkdir -p $(R17_CLEAR)
 	! sh -c '$(R17_CLEAR_SESSION)' slow
@@ -165,9 +168,9 @@ check-core-clear-cases:
 $(R17)/spare_map.tsv: $(R17)/final.odb flow/handoff/spare_map.tcl
 	ODB=$< OUT=$@ $(OPENROAD) flow/handoff/spare_map.tcl
 
-.PHONY: handoff
-handoff: $(LANE_ECO2)/spare_map.tsv $(R17)/spare_map.tsv
-	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff HANDOFF_CLOCK_GUIDE= \
+.PHONY: handoff-1.7
+handoff-1.7: $(LANE_ECO2)/spare_map.tsv $(R17)/spare_map.tsv
+	$(MAKE) --no-print-directory handoff-release THREADS=$(THREADS) HANDOFF_DIR=$(BUILD_ROOT)/handoff_1.7 HANDOFF_CLOCK_GUIDE= \
 	  HANDOFF_TOP=$(R17) HANDOFF_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r17 HANDOFF_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 \
 	  HANDOFF_FLAT=$(BUILD_ROOT)/flat_r17 HANDOFF_LANE_VIEWS=$(LANE_ECO2_VIEWS) HANDOFF_TOP_FUNC_SDC=constraints/pds_top_r15.func.sdc \
 	  FLAT_TOP_OUT=$(SIGNOFF_OUT)/pds_top_r17 FLAT_LANE_OUT=$(SIGNOFF_OUT)/pds_lane_eco2 SCALED_SPEF=$(BUILD_ROOT)/parasitics_r17 \

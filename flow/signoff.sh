@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every level of release 1.7 to GDS, with sign-off and own checks. The
+# Every level of release 1.8 to GDS, with sign-off and own checks. The
 # 125 MHz grade is built on its own by make signoff-2.0.
 set -uo pipefail
 
@@ -45,23 +45,24 @@ settled() {
 
 # Release 1.0 lane and its views, then its sign-off beside the spare lane of
 # release 1.2, and the spare lane's sign-off and the lanes' comparison with
-# the release digests beside the release 1.5 top and release 1.6's change on
-# it. A top's LVS takes its lane as clean only once the lane's own sign-off
-# has run, so the top waits for the spare lane's.
+# the release digests beside the release 1.5 top, release 1.6's and 1.7's
+# changes on it and release 1.8's route of it with the diodes. A top's LVS
+# takes its lane as clean only once the lane's own sign-off has run, so the
+# top waits for the spare lane's.
 step lane gds views THREADS="$threads"
 step signoff-lane signoff-lane THREADS="$side" &
 step eco2-lane eco2-lane eco2-views eco2-liberty eco2-arc-causes THREADS="$threads" && {
   step rebuilt check-rebuilt-lanes check-rebuilt-cases &
   step signoff-lane-eco2 signoff-lane-eco2 THREADS="$side" &
   step r15-top r15-top r15-src THREADS="$threads" && step r16-top r16-top THREADS="$threads" &&
-    step r17-top r17-top THREADS="$threads" &&
-    { after signoff-lane-eco2; step signoff-top-r17 signoff-top-r17 THREADS="$threads"; }
+    step r17-top r17-top THREADS="$threads" && step r18-top r18-top THREADS="$threads" &&
+    { after signoff-lane-eco2; step signoff-top-r18 signoff-top-r18 THREADS="$threads"; }
   wait
 }
 wait
 
-# Own checks of release 1.7, which fail themselves on a missing input
-step own-checks-r17 own-checks-r17 THREADS="$side"
+# Own checks of release 1.8, which fail themselves on a missing input
+step own-checks-r18 own-checks-r18 THREADS="$side"
 
 failed=$(cd "$logs" && ls -- *.failed 2>/dev/null | sed 's/\.failed$//' | tr '\n' ' ')
 echo "signoff: $(( ($(date +%s) - start) / 60 )) min in all"

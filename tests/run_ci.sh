@@ -57,12 +57,12 @@ function_checks() {
   # Release 1.0's top: lock, design, bench, coverage and mutants
   check top-function signoff_only signoff/pds_top.toml lock,design,bench,coverage,mutants top-function
 
-  # Release 1.7, on the copy with its patch sets and the cases its generator
-  # writes
-  r17_function() {
-    make r17-src && signoff_only signoff/pds_top_r17.toml lock,design,bench,coverage,mutants r17-function
+  # Release 1.8, which has release 1.7's RTL, on the copy with its patch sets
+  # and the cases its generator writes
+  r18_function() {
+    make r17-src && signoff_only signoff/pds_top_r18.toml lock,design,bench,coverage,mutants r18-function
   }
-  check r17-function r17_function
+  check r18-function r18_function
 }
 
 function_checks_grade() {

@@ -1,9 +1,12 @@
 # Release 1.8: a diode beside each input of a lane and beside each gate that
-# a lane drives, on release 1.7's routed top, and the nets they join routed
-# again. The lane's abstract carries no antenna areas, so neither the
-# router's antenna check nor its repair sees a net that crosses a lane's
-# edge: the lane's own wire and gate count in the GDS, and a driver protects
-# only the metal that joins it at the layer etched.
+# a lane drives, on release 1.7's placed and routed top, and every wire taken
+# out for release 1.5's route stage to route the whole top again. The lane's
+# abstract carries no antenna areas, so neither the router's antenna check
+# nor its repair sees a net that crosses a lane's edge: the lane's own wire
+# and gate count in the GDS, and a driver protects only the metal that joins
+# it at the layer etched. Routing only the nets that the diodes join, into
+# the lanes' pin windows between the other nets' wires, left thousands of
+# markers (run record, Release 1.8 trials), so no wire is kept.
 
 source flow/platform.tcl
 source flow/checks.tcl
@@ -42,25 +45,9 @@ foreach item $skipped {
   puts "edit:   left out [join $item { }]"
 }
 
-# Keep the rows clear for the diodes, and start an incremental global route.
-# The fillers are noted first, so that those the diodes do not cover can be
-# put back as they were.
-set fillers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lassign [$inst getLocation] x y
-    lappend fillers [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
-  }
-}
+# Keep the rows clear for the diodes. The route stage fills the rows again.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-foreach {layer adjustment} {Metal2 0.25 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set edit_only [expr {[info exists ::env(EDIT_ONLY)] && $::env(EDIT_ONLY)}]
-if {!$edit_only} {
-  global_route -start_incremental
-}
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [$inst getPlacementStatus]
@@ -157,113 +144,17 @@ foreach item $plan {
 close $out
 puts [format "edit: new diodes by kind: %s; farthest %.2f um from its pin" $counts $worst]
 
-if {$edit_only} {
-  puts "edit: stopped before routing, as EDIT_ONLY asks"
-  exit 0
-}
-
-# Route the touched nets again from scratch
-set names [open $build_dir/eco/changed_nets.txt w]
-foreach name [lsort $touched] {
-  puts $names $name
-  set net [$block findNet $name]
+# Take every signal wire and guide out: the route stage routes the whole top
+# again, the clock nets too, on the cells as placed
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
+  $net clearGuides
 }
-close $names
-puts "edit: [llength $touched] nets to route again"
-# Five rounds of congestion repair at most, overflow allowed: with 50 rounds
-# the incremental route of these nets ran over 25 minutes on one thread
-# without ending, in trial F1 on release 1.5's top. What overflow is left
-# goes to the detailed router, which in trial F2 still left 2,443 markers
-# at the lanes' pin windows after nine iterations.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion -verbose
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/r18_route_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1
-
-# Count the router's markers
-proc read_markers {file} {
-  set markers 0
-  if {[file exists $file]} {
-    set drc [open $file]
-    set markers [regexp -all -line {^violation type} [read $drc]]
-    close $drc
-  }
-  return $markers
-}
-set markers [read_markers $reports/r18_route_drc.rpt]
-puts "route: $markers routing markers left"
-
-# The router's antenna check and repair on the new wires, three rounds at
-# most
-set antenna_nets -1
-for {set pass 1} {$pass <= 3} {incr pass} {
-  tee -variable antenna_log [list check_antennas -report_file $reports/r18_antenna.rpt]
-  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-    error "antenna: check_antennas printed no count of violating nets"
-  }
-  puts "antenna: $antenna_nets nets over the antenna ratio by the router's check before pass $pass"
-  if {$antenna_nets == 0} break
-  repair_antennas $diode_name -iterations 5 -ratio_margin 30
-  global_connect
-  detailed_route -output_drc $reports/r18_route_drc.rpt -droute_end_iter 24 -save_guide_updates -verbose 1
-  set markers [read_markers $reports/r18_route_drc.rpt]
-  puts "route: $markers routing markers left after antenna pass $pass"
-}
-
-# Put back every filler that no diode covers, and fill the gaps that the
-# covered ones leave with new fillers of their own name
-set covering {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $diode_name || [dict exists $placed [$inst getName]]} continue
-  set box [$inst getBBox]
-  dict lappend covering [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set covered 0
-foreach filler $fillers {
-  lassign $filler name master x y orient status
-  set filler_master [[ord::get_db] findMaster $master]
-  set right [expr {$x + [$filler_master getWidth]}]
-  set hit 0
-  if {[dict exists $covering $y]} {
-    foreach span [dict get $covering $y] {
-      lassign $span left_edge right_edge
-      if {$left_edge < $right && $right_edge > $x} {
-        set hit 1
-        break
-      }
-    }
-  }
-  if {$hit} {
-    incr covered
-    continue
-  }
-  set inst [odb::dbInst_create $block $filler_master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr restored
-}
-filler_placement -prefix R18_FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set new_fill 0
-foreach inst [$block getInsts] {
-  if {[string match R18_FILL_* [$inst getName]]} {
-    incr new_fill
-  }
-}
-puts "edit: [llength $fillers] fillers, $restored put back, $covered under diodes, $new_fill new in the gaps"
-global_connect
-check_placement -verbose
-check_supply_pins
-check_name_clashes
-
-write_db $build_dir/1_diodes.odb
-puts "route: wrote $build_dir/1_diodes.odb with $markers markers and $antenna_nets antenna nets"
-if {$markers > 0} {
-  error "route: the route left $markers markers"
-}
-if {$antenna_nets != 0} {
-  error "antenna: $antenna_nets nets over the ratio by the router's check"
-}
+puts "edit: $destroyed wires taken out"
+write_db $build_dir/6_groute.odb
+puts "edit: wrote $build_dir/6_groute.odb"

@@ -7,8 +7,9 @@ change them by a script of their own, so one ``make signoff`` at b9ec57b
 rebuilds releases 1.0 to 1.4 from a single checkout, byte for byte. Release
 1.5 changes the top's RTL by registers and so builds its top anew on
 release 1.2's spare lane. Releases 1.6 and 1.7 change release 1.5's routed
-top in metal, each on the one before, and ``make signoff`` builds the levels
-of all three.
+top in metal, each on the one before, and release 1.8 adds diodes to
+release 1.7's placed top and routes it again; ``make signoff`` builds the
+levels of all four.
 
 =======  ==============================  ===================================
 Release  Lane                            Top
@@ -21,12 +22,56 @@ Release  Lane                            Top
 1.5      ``pds_lane_eco2``, spare lane   ``pds_top_r15``, 1.5 top
 1.6      ``pds_lane_eco2``, spare lane   ``pds_top_r16``, 1.6 top
 1.7      ``pds_lane_eco2``, spare lane   ``pds_top_r17``, 1.7 top
+1.8      ``pds_lane_eco2``, spare lane   ``pds_top_r18``, 1.8 top
 =======  ==============================  ===================================
 
 The spare lane and the spare top are byte for byte those of trial run S1,
 the repaired top is byte for byte that of trial run J1, the 1.4 top that
 of trial run H8, the 1.5 top that of trial run R5, the 1.6 top is run
-C1 on R5's databases, and the 1.7 top run D1 on C1's.
+C1 on R5's databases, the 1.7 top run D1 on C1's, and the 1.8 top run G1
+on D1's.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs antenna ratios that only the stricter antenna deck
+sees: the lane's abstract carries no antenna areas, so the router could not
+count the lane's own wire and gates, and 14 nets that cross a lane's edge
+on the 1.7 top were over the ratio of 200 in the GDS. The release puts a
+diode beside each of the lanes' 768 signal inputs and beside each gate that
+a lane drives, 960 diodes on 959 nets, on release 1.7's placed top, and
+routes the whole top again with release 1.5's route and hold ECO stages
+(Design plan, "Release 1.8: diodes at the lanes' edges"). The RTL, bench
+and function are release 1.7's; nothing changes at the ports. The run
+record "Release 1.8 top" gives run G1, on the working build's 1.7 top,
+whose files equal the release 1.7 digests. No release run in a clean clone
+was made for this release.
+
+What stands on the 1.8 top, from G1's sign-off and own checks:
+
+- The stricter deck (``make check-antenna-strict``) finds 6 nets over 200,
+  every one over 220, the largest 288.0, against 15 on the 1.7 top. All six
+  are at ``u_lane2``, whose diodes stand 78 to 156 um from its pins beyond
+  the cell-free band over its pin window: five gates that it drives and one
+  of its inputs. One of them, ``rd_data[324]``, was over on the 1.7 top
+  too. Not met; a pending row.
+- Timing met in both modes at every corner at sign-off: setup +0.296 ns
+  (func slow), hold +0.093 ns (func fast), +0.100 ns (scan fast). DRC, LVS,
+  equivalence, routing, antenna, electrical, frozen and goals, crossings,
+  bench, coverage, gate simulation and IR drop pass; the mutants are 25 of
+  30 with control at 20 of 20, release 1.7's five survivors (a pending
+  row): SIGNOFF OPEN, 30 passed.
+- The route stage left 7 markers in its own session, at ``u_lane3``'s pin
+  window, and 0 in the route check's new session. The ECO sized 167 cells,
+  added 63 delay cells and moved 142 cells in its legalization, two clock
+  tree load cells among them, so the frozen table holds only the ports,
+  pins, pin order and outline against release 1.7's top, with no cell
+  removed.
+- ``make check-lane-diodes`` passes, and fails on release 1.7's top. Scan
+  flush, four-state reset, reset crossings, utilization, channels,
+  TopMetal2 spacing, notch and spares pass. Flat timing, the clock arrival
+  window, clock slew, IR drop of both levels and the core reset's clear
+  paths had not been measured on the 1.8 top when these notes were written.
 
 Release 1.7
 -----------

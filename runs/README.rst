@@ -867,15 +867,26 @@ less the SRAMs or lanes.
      - ``release_1_8_trials.rst``
    * - F6
      - F2's diodes, the whole top routed again by release 1.5's route stage
-     - detailed route, running when recorded
+     - detailed route and its first marker round, stopped by hand
      - not timed
      - not timed
      - not timed
      - not read
-     - 490 after six iterations (router)
+     - 490 after six iterations, 7 after 24 (router)
      - not counted
      - not counted
      - ``release_1_8_trials.rst``
+   * - G1
+     - release 1.8 on D1: 960 diodes, every wire out, the whole top routed again, hold and setup ECO
+     - final database and GDS, sign-off
+     - +0.296 (sign-off, func slow)
+     - 0.000
+     - +0.093 (sign-off, func fast)
+     - not read
+     - 0 (route check in a new session; sign-off DRC clean)
+     - 32,821
+     - 482,402 (sign-off)
+     - ``release_1_8.rst``
 
 The placed pictures of run L5 and T3 are ``pds_lane_place.png`` and
 ``pds_top_place.png``, drawn by ``make pictures``. The routed lane of run L19
@@ -897,7 +908,9 @@ lane's abstract, with each lane's outline, instance name and orientation,
 the top's own region, the channels and the notch.
 ``pds_top_r16_route.png`` is the routed top of release 1.6, drawn from run
 C1's DEF by the rule of the same name in ``flow/r16.mk``, with the 31 spare
-groups marked. ``pds_top_r17_route.png`` is the routed top of release 1.7,
+groups marked. ``pds_top_r18_route.png`` is the routed top of release 1.8, drawn from run
+G1's DEF by the rule of the same name in ``flow/r18.mk``, with the 960
+diodes at the lanes' edges marked. ``pds_top_r17_route.png`` is the routed top of release 1.7,
 drawn from run D1's DEF by the rule of the same name in ``flow/r17.mk``,
 with the three cells whose pins moved ringed and their four nets drawn.
 ``pds_top_groute.png`` shows T11 after global routing (cells and lanes,

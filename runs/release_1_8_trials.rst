@@ -3,9 +3,11 @@ Release 1.8 trials
 
 These runs tried release 1.8's change, a diode beside each input of a lane
 and beside each gate that a lane drives, on the routed tops of releases 1.5
-and 1.7 (Design plan, "Release 1.8 in work: diodes at the lanes' edges").
-None reached a routed database, so the release has no timing, sign-off or
-antenna figures yet.
+and 1.7 (Design plan, "Release 1.8: diodes at the lanes' edges").
+None reached a routed database. The stage that came of them, a route of the
+whole top with the diodes in place, is run G1 (run record "Release 1.8
+top"). The scripts these trials ran, ``flow/r18/r18.sh`` and the ECO route
+in ``flow/r18/diodes.tcl``, are those of commit b2d6ca0.
 
 The tops they started from
 --------------------------
@@ -69,13 +71,13 @@ Runs
      - What ran
      - Outcome
    * - F1
-     - ``flow/r18/r18.sh`` on R5 (release 1.5's top), 6 threads, with 50
+     - ``flow/r18/r18.sh`` of b2d6ca0 on R5 (release 1.5's top), 6 threads, with 50
        rounds of congestion repair in the incremental global route
      - The incremental global route ran 26 minutes on one thread without
        ending, and was stopped by hand
    * - F2
-     - ``make r18-layout THREADS=8`` on D1 (release 1.7's top), the script
-       as committed: five rounds of congestion repair, overflow allowed
+     - ``make r18-layout THREADS=8`` of b2d6ca0 on D1 (release 1.7's top):
+       five rounds of congestion repair, overflow allowed
      - Global route left 1,214 overflow (Metal2 418, Metal3 538, Metal4 202,
        Metal5 56). Markers after each detailed iteration: 13,792, 4,646,
        3,308, 2,933, 2,826, 2,688, 2,579, 2,490, 2,443
@@ -104,8 +106,10 @@ Runs
        repair, legalization and detailed route
      - Global route's antenna repair found 32 nets, then 7, then 0; the
        legalization moved no cell. Markers after each detailed iteration:
-       20,068, 10,954, 9,590, 1,421, 735, 490, with the run still going
-       when this record was written
+       20,068, 10,954, 9,590, 1,421, 735, 490, 380, 365, 269, 209, down to
+       7 after the 24th; the first marker round routed 110 nets again and
+       went from 604 markers to 171 in two iterations, and the run was
+       stopped by hand there, before the antenna and hold repair
 
 A copy of F2 at 6 threads gave the same overflow and the same markers in
 its first five iterations. The markers are all at the lanes' pin windows,
@@ -113,7 +117,7 @@ where the ports' wires turn in. In F3 and F5 the detailed router routed the
 changed nets again whole, their kept wires included, and holding every
 other net did not help. Routed again as a whole, the top with the diodes
 (F6) fell from its first iterations as release 1.5's own route did (19,485,
-9,744, 9,027, 869, 358 in the rebuild of run R5 above). So the change needs a route of each
-diode's branch alone, with the net's own wire held as well, or a route of
-the whole top, followed by the hold repair of release 1.5's ECO stage
-(Design plan, "Release 1.8 in work: diodes at the lanes' edges").
+9,744, 9,027, 869, 358 in the rebuild of run R5 above). So release 1.8's
+stage routes the whole top again with the diodes in place, followed by the
+hold repair of release 1.5's ECO stage (Design plan, "Release 1.8: diodes
+at the lanes' edges").

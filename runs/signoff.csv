@@ -159,3 +159,20 @@ pds_top_r17,setup_slack_ns,0.214653
 pds_top_r17,synth_cells,15570
 pds_top_r17,timed_endpoints,15608
 pds_top_r17,wire_length_um,3.29991e+06
+pds_top_r18,bench_line_latency_cycles,10
+pds_top_r18,bench_pass_pixels_per_cycle,4
+pds_top_r18,bench_pixels_per_cycle,4
+pds_top_r18,bench_underrun_cycles,0
+pds_top_r18,cell_area_um2,482402
+pds_top_r18,core_area_um2,1.41759e+07
+pds_top_r18,die_area_um2,1.41887e+07
+pds_top_r18,excepted_endpoints,198
+pds_top_r18,exceptions,10
+pds_top_r18,hold_slack_ns,0.092771
+pds_top_r18,max_delays_ns,16.3
+pds_top_r18,period_ns,8.695
+pds_top_r18,power_mw,104.221
+pds_top_r18,setup_slack_ns,0.296188
+pds_top_r18,synth_cells,15570
+pds_top_r18,timed_endpoints,15608
+pds_top_r18,wire_length_um,3.34401e+06

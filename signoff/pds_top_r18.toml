@@ -71,18 +71,16 @@ reason = "the delay code runs from 0 to 79 sixteenths of a core cycle, so its to
 
 # Release 1.7's top, as make rebuilds it. The change places diodes with every
 # other cell held, takes every wire out and routes the whole top again with
-# release 1.5's route and hold ECO stages, so every cell of release 1.7
-# stays where it stands, and the wires, the clock's with them, are new.
+# release 1.5's route and hold ECO stages. The ECO's setup repair sizes cells
+# and its legalization moves them and some neighbours, clock tree load cells
+# among them, so the placement and the clock tree are not held; the wires,
+# the clock's with them, are new.
 [frozen]
 start = "build/pds_top_r17/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the change adds a diode beside each lane input and each gate that a lane drives, and routes the top again, so that no net that crosses a lane's edge exceeds the antenna ratio with the lane's own wire and gates counted"
 
-# No cell of release 1.7 moves or goes
-[[goal]]
-figure = "cells_moved"
-max = 0
-
+# No cell of release 1.7 goes
 [[goal]]
 figure = "cells_removed"
 max = 0

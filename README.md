@@ -17,11 +17,40 @@ distributor, the interleave network, the stage tracker, the pass sequencer,
 the AXI4-Lite registers and the blanker port, and assembles the lanes in an
 L-shaped outline.
 
-![Routed top of release 1.7: the four lanes, the top's own logic, the channels and the notch, with the three cells whose pins the release moved and their nets marked. Drawn from run D1's DEF](runs/pds_top_r17_route.png)
+![Routed top of release 1.8: the four lanes, the top's own logic, the channels and the notch, with the 960 diodes that the release put at the lanes' edges marked. Drawn from run G1's DEF](runs/pds_top_r18_route.png)
 
 ## Current release
 
-Release 1.7 is the current release. It takes the core reset at core edges
+Release 1.8 is the current release. It repairs the antenna ratios of the
+nets that cross a lane's edge on release 1.7's top: the lane's abstract
+carries no antenna areas, so the router could not see that the lane's own
+wire and gates push 14 such nets of the 1.7 top over the ratio of 200 by
+the stricter antenna deck. The release puts a diode beside each of the
+lanes' 768 signal inputs and beside each gate that a lane drives, 960
+diodes on 959 nets, on release 1.7's placed top, and routes the whole top
+again with release 1.5's route and hold ECO stages (`pds_top_r18`, `make
+r18-top`; Design plan, "Release 1.8: diodes at the lanes' edges"). Its RTL,
+bench and function are release 1.7's. The run record "Release 1.8 top"
+gives run G1. No release run in a clean clone was made for release 1.8: G1
+ran on the working build's 1.7 top, whose files equal the release 1.7
+digests.
+
+- The stricter deck finds 6 nets over 200 on the 1.8 top against 15 on
+  the 1.7 top, all six at `u_lane2`, whose diodes stand 78 to 156 um from
+  its pins beyond a cell-free band (the largest 288.0, not met; a pending
+  row). `make check-lane-diodes` finds a diode on the net of each of the
+  1,335 pins, and fails on release 1.7's top.
+- At sign-off the 1.8 top meets timing in both modes at every corner
+  (setup +0.296 ns, hold +0.093 ns), and its DRC, LVS, equivalence,
+  routing, antenna, electrical and frozen checks pass: SIGNOFF OPEN on the
+  mutants alone (25 of 30, a pending row), 30 passed. The ECO sized 167
+  cells and moved 142, so the frozen table holds the ports, pins, pin
+  order and outline of release 1.7's top, and no cell is removed.
+- Flat timing, the clock arrival window, clock slew, IR drop and the core
+  reset's clear paths had not been measured on the 1.8 top when this was
+  written; release 1.7's figures below are not its.
+
+Release 1.7, the previous release, is built from commit b9eb371. It takes the core reset at core edges
 for the whole core, its assertion as well as its release, so that no core
 register changes between core edges (Design plan, "Release 1.7: core reset
 taken at core edges"). In release 1.6 the registers behind STATUS and
@@ -61,7 +90,7 @@ changes, the figures of its runs and its review state.
   The own checks fail where release 1.6's did: the clock arrival window and
   the stricter antenna deck.
 
-Release 1.6, the previous release, is built from commit 5bc7fb5. It clears
+Release 1.6 is built from commit 5bc7fb5. It clears
 the registers behind STATUS and LINE_COUNT by the core reset as taken at
 core edges, made in metal from eight spare buffers on release 1.5's routed
 top (Design plan, "Release 1.6: status registers cleared at core edges").
@@ -73,27 +102,6 @@ four faults of the top's RTL found in release 1.4 (Design plan, "Release
 (`pds_top_r15`) on release 1.2's spare lane. Its release run rebuilt
 release 1.0's lane and the spare lane against their release digests and
 trial run R5's top byte for byte (run record "Release 1.5 run").
-
-## Release 1.8 in work
-
-Release 1.8 is to repair the antenna ratios of the nets that cross a lane's
-edge on release 1.7's top, and is not released. The stricter antenna deck
-finds 15 nets of the 1.7 top's GDS over the ratio of 200 (10 over 220, the
-largest 322.8), 14 of them lane inputs or lane outputs, because the lane's
-abstract carries no antenna areas and the router can't see them. The
-change (`make r18-top`, `flow/r18/`) puts a diode beside each of the lanes'
-768 signal inputs and beside each gate that a lane drives and has none near
-it, 960 diodes on 959 nets, and routes those nets again on release 1.7's
-routed top. `make check-lane-diodes` checks a top for them, and fails on
-release 1.7's. The change has not yet reached a routed database: the
-detailed router leaves shorts at the lanes' pin windows, 2,443 markers
-after nine iterations, so release 1.8 has no timing, sign-off or antenna
-figures, and release 1.7 stays the current release (Design plan, "Release
-1.8 in work: diodes at the lanes' edges"; run record "Release 1.8
-trials"). Still to come is a route of each diode's branch alone onto the
-nets' wires as they stand, or a route of the whole top with the diodes in
-place, which in a trial fell to 490 markers after six iterations as
-release 1.5's own route did.
 
 ## Release 2.0 in work
 
@@ -133,10 +141,11 @@ The lane is signed off in every release. The top is **not signed off** in
 any release. The verdicts below are those of `make signoff` in the last
 release run that built each level (release 1.5's for both lanes and
 `pds_top_r15`, release 1.4's for the older tops), and of `signoff run
---release` in each level's own release run. Releases 1.6 and 1.7 had no
+--release` in each level's own release run. Releases 1.6 to 1.8 had no
 release run, and their tops' verdicts are those of `make signoff-top-r16`
-on run C1 and of `signoff run signoff/pds_top_r17.toml` on run D1, after
-`make signoff-top-r17 SIGNOFF_FLAGS=--record` had written its rows.
+on run C1, of `signoff run signoff/pds_top_r17.toml` on run D1, after
+`make signoff-top-r17 SIGNOFF_FLAGS=--record` had written its rows, and of
+`make signoff-top-r18 SIGNOFF_FLAGS=--record` on run G1.
 
 | Level | Releases | `make signoff`, last release run | `signoff run --release` |
 |---|---|---|---|
@@ -150,6 +159,7 @@ on run C1 and of `signoff run signoff/pds_top_r17.toml` on run D1, after
 | `pds_top_r15` (1.5 top, R5) | 1.5 | SIGNOFF OPEN on the mutants, 29 passed (release 1.5 run) | SIGNOFF FAIL on the mutants, 30 passed (release 1.5 run) |
 | `pds_top_r16` (1.6 top, C1) | 1.6 | SIGNOFF OPEN on the mutants, 31 passed (`make signoff-top-r16` on C1, no release run) | not run |
 | `pds_top_r17` (1.7 top, D1) | 1.7 | SIGNOFF OPEN on the mutants, 31 passed (sign-off of D1 after its `--record` run, no release run) | not run |
+| `pds_top_r18` (1.8 top, G1) | 1.8 | SIGNOFF OPEN on the mutants, 30 passed (`make signoff-top-r18 SIGNOFF_FLAGS=--record` on G1, no release run) | not run |
 
 Every other check of the sign-off command passes at the top. Three items
 stay open in every release, each with its row in `signoff/pending`:
@@ -175,9 +185,10 @@ stay open in every release, each with its row in `signoff/pending`:
   of releases 1.3 and 1.4, whose jumpers repaired 17 of release 1.2's in
   metal. Release 1.5's top is a new layout, so those jumpers do not apply
   to it and no repair of its nets has been made. Sign-off's antenna check
-  and the kit's deck pass every release. Release 1.8, in work, is to repair
-  the 14 of the 15 nets that cross a lane's edge with diodes (Release 1.8 in
-  work, above).
+  and the kit's deck pass every release. Release 1.8's diodes at the
+  lanes' edges leave 6 nets over 200 on its top (all at `u_lane2`, every
+  one over 220, the largest 288.0), of which one, `rd_data[324]`, was over
+  on the 1.7 top too.
 
 The causes of these items and what was tried are given in Release notes,
 "Release 1.7", "Release 1.6", "Release 1.5", "Release 1.4" and "Release 1.3", and the open items of the
@@ -284,7 +295,8 @@ release, "Targets of the change".
 | 1.4 | b9ec57b | release 1.3 with `CTRL[1]` HALT made in metal from 11 spare cells of the top (the 1.4 top of the release 1.4 run, byte for byte as trial run H8) | `make signoff` at b9ec57b builds releases 1.0 to 1.3 and then the halt change; `make handoff` at b9ec57b collects release 1.4 |
 | 1.5 | 0bcbfbf | the tracker and reset crossings repaired in the RTL, the top built anew on the spare lane (the 1.5 top of the release 1.5 run, byte for byte as trial run R5) | `make signoff` at 0bcbfbf or later builds release 1.0's lane, the spare lane and the 1.5 top; `make handoff` at 0671b80, or `make handoff-1.5` at 5bc7fb5 or later, collects release 1.5 |
 | 1.6 | 5bc7fb5 | release 1.5 with the registers behind STATUS and LINE_COUNT cleared by the core reset as taken at core edges, made in metal from 8 spare buffers of the 1.5 top (run C1, no release run) | `make signoff` at 5bc7fb5 builds release 1.5's levels and then the change; `make handoff` there, or `make handoff-1.6` at b9eb371 or later, collects release 1.6 |
-| 1.7 | b9eb371 | release 1.6 with the core reset taken at core edges, its assertion as well as its release, made in metal by moving four pins of the 1.6 top (run D1, no release run) | `make signoff` at b9eb371 or later builds release 1.6's levels and then the change; `make handoff` collects release 1.7 |
+| 1.7 | b9eb371 | release 1.6 with the core reset taken at core edges, its assertion as well as its release, made in metal by moving four pins of the 1.6 top (run D1, no release run) | `make signoff` at b9eb371 builds release 1.6's levels and then the change; `make handoff` there, or `make handoff-1.7` later, collects release 1.7 |
+| 1.8 | the commit that adds this row | release 1.7's placed top with 960 diodes at the lanes' edges, routed again as a whole (run G1, no release run) | `make signoff` builds release 1.7's levels and then the change; `make handoff` collects release 1.8 |
 
 The RTL, testbench and cases of release 1.0 stay as released. Release 1.1
 changes them by patches under `eco/`, release 1.4 by patches under
@@ -292,7 +304,7 @@ changes them by patches under `eco/`, release 1.4 by patches under
 by a patch under `eco/read/` and release 1.7 by patches under `eco/taken/`,
 which make applies to copies of their own,
 and releases 1.2 and 1.3 change only cells and wires of the layout. `make
-signoff` builds the levels of releases 1.5 to 1.7,
+signoff` builds the levels of releases 1.5 to 1.8,
 and `make signoff-2.0` those of the grade. The ECOs of releases 1.1 to 1.4 on the top (`make eco1`,
 `eco2-top`, `eco3`, `eco4` and their sign-off and own-check targets) stay in
 the tree outside `make signoff` and CI, and run at commit b9ec57b, where
@@ -316,8 +328,8 @@ make ci
 ```
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels of
-release 1.0 (with coverage at the top), on `pds_top_r17` after writing
-release 1.7's copy and cases (with coverage), and at both levels of the
+release 1.0 (with coverage at the top), on `pds_top_r18` after writing
+release 1.7's copy and cases, which release 1.8 keeps (with coverage), and at both levels of the
 125 MHz grade after writing its copy and cases, and `signoff run --only
 lock,design` under the spare lane's configuration. Three configurations go
 through placement, each top with its floorplan and scan chain checks
@@ -333,7 +345,7 @@ the RTL of releases 1.4 to 1.6, and release 1.7's bench runs on release
 1.6's RTL, where it must fail. The TopMetal2 and notch checks run on their own test layouts,
 and the stricter antenna summary, the antenna ratio table and the clock
 table's comparison on their own bad inputs. The checks run in four streams
-side by side: release 1.0's and release 1.7's top at 4 threads, the grade's
+side by side: release 1.0's and release 1.8's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
@@ -343,13 +355,13 @@ commit after it changes documents only.
 
 ### Build and sign-off
 
-`make signoff` builds the levels of release 1.7 and judges each
+`make signoff` builds the levels of release 1.8 and judges each
 (`flow/signoff.sh`): release 1.0's lane, release 1.2's spare lane from it,
-release 1.5's top on the spare lane and the changes of releases 1.6 and 1.7
-on that top, the sign-off command on `pds_lane`, `pds_lane_eco2` and
-`pds_top_r17`, the
+release 1.5's top on the spare lane, the changes of releases 1.6 and 1.7
+on that top and release 1.8's route of it with the diodes, the sign-off
+command on `pds_lane`, `pds_lane_eco2` and `pds_top_r18`, the
 byte-for-byte check of both lanes against the digests of the release 1.1
-and 1.2 runs (`make check-rebuilt-lanes`), and release 1.7's own checks. `make signoff-2.0`
+and 1.2 runs (`make check-rebuilt-lanes`), and release 1.8's own checks. `make signoff-2.0`
 builds the grade's lane and top, with their sign-off, own checks and
 equivalence proof. Steps that don't need each other run side by side, the flows at
 `THREADS` and the sign-offs beside them at `SIDE_THREADS` (4), and the top's
@@ -364,9 +376,18 @@ the tree outside it.
 
 ### Rebuilding a release
 
-To rebuild release 1.7, check out commit b9eb371 or later beside the
+To rebuild release 1.8, check out the commit of its row in the table of
+releases, or a later one, beside the specification's locked limits, point
+`build` at an empty folder, and run `make signoff THREADS=8` and then `make
+handoff`. The run builds release 1.7's top as below and then routes it
+again with the diodes. Run G1 made the change on a build of release 1.7
+whose files equal the release 1.7 digests (`runs/release_1_8.sha256` holds
+G1's), and no clean rebuild of release 1.8 has been run.
+
+To rebuild release 1.7, check out commit b9eb371 beside the
 specification's locked limits, point `build` at an empty folder, and run
-`make signoff THREADS=8` and then `make handoff`. The run builds release
+`make signoff THREADS=8` and then `make handoff`, or take `make handoff-1.7`
+from a later commit. The run builds release
 1.6's top as below and then makes the change on it. Run D1 made the change
 on a build of release 1.6 whose files equal the release 1.6 digests, and no
 clean rebuild of release 1.7 has been run.
@@ -403,7 +424,10 @@ from the release databases in commit 565c4c8.
 
 ### Hand-off
 
-`make handoff` collects release 1.7's views from a `make signoff` run into
+`make handoff` collects release 1.8's views from a `make signoff` run into
+`build/handoff`, as it did release 1.7's, which `make handoff-1.7` now
+collects into `build/handoff_1.7`; the 1.8 top's hand-off has not been run.
+For release 1.7 it collected its views into
 `build/handoff`, with a manifest of each file's size and checksum and a list
 of its sources: the 1.7 top's GDS, netlists, SPEF, release 1.5's functional
 SDC (`constraints/pds_top_r15.func.sdc` as `sdc/pds_top.func.sdc`), the
@@ -445,14 +469,14 @@ measurement.
 | `make antenna-ratios`, `antenna-ratios-lane` | the per-layer antenna ratios and gate area of listed nets by the stricter deck, whatever their value (`tests/layout_checks/`) |
 | `make eco4-src`, `eco4`, `signoff-top-eco4`, `own-checks-eco4`, `check-eco4-antenna` | release 1.4: the copy with both patch sets and the cases its generator writes; the halt change on the repaired top, into `build/pds_top_eco4`; its sign-off; the own checks of release 1.3 on the 1.4 top, with its timing against release 1.3 (`check-eco4-timing`), the paths through the used spares (`check-eco4-paths`), the layer comparison around the changed nets (`check-eco4-layers`) and the stricter antenna check's nets against release 1.3's |
 | `make check-rebuilt` | releases 1.0 to 1.4 in `build/` byte for byte against `runs/release_1_1.sha256` to `runs/release_1_4.sha256` |
-| `make handoff`, `handoff-1.6`, `handoff-1.5`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.6` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
+| `make handoff`, `handoff-1.7`, `handoff-1.6`, `handoff-1.5`, `handoff-1.4`, `handoff-1.3`, `handoff-1.2`, `handoff-1.1`, `handoff-1.0` | collects the views, netlists, SPEF, SDC and flat timing of the last sign-off of release 1.8, 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 or 1.0 into `build/handoff`, `build/handoff_1.6` and so on, with a manifest, and measures the top's clock insertion delay, as the Integration guide describes (releases 1.0 to 1.4 at b9ec57b, whose documents they carry) |
 | `make check-route-markers-cases` | the top route stage's marker count on its cases: an empty report, one marker, a missing report and two unread reports (`tests/route_markers_cases.tcl`) |
-| `make runs/pds_top_r15_route.png`, `runs/pds_top_r16_route.png`, `runs/pds_top_r17_route.png` | the routed picture of release 1.5's or 1.6's top with its spare groups marked, or of release 1.7's with the cells whose pins moved |
+| `make runs/pds_top_r15_route.png`, `runs/pds_top_r16_route.png`, `runs/pds_top_r17_route.png`, `runs/pds_top_r18_route.png` | the routed picture of release 1.5's or 1.6's top with its spare groups marked, of release 1.7's with the cells whose pins moved, or of release 1.8's with its diodes at the lanes' edges |
 | `make pictures`, `route-pictures` | layout pictures for `runs/` |
 | `make r15-src`, `r15-place`, `r15-top`, `signoff-top-r15`, `own-checks-r15`, `check-spares-r15`, `r15-bench-cases` | release 1.5: its copy with the patches of releases 1.1, 1.4 and 1.5 and the cases its generator writes; its top through placement or to GDS on the spare lane's views (`GRADE=r15` with any top target and the spare lane's files builds into `build/pds_top_r15`); its sign-off; release 1.0's own checks on it with the spare lane, the spare check and the reset crossing check; the spares of the spare lane and of the new top; release 1.5's bench on release 1.4's RTL, which must fail the tracker run alone |
 | `make r16-src`, `r16-top`, `signoff-top-r16`, `own-checks-r16`, `check-spares-r16`, `check-status-clear`, `check-status-clear-cases` | release 1.6: its copy with the patches of releases 1.1, 1.4, 1.5 and 1.6; the change on release 1.5's routed top from its spare buffers, into `build/pds_top_r16` (`flow/r16/r16.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.5 on it with the spare check and the clear paths; the spares with the used buffers; every path through the moved clears timed with the clear arcs on, and the same check seen to fail with them off |
-| `make r17-src`, `r17-top`, `signoff-top-r17`, `own-checks-r17`, `check-spares-r17`, `check-core-clear`, `check-core-clear-cases`, `r17-bench-cases` | release 1.7: its copy with the patches of releases 1.1, 1.4, 1.5, 1.6 and 1.7; the change on release 1.6's routed top, into `build/pds_top_r17` (`flow/r17/r17.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.6 on it with `check-core-clear` in place of `check-status-clear`; the spares with release 1.6's used buffers; every path through the clear of a register on the core reset timed with the clear arcs on, and the same check seen to fail with them off; release 1.7's bench on release 1.6's RTL, which must fail |
-| `make r18-top`, `check-lane-diodes`, `check-lane-diodes-cases` | release 1.8, in work: the diodes beside the lanes' inputs and the gates that lanes drive on release 1.7's routed top, into `build/pds_top_r18` (`flow/r18/r18.sh`), which stops on a routing marker and does not yet get past the detailed route; the check that a top has a diode on the net of each such pin, and the same check seen to fail on release 1.7's top |
+| `make r17-src`, `r17-top`, `signoff-top-r17`, `own-checks-r17`, `check-spares-r17`, `check-core-clear` (`CLEAR_TOP` and `CLEAR_LEVEL` name another top), `check-core-clear-cases`, `r17-bench-cases` | release 1.7: its copy with the patches of releases 1.1, 1.4, 1.5, 1.6 and 1.7; the change on release 1.6's routed top, into `build/pds_top_r17` (`flow/r17/r17.sh`), with the synthesis that sign-off compares it with; its sign-off; the own checks of release 1.6 on it with `check-core-clear` in place of `check-status-clear`; the spares with release 1.6's used buffers; every path through the clear of a register on the core reset timed with the clear arcs on, and the same check seen to fail with them off; release 1.7's bench on release 1.6's RTL, which must fail |
+| `make r18-top`, `signoff-top-r18`, `own-checks-r18` (`R18_OWN_CHECKS` names a subset), `check-spares-r18`, `check-lane-diodes`, `check-lane-diodes-cases`, `handoff`, `handoff-1.7` | release 1.8: the diodes beside the lanes' inputs and the gates that lanes drive on release 1.7's placed top, every wire out (`flow/r18/diodes.tcl`), and release 1.5's route, route check and hold ECO stages on the whole top in `build/pds_top_r18`, with the cells compared with release 1.7's (`flow/r18/final.tcl`); its sign-off; the own checks of release 1.7 on it with the diode check; the check that a top has a diode on the net of each such pin, and the same check seen to fail on release 1.7's top; the hand-off of release 1.8, and that of release 1.7 |
 | `make r15-ci-place`, `r15-ci-floorplan` | release 1.5's top placed on release 1.0's placed lane views, in `build/pds_top_r15_place`, and its floorplan check, for CI |
 | `make check-rebuilt-lanes`, `kit-libs` | both lanes against the digests of the release 1.1 and 1.2 runs; the SRAM Liberty copies |
 | `make grade-src`, `grade-place`, `grade-lane`, `grade-top` | the 125 MHz grade: its copy with release 1.1's, release 1.4's and the grade's patches and the cases its generator writes at 8.000 ns; both levels through placement; the lane to GDS with its views; the top to GDS (`GRADE=125` with any lane or top target builds the grade's stage into `build/pds_lane_125` or `build/pds_top_125`) |

@@ -69,9 +69,12 @@ What stands on the 1.8 top, from G1's sign-off and own checks:
   removed.
 - ``make check-lane-diodes`` passes, and fails on release 1.7's top. Scan
   flush, four-state reset, reset crossings, utilization, channels,
-  TopMetal2 spacing, notch and spares pass. Flat timing, the clock arrival
-  window, clock slew, IR drop of both levels and the core reset's clear
-  paths had not been measured on the 1.8 top when these notes were written.
+  TopMetal2 spacing, notch and spares pass. Flat timing passes (setup
+  +0.283 ns, hold +0.073 ns), IR drop of both levels is VDD 0.441% and VSS
+  0.398%, and the clock arrival window is 0.729 ns at the slow corner
+  against release 1.7's 0.643 ns, not met. Every path through the core
+  reset's clears meets setup and hold at the three corners (setup +0.028 ns
+  at the slow corner).
 
 Release 1.7
 -----------

@@ -145,7 +145,28 @@ checks), ``check-utilization`` (52.31%), ``check-channels`` (60.48 um),
 ``check-spares-r18`` (top 31 groups, 2.12%, every other cell within
 332.67 um of a group), ``check-antenna-strict-cases``,
 ``check-reset-crossing`` (62 of 62) and ``check-reset-crossing-cases``.
-The third part, which needs sign-off's parasitics (``flat-timing``,
-``check-clock-arrival``, ``check-clock-slew``, ``check-ir``,
-``check-core-clear`` and its cases), had not ended when this record was
-written, so release 1.8 has no figures of them yet.
+The third part needs sign-off's parasitics. ``flat-timing`` passed::
+
+    flat: func  slow    0.283      0.000      0.215     0.000     50
+    flat: func  fast    2.563      0.000      0.073     0.000     50
+    flat: scan  slow    8.583      0.000      0.215     0.000     41
+    flat: scan  fast    9.276      0.000      0.073     0.000     41
+
+``check-ir`` passed (VDD 0.441%, VSS 0.398%, lane and top added), and
+``check-clock-slew`` found no clock slew limit in either level's
+constraints, as before. ``check-clock-arrival`` failed, with a window of
+0.729 ns at the slow corner against release 1.7's 0.643 ns: the clock
+tree's cells are release 1.7's, but its wires are new and two of its load
+cells moved. ``check-core-clear`` stopped at a diode that the route stage's
+antenna repair put on the core reset tree, which ``flow/r17/clear_paths.tcl``
+took for a pin it could not time; the script now counts diodes apart, and
+the check was run again::
+
+    clear_paths: 374 nets of the core reset reach 2006 clear pins, 4 lane pins and 5 diodes
+    clear_paths: func slow setup 0.028 ns to u_axi_slave.axi_rdata[8]$_DFFE_PN0P_/D
+    clear_paths: func fast hold 1.366 ns to u_axi_slave.axi_rdata[26]$_DFFE_PN0P_/D
+    check-core-clear: PASS, every path through the clears of the core reset meets setup and hold at the three corners
+
+and ``check-core-clear-cases`` passed. So every own check of release 1.8
+passes but the clock arrival window and the stricter antenna deck, as in
+release 1.7.

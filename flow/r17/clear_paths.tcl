@@ -23,6 +23,7 @@ set queue [list [[[$block findInst u_clocks.u_core_reset.u_bypass] findITerm X] 
 set tree_nets {}
 set clear_terms {}
 set lane_terms {}
+set diodes 0
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -41,12 +42,15 @@ while {[llength $queue] > 0} {
       lappend clear_terms "[$inst getName]"
     } elseif {$master eq "pds_lane"} {
       lappend lane_terms "[$inst getName]/$pin_name"
+    } elseif {$master eq "sg13g2_antennanp"} {
+      # A diode has no timing arc
+      incr diodes
     } elseif {![string match u_clocks.u_core_reset.* [$inst getName]]} {
       error "clear_paths: [$inst getName]/$pin_name of $master is on the core reset"
     }
   }
 }
-puts "clear_paths: [llength $tree_nets] nets of the core reset reach [llength $clear_terms] clear pins and [llength $lane_terms] lane pins"
+puts "clear_paths: [llength $tree_nets] nets of the core reset reach [llength $clear_terms] clear pins, [llength $lane_terms] lane pins and $diodes diodes"
 if {[llength $clear_terms] == 0} {
   error "clear_paths: no clear pin on the core reset"
 }

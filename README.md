@@ -46,9 +46,13 @@ digests.
   mutants alone (25 of 30, a pending row), 30 passed. The ECO sized 167
   cells and moved 142, so the frozen table holds the ports, pins, pin
   order and outline of release 1.7's top, and no cell is removed.
-- Flat timing, the clock arrival window, clock slew, IR drop and the core
-  reset's clear paths had not been measured on the 1.8 top when this was
-  written; release 1.7's figures below are not its.
+- Flat timing with the lanes passes (setup +0.283 ns, hold +0.073 ns at
+  the fast corner), and IR drop of both levels is VDD 0.441%, VSS 0.398%.
+  The clock arrival window is 0.729 ns at the slow corner (0.643 ns on the
+  1.7 top), not met as in every release. Every path through the core reset's clears
+  meets setup and hold (setup +0.028 ns at the slow corner, against
+  release 1.7's +0.119 ns).
+  The table below gives release 1.7's figures.
 
 Release 1.7, the previous release, is built from commit b9eb371. It takes the core reset at core edges
 for the whole core, its assertion as well as its release, so that no core
@@ -173,7 +177,8 @@ stay open in every release, each with its row in `signoff/pending`:
   its first stage, which can act only while no stripe is exposed. Release
   1.7's draw does not hold it, and its survivors are release 1.5's five.
 - Clock arrival window, an own check: the registers of the flat design are
-  clocked within 0.643 ns at the slow corner in releases 1.6 and 1.7, 0.641 ns in
+  clocked within 0.729 ns at the slow corner in release 1.8, whose clock
+  wires are new, 0.643 ns in releases 1.6 and 1.7, 0.641 ns in
   release 1.5, 0.854 ns in
   release 1.4 (0.848 ns in releases 1.2 and 1.3, 0.850 ns in releases 1.0
   and 1.1), against the plan's 0.3 ns. Sign-off's clock checks and flat

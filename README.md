@@ -354,9 +354,9 @@ side by side: release 1.0's and release 1.8's top at 4 threads, the grade's
 top and the spare lane at 4, the grade's placement flows at 8 followed by
 both lanes' function and the cases at 4, and the placement flows of
 releases 1.0 and 1.5 at 4. It ends with a line `N passed, N failed`.
-`.ci/run` checks the tools and calls it. A clean clone of f898fbd ran it with
-an empty HOME: 38 passed, 0 failed, exit 0, in 1,578 s (26.3 minutes). The
-commit after it changes documents only.
+`.ci/run` checks the tools and calls it. A clean clone of 3b6c460 ran it with
+an empty HOME: 38 passed, 0 failed, exit 0, in 1,544 s (25.7 minutes). The
+commit after it changes this line only.
 
 ### Build and sign-off
 
